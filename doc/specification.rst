@@ -52,6 +52,229 @@ Data flow
      - core
      - self-test sequencer; the collars sit in the memory wrappers
 
+Rates
+-----
+
+A lane carries 4 bits per bunch cycle, one 32-bit word every eight bunch cycles, so each lane FIFO carries at most 5 M words/s into the core, one word every 23 core cycles. Idle words are dropped in the bunch domain, so no core logic toggles while the lanes idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - lane input
+     - 4 x 160 Mb/s, 640 bits per trigger at 1 MHz
+   * - output link
+     - 12 lines x 80 Mb/s = 960 Mb/s, 960 bits per trigger
+   * - smallest input record
+     - 22 bits (6-bit address, 12-bit tree code, 4-bit ToT)
+   * - the same region on the output
+     - 20 bits (8-bit address, 12-bit tree code)
+   * - records at full load
+     - 29 M/s, against 57.5 M/s at the merger
+   * - output link load, single-hit records, all lanes full
+     - about 71%, frame overhead included
+
+The decoder needs about 1.4 lane bits per core cycle and decodes one tree node per cycle. A region with at most four hits is stored in one slot word, so a 64-word slot holds at least 29 single-hit regions, which covers the 640-bit fragment of partial load (one lane at full occupancy, triggers at 250 kHz). The aligner reads both banks of a lane in one cycle (64 bits) and delivers a map every two cycles.
+
+The merger accepts one map every two core cycles (57.5 M maps/s), because each map needs a read and a write of a single-port bank. Its read-merge-write takes at most five cycles from a map's arrival to its write: address in cycle 1, read data registered at the end of cycle 2, merge in cycle 3, write in cycle 4. Reads fall on odd cycles and writes on even ones. A map whose address matches the write still in the pipeline is merged with that write's data in the same cycle, so two maps of one region are never lost. The banks swap only when the fill bank holds a complete trigger, the pipeline is empty and the drain bank's occupancy is clear. Each trigger therefore costs the larger of its fill time and its drain time, about 80 of the 115 core cycles per trigger at full load.
+
+Slot count
+----------
+
+A trigger holds a slot from its arrival at the aligner until its frame is formed, so the slots bound the outstanding triggers. At a steady 1 MHz, ``SLOTS`` slots cover ``SLOTS`` microseconds, of which about 1.5 us go to the fragment's transfer and to streaming, which leaves 14.5 us of front-end latency at 16 slots. The order queue holds ``2 * SLOTS`` triggers so that a burst keeps one frame per trigger while the slots are taken. The slot tables scale with ``SLOTS``, which may be set from 12 to 16 after trial synthesis to come nearest the planned cell count.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Clock
+     - Use
+   * - ``u_queue<i>_bank<b>``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 416.64 x 191.34
+     - core
+     - fragment slots, eight banks
+   * - ``u_merge_bank0``, ``u_merge_bank1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - core
+     - region maps
+   * - ``u_out_buffer``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - write core, read bunch
+     - frame buffer
+
+The eleven macros take 0.975 mm2. At the slow corner the read access is 6.4 to 6.6 ns of the 8.695 ns period, so the read data goes straight into a register placed at the macro's pins, and the macro's clock must not arrive later than that register's. The macros' inputs need about 0.9 ns of hold at the slow corner, which the flow repairs with a hold margin. Each macro's clock gate opens only for an access or for the self-test, so an idle chip has no memory enabled.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - ``core_clk``
+     - pad, south
+     - 8.695 ns
+     - decoders, queues, aligner, merger, encoder, frame buffer write, self-test
+   * - ``bunch_clk``
+     - pad, south
+     - 25.0 ns
+     - lane capture, trigger, frame buffer read, output link
+   * - ``out_clk``
+     - ``bunch_clk`` forwarded to the ``out_clk`` pin
+     - 25.0 ns
+     - receiver's clock for ``out_data``
+   * - ``ring_clk``
+     - pad, south
+     - 100.0 ns
+     - register ring
+
+The three pad clocks are asynchronous to each other. Each unit has a clock gate at its root, with ``scan_en`` on its test enable, between the clock root and its registers, and each memory wrapper has its own. Synchronizers, FIFO pointer compares and the logic that opens the gates run on the ungated root clock, so that a unit can wake.
+
+Resets and modes
+----------------
+
+``rst_n`` is asserted asynchronously and released through a reset synchronizer in each domain. The ring holds a soft reset for the core domain and one for the bunch domain. A soft reset resets every two-clock FIFO on both sides together, through a toggle handshake that holds both sides until both have entered reset, and it lasts at least 16 ring cycles after the access that clears it, which covers the handshake at the slowest clock. Trigger and bunch IDs, counters and ring registers are cleared only by ``rst_n``. In test mode every asynchronous reset comes from ``rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - periods above
+   * - ``shift``
+     - 1
+     - 1
+     - every pad clock at 50 ns (20 MHz)
+   * - ``capture``
+     - 1
+     - 0
+     - periods above
+   * - ``mbist``
+     - 0
+     - 0
+     - periods above, self-test running
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Scheme
+   * - bunch
+     - core
+     - lane words, triggers
+     - Gray pointers through synchronizers, data qualified by them
+   * - core
+     - bunch
+     - frame buffer pointers
+     - the same
+   * - core
+     - bunch
+     - self-test of the frame buffer's read port
+     - toggles through synchronizers
+   * - ring
+     - core, bunch
+     - configuration
+     - shadow registers loaded on a synchronized update toggle
+   * - core, bunch
+     - ring
+     - counters, status
+     - captured on a synchronized request, then held
+   * - pad
+     - all
+     - ``rst_n``
+     - reset synchronizers
+   * - pad
+     - all
+     - ``chip_id``, ``test_mode``
+     - static
+
+No scan chain ends on a synchronizer's first stage.
+
+Budgets
+-------
+
+Setup uncertainty is 3% of each period (0.261 ns on ``core_clk``, 0.75 ns on ``bunch_clk``, 3.0 ns on ``ring_clk``, 1.5 ns in ``shift``) and hold uncertainty 50 ps, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) for setup and hold and at the fast corner for hold.
+
+Lanes and ``trigger`` are timed against ``bunch_clk`` with 13 ns input delay and 2 ns hold. Hold is tightest at the slow corner: with the pad and the capture register's own figures, the bunch clock may reach the lane capture registers at most about 2.2 ns after the pin, or the input path needs delay. Setup has about 11 ns to spare. The ring pins have 45 ns input and output delay against ``ring_clk`` in ``func``, ``capture`` and ``mbist``. In ``shift`` they are not used, since ``ring_out`` could not meet 45 ns in a 50 ns period. With the ring registers in the north band and ``ring_clk`` entering on the south edge, the ring inputs need about 2 ns of input delay for hold.
+
+``out_data`` changes on both edges of ``bunch_clk`` and ``out_clk`` is the bunch clock forwarded. The receiver needs 5 ns setup and 2 ns hold at each edge of ``out_clk``. The data must therefore change at the pins between 2.05 and 6.75 ns after an ``out_clk`` edge, uncertainty included. With the output pads' delays into 10 pF and 5% on-chip variation, the data's lag behind the clock inside the chip must be at least 2.76 ns at the fast corner and at most 5.82 ns at the slow one, a ratio of 2.11. Delay cells and flip-flops slow down 2.15 times from fast to slow, buffers 1.89 times and wires far less, so a lag made of delay cells alone misses the window. ``out_clk`` therefore leaves ``out_link`` from the same clock leaf as the data, through a flip-flop, multiplexer and pad identical to a data bit, and the lag is one designed delay of buffers and wire on the data multiplexers' select. The output pads' board load lies above their Liberty capacitance limit and is listed as a macro pin limit.
+
+Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
+
+Power
+-----
+
+Power is measured at the slow corner on the routed netlist with extracted parasitics and the activity of three testbench runs. Idle is the lanes sending idle words with no triggers: its standard-cell power must be at most 15% of full load, with no memory enabled. Partial load is lane 0 streaming at the full-load occupancy, lanes 1 to 3 disabled through the ring and triggers at 250 kHz: its core power including the memories must be at most 40% of full load. Static IR drop must be at most 2% per rail at 1.25 times the heavier of full load and memory self-test, fed from the twelve core supply pads only, which is 1.6% at the workload's own power.
+
+Floorplan
+---------
+
+The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
+
+The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - lane streets 0 to 3
+     - x 0 to 840, street ``i`` at y ``20 + 385 i``, 190 um tall
+     - ``lane_rx``, ``lane_fifo``, ``lane_decoder`` and ``frag_queue`` of lane ``i``
+   * - queue banks
+     - directly above street ``i``, R0, pins facing down into it
+     - ``u_queue<i>_bank0`` at x 0, ``u_queue<i>_bank1`` at x 420
+   * - center column
+     - x 840 to 960, full height
+     - aligner-bound buses, clock trunks
+   * - merger
+     - x 960 to 1,745, y 20 to 450
+     - bank 0 MX (pins up), 190 um of merger logic, bank 1 R0 (pins down)
+   * - aligner, encoder, output link
+     - y 460 to 800
+     - aligner west, encoder east, ``out_link`` next to the east pads
+   * - frame buffer
+     - x 1,050 to 1,735, y 810 to 1,030, R0
+     - pins facing the encoder and ``out_link``
+   * - north band
+     - y 1,560 to 1,750, x 0 to 1,500
+     - ring, configuration, counters, self-test sequencer
+   * - monitor keep-out
+     - x 1,500 to 1,750, y 1,500 to 1,750
+     - no cells, and no shapes on Metal1 to Metal5 or their vias
+
+The macros block Metal1 to Metal4 and Metal5 runs horizontally, so signals cross a macro only east to west on Metal5, and every north-south path goes round a macro through the center column or a street's end. No macro is rotated by 90 degrees. The center column carries about 265 wires through y 300 to 450, about half its tracks.
+
+Signals route on Metal1 to Metal5. The grid is a TopMetal1 (vertical) and TopMetal2 (horizontal) mesh with a core ring joined to the twelve core supply pads. Standard-cell rails reach TopMetal1 by via stacks. Each memory's Metal4 supply pins are joined by short Metal5 stripes in two bands, one at the pin edge and one over the array supply, and the rest of the macro's Metal5 stays free for signals. The die carries a seal ring and fill.
+
+Test
+----
+
+Full scan with twelve chains, each within one clock domain (nine on ``core_clk``, two on ``bunch_clk``, one on ``ring_clk``), so no lockup latches are needed. The chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` and drive ``out_data`` through the test multiplexers of the output stage. Clock gates take ``scan_en`` on their test enable. The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
+
 Internal interfaces
 -------------------
 

@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Triggers at 1 MHz with 16 us latency need 17 to 18 entries of a 16-entry store. A dropped trigger left its fragments in slots that were never freed, the lane stalled after 16 losses, and 256 triggers later a stale slot matched a new ID.
+     - high
+     - A slot is taken on arrival and held until streamed. A trigger without a free slot gets an empty frame flagged ``no_slot``. Late and mismatched fragments are dropped, counted and flagged. The timeout runs from each trigger's arrival. The tolerated latency is stated (Interface, Slots, trigger latency and the timeout).
+     - fragment protocol model; bench error run (latency limit, trigger burst)
+   * - R2
+     - The banks swapped on a complete fill with no back-pressure. A dense trigger drains slower than the next one fills, so leftover maps were merged into a later trigger with a valid CRC.
+     - high
+     - The swap waits for a complete fill, an empty pipeline and a clear drain bank, and the aligner stalls until then. The drain feeds the encoder under valid and ready.
+     - merge pipeline model; bench error run (dense trigger then empty trigger)
+   * - R3
+     - Disabling a lane at full load stopped ``lane_rx`` in mid-fragment and left 16 slots that were never freed.
+     - high
+     - Each trigger carries the lane mask in force when it was taken. A disable takes effect at once with an abort marker, and outstanding triggers stop waiting for the lane.
+     - bench lane run
+   * - R4
+     - A core soft reset moved the frame buffer's write pointer under the reader, replayed lane FIFO words, kept ports accepting data for logic in reset, and cleared the trigger ID counter.
+     - high
+     - Two-clock FIFOs reset on both sides through a handshake. Ports drop data in reset and resume at the next header or trigger. The frame buffer publishes complete frames only. ID counters are cleared by ``rst_n`` alone. Configuration is reloaded after a reset.
+     - bench reset run
+   * - R5
+     - BIST started on a busy chip changed ``A_BIST_EN`` next to a functional write, and on an idle chip the closed clock gates failed it. Port B had no path.
+     - medium
+     - BIST starts only with the data path in soft reset and is refused otherwise. Enables stay low one cycle around each BIST enable change. BIST opens every macro gate. The frame buffer's read port is checked from the bunch side.
+     - bench BIST run; gate-level BIST on the final netlist
+   * - R6
+     - Under scan, a 1 shifting through soft-reset or synchronizer flops asserts an asynchronous reset and clears other chains.
+     - medium
+     - In test mode every asynchronous reset comes from ``rst_n`` alone (``reset_sync``, ``reset_ctrl``).
+     - scan shift simulation of the netlist
+   * - R7
+     - Lane FIFO pointer synchronizers behind the unit's gate never pass the next fragment's pointer after an idle period.
+     - medium
+     - Synchronizers, pointer compares and gate enables run on the ungated root clock.
+     - bench idle run, then traffic on every lane
+   * - R8
+     - Partial load with full-load fragment sizes left lane 0 idle 75% of the time; read literally, a fragment overflowed its slot.
+     - medium
+     - Partial load keeps the lane's full-load occupancy with triggers at 250 kHz. A region of up to four hits takes one word of the slot.
+     - bench partial run without truncation
+   * - R9
+     - A ring root gate enabled by ``ring_sel`` removes the edge that ends the access, so updates never happen.
+     - medium
+     - An ungated controller samples ``ring_sel`` and issues update and capture. Only the shift register is gated.
+     - bench ring run
+   * - R10
+     - The DDR data must lag ``out_clk`` by 2.76 ns at fast and at most 5.82 ns at slow (ratio 2.11). Delay cells (ratio 2.15) miss setup, and a clock tapped ahead of the tree cuts the allowed ratio further.
+     - high
+     - ``out_clk`` leaves from the same clock leaf as the data through an identical flip-flop, multiplexer and pad. The lag is one designed delay on the data multiplexers' select. The thirteen pads are contiguous.
+     - lag window script at both corners; sign-off port budgets
+   * - R11
+     - Lane streets of 130 um held 79% of their area before collars and hold cells, while the north band was 12% full.
+     - high
+     - Streets, the merger band and the north band are 190 um tall. The outline is derived with collars and hold cells included.
+     - placement density map and global route
+   * - R12
+     - Input hold at the pins is tightest at the slow corner. Lane capture registers clocked 3.5 ns after the pin miss hold by 1.35 ns, and ring inputs by 1.46 ns.
+     - medium
+     - Bunch insertion at the lane registers is kept to about 2.2 ns at slow, or the input path gets delay. Ring inputs get about 2 ns of delay. Input hold is timed at both corners.
+     - sign-off hold slack at both corners
+   * - R13
+     - The aligner-to-merger and merger-to-encoder buses had to pass an 80 um column that also carried lane 0's bus, three clock trunks and test wiring.
+     - medium
+     - Queue bank 1 moves to x 420 and the merger to x 960, which widens the column to 120 um. A global-route trial comes before the outline is fixed.
+     - global-route congestion map at the first placement
+   * - R14
+     - ``out_clk`` at its port is about 5.3 ns from the pad, so an insertion limit over every clock always fails.
+     - medium
+     - The 3.5 ns limit applies to register and macro clock pins of ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window.
+     - clock insertion script
+   * - R15
+     - In shift mode at 50 ns, ``ring_out`` cannot meet a 45 ns output delay.
+     - low
+     - None needed. The ring budgets apply in ``func``, ``capture`` and ``mbist``, and the ring pins are not used in ``shift``.
+     - sign-off port budgets by mode
+   * - S1
+     - A trigger times out while its fragment is half received. The slot is freed and reused, and the decoder keeps writing the old fragment into the new trigger's slot.
+     - high
+     - At the timeout the lane is closed. The rest of the fragment is dropped and counted late, and the slot is reused only after the decoder has acknowledged the closure.
+     - fragment protocol model; bench error run (timeout during reception)
+   * - S2
+     - March C- on port A leaves every word equal, so a stuck address or data bit of the frame buffer's read port passes BIST.
+     - high
+     - After the march an address-dependent pattern and its complement are written through port A and read through port B on ``bunch_clk``.
+     - bench BIST run; a collar fault run in the unit bench
+   * - S3
+     - A reset of one domain leaves the other domain's unit in mid-packet. The output link joins two frames, or a decoder parses a header as hit data.
+     - high
+     - The FIFO reset also aborts the running side. The output link fills the cut frame with ``0xFFFFFFFF``, which never carries a valid CRC word, and the decoder abandons its fragment with the ``aborted`` flag.
+     - bench reset run
+   * - S4
+     - A front-end that stops in mid-fragment can never be disabled, because the enable changes only at fragment boundaries.
+     - high
+     - A disable takes effect at once, with an abort marker through the lane FIFO. Enabling still waits for alignment and the next header.
+     - bench lane run (dead lane, then disable)
+   * - S5
+     - Triggers without a slot have no ordered storage, so a burst overflows the trigger FIFO and frames are lost.
+     - high
+     - The aligner keeps an order queue of ``2 * SLOTS`` triggers with or without a slot. A trigger that finds it full is counted in ``TRIGGER_LOST`` and flagged in the next frame.
+     - fragment protocol model; bench error run (trigger burst, order queue full)
