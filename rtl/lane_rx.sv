@@ -20,8 +20,146 @@ module lane_rx (
   output logic ev_lane_error
 );
 
-  assign fifo_wr_en = 1'b0;
-  assign fifo_wr_data = '0;
-  assign ev_lane_error = 1'b0;
+  typedef enum logic [2:0] {
+    OFF,
+    SEARCH,
+    BETWEEN,
+    RECEIVE,
+    DISCARD
+  } state_t;
+
+  state_t state;
+  logic [31:0] shift;
+  logic [2:0] phase;
+  logic [1:0] idle_count;
+  logic [7:0] words_left;
+  logic abort_pending;
+
+  logic locked;
+  logic word_ready;
+  logic is_idle;
+  logic is_header;
+  logic write_word;
+  logic write_abort;
+  logic gate_en;
+  logic gclk;
+
+  // root clock gate: the receiver runs while enabled to keep its alignment
+  assign gate_en = cfg_lane_enable | (state != OFF) | abort_pending | ev_lane_error;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .en(gate_en),
+    .test_en(scan_en),
+    .gclk(gclk)
+  );
+
+  // word decode
+  assign locked = (state == BETWEEN) | (state == RECEIVE) | (state == DISCARD);
+  assign word_ready = locked & (phase == 3'd7);
+  assign is_idle = shift == pda_pkg::LANE_IDLE;
+  assign is_header = shift[31:24] == pda_pkg::HEADER_MARK;
+
+  // fifo writes
+  always_comb begin
+    write_word = 1'b0;
+    if (cfg_lane_enable && fifo_rst_n && !fifo_full && !abort_pending && word_ready) begin
+      if (state == BETWEEN) begin
+        write_word = is_header;
+      end else if (state == RECEIVE) begin
+        write_word = 1'b1;
+      end
+    end
+  end
+
+  assign write_abort = abort_pending & fifo_rst_n & ~fifo_full;
+  assign fifo_wr_en = write_word | write_abort;
+  assign fifo_wr_data = write_abort ? pda_pkg::FIFO_ABORT : {state == BETWEEN, shift};
+
+  // symbol capture
+  always_ff @(posedge gclk) begin
+    shift <= {shift[27:0], lane_data};
+  end
+
+  // alignment and fragment tracking
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= OFF;
+      phase <= '0;
+      idle_count <= '0;
+      words_left <= '0;
+      abort_pending <= 1'b0;
+      ev_lane_error <= 1'b0;
+    end else begin
+      ev_lane_error <= 1'b0;
+      phase <= phase + 3'd1;
+
+      if (!fifo_rst_n || write_abort) begin
+        abort_pending <= 1'b0;
+      end
+
+      if (!cfg_lane_enable) begin
+        state <= OFF;
+        if (state == RECEIVE && fifo_rst_n) begin
+          abort_pending <= 1'b1;
+        end
+      end else begin
+        case (state)
+          OFF: begin
+            state <= SEARCH;
+            idle_count <= '0;
+          end
+
+          // four idle words in a row at one boundary
+          SEARCH: begin
+            if (is_idle) begin
+              phase <= '0;
+              if (phase == 3'd7 && idle_count != 2'd0) begin
+                idle_count <= idle_count + 2'd1;
+                if (idle_count == 2'd3) begin
+                  state <= BETWEEN;
+                end
+              end else begin
+                idle_count <= 2'd1;
+              end
+            end else if (phase == 3'd7) begin
+              idle_count <= '0;
+            end
+          end
+
+          BETWEEN: begin
+            if (word_ready) begin
+              if (is_header) begin
+                words_left <= shift[7:0];
+                if (shift[7:0] != 8'd0) begin
+                  state <= write_word ? RECEIVE : DISCARD;
+                end
+              end else if (!is_idle) begin
+                state <= SEARCH;
+                idle_count <= '0;
+                ev_lane_error <= 1'b1;
+              end
+            end
+          end
+
+          // inside a fragment, written or dropped
+          default: begin
+            if (state == RECEIVE && (!fifo_rst_n || (word_ready && !write_word))) begin
+              state <= DISCARD;
+              if (fifo_rst_n) begin
+                abort_pending <= 1'b1;
+              end
+            end
+            if (word_ready) begin
+              words_left <= words_left - 8'd1;
+              if (words_left == 8'd1) begin
+                state <= BETWEEN;
+              end
+            end
+          end
+        endcase
+      end
+    end
+  end
 
 endmodule

@@ -19,8 +19,53 @@ module trigger_unit (
   input  logic scan_en
 );
 
-  assign ev_trigger_lost_bunch = 1'b0;
-  assign trig_valid = 1'b0;
-  assign trig_data = '0;
+  logic trigger_sampled;
+  logic [3:0] mask_sampled;
+  logic [7:0] trigger_id;
+  logic [11:0] bunch_id;
+  logic fifo_full;
+  logic fifo_empty;
+  logic push;
+
+  // the pushed record is one cycle behind the pin, so the bunch counter
+  // starts at all ones to give the sampling cycle's value
+  always_ff @(posedge bunch_clk or negedge id_rst_n) begin
+    if (!id_rst_n) begin
+      trigger_sampled <= 1'b0;
+      mask_sampled <= '0;
+      trigger_id <= '0;
+      bunch_id <= '1;
+      ev_trigger_lost_bunch <= 1'b0;
+    end else begin
+      trigger_sampled <= trigger;
+      mask_sampled <= cfg_lane_enable;
+      bunch_id <= bunch_id + 12'd1;
+      if (trigger_sampled) begin
+        trigger_id <= trigger_id + 8'd1;
+      end
+      ev_trigger_lost_bunch <= trigger_sampled & ~push;
+    end
+  end
+
+  // triggers taken while either side is in reset or the fifo is full are lost
+  assign push = trigger_sampled & bunch_rst_n & fifo_rst_bunch_n & ~fifo_full;
+
+  lane_fifo #(
+    .WIDTH(24)
+  ) u_trigger_fifo (
+    .wr_clk(bunch_clk),
+    .wr_rst_n(fifo_rst_bunch_n),
+    .wr_en(push),
+    .wr_data({mask_sampled, bunch_id, trigger_id}),
+    .wr_full(fifo_full),
+    .rd_clk(core_clk),
+    .rd_rst_n(fifo_rst_core_n),
+    .rd_en(trig_ready),
+    .rd_data(trig_data),
+    .rd_empty(fifo_empty),
+    .scan_en(scan_en)
+  );
+
+  assign trig_valid = ~fifo_empty;
 
 endmodule
