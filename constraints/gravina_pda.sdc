@@ -1,0 +1,163 @@
+# mode: func, shift, capture or mbist
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::MODE]} {
+  set mode $::MODE
+} else {
+  set mode func
+}
+if {$mode ni {func shift capture mbist}} {
+  error "gravina_pda.sdc: unknown mode $mode"
+}
+set test [expr {$mode in {shift capture}}]
+
+# pad clocks
+# The three pad clocks are asynchronous to each other. Their crossings are bounded
+# below, so no clock groups are declared. In shift the tester runs every pad clock
+# at 20 MHz with the same edges.
+if {$mode eq "shift"} {
+  set pad_clocks {core_clk 50.0 1.5 bunch_clk 50.0 1.5 ring_clk 50.0 1.5}
+} else {
+  set pad_clocks {core_clk 8.695 0.261 bunch_clk 25.0 0.75 ring_clk 100.0 3.0}
+}
+foreach {clock period setup_uncertainty} $pad_clocks {
+  create_clock -name $clock -period $period [get_ports $clock]
+  set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock]
+  set_clock_uncertainty -hold 0.05 [get_clocks $clock]
+}
+
+# forwarded clock
+# out_clk is the bunch clock through a multiplexer and pad built like a data bit,
+# so it is a generated clock on its own port and the output data counts from that
+# pin. -combinational keeps its latency on the select path and off the registers
+# that feed the multiplexer. In test mode the pin is held low and carries no clock.
+if {!$test} {
+  create_generated_clock -name out_clk -source [get_ports bunch_clk] -divide_by 1 -combinational [get_ports out_clk]
+  set_clock_uncertainty -setup 0.75 [get_clocks out_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test pins
+# test_mode is high in shift and capture and low otherwise. It is held in every
+# mode, so it starts no timed path and needs no bound.
+set_case_analysis $test [get_ports test_mode]
+
+# scan_en is low outside shift. In shift it stays free and is timed as a tester
+# input below, so that shift and capture paths are both checked.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# board
+set_load 10.0 [get_ports {out_data* out_clk}]
+set_load 5.0 [get_ports {ring_out status}]
+set_input_transition 0.5 [get_ports {core_clk bunch_clk ring_clk}]
+set_input_transition 1.0 [get_ports {lane* trigger ring_in ring_sel rst_n chip_id* test_mode scan_en}]
+
+# Port budgets are pin timing: they count from the clock's edge at its pad, as the
+# board sees it. The mean register arrival is not the reference here, so the
+# clock tree's insertion stays inside every budget.
+
+# lanes and trigger
+if {$mode ne "shift"} {
+  set_input_delay -clock bunch_clk -max 13.0 [get_ports {lane* trigger}]
+  set_input_delay -clock bunch_clk -min 2.0 [get_ports {lane* trigger}]
+}
+
+# Outside shift scan_en is low, and lane0 to lane2 reach the core and ring chains
+# only through the scan inputs of their first registers, which then carry nothing.
+if {$mode ne "shift"} {
+  set_false_path -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to [get_clocks {core_clk ring_clk}]
+}
+
+# output link
+# The receiver captures out_data on both edges of out_clk with 5 ns setup and 2 ns
+# hold. The data changes with the delayed select of its multiplexer, so against the
+# same edge this is the hold check and against the next edge the setup check.
+if {!$test} {
+  set_output_delay -clock out_clk -max 5.0 [get_ports out_data*]
+  set_output_delay -clock out_clk -min -2.0 [get_ports out_data*]
+  set_output_delay -clock out_clk -clock_fall -max 5.0 -add_delay [get_ports out_data*]
+  set_output_delay -clock out_clk -clock_fall -min -2.0 -add_delay [get_ports out_data*]
+}
+
+# register ring
+if {$mode ne "shift"} {
+  set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_in ring_sel}]
+  set_input_delay -clock ring_clk -min 0.0 [get_ports {ring_in ring_sel}]
+  set_output_delay -clock ring_clk -max 45.0 [get_ports ring_out]
+  set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
+}
+
+# tester
+# In shift the tester drives every input 5 to 20 ns after the rising clock edge
+# and strobes every output 20 ns before the next one. The ring pins are not used
+# in shift, and carry the tester budget so that none of them is left untimed.
+if {$mode eq "shift"} {
+  set_input_delay -clock bunch_clk -max 20.0 [get_ports {lane* trigger}]
+  set_input_delay -clock bunch_clk -min 5.0 [get_ports {lane* trigger}]
+  set_input_delay -clock core_clk -max 20.0 [get_ports scan_en]
+  set_input_delay -clock core_clk -min 5.0 [get_ports scan_en]
+  set_input_delay -clock ring_clk -max 20.0 [get_ports {ring_in ring_sel}]
+  set_input_delay -clock ring_clk -min 5.0 [get_ports {ring_in ring_sel}]
+  set_output_delay -clock bunch_clk -max 20.0 [get_ports {out_data* ring_out}]
+  set_output_delay -clock bunch_clk -min 0.0 [get_ports {out_data* ring_out}]
+}
+
+# In capture the scan outputs are strobed only in the next shift cycle, 30 ns
+# after the capture edge at the earliest, and never in the capture cycle itself.
+if {$mode eq "capture"} {
+  set_max_delay 30.0 -to [get_ports out_data*]
+  set_false_path -hold -to [get_ports out_data*]
+}
+
+# static and asynchronous pins
+# rst_n is asserted asynchronously and released through a reset synchronizer in
+# each domain, and in test mode it drives every reset directly. One core period
+# bounds its tree.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# chip_id is strapped on the board and never changes while the clocks run.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports chip_id*]
+set_false_path -hold -from [get_ports chip_id*]
+
+# status is read asynchronously by the module controller. One bunch period bounds
+# its path to the pad.
+set_max_delay 25.0 -ignore_clock_latency -to [get_ports status]
+set_false_path -hold -to [get_ports status]
+
+# crossings
+# Every crossing passes a sync_2ff first stage, or is a word held stable while its
+# qualifier passes one: Gray pointers and FIFO words, toggles, shadow loads and
+# captured counters. The bound is one period of the faster clock, so the bits of a
+# pointer or word arrive within one cycle of the clock that samples them.
+set core_registers [all_registers -clock core_clk]
+set bunch_registers [all_registers -clock bunch_clk]
+set ring_registers [all_registers -clock ring_clk]
+
+# core and bunch
+set_max_delay 8.695 -ignore_clock_latency -from $bunch_registers -to $core_registers
+set_false_path -hold -from $bunch_registers -to $core_registers
+set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to $bunch_registers
+set_false_path -hold -from $core_registers -to $bunch_registers
+
+# core and ring
+set_max_delay 8.695 -ignore_clock_latency -from $ring_registers -to $core_registers
+set_false_path -hold -from $ring_registers -to $core_registers
+set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to $ring_registers
+set_false_path -hold -from $core_registers -to $ring_registers
+
+# bunch and ring
+set_max_delay 25.0 -ignore_clock_latency -from $ring_registers -to $bunch_registers
+set_false_path -hold -from $ring_registers -to $bunch_registers
+set_max_delay 25.0 -ignore_clock_latency -from $bunch_registers -to $ring_registers
+set_false_path -hold -from $bunch_registers -to $ring_registers
