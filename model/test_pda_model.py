@@ -1,0 +1,125 @@
+import random
+
+import pytest
+
+import pda_model as pda
+
+
+def bits_text(bits):
+    return " ".join("%d%d" % (bits[i], bits[i + 1]) for i in range(0, len(bits), 2))
+
+
+def test_tree_code_of_interface_example():
+    assert bits_text(pda.tree_encode(1 << 37)) == "01 10 10 01 10 01"
+
+
+def test_tree_code_sizes():
+    assert len(pda.tree_encode(1 << 5)) == 12
+    assert len(pda.tree_encode((1 << 64) - 1)) == 126
+
+
+def test_tree_code_round_trip():
+    generator = random.Random(7)
+    for _ in range(500):
+        hitmap = 0
+        while hitmap == 0:
+            hitmap = generator.getrandbits(64) & generator.getrandbits(64) & generator.getrandbits(64)
+        writer = pda.BitWriter()
+        writer.extend(pda.tree_encode(hitmap))
+        assert pda.tree_decode(pda.BitReader(writer.words())) == hitmap
+
+
+def test_tree_node_code_00_has_no_hits():
+    # root 11, half 0 given as 00, half 1 leads to pixel 32
+    bits = [1, 1, 0, 0] + pda.tree_encode(1 << 32)[2:]
+    writer = pda.BitWriter()
+    writer.extend(bits)
+    assert pda.tree_decode(pda.BitReader(writer.words())) == 1 << 32
+
+
+def test_crc_check_value():
+    bits = []
+    for byte in b"123456789":
+        bits.extend((byte >> position) & 1 for position in range(7, -1, -1))
+    assert pda.crc16_bits(bits) == 0x29B1
+
+
+def test_crc_of_frame_without_body():
+    frame = pda.build_frame(5, 0x12, 0x345, 0, {})
+    assert len(frame.words) == 3
+    assert frame.words[1] >> 23 == 3
+    assert frame.words[2] == pda.crc16_words(frame.words[:2])
+
+
+def test_frame_round_trip():
+    generator = random.Random(11)
+    for _ in range(200):
+        regions = {}
+        for _ in range(generator.randrange(0, 40)):
+            regions[generator.randrange(256)] = 1 << generator.randrange(64) | generator.getrandbits(64) & generator.getrandbits(64)
+        frame = pda.build_frame(generator.randrange(8), generator.randrange(256), generator.randrange(4096),
+                                generator.randrange(1 << 8), regions)
+        symbols = pda.frame_symbols(frame.words)
+        assert len(symbols) == pda.symbol_count(len(frame.words))
+        assert symbols[0] >> 16 == pda.FRAME_MARK
+        received = pda.link_frames([pda.IDLE_SYMBOL] * 3 + symbols + [pda.IDLE_SYMBOL])
+        assert received == [frame.words]
+        parsed = pda.parse_frame(received[0])
+        assert parsed.regions == regions
+        assert parsed.trigger_id == frame.trigger_id and parsed.bunch_id == frame.bunch_id
+
+
+def test_frame_body_limit():
+    regions = {address: 0x8040201008040201 for address in range(256)}
+    frame = pda.build_frame(0, 1, 2, 0, regions)
+    assert frame.truncated
+    assert 250 <= len(frame.words) <= 256
+    assert frame.words[1] & pda.FLAG_FRAME_TRUNCATED
+    assert pda.parse_frame(frame.words).region_count == frame.region_count < 256
+
+
+def test_fragment_round_trip_and_threshold():
+    records = [pda.Record(3, {37: 9}), pda.Record(3, {1: 2, 2: 12}), pda.Record(63, {p: 5 for p in range(10)})]
+    fragment = pda.Fragment(0x44, records)
+    words = fragment.words()
+    assert pda.header_fields(words[0]) == (0x44, 3, len(words) - 1)
+    stored = pda.store_fragment(words[0], words[1:], 0)
+    assert stored.regions == [(3, 1 << 37), (3, 0b110), (63, (1 << 10) - 1)]
+    assert stored.slot_words == 5 and not stored.truncated
+    stored = pda.store_fragment(words[0], words[1:], 6)
+    assert stored.regions == [(3, 1 << 37), (3, 1 << 2)]
+    assert stored.slot_words == 2
+
+
+def test_slot_overflow():
+    records = [pda.Record(i % 64, {i % 64: 1}) for i in range(62)] + [pda.Record(5, {p: 1 for p in range(5)}),
+                                                                      pda.Record(6, {0: 1})]
+    words = pda.Fragment(1, records).words()
+    stored = pda.store_fragment(words[0], words[1:], 0)
+    assert stored.truncated and len(stored.regions) == 62 and stored.slot_words == 62
+    records = [pda.Record(i % 64, {i % 64: 1}) for i in range(64)]
+    words = pda.Fragment(1, records).words()
+    stored = pda.store_fragment(words[0], words[1:], 0)
+    assert not stored.truncated and stored.slot_words == 64
+
+
+def test_records_past_data_words():
+    records = [pda.Record(1, {p: 3 for p in range(20)}) for _ in range(3)]
+    first = len(records[0].bits())
+    fragment = pda.Fragment(2, records, word_count=-(-first // 32) + 1)
+    words = fragment.words()
+    assert len(words) == fragment.word_count + 1 and 2 * first > 32 * fragment.word_count
+    stored = pda.store_fragment(words[0], words[1:], 0)
+    assert stored.truncated
+    assert len(stored.regions) == 1
+
+
+def test_symbols_of_idle_and_frame_start():
+    assert pda.IDLE_SYMBOL >> 16 != pda.FRAME_MARK
+    for shift in range(1, 8):
+        rotated = ((pda.IDLE_WORD << (4 * shift)) | (pda.IDLE_WORD >> (32 - 4 * shift))) & 0xFFFFFFFF
+        assert rotated != pda.IDLE_WORD
+
+
+if __name__ == "__main__":
+    raise SystemExit(pytest.main([__file__, "-q"]))
