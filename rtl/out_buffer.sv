@@ -38,17 +38,192 @@ module out_buffer (
   input  logic [31:0] rd_data
 );
 
-  assign frame_space = 1'b0;
+  // core side clock gate
+  logic write_gate_en;
+  logic write_gclk;
+  logic done_q;
+  logic [8:0] done_words;
 
-  assign wr_en = 1'b0;
-  assign wr_addr = '0;
-  assign wr_data = '0;
+  assign write_gate_en = frame_start | frame_write | frame_done | wr_en | done_q;
 
-  assign link_ready = 1'b0;
+  clock_gate u_write_gate (
+    .clk(core_clk),
+    .en(write_gate_en),
+    .test_en(scan_en),
+    .gclk(write_gclk)
+  );
+
+  // write port, one register stage
+  always_ff @(posedge write_gclk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wr_en <= 1'b0;
+      done_q <= 1'b0;
+    end else begin
+      wr_en <= frame_write;
+      done_q <= frame_done;
+    end
+  end
+
+  logic [9:0] write_ptr;
+  logic [9:0] write_ptr_next;
+  logic [9:0] write_gray;
+  logic discard;
+
+  always_ff @(posedge write_gclk) begin
+    if (frame_write) begin
+      wr_addr <= write_ptr[8:0] + {1'b0, frame_offset};
+      wr_data <= frame_data;
+    end
+    if (frame_done) begin
+      done_words <= frame_words;
+    end
+  end
+
+  // publish a frame once its last word is written; a frame cut by a buffer reset is dropped
+  assign write_ptr_next = write_ptr + {1'b0, done_words};
+
+  always_ff @(posedge write_gclk or negedge fifo_rst_core_n) begin
+    if (!fifo_rst_core_n) begin
+      write_ptr <= '0;
+      write_gray <= '0;
+      discard <= 1'b1;
+    end else begin
+      if (frame_start) begin
+        discard <= 1'b0;
+      end
+      if (done_q && !discard) begin
+        write_ptr <= write_ptr_next;
+        write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+      end
+    end
+  end
+
+  // free space from the synchronized read pointer
+  logic [9:0] read_gray;
+  logic [9:0] read_gray_core;
+  logic [9:0] read_ptr_core;
+  logic [9:0] used;
+  logic space_q;
+  logic space_stale;
+
+  sync_2ff #(
+    .WIDTH(10)
+  ) u_read_sync (
+    .clk(core_clk),
+    .rst_n(fifo_rst_core_n),
+    .d(read_gray),
+    .q(read_gray_core)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      read_ptr_core[i] = ^(read_gray_core >> i);
+    end
+  end
+
+  assign used = write_ptr - read_ptr_core;
+
+  always_ff @(posedge core_clk or negedge fifo_rst_core_n) begin
+    if (!fifo_rst_core_n) begin
+      space_q <= 1'b0;
+      space_stale <= 1'b0;
+    end else begin
+      space_q <= used <= 10'd256;
+      space_stale <= frame_done | done_q;
+    end
+  end
+
+  // low from frame_done until space_q has seen the new write pointer
+  assign frame_space = space_q & ~space_stale & ~frame_done & ~done_q;
+
+  // bunch side clock gate
+  logic read_gate_en;
+  logic read_gclk;
+
+  assign read_gate_en = link_start | link_read | link_done;
+
+  clock_gate u_read_gate (
+    .clk(bunch_clk),
+    .en(read_gate_en),
+    .test_en(scan_en),
+    .gclk(read_gclk)
+  );
+
+  // published write pointer
+  logic [9:0] write_gray_bunch;
+  logic [9:0] write_ptr_bunch;
+
+  sync_2ff #(
+    .WIDTH(10)
+  ) u_write_sync (
+    .clk(bunch_clk),
+    .rst_n(fifo_rst_bunch_n),
+    .d(write_gray),
+    .q(write_gray_bunch)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 10; i++) begin
+      write_ptr_bunch[i] = ^(write_gray_bunch >> i);
+    end
+  end
+
+  // read pointer and frame in progress
+  logic [9:0] read_ptr;
+  logic [9:0] read_count;
+  logic taken;
+
+  always_ff @(posedge read_gclk or negedge fifo_rst_bunch_n) begin
+    if (!fifo_rst_bunch_n) begin
+      read_ptr <= '0;
+      read_gray <= '0;
+      taken <= 1'b0;
+    end else begin
+      if (link_start) begin
+        taken <= 1'b1;
+      end
+      if (link_done && taken) begin
+        read_ptr <= read_count;
+        read_gray <= read_count ^ (read_count >> 1);
+        taken <= 1'b0;
+      end
+    end
+  end
+
+  // the read address survives a buffer reset, so a frame being cut still reads its own words
+  always_ff @(posedge read_gclk or negedge bunch_rst_n) begin
+    if (!bunch_rst_n) begin
+      read_count <= '0;
+    end else if (link_start) begin
+      read_count <= read_ptr;
+    end else if (link_read) begin
+      read_count <= read_count + 10'd1;
+    end
+  end
+
+  assign link_ready = write_ptr_bunch != read_ptr;
+  assign rd_en = link_read;
+  assign rd_addr = read_count[8:0];
   assign link_data = rd_data;
-  assign link_flush = 1'b0;
 
-  assign rd_en = 1'b0;
-  assign rd_addr = '0;
+  // buffer reset seen by the link
+  sync_2ff #(
+    .WIDTH(1),
+    .RESET_VALUE(1'b1)
+  ) u_flush_sync (
+    .clk(bunch_clk),
+    .rst_n(bunch_rst_n),
+    .d(~fifo_rst_bunch_n),
+    .q(link_flush)
+  );
+
+`ifndef SYNTHESIS
+  // a frame fits into the free space that the encoder waited for
+  always_ff @(posedge write_gclk) begin
+    if (done_q && !discard) begin
+      assert ((write_ptr_next - read_ptr_core) <= 10'd512);
+    end
+  end
+`endif
 
 endmodule
