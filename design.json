@@ -12,10 +12,20 @@
     "rtl/trigger_unit.sv",
     "rtl/aligner.sv",
     "rtl/merger.sv",
+    "rtl/frame_crc16.sv",
+    "rtl/frame_tree_node.sv",
+    "rtl/frame_tree.sv",
     "rtl/frame_encoder.sv",
     "rtl/out_buffer.sv",
+    "rtl/ddr_select_delay.sv",
+    "rtl/ddr_out_bit.sv",
     "rtl/out_link.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/ring_shadow.sv",
+    "rtl/status_counters.sv",
     "rtl/ring_ctrl.sv",
+    "rtl/bist_collar.sv",
+    "rtl/bist_read_check.sv",
     "rtl/mbist.sv",
     "rtl/queue_bank.sv",
     "rtl/merge_bank.sv",
