@@ -1,3 +1,5 @@
+// SLOTS only bounds the slot numbers in the simulation checks
+/* verilator lint_off UNUSEDPARAM */
 module lane_decoder #(
   parameter int SLOTS = 16
 ) (
@@ -43,18 +45,435 @@ module lane_decoder #(
   output logic ev_truncated,
   output logic ev_aborted
 );
+  /* verilator lint_on UNUSEDPARAM */
 
-  assign fifo_rd_en = 1'b0;
-  assign hdr_req = 1'b0;
-  assign hdr_id = '0;
-  assign wr_valid = 1'b0;
-  assign wr_end = 1'b0;
-  assign wr_ok = 1'b0;
-  assign wr_trunc = 1'b0;
-  assign wr_slot = '0;
-  assign wr_word = '0;
-  assign wr_data = '0;
-  assign ev_truncated = 1'b0;
-  assign ev_aborted = 1'b0;
+  typedef enum logic [3:0] {
+    IDLE,
+    LOOKUP,
+    REGION,
+    TREE,
+    TOT_HIGH,
+    TOT_LOW,
+    STORE,
+    FINISH,
+    ABANDON
+  } state_t;
+
+  state_t state;
+
+  // fragment
+  logic [7:0] records_left;
+  logic [7:0] words_left;
+  logic [3:0] threshold;
+  logic [3:0] slot;
+  logic [6:0] used;
+  logic truncated;
+  logic abandon_pending;
+
+  // bit stream, two bits at a time
+  logic [31:0] bits;
+  logic [4:0] pairs_left;
+
+  // record
+  logic [5:0] region;
+  logic [1:0] step;
+  logic [2:0] level;
+  logic [5:0] prefix;
+  logic [5:0] pending;
+  logic [63:0] hit_map;
+  logic has_hits;
+  logic [6:0] position;
+  logic [5:0] hit_index;
+  logic [1:0] tot_high;
+  logic [2:0] kept_count;
+  logic [5:0] kept [4];
+
+  logic fifo_live;
+  logic gate_en;
+  logic gclk;
+
+  // the fifo reset is asserted asynchronously, so it is sampled through two stages
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_fifo_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(fifo_rst_n),
+    .q(fifo_live)
+  );
+
+  assign gate_en = (state != IDLE) | ~fifo_empty | ev_truncated | ev_aborted;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .en(gate_en),
+    .test_en(scan_en),
+    .gclk(gclk)
+  );
+
+  // pair supply
+  logic need_word;
+  logic pair_ready;
+  logic control_word;
+  logic out_of_words;
+  logic [1:0] pair;
+  logic parsing;
+  logic take_pair;
+
+  assign need_word = pairs_left == 5'd0;
+  assign pair_ready = ~need_word | ((words_left != 8'd0) & ~fifo_empty & ~fifo_data[32]);
+  assign control_word = need_word & (words_left != 8'd0) & ~fifo_empty & fifo_data[32];
+  assign out_of_words = need_word & (words_left == 8'd0);
+  assign pair = need_word ? fifo_data[31:30] : bits[31:30];
+  assign parsing = (state == REGION) | (state == TREE) | (state == TOT_HIGH) | (state == TOT_LOW);
+
+  // abandon conditions
+  logic stop;
+  logic close_hit;
+  logic abandon_now;
+  logic abandon_counted;
+
+  assign stop = ~cfg_lane_enable | ~fifo_live;
+  assign close_hit = close_valid & (close_slot == slot);
+  assign abandon_counted = stop | (parsing & control_word);
+  assign abandon_now = ((parsing | (state == STORE)) & (abandon_counted | close_hit)) | ((state == FINISH) & close_hit);
+  assign take_pair = parsing & ~abandon_now & pair_ready;
+
+  assign fifo_rd_en = ((state == IDLE) & ~fifo_empty) | (take_pair & need_word);
+
+  // tree walk
+  logic node_zero;
+  logic node_one;
+  logic [2:0] back_level;
+  logic back_found;
+  logic [5:0] back_prefix;
+
+  assign node_zero = pair[1];
+  assign node_one = pair[0];
+
+  always_comb begin
+    back_found = 1'b0;
+    back_level = '0;
+    for (int j = 0; j < 6; j++) begin
+      if (pending[j]) begin
+        back_found = 1'b1;
+        back_level = 3'(j);
+      end
+    end
+  end
+
+  always_comb begin
+    back_prefix = '0;
+    for (int b = 0; b < 6; b++) begin
+      if (b > 5 - int'(back_level)) begin
+        back_prefix[b] = prefix[b];
+      end else if (b == 5 - int'(back_level)) begin
+        back_prefix[b] = 1'b1;
+      end
+    end
+  end
+
+  // next hit at or above position, and hits above the current one
+  logic [63:0] from_position;
+  logic [63:0] above_hit;
+  logic [5:0] next_hit;
+  logic more_hits;
+
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      from_position[i] = hit_map[i] & (7'(i) >= position);
+      above_hit[i] = hit_map[i] & (6'(i) > hit_index);
+    end
+  end
+
+  always_comb begin
+    next_hit = '0;
+    for (int i = 63; i >= 0; i--) begin
+      if (from_position[i]) begin
+        next_hit = 6'(i);
+      end
+    end
+  end
+
+  assign more_hits = |above_hit;
+
+  // tot check
+  logic keep_hit;
+  logic [2:0] kept_after;
+
+  assign keep_hit = {tot_high, pair} >= threshold;
+  assign kept_after = (kept_count == 3'd5) ? 3'd5 : kept_count + 3'd1;
+
+  // stored form
+  logic dense;
+  logic [6:0] store_need;
+  logic overflow;
+  logic last_store;
+
+  assign dense = kept_count > 3'd4;
+  assign store_need = dense ? 7'd3 : 7'd1;
+  assign overflow = (step == 2'd0) & ({1'b0, used} + {1'b0, store_need} > 8'd64);
+  assign last_store = dense ? (step == 2'd2) : 1'b1;
+
+  always_comb begin
+    wr_valid = 1'b0;
+    wr_end = 1'b0;
+    wr_ok = 1'b0;
+    wr_trunc = truncated;
+    wr_word = used;
+    wr_data = {2'b00, region, kept[0], kept[1], kept[2], kept[3]};
+    if (dense) begin
+      case (step)
+        2'd0: wr_data = {2'b01, region, 24'd0};
+        2'd1: wr_data = hit_map[63:32];
+        default: wr_data = hit_map[31:0];
+      endcase
+    end
+    case (state)
+      STORE: begin
+        wr_valid = ~abandon_now & ~overflow;
+      end
+      FINISH: begin
+        wr_valid = ~abandon_now;
+        wr_end = 1'b1;
+        wr_ok = 1'b1;
+      end
+      ABANDON: begin
+        wr_valid = 1'b1;
+        wr_end = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  assign wr_slot = slot;
+  assign hdr_req = state == LOOKUP;
+
+  // control
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      ev_truncated <= 1'b0;
+      ev_aborted <= 1'b0;
+      abandon_pending <= 1'b0;
+    end else begin
+      ev_truncated <= 1'b0;
+      ev_aborted <= 1'b0;
+
+      case (state)
+        IDLE: begin
+          if (!fifo_empty && cfg_lane_enable && fifo_data[32] && fifo_data[31:24] == pda_pkg::HEADER_MARK) begin
+            state <= LOOKUP;
+            abandon_pending <= 1'b0;
+          end
+        end
+
+        LOOKUP: begin
+          if (stop) begin
+            abandon_pending <= 1'b1;
+          end
+          if (hdr_ack) begin
+            if (!hdr_accept) begin
+              state <= IDLE;
+            end else if (abandon_pending || stop) begin
+              state <= ABANDON;
+              ev_aborted <= 1'b1;
+            end else if (records_left == 8'd0) begin
+              state <= FINISH;
+            end else begin
+              state <= REGION;
+            end
+          end
+        end
+
+        FINISH: begin
+          if (abandon_now) begin
+            state <= ABANDON;
+          end else if (wr_ready) begin
+            state <= IDLE;
+            ev_truncated <= truncated;
+          end
+        end
+
+        ABANDON: begin
+          if (wr_ready) begin
+            state <= IDLE;
+          end
+        end
+
+        default: begin
+          if (abandon_now) begin
+            state <= ABANDON;
+            ev_aborted <= abandon_counted;
+          end else if (parsing && out_of_words) begin
+            state <= FINISH;
+          end else if (state == STORE) begin
+            if (overflow) begin
+              state <= FINISH;
+            end else if (wr_ready && last_store) begin
+              state <= (records_left == 8'd1) ? FINISH : REGION;
+            end
+          end else if (pair_ready) begin
+            case (state)
+              REGION: begin
+                if (step == 2'd2) begin
+                  state <= TREE;
+                end
+              end
+              TREE: begin
+                if ((level == 3'd5 || !(node_zero || node_one)) && !back_found) begin
+                  if (has_hits || (level == 3'd5 && (node_zero || node_one))) begin
+                    state <= TOT_HIGH;
+                  end else begin
+                    state <= (records_left == 8'd1) ? FINISH : REGION;
+                  end
+                end
+              end
+              TOT_HIGH: begin
+                state <= TOT_LOW;
+              end
+              default: begin
+                if (!more_hits) begin
+                  state <= STORE;
+                  if (!keep_hit && kept_count == 3'd0) begin
+                    state <= (records_left == 8'd1) ? FINISH : REGION;
+                  end
+                end else begin
+                  state <= TOT_HIGH;
+                end
+              end
+            endcase
+          end
+        end
+      endcase
+    end
+  end
+
+  // data path
+  always_ff @(posedge gclk) begin
+    if (state == IDLE && !fifo_empty) begin
+      hdr_id <= fifo_data[23:16];
+      records_left <= fifo_data[15:8];
+      words_left <= fifo_data[7:0];
+      threshold <= cfg_tot_threshold;
+      pairs_left <= '0;
+      used <= '0;
+      truncated <= 1'b0;
+      step <= '0;
+    end
+
+    if (state == LOOKUP && hdr_ack) begin
+      slot <= hdr_slot;
+    end
+
+    // bit stream
+    if (take_pair) begin
+      if (need_word) begin
+        bits <= {fifo_data[29:0], 2'b00};
+        pairs_left <= 5'd15;
+        words_left <= words_left - 8'd1;
+      end else begin
+        bits <= {bits[29:0], 2'b00};
+        pairs_left <= pairs_left - 5'd1;
+      end
+    end
+
+    if (parsing && out_of_words && !abandon_now) begin
+      truncated <= 1'b1;
+    end
+
+    if (state == STORE && !abandon_now) begin
+      if (overflow) begin
+        truncated <= 1'b1;
+      end else if (wr_ready) begin
+        used <= used + 7'd1;
+        step <= last_store ? 2'd0 : step + 2'd1;
+        if (last_store) begin
+          records_left <= records_left - 8'd1;
+        end
+      end
+    end
+
+    if (take_pair) begin
+      case (state)
+        REGION: begin
+          region <= {region[3:0], pair};
+          step <= step + 2'd1;
+          if (step == 2'd2) begin
+            step <= '0;
+            level <= '0;
+            prefix <= '0;
+            pending <= '0;
+            hit_map <= '0;
+            has_hits <= 1'b0;
+          end
+        end
+
+        TREE: begin
+          if (level == 3'd5) begin
+            if (node_zero) begin
+              hit_map[{prefix[5:1], 1'b0}] <= 1'b1;
+            end
+            if (node_one) begin
+              hit_map[{prefix[5:1], 1'b1}] <= 1'b1;
+            end
+            if (node_zero || node_one) begin
+              has_hits <= 1'b1;
+            end
+          end
+          if (level != 3'd5 && (node_zero || node_one)) begin
+            pending[level] <= node_zero & node_one;
+            prefix[3'd5 - level] <= ~node_zero;
+            level <= level + 3'd1;
+          end else if (back_found) begin
+            pending[back_level] <= 1'b0;
+            prefix <= back_prefix;
+            level <= back_level + 3'd1;
+          end else begin
+            position <= '0;
+            kept_count <= '0;
+            if (!has_hits && !(level == 3'd5 && (node_zero || node_one))) begin
+              records_left <= records_left - 8'd1;
+            end
+          end
+        end
+
+        TOT_HIGH: begin
+          tot_high <= pair;
+          hit_index <= next_hit;
+        end
+
+        default: begin
+          if (keep_hit) begin
+            kept_count <= kept_after;
+            for (int i = 0; i < 4; i++) begin
+              if (3'(i) >= kept_count) begin
+                kept[i] <= hit_index;
+              end
+            end
+          end else begin
+            hit_map[hit_index] <= 1'b0;
+          end
+          position <= {1'b0, hit_index} + 7'd1;
+          if (!more_hits && !keep_hit && kept_count == 3'd0) begin
+            records_left <= records_left - 8'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge gclk) begin
+    if (state == STORE && wr_valid) begin
+      assert (used < 7'd64);
+      assert (32'(slot) < SLOTS);
+    end
+    if (state == TOT_HIGH && take_pair) begin
+      assert (from_position != 64'd0);
+    end
+  end
+`endif
 
 endmodule
