@@ -49,10 +49,15 @@ module out_link (
   logic [COUNT_BITS-1:0] queue_count;
   logic queue_push;
   logic queue_pop;
+  logic queue_clear;
+  logic flush_pending;
 
   // gearbox
   logic sending;
   logic aborting;
+  logic [1:0] header_left;
+  logic in_header;
+  logic cut;
   logic [8:0] words_left;
   logic [47:0] gear_bits;
   logic [5:0] gear_fill;
@@ -69,7 +74,7 @@ module out_link (
   assign more_words = length_known ? (fetch_index < fetch_length) : (fetch_index < 9'd3);
   assign issue = (fetch_state == FETCH_READ) & ~link_flush & more_words
                & ((queue_count + flight_count) < COUNT_BITS'(QUEUE_DEPTH));
-  assign queue_push = flight[1] & ~link_flush;
+  assign queue_push = flight[1] & ~link_flush & ~flush_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -91,7 +96,7 @@ module out_link (
 
       case (fetch_state)
         FETCH_IDLE: begin
-          if (link_ready && !link_flush && !pending_valid) begin
+          if (link_ready && !link_flush && !flush_pending && !pending_valid) begin
             link_start <= 1'b1;
             fetch_index <= '0;
             length_known <= 1'b0;
@@ -142,12 +147,25 @@ module out_link (
     end
   end
 
+  // after a buffer reset the queue is emptied, but not before the frame being sent has its words 0 and 1
+  assign queue_clear = (link_flush | flush_pending) & ~(sending & in_header);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_pending <= 1'b0;
+    end else if (queue_clear) begin
+      flush_pending <= 1'b0;
+    end else if (link_flush) begin
+      flush_pending <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       queue_count <= '0;
-    end else if (link_flush) begin
+    end else if (queue_clear) begin
       queue_write_ptr <= '0;
       queue_read_ptr <= '0;
       queue_count <= '0;
@@ -163,12 +181,15 @@ module out_link (
   end
 
   // 32 to 24 bit gearbox; a frame starts once three of its words are queued
-  assign frame_begin = ~sending & pending_valid & ~link_flush & (queue_count >= COUNT_BITS'(3));
+  assign frame_begin = ~sending & pending_valid & ~link_flush & ~flush_pending & (queue_count >= COUNT_BITS'(3));
   assign need_word = sending & (gear_fill < 6'd24) & (words_left != 9'd0);
-  assign queue_pop = need_word & ~aborting & ~link_flush;
+  assign in_header = header_left != 2'd0;
 
-  // words not yet sent when the buffer is reset go out as all ones
-  assign word_in = (aborting | link_flush) ? 32'hFFFF_FFFF : queue_word[queue_read_ptr];
+  // words not yet sent when the buffer is reset go out as all ones; words 0 and 1 are kept,
+  // so the receiver still finds the frame's start and length
+  assign cut = (aborting | link_flush) & ~in_header;
+  assign queue_pop = need_word & ~cut;
+  assign word_in = cut ? 32'hFFFF_FFFF : queue_word[queue_read_ptr];
 
   always_comb begin
     merged = gear_bits;
@@ -187,6 +208,7 @@ module out_link (
     if (!rst_n) begin
       sending <= 1'b0;
       aborting <= 1'b0;
+      header_left <= '0;
       words_left <= '0;
       gear_bits <= '0;
       gear_fill <= '0;
@@ -195,12 +217,16 @@ module out_link (
       ev_out_aborted <= 1'b0;
       if (frame_begin) begin
         sending <= 1'b1;
+        header_left <= 2'd2;
         words_left <= fetch_length;
         gear_bits <= '0;
         gear_fill <= '0;
       end else if (sending) begin
         if (need_word) begin
           words_left <= words_left - 9'd1;
+        end
+        if (need_word && in_header) begin
+          header_left <= header_left - 2'd1;
         end
         gear_bits <= merged << 24;
         gear_fill <= (merged_fill > 6'd24) ? merged_fill - 6'd24 : 6'd0;
