@@ -117,4 +117,21 @@ module queue_bank (
     rdata <= dout;
   end
 
+`ifndef SYNTHESIS
+  // the macro allows no access in the cycles next to a change of A_BIST_EN
+  logic [1:0] bist_en_history;
+  logic [1:0] enable_history;
+
+  always_ff @(posedge clk) begin
+    bist_en_history <= {bist_en_history[0], bist_en};
+    enable_history <= {enable_history[0], access | bist_men};
+    if (bist_en != bist_en_history[0]) begin
+      assert (!(access | bist_men) && !enable_history[0]);
+    end
+    if (bist_en_history[0] != bist_en_history[1]) begin
+      assert (!(access | bist_men) && !enable_history[0] && !enable_history[1]);
+    end
+  end
+`endif
+
 endmodule
