@@ -17,18 +17,16 @@ module frame_tree (
   output logic [6:0] out_length
 );
 
-  // one register stage per tree level from level 2 up
-  logic [4:0] stage_valid;
-  logic [4:0] stage_end;
-  logic [7:0] stage_addr [5];
+  // register stages after levels 3, 5 and 6
+  logic [2:0] stage_valid;
+  logic [2:0] stage_end;
+  logic [7:0] stage_addr [3];
 
   // level 1 and 2
   logic [1:0] pair_code [32];
   logic [1:0] pair_length [32];
   logic [5:0] quad_code [16];
   logic [2:0] quad_length [16];
-  logic [5:0] quad_code_q [16];
-  logic [2:0] quad_length_q [16];
 
   // level 3
   logic [13:0] octet_code [8];
@@ -39,8 +37,6 @@ module frame_tree (
   // level 4
   logic [29:0] row_pair_code [4];
   logic [4:0] row_pair_length [4];
-  logic [29:0] row_pair_code_q [4];
-  logic [4:0] row_pair_length_q [4];
 
   // level 5
   logic [61:0] half_code [2];
@@ -76,10 +72,10 @@ module frame_tree (
       .CHILD_WIDTH(6),
       .CHILD_LENGTH_BITS(3)
     ) u_node (
-      .low_code(quad_code_q[2*j]),
-      .low_length(quad_length_q[2*j]),
-      .high_code(quad_code_q[2*j+1]),
-      .high_length(quad_length_q[2*j+1]),
+      .low_code(quad_code[2*j]),
+      .low_length(quad_length[2*j]),
+      .high_code(quad_code[2*j+1]),
+      .high_length(quad_length[2*j+1]),
       .code(octet_code[j]),
       .length(octet_length[j])
     );
@@ -104,10 +100,10 @@ module frame_tree (
       .CHILD_WIDTH(30),
       .CHILD_LENGTH_BITS(5)
     ) u_node (
-      .low_code(row_pair_code_q[2*j]),
-      .low_length(row_pair_length_q[2*j]),
-      .high_code(row_pair_code_q[2*j+1]),
-      .high_length(row_pair_length_q[2*j+1]),
+      .low_code(row_pair_code[2*j]),
+      .low_length(row_pair_length[2*j]),
+      .high_code(row_pair_code[2*j+1]),
+      .high_length(row_pair_length[2*j+1]),
       .code(half_code[j]),
       .length(half_length[j])
     );
@@ -131,8 +127,8 @@ module frame_tree (
       stage_valid <= '0;
       stage_end <= '0;
     end else if (advance) begin
-      stage_valid <= {stage_valid[3:0], in_valid};
-      stage_end <= {stage_end[3:0], in_end};
+      stage_valid <= {stage_valid[1:0], in_valid};
+      stage_end <= {stage_end[1:0], in_end};
     end
   end
 
@@ -140,15 +136,10 @@ module frame_tree (
   always_ff @(posedge clk) begin
     if (advance) begin
       stage_addr[0] <= in_addr;
-      for (int s = 1; s < 5; s++) begin
-        stage_addr[s] <= stage_addr[s-1];
-      end
-      quad_code_q <= quad_code;
-      quad_length_q <= quad_length;
+      stage_addr[1] <= stage_addr[0];
+      stage_addr[2] <= stage_addr[1];
       octet_code_q <= octet_code;
       octet_length_q <= octet_length;
-      row_pair_code_q <= row_pair_code;
-      row_pair_length_q <= row_pair_length;
       half_code_q <= half_code;
       half_length_q <= half_length;
       out_code <= root_code;
@@ -156,8 +147,8 @@ module frame_tree (
     end
   end
 
-  assign out_valid = stage_valid[4];
-  assign out_end = stage_end[4];
-  assign out_addr = stage_addr[4];
+  assign out_valid = stage_valid[2];
+  assign out_end = stage_end[2];
+  assign out_addr = stage_addr[2];
 
 endmodule
