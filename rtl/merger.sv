@@ -68,6 +68,7 @@ module merger (
   logic [8:0] head_count;
 
   // fill pipeline
+  logic running;
   logic phase;
   logic take_map;
   logic take_end;
@@ -139,15 +140,18 @@ module merger (
 
   // accept
   assign swap_ok = (stage_valid == 3'b000) & (drain_state == DRAIN_IDLE) & (flight_valid == 3'b000);
-  assign stream_ready = stream_end ? swap_ok : ~phase;
-  assign take_map = stream_valid & ~stream_end & ~phase;
-  assign take_end = stream_valid & stream_end & swap_ok;
+  assign stream_ready = running & (stream_end ? swap_ok : ~phase);
+  assign take_map = stream_valid & ~stream_end & ~phase & running;
+  assign take_end = stream_valid & stream_end & swap_ok & running;
   assign map_occupied = fill_occupied[stream_addr];
 
+  // no beat is taken in reset or in the first cycle after it
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      running <= 1'b0;
       phase <= 1'b0;
     end else begin
+      running <= 1'b1;
       phase <= ~phase;
     end
   end
@@ -420,7 +424,8 @@ module merger (
   assign drain_map = queue_data[queue_read_ptr];
 
   // gate enable
-  assign busy = (stage_valid != 3'b000)
+  assign busy = ~running
+              | (stage_valid != 3'b000)
               | (drain_state != DRAIN_IDLE)
               | (flight_valid != 3'b000)
               | (queue_count != 3'd0)
