@@ -111,9 +111,10 @@ def start(run, source, offset_ps=3100):
     return st.cycle_at(run.now) + 1
 
 
-def read_counters(run, names):
+def read_counters(run, names, nominal=False):
+    """Counter reads; nominal ones take the model's value at the shortest latencies."""
     for name in names:
-        run.ring_read(pda.COUNTER_ADDRESS[name], mask=0xFFFF)
+        run.ring_read(pda.COUNTER_ADDRESS[name], mask=0xFFFF).nominal = nominal
 
 
 def drain(run, cycle):
@@ -207,10 +208,609 @@ def partial(window=60):
     return run
 
 
+def event(run, source, cycle, lanes=(0, 1, 2, 3), latency=2 * US, data_words=3, fragments=None):
+    """One trigger with a fragment on each of lanes."""
+    trigger_id = source.trigger(cycle)
+    for lane in lanes:
+        if fragments is not None and lane in fragments:
+            fragment = fragments[lane]
+            fragment.trigger_id = trigger_id
+        else:
+            fragment = traffic_fragment(run.random, trigger_id, data_words)
+        source.fragment(lane, cycle + latency, fragment)
+    return trigger_id
+
+
+def traffic(run, source, first, count, spacing=US, lanes=(0, 1, 2, 3), latency=2 * US, data_words=3):
+    cycle = first
+    for _ in range(count):
+        event(run, source, cycle, lanes, latency, data_words)
+        cycle += spacing
+    return cycle
+
+
+def quiet(run):
+    """First cycle after every lane's last fragment and the last operation."""
+    return max([lane.slot_start(lane.free_slot) for lane in run.lanes] + [st.cycle_at(run.now) + 1])
+
+
+def ring():
+    run = Run("ring", chip_id=3, phases=(1, 4, 7, 2), seed=14)
+    source = Source(run)
+    begin = start(run, source)
+    run.wait(begin)
+
+    # reset values
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3))
+    for address, value in sorted(pda.REGISTER_RESET.items()):
+        run.ring_read(address, value)
+    for name in ["FRAMES", "NO_SLOT", "OUT_ABORTED"]:
+        run.ring_read(pda.COUNTER_ADDRESS[name], 0)
+
+    # writes, read-only and unused bits
+    run.ring_write(pda.REG_TOT_THRESHOLD, 0xFFFFFFF7)
+    run.ring_read(pda.REG_TOT_THRESHOLD, 0x7)
+    run.ring_write(pda.REG_TIMEOUT, 0xFFFFF123)
+    run.ring_read(pda.REG_TIMEOUT, 0x123)
+    run.ring_write(pda.REG_STATUS_MASK, 0xFFFF0001)
+    run.ring_read(pda.REG_STATUS_MASK, 0x0001)
+    run.ring_write(pda.REG_CONTROL, 0xFFFFFC0A)
+    run.ring_read(pda.REG_CONTROL, 0x0000000A)
+    run.ring_write(pda.REG_CONTROL, 0x0000000F)
+    run.ring_write(pda.REG_CHIP_INFO, 0)
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3))
+    run.ring_write(pda.COUNTER_ADDRESS["FRAMES"], 0x1234)
+    run.ring_read(pda.COUNTER_ADDRESS["FRAMES"], 0)
+
+    # no-operation commands and a chained access of two chips
+    run.ring_chain(pda.REG_TOT_THRESHOLD, 0x2, (3 << 6) | pda.REG_TOT_THRESHOLD, 0x1)
+    run.ring_chain((st.CMD_WRITE << 6) | pda.REG_TOT_THRESHOLD, 0x5, (st.CMD_READ << 6) | pda.REG_TOT_THRESHOLD, 0,
+                   expect=0x7)
+    run.ring_read(pda.REG_TOT_THRESHOLD, 0x7)
+    run.ring_write(pda.REG_TIMEOUT, 230)
+    run.ring_write(pda.REG_STATUS_MASK, 0x3FFF)
+
+    # threshold takes effect at the next header
+    cycle = st.cycle_at(run.now) + 3 * US
+    low = pda.Record(9, {3: 2, 20: 12, 40: 7, 41: 8})
+    high = pda.Record(17, {5: 15, 6: 1})
+    event(run, source, cycle, fragments={0: pda.Fragment(0, [low, high]), 1: pda.Fragment(0, [high])})
+    run.wait(cycle + 6 * US)
+    run.ring_write(pda.REG_TOT_THRESHOLD, 0)
+    cycle = st.cycle_at(run.now) + 3 * US
+    event(run, source, cycle, fragments={2: pda.Fragment(0, [pda.Record(9, {3: 1, 20: 12})])})
+
+    # timeout takes effect at once
+    run.wait(cycle + 6 * US)
+    run.ring_write(pda.REG_TIMEOUT, 20)
+    cycle = st.cycle_at(run.now) + 3 * US
+    event(run, source, cycle, lanes=(0, 1, 3))
+    run.deadlines = {cycle: cycle + 6 * US}
+
+    # lane enable: a disabled lane is left out of the mask
+    run.wait(cycle + 8 * US)
+    run.ring_write(pda.REG_CONTROL, 0xD)
+    cycle = st.cycle_at(run.now) + 3 * US
+    event(run, source, cycle)
+    run.wait(cycle + 6 * US)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+    cycle = st.cycle_at(run.now) + 3 * US
+    event(run, source, cycle)
+
+    # a mismatched header, a late one and a symbol error
+    cycle += 6 * US
+    source.fragment(1, cycle, pda.Fragment((source.next_id + 100) & 0xFF, [pda.Record(1, {1: 1})]))
+    source.fragment(2, cycle, pda.Fragment((source.next_id - 1) & 0xFF, [pda.Record(1, {1: 1})]))
+    start_cycle, _ = run.send(3, cycle, [0x12345678])
+    cycle += 4 * US
+    event(run, source, cycle)
+    run.wait(cycle + 6 * US)
+    read_counters(run, ["MISSING", "MISMATCHED", "LATE", "LANE_ERRORS2", "LANE_ERRORS3", "FRAMES", "TRIGGERS"])
+
+    # status and its mask
+    run.check_status(1)
+    run.ring_write(pda.REG_STATUS_MASK, 0)
+    run.wait_ns(2000)
+    run.check_status(0)
+    run.ring_write(pda.REG_STATUS_MASK, 1 << 1)
+    run.wait_ns(2000)
+    run.check_status(1)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 1 << 3)
+    run.wait_ns(2000)
+    run.check_status(0)
+    read_counters(run, ["MISSING", "MISMATCHED"])
+    run.ring_write(pda.REG_STATUS_MASK, 0x3FFF)
+    run.wait_ns(2000)
+    run.check_status(1)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+    run.wait_ns(2000)
+    run.check_status(0)
+    read_counters(run, ["FRAMES", "TRIGGERS", "MISMATCHED", "LANE_ERRORS3"])
+    run.ring_read(pda.REG_COUNTER_CLEAR, 0)
+
+    # counting goes on after a clear
+    cycle = st.cycle_at(run.now) + 2 * US
+    event(run, source, cycle)
+    run.wait(cycle + 6 * US)
+    read_counters(run, ["FRAMES", "TRIGGERS"])
+    run.end()
+    return run
+
+
+BIST_DONE = 1
+BIST_PASS = 2
+BIST_REFUSED = 4
+BIST_MASK = 0x7FF7
+
+
+def bist_sequence(run):
+    run.ring_write(pda.REG_CONTROL, 0x300)
+    run.ring_write(pda.REG_BIST_CONTROL, 1)
+    run.wait_ns(90000)
+    run.ring_poll(pda.REG_BIST_STATUS, BIST_DONE, BIST_DONE, 12, 4 * US)
+    run.wait(st.cycle_at(run.now) + 2)
+    run.ring_read(pda.REG_BIST_STATUS, BIST_DONE | BIST_PASS, BIST_MASK)
+    run.ring_write(pda.REG_BIST_CONTROL, 0)
+    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+
+
+def bist():
+    run = Run("bist", chip_id=7, phases=(6, 1, 3, 0), seed=15)
+    source = Source(run)
+    begin = start(run, source)
+    run.wait(begin)
+
+    # from idle
+    bist_sequence(run)
+    cycle = st.cycle_at(run.now) + 3 * US
+    cycle = traffic(run, source, cycle, 6)
+
+    # refused while traffic runs, with either soft reset clear
+    run.wait(cycle - 4 * US)
+    run.ring_write(pda.REG_BIST_CONTROL, 1)
+    run.ring_read(pda.REG_BIST_STATUS, BIST_DONE | BIST_REFUSED, BIST_MASK & ~BIST_PASS)
+    run.ring_write(pda.REG_BIST_CONTROL, 0)
+    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
+    cycle = traffic(run, source, st.cycle_at(run.now) + 2 * US, 4)
+    run.wait(quiet(run) + 4 * US)
+    run.ring_write(pda.REG_CONTROL, 0x200)
+    run.ring_write(pda.REG_BIST_CONTROL, 1)
+    run.ring_read(pda.REG_BIST_STATUS, BIST_DONE | BIST_REFUSED, BIST_MASK & ~BIST_PASS)
+    run.ring_write(pda.REG_BIST_CONTROL, 0)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    cycle = traffic(run, source, st.cycle_at(run.now) + 3 * US, 4)
+
+    # after traffic
+    run.wait(quiet(run) + 4 * US)
+    bist_sequence(run)
+    cycle = traffic(run, source, st.cycle_at(run.now) + 3 * US, 8)
+    run.wait(quiet(run) + 6 * US)
+    read_counters(run, ["FRAMES", "MISSING", "ABORTED"])
+    run.end()
+    return run
+
+
+def single(address, pixel, tot=8):
+    return pda.Record(address, {pixel: tot})
+
+
+def spread(generator, address, count=4):
+    """Hits in separate quarters of the region, for a long tree code per hit."""
+    hits = {}
+    for quarter in generator.sample(range(4), count):
+        hits[16 * quarter + generator.randrange(16)] = generator.randrange(1, 16)
+    return pda.Record(address, hits)
+
+
+def dense(generator, address, count):
+    return pda.Record(address, {pixel: generator.randrange(1, 16) for pixel in generator.sample(range(64), count)})
+
+
+def write_falling_at(run, cycle, address, data):
+    """A ring write whose ring_sel falls within one ring cycle after cycle."""
+    if st.bunch_edge(cycle - 41 * 4) < run.now:
+        raise ValueError("%s: ring write for cycle %d comes too late" % (run.name, cycle))
+    run.wait(cycle - 41 * 4)
+    return run.ring_write(address, data)
+
+
+def set_timeout(run, value):
+    run.ring_write(pda.REG_TIMEOUT, value)
+    return st.cycle_at(run.now) + 2 * US
+
+
+def errors():
+    run = Run("errors", chip_id=1, phases=(7, 5, 2, 4), seed=16)
+    source = Source(run)
+    generator = run.random
+    begin = start(run, source)
+    cycle = begin + 2 * US
+
+    # maps of one region merged, also back to back, and a node code 00
+    node_00 = pda.Record(12, {32: 9}, raw_tree=[1, 1, 0, 0] + pda.tree_encode(1 << 32)[2:])
+    merging = {
+        0: pda.Fragment(0, [single(5, 1), single(5, 2), pda.Record(5, {1: 3, 9: 4}), single(9, 63), single(5, 40)]),
+        1: pda.Fragment(0, [single(5, 1), single(6, 1), single(5, 1), single(5, 1)]),
+        2: pda.Fragment(0, [pda.Record(33, {0: 1, 1: 1, 2: 1, 3: 1}), pda.Record(33, {4: 1, 5: 1, 6: 1, 7: 1}),
+                            pda.Record(33, {60: 1, 61: 1})]),
+        3: pda.Fragment(0, [node_00, single(12, 31), single(63, 0)]),
+    }
+    event(run, source, cycle, fragments=merging)
+
+    # dense trigger, then an empty one in the next bunch cycle, then a small one
+    cycle += 4 * US
+    fragments = {lane: pda.Fragment(0, [dense(generator, address, generator.randrange(10, 20))
+                                        for address in generator.sample(range(64), 11)]) for lane in range(4)}
+    event(run, source, cycle, fragments=fragments)
+    event(run, source, cycle + 1, fragments={lane: pda.Fragment(0, []) for lane in range(4)})
+    event(run, source, cycle + 3 * US)
+    cycle = quiet(run) + 4 * US
+
+    # truncation: a slot filled exactly, overflow by a one-word and by a three-word record,
+    # and records that run past the data words
+    exact = [single(index, index % 64) for index in range(64)]
+    by_one = [single(index, 3) for index in range(62)] + [dense(generator, 62, 5), single(63, 7)]
+    by_three = [dense(generator, index, 5) for index in range(22)]
+    short = pda.Fragment(0, [dense(generator, 40 + index, 6) for index in range(6)])
+    short.word_count = len(pda.Fragment(0, short.records[:3]).data_words()) + 1
+    event(run, source, cycle, latency=US, fragments={0: pda.Fragment(0, exact), 1: pda.Fragment(0, by_one),
+                                                     2: pda.Fragment(0, by_three), 3: short})
+    cycle = quiet(run) + 3 * US
+
+    # ToT threshold: hits below it removed, empty records dropped, fewer slot words
+    run.wait(cycle)
+    run.ring_write(pda.REG_TOT_THRESHOLD, 6)
+    cycle = st.cycle_at(run.now) + 2 * US
+    low = [pda.Record(address, {pixel: 2 if pixel % 3 else 9 for pixel in range(address % 50, address % 50 + 6)})
+           for address in range(30)]
+    event(run, source, cycle, latency=US, fragments={
+        0: pda.Fragment(0, low),
+        1: pda.Fragment(0, [pda.Record(3, {1: 5, 2: 5}), single(4, 4, 6), pda.Record(5, {7: 1, 8: 15})]),
+        2: pda.Fragment(0, [single(1, 1, 0)]),
+    })
+    cycle = quiet(run) + 3 * US
+    run.wait(cycle)
+    run.ring_write(pda.REG_TOT_THRESHOLD, 0)
+
+    # a missing lane, then a timeout while a fragment is being received
+    cycle = set_timeout(run, 80)
+    event(run, source, cycle, lanes=(0, 1, 3), latency=US)
+    cycle += 8 * US
+    trigger_id = event(run, source, cycle, lanes=(0, 2, 3), latency=US)
+    long = pda.Fragment(trigger_id, [single(index, index) for index in range(40)], word_count=30)
+    source.fragment(1, cycle + 2 * US, long)
+    cycle = quiet(run) + US
+    traffic(run, source, cycle, 18, spacing=US, latency=US, data_words=2)
+
+    # a late fragment and a mismatched one
+    cycle = quiet(run) + 2 * US
+    trigger_id = event(run, source, cycle, lanes=(0, 1, 2), latency=US)
+    source.fragment(3, cycle + 8 * US, pda.Fragment(trigger_id, [single(3, 3)]))
+    cycle += 12 * US
+    event(run, source, cycle, latency=US)
+    cycle += 6 * US
+    source.fragment(0, cycle, pda.Fragment((source.next_id + 60) & 0xFF, [single(3, 3)]))
+    cycle += 2 * US
+    event(run, source, cycle, latency=US)
+
+    # a second fragment from one lane while its trigger still waits for another lane
+    cycle += 6 * US
+    trigger_id = event(run, source, cycle, lanes=(1, 2, 3), latency=US)
+    source.fragment(2, cycle + int(1.5 * US), pda.Fragment(trigger_id, [single(7, 7)]))
+    source.fragment(0, cycle + int(2.2 * US), pda.Fragment(trigger_id, [single(8, 8)]))
+    cycle += 6 * US
+    event(run, source, cycle, latency=US)
+
+    # a frame over 253 body words
+    run.wait(quiet(run) + 4 * US)
+    cycle = set_timeout(run, 600)
+    fragments = {lane: pda.Fragment(0, [spread(generator, address) for address in range(64)]) for lane in range(4)}
+    event(run, source, cycle, fragments=fragments)
+    event(run, source, cycle + 2 * US)
+    run.wait(quiet(run) + 14 * US)
+    read_counters(run, ["FRAMES", "MISSING", "LATE", "MISMATCHED", "TRUNCATED", "FRAME_TRUNCATED"])
+    run.end()
+    return run
+
+
+def small(trigger_id):
+    return pda.Fragment(trigger_id, [single(trigger_id % 64, trigger_id % 61)])
+
+
+def slots():
+    run = Run("slots", chip_id=4, phases=(0, 0, 0, 0), seed=17)
+    source = Source(run)
+    generator = run.random
+    begin = start(run, source)
+
+    # a burst of 20 triggers: 16 slots, then no_slot frames; the fragments of two
+    # triggers without a slot arrive while the last slotted trigger waits for lane 3
+    cycle = begin + 2 * US
+    ids = [source.trigger(cycle + index) for index in range(20)]
+    for lane in range(4):
+        for trigger_id in ids[:18]:
+            if trigger_id == ids[15] and lane == 3:
+                continue
+            source.fragment(lane, cycle + 3 * US, small(trigger_id))
+    cycle += 24 * US
+
+    # a burst of 40 triggers: 16 slots, 16 without, 8 lost with a full order queue
+    ids = [source.trigger(cycle + index) for index in range(40)]
+    for lane in range(4):
+        for trigger_id in ids[:16]:
+            source.fragment(lane, cycle + 3 * US, small(trigger_id))
+    cycle += 24 * US
+    run.wait(cycle)
+    read_counters(run, ["TRIGGERS", "NO_SLOT", "UNSLOTTED", "TRIGGER_LOST", "FRAMES"])
+
+    # periodic triggers at 1 MHz with the tolerated front-end latency at full load
+    cycle = st.cycle_at(run.now) + 2 * US
+    cycle += -(cycle + 580) % 8
+    first = cycle
+    for index in range(40):
+        trigger_id = source.trigger(cycle)
+        for lane in range(4):
+            fragment = traffic_fragment(generator, trigger_id, 4)
+            start_cycle, _ = source.fragment(lane, cycle + 580, fragment)
+            assert start_cycle == cycle + 580
+        cycle += US
+    run.limit(first, cycle)
+    run.wait(cycle + 18 * US)
+    read_counters(run, ["NO_SLOT", "MISSING", "LATE", "FRAMES"], nominal=True)
+
+    # one trigger held by its timeout while the next fourteen complete, so their frames
+    # come out back to back and fill the frame buffer
+    cycle = set_timeout(run, 1000)
+    for index in range(15):
+        lanes = (1, 2, 3) if index == 0 else (0, 1, 2, 3)
+        event(run, source, cycle, lanes=lanes, data_words=16)
+        cycle += 4 * US
+    run.wait(cycle + 80 * US)
+    read_counters(run, ["MISSING", "FRAMES"], nominal=True)
+    run.end()
+    return run
+
+
+def lanes():
+    run = Run("lanes", chip_id=2, phases=(3, 6, 1, 4), seed=18)
+    source = Source(run)
+    generator = run.random
+    begin = start(run, source)
+
+    # traffic, with a long fragment on lane 2 that a disable cuts
+    cycle = begin + 2 * US
+    cycle = traffic(run, source, cycle, 4, spacing=2 * US, data_words=5)
+    target = cycle
+    event(run, source, target, lanes=(0, 1, 3), data_words=5)
+    start_lane2, _ = source.fragment(2, target + 2 * US, traffic_fragment(generator, source.ids[target], 24))
+    after = event(run, source, target + 2 * US, lanes=(0, 1, 3), data_words=5)
+    write_falling_at(run, start_lane2 + US, pda.REG_CONTROL, 0xB)
+    cycle = st.cycle_at(run.now) + 3 * US
+
+    # lane 2 disabled: traffic on the others, lane 2's front-end quiet
+    cycle = traffic(run, source, cycle, 3, spacing=2 * US, lanes=(0, 1, 3), data_words=5)
+    held = cycle
+    held_id = event(run, source, held, lanes=(1, 3), data_words=3)
+    source.fragment(0, held + 12 * US, traffic_fragment(generator, held_id, 3))
+    run.wait(held + US)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+    enabled = st.cycle_at(run.now)
+
+    # after the enable: a fragment for the held trigger, whose mask lacks lane 2, then traffic
+    source.fragment(2, enabled + 3 * US, traffic_fragment(generator, held_id, 2))
+    cycle = traffic(run, source, max(enabled + 3 * US, held + 14 * US), 4, spacing=2 * US, data_words=4)
+
+    # lane 3's front-end stops in a fragment with its pins held, then the lane is disabled
+    cycle = quiet(run) + 2 * US
+    stopped_id = event(run, source, cycle, lanes=(0, 1, 2), data_words=3)
+    header = (pda.HEADER_MARK << 24) | (stopped_id << 16) | (30 << 8) | 200
+    words = [header] + traffic_fragment(generator, stopped_id, 10).data_words()
+    stop_start, stop_end = run.send(3, cycle + 2 * US, words)
+    for nibble_cycle in range(stop_end + 1, stop_end + 1 + 200 * 8):
+        run.lanes[3].force(nibble_cycle, 0)
+    run.lanes[3].free_slot += 200
+    run.wait(stop_end + 2 * US)
+    run.ring_write(pda.REG_CONTROL, 0x7)
+    run.deadlines = {cycle: st.cycle_at(run.now) + 4 * US}
+    cycle = traffic(run, source, st.cycle_at(run.now) + 3 * US, 4, spacing=2 * US, lanes=(0, 1, 2), data_words=4)
+
+    # lane 3 sends idle words again and is enabled; a symbol error on lane 1
+    resume = stop_end + 1 + 200 * 8
+    run.wait(max(resume, cycle) + 2 * US)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+    cycle = st.cycle_at(run.now) + 3 * US
+    cycle = traffic(run, source, cycle, 3, spacing=2 * US, data_words=4)
+    error_start, _ = run.send(1, quiet(run) + US, [0x12345678])
+    cycle = quiet(run) + 2 * US
+    run.wait(cycle)
+    cycle = set_timeout(run, 80)
+
+    # a header before the lane has locked again is not accepted
+    slot = run.lanes[1].first_slot(cycle + US)
+    run.send(1, 0, [IDLE] * 2 + [0x87654321], at_slot=slot)
+    lost_id = event(run, source, cycle, lanes=(0, 2, 3), latency=US)
+    source.fragment(1, 0, small(lost_id), at_slot=slot + 3)
+    cycle += 10 * US
+    traffic(run, source, cycle, 3, spacing=2 * US, data_words=4)
+
+    # idle, then traffic on every lane
+    cycle = quiet(run) + 12 * US
+    traffic(run, source, cycle, 2, spacing=2 * US, data_words=4)
+    run.wait(quiet(run) + 8 * US)
+    read_counters(run, ["ABORTED", "MISSING", "MISMATCHED", "LANE_ERRORS1", "LANE_ERRORS3", "FRAMES"])
+    run.end()
+    return run
+
+
+IDLE = pda.IDLE_WORD
+
+CLEAR_END = (st.RING_GAP + 1) * 4  # bunch cycles from the ring_sel fall of a clearing access to the earliest end
+
+
+def rst_n_aligned(run, cycle, lane_phase, length_ps=1000000):
+    """rst_n low from cycle for length_ps, placed so that the first bunch cycle out of
+    reset starts a word on a lane of phase lane_phase. Returns that cycle."""
+    offset_ps = 9300
+    for shift in range(8):
+        fall = st.bunch_edge(cycle + shift) + offset_ps / 1000.0
+        first_edge = int((fall + length_ps / 1000.0 - st.BUNCH_FIRST) // st.BUNCH_PERIOD) + 1
+        first_cycle = first_edge + 1
+        if first_cycle % 8 == lane_phase % 8:
+            run.rst_n(cycle + shift, offset_ps, length_ps)
+            return first_cycle
+    raise AssertionError
+
+
+def cycle_of(source, trigger_id):
+    return max(cycle for cycle, value in source.ids.items() if value == trigger_id)
+
+
+def first_cycle_after(run, source, cycle, lane=0):
+    """A ring access, a trigger and a fragment header on lane in the first cycle of cycle."""
+    run.ring_read(pda.REG_CONTROL, 0xF)
+    trigger_id = source.trigger(cycle)
+    source.fragment(lane, cycle, small(trigger_id), at_slot=run.lanes[lane].first_slot(cycle))
+    return trigger_id
+
+
+def resets():
+    run = Run("resets", chip_id=6, phases=(2, 5, 0, 7), seed=19)
+    source = Source(run)
+    generator = run.random
+
+    # random start state, then rst_n and both soft resets together
+    run.prelude(2000)
+    begin = start(run, source, offset_ps=2000 * 1000 - int(st.bunch_edge(0) * 1000) + 3100)
+    run.ring_write(pda.REG_CONTROL, 0x30F)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    cycle = st.cycle_at(run.now) + CLEAR_END + 4 * US
+    cycle = traffic(run, source, cycle, 8, data_words=3)
+
+    # rst_n in mid-traffic at its minimum length, then an access, a trigger and a
+    # header in the first cycle out of reset
+    reset_at = cycle - US + 20
+    run.tolerate(reset_at - 10 * US, reset_at + US)
+    run.window(st.WINDOW_LINK_RESET)
+    first = rst_n_aligned(run, reset_at, run.lanes[0].phase)
+    source.reset()
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(6))
+    trigger_id = source.trigger(first)
+    source.fragment(0, first, small(trigger_id), at_slot=run.lanes[0].first_slot(first))
+    for lane in (1, 2, 3):
+        source.fragment(lane, max(first, quiet(run)) + 2 * US, small(trigger_id))
+    run.wait(first + 4 * US)
+    run.window(0)
+    cycle = traffic(run, source, quiet(run) + 2 * US, 4, data_words=3)
+
+    # a core reset while a long frame is on the output link
+    run.wait(cycle)
+    cycle = set_timeout(run, 600)
+    big = event(run, source, cycle, fragments={lane: pda.Fragment(0, [spread(generator, address) for address in range(64)])
+                                              for lane in range(4)})
+    cycle = traffic(run, source, quiet(run), 4, data_words=3)
+    on_link = quiet(run)
+    run.window(st.WINDOW_CORE_CUT)
+    run.wait(on_link - 24 * US)
+    run.wait_frame_start(big, st.bunch_edge(on_link), st.bunch_edge(on_link + 14 * US))
+    run.ring_write(pda.REG_CONTROL, 0x10F)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    first = st.cycle_at(run.now) + CLEAR_END
+    run.tolerate(on_link - 30 * US, first + 10 * US)
+    run.tolerate(cycle_of(source, big), cycle_of(source, big))
+    first_cycle_after(run, source, first)
+    cycle = traffic(run, source, first + 6 * US, 8, data_words=3)
+    run.wait(cycle + 4 * US)
+    run.window(0)
+    run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 1, mask=0xFFFF, source=st.READ_BENCH_CUT)
+
+    # a bunch reset while every decoder is in a fragment, and a trigger during it
+    cycle = quiet(run) + 14 * US
+    held = event(run, source, cycle, data_words=40)
+    fragment_start = cycle + 2 * US
+    run.window(st.WINDOW_LINK_RESET)
+    write_falling_at(run, fragment_start + 2 * US, pda.REG_CONTROL, 0x20F)
+    during = st.cycle_at(run.now) + 2 * US
+    source.trigger(during)
+    run.wait(during + 4)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    first = st.cycle_at(run.now) + CLEAR_END
+    run.tolerate(cycle, first + 24 * US)
+    first_cycle_after(run, source, first, lane=1)
+    cycle = traffic(run, source, first + 20 * US, 8, data_words=3)
+    run.wait(cycle + 2 * US)
+    run.window(0)
+
+    # both soft resets together in mid-traffic
+    cycle = traffic(run, source, cycle, 8, data_words=3)
+    run.window(st.WINDOW_LINK_RESET | st.WINDOW_CORE_CUT)
+    run.wait(cycle - 5 * US)
+    run.ring_write(pda.REG_CONTROL, 0x30F)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    first = st.cycle_at(run.now) + CLEAR_END
+    run.tolerate(cycle - 26 * US, first + 8 * US)
+    first_cycle_after(run, source, first, lane=2)
+    cycle = traffic(run, source, first + 4 * US, 8, data_words=3)
+    run.wait(cycle + 4 * US)
+    run.window(0)
+    read_counters(run, ["ABORTED", "TRIGGER_LOST", "FRAMES"])
+    run.end()
+    return run
+
+
+def reset_sweep():
+    run = Run("reset_sweep", chip_id=0, phases=(4, 1, 6, 3), seed=20)
+    source = Source(run)
+    begin = start(run, source)
+    cycle = begin + US
+
+    # rst_n asserted at twelve phases across one lane word and the core cycles in it
+    for step in range(12):
+        trigger_id = event(run, source, cycle, latency=US, data_words=3)
+        run.window(st.WINDOW_LINK_RESET)
+        run.tolerate(cycle, cycle)
+        run.rst_n(cycle + US + 12, 3100 + step * 17300, 1000000)
+        source.reset()
+        cycle = st.cycle_at(run.now) + int(1.5 * US)
+        event(run, source, cycle, latency=US, data_words=3)
+        run.wait(cycle + 2 * US)
+        run.window(0)
+        cycle += 7 * US
+
+    # soft resets of one domain at eight phases of a fragment's words
+    for step in range(8):
+        bit = 0x100 if step % 2 == 0 else 0x200
+        cycle = max(cycle, quiet(run) + 5 * US)
+        trigger_id = event(run, source, cycle, latency=US, data_words=12)
+        run.window(st.WINDOW_LINK_RESET | st.WINDOW_CORE_CUT)
+        write_falling_at(run, cycle + US + 4 + step, pda.REG_CONTROL, 0x00F | bit)
+        run.ring_write(pda.REG_CONTROL, 0x00F)
+        first = st.cycle_at(run.now) + CLEAR_END
+        run.tolerate(cycle, first + 2 * US)
+        cycle = first + 2 * US
+        event(run, source, cycle, latency=US, data_words=3)
+        run.wait(cycle + 3 * US)
+        run.window(0)
+        cycle += 4 * US
+    run.wait(cycle + 2 * US)
+    read_counters(run, ["FRAMES", "TRIGGERS"])
+    run.end()
+    return run
+
+
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
     "partial": partial,
+    "ring": ring,
+    "bist": bist,
+    "errors": errors,
+    "slots": slots,
+    "lanes": lanes,
+    "resets": resets,
+    "reset_sweep": reset_sweep,
 }
 
 

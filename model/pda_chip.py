@@ -157,9 +157,12 @@ class Model:
                     start = None
             if start is not None:
                 intervals.append((start, float("inf")))
+        self.soft_core_resets = list(self.core_resets)
+        self.soft_bunch_resets = list(self.bunch_resets)
         for fall, rise in self.resets_n:
-            self.core_resets.append((fall, rise + self.timing.pick(2, 2, 3) * CORE))
-            self.bunch_resets.append((fall, rise + self.timing.pick(2, 2, 3) * st.BUNCH_PERIOD))
+            self.core_resets.append((fall, rise + 3 * CORE))
+            edge = int((rise - st.BUNCH_FIRST) // st.BUNCH_PERIOD) + 1
+            self.bunch_resets.append((fall, st.bunch_edge(edge + 2) - 1.0))
 
     def in_intervals(self, intervals, time):
         return any(low <= time < high for low, high in intervals)
@@ -198,20 +201,24 @@ class Model:
         timing = self.timing
         self.release_edges = 2
         rst_releases = [(fall, rise, self.bunch_release(rise)) for fall, rise in self.resets_n]
-        end = run.length + 8 * 64
+        end = max(run.length, st.cycle_at(max(operation.time for operation in run.ops))) + 8 * 64
         lanes = []
         for lane in run.lanes:
             lanes.append({"locked": False, "history": 0, "run": 0, "last": None, "boundary": 0,
                           "remaining": 0, "in_fragment": False})
         next_id = 0
+        last_arrival = 0.0
         nominal_release = None
         core_reset_ends = sorted(high for low, high in self.core_resets)
         realign = self.options.get("realign_after_core_reset", False)
         lock_words = self.options.get("lock_words", 4)
         was_core_reset = False
+        first_fall = min([fall for fall, rise in self.resets_n] or [0.0])
         for cycle in range(end):
             time = st.sample_time(cycle)
             edge = cycle + 1
+            if time < first_fall:
+                continue
             in_rst_n = False
             for fall, rise, release in rst_releases:
                 if fall <= time and edge < release:
@@ -299,7 +306,9 @@ class Model:
                 if bunch_reset or core_reset:
                     self.push(time, "trigger_lost", trigger)
                     continue
-                arrival = time + timing.pick(*TRIGGER_TO_ALIGNER)
+                # the trigger FIFO keeps the order
+                arrival = max(time + timing.pick(*TRIGGER_TO_ALIGNER), last_arrival + CORE)
+                last_arrival = arrival
                 lost = [low for low, high in self.core_resets + self.bunch_resets if time < low <= arrival]
                 if lost:
                     self.push(min(lost), "trigger_lost", trigger)
@@ -328,10 +337,10 @@ class Model:
 
         for time, address, value in self.core_changes:
             self.push(time, "config", address, value)
-        for low, high in self.core_resets:
+        for low, high in self.soft_core_resets:
             self.push(low, "core_reset", high)
             self.push(high, "core_release")
-        for low, high in self.bunch_resets:
+        for low, high in self.soft_bunch_resets:
             self.push(low, "bunch_reset", high)
         for fall, rise in self.resets_n:
             self.push(fall, "rst_n")
@@ -673,6 +682,9 @@ class Model:
         words = len(frame.words)
         encode = self.timing.pick(words + 2, words + 8, 2 * words + frame.region_count + 40) * CORE
         start = max(time, self.drain_done)
+        for low, high in self.bunch_resets:
+            if low <= start < high:
+                start = high
         # the frame buffer holds 512 words and publishes complete frames
         while True:
             held = sum(len(entry["words"]) for entry in self.buffer if entry["link_end"] > start)
@@ -688,7 +700,7 @@ class Model:
                             "link_end": link_end})
         self.buffer = [entry for entry in self.buffer if entry["link_end"] > time - 1e6]
         delivery = "ok"
-        if any(low <= done and high > time for low, high in self.bunch_resets):
+        if any(start < low <= done for low, high in self.bunch_resets):
             delivery = "lost"
         self.outcomes[trigger.cycle] = ("frame", frame.words, delivery)
         trigger.formed_at = time
@@ -754,7 +766,8 @@ def expectations(run, count=12):
     for cycle in cycles:
         outcomes = [result.outcomes.get(cycle, ("none",)) for result in results]
         if in_ranges(run.limits, cycle):
-            outcomes = outcomes[:1]
+            # the Interface document's own latency budget: the shortest internal latencies
+            outcomes = outcomes[1:2]
         tolerant = in_ranges(run.tolerant, cycle)
         delivered = [outcome for outcome in outcomes if outcome[0] == "frame" and outcome[2] in ("ok", "cut")]
         if not delivered:
@@ -792,6 +805,8 @@ def expectations(run, count=12):
         if operation.code != st.OP_RING_READ or operation.expect is not None:
             continue
         values = [result.reads.get(id(operation)) for result in results]
+        if getattr(operation, "nominal", False):
+            values = values[1:2]
         values = [value for value in values if value is not None]
         if not values:
             continue

@@ -176,7 +176,6 @@ class Run:
         return operation
 
     def wait(self, cycle):
-        self.extend(cycle)
         if self.now < bunch_edge(cycle):
             self.now = bunch_edge(cycle)
             self.uncertain = None
@@ -210,8 +209,9 @@ class Run:
         operation.name = "read 0x%02x" % address
         return operation
 
-    def ring_chain(self, first_command, first_data, second_command, second_data):
-        return self.ring_access(OP_RING_CHAIN, first_command, first_data, second_command, second_data, cycles=80)
+    def ring_chain(self, first_command, first_data, second_command, second_data, expect=0):
+        return self.ring_access(OP_RING_CHAIN, first_command, first_data, second_command, second_data, expect,
+                                cycles=80)
 
     def ring_poll(self, address, mask, value, tries, interval_cycles):
         operation = self.op(OP_RING_POLL, address, mask, value, tries, interval_cycles)
@@ -229,6 +229,11 @@ class Run:
         operation.rise = operation.fall + length_ps / 1000.0
         self.now = operation.rise
         self.ring_free = max(self.ring_free, next_ring_edge(self.now) + 2)
+        return operation
+
+    def prelude(self, nanoseconds):
+        operation = self.op(OP_PRELUDE, nanoseconds)
+        self.now = float(nanoseconds)
         return operation
 
     def window(self, flags):
@@ -254,7 +259,6 @@ class Run:
         return self.op(OP_TIMEOUT, int(microseconds))
 
     def end(self):
-        self.extend(cycle_at(self.now) + 1)
         return self.op(OP_END)
 
     # files

@@ -594,7 +594,7 @@ module gravina_pda_tb;
     value = word[31:0] & ring_mask;
     if (ring_source == READ_MODEL && (value < ring_low || value > ring_high))
       fail($sformatf("register 0x%02x reads 0x%08x, 0x%08x to 0x%08x expected", ring_expect[37:32], word[31:0], ring_low, ring_high));
-    if (ring_source == READ_BENCH_CUT && value != cut_frames)
+    if (ring_source == READ_BENCH_CUT && (value != cut_frames || value < ring_low || value > ring_high))
       fail($sformatf("register 0x%02x reads %0d, %0d frames cut on the link", ring_expect[37:32], value, cut_frames));
   endtask
 
@@ -668,7 +668,10 @@ module gravina_pda_tb;
             fail($sformatf("ring_out 0x%010x in the second half of a chained access", bits_out[39:0]));
           ring_expect = {parameter_word[2][7:0], parameter_word[3]};
           ring_read = parameter_word[2][7:6] == 2'b10;
-          ring_source = READ_IGNORE;
+          ring_mask = '1;
+          ring_low = parameter_word[4];
+          ring_high = parameter_word[4];
+          ring_source = READ_MODEL;
           ring_known = 1'b1;
         end
         OP_RING_POLL: begin
