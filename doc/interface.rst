@@ -244,7 +244,7 @@ A frame is a sequence of words:
      - bunch ID
    * - 1
      - 31:23
-     - number of words in the frame, these two and the CRC word included (4 to 256)
+     - number of words in the frame, these two and the CRC word included (3 to 256)
    * -
      - 22:14
      - number of regions (0 to 256)
@@ -303,7 +303,7 @@ The link sends one 24-bit symbol per bunch cycle. Bits 23:12 are on ``out_data``
 
 Between frames the link sends the idle symbol ``0x3C3C3C``. A frame starts on a symbol boundary, its words follow one another without gaps, and the last symbol is filled with zeros. A frame of ``n`` words takes ``ceil(32 * n / 24)`` symbols. A symbol that starts a frame always begins with ``0xF5``; the idle symbol does not.
 
-If the frame buffer is reset while a frame is being sent (a core soft reset), the link sends the remaining words of that frame, the CRC word included, as ``0xFFFFFFFF`` and then idles. Because a valid CRC word has zeros in bits 31:16, the receiver can always tell such a frame from a good one.
+If the frame buffer is reset while a frame is being sent (a core soft reset), the link keeps words 0 and 1 of that frame, sends every later word that it has not yet sent, the CRC word included, as ``0xFFFFFFFF``, and then idles. The cut takes effect two to three bunch cycles after the reset is asserted. Because a valid CRC word has zeros in bits 31:16, the receiver can always tell such a frame from a good one. A frame whose first symbol has not been sent when the buffer is reset is dropped without a trace on the link and is not counted in ``OUT_ABORTED``.
 
 Register ring
 -------------
@@ -394,7 +394,7 @@ Register map
      - Counts
    * - 0x10
      - ``FRAMES``
-     - frames formed
+     - frames formed, including a frame that a reset of the frame buffer discards while it is written
    * - 0x11
      - ``TRIGGERS``
      - triggers that entered the order queue
