@@ -93,14 +93,14 @@ module bist_collar #(
     assign fail_sync = 1'b0;
   end
 
-  // collar clock runs only for the self-test
+  // collar clock runs only for the self-test, and in reset
   logic collar_clk;
 
   assign busy = state != IDLE;
 
   clock_gate u_gate (
     .clk(clk),
-    .en(bist_mode | busy),
+    .en(bist_mode | busy | ~rst_n),
     .test_en(scan_en),
     .gclk(collar_clk)
   );

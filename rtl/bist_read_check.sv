@@ -52,7 +52,7 @@ module bist_read_check #(
 
   clock_gate u_gate (
     .clk(clk),
-    .en(request | busy),
+    .en(request | busy | ~rst_n),
     .test_en(scan_en),
     .gclk(check_clk)
   );

@@ -42,7 +42,7 @@ module mbist #(
 
   clock_gate u_gate (
     .clk(clk),
-    .en((start ^ start_seen) | (state != IDLE)),
+    .en((start ^ start_seen) | (state != IDLE) | ~rst_n),
     .test_en(scan_en),
     .gclk(sequencer_clk)
   );

@@ -123,9 +123,11 @@ module ring_ctrl
   logic [15:0] counter_clear;
   logic update_toggle;
 
+  // The gates also open in reset. A reset held low from power-up has no edge
+  // in simulation, so gated registers would otherwise keep their initial values.
   clock_gate u_register_gate (
     .clk(ring_clk),
-    .en(write_strobe),
+    .en(write_strobe | ~ring_rst_n),
     .test_en(scan_en),
     .gclk(register_clk)
   );
@@ -205,7 +207,7 @@ module ring_ctrl
 
   clock_gate u_read_gate (
     .clk(ring_clk),
-    .en(read_strobe),
+    .en(read_strobe | ~ring_rst_n),
     .test_en(scan_en),
     .gclk(read_clk)
   );
@@ -283,7 +285,7 @@ module ring_ctrl
 
   clock_gate u_shift_gate (
     .clk(ring_clk),
-    .en(ring_sel | capture),
+    .en(ring_sel | capture | ~ring_rst_n),
     .test_en(scan_en),
     .gclk(shift_clk)
   );

@@ -46,9 +46,11 @@ module ring_shadow #(
   assign reload = domain_running & ~was_running;
   assign load = update | reload;
 
+  // The gates also open in reset. A reset held low from power-up has no edge
+  // in simulation, so gated registers would otherwise keep their initial values.
   clock_gate u_gate (
     .clk(clk),
-    .en(load | (|clear)),
+    .en(load | (|clear) | ~rst_n),
     .test_en(scan_en),
     .gclk(shadow_clk)
   );

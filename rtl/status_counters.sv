@@ -32,7 +32,9 @@ module status_counters
   logic event_active;
   logic event_clk;
 
-  assign event_active = (|events) | (|increment) | (|clear) | (|clear_pending);
+  // The gates also open in reset. A reset held low from power-up has no edge
+  // in simulation, so gated registers would otherwise keep their initial values.
+  assign event_active = (|events) | (|increment) | (|clear) | (|clear_pending) | ~rst_n;
 
   clock_gate u_event_gate (
     .clk(clk),
@@ -62,7 +64,7 @@ module status_counters
 
     clock_gate u_gate (
       .clk(clk),
-      .en((increment[i] != 3'd0) | clear_pending[i]),
+      .en((increment[i] != 3'd0) | clear_pending[i] | ~rst_n),
       .test_en(scan_en),
       .gclk(counter_clk)
     );
@@ -118,7 +120,7 @@ module status_counters
 
   clock_gate u_read_gate (
     .clk(clk),
-    .en(read_request),
+    .en(read_request | ~rst_n),
     .test_en(scan_en),
     .gclk(read_clk)
   );
