@@ -37,13 +37,23 @@ if {!$test} {
   set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 }
 
+# tester clock
+# In shift the scan ports are timed against the tester's own clock, virtual and
+# with the pad clocks' edges, so that the ports of every chain are timed alike and
+# no crossing bound below applies to them.
+if {$mode eq "shift"} {
+  create_clock -name tester -period 50.0
+  set_clock_uncertainty -setup 1.5 [get_clocks tester]
+  set_clock_uncertainty -hold 0.05 [get_clocks tester]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks *_clk]
+}
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [all_clocks]
-}
 
 # test pins
 # test_mode is high in shift and capture and low otherwise. It is held in every
@@ -51,7 +61,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis $test [get_ports test_mode]
 
 # scan_en is low outside shift. In shift it stays free and is timed as a tester
-# input below, so that shift and capture paths are both checked.
+# input, so that shift and capture paths are both checked.
 if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -63,8 +73,8 @@ set_input_transition 0.5 [get_ports {core_clk bunch_clk ring_clk}]
 set_input_transition 1.0 [get_ports {lane* trigger ring_in ring_sel rst_n chip_id* test_mode scan_en}]
 
 # Port budgets are pin timing: they count from the clock's edge at its pad, as the
-# board sees it. The mean register arrival is not the reference here, so the
-# clock tree's insertion stays inside every budget.
+# board sees it, and not from the mean register arrival, so the clock tree's
+# insertion stays inside every budget.
 
 # lanes and trigger
 if {$mode ne "shift"} {
@@ -89,6 +99,13 @@ if {!$test} {
   set_output_delay -clock out_clk -clock_fall -min -2.0 -add_delay [get_ports out_data*]
 }
 
+# The output stage's data registers change while their multiplexer input is
+# deselected, so the pin changes only with the delayed select, whose clock path
+# through S the budget above times. Their own hold against out_clk is false.
+if {!$test} {
+  set_false_path -hold -through [get_pins -hierarchical {*u_ddr_*u_mux/A0 *u_ddr_*u_mux/A1}] -to [get_ports out_data*]
+}
+
 # register ring
 if {$mode ne "shift"} {
   set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_in ring_sel}]
@@ -98,18 +115,14 @@ if {$mode ne "shift"} {
 }
 
 # tester
-# In shift the tester drives every input 5 to 20 ns after the rising clock edge
-# and strobes every output 20 ns before the next one. The ring pins are not used
-# in shift, and carry the tester budget so that none of them is left untimed.
+# The tester drives every input 5 to 20 ns after its clock edge and strobes every
+# output 20 ns before the next one. The ring pins are not used in shift, and carry
+# the tester budget so that none of them is left untimed.
 if {$mode eq "shift"} {
-  set_input_delay -clock bunch_clk -max 20.0 [get_ports {lane* trigger}]
-  set_input_delay -clock bunch_clk -min 5.0 [get_ports {lane* trigger}]
-  set_input_delay -clock core_clk -max 20.0 [get_ports scan_en]
-  set_input_delay -clock core_clk -min 5.0 [get_ports scan_en]
-  set_input_delay -clock ring_clk -max 20.0 [get_ports {ring_in ring_sel}]
-  set_input_delay -clock ring_clk -min 5.0 [get_ports {ring_in ring_sel}]
-  set_output_delay -clock bunch_clk -max 20.0 [get_ports {out_data* ring_out}]
-  set_output_delay -clock bunch_clk -min 0.0 [get_ports {out_data* ring_out}]
+  set_input_delay -clock tester -max 20.0 [get_ports {lane* trigger scan_en ring_in ring_sel}]
+  set_input_delay -clock tester -min 5.0 [get_ports {lane* trigger scan_en ring_in ring_sel}]
+  set_output_delay -clock tester -max 20.0 [get_ports {out_data* ring_out}]
+  set_output_delay -clock tester -min 0.0 [get_ports {out_data* ring_out}]
 }
 
 # In capture the scan outputs are strobed only in the next shift cycle, 30 ns
@@ -138,26 +151,46 @@ set_false_path -hold -to [get_ports status]
 # crossings
 # Every crossing passes a sync_2ff first stage, or is a word held stable while its
 # qualifier passes one: Gray pointers and FIFO words, toggles, shadow loads and
-# captured counters. The bound is one period of the faster clock, so the bits of a
-# pointer or word arrive within one cycle of the clock that samples them.
-set core_registers [all_registers -clock core_clk]
-set bunch_registers [all_registers -clock bunch_clk]
-set ring_registers [all_registers -clock ring_clk]
+# captured counters. Some words reach clock gate enables as well as registers, so
+# each bound runs to the clock. It is one period of the faster clock, so the bits
+# of a pointer or word arrive within one cycle of the clock that samples them.
+# Ports are left out, since their own budgets time them, and so is the frame
+# buffer, whose two ports are timed each in its own domain.
+proc domain_registers {clock} {
+  set others {}
+  foreach other {core_clk bunch_clk ring_clk} {
+    if {$other ne $clock} {
+      foreach cell [all_registers -clock $other] {
+        dict set others [get_full_name $cell] 1
+      }
+    }
+  }
+  set own {}
+  foreach cell [all_registers -clock $clock] {
+    if {![dict exists $others [get_full_name $cell]]} {
+      lappend own $cell
+    }
+  }
+  return $own
+}
+set core_registers [domain_registers core_clk]
+set bunch_registers [domain_registers bunch_clk]
+set ring_registers [domain_registers ring_clk]
 
 # core and bunch
-set_max_delay 8.695 -ignore_clock_latency -from $bunch_registers -to $core_registers
-set_false_path -hold -from $bunch_registers -to $core_registers
-set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to $bunch_registers
-set_false_path -hold -from $core_registers -to $bunch_registers
+set_max_delay 8.695 -ignore_clock_latency -from $bunch_registers -to [get_clocks core_clk]
+set_false_path -hold -from $bunch_registers -to [get_clocks core_clk]
+set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to [get_clocks bunch_clk]
+set_false_path -hold -from $core_registers -to [get_clocks bunch_clk]
 
 # core and ring
-set_max_delay 8.695 -ignore_clock_latency -from $ring_registers -to $core_registers
-set_false_path -hold -from $ring_registers -to $core_registers
-set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to $ring_registers
-set_false_path -hold -from $core_registers -to $ring_registers
+set_max_delay 8.695 -ignore_clock_latency -from $ring_registers -to [get_clocks core_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
+set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
 
 # bunch and ring
-set_max_delay 25.0 -ignore_clock_latency -from $ring_registers -to $bunch_registers
-set_false_path -hold -from $ring_registers -to $bunch_registers
-set_max_delay 25.0 -ignore_clock_latency -from $bunch_registers -to $ring_registers
-set_false_path -hold -from $bunch_registers -to $ring_registers
+set_max_delay 25.0 -ignore_clock_latency -from $ring_registers -to [get_clocks bunch_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks bunch_clk]
+set_max_delay 25.0 -ignore_clock_latency -from $bunch_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $bunch_registers -to [get_clocks ring_clk]

@@ -104,3 +104,10 @@ load_ff = 10000
 name = "out_clk"
 modes = ["shift", "capture"]
 load_ff = 10000
+
+# the tester's clock in shift, virtual, with the pad clocks' edges
+[[timing.clock]]
+name = "tester"
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 1.5]
