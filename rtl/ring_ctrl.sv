@@ -1,6 +1,4 @@
-module ring_ctrl
-  import pda_pkg::*;
-#(
+module ring_ctrl #(
   parameter int SLOTS = 16
 ) (
   input  logic ring_clk,
@@ -138,30 +136,30 @@ module ring_ctrl
       core_reset_bit <= 1'b0;
       bunch_reset_bit <= 1'b0;
       tot_threshold <= '0;
-      timeout <= TIMEOUT_DEFAULT;
+      timeout <= pda_pkg::TIMEOUT_DEFAULT;
       status_mask <= 14'h3FFF;
       bist_start_bit <= 1'b0;
       counter_clear <= '0;
       update_toggle <= 1'b0;
     end else begin
       update_toggle <= ~update_toggle;
-      counter_clear <= (address == REG_COUNTER_CLEAR) ? data : 16'd0;
+      counter_clear <= (address == pda_pkg::REG_COUNTER_CLEAR) ? data : 16'd0;
       case (address)
-        REG_CONTROL: begin
+        pda_pkg::REG_CONTROL: begin
           lane_enable <= data[3:0];
           core_reset_bit <= data[8];
           bunch_reset_bit <= data[9];
         end
-        REG_TOT_THRESHOLD: begin
+        pda_pkg::REG_TOT_THRESHOLD: begin
           tot_threshold <= data[3:0];
         end
-        REG_TIMEOUT: begin
+        pda_pkg::REG_TIMEOUT: begin
           timeout <= data[11:0];
         end
-        REG_STATUS_MASK: begin
+        pda_pkg::REG_STATUS_MASK: begin
           status_mask <= data[13:0];
         end
-        REG_BIST_CONTROL: begin
+        pda_pkg::REG_BIST_CONTROL: begin
           bist_start_bit <= data[0];
         end
         default: begin
@@ -247,33 +245,33 @@ module ring_ctrl
   always_comb begin
     read_value = '0;
     case (read_address)
-      REG_CHIP_INFO: begin
+      pda_pkg::REG_CHIP_INFO: begin
         read_value[31:24] = VERSION;
         read_value[20:16] = 5'(SLOTS);
         read_value[2:0] = chip_id;
       end
-      REG_CONTROL: begin
+      pda_pkg::REG_CONTROL: begin
         read_value[3:0] = lane_enable;
         read_value[8] = core_reset_bit;
         read_value[9] = bunch_reset_bit;
       end
-      REG_TOT_THRESHOLD: begin
+      pda_pkg::REG_TOT_THRESHOLD: begin
         read_value[3:0] = tot_threshold;
       end
-      REG_TIMEOUT: begin
+      pda_pkg::REG_TIMEOUT: begin
         read_value[11:0] = timeout;
       end
-      REG_STATUS_MASK: begin
+      pda_pkg::REG_STATUS_MASK: begin
         read_value[13:0] = status_mask;
       end
-      REG_BIST_CONTROL: begin
+      pda_pkg::REG_BIST_CONTROL: begin
         read_value[0] = bist_start_bit;
       end
-      REG_BIST_STATUS: begin
+      pda_pkg::REG_BIST_STATUS: begin
         read_value[14:0] = core_value[14:0];
       end
       default: begin
-        if (read_address[5:4] == REG_COUNTERS[5:4]) begin
+        if (read_address[5:4] == pda_pkg::REG_COUNTERS[5:4]) begin
           read_value[15:0] = counter_value;
         end
       end
@@ -307,7 +305,7 @@ module ring_ctrl
 
   ring_shadow #(
     .WIDTH(23),
-    .RESET_VALUE({3'b000, TIMEOUT_DEFAULT, 4'h0, 4'hF}),
+    .RESET_VALUE({3'b000, pda_pkg::TIMEOUT_DEFAULT, 4'h0, 4'hF}),
     .CLEAR_BITS(CORE_COUNTERS)
   ) u_core_shadow (
     .clk(core_clk),

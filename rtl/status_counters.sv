@@ -1,6 +1,4 @@
-module status_counters
-  import pda_pkg::*;
-#(
+module status_counters #(
   parameter int COUNT = 11,
   parameter int FIRST = 0,
   parameter bit HAS_BIST_STATUS = 1'b0
@@ -109,11 +107,11 @@ module status_counters
   always_comb begin
     selected = '0;
     for (int i = 0; i < COUNT; i++) begin
-      if (read_address == REG_COUNTERS + 6'(FIRST + i)) begin
+      if (read_address == pda_pkg::REG_COUNTERS + 6'(FIRST + i)) begin
         selected = count[i];
       end
     end
-    if (HAS_BIST_STATUS && read_address == REG_BIST_STATUS) begin
+    if (HAS_BIST_STATUS && read_address == pda_pkg::REG_BIST_STATUS) begin
       selected = {1'b0, bist_status};
     end
   end
