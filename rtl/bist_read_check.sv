@@ -105,7 +105,7 @@ module bist_read_check #(
             guard <= guard - 2'd1;
           end else begin
             state <= IDLE;
-            done_toggle <= toggle_sync;
+            done_toggle <= ~done_toggle;
           end
         end
       endcase
