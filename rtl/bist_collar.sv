@@ -54,7 +54,7 @@ module bist_collar #(
   logic [ADDR_BITS-1:0] count;
   logic last_address;
 
-  // march c- elements
+  // March C- elements
   // 0: up w0, 1: up r0 w1, 2: up r1 w0, 3: down r0 w1, 4: down r1 w0, 5: up r0
   logic single_op;
   logic op_write;
