@@ -1,0 +1,122 @@
+# project checks: floorplan and scan targets, utilization, clock insertion and
+# the output lag window, each on the flow's latest layout
+
+BUILD ?= build
+TOP ?= gravina_pda
+CHECK_BUILD := $(BUILD)/constraints
+CHECK_RESULTS ?= $(or $(FLOW_RESULTS),$(abspath $(BUILD))/$(TOP)/flow/results)
+CHECK_FLOORPLAN_DIR ?= $(or $(FLOW_FLOORPLAN),$(abspath $(BUILD))/$(TOP)/flow/floorplan)
+CHECK_PLACED_DEF ?= $(or $(PLACED_DEF),$(CHECK_RESULTS)/3_place.def)
+CHECK_CONFIG ?= flow/config.mk
+CHECK_LEF_FILES ?= $(strip $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS))
+CHECK_SLOW_LIBS ?= $(strip $(SLOW_LIBS) $(SRAM_SLOW_LIBS))
+CHECK_FAST_LIBS ?= $(strip $(FAST_LIBS) $(SRAM_FAST_LIBS))
+
+# timing checks take the routed layout with sign-off's extraction once it
+# exists, and the placed one with estimated parasitics until then
+CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
+ifneq ($(wildcard $(CHECK_FINAL_DEF)),)
+CHECK_TIMING_DEF ?= $(CHECK_FINAL_DEF)
+CHECK_SLOW_SPEF ?= $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef)
+CHECK_FAST_SPEF ?= $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef)
+else
+CHECK_TIMING_DEF ?= $(CHECK_PLACED_DEF)
+endif
+
+OPENROAD ?= openroad
+CHECK_OPENROAD = $(OPENROAD) -no_init -threads 4 -exit
+CHECK_LEF_OPTIONS = $(foreach lef,$(CHECK_LEF_FILES),--lef $(lef))
+CHECK_FLOORPLAN = FLOW_REPO=$(CURDIR) FLOW_FLOORPLAN=$(CHECK_FLOORPLAN_DIR) python3 scripts/check_floorplan.py
+CHECK_TIMING = CHECK_DEF=$(CHECK_TIMING_DEF) CHECK_LEFS="$(CHECK_LEF_FILES)"
+
+PROJECT_CHECKS += check-floorplan check-utilization check-clock-insertion check-lag-window
+CHECK_TESTS += test-check-floorplan test-check-utilization test-check-clock-insertion test-check-lag-window
+
+.PHONY: checks check-tests $(PROJECT_CHECKS) $(CHECK_TESTS)
+
+# every check runs, and one whose inputs are missing fails
+checks:
+	@passed=0; failed=0; \
+	for check in $(PROJECT_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$check"; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) $(CHECK_PLACED_DEF) --config $(CHECK_CONFIG) $(CHECK_LEF_OPTIONS)
+
+check-utilization:
+	python3 scripts/utilization.py $(CHECK_PLACED_DEF) $(or $(CHECK_LEF_FILES),$(shell python3 scripts/check_floorplan.py --print-lefs))
+
+check-clock-insertion:
+	$(CHECK_TIMING) CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_SPEF=$(CHECK_SLOW_SPEF) \
+	  $(CHECK_OPENROAD) scripts/clock_insertion.tcl
+
+check-lag-window:
+	$(CHECK_TIMING) CHECK_LIBS="$(CHECK_FAST_LIBS)" CHECK_SPEF=$(CHECK_FAST_SPEF) CHECK_CORNER=fast \
+	  $(CHECK_OPENROAD) scripts/lag_window.tcl
+	$(CHECK_TIMING) CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_SPEF=$(CHECK_SLOW_SPEF) CHECK_CORNER=slow \
+	  $(CHECK_OPENROAD) scripts/lag_window.tcl
+
+# each check is seen to fail on a bad input of tests/cases, and the floorplan
+# check to pass on a generated floorplan that keeps every rule
+check-tests:
+	@passed=0; failed=0; \
+	for test in $(CHECK_TESTS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$test; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$test"; fi; \
+	done; \
+	echo "check tests: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# expect_failure LOG, COMMAND, MESSAGES: the command fails and prints each message
+define expect_failure
+	@mkdir -p $(CHECK_BUILD)/tests
+	@if $(2) > $(1) 2>&1; then cat $(1); echo "FAIL $@: the check passed a bad input"; exit 1; fi
+	@for message in $(3); do \
+	  grep -q -- "$$message" $(1) || { cat $(1); echo "FAIL $@: no '$$message'"; exit 1; }; \
+	done
+endef
+
+test-check-floorplan:
+	@mkdir -p $(CHECK_BUILD)/tests
+	python3 tests/cases/floorplan_cases.py good $(CHECK_BUILD)/tests/floorplan_good.def
+	@python3 scripts/check_floorplan.py $(CHECK_BUILD)/tests/floorplan_good.def --config tests/cases/floorplan_good_config.mk \
+	  > $(CHECK_BUILD)/tests/floorplan_good.log || { cat $(CHECK_BUILD)/tests/floorplan_good.log; \
+	  echo "FAIL $@: a floorplan that keeps every rule fails"; exit 1; }
+	$(call expect_failure,$(CHECK_BUILD)/tests/floorplan_bad.log,\
+	  python3 scripts/check_floorplan.py tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad_config.mk,\
+	  "FAIL utilization" "FAIL keep-out cells" "FAIL keep-out shapes" "FAIL keep-out blockages" "FAIL pads east" \
+	  "FAIL macro u_merge_bank0" "FAIL macro u_queue2_bank1" "FAIL routing layers" "FAIL signal wiring" \
+	  "FAIL chain domains" "FAIL chain synchronizers")
+	$(call expect_failure,$(CHECK_BUILD)/tests/floorplan_missing.log,\
+	  python3 scripts/check_floorplan.py $(CHECK_BUILD)/tests/missing.def --config tests/cases/floorplan_bad_config.mk,\
+	  "FAIL input")
+	@echo "PASS $@: the good floorplan passes, the bad one fails on each of its eleven faults, a missing one fails"
+
+test-check-utilization:
+	$(call expect_failure,$(CHECK_BUILD)/tests/utilization_bad.log,\
+	  python3 scripts/utilization.py tests/cases/utilization_bad.def $(shell python3 scripts/check_floorplan.py --print-lefs),\
+	  "FAIL utilization" "unparsed")
+	@echo "PASS $@: an unparsed DEF statement fails"
+
+test-check-clock-insertion:
+	$(call expect_failure,$(CHECK_BUILD)/tests/clock_insertion_bad.log,\
+	  CHECK_DEF=tests/cases/timing_case.def CHECK_SDC=tests/cases/timing_case.sdc $(CHECK_OPENROAD) scripts/clock_insertion.tcl,\
+	  "FAIL core_clk" "PASS bunch_clk" "FAIL clock insertion")
+	$(call expect_failure,$(CHECK_BUILD)/tests/clock_insertion_missing.log,\
+	  CHECK_DEF=$(CHECK_BUILD)/tests/missing.def $(CHECK_OPENROAD) scripts/clock_insertion.tcl,\
+	  "FAIL clock insertion: CHECK_DEF: cannot read")
+	@echo "PASS $@: twelve delay cells on core_clk fail, a missing layout fails"
+
+test-check-lag-window:
+	$(call expect_failure,$(CHECK_BUILD)/tests/lag_window_bad.log,\
+	  CHECK_DEF=tests/cases/timing_case.def CHECK_SDC=tests/cases/timing_case.sdc CHECK_CORNER=fast \
+	  $(CHECK_OPENROAD) scripts/lag_window.tcl,\
+	  "FAIL out_data" "FAIL lag window")
+	$(call expect_failure,$(CHECK_BUILD)/tests/lag_window_missing.log,\
+	  CHECK_DEF=tests/cases/timing_case.def CHECK_SDC=tests/cases/timing_case.sdc $(CHECK_OPENROAD) scripts/lag_window.tcl,\
+	  "FAIL lag window: CHECK_CORNER")
+	@echo "PASS $@: an undelayed select fails at the fast corner, a missing corner fails"

@@ -1,0 +1,204 @@
+# The output data's lag behind out_clk inside the chip, at the output pads' core
+# pins, against the specification's window: at least 2.76 ns at the fast corner
+# and at most 5.82 ns at the slow one, for every out_data bit and both edges.
+#
+#   CHECK_DEF=layout.def CHECK_CORNER=fast|slow [CHECK_SPEF=corner.spef] openroad -no_init -exit scripts/lag_window.tcl
+#
+# Optional: CHECK_SDC (default constraints/gravina_pda.sdc, read in func mode),
+# CHECK_LEFS and CHECK_LIBS in place of the kit's views of the corner. Without
+# CHECK_SPEF the parasitics are estimated from the placement.
+
+proc fail {message} {
+  puts "FAIL lag window: $message"
+  exit 1
+}
+
+proc input {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set value $::env($name)
+  } elseif {$default ne ""} {
+    set value $default
+  } else {
+    fail "$name is not set"
+  }
+  foreach file $value {
+    if {![file readable $file]} {
+      fail "$name: cannot read $file"
+    }
+  }
+  return $value
+}
+
+if {![info exists ::env(CHECK_CORNER)] || $::env(CHECK_CORNER) ni {slow fast}} {
+  fail "CHECK_CORNER is not slow or fast"
+}
+set corner $::env(CHECK_CORNER)
+
+# views of the corner
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_io/lef/sg13g2_io.lef]
+if {$corner eq "slow"} {
+  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+  set memory_corner slow_1p08V_125C
+} else {
+  set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
+  set memory_corner fast_1p32V_m55C
+}
+foreach memory $memories {
+  lappend lefs $kit/sg13g2_sram/lef/$memory.lef
+  lappend libs $kit/sg13g2_sram/lib/${memory}_$memory_corner.lib
+}
+set lefs [input CHECK_LEFS $lefs]
+set libs [input CHECK_LIBS $libs]
+set def [input CHECK_DEF]
+set sdc [input CHECK_SDC constraints/gravina_pda.sdc]
+
+# design
+foreach lef $lefs {
+  read_lef $lef
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+if {[catch {read_def $def} message]} {
+  fail "cannot read $def: $message"
+}
+set ::MODE func
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  fail "cannot read $sdc: $message"
+}
+set_propagated_clock [get_clocks bunch_clk]
+
+# The window's figures already hold the on-chip variation of the pads and of
+# the lag, so the lag is measured without derates.
+unset_timing_derate
+
+# parasitics
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+  set spef [input CHECK_SPEF]
+  if {[catch {read_spef $spef} message]} {
+    fail "cannot read $spef: $message"
+  }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if {[regexp {Found (\d+) unannotated} $annotation -> unannotated] && $unannotated > 0} {
+    fail "$unannotated nets have no parasitics in $spef"
+  }
+  set basis "extracted parasitics from $spef"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set basis "an estimate from placement parasitics, before the clock tree and routing are final"
+}
+sta::worst_slack_cmd max
+
+# The core pin of the pad that drives a port, or the port itself where no pad does.
+proc pad_input {port} {
+  set name [get_full_name $port]
+  set terminal [[ord::get_db_block] findBTerm $name]
+  if {$terminal eq "NULL" || [$terminal getNet] eq "NULL"} {
+    fail "port $name is not in the layout"
+  }
+  foreach pin [[$terminal getNet] getITerms] {
+    set cell [$pin getInst]
+    if {[$cell findITerm c2p] ne "NULL"} {
+      return [get_pins [$cell getName]/c2p]
+    }
+  }
+  return [sta::get_port_pin $port]
+}
+
+# {edge {transition {early late}}} of bunch_clk's arrivals as a clock at a pin, in ns
+proc clock_arrivals {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        set paths [$vertex path_iterator $transition $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ \S+ bunch_clk ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> edge]} {
+            continue
+          }
+          set time [sta::time_sta_ui [$path arrival]]
+          set key [list $edge $transition $side]
+          if {![dict exists $found $key]} {
+            dict set found $key $time
+          } elseif {$side eq "min"} {
+            dict set found $key [expr {min([dict get $found $key], $time)}]
+          } else {
+            dict set found $key [expr {max([dict get $found $key], $time)}]
+          }
+        }
+        $paths finish
+      }
+    }
+  }
+  return $found
+}
+
+set clock_pin [pad_input [get_ports out_clk]]
+set clock [clock_arrivals $clock_pin]
+foreach {edge transition} {^ rise v fall} {
+  foreach side {min max} {
+    if {![dict exists $clock [list $edge $transition $side]]} {
+      fail "bunch_clk does not reach [get_full_name $clock_pin] as a clock on its [expr {$edge eq "^" ? "rising" : "falling"}] edge"
+    }
+  }
+}
+
+puts "lag of out_data behind out_clk at the $corner corner, at the pads' core pins, $basis, without derates"
+set least ""
+set most ""
+set failed 0
+foreach port [get_ports out_data*] {
+  set pin [pad_input $port]
+  set data [clock_arrivals $pin]
+  set lags {}
+  foreach {edge transition} {^ rise v fall} {
+    set early {}
+    set late {}
+    foreach change {rise fall} {
+      if {[dict exists $data [list $edge $change min]]} {
+        lappend early [dict get $data [list $edge $change min]]
+        lappend late [dict get $data [list $edge $change max]]
+      }
+    }
+    if {![llength $early]} {
+      puts "FAIL [get_full_name $port]: the $edge edge of bunch_clk does not reach [get_full_name $pin] as a clock"
+      incr failed
+      continue
+    }
+    set low [expr {[tcl::mathfunc::min {*}$early] - [dict get $clock [list $edge $transition max]]}]
+    set high [expr {[tcl::mathfunc::max {*}$late] - [dict get $clock [list $edge $transition min]]}]
+    lappend lags [format "%s %.3f to %.3f ns" $edge $low $high]
+    if {$least eq "" || $low < $least} {
+      set least $low
+    }
+    if {$most eq "" || $high > $most} {
+      set most $high
+    }
+    if {($corner eq "fast" && $low < 2.76) || ($corner eq "slow" && $high > 5.82)} {
+      set bad 1
+    }
+  }
+  set bad [expr {[info exists bad] && $bad}]
+  puts "[expr {$bad ? "FAIL" : "PASS"}] [get_full_name $port]: [join $lags {, }]"
+  incr failed $bad
+  unset -nocomplain bad
+}
+if {$least eq ""} {
+  fail "no out_data bit is reached by bunch_clk, $def"
+}
+if {$corner eq "fast"} {
+  set verdict [format "least lag %.3f ns, at least 2.76 ns at the fast corner" $least]
+} else {
+  set verdict [format "largest lag %.3f ns, at most 5.82 ns at the slow corner" $most]
+}
+if {$failed} {
+  puts "FAIL lag window: $verdict, $failed bits outside, $def"
+  exit 1
+}
+puts "PASS lag window: $verdict, $def"

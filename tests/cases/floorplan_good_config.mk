@@ -1,0 +1,4 @@
+export DIE_AREA = 0 0 2410 2410
+export CORE_AREA = 330 330 2080 2080
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,7 @@
+create_clock -name core_clk -period 8.695 [get_ports core_clk]
+create_clock -name bunch_clk -period 25.0 [get_ports bunch_clk]
+create_clock -name ring_clk -period 100.0 [get_ports ring_clk]
+create_generated_clock -name out_clk -source [get_ports bunch_clk] -divide_by 1 -combinational [get_ports out_clk]
+set_case_analysis 0 [get_ports test_mode]
+set_load 10.0 [get_ports {out_data* out_clk q}]
+set_input_transition 0.5 [all_inputs]
