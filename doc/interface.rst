@@ -478,7 +478,7 @@ Resets
      - the bunch domain's data path: lane receivers, trigger capture, output link, and both sides of the lane FIFOs, the trigger FIFO and the frame buffer
      - as ``CORE_RESET``
 
-``rst_n`` is asserted asynchronously and released in each domain through a two-stage synchronizer. A soft reset holds its domain and both sides of every FIFO between the domains until both sides have entered reset, however short the bit was set; it ends no earlier than 16 ring cycles after ``ring_sel`` falls on the access that clears it. After any reset ends, the configuration is loaded again from the ring registers.
+``rst_n`` is asserted asynchronously and released in each domain through a two-stage synchronizer. A soft reset holds its domain and both sides of every FIFO between the domains until both sides have entered reset, however short the bit was set. It ends 20 ring cycles after ``ring_sel`` falls on the access that clears it, plus two to three cycles of the domain's own clock for its synchronizer. After any reset ends, the configuration is loaded again from the ring registers.
 
 While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. After a reset the lanes search for alignment again and accept the next fragment header, and the output link starts with the next complete frame.
 
@@ -495,11 +495,11 @@ The self-test covers all eleven memories. It runs March C- on each memory's writ
 
 1. Write ``CONTROL`` with ``LANE_ENABLE`` 0 and both ``CORE_RESET`` and ``BUNCH_RESET`` set.
 2. Write ``BIST_CONTROL.START`` = 1.
-3. Read ``BIST_STATUS`` until ``DONE`` is set (about 120 us).
+3. Read ``BIST_STATUS`` until ``DONE`` is set.
 4. ``PASS`` is set when no memory failed. ``FAIL`` bit ``i`` marks a failing memory: 0 to 7 the fragment queue banks (lane ``i/2``, bank ``i mod 2``), 8 and 9 the merger banks, 10 the frame buffer.
 5. Write ``BIST_CONTROL.START`` = 0, which clears ``BIST_STATUS``, then release the resets and enable the lanes.
 
-A start while either soft reset is clear is refused: ``DONE`` and ``REFUSED`` are set and no memory is touched. The memories' contents are undefined afterwards, which the soft reset that follows makes harmless.
+A test starts on the write that changes ``START`` from 0 to 1. A start while either soft reset is clear is refused: ``DONE`` and ``REFUSED`` are set and no memory is touched. Clearing ``START`` during a test stops it and clears ``BIST_STATUS``. A full test takes about 125 us from the start to ``DONE``, because the memories are tested in two groups to limit the supply current. The memories' contents are undefined afterwards, which the soft reset that follows makes harmless.
 
 Power states
 ------------

@@ -376,7 +376,7 @@ Each wrapper holds its macro, the macro's clock gate, the read data register and
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - write port on ``core_clk``: ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]``; read port on ``bunch_clk``: ``rd_en``, ``rd_addr[8:0]``, ``rd_data[31:0]``
 
-Every wrapper also has ``clk`` (or ``wr_clk`` and ``rd_clk``), ``rst_n`` for the collar, ``scan_en``, and the self-test ports ``bist_mode``, ``bist_start``, ``bist_done`` and ``bist_fail`` in the core domain.
+Every wrapper also has ``clk`` (or ``wr_clk`` and ``rd_clk``), ``rst_n`` for the collar, ``scan_en``, and the self-test ports ``bist_mode``, ``bist_start``, ``bist_done`` and ``bist_fail`` in the core domain. ``out_buffer_ram`` also takes ``rd_rst_n``, the bunch-domain reset of its read-port checker.
 
 Pads
 ----
@@ -393,7 +393,7 @@ The chip has 65 pads: 43 signal pads, six core VDD, six core VSS, five IOVDD and
    * - ``out_data[11:0]``, ``out_clk``
      - sg13g2_IOPadOut30mA
    * - ``ring_out``, ``status``
-     - sg13g2_IOPadOut16mA
+     - sg13g2_IOPadOut4mA
    * - core supply
      - sg13g2_IOPadVdd, sg13g2_IOPadVss
    * - I/O supply
