@@ -44,9 +44,11 @@
     "top": "gravina_pda_tb",
     "files": ["tb/gravina_pda_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=errors", "+test=slots",
+                 "+test=lanes", "+test=resets", "+test=reset_sweep", "+test=ring", "+test=bist"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pda_model.py",

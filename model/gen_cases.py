@@ -604,7 +604,7 @@ def lanes():
     # lane 3's front-end stops in a fragment with its pins held, then the lane is disabled
     cycle = quiet(run) + 2 * US
     stopped_id = event(run, source, cycle, lanes=(0, 1, 2), data_words=3)
-    header = (pda.HEADER_MARK << 24) | (stopped_id << 16) | (30 << 8) | 200
+    header = (pda.HEADER_MARK << 24) | (stopped_id << 16) | (255 << 8) | 200
     words = [header] + traffic_fragment(generator, stopped_id, 10).data_words()
     stop_start, stop_end = run.send(3, cycle + 2 * US, words)
     for nibble_cycle in range(stop_end + 1, stop_end + 1 + 200 * 8):
@@ -723,6 +723,7 @@ def resets():
     run.wait(cycle + 4 * US)
     run.window(0)
     run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 1, mask=0xFFFF, source=st.READ_BENCH_CUT)
+    run.ring_write(pda.REG_TIMEOUT, 230)
 
     # a bunch reset while every decoder is in a fragment, and a trigger during it
     cycle = quiet(run) + 14 * US

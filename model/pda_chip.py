@@ -729,9 +729,14 @@ OPTION_SETS = [
 ]
 
 
+SHORTEST = 3  # draws with the shortest latencies, first in the list
+
+
 def draws(count):
-    yield Timing("nominal"), {"no_slot": ("immediate", False)}
     yield Timing("min"), {"no_slot": ("immediate", False)}
+    yield Timing("min"), {"no_slot": ("immediate", True)}
+    yield Timing("min"), {"no_slot": ("timeout", True)}
+    yield Timing("nominal"), {"no_slot": ("immediate", False)}
     yield Timing("max"), {"no_slot": ("timeout", True), "realign_after_core_reset": True, "abort_waits": True,
                           "lock_words": 5}
     for index in range(count):
@@ -767,7 +772,7 @@ def expectations(run, count=12):
         outcomes = [result.outcomes.get(cycle, ("none",)) for result in results]
         if in_ranges(run.limits, cycle):
             # the Interface document's own latency budget: the shortest internal latencies
-            outcomes = outcomes[1:2]
+            outcomes = outcomes[:SHORTEST]
         tolerant = in_ranges(run.tolerant, cycle)
         delivered = [outcome for outcome in outcomes if outcome[0] == "frame" and outcome[2] in ("ok", "cut")]
         if not delivered:
@@ -806,7 +811,7 @@ def expectations(run, count=12):
             continue
         values = [result.reads.get(id(operation)) for result in results]
         if getattr(operation, "nominal", False):
-            values = values[1:2]
+            values = values[:SHORTEST]
         values = [value for value in values if value is not None]
         if not values:
             continue

@@ -347,6 +347,8 @@ module gravina_pda_tb;
     string problem;
     logic [15:0] crc;
     bit exact;
+    int position;
+    int skipped;
     frames_seen++;
     trigger_id = frame_words[0][19:12];
 
@@ -368,21 +370,29 @@ module gravina_pda_tb;
         fail($sformatf("frame of trigger %0d: %s", trigger_id, problem));
     end
 
-    // find the expected frame
+    // find the expected frame; a frame further on in the list means that the ones
+    // before it were lost
+    position = entry;
+    skipped = 0;
     forever begin
-      control = frames[entry];
-      if (control[31:24] != 8'hA5 || control[21] || control[20]) begin
+      control = frames[position];
+      if (control[31:24] != 8'hA5 || control[21] || control[20] || skipped > 64) begin
         fail($sformatf("unexpected frame of trigger %0d", trigger_id));
         return;
       end
-      if (frames[entry + 3][19:12] == trigger_id)
+      if (frames[position + 3][19:12] == trigger_id)
         break;
-      if (!control[16]) begin
-        fail($sformatf("frame of trigger %0d received, trigger %0d expected", trigger_id, frames[entry + 3][19:12]));
-        return;
-      end
+      if (!control[16])
+        skipped++;
+      position += 3 + control[8:0];
+    end
+    while (entry != position) begin
+      control = frames[entry];
+      if (!control[16])
+        fail($sformatf("frame of trigger %0d not received before trigger %0d", frames[entry + 3][19:12], trigger_id));
       entry += 3 + control[8:0];
     end
+    control = frames[entry];
     masks = frames[entry + 1];
     expect_length = control[8:0];
     for (int i = 0; i < expect_length; i++)
@@ -497,6 +507,11 @@ module gravina_pda_tb;
       return;
     end
     if (frame_length != 0 && frame_bits >= 32 * frame_length) begin
+      // a frame that ends in idle symbols during a link reset was broken off by it
+      if (idle_run > 0 && (window_flags & WINDOW_LINK_RESET) != 0 && frame_words[frame_length - 1][31:16] != 16'h0) begin
+        abandon_frame("link reset");
+        return;
+      end
       in_frame = 1'b0;
       cut = frame_words[frame_length - 1] == 32'hFFFFFFFF;
       cut_at = frame_length - 1;
