@@ -191,7 +191,7 @@ def partial(window=60):
     first = cycle
     for spacing in spacings:
         trigger_id = source.trigger(cycle)
-        data_words = generator.choice([16, 17, 18, 19, 20])
+        data_words = generator.choice([16, 17, 18, 18, 19, 20])
         source.fragment(0, cycle + latency, traffic_fragment(generator, trigger_id, data_words))
         cycle += spacing
     run.measure_window(first, first + window * 4 * US, 1)
@@ -645,7 +645,10 @@ def lanes():
 
 IDLE = pda.IDLE_WORD
 
-CLEAR_END = (st.RING_GAP + 1) * 4  # bunch cycles from the ring_sel fall of a clearing access to the earliest end
+def after_clear(run):
+    """First stimulus cycle after a soft reset cleared by the last access has ended."""
+    end = run.ops[-1].fall + pda_chip.SOFT_RESET_RING_CYCLES * st.RING_PERIOD + 3 * st.BUNCH_PERIOD
+    return st.cycle_at(end) + 1
 
 
 def rst_n_aligned(run, cycle, lane_phase, length_ps=1000000):
@@ -668,6 +671,7 @@ def cycle_of(source, trigger_id):
 
 def first_cycle_after(run, source, cycle, lane=0):
     """A ring access, a trigger and a fragment header on lane in the first cycle of cycle."""
+    run.wait(cycle)
     run.ring_read(pda.REG_CONTROL, 0xF)
     trigger_id = source.trigger(cycle)
     source.fragment(lane, cycle, small(trigger_id), at_slot=run.lanes[lane].first_slot(cycle))
@@ -684,7 +688,7 @@ def resets():
     begin = start(run, source, offset_ps=2000 * 1000 - int(st.bunch_edge(0) * 1000) + 3100)
     run.ring_write(pda.REG_CONTROL, 0x30F)
     run.ring_write(pda.REG_CONTROL, 0x00F)
-    cycle = st.cycle_at(run.now) + CLEAR_END + 4 * US
+    cycle = after_clear(run) + 4 * US
     cycle = traffic(run, source, cycle, 8, data_words=3)
 
     # rst_n in mid-traffic at its minimum length, then an access, a trigger and a
@@ -715,7 +719,7 @@ def resets():
     run.wait_frame_start(big, st.bunch_edge(on_link), st.bunch_edge(on_link + 14 * US))
     run.ring_write(pda.REG_CONTROL, 0x10F)
     run.ring_write(pda.REG_CONTROL, 0x00F)
-    first = st.cycle_at(run.now) + CLEAR_END
+    first = after_clear(run)
     run.tolerate(on_link - 30 * US, first + 10 * US)
     run.tolerate(cycle_of(source, big), cycle_of(source, big))
     first_cycle_after(run, source, first)
@@ -735,7 +739,7 @@ def resets():
     source.trigger(during)
     run.wait(during + 4)
     run.ring_write(pda.REG_CONTROL, 0x00F)
-    first = st.cycle_at(run.now) + CLEAR_END
+    first = after_clear(run)
     run.tolerate(cycle, first + 24 * US)
     first_cycle_after(run, source, first, lane=1)
     cycle = traffic(run, source, first + 20 * US, 8, data_words=3)
@@ -748,7 +752,7 @@ def resets():
     run.wait(cycle - 5 * US)
     run.ring_write(pda.REG_CONTROL, 0x30F)
     run.ring_write(pda.REG_CONTROL, 0x00F)
-    first = st.cycle_at(run.now) + CLEAR_END
+    first = after_clear(run)
     run.tolerate(cycle - 26 * US, first + 8 * US)
     first_cycle_after(run, source, first, lane=2)
     cycle = traffic(run, source, first + 4 * US, 8, data_words=3)
@@ -786,7 +790,7 @@ def reset_sweep():
         run.window(st.WINDOW_LINK_RESET | st.WINDOW_CORE_CUT)
         write_falling_at(run, cycle + US + 4 + step, pda.REG_CONTROL, 0x00F | bit)
         run.ring_write(pda.REG_CONTROL, 0x00F)
-        first = st.cycle_at(run.now) + CLEAR_END
+        first = after_clear(run)
         run.tolerate(cycle, first + 2 * US)
         cycle = first + 2 * US
         event(run, source, cycle, latency=US, data_words=3)

@@ -42,7 +42,7 @@ TRIGGER_TO_ALIGNER = (40.0, 150.0, 400.0)
 WORD_TO_DECODER = (40.0, 150.0, 600.0)
 END_TO_COMPLETE = (40.0, 150.0, 1200.0)
 SHADOW_UPDATE = (0.0, 300.0, st.RING_GAP * st.RING_PERIOD + 200.0)
-RESET_END = (0.0, 200.0, 800.0)
+SOFT_RESET_RING_CYCLES = 20
 LINK_START = (2 * st.BUNCH_PERIOD, 4 * st.BUNCH_PERIOD, 10 * st.BUNCH_PERIOD)
 CORE = st.CORE_PERIOD
 
@@ -144,7 +144,7 @@ class Model:
         # soft reset intervals
         self.core_resets = []
         self.bunch_resets = []
-        for bit, intervals in ((8, self.core_resets), (9, self.bunch_resets)):
+        for bit, intervals, period in ((8, self.core_resets, CORE), (9, self.bunch_resets, st.BUNCH_PERIOD)):
             start = None
             for fall, address, data, core_delay, bunch_delay in self.writes:
                 if address != pda.REG_CONTROL:
@@ -152,7 +152,7 @@ class Model:
                 if (data >> bit) & 1 and start is None:
                     start = fall + min(core_delay, bunch_delay)
                 elif not (data >> bit) & 1 and start is not None:
-                    end = fall + st.RING_GAP * st.RING_PERIOD + self.timing.pick(*RESET_END)
+                    end = fall + SOFT_RESET_RING_CYCLES * st.RING_PERIOD + self.timing.pick(2, 2, 3) * period
                     intervals.append((start, end))
                     start = None
             if start is not None:

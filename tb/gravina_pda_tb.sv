@@ -774,10 +774,12 @@ module gravina_pda_tb;
       end
     end
     $display("frames %0d, cut %0d, broken %0d", frames_seen, cut_frames, broken_frames);
-    if (errors == 0)
+    if (errors == 0) begin
       $display("BENCH PASS");
-    else
+    end else begin
       $display("BENCH FAIL: %0d errors", errors);
+      $error("bench failed");
+    end
     $finish;
   endtask
 
