@@ -121,7 +121,7 @@ Runs
      - Slots, trigger latency and the timeout, Triggers, Events
      - R1, R2, S5
    * - ``lanes``
-     - Lane 2 disabled in mid-fragment under traffic and enabled again, a fragment whose trigger's mask lacks the lane; lane 3's front-end stopped in mid-fragment with its pins held, then disabled (its frame must come out within 4 us); two symbol errors and a header before the lane has locked again; idle, then traffic on every lane.
+     - Lane 2 disabled in mid-fragment under traffic and enabled again, a fragment whose trigger's mask lacks the lane; lane 1 disabled and enabled again inside one fragment; lane 3's front-end stopped in mid-fragment with its pins held, then disabled (its frame must come out within 4 us); two symbol errors and a header before the lane has locked again; idle, then traffic on every lane.
      - Alignment, Configuration changes, Events
      - R3, R7, S4
    * - ``resets``

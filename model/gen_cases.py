@@ -585,7 +585,7 @@ def lanes():
     event(run, source, target, lanes=(0, 1, 3), data_words=5)
     start_lane2, _ = source.fragment(2, target + 2 * US, traffic_fragment(generator, source.ids[target], 24))
     after = event(run, source, target + 2 * US, lanes=(0, 1, 3), data_words=5)
-    write_falling_at(run, start_lane2 + US, pda.REG_CONTROL, 0xB)
+    write_falling_at(run, start_lane2 + 2 * US, pda.REG_CONTROL, 0xB)
     cycle = st.cycle_at(run.now) + 3 * US
 
     # lane 2 disabled: traffic on the others, lane 2's front-end quiet
@@ -634,11 +634,22 @@ def lanes():
     cycle += 10 * US
     traffic(run, source, cycle, 3, spacing=2 * US, data_words=4)
 
+    # lane 1 disabled and enabled again inside one long fragment: no lock on its data
+    run.wait(quiet(run) + 2 * US)
+    cycle = set_timeout(run, 230) + 6 * US
+    long_id = event(run, source, cycle, lanes=(0, 2, 3), data_words=3)
+    long_start, long_end = source.fragment(1, cycle + 2 * US, traffic_fragment(generator, long_id, 59))
+    write_falling_at(run, long_start + US, pda.REG_CONTROL, 0xD)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+    run.deadlines[cycle] = st.cycle_at(run.now) + 4 * US
+    cycle = max(long_end, st.cycle_at(run.now)) + 3 * US
+    traffic(run, source, cycle, 3, spacing=2 * US, data_words=4)
+
     # idle, then traffic on every lane
     cycle = quiet(run) + 12 * US
     traffic(run, source, cycle, 2, spacing=2 * US, data_words=4)
     run.wait(quiet(run) + 8 * US)
-    read_counters(run, ["ABORTED", "MISSING", "MISMATCHED", "LANE_ERRORS1", "LANE_ERRORS3", "FRAMES"])
+    read_counters(run, ["ABORTED", "LATE", "MISSING", "MISMATCHED", "LANE_ERRORS1", "LANE_ERRORS3", "FRAMES"])
     run.end()
     return run
 
