@@ -38,9 +38,9 @@ if {!$test} {
 }
 
 # tester clock
-# In shift the scan ports are timed against the tester's own clock, virtual and
-# with the pad clocks' edges, so that the ports of every chain are timed alike and
-# no crossing bound below applies to them.
+# In shift the scan outputs are strobed on the tester's own clock, virtual and
+# with the pad clocks' edges, so that the chains of every domain are timed alike
+# and no crossing bound below applies to them.
 if {$mode eq "shift"} {
   create_clock -name tester -period 50.0
   set_clock_uncertainty -setup 1.5 [get_clocks tester]
@@ -115,14 +115,23 @@ if {$mode ne "shift"} {
 }
 
 # tester
-# The tester drives every input 5 to 20 ns after its clock edge and strobes every
-# output 20 ns before the next one. The ring pins are not used in shift, and carry
-# the tester budget so that none of them is left untimed.
+# The tester drives every input 5 to 20 ns after the clock edge and strobes every
+# output 20 ns before the next one. scan_en and the scan inputs reach registers
+# of all three domains and are timed against each clock. The ring pins are not
+# used in shift, and carry the tester budget so that none of them is left untimed.
 if {$mode eq "shift"} {
-  set_input_delay -clock tester -max 20.0 [get_ports {lane* trigger scan_en ring_in ring_sel}]
-  set_input_delay -clock tester -min 5.0 [get_ports {lane* trigger scan_en ring_in ring_sel}]
-  set_output_delay -clock tester -max 20.0 [get_ports {out_data* ring_out}]
-  set_output_delay -clock tester -min 0.0 [get_ports {out_data* ring_out}]
+  foreach clock {core_clk bunch_clk ring_clk} {
+    set_input_delay -clock $clock -max 20.0 -add_delay [get_ports {lane0_data* lane1_data* lane2_data* scan_en}]
+    set_input_delay -clock $clock -min 5.0 -add_delay [get_ports {lane0_data* lane1_data* lane2_data* scan_en}]
+  }
+  set_input_delay -clock bunch_clk -max 20.0 [get_ports {lane3_data* trigger}]
+  set_input_delay -clock bunch_clk -min 5.0 [get_ports {lane3_data* trigger}]
+  set_input_delay -clock ring_clk -max 20.0 [get_ports {ring_in ring_sel}]
+  set_input_delay -clock ring_clk -min 5.0 [get_ports {ring_in ring_sel}]
+  set_output_delay -clock ring_clk -max 20.0 [get_ports ring_out]
+  set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
+  set_output_delay -clock tester -max 20.0 [get_ports out_data*]
+  set_output_delay -clock tester -min 0.0 [get_ports out_data*]
 }
 
 # In capture the scan outputs are strobed only in the next shift cycle, 30 ns

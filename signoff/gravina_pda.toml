@@ -7,6 +7,13 @@ synth = "build/gravina_pda/synth/gravina_pda.v"
 def = "build/gravina_pda/flow/results/6_final.def"
 gds = "build/gravina_pda/gds/gravina_pda.gds"
 
+# the kit's views with the pad ring's cells added
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -111,3 +118,77 @@ name = "tester"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# crossings: every one passes a sync_2ff, or is held while its qualifier does
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_lane[*].u_lane_fifo.wr_gray", "u_core.g_lane[*].u_lane_fifo.rd_gray",
+        "u_core.u_trigger_unit.u_trigger_fifo.wr_gray", "u_core.u_trigger_unit.u_trigger_fifo.rd_gray",
+        "u_core.u_out_buffer_ctrl.write_gray", "u_core.u_out_buffer_ctrl.read_gray"]
+reason = "Gray pointers of the lane and trigger FIFOs and of the frame buffer, of which one bit changes at a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_ctrl.core_reset_request", "u_core.u_ring_ctrl.bunch_reset_request",
+        "u_core.u_reset_ctrl.fifo_request", "u_core.u_reset_ctrl.core_toggle", "u_core.u_reset_ctrl.bunch_toggle"]
+reason = "soft reset requests, stretched by the ring to 16 ring cycles, and the toggles of the FIFO reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring_ctrl.update_toggle", "u_core.u_ring_ctrl.read_toggle",
+        "u_core.u_ring_ctrl.u_core_counters.toggle_seen", "u_core.u_ring_ctrl.u_bunch_counters.toggle_seen",
+        "u_core.u_ring_ctrl.u_core_counters.g_counter[*].active", "u_core.u_ring_ctrl.u_bunch_counters.g_counter[*].active"]
+reason = "toggles that load the shadows and capture the counters, and each counter's non-zero level for status"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_out_buffer.u_collar.check_toggle", "u_core.u_out_buffer.u_collar.check_invert",
+        "u_core.u_out_buffer.u_read_check.done_toggle", "u_core.u_out_buffer.u_read_check.fail"]
+reason = "the frame buffer's self-test request and pattern from the write side and its result from the read side, toggles and levels held until answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_lane[*].u_lane_fifo.entries", "u_core.u_trigger_unit.u_trigger_fifo.entries"]
+reason = "FIFO words, written before the write pointer moves and read only once its synchronized copy shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_ctrl.lane_enable", "u_core.u_ring_ctrl.tot_threshold",
+        "u_core.u_ring_ctrl.core_reset_bit", "u_core.u_ring_ctrl.bunch_reset_bit", "u_core.u_ring_ctrl.bist_start_bit",
+        "u_core.u_ring_ctrl.counter_clear", "u_core.u_ring_ctrl.read_address"]
+reason = "ring registers, held for 16 ring cycles after an access while the shadows load on the synchronized update toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_ctrl.u_core_counters.read_value", "u_core.u_ring_ctrl.u_bunch_counters.read_value"]
+reason = "counter values captured on a synchronized request and held until the ring has shifted them out"
+
+[[crossing]]
+scheme = "static"
+from = ["chip_id", "test_mode"]
+reason = "strapped on the board and never changed while the clocks run"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted asynchronously and released in each domain through a reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode rst_n drives every reset directly, bypassing the synchronizers so that shifting never resets a chain, and the tester holds it high while the clocks run"
+
+# scan: the layout flow swaps every flip-flop for its scan twin and stitches
+# the twelve chains from the lane pads to the output link's test multiplexers
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flip-flops and chains are added after synthesis; with scan_en and test_mode low the chip works as its RTL, and the chains reach the pins only through the test multiplexers"
+
+# The output pads' Liberty limits (0.7 to 2.6 pF) lie below the board's load,
+# which their delay tables cover up to 10 pF and more.
+[[timing.macro_pin]]
+name = ["u_pad_out_data*/pad", "u_pad_out_clk/pad", "u_pad_ring_out/pad", "u_pad_status/pad"]
+reason = "the board loads of 10 pF on the output link and 5 pF on ring_out and status lie inside the pads' delay tables but above their capacitance limits"
