@@ -12,7 +12,6 @@ are stitched, and says so. --print-lefs gives the kit's LEFs that are read
 when no --lef is given."""
 
 import argparse
-import glob
 import os
 import re
 import subprocess
@@ -37,6 +36,7 @@ MACROS = {
     "u_out_buffer": "N",
 }
 ROTATED = {"E", "W", "FE", "FW"}
+MEMORIES = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 SYNC_FIRST_STAGE = re.compile(r"(?:^|[./])meta(?:\[\d+\])?(?:\$\w*|_reg\w*)?$")
 
 
@@ -50,12 +50,13 @@ class Report:
 
 
 def default_lefs():
-    root = os.environ.get("PDK_ROOT")
-    if not root:
-        raise ParseError("PDK_ROOT is not set, so the kit's LEFs can't be found (or give --lef)")
-    base = Path(root) / "ihp-sg13g2" / "libs.ref"
-    files = [base / "sg13g2_stdcell/lef/sg13g2_tech.lef", base / "sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-             base / "sg13g2_io/lef/sg13g2_io.lef"] + sorted(Path(p) for p in glob.glob(str(base / "sg13g2_sram/lef/*.lef")))
+    """The flow platform's technology, cell, pad and bond pad LEFs and the memories' LEFs of the kit."""
+    platform, kit = os.environ.get("FLOW_HOME"), os.environ.get("PDK_ROOT")
+    if not platform or not kit:
+        raise ParseError("FLOW_HOME or PDK_ROOT is not set, so the kit's LEFs can't be found (or give --lef)")
+    lef = Path(platform) / "platforms" / "ihp-sg13g2" / "lef"
+    files = [lef / f"{name}.lef" for name in ("sg13g2_tech", "sg13g2_stdcell", "sg13g2_io", "bondpad_70x70")]
+    files += [Path(kit) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "lef" / f"{name}.lef" for name in MEMORIES]
     missing = [str(path) for path in files if not path.exists()]
     if missing:
         raise ParseError(f"missing LEF {', '.join(missing)}")
@@ -135,9 +136,13 @@ def check_core(report, design, config_values):
             core = ()
         if len(core) != 4:
             raise ParseError(f"CORE_AREA is not four numbers: {config_values['CORE_AREA']}")
-        inside = rows[0] >= core[0] - 0.01 and rows[1] >= core[1] - 0.01 and rows[2] <= core[2] + 0.01 and rows[3] <= core[3] + 0.01
-        report.rule("core area", inside, f"rows {rows[2] - rows[0]:.2f} x {rows[3] - rows[1]:.2f} um within CORE_AREA {config_values['CORE_AREA']}")
-        tolerance, source = 0.01, "CORE_AREA"
+        matches = all(abs(one - other) <= row for one, other in zip(rows, core))
+        report.rule("core area", matches, f"rows from ({rows[0]:.2f}, {rows[1]:.2f}) to ({rows[2]:.2f}, {rows[3]:.2f}) um, "
+                    f"CORE_AREA {config_values['CORE_AREA']}" + ("" if matches else "; the layout is not of these settings, so the rows are taken"))
+        if matches:
+            tolerance, source = 0.01, "CORE_AREA"
+        else:
+            core, tolerance, source = rows, row, "the rows, to within one row"
     else:
         core, tolerance, source = rows, row, "the rows, to within one row"
     width, height = core[2] - core[0], core[3] - core[1]

@@ -37,7 +37,8 @@ set corner $::env(CHECK_CORNER)
 # views of the corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set memories {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
-set lefs [list $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $kit/sg13g2_io/lef/sg13g2_io.lef]
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set lefs [lmap name {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70} { string cat $platform/$name.lef }]
 if {$corner eq "slow"} {
   set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
   set memory_corner slow_1p08V_125C
