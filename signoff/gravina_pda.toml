@@ -154,7 +154,7 @@ reason = "FIFO words, written before the write pointer moves and read only once 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_ring_ctrl.lane_enable", "u_core.u_ring_ctrl.tot_threshold",
+from = ["u_core.u_ring_ctrl.lane_enable", "u_core.u_ring_ctrl.tot_threshold", "u_core.u_ring_ctrl.timeout",
         "u_core.u_ring_ctrl.core_reset_bit", "u_core.u_ring_ctrl.bunch_reset_bit", "u_core.u_ring_ctrl.bist_start_bit",
         "u_core.u_ring_ctrl.counter_clear", "u_core.u_ring_ctrl.read_address"]
 reason = "ring registers, held for 16 ring cycles after an access while the shadows load on the synchronized update toggle"
