@@ -83,15 +83,20 @@ if {$mode ne "shift"} {
 }
 
 # Outside shift scan_en is low, and lane0 to lane2 reach the core and ring chains
-# only through the scan inputs of their first registers, which then carry nothing.
+# only through the scan inputs of their first registers, which then take nothing
+# from them. One bunch period bounds these paths.
 if {$mode ne "shift"} {
-  set_false_path -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to [get_clocks {core_clk ring_clk}]
+  set_max_delay 25.0 -ignore_clock_latency -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to [get_clocks {core_clk ring_clk}]
+  set_false_path -hold -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to [get_clocks {core_clk ring_clk}]
 }
 
 # output link
 # The receiver captures out_data on both edges of out_clk with 5 ns setup and 2 ns
 # hold. The data changes with the delayed select of its multiplexer, so against the
 # same edge this is the hold check and against the next edge the setup check.
+# The bunch clock is the data here, and the buffers that it shares with out_clk
+# get no reconvergence credit, so the tree up to the output stage's leaf counts
+# in full against the window.
 if {!$test} {
   set_output_delay -clock out_clk -max 5.0 [get_ports out_data*]
   set_output_delay -clock out_clk -min -2.0 [get_ports out_data*]
