@@ -37,7 +37,15 @@ MACROS = {
 }
 ROTATED = {"E", "W", "FE", "FW"}
 MEMORIES = ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
-SYNC_FIRST_STAGE = re.compile(r"(?:^|[./])meta(?:\[\d+\])?(?:\$\w*|_reg\w*)?$")
+SYNC_FIRST_STAGE = re.compile(r"(?:^|[./])meta(\[\d+\])?(?:\$\w*|_reg\w*)?$")
+
+
+def second_stage(first, other):
+    """Whether other is a later stage of the same synchronizer bit as the first stage."""
+    match = SYNC_FIRST_STAGE.search(first)
+    prefix, index = first[:match.start() + 1 if first[match.start()] in "./" else match.start()], match.group(1) or ""
+    rest = other[len(prefix):] if other.startswith(prefix) else ""
+    return bool(re.fullmatch(rf"(?!meta)\w+{re.escape(index)}(?:\$\w*|_reg\w*)?", rest))
 
 
 class Report:
@@ -154,7 +162,7 @@ def check_utilization(report, design, core):
     figure, cells, macros, _ = utilization(design, core)
     low, high = UTILIZATION_RANGE
     report.rule("utilization", low <= figure <= high,
-                f"{100 * figure:.2f}% (standard cells {cells / 1e6:.4f} mm2, macros {macros / 1e6:.4f} mm2, "
+                f"{100 * figure:.3f}% (standard cells {cells / 1e6:.4f} mm2, macros {macros / 1e6:.4f} mm2, "
                 f"core less the keep-out {((core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_UM ** 2) / 1e6:.4f} mm2), "
                 f"target 53% at freeze, {100 * low:.0f} to {100 * high:.0f}% at placement")
 
@@ -399,10 +407,8 @@ def check_scan(report, design):
             if SYNC_FIRST_STAGE.search(flop):
                 if position == len(chain) - 1:
                     syncs.append(f"chain {index} ends on {flop}")
-                else:
-                    second = SYNC_FIRST_STAGE.sub(lambda m: m.group(0).replace("meta", "q", 1), flop)
-                    if chain[position + 1] != second:
-                        syncs.append(f"{flop} feeds the scan input of {chain[position + 1]}")
+                elif not second_stage(flop, chain[position + 1]):
+                    syncs.append(f"{flop} feeds the scan input of {chain[position + 1]}")
     report.rule("chain domains", not mixed and counts == CHAINS,
                 ", ".join(f"{counts[clock]} on {clock} (plan {wanted})" for clock, wanted in CHAINS.items())
                 + (f"; mixed or unknown clocks in {', '.join(mixed)}" if mixed else ""))

@@ -54,11 +54,14 @@ check-clock-insertion:
 	$(CHECK_TIMING) CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_SPEF=$(CHECK_SLOW_SPEF) \
 	  $(CHECK_OPENROAD) scripts/clock_insertion.tcl
 
+# both corners run before the target fails
 check-lag-window:
+	@status=0; \
 	$(CHECK_TIMING) CHECK_LIBS="$(CHECK_FAST_LIBS)" CHECK_SPEF=$(CHECK_FAST_SPEF) CHECK_CORNER=fast \
-	  $(CHECK_OPENROAD) scripts/lag_window.tcl
+	  $(CHECK_OPENROAD) scripts/lag_window.tcl || status=1; \
 	$(CHECK_TIMING) CHECK_LIBS="$(CHECK_SLOW_LIBS)" CHECK_SPEF=$(CHECK_SLOW_SPEF) CHECK_CORNER=slow \
-	  $(CHECK_OPENROAD) scripts/lag_window.tcl
+	  $(CHECK_OPENROAD) scripts/lag_window.tcl || status=1; \
+	exit $$status
 
 # each check is seen to fail on a bad input of tests/cases, and the floorplan
 # check to pass on a generated floorplan that keeps every rule
