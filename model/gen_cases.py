@@ -117,10 +117,6 @@ def read_counters(run, names, nominal=False):
         run.ring_read(pda.COUNTER_ADDRESS[name], mask=0xFFFF).nominal = nominal
 
 
-def drain(run, cycle):
-    run.wait(cycle)
-
-
 # runs
 
 def workload(window=250):
@@ -552,8 +548,8 @@ def slots():
         trigger_id = source.trigger(cycle)
         for lane in range(4):
             fragment = traffic_fragment(generator, trigger_id, 4)
-            start_cycle, _ = source.fragment(lane, cycle + 580, fragment)
-            assert start_cycle == cycle + 580
+            first_nibble, _ = source.fragment(lane, cycle + 580, fragment)
+            assert first_nibble == cycle + 580
         cycle += US
     run.limit(first, cycle)
     run.wait(cycle + 18 * US)
@@ -584,7 +580,7 @@ def lanes():
     target = cycle
     event(run, source, target, lanes=(0, 1, 3), data_words=5)
     start_lane2, _ = source.fragment(2, target + 2 * US, traffic_fragment(generator, source.ids[target], 24))
-    after = event(run, source, target + 2 * US, lanes=(0, 1, 3), data_words=5)
+    event(run, source, target + 2 * US, lanes=(0, 1, 3), data_words=5)
     write_falling_at(run, start_lane2 + 2 * US, pda.REG_CONTROL, 0xB)
     cycle = st.cycle_at(run.now) + 3 * US
 
@@ -606,7 +602,7 @@ def lanes():
     stopped_id = event(run, source, cycle, lanes=(0, 1, 2), data_words=3)
     header = (pda.HEADER_MARK << 24) | (stopped_id << 16) | (255 << 8) | 200
     words = [header] + traffic_fragment(generator, stopped_id, 10).data_words()
-    stop_start, stop_end = run.send(3, cycle + 2 * US, words)
+    _, stop_end = run.send(3, cycle + 2 * US, words)
     for nibble_cycle in range(stop_end + 1, stop_end + 1 + 200 * 8):
         run.lanes[3].force(nibble_cycle, 0)
     run.lanes[3].free_slot += 200
@@ -621,7 +617,7 @@ def lanes():
     run.ring_write(pda.REG_CONTROL, 0xF)
     cycle = st.cycle_at(run.now) + 3 * US
     cycle = traffic(run, source, cycle, 3, spacing=2 * US, data_words=4)
-    error_start, _ = run.send(1, quiet(run) + US, [0x12345678])
+    run.send(1, quiet(run) + US, [0x12345678])
     cycle = quiet(run) + 2 * US
     run.wait(cycle)
     cycle = set_timeout(run, 80)
@@ -696,7 +692,7 @@ def resets():
 
     # random start state, then rst_n and both soft resets together
     run.prelude(2000)
-    begin = start(run, source, offset_ps=2000 * 1000 - int(st.bunch_edge(0) * 1000) + 3100)
+    start(run, source)
     run.ring_write(pda.REG_CONTROL, 0x30F)
     run.ring_write(pda.REG_CONTROL, 0x00F)
     cycle = after_clear(run) + 4 * US
@@ -742,7 +738,7 @@ def resets():
 
     # a bunch reset while every decoder is in a fragment, and a trigger during it
     cycle = quiet(run) + 14 * US
-    held = event(run, source, cycle, data_words=40)
+    event(run, source, cycle, data_words=40)
     fragment_start = cycle + 2 * US
     run.window(st.WINDOW_LINK_RESET)
     write_falling_at(run, fragment_start + 2 * US, pda.REG_CONTROL, 0x20F)
@@ -782,7 +778,7 @@ def reset_sweep():
 
     # rst_n asserted at twelve phases across one lane word and the core cycles in it
     for step in range(12):
-        trigger_id = event(run, source, cycle, latency=US, data_words=3)
+        event(run, source, cycle, latency=US, data_words=3)
         run.window(st.WINDOW_LINK_RESET)
         run.tolerate(cycle, cycle)
         run.rst_n(cycle + US + 12, 3100 + step * 17300, 1000000)
@@ -797,7 +793,7 @@ def reset_sweep():
     for step in range(8):
         bit = 0x100 if step % 2 == 0 else 0x200
         cycle = max(cycle, quiet(run) + 5 * US)
-        trigger_id = event(run, source, cycle, latency=US, data_words=12)
+        event(run, source, cycle, latency=US, data_words=12)
         run.window(st.WINDOW_LINK_RESET | st.WINDOW_CORE_CUT)
         write_falling_at(run, cycle + US + 4 + step, pda.REG_CONTROL, 0x00F | bit)
         run.ring_write(pda.REG_CONTROL, 0x00F)

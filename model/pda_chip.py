@@ -199,7 +199,6 @@ class Model:
     def run_bunch(self):
         run = self.run
         timing = self.timing
-        self.release_edges = 2
         rst_releases = [(fall, rise, self.bunch_release(rise)) for fall, rise in self.resets_n]
         end = max(run.length, st.cycle_at(max(operation.time for operation in run.ops))) + 8 * 64
         lanes = []
@@ -209,7 +208,6 @@ class Model:
         next_id = 0
         last_arrival = 0.0
         nominal_release = None
-        core_reset_ends = sorted(high for low, high in self.core_resets)
         realign = self.options.get("realign_after_core_reset", False)
         lock_words = self.options.get("lock_words", 4)
         was_core_reset = False
@@ -319,8 +317,6 @@ class Model:
     # core domain
 
     def run_core(self):
-        timing = self.timing
-        options = self.options
         self.queue = []  # order queue, oldest first
         self.slots_free = pda.SLOTS
         self.decoders = [Decoder() for _ in range(4)]
