@@ -155,7 +155,7 @@ Slots, trigger latency and the timeout
 
 A trigger takes a slot when it reaches the aligner, about 150 ns after the trigger pin, and keeps it until its frame has been formed. The slot count ``SLOTS`` is 16.
 
-Every trigger stays in the chip for the front-end latency (from the trigger pin to the fragment header on the lane), the fragment's transfer (about 1 us at full load) and the frame's forming (up to 0.5 us). With triggers at a steady 1 MHz a slot is free again when the trigger ``SLOTS`` places later arrives, so a trigger may stay up to ``SLOTS`` microseconds (16 us). The front-end latency that the chip tolerates without loss is therefore 14.5 us at 16 slots and full load. Bursts use more slots for a while; a trigger that finds no free slot is handled as described below.
+Every trigger stays in the chip for the front-end latency (from the trigger pin to the first nibble of the fragment header on the lane), the fragment's transfer (about 1 us at full load) and the frame's forming, which waits for the merger's bank swap (up to 1 us at full load). With triggers at a steady 1 MHz a slot is free again when the trigger ``SLOTS`` places later arrives, so a trigger may stay up to ``SLOTS`` microseconds (16 us). The front-end latency that the chip tolerates without loss is therefore 14 us at 16 slots and full load. Bursts use more slots for a while, and a trigger that finds no free slot is handled as described below.
 
 Each trigger's timeout starts when it reaches the aligner and lasts ``8 * TIMEOUT`` core cycles. The default of 230 gives 16.0 us.
 
@@ -209,7 +209,9 @@ A fragment header is checked against the trigger IDs when it is parsed. Let ``N`
 
 A header and its trigger's timeout in the same core cycle are resolved in favour of the timeout.
 
-A trigger that finds no free slot still enters the order queue. Its frame carries the ``no_slot`` flag and no regions, and it is counted in ``NO_SLOT``.
+A trigger that finds no free slot still enters the order queue. It is ready at once, so its frame is formed as soon as it is the oldest trigger. The frame carries the ``no_slot`` flag, the ``missing`` flags of the lanes in its mask and no regions. The trigger is counted in ``NO_SLOT`` and its lanes in ``MISSING``.
+
+A fragment is complete when its last stated data word has been received.
 
 Within a trigger, the maps of all records of all accepted fragments are merged by region: the map of region ``(lane, address)`` is the OR of every record's map for it. The result does not depend on the order in which the records arrive.
 
@@ -445,7 +447,7 @@ Configuration changes
    * - Field
      - Takes effect
    * - ``LANE_ENABLE`` bit cleared
-     - at once. A fragment in reception is abandoned and counted in ``ABORTED``, and the lane's parser is reset. Outstanding triggers stop waiting for the lane, which is flagged missing in their frames.
+     - at once. A fragment in reception is abandoned and counted in ``ABORTED`` (not in ``LATE``), and the lane's parser is reset. A fragment that is already being dropped is not counted again. Outstanding triggers stop waiting for the lane, which is flagged missing in their frames.
    * - ``LANE_ENABLE`` bit set
      - the lane searches for alignment and accepts the next fragment header after lock. Triggers sampled after the change include the lane.
    * - ``TOT_THRESHOLD``
@@ -480,13 +482,14 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released in each domain through a two-stage synchronizer. A soft reset holds its domain and both sides of every FIFO between the domains until both sides have entered reset, however short the bit was set. It ends 20 ring cycles after ``ring_sel`` falls on the access that clears it, plus two to three cycles of the domain's own clock for its synchronizer. After any reset ends, the configuration is loaded again from the ring registers.
 
-While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. After a reset the lanes search for alignment again and accept the next fragment header, and the output link starts with the next complete frame.
+While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. After ``rst_n`` rises, triggers and lane words are accepted from the eighth bunch cycle on. A trigger sampled earlier takes an ID and is counted in ``TRIGGER_LOST``. After ``rst_n`` or a bunch reset the lanes search for alignment again. After a core reset a lane that is locked stays locked. In every case a lane then accepts the next fragment header, and the output link starts with the next complete frame.
 
 The running domain sees the reset of the other one as follows:
 
 * A core reset while the output link sends a frame: the frame is cut as described under Output link and counted in ``OUT_ABORTED``.
-* A bunch reset while a decoder parses a fragment: the partial fragment is abandoned and counted in ``ABORTED``, its lane is flagged missing in its trigger's frame, and the next frame carries the ``aborted`` flag.
-* Triggers that were in the trigger FIFO are lost and counted in ``TRIGGER_LOST``. Triggers already in the order queue keep their frames.
+* A bunch reset while a decoder parses a fragment: the partial fragment is abandoned and counted in ``ABORTED``, its trigger stops waiting for that lane, which is flagged missing in its frame, and the next frame carries the ``aborted`` flag.
+* A bunch reset loses the triggers that were in the trigger FIFO, which are counted in ``TRIGGER_LOST``. Triggers already in the order queue keep their frames.
+* A core reset discards the triggers in the order queue and the fragments in the slots. These triggers give no frame and are not counted as lost, so ``TRIGGERS`` exceeds ``FRAMES`` by their number. The first trigger after the reset takes the next ID without a ``trigger_lost`` flag.
 
 Memory self-test
 ----------------
