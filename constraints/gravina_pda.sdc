@@ -37,18 +37,8 @@ if {!$test} {
   set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 }
 
-# tester clock
-# In shift the scan outputs are strobed on the tester's own clock, virtual and
-# with the pad clocks' edges, so that the chains of every domain are timed alike
-# and no crossing bound below applies to them.
-if {$mode eq "shift"} {
-  create_clock -name tester -period 50.0
-  set_clock_uncertainty -setup 1.5 [get_clocks tester]
-  set_clock_uncertainty -hold 0.05 [get_clocks tester]
-}
-
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set_propagated_clock [get_clocks *_clk]
+  set_propagated_clock [all_clocks]
 }
 
 # on-chip variation
@@ -122,7 +112,9 @@ if {$mode ne "shift"} {
 # tester
 # The tester drives every input 5 to 20 ns after the clock edge and strobes every
 # output 20 ns before the next one. scan_en and the scan inputs reach registers
-# of all three domains and are timed against each clock. The ring pins are not
+# of all three domains and are timed against each clock. Each chain runs in one
+# domain, chains 0 to 8 on core_clk, 9 and 10 on bunch_clk and 11 on ring_clk,
+# and its output out_data[k] is strobed against that clock. The ring pins are not
 # used in shift, and carry the tester budget so that none of them is left untimed.
 if {$mode eq "shift"} {
   foreach clock {core_clk bunch_clk ring_clk} {
@@ -133,10 +125,14 @@ if {$mode eq "shift"} {
   set_input_delay -clock bunch_clk -min 5.0 [get_ports {lane3_data* trigger}]
   set_input_delay -clock ring_clk -max 20.0 [get_ports {ring_in ring_sel}]
   set_input_delay -clock ring_clk -min 5.0 [get_ports {ring_in ring_sel}]
-  set_output_delay -clock ring_clk -max 20.0 [get_ports ring_out]
-  set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
-  set_output_delay -clock tester -max 20.0 [get_ports out_data*]
-  set_output_delay -clock tester -min 0.0 [get_ports out_data*]
+  set chain_outputs [list \
+    core_clk {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7] out_data[8]} \
+    bunch_clk {out_data[9] out_data[10]} \
+    ring_clk {out_data[11] ring_out}]
+  foreach {clock outputs} $chain_outputs {
+    set_output_delay -clock $clock -max 20.0 [get_ports $outputs]
+    set_output_delay -clock $clock -min 0.0 [get_ports $outputs]
+  }
 }
 
 # In capture the scan outputs are strobed only in the next shift cycle, 30 ns

@@ -288,6 +288,11 @@ def check_layers(report, design, config_values):
                 f"signal wires on {', '.join(above)}")
 
 
+def chain_clock(index):
+    """The clock of chain index, in the order that the constraints time the scan outputs."""
+    return "core_clk" if index < 9 else "bunch_clk" if index < 11 else "ring_clk"
+
+
 def check_scan(report, design):
     lef, components = design.lef, design.components
     net_of, pins_of = {}, {}
@@ -390,7 +395,7 @@ def check_scan(report, design):
         return
 
     counts = {clock: 0 for clock in CHAINS}
-    mixed, ends, syncs = [], [], []
+    mixed, misplaced, ends, syncs = [], [], [], []
     for index, chain in chains:
         if not chain:
             continue
@@ -398,7 +403,10 @@ def check_scan(report, design):
         if len(domains) != 1 or None in domains:
             mixed.append(f"chain {index} ({', '.join(sorted(str(d) for d in domains))})")
         else:
-            counts[domains.pop()] += 1
+            domain = domains.pop()
+            counts[domain] += 1
+            if domain != chain_clock(index):
+                misplaced.append(f"chain {index} on {domain}")
         last = chain[-1]
         out = next((net_of.get((last, pin)) for pin in signal_pins(last, "OUTPUT") if net_of.get((last, pin))), None)
         if not out or not reaches(out, (f"u_pad_out_data{index}", "c2p"), 6, set()):
@@ -409,9 +417,11 @@ def check_scan(report, design):
                     syncs.append(f"chain {index} ends on {flop}")
                 elif not second_stage(flop, chain[position + 1]):
                     syncs.append(f"{flop} feeds the scan input of {chain[position + 1]}")
-    report.rule("chain domains", not mixed and counts == CHAINS,
+    report.rule("chain domains", not mixed and not misplaced and counts == CHAINS,
                 ", ".join(f"{counts[clock]} on {clock} (plan {wanted})" for clock, wanted in CHAINS.items())
-                + (f"; mixed or unknown clocks in {', '.join(mixed)}" if mixed else ""))
+                + (f"; mixed or unknown clocks in {', '.join(mixed)}" if mixed else "")
+                + (f"; the constraints time chains 0 to 8 on core_clk, 9 and 10 on bunch_clk and 11 on ring_clk, "
+                   f"but find {', '.join(misplaced)}" if misplaced else ""))
     report.rule("chain outputs", not ends, "every chain ends on its out_data pad" if not ends else "; ".join(ends[:4]))
     report.rule("chain synchronizers", not syncs, "no chain ends on or passes from a synchronizer's first stage"
                 if not syncs else "; ".join(syncs[:4]))

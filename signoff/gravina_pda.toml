@@ -113,13 +113,6 @@ name = "out_clk"
 modes = ["shift", "capture"]
 load_ff = 10000
 
-# the tester's clock in shift, virtual, with the pad clocks' edges
-[[timing.clock]]
-name = "tester"
-modes = ["shift"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 1.5]
-
 # crossings: every one passes a sync_2ff, or is held while its qualifier does
 [[crossing]]
 scheme = "synchroniser"
