@@ -1,0 +1,81 @@
+# four-state simulation for the reset check and the scan shift check, with
+# cell models written by synthesis from the kit's Liberty
+
+BUILD ?= build
+TOP ?= gravina_pda
+GATESYN ?= gatesyn
+POPPY ?= poppy
+
+SIM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+SIM_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+XCHECK_BUILD = $(BUILD)/xcheck
+SCAN_SHIFT_BUILD = $(BUILD)/scan
+
+# models without delays; clock gates get none, so the harness folder has one
+SIM_MODELS = $(GATESYN) models $(foreach lib,$(SIM_LIBS),--lib $(lib))
+
+# the checks set SIM_FILES, SIM_TOP, SIM_SEED and SIM_PLUSARGS; FUNCTIONAL
+# selects the memory models without timing checks
+SIM_FOUR_STATE = $(POPPY) sim -f $$SIM_FILES --top $$SIM_TOP --seed $$SIM_SEED --timescale 1ns/1ps \
+  +define+FUNCTIONAL --threads 4 $$SIM_PLUSARGS
+
+$(XCHECK_BUILD)/cell_models.v $(SCAN_SHIFT_BUILD)/cell_models.v: $(SIM_LIBS)
+	@mkdir -p $(@D)
+	$(SIM_MODELS) -o $@ > $(@D)/cell_models.log 2>&1 || { cat $(@D)/cell_models.log; exit 1; }
+
+.PHONY: check-reset-x check-scan-shift test-check-reset-x test-check-scan-shift
+
+# reset check on the RTL
+XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
+XCHECK_NS ?= 10000
+RESET_XCHECK = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/reset_xcheck.py --design design.json \
+  --cell-models $(XCHECK_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS) \
+  --seeds $(XCHECK_SEEDS) --check-ns $(XCHECK_NS)
+
+check-reset-x: $(XCHECK_BUILD)/cell_models.v
+	$(RESET_XCHECK) --build $(XCHECK_BUILD)/rtl
+
+# scan shift on the latest netlist: routed, placed with its chains, or synthesized
+SCAN_SHIFT_RESULTS ?= $(abspath $(BUILD))/$(TOP)/flow/results
+SCAN_SHIFT_NETLIST ?= $(firstword $(wildcard $(SCAN_SHIFT_RESULTS)/6_final.v $(SCAN_SHIFT_RESULTS)/3_place.v) \
+  $(abspath $(BUILD))/$(TOP)/synth/$(TOP).v)
+SCAN_SHIFT_REPORT ?= $(wildcard $(abspath $(BUILD))/$(TOP)/flow/reports/scan_chains.rpt)
+SCAN_SHIFT = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_shift.py --design design.json \
+  --liberty $(SIM_LIBS) --cell-models $(SCAN_SHIFT_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS)
+
+check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
+	$(SCAN_SHIFT) $(if $(SCAN_SHIFT_REPORT),--report $(SCAN_SHIFT_REPORT)) \
+	  --build $(SCAN_SHIFT_BUILD)/netlist $(SCAN_SHIFT_NETLIST)
+
+# each check fails on its case of tests/cases; sim_expect_failure LOG,
+# COMMAND, MESSAGES: the command fails and prints each message
+define sim_expect_failure
+	@mkdir -p $(dir $(1))
+	@if $(2) > $(1) 2>&1; then cat $(1); echo "FAIL $@: the check passed a bad input"; exit 1; fi
+	@for message in $(3); do \
+	  grep -q -- "$$message" $(1) || { cat $(1); echo "FAIL $@: no '$$message'"; exit 1; }; \
+	done
+endef
+
+test-check-reset-x: $(XCHECK_BUILD)/cell_models.v
+	$(call sim_expect_failure,$(XCHECK_BUILD)/tests/no_reset.log,\
+	  $(RESET_XCHECK) --build $(XCHECK_BUILD)/tests/no_reset --patch tests/cases/reset_xcheck_ring_no_reset.patch,\
+	  "ring_out x unknown" "FAIL reset check")
+	@echo "PASS $@: a ring shift register without reset leaves ring_out unknown and fails"
+
+SCAN_SHIFT_TESTS = $(SCAN_SHIFT_BUILD)/tests
+
+test-check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
+	python3 tests/cases/scan_shift_cases.py $(SCAN_SHIFT_TESTS)
+	@$(SCAN_SHIFT) --report $(SCAN_SHIFT_TESTS)/scan_good.rpt --build $(SCAN_SHIFT_TESTS)/good \
+	  $(SCAN_SHIFT_TESTS)/scan_good.v > $(SCAN_SHIFT_TESTS)/good.log 2>&1 \
+	  || { cat $(SCAN_SHIFT_TESTS)/good.log; echo "FAIL $@: twelve good chains fail"; exit 1; }
+	$(call sim_expect_failure,$(SCAN_SHIFT_TESTS)/bad.log,\
+	  $(SCAN_SHIFT) --report $(SCAN_SHIFT_TESTS)/scan_bad.rpt --build $(SCAN_SHIFT_TESTS)/bad $(SCAN_SHIFT_TESTS)/scan_bad.v,\
+	  "FAIL chain 0: has 3 flip-flops. the scan report gives 4" "FAIL chain 2: out_data.2. is held at 0" \
+	  "FAIL chain 5: does not show the pattern" "FAIL chain 7: does not show the pattern" "FAIL scan shift: 4 faults")
+	$(call sim_expect_failure,$(SCAN_SHIFT_TESTS)/noscan.log,\
+	  $(SCAN_SHIFT) --build $(SCAN_SHIFT_TESTS)/noscan $(SCAN_SHIFT_TESTS)/scan_noscan.v,\
+	  "FAIL scan shift: no scan chain")
+	@echo "PASS $@: good chains pass, four faults are found, a netlist without scan fails"
