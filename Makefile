@@ -12,6 +12,7 @@ help:
 	@echo "targets: model bench synth place flow gds views checks early signoff clean"
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
