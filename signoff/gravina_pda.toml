@@ -65,43 +65,43 @@ load_ff = 5000
 name = "status"
 load_ff = 5000
 
-# test modes: the tester drives inputs 5 to 20 ns after the shift clock's rising
-# edge and strobes outputs 20 ns before the next one
+# test modes: the tester drives inputs 5 to 10 ns after the shift clock's rising
+# edge and strobes outputs 10 ns before the next one
 [[timing.port]]
 name = "lane*"
 modes = ["shift"]
-input_ns = [5.0, 20.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "trigger"
 modes = ["shift"]
-input_ns = [5.0, 20.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [5.0, 20.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "ring_in"
 modes = ["shift"]
-input_ns = [5.0, 20.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "ring_sel"
 modes = ["shift"]
-input_ns = [5.0, 20.0]
+input_ns = [5.0, 10.0]
 
 [[timing.port]]
 name = "out_data*"
 modes = ["shift"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 10.0]
 load_ff = 10000
 
 [[timing.port]]
 name = "ring_out"
 modes = ["shift"]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = "out_data*"
