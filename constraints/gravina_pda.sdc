@@ -37,6 +37,7 @@ if {!$test} {
   set_clock_uncertainty -hold 0.05 [get_clocks out_clk]
 }
 
+# after the clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -114,10 +115,10 @@ if {$mode ne "shift"} {
 # the falling edge at 25 ns that the output stage's falling-edge registers take,
 # and strobes every output 10 ns before the next rising edge. scan_en and the
 # scan inputs reach registers of all three domains and are timed against each
-# clock. Each chain runs in one
-# domain, chains 0 to 8 on core_clk, 9 and 10 on bunch_clk and 11 on ring_clk,
-# and its output out_data[k] is strobed against that clock. The ring pins are not
-# used in shift, and carry the tester budget so that none of them is left untimed.
+# clock. Each chain runs in one domain, chains 0 to 8 on core_clk, 9 and 10 on
+# bunch_clk and 11 on ring_clk, and its output out_data[k] is strobed against
+# that clock. The ring pins are not used in shift, and carry the tester budget so
+# that none of them is left untimed.
 if {$mode eq "shift"} {
   foreach clock {core_clk bunch_clk ring_clk} {
     set_input_delay -clock $clock -max 10.0 -add_delay [get_ports {lane0_data* lane1_data* lane2_data* scan_en}]
@@ -127,10 +128,12 @@ if {$mode eq "shift"} {
   set_input_delay -clock bunch_clk -min 5.0 [get_ports {lane3_data* trigger}]
   set_input_delay -clock ring_clk -max 10.0 [get_ports {ring_in ring_sel}]
   set_input_delay -clock ring_clk -min 5.0 [get_ports {ring_in ring_sel}]
+  set_output_delay -clock ring_clk -max 10.0 [get_ports ring_out]
+  set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
   set chain_outputs [list \
     core_clk {out_data[0] out_data[1] out_data[2] out_data[3] out_data[4] out_data[5] out_data[6] out_data[7] out_data[8]} \
     bunch_clk {out_data[9] out_data[10]} \
-    ring_clk {out_data[11] ring_out}]
+    ring_clk {out_data[11]}]
   foreach {clock outputs} $chain_outputs {
     set_output_delay -clock $clock -max 10.0 [get_ports $outputs]
     set_output_delay -clock $clock -min 0.0 [get_ports $outputs]
