@@ -4,6 +4,7 @@
     "rtl/pda_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/lane_rx.sv",
     "rtl/lane_fifo.sv",
@@ -35,26 +36,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "bunch_clk", "period_ns": 25.0, "target_ns": 25.0},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "bunch_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "gravina_pda_tb",
-    "files": ["tb/gravina_pda_tb.sv"],
+    "files": [
+      "tb/gravina_pda_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=idle", "+test=partial", "+test=errors", "+test=slots",
-                 "+test=lanes", "+test=resets", "+test=reset_sweep", "+test=ring", "+test=bist"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=partial",
+      "+test=errors",
+      "+test=slots",
+      "+test=lanes",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=ring",
+      "+test=bist"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/pda_model.py",
-  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/gravina_pda.sdc"]},
-  "goal": {"figure": "bench_trigger_rate_khz", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/gravina_pda.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trigger_rate_khz",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -161,9 +161,32 @@ module reset_ctrl (
   assign bunch_running = ~bunch_reset;
 
   // in test mode the pin drives every reset, so shifting never resets a chain
-  assign core_rst_n = test_mode ? rst_n : ~core_reset;
-  assign fifo_rst_core_n = test_mode ? rst_n : ~core_fifo_reset;
-  assign bunch_rst_n = test_mode ? rst_n : ~bunch_reset;
-  assign fifo_rst_bunch_n = test_mode ? rst_n : ~bunch_fifo_reset;
+  reset_mux u_core_bypass (
+    .rst_n_func(~core_reset),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_rst_n)
+  );
+
+  reset_mux u_core_fifo_bypass (
+    .rst_n_func(~core_fifo_reset),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(fifo_rst_core_n)
+  );
+
+  reset_mux u_bunch_bypass (
+    .rst_n_func(~bunch_reset),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(bunch_rst_n)
+  );
+
+  reset_mux u_bunch_fifo_bypass (
+    .rst_n_func(~bunch_fifo_reset),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(fifo_rst_bunch_n)
+  );
 
 endmodule

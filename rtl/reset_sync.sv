@@ -19,6 +19,11 @@ module reset_sync (
   end
 
   // in test mode the pin drives the reset directly, so scan shifting never resets
-  assign rst_n_out = test_mode ? rst_n : held;
+  reset_mux u_bypass (
+    .rst_n_func(held),
+    .rst_n_pin(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(rst_n_out)
+  );
 
 endmodule
