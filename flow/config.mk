@@ -1,0 +1,85 @@
+# design
+export DESIGN_NAME = gravina_pda
+export PLATFORM = ihp-sg13g2
+export DESIGN_HOME = $(FLOW_REPO)/flow
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+export CORNERS = slow fast
+export NUM_CORES = 8
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# synthesis
+# flow.mk synthesizes and hands over the netlist and the SDC
+export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
+export SDC_FILE = $(FLOW_SDC)
+export CONSTRAINTS_SDC = $(FLOW_SDC)
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# floorplan
+# die, core, pad places, macro places and unit regions from floorplan.py
+include $(FLOW_FLOORPLAN)/floorplan.mk
+export FLOORPLAN_TCL_VARS = $(FLOW_FLOORPLAN)/floorplan.tcl
+export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_REPO)/flow/layers.tcl
+
+export FOOTPRINT_TCL = $(FLOW_REPO)/flow/pad.tcl
+export DONT_BUFFER_PORTS = 1
+
+export MACRO_PLACEMENT_TCL = $(FLOW_REPO)/flow/macros.tcl
+export MACRO_HALO = 4
+export MACRO_PLACE_HALO = 8 8
+
+export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
+export PDN_TCL = $(FLOW_REPO)/flow/pdn.tcl
+
+# buffer removal and repair leave the cells that the RTL places by hand
+export PRE_FLOORPLAN_TCL = $(FLOW_REPO)/flow/keep.tcl
+export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate*
+export REMOVE_ABC_BUFFERS = 1
+export TIE_SEPARATION = 5
+
+export POST_FLOORPLAN_TCL = $(FLOW_REPO)/flow/scan_swap.tcl
+export SCAN_TWINS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+export SCAN_ENABLE_PAD = u_pad_scan_en
+
+# placement
+# unit regions seed the first placement, which the later ones start from
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_REPO)/flow/guides.tcl
+export GUIDE_SEED = 7
+export REGION_UNITS = \
+  lane0 {u_core/g_lane?0?.*} lane1 {u_core/g_lane?1?.*} \
+  lane2 {u_core/g_lane?2?.*} lane3 {u_core/g_lane?3?.*} \
+  merger {u_core/u_merger/*} aligner {u_core/u_aligner/* u_core/u_trigger_unit/*} \
+  encoder {u_core/u_frame_encoder/* u_core/u_out_buffer_ctrl/*} \
+  out_link {u_core/u_out_link/*} \
+  north {u_core/u_ring_ctrl/* u_core/u_mbist/* u_core/u_reset_ctrl/*}
+
+export SCAN_CHAINS = 9 core_clk 2 bunch_clk 1 ring_clk
+export SCAN_FIRST_STAGES = */meta*
+export SCAN_OUTPUT_MUX = *u_test_mux
+export SCAN_REPORT = $(FLOW_REPORTS)/scan_chains.rpt
+
+export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/unit_report.tcl
+export UNIT_REPORT = $(FLOW_REPORTS)/units_placed.rpt
+
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -random_seed 7 -skip_initial_place
+export SKIP_LAST_GASP = 1
+export TNS_END_PERCENT = 20
+
+# global route
+# until the clock tree stage joins the flow, global route reads the placement
+# and maps congestion only; repair waits for the tree
+export SKIP_INCREMENTAL_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
