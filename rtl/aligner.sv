@@ -62,26 +62,728 @@ module aligner #(
   output logic [3:0] ev_unslotted
 );
 
-  assign trig_ready = 1'b0;
-  assign dec_hdr_ack = '0;
-  assign dec_hdr_accept = 1'b0;
-  assign dec_hdr_slot = '0;
-  assign dec_close_valid = '0;
-  assign dec_close_slot = '0;
-  assign fq_rd_en = '0;
-  assign fq_rd_addr = '0;
-  assign fq_info_slot = '0;
-  assign stream_valid = 1'b0;
-  assign stream_end = 1'b0;
-  assign stream_addr = '0;
-  assign stream_map = '0;
-  assign stream_info = '0;
-  assign ev_trigger = 1'b0;
-  assign ev_no_slot = 1'b0;
-  assign ev_trigger_lost = 1'b0;
-  assign ev_missing = '0;
-  assign ev_late = '0;
-  assign ev_mismatched = '0;
-  assign ev_unslotted = '0;
+  localparam int DEPTH = 2 * SLOTS;
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int ROWS_AHEAD = 5;
+
+  localparam logic [1:0] LANE_WAIT = 2'd0;
+  localparam logic [1:0] LANE_RECEIVE = 2'd1;
+  localparam logic [1:0] LANE_DONE = 2'd2;
+  localparam logic [1:0] LANE_DEAD = 2'd3;
+
+  typedef enum logic [2:0] {
+    LOOKUP_IDLE,
+    LOOKUP_MATCH,
+    LOOKUP_PICK,
+    LOOKUP_READ,
+    LOOKUP_COMMIT,
+    LOOKUP_TAIL
+  } lookup_state_t;
+
+  typedef enum logic [1:0] {
+    STREAM_IDLE,
+    STREAM_RUN,
+    STREAM_CLOSE,
+    STREAM_POP
+  } stream_state_t;
+
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return (32'(index) == DEPTH - 1) ? '0 : index + 1'b1;
+  endfunction
+
+  function automatic logic [2:0] next_row(input logic [2:0] index);
+    return (32'(index) == ROWS_AHEAD - 1) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // order queue
+  logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_timed_out;
+  logic [DEPTH-1:0] entry_slotted;
+  logic [7:0] entry_id [DEPTH];
+  logic [11:0] entry_bunch [DEPTH];
+  logic [3:0] entry_mask [DEPTH];
+  logic [3:0] entry_aux [DEPTH];
+  logic [11:0] entry_time [DEPTH];
+  logic [INDEX_BITS-1:0] head;
+  logic [INDEX_BITS-1:0] tail;
+  logic [INDEX_BITS:0] count;
+  logic [INDEX_BITS:0] count_next;
+
+  // slot table: owner flag and one state per lane
+  logic [SLOTS-1:0] slot_owned;
+  logic [7:0] slot_lanes [SLOTS];
+  logic [SLOTS-1:0] slot_free;
+  logic free_valid;
+  logic [3:0] free_slot;
+
+  // arrivals
+  logic frozen;
+  logic arrive;
+  logic arrive_block;
+  logic push;
+  logic pop;
+  logic [7:0] arrive_id;
+  logic expected_valid;
+  logic [7:0] expected_id;
+  logic id_skipped;
+
+  // timeouts
+  logic [2:0] prescale;
+  logic [11:0] now;
+  logic [INDEX_BITS-1:0] timeout_ptr;
+  logic [11:0] timeout_time;
+  logic timeout_fresh;
+  logic expire;
+
+  // count of the oldest entries that no longer wait for a lane
+  logic [INDEX_BITS:0] no_wait [4];
+
+  // head entry, loaded every cycle
+  logic head_fresh;
+  logic head_valid;
+  logic head_timed_out;
+  logic head_slotted;
+  logic [7:0] head_id;
+  logic [11:0] head_bunch;
+  logic [3:0] head_mask;
+  logic [3:0] head_aux;
+  logic [7:0] head_lanes;
+  logic [3:0] head_done;
+  logic [3:0] head_finished;
+  logic [3:0] head_waiting;
+  logic [3:0] head_receiving;
+  logic head_ready;
+  logic decide;
+
+  // lookup
+  lookup_state_t lookup_state;
+  logic [1:0] lookup_pick;
+  logic [1:0] lookup_turn;
+  logic [1:0] lookup_lane;
+  logic [7:0] lookup_id;
+  logic [DEPTH-1:0] lookup_match;
+  logic lookup_hit;
+  logic [INDEX_BITS-1:0] lookup_index;
+  logic [7:0] late_distance;
+  logic lookup_left;
+  logic lookup_slotted;
+  logic [3:0] lookup_aux;
+  logic lookup_in_mask;
+  logic [1:0] lookup_lane_state;
+  logic lookup_timed_out;
+  logic lookup_streaming;
+  logic lookup_accept;
+  logic commit;
+
+  // frame
+  stream_state_t stream_state;
+  logic [3:0] close_pending;
+  logic [3:0] frame_missing;
+  logic [3:0] frame_truncated;
+  logic frame_no_slot;
+  logic [7:0] frame_id;
+  logic [11:0] frame_bunch;
+  logic [3:0] frame_slot;
+  logic sticky_late;
+  logic sticky_mismatched;
+  logic sticky_aborted;
+  logic sticky_lost;
+  logic set_late;
+  logic set_mismatched;
+  logic end_accepted;
+
+  // row reads
+  logic [5:0] lane_rows [4];
+  logic [3:0] lane_odd;
+  logic [1:0] issue_lane;
+  logic [5:0] issue_row;
+  logic issue_done;
+  logic issue_lane_end;
+  logic issue;
+  logic [2:0] rows_in_flight;
+  logic [2:0] pipe_valid;
+  logic [1:0] pipe_lane [3];
+  logic [2:0] pipe_single;
+  logic [2:0] pipe_last;
+
+  // row queue and parser
+  logic [63:0] row_data [ROWS_AHEAD];
+  logic [1:0] row_lane [ROWS_AHEAD];
+  logic [ROWS_AHEAD-1:0] row_single;
+  logic [ROWS_AHEAD-1:0] row_last;
+  logic [2:0] row_head;
+  logic [2:0] row_second;
+  logic [2:0] row_tail;
+  logic [2:0] row_count;
+  logic [1:0] row_pop;
+  logic offset;
+  logic [31:0] word0;
+  logic [31:0] word1;
+  logic [31:0] word2;
+  logic [31:0] word3;
+  logic [31:0] first_word;
+  logic dense;
+  logic dense_ready;
+  logic dense_broken;
+  logic parse_ready;
+  logic parse;
+  logic out_free;
+  logic load_end;
+  logic [63:0] sparse_map;
+  logic [63:0] dense_map;
+
+  // clock gate
+  logic pulses;
+  logic gate_en;
+  logic gclk;
+
+  assign pulses = ev_trigger | ev_no_slot | ev_trigger_lost | (|ev_missing) | (|ev_late)
+                | (|ev_mismatched) | (|ev_unslotted) | (|dec_hdr_ack);
+  assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
+                 | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
+                 | stream_valid | pulses;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .en(gate_en),
+    .test_en(scan_en),
+    .gclk(gclk)
+  );
+
+  // arrivals: one every other cycle, none while a lookup holds the queue
+  assign frozen = lookup_state != LOOKUP_IDLE;
+  assign trig_ready = ~frozen & ~arrive_block;
+  assign arrive = trig_valid & trig_ready;
+  assign push = arrive & (count != (INDEX_BITS + 1)'(DEPTH));
+  assign pop = (stream_state == STREAM_POP) & ~frozen;
+  assign count_next = count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
+  assign arrive_id = trig_data[7:0];
+  assign id_skipped = arrive & expected_valid & (arrive_id != expected_id);
+
+  // free slot, picked a cycle ahead; arrivals are spaced so that the pick is fresh
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_free[s] = ~slot_owned[s];
+      for (int l = 0; l < 4; l++) begin
+        if (slot_lanes[s][2*l +: 2] == LANE_RECEIVE) begin
+          slot_free[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b1;
+      free_slot <= '0;
+    end else begin
+      free_valid <= |slot_free;
+      free_slot <= '0;
+      for (int s = SLOTS - 1; s >= 0; s--) begin
+        if (slot_free[s]) begin
+          free_slot <= 4'(s);
+        end
+      end
+    end
+  end
+
+  // timeouts expire in arrival order, so one pointer walks the queue
+  assign expire = entry_valid[timeout_ptr] & timeout_fresh & ((now - timeout_time) >= cfg_timeout);
+
+  always_ff @(posedge gclk) begin
+    timeout_time <= entry_time[timeout_ptr];
+  end
+
+  // queue control
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      entry_valid <= '0;
+      entry_timed_out <= '0;
+      arrive_block <= 1'b0;
+      expected_valid <= 1'b0;
+      expected_id <= '0;
+      prescale <= '0;
+      now <= '0;
+      timeout_ptr <= '0;
+      timeout_fresh <= 1'b0;
+      ev_trigger <= 1'b0;
+      ev_no_slot <= 1'b0;
+      ev_trigger_lost <= 1'b0;
+      for (int l = 0; l < 4; l++) begin
+        no_wait[l] <= '0;
+      end
+    end else begin
+      arrive_block <= arrive;
+      count <= count_next;
+      ev_trigger <= push;
+      ev_no_slot <= push & ~free_valid;
+      ev_trigger_lost <= arrive & ~push;
+
+      if (arrive) begin
+        expected_valid <= 1'b1;
+        expected_id <= arrive_id + 8'd1;
+      end
+
+      if (push) begin
+        entry_valid[tail] <= 1'b1;
+        entry_timed_out[tail] <= 1'b0;
+        tail <= next_index(tail);
+      end
+
+      if (pop) begin
+        entry_valid[head] <= 1'b0;
+        head <= next_index(head);
+      end
+
+      prescale <= prescale + 3'd1;
+      if (prescale == 3'd7) begin
+        now <= now + 12'd1;
+      end
+
+      if (expire) begin
+        entry_timed_out[timeout_ptr] <= 1'b1;
+      end
+      if (expire || (pop && timeout_ptr == head)) begin
+        timeout_ptr <= next_index(timeout_ptr);
+      end
+      timeout_fresh <= ~(expire | (pop & (timeout_ptr == head)) | (push & (timeout_ptr == tail)));
+
+      for (int l = 0; l < 4; l++) begin
+        if (!cfg_lane_enable[l]) begin
+          no_wait[l] <= count_next;
+        end else if (pop && no_wait[l] != '0) begin
+          no_wait[l] <= no_wait[l] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (push) begin
+      entry_id[tail] <= arrive_id;
+      entry_bunch[tail] <= trig_data[19:8];
+      entry_mask[tail] <= trig_data[23:20];
+      entry_slotted[tail] <= free_valid;
+      entry_aux[tail] <= free_valid ? free_slot : 4'd0;
+      entry_time[tail] <= now;
+    end
+    if (commit && lookup_hit && !lookup_slotted) begin
+      entry_aux[lookup_index][lookup_lane] <= 1'b1;
+    end
+  end
+
+  // head entry
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_fresh <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      head_fresh <= ~(pop | (push & (count == '0)));
+      head_valid <= entry_valid[head];
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    head_timed_out <= entry_timed_out[head];
+    head_slotted <= entry_slotted[head];
+    head_id <= entry_id[head];
+    head_bunch <= entry_bunch[head];
+    head_mask <= entry_mask[head];
+    head_aux <= entry_aux[head];
+  end
+
+  // the oldest trigger is ready once every lane it waits for has finished
+  assign head_lanes = slot_lanes[head_aux];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      head_done[l] = head_slotted & (head_lanes[2*l +: 2] == LANE_DONE);
+      head_receiving[l] = head_slotted & (head_lanes[2*l +: 2] == LANE_RECEIVE);
+      head_finished[l] = head_slotted ? head_lanes[2*l + 1] : head_aux[l];
+      head_waiting[l] = head_mask[l] & cfg_lane_enable[l] & (no_wait[l] == '0);
+    end
+  end
+
+  assign head_ready = head_timed_out | ((head_waiting & ~head_finished) == 4'd0);
+  assign decide = (stream_state == STREAM_IDLE) & head_fresh & head_valid & ~frozen
+                & (close_pending == 4'd0) & head_ready;
+
+  // header lookups, one at a time, with the queue held still
+  always_comb begin
+    lookup_pick = lookup_turn;
+    for (int k = 3; k >= 0; k--) begin
+      if (dec_hdr_req[2'(lookup_turn + 2'(k))]) begin
+        lookup_pick = 2'(lookup_turn + 2'(k));
+      end
+    end
+  end
+
+  assign commit = lookup_state == LOOKUP_COMMIT;
+  assign late_distance = expected_id - lookup_id;
+  assign lookup_timed_out = entry_timed_out[lookup_index] | (expire & (timeout_ptr == lookup_index));
+  assign lookup_streaming = (stream_state != STREAM_IDLE) & (lookup_index == head);
+  assign lookup_accept = lookup_hit & lookup_slotted & ~lookup_timed_out & ~lookup_streaming
+                       & lookup_in_mask & (lookup_lane_state == LANE_WAIT);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_state <= LOOKUP_IDLE;
+      lookup_turn <= '0;
+      dec_hdr_ack <= '0;
+      ev_late <= '0;
+      ev_mismatched <= '0;
+      ev_unslotted <= '0;
+    end else begin
+      dec_hdr_ack <= '0;
+      ev_late <= '0;
+      ev_mismatched <= '0;
+      ev_unslotted <= '0;
+
+      case (lookup_state)
+        LOOKUP_IDLE: begin
+          if (dec_hdr_req != 4'd0) begin
+            lookup_state <= LOOKUP_MATCH;
+            lookup_turn <= lookup_pick + 2'd1;
+          end
+        end
+        LOOKUP_MATCH: begin
+          lookup_state <= LOOKUP_PICK;
+        end
+        LOOKUP_PICK: begin
+          lookup_state <= LOOKUP_READ;
+        end
+        LOOKUP_READ: begin
+          lookup_state <= LOOKUP_COMMIT;
+        end
+        LOOKUP_COMMIT: begin
+          lookup_state <= LOOKUP_TAIL;
+          dec_hdr_ack[lookup_lane] <= 1'b1;
+          if (!lookup_hit) begin
+            ev_late[lookup_lane] <= lookup_left;
+            ev_mismatched[lookup_lane] <= ~lookup_left;
+          end else if (!lookup_slotted) begin
+            ev_unslotted[lookup_lane] <= 1'b1;
+          end else if (lookup_timed_out || lookup_streaming) begin
+            ev_late[lookup_lane] <= 1'b1;
+          end else if (!lookup_accept) begin
+            ev_mismatched[lookup_lane] <= 1'b1;
+          end
+        end
+        default: begin
+          lookup_state <= LOOKUP_IDLE;
+        end
+      endcase
+
+      // lanes still receiving when their trigger is streamed are closed and late;
+      // a disabled lane's fragment is aborted by its decoder instead
+      if (decide) begin
+        ev_late <= head_receiving & cfg_lane_enable;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (lookup_state == LOOKUP_IDLE) begin
+      lookup_lane <= lookup_pick;
+      lookup_id <= dec_hdr_id[8*lookup_pick +: 8];
+    end
+
+    for (int i = 0; i < DEPTH; i++) begin
+      lookup_match[i] <= entry_valid[i] & (entry_id[i] == lookup_id);
+    end
+
+    lookup_hit <= |lookup_match;
+    lookup_index <= '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (lookup_match[i]) begin
+        lookup_index <= INDEX_BITS'(i);
+      end
+    end
+    lookup_left <= (late_distance != 8'd0) & (late_distance <= 8'd128);
+
+    lookup_slotted <= entry_slotted[lookup_index];
+    lookup_aux <= entry_aux[lookup_index];
+    lookup_in_mask <= entry_mask[lookup_index][lookup_lane];
+    lookup_lane_state <= slot_lanes[entry_aux[lookup_index]][2*lookup_lane +: 2];
+
+    if (commit) begin
+      dec_hdr_accept <= lookup_accept;
+      dec_hdr_slot <= lookup_aux;
+    end
+  end
+
+  // slot table
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_owned <= '0;
+      for (int s = 0; s < SLOTS; s++) begin
+        slot_lanes[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (push && free_valid && free_slot == 4'(s)) begin
+          slot_owned[s] <= 1'b1;
+          slot_lanes[s] <= '0;
+        end
+        if (pop && !frame_no_slot && frame_slot == 4'(s)) begin
+          slot_owned[s] <= 1'b0;
+        end
+        for (int l = 0; l < 4; l++) begin
+          if (commit && lookup_accept && lookup_lane == 2'(l) && lookup_aux == 4'(s)) begin
+            slot_lanes[s][2*l +: 2] <= LANE_RECEIVE;
+          end
+          if (fq_end_valid[l] && fq_end_slot[4*l +: 4] == 4'(s) && slot_lanes[s][2*l +: 2] == LANE_RECEIVE) begin
+            slot_lanes[s][2*l +: 2] <= fq_end_ok[l] ? LANE_DONE : LANE_DEAD;
+          end
+        end
+      end
+    end
+  end
+
+  // frame decision and flags
+  assign end_accepted = stream_valid & stream_ready & stream_end;
+  assign set_late = (|ev_late);
+  assign set_mismatched = (|ev_mismatched);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_state <= STREAM_IDLE;
+      close_pending <= '0;
+      ev_missing <= '0;
+      sticky_late <= 1'b0;
+      sticky_mismatched <= 1'b0;
+      sticky_aborted <= 1'b0;
+      sticky_lost <= 1'b0;
+    end else begin
+      ev_missing <= '0;
+
+      case (stream_state)
+        STREAM_IDLE: begin
+          if (decide) begin
+            stream_state <= STREAM_RUN;
+            close_pending <= head_receiving;
+            ev_missing <= head_mask & ~(head_slotted ? head_done : head_aux);
+          end
+        end
+        STREAM_RUN: begin
+          if (load_end) begin
+            stream_state <= STREAM_CLOSE;
+          end
+        end
+        STREAM_CLOSE: begin
+          if (end_accepted) begin
+            stream_state <= STREAM_POP;
+          end
+        end
+        default: begin
+          if (pop) begin
+            stream_state <= STREAM_IDLE;
+          end
+        end
+      endcase
+
+      if (!decide) begin
+        for (int l = 0; l < 4; l++) begin
+          if (slot_lanes[frame_slot][2*l +: 2] != LANE_RECEIVE) begin
+            close_pending[l] <= 1'b0;
+          end
+        end
+      end
+
+      // flags of the next frame
+      sticky_late <= (sticky_late & ~end_accepted) | set_late;
+      sticky_mismatched <= (sticky_mismatched & ~end_accepted) | set_mismatched;
+      sticky_aborted <= (sticky_aborted & ~end_accepted) | (|dec_aborted);
+      sticky_lost <= (sticky_lost & ~end_accepted) | id_skipped | (arrive & ~push);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (decide) begin
+      frame_missing <= head_mask & ~(head_slotted ? head_done : head_aux);
+      frame_truncated <= head_done & fq_info_trunc;
+      frame_no_slot <= ~head_slotted;
+      frame_id <= head_id;
+      frame_bunch <= head_bunch;
+      frame_slot <= head_aux;
+      for (int l = 0; l < 4; l++) begin
+        lane_rows[l] <= head_done[l] ? 6'((fq_info_count[7*l +: 7] + 7'd1) >> 1) : 6'd0;
+        lane_odd[l] <= fq_info_count[7*l];
+      end
+    end
+  end
+
+  assign fq_info_slot = head_aux;
+  assign dec_close_valid = close_pending;
+  assign dec_close_slot = frame_slot;
+
+  // row reads of the streamed lanes, at most ROWS_AHEAD rows queued or in flight
+  assign rows_in_flight = 3'(pipe_valid[0]) + 3'(pipe_valid[1]) + 3'(pipe_valid[2]);
+  assign issue_lane_end = issue_row == lane_rows[issue_lane];
+  assign issue = (stream_state == STREAM_RUN) & ~issue_done & ~issue_lane_end
+               & ((row_count + rows_in_flight) < 3'(ROWS_AHEAD));
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_lane <= '0;
+      issue_row <= '0;
+      issue_done <= 1'b0;
+      pipe_valid <= '0;
+      fq_rd_en <= '0;
+    end else begin
+      if (decide) begin
+        issue_lane <= '0;
+        issue_row <= '0;
+        issue_done <= 1'b0;
+      end else if (stream_state == STREAM_RUN && !issue_done && issue_lane_end) begin
+        issue_lane <= issue_lane + 2'd1;
+        issue_row <= '0;
+        issue_done <= issue_lane == 2'd3;
+      end else if (issue) begin
+        issue_row <= issue_row + 6'd1;
+      end
+      pipe_valid <= {pipe_valid[1:0], issue};
+      fq_rd_en <= '0;
+      if (issue) begin
+        fq_rd_en[issue_lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (issue) begin
+      fq_rd_addr <= {frame_slot, issue_row[4:0]};
+    end
+    pipe_lane[0] <= issue_lane;
+    pipe_single[0] <= (issue_row == lane_rows[issue_lane] - 6'd1) & lane_odd[issue_lane];
+    pipe_last[0] <= issue_row == lane_rows[issue_lane] - 6'd1;
+    for (int p = 1; p < 3; p++) begin
+      pipe_lane[p] <= pipe_lane[p-1];
+      pipe_single[p] <= pipe_single[p-1];
+      pipe_last[p] <= pipe_last[p-1];
+    end
+  end
+
+  // landing: read data is registered here before any logic uses it
+  always_ff @(posedge gclk) begin
+    if (pipe_valid[2]) begin
+      row_data[row_tail] <= fq_rd_data[64*pipe_lane[2] +: 64];
+      row_lane[row_tail] <= pipe_lane[2];
+      row_single[row_tail] <= pipe_single[2];
+      row_last[row_tail] <= pipe_last[2];
+    end
+  end
+
+  // parser: a record starts at word offset 0 or 1 of the oldest row
+  assign row_second = next_row(row_head);
+  assign word0 = row_data[row_head][31:0];
+  assign word1 = row_data[row_head][63:32];
+  assign word2 = row_data[row_second][31:0];
+  assign word3 = row_data[row_second][63:32];
+  assign first_word = offset ? word1 : word0;
+  assign dense = first_word[31:30] == 2'b01;
+  assign dense_broken = row_last[row_head] | ((row_count >= 3'd2) & offset & row_single[row_second]);
+  assign dense_ready = (row_count >= 3'd2) & ~dense_broken;
+  assign parse_ready = (row_count != 3'd0) & (~dense | dense_ready | dense_broken);
+  assign out_free = ~stream_valid | stream_ready;
+  assign parse = (stream_state == STREAM_RUN) & parse_ready & out_free;
+  assign load_end = (stream_state == STREAM_RUN) & issue_done & (pipe_valid == 3'd0) & (row_count == 3'd0)
+                  & out_free;
+
+  always_comb begin
+    sparse_map = '0;
+    for (int p = 0; p < 4; p++) begin
+      sparse_map[first_word[6*p +: 6]] = 1'b1;
+    end
+  end
+
+  assign dense_map = offset ? {word2, word3} : {word1, word2};
+
+  // consumed rows
+  always_comb begin
+    row_pop = 2'd0;
+    if (parse) begin
+      if (!dense) begin
+        row_pop = (offset | row_single[row_head]) ? 2'd1 : 2'd0;
+      end else if (dense_broken) begin
+        row_pop = 2'd1;
+      end else begin
+        row_pop = (offset | row_single[row_second]) ? 2'd2 : 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_head <= '0;
+      row_tail <= '0;
+      row_count <= '0;
+      offset <= 1'b0;
+    end else begin
+      if (pipe_valid[2]) begin
+        row_tail <= next_row(row_tail);
+      end
+      if (row_pop == 2'd1) begin
+        row_head <= row_second;
+      end else if (row_pop == 2'd2) begin
+        row_head <= next_row(row_second);
+      end
+      row_count <= row_count + 3'(pipe_valid[2]) - 3'(row_pop);
+      if (parse) begin
+        if (!dense) begin
+          offset <= ~offset & ~row_single[row_head];
+        end else if (dense_broken) begin
+          offset <= 1'b0;
+        end else begin
+          offset <= ~offset & ~row_single[row_second];
+        end
+      end
+    end
+  end
+
+  // stream register
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_valid <= 1'b0;
+      stream_end <= 1'b0;
+    end else begin
+      if (stream_valid && stream_ready) begin
+        stream_valid <= 1'b0;
+      end
+      if (parse && first_word[31] == 1'b0 && !(dense && dense_broken)) begin
+        stream_valid <= 1'b1;
+        stream_end <= 1'b0;
+      end
+      if (load_end) begin
+        stream_valid <= 1'b1;
+        stream_end <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (parse) begin
+      stream_addr <= {row_lane[row_head], first_word[29:24]};
+      stream_map <= dense ? dense_map : sparse_map;
+    end
+  end
+
+  assign stream_info = {sticky_lost, sticky_aborted, 1'b0, sticky_mismatched, sticky_late, frame_no_slot,
+                        frame_truncated, frame_missing, frame_bunch, frame_id};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge gclk) begin
+    if (pipe_valid[2]) begin
+      assert (row_count != 3'(ROWS_AHEAD) || row_pop != 2'd0);
+    end
+    if (stream_valid && !stream_ready) begin
+      assert (!parse && !load_end);
+    end
+    assert (32'(count) <= DEPTH);
+  end
+`endif
 
 endmodule
