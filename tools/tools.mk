@@ -31,11 +31,11 @@ EQ_REF = $(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
   -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(RTL_FILES))
 define EQ_JOB
 input_paths:
-  - ['in/ref.v', 'in/pads.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
 verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
-liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_CELL_LIBS))]
+liberty_files: [in/pad_cells.lib, $(subst $(eval) ,$(comma) ,$(EQ_CELL_LIBS))]
 mode: replace
 golden_x: dont_care
 reset: {rst_n: 0}
@@ -53,5 +53,5 @@ log_file: eqcheck.log
 endef
 export EQ_JOB
 comma := ,
-EQ_RUN = cp $(FLOW_REPO)/tools/pad_models.v $(EQ_DIR)/in/pads.v && cd $(EQ_DIR) \
+EQ_RUN = cp $(FLOW_REPO)/tools/pad_cells.lib $(EQ_DIR)/in/pad_cells.lib && cd $(EQ_DIR) \
   && printf '%s\n' "$$EQ_JOB" > job.yaml && $(EQCHECK) --config job.yaml
