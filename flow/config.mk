@@ -24,7 +24,9 @@ export CONSTRAINTS_SDC = $(FLOW_SDC)
 export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan
-# die, core, pad places, macro places and unit regions from floorplan.py
+# die, core, pad places, macro places and unit regions from floorplan.py;
+# the core side is derived while it is empty, and fixed at RTL freeze
+export FLOORPLAN_CORE =
 include $(FLOW_FLOORPLAN)/floorplan.mk
 export FLOORPLAN_TCL_VARS = $(FLOW_FLOORPLAN)/floorplan.tcl
 export MAKE_TRACKS = $(FLOW_REPO)/flow/tracks.tcl
@@ -36,6 +38,15 @@ export DONT_BUFFER_PORTS = 1
 export MACRO_PLACEMENT_TCL = $(FLOW_REPO)/flow/macros.tcl
 export MACRO_HALO = 4
 export MACRO_PLACE_HALO = 8 8
+export OUTPUT_STAGE_WIDTH = 24
+export OUTPUT_STAGE = \
+  u_pad_out_data0 u_core/u_out_link/u_ddr_0/* u_pad_out_data1 u_core/u_out_link/u_ddr_1/* \
+  u_pad_out_data2 u_core/u_out_link/u_ddr_2/* u_pad_out_data3 u_core/u_out_link/u_ddr_3/* \
+  u_pad_out_data4 u_core/u_out_link/u_ddr_4/* u_pad_out_data5 u_core/u_out_link/u_ddr_5/* \
+  u_pad_out_data6 u_core/u_out_link/u_ddr_6/* u_pad_out_data7 u_core/u_out_link/u_ddr_7/* \
+  u_pad_out_data8 u_core/u_out_link/u_ddr_8/* u_pad_out_data9 u_core/u_out_link/u_ddr_9/* \
+  u_pad_out_data10 u_core/u_out_link/u_ddr_10/* u_pad_out_data11 u_core/u_out_link/u_ddr_11/* \
+  u_pad_out_clk {u_core/u_out_link/u_clk_ddr/* u_core/u_out_link/u_select_delay/*}
 
 export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
 export PDN_TCL = $(FLOW_REPO)/flow/pdn.tcl

@@ -26,15 +26,20 @@ MONITOR = 250.0
 # plan coordinates below are given for this core side
 PLAN_CORE = 1750.0
 
-# scan adds the difference to the scan twin of each flip-flop; the clock
-# tree, hold buffers and timing repair are taken as a share on top
+# macros keep off the east edge, where the output stage sits in 24 um fences
+# beside its pads, with room for the rows' halo
+EAST_CHANNEL = 30.0
+
+# scan adds the difference to the scan twin of each flip-flop; placement
+# repair and tie cells add about 8% on top, the clock tree and hold buffers
+# about 7% more
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
     "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1",
     "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
-TREE_AND_REPAIR = 0.20
+TREE_AND_REPAIR = 0.15
 
 
 def snap_up(value, step):
@@ -176,10 +181,10 @@ def main():
 
     needed = (placed_area + macro_area) / TARGET_UTILIZATION + monitor_area
     square = 30.24  # least common multiple of site width and row height
-    derived = snap_up(math.sqrt(needed), square)
+    derived = round(math.sqrt(needed) / square) * square
     core = args.core if args.core > 0 else derived
     utilization = (placed_area + macro_area) / (core * core - monitor_area)
-    print(f"core for {TARGET_UTILIZATION:.0%}                  {math.sqrt(needed):12.1f} um, on the {square} um grid {derived:.2f} um")
+    print(f"core for {TARGET_UTILIZATION:.0%}                  {math.sqrt(needed):12.1f} um, nearest on the {square} um grid {derived:.2f} um")
     if args.core > 0:
         print(f"core fixed at                   {core:12.2f} um")
     print(f"utilization                     {utilization:12.1%}")
@@ -217,13 +222,13 @@ def main():
         regions.append((f"lane{lane}", 0.0, street_y, 840.0, bank_y))
 
     # merger between its two banks, east of the center column
-    merge_x = core - 5.0 * scale - merge_width
+    merge_x = core - EAST_CHANNEL - merge_width
     bank0_y = 20.0 * scale
     bank1_y = 450.0 * scale - merge_height
     macros.append(("u_core/u_merge_bank0/u_sram", x_at(merge_x), y_at(bank0_y), "MX"))
     macros.append(("u_core/u_merge_bank1/u_sram", x_at(merge_x), y_at(bank1_y), "R0"))
     column = merge_x - 840.0
-    regions.append(("merger", merge_x, bank0_y + merge_height, core - 5.0 * scale, bank1_y))
+    regions.append(("merger", merge_x, bank0_y + merge_height, core - EAST_CHANNEL, bank1_y))
 
     # aligner, encoder and output link band, output buffer above it
     band_y0 = 460.0 * scale
@@ -232,7 +237,7 @@ def main():
     regions.append(("aligner", 840.0, band_y0, split, band_y1))
     regions.append(("encoder", split, band_y0, core - 60.0, band_y1))
     regions.append(("out_link", core - 60.0, band_y0, core, band_y1 + 140.0 * scale))
-    buffer_x = core - 15.0 * scale - buffer_width
+    buffer_x = core - EAST_CHANNEL - buffer_width
     buffer_y = 810.0 * scale
     macros.append(("u_core/u_out_buffer/u_sram", x_at(buffer_x), y_at(buffer_y), "R0"))
 

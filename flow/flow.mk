@@ -1,6 +1,4 @@
-# layout flow: synthesis, floorplan, placement and global route through the
-# stock OpenROAD-flow-scripts Makefile; each stage starts again only when the
-# content of its inputs changes
+# layout flow on the stock flow scripts
 
 FLOW_REPO := $(CURDIR)
 FLOW_BUILD := $(abspath $(BUILD))/$(TOP)
@@ -15,6 +13,7 @@ FLOW_THREADS ?= 8
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["flow"]["sdc"][0])')
 SYNTH_PARAMETERS ?=
+FLOORPLAN_CORE ?= $(shell sed -n 's/^export FLOORPLAN_CORE *= *//p' flow/config.mk)
 SIGNOFF_MODE ?= func
 export SIGNOFF_MODE
 
@@ -103,7 +102,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	$(ORFS) do-1_synth do-floorplan
 
 # placement with the scan chains stitched after the first global placement
-place: $(PLACED_DEF) $(FLOW_REPORTS)/place_timing.rpt
+place: $(PLACED_DEF) $(FLOW_REPORTS)/place_timing.rpt $(SYNTH_DIR)/units.rst
 
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
 	$(call stamp,place,cat $(FLOW_STAMPS)/floorplan.sha flow/guides.tcl flow/scan_stitch.tcl flow/unit_report.tcl; $(call config_section,placement))

@@ -1,7 +1,6 @@
-# unit regions as soft guides: the placer keeps a region's cells inside it as
-# a fence would, so instead each unit's registers start at random places in
-# its region, the other cells are put between them by wire length, and the
-# placements after that start from there and may move anything anywhere
+# the placer holds a region's cells inside it as a fence would, so the units'
+# registers only start at random places in their regions, and the later
+# placements start from there
 source $::env(FLOORPLAN_TCL_VARS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -48,3 +48,29 @@ utl::info FLW 916 "[llength $placed] macros placed and checked"
 
 # rows stop short of the macros so that their pins stay reachable
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# the output stage in fences beside its pads, so that every bit and out_clk
+# leave by the same short way; the lag window rests on that
+set width [expr {round($::env(OUTPUT_STAGE_WIDTH) * $dbu)}]
+set core_right [expr {round($core_x1 * $dbu)}]
+foreach {pad patterns} $::env(OUTPUT_STAGE) {
+  set pad_box [[$block findInst $pad] getBBox]
+  set fence [odb::dbRegion_create $block fence_$pad]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [expr {$core_right - $width}] [$pad_box yMin] $core_right [$pad_box yMax]
+  set group [odb::dbGroup_create $fence fence_$pad]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    utl::error FLW 919 "no cell of the output stage for $pad"
+  }
+}

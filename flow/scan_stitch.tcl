@@ -1,7 +1,3 @@
-# scan chains stitched by location after the first global placement: each
-# chain holds the flip-flops of one clock domain, runs from its lane pad to
-# its test multiplexer in the output link, and keeps every synchronizer's
-# first stage right ahead of its second
 # the flow sources hooks inside a procedure, so shared state is global
 set block [ord::get_db_block]
 set ::scan_block $block
@@ -63,8 +59,8 @@ proc domain_of {net depth} {
   return $result
 }
 
-# scan flip-flops by domain; a synchronizer's first stage travels with the
-# flip-flop that it feeds
+# scan flip-flops by domain; a synchronizer's first stage is stitched right
+# ahead of its second, so that no chain passes from or ends on it
 set first_stage_patterns $::env(SCAN_FIRST_STAGES)
 array set units {}
 set unknown 0

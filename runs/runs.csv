@@ -1,0 +1,8 @@
+run,date,commit,stage reached,WNS,TNS,hold,overflow,DRC count,area,note
+r0,2026-12-23,7f14f44 + work tree,placement,,,,,,,scratch netlist of 29117 cells before the RTL landed; region boxes act as fences in the placer (HPWL 13.2 m against 2.2 m without them)
+r1,2026-12-23,7f14f44 + work tree,global route,0.610,0.000,-0.272,4,,1.173,first run on the RTL; buffer removal took out the four select delay cells and the lag at the fast corner fell to -0.16 ns
+r2,2026-12-23,7f14f44 + work tree,placement,0.597,0.000,-0.277,,,1.173,cells placed by hand in the RTL kept; lag 1.38 ns at the fast corner and 5.05 ns at the slow one
+r3,2026-12-23,7f14f44 + work tree,global route,0.130,0.000,-0.278,21,,1.174,unit regions as seeds of the first placement at density 0.62
+r4,2026-12-23,7f14f44 + work tree,global route,0.526,0.000,-0.277,7,,1.170,density 0.50; at global route core_clk 0.366 ns
+r5,2026-12-23,a05c65b,placement,0.866,0.000,-0.277,,,1.163,7 crossing exceptions lost at the scan swap are read again; placement checks and equivalence pass
+r6,2026-12-23,a05c65b + work tree,global route,-0.052,-0.184,-0.282,3,,1.163,output stage fenced beside its pads; core 2056.32 um at 53.0%; at global route core_clk -0.596 ns and TNS -3.734 ns
