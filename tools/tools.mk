@@ -1,7 +1,7 @@
 # synthesis, place and route, simulation and equivalence tools of the project
 
 GATESYN ?= gatesyn
-LAYPNR ?= /usr/local/bin/laypnr
+LAYPNR ?= $(or $(shell command -v laypnr),laypnr)
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 
@@ -22,7 +22,7 @@ PNR_RUN = $(LAYPNR) -no_init -threads $(FLOW_THREADS) -exit
 # equivalence of the placed netlist with the RTL; the checker refuses paths
 # through a symbolic link and inputs in its own folder, so it runs in the
 # real build folder with its inputs one folder below
-EQ_DIR = $(realpath $(BUILD))/$(TOP)/eqcheck
+EQ_DIR = $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/$(TOP)/eqcheck
 EQ_LIBS = $(SLOW_LIBS) $(SRAM_SLOW_LIBS)
 EQ_CELL_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(EQ_LIBS))
 EQ_WALL_S ?= 900
