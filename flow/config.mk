@@ -82,7 +82,7 @@ export SCAN_REPORT = $(FLOW_REPORTS)/scan_chains.rpt
 export POST_DETAIL_PLACE_TCL = $(FLOW_REPO)/flow/unit_report.tcl
 export UNIT_REPORT = $(FLOW_REPORTS)/units_placed.rpt
 
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.58
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -random_seed 7 -skip_initial_place

@@ -3,8 +3,6 @@ r6: first placement and global route of the RTL
 
 The RTL as committed in 4b1696b (SLOTS 16) was synthesized, floorplanned, placed with its twelve scan chains and routed globally. The clock tree is not built yet, so all slacks below are on ideal clocks, at the slow corner for setup and the fast one for hold, in func mode. Wires are estimated from the placement or taken from the global routes.
 
-.. image:: r6_place.png
-
 Floorplan
 ---------
 
@@ -202,7 +200,7 @@ Timing
      - -4.125
      - -49.495
 
-On core_clk the eight failing endpoints at global route all lie on one path, from the lane FIFO's storage (``g_lane[1].u_lane_fifo/entries``, read through ``rd_binary``) into ``g_lane[1].u_lane_decoder/records_left``. It runs through fifteen gates and a slow 0.16 pF net, and takes 7.5 ns of the 8.695 ns period. The path is in the RTL: the decoder decodes the header fields straight from the FIFO's read multiplexer. Registering the FIFO's read data, or the record count, would remove it.
+On core_clk the eight failing endpoints at global route all lie on one path, from the lane FIFO's read pointer ``g_lane[1].u_lane_fifo/rd_binary`` through the FIFO's read multiplexer into ``g_lane[1].u_lane_decoder/records_left``. It runs through seventeen gates and seven buffers, two of the gates driving about 0.15 pF of wire each, and arrives at 8.66 ns against 8.06 ns required. The path is in the RTL: the decoder decodes the header fields straight from the FIFO's read multiplexer. Registering the FIFO's read data, or the record count, would remove it.
 
 Both failing bunch_clk endpoints are scan data inputs of the output stage's falling-edge flip-flops, which start the two bunch chains (``lane2_data[1]`` to ``u_ddr_6/fall_q``, ``lane2_data[2]`` to ``u_ddr_10/fall_q``). In func mode ``scan_en`` is held low, so these paths are false, but the constraints time them against the lanes' 13 ns input delay. The out_clk figures are the double data rate outputs, whose budget counts from the forwarded clock; the lag window below judges them.
 
