@@ -88,11 +88,17 @@ module aligner #(
   } stream_state_t;
 
   function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
-    return (32'(index) == DEPTH - 1) ? '0 : index + 1'b1;
+    next_index = index + 1'b1;
+    if (32'(index) == DEPTH - 1) begin
+      next_index = '0;
+    end
   endfunction
 
   function automatic logic [2:0] next_row(input logic [2:0] index);
-    return (32'(index) == ROWS_AHEAD - 1) ? 3'd0 : index + 3'd1;
+    next_row = index + 3'd1;
+    if (32'(index) == ROWS_AHEAD - 1) begin
+      next_row = '0;
+    end
   endfunction
 
   // order queue
@@ -113,6 +119,8 @@ module aligner #(
   logic [SLOTS-1:0] slot_owned;
   logic [7:0] slot_lanes [SLOTS];
   logic [SLOTS-1:0] slot_free;
+  logic free_found;
+  logic [3:0] free_index;
   logic free_valid;
   logic [3:0] free_slot;
 
@@ -132,7 +140,8 @@ module aligner #(
   logic [11:0] now;
   logic [INDEX_BITS-1:0] timeout_ptr;
   logic [11:0] timeout_time;
-  logic timeout_fresh;
+  logic [1:0] timeout_age;
+  logic timeout_due;
   logic expire;
 
   // count of the oldest entries that no longer wait for a lane
@@ -163,6 +172,8 @@ module aligner #(
   logic [7:0] lookup_id;
   logic [DEPTH-1:0] lookup_match;
   logic lookup_hit;
+  logic match_found;
+  logic [INDEX_BITS-1:0] match_index;
   logic [INDEX_BITS-1:0] lookup_index;
   logic [7:0] late_distance;
   logic lookup_left;
@@ -254,9 +265,16 @@ module aligner #(
   assign frozen = lookup_state != LOOKUP_IDLE;
   assign trig_ready = ~frozen & ~arrive_block;
   assign arrive = trig_valid & trig_ready;
-  assign push = arrive & (count != (INDEX_BITS + 1)'(DEPTH));
+  assign push = arrive & (32'(count) != DEPTH);
   assign pop = (stream_state == STREAM_POP) & ~frozen;
-  assign count_next = count + (INDEX_BITS + 1)'(push) - (INDEX_BITS + 1)'(pop);
+  always_comb begin
+    count_next = count;
+    if (push && !pop) begin
+      count_next = count + 1'b1;
+    end else if (pop && !push) begin
+      count_next = count - 1'b1;
+    end
+  end
   assign arrive_id = trig_data[7:0];
   assign id_skipped = arrive & expected_valid & (arrive_id != expected_id);
 
@@ -272,26 +290,33 @@ module aligner #(
     end
   end
 
+  lane_first_set #(
+    .WIDTH(SLOTS),
+    .INDEX_BITS(4)
+  ) u_free_pick (
+    .bits(slot_free),
+    .found(free_found),
+    .index(free_index)
+  );
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b1;
       free_slot <= '0;
     end else begin
-      free_valid <= |slot_free;
-      free_slot <= '0;
-      for (int s = SLOTS - 1; s >= 0; s--) begin
-        if (slot_free[s]) begin
-          free_slot <= 4'(s);
-        end
-      end
+      free_valid <= free_found;
+      free_slot <= free_index;
     end
   end
 
-  // timeouts expire in arrival order, so one pointer walks the queue
-  assign expire = entry_valid[timeout_ptr] & timeout_fresh & ((now - timeout_time) >= cfg_timeout);
+  // timeouts expire in arrival order, so one pointer walks the queue: the
+  // entry's time is read in one cycle, compared in the next and applied in the
+  // third, unless the pointer or the entry changed in between
+  assign expire = timeout_due & (timeout_age == 2'd2) & entry_valid[timeout_ptr];
 
   always_ff @(posedge gclk) begin
     timeout_time <= entry_time[timeout_ptr];
+    timeout_due <= (timeout_age != 2'd0) & ((now - timeout_time) >= cfg_timeout);
   end
 
   // queue control
@@ -308,7 +333,7 @@ module aligner #(
       prescale <= '0;
       now <= '0;
       timeout_ptr <= '0;
-      timeout_fresh <= 1'b0;
+      timeout_age <= '0;
       ev_trigger <= 1'b0;
       ev_no_slot <= 1'b0;
       ev_trigger_lost <= 1'b0;
@@ -349,7 +374,11 @@ module aligner #(
       if (expire || (pop && timeout_ptr == head)) begin
         timeout_ptr <= next_index(timeout_ptr);
       end
-      timeout_fresh <= ~(expire | (pop & (timeout_ptr == head)) | (push & (timeout_ptr == tail)));
+      if (expire || (pop && timeout_ptr == head) || (push && timeout_ptr == tail)) begin
+        timeout_age <= '0;
+      end else if (timeout_age != 2'd2) begin
+        timeout_age <= timeout_age + 2'd1;
+      end
 
       for (int l = 0; l < 4; l++) begin
         if (!cfg_lane_enable[l]) begin
@@ -485,6 +514,15 @@ module aligner #(
     end
   end
 
+  lane_first_set #(
+    .WIDTH(DEPTH),
+    .INDEX_BITS(INDEX_BITS)
+  ) u_match_pick (
+    .bits(lookup_match),
+    .found(match_found),
+    .index(match_index)
+  );
+
   always_ff @(posedge gclk) begin
     if (lookup_state == LOOKUP_IDLE) begin
       lookup_lane <= lookup_pick;
@@ -495,13 +533,8 @@ module aligner #(
       lookup_match[i] <= entry_valid[i] & (entry_id[i] == lookup_id);
     end
 
-    lookup_hit <= |lookup_match;
-    lookup_index <= '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (lookup_match[i]) begin
-        lookup_index <= INDEX_BITS'(i);
-      end
-    end
+    lookup_hit <= match_found;
+    lookup_index <= match_index;
     lookup_left <= (late_distance != 8'd0) & (late_distance <= 8'd128);
 
     lookup_slotted <= entry_slotted[lookup_index];

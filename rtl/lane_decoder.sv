@@ -82,7 +82,7 @@ module lane_decoder #(
   logic [5:0] pending;
   logic [63:0] hit_map;
   logic has_hits;
-  logic [6:0] position;
+  logic [63:0] unread;
   logic [5:0] hit_index;
   logic [1:0] tot_high;
   logic [2:0] kept_count;
@@ -173,29 +173,26 @@ module lane_decoder #(
     end
   end
 
-  // next hit at or above position, and hits above the current one
-  logic [63:0] from_position;
-  logic [63:0] above_hit;
+  // hits whose tot is still to come, lowest first
+  logic [63:0] others;
   logic [5:0] next_hit;
+  logic next_found;
   logic more_hits;
 
   always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      from_position[i] = hit_map[i] & (7'(i) >= position);
-      above_hit[i] = hit_map[i] & (6'(i) > hit_index);
-    end
+    others = unread;
+    others[hit_index] = 1'b0;
   end
 
-  always_comb begin
-    next_hit = '0;
-    for (int i = 63; i >= 0; i--) begin
-      if (from_position[i]) begin
-        next_hit = 6'(i);
-      end
-    end
-  end
+  lane_first_set #(
+    .WIDTH(64)
+  ) u_next_hit (
+    .bits(unread),
+    .found(next_found),
+    .index(next_hit)
+  );
 
-  assign more_hits = |above_hit;
+  assign more_hits = |others;
 
   // tot check
   logic keep_hit;
@@ -406,6 +403,7 @@ module lane_decoder #(
             prefix <= '0;
             pending <= '0;
             hit_map <= '0;
+            unread <= '0;
             has_hits <= 1'b0;
           end
         end
@@ -414,9 +412,11 @@ module lane_decoder #(
           if (level == 3'd5) begin
             if (node_zero) begin
               hit_map[{prefix[5:1], 1'b0}] <= 1'b1;
+              unread[{prefix[5:1], 1'b0}] <= 1'b1;
             end
             if (node_one) begin
               hit_map[{prefix[5:1], 1'b1}] <= 1'b1;
+              unread[{prefix[5:1], 1'b1}] <= 1'b1;
             end
             if (node_zero || node_one) begin
               has_hits <= 1'b1;
@@ -431,7 +431,6 @@ module lane_decoder #(
             prefix <= back_prefix;
             level <= back_level + 3'd1;
           end else begin
-            position <= '0;
             kept_count <= '0;
             if (!has_hits && !(level == 3'd5 && (node_zero || node_one))) begin
               records_left <= records_left - 8'd1;
@@ -455,7 +454,7 @@ module lane_decoder #(
           end else begin
             hit_map[hit_index] <= 1'b0;
           end
-          position <= {1'b0, hit_index} + 7'd1;
+          unread[hit_index] <= 1'b0;
           if (!more_hits && !keep_hit && kept_count == 3'd0) begin
             records_left <= records_left - 8'd1;
           end
@@ -471,7 +470,7 @@ module lane_decoder #(
       assert (32'(slot) < SLOTS);
     end
     if (state == TOT_HIGH && take_pair) begin
-      assert (from_position != 64'd0);
+      assert (next_found);
     end
   end
 `endif
