@@ -11,7 +11,6 @@ TARGET_UTILIZATION = 0.53
 
 # ring build-up from the core edge outwards, um
 CORE_TO_PAD = 80.0
-PAD_HEIGHT = 180.0
 PAD_WIDTH = 80.0
 PAD_GAP = 5.0
 
@@ -144,6 +143,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--spec", required=True)
     parser.add_argument("--io-offset", type=float, required=True, help="bond pad size plus seal ring offset")
+    parser.add_argument("--pad-height", type=float, required=True, help="depth of the pad cells")
     parser.add_argument("--core", type=float, default=0.0, help="fixed core side, um")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--mk", required=True)
@@ -190,7 +190,7 @@ def main():
     print(f"utilization                     {utilization:12.1%}")
 
     # offsets from the die edge, on the site and row grid
-    margin = args.io_offset + PAD_HEIGHT + CORE_TO_PAD
+    margin = args.io_offset + args.pad_height + CORE_TO_PAD
     core_x = snap_up(margin, SITE_WIDTH)
     core_y = snap_up(margin, ROW_HEIGHT)
     die = core + 2 * core_y
@@ -250,8 +250,8 @@ def main():
 
     # pads, origins along each row, south to north and west to east
     edges = pad_order(args.spec)
-    row_start = args.io_offset + PAD_HEIGHT
-    row_end = die - args.io_offset - PAD_HEIGHT
+    row_start = args.io_offset + args.pad_height
+    row_end = die - args.io_offset - args.pad_height
     locations = {}
     for edge in ("west", "south", "north"):
         for name, place in zip(edges[edge], spread(len(edges[edge]), row_start, row_end)):

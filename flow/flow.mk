@@ -30,6 +30,8 @@ FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(PLATFORM_D
 SRAM_SLOW_LIBS := $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS := $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lib/$(cell)_fast_1p32V_m55C.lib)
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+platform_value = $(shell sed -n 's/^export $(1) *?= *//p' $(PLATFORM_DIR)/config.mk)
+IO_OFFSET := $(shell echo $$(( $(call platform_value,IO_BONDPAD_SIZE) + $(call platform_value,IO_SEALRING_OFFSET) )))
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef
 SRAM_LEFS := $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
 
@@ -53,7 +55,7 @@ define stamp
 	else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sha; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth synth_slots floorplan place groute place-checks eqcheck flow-pictures FORCE
+.PHONY: synth synth-slots floorplan place groute place-checks eqcheck flow-pictures FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rst
@@ -72,7 +74,7 @@ $(SYNTH_DIR)/units.rst: $(SYNTH_NETLIST) flow/cells.py
 # the core alone at each slot count that the aligner may take
 SLOT_COUNTS ?= 12 13 14 15 16
 
-synth_slots:
+synth-slots:
 	@mkdir -p $(FLOW_BUILD)/slots
 	@for slots in $(SLOT_COUNTS); do \
 	  mkdir -p $(FLOW_BUILD)/slots/$$slots; \
@@ -95,7 +97,8 @@ $(FLOW_STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_FLOORPLAN) $(FLOW_REPORTS)
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) --lef $(SRAM_LEFS) \
-	  --spec doc/specification.rst --io-offset 140 --core $(or $(FLOORPLAN_CORE),0) \
+	  --spec doc/specification.rst --io-offset $(IO_OFFSET) --pad-height $(call platform_value,IO_LENGTH) \
+	  --core $(or $(FLOORPLAN_CORE),0) \
 	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --mk $(FLOW_FLOORPLAN)/floorplan.mk | tee $(FLOW_REPORTS)/floorplan.txt
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
