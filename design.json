@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=ring",
-      "+test=bist"
+      "+test=bist",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -230,6 +230,12 @@ def quiet(run):
     return max([lane.slot_start(lane.free_slot) for lane in run.lanes] + [st.cycle_at(run.now) + 1])
 
 
+BIST_DONE = 1
+BIST_PASS = 2
+BIST_REFUSED = 4
+BIST_MASK = 0x7FF7
+
+
 def ring():
     run = Run("ring", chip_id=3, phases=(1, 4, 7, 2), seed=14)
     source = Source(run)
@@ -257,6 +263,30 @@ def ring():
     run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3))
     run.ring_write(pda.COUNTER_ADDRESS["FRAMES"], 0x1234)
     run.ring_read(pda.COUNTER_ADDRESS["FRAMES"], 0)
+    run.ring_write(pda.COUNTER_ADDRESS["OUT_ABORTED"], 0xFFFF)
+    run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 0)
+    run.ring_write(pda.REG_BIST_STATUS, 0xFFFFFFFF)
+    run.ring_read(pda.REG_BIST_STATUS, 0)
+
+    # every bit of the writable registers in both patterns; the start of the self-test
+    # is refused with both soft resets clear
+    for address in (pda.REG_TOT_THRESHOLD, pda.REG_TIMEOUT, pda.REG_STATUS_MASK, pda.REG_BIST_CONTROL,
+                    pda.REG_CONTROL):
+        for pattern in (0xAAAAAAAA, 0x55555555):
+            run.ring_write(address, pattern)
+            run.ring_read(address, pattern & pda.REGISTER_WRITE_MASK[address])
+        if address == pda.REG_BIST_CONTROL:
+            run.ring_read(pda.REG_BIST_STATUS, BIST_DONE | BIST_REFUSED, BIST_MASK & ~BIST_PASS)
+            run.ring_write(pda.REG_BIST_CONTROL, 0)
+            run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    run.ring_write(pda.REG_TOT_THRESHOLD, 0x7)
+
+    # writes to unused addresses change nothing
+    for address in (0x08, 0x0F, 0x21, 0x22, 0x3F):
+        run.ring_write(address, 0)
+    run.ring_read(pda.REG_CONTROL, 0x00F)
+    run.ring_read(pda.REG_TOT_THRESHOLD, 0x7)
 
     # no-operation commands and a chained access of two chips
     run.ring_chain(pda.REG_TOT_THRESHOLD, 0x2, (3 << 6) | pda.REG_TOT_THRESHOLD, 0x1)
@@ -333,20 +363,32 @@ def ring():
     return run
 
 
-BIST_DONE = 1
-BIST_PASS = 2
-BIST_REFUSED = 4
-BIST_MASK = 0x7FF7
-
-
-def bist_sequence(run):
+def bist_sequence(run, repeat_start=False):
     run.ring_write(pda.REG_CONTROL, 0x300)
     run.ring_write(pda.REG_BIST_CONTROL, 1)
-    run.wait_ns(90000)
-    run.ring_poll(pda.REG_BIST_STATUS, BIST_DONE, BIST_DONE, 12, 4 * US)
+    run.wait_ns(60000)
+    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_DONE | BIST_REFUSED)
+    run.ring_poll(pda.REG_BIST_STATUS, BIST_DONE, BIST_DONE, 16, 4 * US)
     run.wait(st.cycle_at(run.now) + 2)
     run.ring_read(pda.REG_BIST_STATUS, BIST_DONE | BIST_PASS, BIST_MASK)
+    if repeat_start:
+        # START is already set, so this write starts no test
+        run.ring_write(pda.REG_BIST_CONTROL, 1)
+        run.ring_read(pda.REG_BIST_STATUS, BIST_DONE | BIST_PASS, BIST_MASK)
     run.ring_write(pda.REG_BIST_CONTROL, 0)
+    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+
+
+def bist_stopped(run):
+    """A test stopped by clearing START: the status is cleared and DONE never comes."""
+    run.ring_write(pda.REG_CONTROL, 0x300)
+    run.ring_write(pda.REG_BIST_CONTROL, 1)
+    run.wait_ns(20000)
+    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_DONE | BIST_REFUSED)
+    run.ring_write(pda.REG_BIST_CONTROL, 0)
+    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
+    run.wait_ns(130000)
     run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
     run.ring_write(pda.REG_CONTROL, 0x00F)
 
@@ -357,8 +399,9 @@ def bist():
     begin = start(run, source)
     run.wait(begin)
 
-    # from idle
-    bist_sequence(run)
+    # from idle, stopped and then run in full
+    bist_stopped(run)
+    bist_sequence(run, repeat_start=True)
     cycle = st.cycle_at(run.now) + 3 * US
     cycle = traffic(run, source, cycle, 6)
 
@@ -479,6 +522,14 @@ def errors():
     cycle = quiet(run) + US
     traffic(run, source, cycle, 18, spacing=US, latency=US, data_words=2)
 
+    # a fragment is complete at its last stated data word, not at the end of its
+    # records: the timeout falls between the two and closes it
+    cycle = quiet(run) + 2 * US
+    trigger_id = event(run, source, cycle, lanes=(0, 2, 3), latency=US)
+    source.fragment(1, cycle + US, pda.Fragment(trigger_id, [single(20, 20)], word_count=40))
+    cycle += 12 * US
+    event(run, source, cycle, latency=US)
+
     # a late fragment and a mismatched one
     cycle = quiet(run) + 2 * US
     trigger_id = event(run, source, cycle, lanes=(0, 1, 2), latency=US)
@@ -541,15 +592,16 @@ def slots():
     read_counters(run, ["TRIGGERS", "NO_SLOT", "UNSLOTTED", "TRIGGER_LOST", "FRAMES"])
 
     # periodic triggers at 1 MHz with the tolerated front-end latency at full load
+    latency = 14 * US
     cycle = st.cycle_at(run.now) + 2 * US
-    cycle += -(cycle + 580) % 8
+    cycle += -(cycle + latency) % 8
     first = cycle
     for index in range(40):
         trigger_id = source.trigger(cycle)
         for lane in range(4):
             fragment = traffic_fragment(generator, trigger_id, 4)
-            first_nibble, _ = source.fragment(lane, cycle + 580, fragment)
-            assert first_nibble == cycle + 580
+            first_nibble, _ = source.fragment(lane, cycle + latency, fragment)
+            assert first_nibble == cycle + latency
         cycle += US
     run.limit(first, cycle)
     run.wait(cycle + 18 * US)
@@ -641,6 +693,22 @@ def lanes():
     cycle = max(long_end, st.cycle_at(run.now)) + 3 * US
     traffic(run, source, cycle, 3, spacing=2 * US, data_words=4)
 
+    # lane 2 disabled while it drops a mismatched fragment, then lane 1 disabled while
+    # it drops the rest of a fragment closed by its trigger's timeout: neither is
+    # counted again
+    cycle = quiet(run) + 2 * US
+    wrong = pda.Fragment((source.next_id + 90) & 0xFF, [single(index, index) for index in range(40)])
+    wrong_start, _ = source.fragment(2, cycle, wrong)
+    write_falling_at(run, wrong_start + 2 * US, pda.REG_CONTROL, 0xB)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+    cycle = set_timeout(run, 80) + 2 * US
+    closed_id = event(run, source, cycle, lanes=(0, 2, 3), latency=US, data_words=3)
+    closed_start, _ = source.fragment(1, cycle + US, traffic_fragment(generator, closed_id, 40))
+    write_falling_at(run, closed_start + 6 * US, pda.REG_CONTROL, 0xD)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+    cycle = set_timeout(run, 230) + 2 * US
+    traffic(run, source, max(cycle, quiet(run) + 2 * US), 2, spacing=2 * US, data_words=4)
+
     # idle, then traffic on every lane
     cycle = quiet(run) + 12 * US
     traffic(run, source, cycle, 2, spacing=2 * US, data_words=4)
@@ -659,13 +727,13 @@ def after_clear(run):
 
 
 def rst_n_aligned(run, cycle, lane_phase, length_ps=1000000):
-    """rst_n low from cycle for length_ps, placed so that the first bunch cycle out of
-    reset starts a word on a lane of phase lane_phase. Returns that cycle."""
+    """rst_n low from cycle for length_ps, placed so that the first bunch cycle that
+    accepts input after it starts a word on a lane of phase lane_phase. Returns that cycle."""
     offset_ps = 9300
     for shift in range(8):
         fall = st.bunch_edge(cycle + shift) + offset_ps / 1000.0
         first_edge = int((fall + length_ps / 1000.0 - st.BUNCH_FIRST) // st.BUNCH_PERIOD) + 1
-        first_cycle = first_edge + 1
+        first_cycle = first_edge + max(pda_chip.RST_N_ACCEPT_EDGES) - 2
         if first_cycle % 8 == lane_phase % 8:
             run.rst_n(cycle + shift, offset_ps, length_ps)
             return first_cycle
@@ -698,21 +766,42 @@ def resets():
     cycle = after_clear(run) + 4 * US
     cycle = traffic(run, source, cycle, 8, data_words=3)
 
-    # rst_n in mid-traffic at its minimum length, then an access, a trigger and a
-    # header in the first cycle out of reset
+    # rst_n in mid-traffic at its minimum length, then an access, a trigger and a header
+    # in the first cycle that accepts input under either reading; the trigger two cycles
+    # earlier takes ID 0 and is lost, and its fragments come late
     reset_at = cycle - US + 20
     run.tolerate(reset_at - 10 * US, reset_at + US)
     run.window(st.WINDOW_LINK_RESET)
     first = rst_n_aligned(run, reset_at, run.lanes[0].phase)
     source.reset()
     run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(6))
+    lost_id = source.trigger(first - 2)
     trigger_id = source.trigger(first)
-    source.fragment(0, first, small(trigger_id), at_slot=run.lanes[0].first_slot(first))
+    source.fragment(0, first, small(lost_id), at_slot=run.lanes[0].first_slot(first))
+    late = max(first, quiet(run)) + 2 * US
     for lane in (1, 2, 3):
-        source.fragment(lane, max(first, quiet(run)) + 2 * US, small(trigger_id))
+        source.fragment(lane, late, small(lost_id))
+    for lane in range(4):
+        source.fragment(lane, late + US, small(trigger_id))
     run.wait(first + 4 * US)
     run.window(0)
     cycle = traffic(run, source, quiet(run) + 2 * US, 4, data_words=3)
+    run.wait(cycle)
+    read_counters(run, ["TRIGGER_LOST", "LATE", "MISMATCHED", "TRIGGERS"])
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+
+    # a core reset with three triggers waiting in the order queue: no frames for them,
+    # and the next trigger's frame carries no trigger_lost flag
+    cycle = quiet(run) + 2 * US
+    for index in range(3):
+        event(run, source, cycle + index * US, lanes=(0, 1), latency=US)
+    run.wait(cycle + 5 * US)
+    run.ring_write(pda.REG_CONTROL, 0x10F)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    first = after_clear(run)
+    run.wait(first + US)
+    read_counters(run, ["TRIGGERS", "FRAMES", "TRIGGER_LOST"])
+    cycle = traffic(run, source, st.cycle_at(run.now) + 2 * US, 2, data_words=3)
 
     # a core reset while a long frame is on the output link
     run.wait(cycle)
@@ -734,6 +823,8 @@ def resets():
     run.wait(cycle + 4 * US)
     run.window(0)
     run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 1, mask=0xFFFF, source=st.READ_BENCH_CUT)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 1 << 15)
+    run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 0, mask=0xFFFF)
     run.ring_write(pda.REG_TIMEOUT, 230)
 
     # a bunch reset while every decoder is in a fragment, and a trigger during it
@@ -810,6 +901,72 @@ def reset_sweep():
     return run
 
 
+def counters(saturate=65600):
+    run = Run("counters", chip_id=1, phases=(2, 7, 4, 1), seed=21)
+    source = Source(run)
+    generator = run.random
+    begin = start(run, source)
+    cycle = begin + 2 * US
+    all_counters = list(pda.COUNTERS)
+
+    # a symbol error on every lane
+    for lane in range(4):
+        run.send(lane, cycle + lane * US, [0x12345678 + lane])
+    cycle += 6 * US
+
+    # a burst of 36 triggers: 16 slotted, 16 without a slot, 4 lost to the full order
+    # queue; the 17th's fragments come first and are unslotted, and the first one's
+    # lane 0 runs out of data words
+    ids = [source.trigger(cycle + index) for index in range(36)]
+    for lane in range(4):
+        for trigger_id in [ids[16]] + ids[:16]:
+            fragment = small(trigger_id)
+            if trigger_id == ids[0] and lane == 0:
+                fragment = pda.Fragment(trigger_id, [single(1, 1), single(2, 2), single(3, 3)], word_count=1)
+            source.fragment(lane, cycle + 2 * US, fragment)
+    cycle = quiet(run) + 12 * US
+
+    # a late and a mismatched fragment, and a fragment abandoned by a lane disable
+    source.fragment(2, cycle, pda.Fragment(ids[1], [single(4, 4)]))
+    source.fragment(1, cycle, pda.Fragment((source.next_id + 77) & 0xFF, [single(4, 4)]))
+    cycle += 2 * US
+    held_id = event(run, source, cycle, lanes=(0, 1, 2), latency=US)
+    held_start, _ = source.fragment(3, cycle + US, traffic_fragment(generator, held_id, 30))
+    write_falling_at(run, held_start + 2 * US, pda.REG_CONTROL, 0x7)
+    run.ring_write(pda.REG_CONTROL, 0xF)
+
+    # a frame over 253 body words
+    cycle = set_timeout(run, 600)
+    event(run, source, cycle, fragments={lane: pda.Fragment(0, [spread(generator, address) for address in range(64)])
+                                         for lane in range(4)})
+    run.wait(quiet(run) + 12 * US)
+    run.ring_write(pda.REG_TIMEOUT, 230)
+    cycle = traffic(run, source, st.cycle_at(run.now) + 2 * US, 2, latency=US)
+    run.wait(quiet(run) + 4 * US)
+
+    # every counter, then each one cleared by its own bit (OUT_ABORTED is cleared
+    # in the resets run)
+    read_counters(run, all_counters)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0x5555)
+    read_counters(run, all_counters)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xAAAA)
+    read_counters(run, all_counters)
+
+    # TRIGGER_LOST saturates at 0xFFFF with the trigger held high during a bunch reset
+    run.ring_write(pda.REG_CONTROL, 0x20F)
+    cycle = st.cycle_at(run.now) + 2 * US
+    for index in range(saturate):
+        source.trigger(cycle + index)
+    run.wait(cycle + saturate + 4)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    cycle = after_clear(run) + 2 * US
+    event(run, source, cycle, latency=US)
+    run.wait(quiet(run) + 4 * US)
+    read_counters(run, ["TRIGGER_LOST", "TRIGGERS", "FRAMES"])
+    run.ring_write(pda.REG_COUNTER_CLEAR, 1 << 10)
+    read_counters(run, ["TRIGGER_LOST"])
+    run.end()
+    return run
 
 
 RUNS = {
@@ -823,6 +980,7 @@ RUNS = {
     "lanes": lanes,
     "resets": resets,
     "reset_sweep": reset_sweep,
+    "counters": counters,
 }
 
 

@@ -12,7 +12,7 @@ import random
 import pda_model as pda
 import stimulus as st
 
-NONE, RECEIVING, COMPLETE, GAVE_UP, ABORTED, CLOSED = range(6)
+NONE, RECEIVING, COMPLETE, GAVE_UP, CLOSED = range(5)
 
 
 class Timing:
@@ -40,9 +40,14 @@ class Timing:
 # latency ranges in ns (low, nominal, high)
 TRIGGER_TO_ALIGNER = (40.0, 150.0, 400.0)
 WORD_TO_DECODER = (40.0, 150.0, 600.0)
-END_TO_COMPLETE = (40.0, 150.0, 1200.0)
+END_TO_COMPLETE = (0.0, 40.0, 200.0)
 SHADOW_UPDATE = (0.0, 300.0, st.RING_GAP * st.RING_PERIOD + 200.0)
 SOFT_RESET_RING_CYCLES = 20
+# first bunch edge after rst_n rises that accepts lane words and triggers; the
+# eighth bunch cycle is the seventh edge if the cycle in which rst_n rises counts
+RST_N_ACCEPT_EDGES = (7, 8)
+BUNCH_ID_ZERO_EDGE = 3  # nominal edge of bunch ID 0, after the reset synchronizer
+LINK_CUT = (2 * st.BUNCH_PERIOD, 2 * st.BUNCH_PERIOD, 3 * st.BUNCH_PERIOD)
 LINK_START = (2 * st.BUNCH_PERIOD, 4 * st.BUNCH_PERIOD, 10 * st.BUNCH_PERIOD)
 CORE = st.CORE_PERIOD
 
@@ -161,15 +166,18 @@ class Model:
         self.soft_bunch_resets = list(self.bunch_resets)
         for fall, rise in self.resets_n:
             self.core_resets.append((fall, rise + 3 * CORE))
-            edge = int((rise - st.BUNCH_FIRST) // st.BUNCH_PERIOD) + 1
-            self.bunch_resets.append((fall, st.bunch_edge(edge + 2) - 1.0))
+            self.bunch_resets.append((fall, st.bunch_edge(self.bunch_release(rise)) - 1.0))
+
+    def rst_n_core_release(self, time):
+        rises = [rise + 3 * CORE for fall, rise in self.resets_n if fall <= time]
+        return max(rises) if rises else 0.0
 
     def in_intervals(self, intervals, time):
         return any(low <= time < high for low, high in intervals)
 
     def bunch_release(self, rise):
         edge = int((rise - st.BUNCH_FIRST) // st.BUNCH_PERIOD) + 1
-        return edge + 2
+        return edge + self.options.get("accept_edge", 8) - 1
 
     def value_at(self, changes, address, time):
         value = pda.REGISTER_RESET.get(address, 0)
@@ -207,10 +215,8 @@ class Model:
                           "remaining": 0, "in_fragment": False})
         next_id = 0
         last_arrival = 0.0
-        nominal_release = None
-        realign = self.options.get("realign_after_core_reset", False)
+        bunch_zero = None
         lock_words = self.options.get("lock_words", 4)
-        was_core_reset = False
         first_fall = min([fall for fall, rise in self.resets_n] or [0.0])
         for cycle in range(end):
             time = st.sample_time(cycle)
@@ -218,22 +224,19 @@ class Model:
             if time < first_fall:
                 continue
             in_rst_n = False
+            starting = False
             for fall, rise, release in rst_releases:
-                if fall <= time and edge < release:
+                if fall <= time < rise:
                     in_rst_n = True
+                elif rise <= time and edge < release:
+                    starting = True
                 if fall <= time:
-                    nominal_release = release
-            bunch_reset = in_rst_n or self.in_intervals(self.bunch_resets, time)
+                    bunch_zero = self.bunch_release(rise) - self.options.get("accept_edge", 8) + BUNCH_ID_ZERO_EDGE
+            bunch_reset = in_rst_n or starting or self.in_intervals(self.bunch_resets, time)
             core_reset = in_rst_n or self.in_intervals(self.core_resets, time)
             if in_rst_n:
                 next_id = 0
             enable = self.value_at(self.bunch_changes, pda.REG_CONTROL, time) & 0xF
-            if realign and was_core_reset and not core_reset:
-                for state in lanes:
-                    state["locked"] = False
-                    state["in_fragment"] = False
-                    state["run"] = 0
-            was_core_reset = core_reset and not in_rst_n
 
             # lanes
             for lane in run.lanes:
@@ -278,14 +281,14 @@ class Model:
                 latency = arrival - time
                 if state["in_fragment"]:
                     state["remaining"] -= 1
-                    self.push(time + latency, "data", lane.index, word, state["remaining"] == 0)
+                    self.push(time + latency, "data", lane.index, word, state["remaining"] == 0, time)
                     if state["remaining"] == 0:
                         state["in_fragment"] = False
                 elif word == pda.IDLE_WORD:
                     pass
                 elif pda.is_header(word):
                     _, _, count = pda.header_fields(word)
-                    self.push(time + latency, "header", lane.index, word)
+                    self.push(time + latency, "header", lane.index, word, time)
                     if count:
                         state["in_fragment"] = True
                         state["remaining"] = count
@@ -298,11 +301,12 @@ class Model:
                 if in_rst_n:
                     self.outcomes[cycle] = ("none",)
                     continue
-                trigger = Trigger(cycle, next_id & 0xFF, (edge - nominal_release) % 4096, enable)
+                trigger = Trigger(cycle, next_id & 0xFF, (edge - bunch_zero) % 4096, enable)
                 next_id += 1
                 self.ids_taken.append((time, trigger.id))
                 if bunch_reset or core_reset:
-                    self.push(time, "trigger_lost", trigger)
+                    # counted once the core domain has left rst_n
+                    self.push(max(time, self.rst_n_core_release(time)), "trigger_lost", trigger)
                     continue
                 # the trigger FIFO keeps the order
                 arrival = max(time + timing.pick(*TRIGGER_TO_ALIGNER), last_arrival + CORE)
@@ -390,7 +394,6 @@ class Model:
         for lane in range(4):
             if (trigger.mask >> lane) & 1:
                 trigger.lanes[lane] = NONE
-        trigger.nslot = self.options.get("no_slot", "immediate")
         self.queue.append(trigger)
         self.outcomes[trigger.cycle] = ("pending",)
         self.schedule_deadline(trigger, time)
@@ -408,7 +411,13 @@ class Model:
             return 0
         return (taken[-1] + 1) & 0xFF
 
-    def on_header(self, time, lane, word):
+    def crossed_reset(self, sampled, time):
+        """A word in a lane FIFO when a reset of either domain cleared it."""
+        return any(sampled < low <= time for low, high in self.core_resets + self.bunch_resets)
+
+    def on_header(self, time, lane, word, sampled):
+        if self.crossed_reset(sampled, time):
+            return
         decoder = self.decoders[lane]
         decoder.reset()
         if self.core_in_reset(time) or not (self.core_enable >> lane) & 1:
@@ -446,9 +455,9 @@ class Model:
         if count == 0:
             self.end_fragment(time, lane)
 
-    def on_data(self, time, lane, word, last):
+    def on_data(self, time, lane, word, last, sampled):
         decoder = self.decoders[lane]
-        if decoder.state == "idle" or self.core_in_reset(time):
+        if decoder.state == "idle" or self.core_in_reset(time) or self.crossed_reset(sampled, time):
             return
         decoder.data.append(word)
         if last:
@@ -470,21 +479,18 @@ class Model:
         if stored.truncated:
             self.count("TRUNCATED", time)
 
-    def abort_lane(self, time, lane, waiting):
+    def abort_lane(self, time, lane):
         decoder = self.decoders[lane]
         if decoder.state == "accepting":
             self.count("ABORTED", time)
             self.flag(time, pda.FLAG_ABORTED)
-            decoder.trigger.lanes[lane] = GAVE_UP if not waiting else ABORTED
-        elif decoder.state == "dropping" and self.options.get("abort_counts_dropped", False):
-            self.count("ABORTED", time)
-            self.flag(time, pda.FLAG_ABORTED)
+            decoder.trigger.lanes[lane] = GAVE_UP
         decoder.reset()
 
     def on_abort(self, time, lane):
         if self.core_in_reset(time):
             return
-        self.abort_lane(time, lane, False)
+        self.abort_lane(time, lane)
 
     def on_lane_error(self, time, lane):
         self.count("LANE_ERRORS%d" % lane, time)
@@ -495,14 +501,12 @@ class Model:
             self.core_enable = value & 0xF
             for lane in range(4):
                 if (disabled >> lane) & 1:
-                    self.abort_lane(time, lane, False)
+                    self.abort_lane(time, lane)
                     for trigger in self.queue:
                         if trigger.left:
                             continue
                         state = trigger.lanes.get(lane)
-                        if state in (NONE, RECEIVING, ABORTED):
-                            trigger.lanes[lane] = GAVE_UP
-                        elif state == COMPLETE and not self.options.get("disable_keeps_complete", True):
+                        if state in (NONE, RECEIVING):
                             trigger.lanes[lane] = GAVE_UP
         elif address == pda.REG_TOT_THRESHOLD:
             self.threshold = value
@@ -521,8 +525,6 @@ class Model:
         for trigger in self.queue:
             if self.outcomes.get(trigger.cycle, ("pending",))[0] == "pending":
                 self.outcomes[trigger.cycle] = ("lost",)
-                if self.options.get("core_reset_counts_lost", False):
-                    self.count("TRIGGER_LOST", time)
         self.queue = []
         self.slots_free = pda.SLOTS
         for decoder in self.decoders:
@@ -534,6 +536,8 @@ class Model:
         self.reset_buffer(time, cut_kind)
 
     def reset_buffer(self, time, cut_kind):
+        if cut_kind == "cut":
+            time += self.timing.pick(*LINK_CUT)
         for entry in self.buffer:
             outcome = self.outcomes[entry["cycle"]]
             if entry["link_end"] <= time:
@@ -554,10 +558,9 @@ class Model:
         self.core_enable = self.value_at(self.core_changes, pda.REG_CONTROL, time) & 0xF
 
     def on_bunch_reset(self, time, end):
-        waiting = self.options.get("abort_waits", False)
         for lane in range(4):
             if not self.core_in_reset(time):
-                self.abort_lane(time, lane, waiting)
+                self.abort_lane(time, lane)
         self.reset_buffer(time, "broken")
 
     def on_rst_n(self, time):
@@ -585,8 +588,6 @@ class Model:
 
     def ready(self, trigger, time):
         if not trigger.slot:
-            if trigger.nslot[0] == "timeout":
-                return self.timed_out(trigger, time)
             return True
         if self.timed_out(trigger, time):
             return True
@@ -606,10 +607,9 @@ class Model:
         regions = {}
         if not trigger.slot:
             flags |= pda.FLAG_NO_SLOT
-            if trigger.nslot[1]:
-                for lane in trigger.lanes:
-                    flags |= pda.flag_missing(lane)
-                    self.count("MISSING", time)
+            for lane in trigger.lanes:
+                flags |= pda.flag_missing(lane)
+                self.count("MISSING", time)
         else:
             for lane, state in sorted(trigger.lanes.items()):
                 if state == COMPLETE:
@@ -715,30 +715,25 @@ class Model:
         return self
 
 
+# the readings of the Interface document that the draws alternate
 OPTION_SETS = [
     {},
-    {"no_slot": ("timeout", True)},
-    {"no_slot": ("immediate", True)},
-    {"realign_after_core_reset": True, "abort_waits": True},
-    {"abort_counts_dropped": True, "core_reset_counts_lost": True},
     {"lock_words": 5},
+    {"accept_edge": 7},
+    {"lock_words": 5, "accept_edge": 7},
 ]
 
 
-SHORTEST = 3  # draws with the shortest latencies, first in the list
+SHORTEST = 2  # draws with the shortest latencies, first in the list
 
 
 def draws(count):
-    yield Timing("min"), {"no_slot": ("immediate", False)}
-    yield Timing("min"), {"no_slot": ("immediate", True)}
-    yield Timing("min"), {"no_slot": ("timeout", True)}
-    yield Timing("nominal"), {"no_slot": ("immediate", False)}
-    yield Timing("max"), {"no_slot": ("timeout", True), "realign_after_core_reset": True, "abort_waits": True,
-                          "lock_words": 5}
+    yield Timing("min"), {}
+    yield Timing("min"), {"lock_words": 5, "accept_edge": 7}
+    yield Timing("nominal"), {"accept_edge": 7}
+    yield Timing("max"), {"lock_words": 5}
     for index in range(count):
-        options = {"no_slot": ("immediate", False)}
-        options.update(OPTION_SETS[index % len(OPTION_SETS)])
-        yield Timing("random", 1000 + index), options
+        yield Timing("random", 1000 + index), dict(OPTION_SETS[index % len(OPTION_SETS)])
 
 
 class Entry:
@@ -794,8 +789,7 @@ def expectations(run, count=12):
                 entry.body_any = True
         if entry.body_any:
             reasons.append("regions differ")
-        harmless = entry.dont_care & ~0xF == 0 and all(outcome[1][1] & pda.FLAG_NO_SLOT for outcome in delivered)
-        if entry.dont_care and not harmless:
+        if entry.dont_care:
             reasons.append("flags 0x%04x differ" % entry.dont_care)
         if reasons and not tolerant:
             problems.append("trigger at cycle %d (id %d): %s" % (cycle, (first[0] >> 12) & 0xFF, ", ".join(reasons)))

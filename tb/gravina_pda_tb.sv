@@ -11,7 +11,7 @@ module gravina_pda_tb;
   localparam real RING_DRIVE = 30.0;
   localparam int RING_GAP = 16;
 
-  localparam int STIM_SIZE = 32768;
+  localparam int STIM_SIZE = 131072;
   localparam int OPS_SIZE = 8192;
   localparam int FRAMES_SIZE = 131072;
   localparam logic [31:0] IDLE_WORD = 32'hBC5A3C0F;
