@@ -1,0 +1,62 @@
+# chip testbench outside the sign-off command, in Poppy (four states) and in
+# Verilator (two states, as sign-off runs it):
+#   make bench-cases                      case files from the reference model
+#   make bench-poppy BENCH_TESTS=slots    one or more runs in Poppy
+#   make bench-verilator                  every run in Verilator
+
+BUILD ?= build
+GATESYN ?= gatesyn
+POPPY ?= poppy
+VERILATOR ?= verilator
+
+BENCH_BUILD = $(BUILD)/bench
+BENCH_TESTS ?= workload idle partial errors slots lanes resets reset_sweep ring bist
+BENCH_PERIOD_NS ?= 8.695
+BENCH_THREADS ?= 4
+
+# design and bench sources as design.json lists them
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# memory models of the kit, cell models written from Liberty; the clock gate
+# gets no model from Liberty, so the harness folder's is used
+BENCH_SRAM_MODELS = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+BENCH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+BENCH_MODELS = $(BENCH_BUILD)/cell_models.v scripts/harness/sg13g2_slgcp_1.v $(BENCH_SRAM_MODELS)
+
+$(BENCH_BUILD)/cell_models.v: $(BENCH_LIBS)
+	@mkdir -p $(@D)
+	$(GATESYN) models $(foreach lib,$(BENCH_LIBS),--lib $(lib)) -o $@ > $(@D)/cell_models.log 2>&1 \
+	  || { cat $(@D)/cell_models.log; exit 1; }
+
+.PHONY: bench-cases bench-poppy bench-verilator
+
+bench-cases:
+	cd model && python3 -m pytest -q . && python3 gen_cases.py
+
+# Poppy compiles and runs in one call, so each run builds anew
+bench-poppy: $(BENCH_BUILD)/cell_models.v
+	@mkdir -p $(BENCH_BUILD)/poppy
+	@for test in $(BENCH_TESTS); do \
+	  $(POPPY) sim $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) --top gravina_pda_tb --seed 1 --timescale 1ns/1ps \
+	    +define+FUNCTIONAL -y rtl +libext+.sv --threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy/cache \
+	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
+	  printf '%-12s %s\n' $$test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy/$$test.log | tail -n 1)"; \
+	done
+
+$(BENCH_BUILD)/verilator/gravina_pda_tb: $(BENCH_BUILD)/cell_models.v $(BENCH_RTL) $(BENCH_TB)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -DFUNCTIONAL -Irtl --x-initial unique --x-assign unique --top-module gravina_pda_tb -j $(BENCH_THREADS) \
+	  --Mdir $(BENCH_BUILD)/verilator -o gravina_pda_tb $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) \
+	  > $(BENCH_BUILD)/verilator.log 2>&1 || { tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1; }
+
+bench-verilator: $(BENCH_BUILD)/verilator/gravina_pda_tb
+	@for test in $(BENCH_TESTS); do \
+	  $< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/verilator/$$test.log 2>&1; \
+	  printf '%-12s %s\n' $$test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/verilator/$$test.log | tail -n 1)"; \
+	done
