@@ -7,3 +7,4 @@ r4,2026-12-23,7f14f44 + work tree,global route,0.526,0.000,-0.277,7,,1.170,densi
 r5,2026-12-23,a05c65b,placement,0.866,0.000,-0.277,,,1.163,7 crossing exceptions lost at the scan swap are read again; placement checks and equivalence pass
 r6,2026-12-23,a05c65b + work tree,global route,-0.052,-0.184,-0.282,3,,1.163,output stage fenced beside its pads; core 2056.32 um at 53.0%; at global route core_clk -0.596 ns and TNS -3.734 ns
 r7,2026-12-23,ccbde86 + work tree,global route,1.201,0.000,-0.283,2,,1.159,placement density 0.58; core_clk 1.202 ns at global route; slow-corner lag estimate 5.86 ns
+r8,2026-12-23,ab3ece7,global route,1.197,0.000,-0.283,1,,1.184,RTL of 35e58d6 with lane_first_set.sv added to the file list (design.json lacks it); core_clk 1.198 ns at global route; lag 1.67 ns fast (fails) and 5.34 ns slow
