@@ -8,6 +8,7 @@
     "rtl/reset_sync.sv",
     "rtl/lane_rx.sv",
     "rtl/lane_fifo.sv",
+    "rtl/lane_first_set.sv",
     "rtl/lane_decoder.sv",
     "rtl/frag_queue.sv",
     "rtl/trigger_unit.sv",

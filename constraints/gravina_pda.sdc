@@ -81,6 +81,18 @@ if {$mode ne "shift"} {
   set_false_path -hold -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to [get_clocks {core_clk ring_clk}]
 }
 
+# The two bunch chains start on falling-edge registers of the output stage, whose
+# scan inputs are lane pins timed against the same clock as the lane capture.
+# These paths end only on scan input pins and carry nothing while scan_en is low,
+# so they take the same bound, and the lane capture keeps its input budget.
+if {$mode ne "shift"} {
+  set scan_inputs [get_pins -quiet -hierarchical */SCD]
+  if {[llength $scan_inputs] > 0} {
+    set_max_delay 25.0 -ignore_clock_latency -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to $scan_inputs
+    set_false_path -hold -from [get_ports {lane0_data* lane1_data* lane2_data*}] -to $scan_inputs
+  }
+}
+
 # output link
 # The receiver captures out_data on both edges of out_clk with 5 ns setup and 2 ns
 # hold. The data changes with the delayed select of its multiplexer, so against the
