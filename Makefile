@@ -13,6 +13,7 @@ help:
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/bench.mk
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
