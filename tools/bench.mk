@@ -10,7 +10,7 @@ POPPY ?= poppy
 VERILATOR ?= verilator
 
 BENCH_BUILD = $(BUILD)/bench
-BENCH_TESTS ?= workload idle partial errors slots lanes resets reset_sweep ring bist
+BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD_NS ?= 8.695
 BENCH_THREADS ?= 4
 
