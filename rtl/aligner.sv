@@ -108,7 +108,7 @@ module aligner #(
   logic [7:0] entry_id [DEPTH];
   logic [11:0] entry_bunch [DEPTH];
   logic [3:0] entry_mask [DEPTH];
-  logic [3:0] entry_aux [DEPTH];
+  logic [3:0] entry_slot [DEPTH];
   logic [11:0] entry_time [DEPTH];
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
@@ -144,9 +144,6 @@ module aligner #(
   logic timeout_due;
   logic expire;
 
-  // count of the oldest entries that no longer wait for a lane
-  logic [INDEX_BITS:0] no_wait [4];
-
   // head entry, loaded every cycle
   logic head_fresh;
   logic head_valid;
@@ -155,11 +152,10 @@ module aligner #(
   logic [7:0] head_id;
   logic [11:0] head_bunch;
   logic [3:0] head_mask;
-  logic [3:0] head_aux;
+  logic [3:0] head_slot;
   logic [7:0] head_lanes;
   logic [3:0] head_done;
   logic [3:0] head_finished;
-  logic [3:0] head_waiting;
   logic [3:0] head_receiving;
   logic head_ready;
   logic decide;
@@ -178,7 +174,7 @@ module aligner #(
   logic [7:0] late_distance;
   logic lookup_left;
   logic lookup_slotted;
-  logic [3:0] lookup_aux;
+  logic [3:0] lookup_slot;
   logic lookup_in_mask;
   logic [1:0] lookup_lane_state;
   logic lookup_timed_out;
@@ -337,9 +333,6 @@ module aligner #(
       ev_trigger <= 1'b0;
       ev_no_slot <= 1'b0;
       ev_trigger_lost <= 1'b0;
-      for (int l = 0; l < 4; l++) begin
-        no_wait[l] <= '0;
-      end
     end else begin
       arrive_block <= arrive;
       count <= count_next;
@@ -379,14 +372,6 @@ module aligner #(
       end else if (timeout_age != 2'd2) begin
         timeout_age <= timeout_age + 2'd1;
       end
-
-      for (int l = 0; l < 4; l++) begin
-        if (!cfg_lane_enable[l]) begin
-          no_wait[l] <= count_next;
-        end else if (pop && no_wait[l] != '0) begin
-          no_wait[l] <= no_wait[l] - 1'b1;
-        end
-      end
     end
   end
 
@@ -396,11 +381,8 @@ module aligner #(
       entry_bunch[tail] <= trig_data[19:8];
       entry_mask[tail] <= trig_data[23:20];
       entry_slotted[tail] <= free_valid;
-      entry_aux[tail] <= free_valid ? free_slot : 4'd0;
+      entry_slot[tail] <= free_slot;
       entry_time[tail] <= now;
-    end
-    if (commit && lookup_hit && !lookup_slotted) begin
-      entry_aux[lookup_index][lookup_lane] <= 1'b1;
     end
   end
 
@@ -421,22 +403,22 @@ module aligner #(
     head_id <= entry_id[head];
     head_bunch <= entry_bunch[head];
     head_mask <= entry_mask[head];
-    head_aux <= entry_aux[head];
+    head_slot <= entry_slot[head];
   end
 
-  // the oldest trigger is ready once every lane it waits for has finished
-  assign head_lanes = slot_lanes[head_aux];
+  // the oldest trigger is ready once every lane of its mask is done or dead;
+  // one without a slot is ready at once
+  assign head_lanes = slot_lanes[head_slot];
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       head_done[l] = head_slotted & (head_lanes[2*l +: 2] == LANE_DONE);
       head_receiving[l] = head_slotted & (head_lanes[2*l +: 2] == LANE_RECEIVE);
-      head_finished[l] = head_slotted ? head_lanes[2*l + 1] : head_aux[l];
-      head_waiting[l] = head_mask[l] & cfg_lane_enable[l] & (no_wait[l] == '0);
+      head_finished[l] = ~head_slotted | head_lanes[2*l + 1];
     end
   end
 
-  assign head_ready = head_timed_out | ((head_waiting & ~head_finished) == 4'd0);
+  assign head_ready = head_timed_out | ((head_mask & ~head_finished) == 4'd0);
   assign decide = (stream_state == STREAM_IDLE) & head_fresh & head_valid & ~frozen
                 & (close_pending == 4'd0) & head_ready;
 
@@ -538,13 +520,13 @@ module aligner #(
     lookup_left <= (late_distance != 8'd0) & (late_distance <= 8'd128);
 
     lookup_slotted <= entry_slotted[lookup_index];
-    lookup_aux <= entry_aux[lookup_index];
+    lookup_slot <= entry_slot[lookup_index];
     lookup_in_mask <= entry_mask[lookup_index][lookup_lane];
-    lookup_lane_state <= slot_lanes[entry_aux[lookup_index]][2*lookup_lane +: 2];
+    lookup_lane_state <= slot_lanes[entry_slot[lookup_index]][2*lookup_lane +: 2];
 
     if (commit) begin
       dec_hdr_accept <= lookup_accept;
-      dec_hdr_slot <= lookup_aux;
+      dec_hdr_slot <= lookup_slot;
     end
   end
 
@@ -565,7 +547,12 @@ module aligner #(
           slot_owned[s] <= 1'b0;
         end
         for (int l = 0; l < 4; l++) begin
-          if (commit && lookup_accept && lookup_lane == 2'(l) && lookup_aux == 4'(s)) begin
+          // a disabled lane is no longer waited for, and a later header for
+          // these triggers is mismatched
+          if (!cfg_lane_enable[l] && slot_lanes[s][2*l +: 2] == LANE_WAIT) begin
+            slot_lanes[s][2*l +: 2] <= LANE_DEAD;
+          end
+          if (commit && lookup_accept && lookup_lane == 2'(l) && lookup_slot == 4'(s)) begin
             slot_lanes[s][2*l +: 2] <= LANE_RECEIVE;
           end
           if (fq_end_valid[l] && fq_end_slot[4*l +: 4] == 4'(s) && slot_lanes[s][2*l +: 2] == LANE_RECEIVE) begin
@@ -598,7 +585,7 @@ module aligner #(
           if (decide) begin
             stream_state <= STREAM_RUN;
             close_pending <= head_receiving;
-            ev_missing <= head_mask & ~(head_slotted ? head_done : head_aux);
+            ev_missing <= head_mask & ~head_done;
           end
         end
         STREAM_RUN: begin
@@ -636,12 +623,12 @@ module aligner #(
 
   always_ff @(posedge gclk) begin
     if (decide) begin
-      frame_missing <= head_mask & ~(head_slotted ? head_done : head_aux);
+      frame_missing <= head_mask & ~head_done;
       frame_truncated <= head_done & fq_info_trunc;
       frame_no_slot <= ~head_slotted;
       frame_id <= head_id;
       frame_bunch <= head_bunch;
-      frame_slot <= head_aux;
+      frame_slot <= head_slot;
       for (int l = 0; l < 4; l++) begin
         lane_rows[l] <= head_done[l] ? 6'((fq_info_count[7*l +: 7] + 7'd1) >> 1) : 6'd0;
         lane_odd[l] <= fq_info_count[7*l];
@@ -649,7 +636,7 @@ module aligner #(
     end
   end
 
-  assign fq_info_slot = head_aux;
+  assign fq_info_slot = head_slot;
   assign dec_close_valid = close_pending;
   assign dec_close_slot = frame_slot;
 

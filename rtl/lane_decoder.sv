@@ -55,6 +55,7 @@ module lane_decoder #(
     TOT_HIGH,
     TOT_LOW,
     STORE,
+    DRAIN,
     FINISH,
     ABANDON
   } state_t;
@@ -132,14 +133,20 @@ module lane_decoder #(
   logic close_hit;
   logic abandon_now;
   logic abandon_counted;
+  logic drain_control;
+  logic drain_word;
 
   assign stop = ~cfg_lane_enable | ~fifo_live;
   assign close_hit = close_valid & (close_slot == slot);
-  assign abandon_counted = stop | (parsing & control_word);
-  assign abandon_now = ((parsing | (state == STORE)) & (abandon_counted | close_hit)) | ((state == FINISH) & close_hit);
+  assign drain_control = (state == DRAIN) & (words_left != 8'd0) & ~fifo_empty & fifo_data[32];
+  assign abandon_counted = stop | (parsing & control_word) | drain_control;
+  assign abandon_now = ((parsing | (state == STORE) | (state == DRAIN)) & (abandon_counted | close_hit))
+                     | ((state == FINISH) & close_hit);
   assign take_pair = parsing & ~abandon_now & pair_ready;
 
-  assign fifo_rd_en = ((state == IDLE) & ~fifo_empty) | (take_pair & need_word);
+  // a fragment is complete only once its last stated data word has arrived
+  assign drain_word = (state == DRAIN) & ~abandon_now & (words_left != 8'd0) & ~fifo_empty;
+  assign fifo_rd_en = ((state == IDLE) & ~fifo_empty) | (take_pair & need_word) | drain_word;
 
   // tree walk
   logic node_zero;
@@ -277,7 +284,7 @@ module lane_decoder #(
               state <= ABANDON;
               ev_aborted <= 1'b1;
             end else if (records_left == 8'd0) begin
-              state <= FINISH;
+              state <= DRAIN;
             end else begin
               state <= REGION;
             end
@@ -303,13 +310,17 @@ module lane_decoder #(
           if (abandon_now) begin
             state <= ABANDON;
             ev_aborted <= abandon_counted;
+          end else if (state == DRAIN) begin
+            if (words_left == 8'd0) begin
+              state <= FINISH;
+            end
           end else if (parsing && out_of_words) begin
-            state <= FINISH;
+            state <= DRAIN;
           end else if (state == STORE) begin
             if (overflow) begin
-              state <= FINISH;
+              state <= DRAIN;
             end else if (wr_ready && last_store) begin
-              state <= (records_left == 8'd1) ? FINISH : REGION;
+              state <= (records_left == 8'd1) ? DRAIN : REGION;
             end
           end else if (pair_ready) begin
             case (state)
@@ -323,7 +334,7 @@ module lane_decoder #(
                   if (has_hits || (level == 3'd5 && (node_zero || node_one))) begin
                     state <= TOT_HIGH;
                   end else begin
-                    state <= (records_left == 8'd1) ? FINISH : REGION;
+                    state <= (records_left == 8'd1) ? DRAIN : REGION;
                   end
                 end
               end
@@ -334,7 +345,7 @@ module lane_decoder #(
                 if (!more_hits) begin
                   state <= STORE;
                   if (!keep_hit && kept_count == 3'd0) begin
-                    state <= (records_left == 8'd1) ? FINISH : REGION;
+                    state <= (records_left == 8'd1) ? DRAIN : REGION;
                   end
                 end else begin
                   state <= TOT_HIGH;
@@ -374,6 +385,10 @@ module lane_decoder #(
         bits <= {bits[29:0], 2'b00};
         pairs_left <= pairs_left - 5'd1;
       end
+    end
+
+    if (drain_word) begin
+      words_left <= words_left - 8'd1;
     end
 
     if (parsing && out_of_words && !abandon_now) begin

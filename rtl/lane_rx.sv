@@ -76,9 +76,13 @@ module lane_rx (
   assign fifo_wr_en = write_word | write_abort;
   assign fifo_wr_data = write_abort ? pda_pkg::FIFO_ABORT : {state == BETWEEN, shift};
 
-  // symbol capture
-  always_ff @(posedge gclk) begin
-    shift <= {shift[27:0], lane_data};
+  // symbol capture; cleared by a reset so that alignment starts from new symbols
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift <= '0;
+    end else begin
+      shift <= {shift[27:0], lane_data};
+    end
   end
 
   // alignment and fragment tracking

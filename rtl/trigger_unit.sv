@@ -26,6 +26,8 @@ module trigger_unit (
   logic fifo_full;
   logic fifo_empty;
   logic push;
+  logic [2:0] warm_up;
+  logic warm;
 
   // the pushed record is one cycle behind the pin, so the bunch counter
   // starts at all ones to give the sampling cycle's value
@@ -36,7 +38,11 @@ module trigger_unit (
       trigger_id <= '0;
       bunch_id <= '1;
       ev_trigger_lost_bunch <= 1'b0;
+      warm_up <= '0;
     end else begin
+      if (!warm) begin
+        warm_up <= warm_up + 3'd1;
+      end
       trigger_sampled <= trigger;
       mask_sampled <= cfg_lane_enable;
       bunch_id <= bunch_id + 12'd1;
@@ -47,8 +53,11 @@ module trigger_unit (
     end
   end
 
-  // triggers taken while either side is in reset or the fifo is full are lost
-  assign push = trigger_sampled & bunch_rst_n & fifo_rst_bunch_n & ~fifo_full;
+  // after rst_n, triggers are taken from the fifth edge after the id reset
+  // ends, the eighth bunch cycle after the pin rises; earlier ones, and those
+  // taken while either side is in reset or the fifo is full, are lost
+  assign warm = warm_up == 3'd5;
+  assign push = trigger_sampled & warm & bunch_rst_n & fifo_rst_bunch_n & ~fifo_full;
 
   lane_fifo #(
     .WIDTH(24)
