@@ -4,6 +4,7 @@ module aligner #(
   // core clock, reset and test
   input  logic clk,
   input  logic rst_n,
+  input  logic keep_rst_n,
   input  logic scan_en,
 
   // configuration, core shadow
@@ -131,7 +132,6 @@ module aligner #(
   logic push;
   logic pop;
   logic [7:0] arrive_id;
-  logic expected_valid;
   logic [7:0] expected_id;
   logic id_skipped;
 
@@ -272,7 +272,7 @@ module aligner #(
     end
   end
   assign arrive_id = trig_data[7:0];
-  assign id_skipped = arrive & expected_valid & (arrive_id != expected_id);
+  assign id_skipped = arrive & (arrive_id != expected_id);
 
   // free slot, picked a cycle ahead; arrivals are spaced so that the pick is fresh
   always_comb begin
@@ -324,8 +324,6 @@ module aligner #(
       entry_valid <= '0;
       entry_timed_out <= '0;
       arrive_block <= 1'b0;
-      expected_valid <= 1'b0;
-      expected_id <= '0;
       prescale <= '0;
       now <= '0;
       timeout_ptr <= '0;
@@ -340,10 +338,6 @@ module aligner #(
       ev_no_slot <= push & ~free_valid;
       ev_trigger_lost <= arrive & ~push;
 
-      if (arrive) begin
-        expected_valid <= 1'b1;
-        expected_id <= arrive_id + 8'd1;
-      end
 
       if (push) begin
         entry_valid[tail] <= 1'b1;
@@ -383,6 +377,16 @@ module aligner #(
       entry_slotted[tail] <= free_valid;
       entry_slot[tail] <= free_slot;
       entry_time[tail] <= now;
+    end
+  end
+
+  // the next trigger ID runs on across a core soft reset, which keeps the
+  // trigger IDs, and starts at 0 with them after rst_n
+  always_ff @(posedge gclk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      expected_id <= '0;
+    end else if (arrive) begin
+      expected_id <= arrive_id + 8'd1;
     end
   end
 
