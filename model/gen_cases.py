@@ -380,14 +380,16 @@ def bist_sequence(run, repeat_start=False):
     run.ring_write(pda.REG_CONTROL, 0x00F)
 
 
-def bist_stopped(run):
-    """A test stopped by clearing START: the status is cleared and DONE never comes."""
+def bist_stopped(run, stops_us=(5, 20, 35, 42, 50, 65, 80, 95, 104, 110)):
+    """Tests stopped by clearing START at times spread over a full test: the status is
+    cleared each time, and DONE never comes after the last stop."""
     run.ring_write(pda.REG_CONTROL, 0x300)
-    run.ring_write(pda.REG_BIST_CONTROL, 1)
-    run.wait_ns(20000)
-    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_DONE | BIST_REFUSED)
-    run.ring_write(pda.REG_BIST_CONTROL, 0)
-    run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
+    for stop in stops_us:
+        run.ring_write(pda.REG_BIST_CONTROL, 1)
+        started = run.now
+        run.wait_ns(stop * 1000 - (run.now - started))
+        run.ring_write(pda.REG_BIST_CONTROL, 0)
+        run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
     run.wait_ns(130000)
     run.ring_read(pda.REG_BIST_STATUS, 0, BIST_MASK)
     run.ring_write(pda.REG_CONTROL, 0x00F)
@@ -468,12 +470,14 @@ def errors():
 
     # maps of one region merged, also back to back, and a node code 00
     node_00 = pda.Record(12, {32: 9}, raw_tree=[1, 1, 0, 0] + pda.tree_encode(1 << 32)[2:])
+    corner = pda.tree_encode(1 | 1 << 63)
+    leaf_00 = pda.Record(14, {63: 5}, raw_tree=corner[:10] + [0, 0] + corner[12:])
     merging = {
         0: pda.Fragment(0, [single(5, 1), single(5, 2), pda.Record(5, {1: 3, 9: 4}), single(9, 63), single(5, 40)]),
         1: pda.Fragment(0, [single(5, 1), single(6, 1), single(5, 1), single(5, 1)]),
         2: pda.Fragment(0, [pda.Record(33, {0: 1, 1: 1, 2: 1, 3: 1}), pda.Record(33, {4: 1, 5: 1, 6: 1, 7: 1}),
                             pda.Record(33, {60: 1, 61: 1})]),
-        3: pda.Fragment(0, [node_00, single(12, 31), single(63, 0)]),
+        3: pda.Fragment(0, [node_00, leaf_00, single(12, 31), single(63, 0), pda.Record(13, {}, raw_tree=[0, 0])]),
     }
     event(run, source, cycle, fragments=merging)
 
@@ -549,12 +553,23 @@ def errors():
     cycle += 6 * US
     event(run, source, cycle, latency=US)
 
-    # a frame over 253 body words
+    # a frame over 253 body words, and dense records stored while it is streamed
     run.wait(quiet(run) + 4 * US)
     cycle = set_timeout(run, 600)
     fragments = {lane: pda.Fragment(0, [spread(generator, address) for address in range(64)]) for lane in range(4)}
     event(run, source, cycle, fragments=fragments)
-    event(run, source, cycle + 2 * US)
+    event(run, source, cycle + 2 * US, fragments={
+        lane: pda.Fragment(0, [dense(generator, address, 6) for address in generator.sample(range(64), 12)])
+        for lane in range(4)})
+
+    # a header for a trigger that is being streamed after its timeout is late
+    cycle = quiet(run) + 2 * US
+    streamed = event(run, source, cycle, lanes=(0, 1, 2), fragments={
+        lane: pda.Fragment(0, [spread(generator, address) for address in range(64)]) for lane in range(3)})
+    timeout = int(8 * 600 * st.CORE_PERIOD / st.BUNCH_PERIOD)
+    source.fragment(3, cycle + timeout + 6 + US, small(streamed))
+    event(run, source, cycle + timeout + 3 * US, latency=US)
+    run.tolerate(cycle, cycle + timeout + 3 * US)
     run.wait(quiet(run) + 14 * US)
     read_counters(run, ["FRAMES", "MISSING", "LATE", "MISMATCHED", "TRUNCATED", "FRAME_TRUNCATED"])
     run.end()
@@ -823,8 +838,6 @@ def resets():
     run.wait(cycle + 4 * US)
     run.window(0)
     run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 1, mask=0xFFFF, source=st.READ_BENCH_CUT)
-    run.ring_write(pda.REG_COUNTER_CLEAR, 1 << 15)
-    run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 0, mask=0xFFFF)
     run.ring_write(pda.REG_TIMEOUT, 230)
 
     # a bunch reset while every decoder is in a fragment, and a trigger during it
@@ -857,6 +870,42 @@ def resets():
     run.wait(cycle + 4 * US)
     run.window(0)
     read_counters(run, ["ABORTED", "TRIGGER_LOST", "FRAMES"])
+
+    # a core reset inside a long fragment on three lanes, with lane 1's header during
+    # it: the lanes stay locked, so the headers that follow the last data words
+    # without an idle word are accepted
+    cycle = quiet(run) + 4 * US
+    long_id = source.trigger(cycle)
+    for lane in (0, 2, 3):
+        source.fragment(lane, cycle + US, traffic_fragment(generator, long_id, 80))
+    source.fragment(1, cycle + 6 * US, traffic_fragment(generator, long_id, 40))
+    write_falling_at(run, cycle + 3 * US, pda.REG_CONTROL, 0x10F)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    first = after_clear(run)
+    event(run, source, first + US, latency=US)
+    traffic(run, source, quiet(run) + 2 * US, 2, latency=US)
+    run.wait(quiet(run) + 4 * US)
+    read_counters(run, ["TRIGGERS", "FRAMES", "LANE_ERRORS0", "LANE_ERRORS1"])
+
+    # a core reset while frames of three words follow each other on the link: with no
+    # lane enabled every trigger is ready at once
+    run.ring_write(pda.REG_CONTROL, 0x000)
+    cycle = st.cycle_at(run.now) + 6 * US
+    for index in range(48):
+        source.trigger(cycle + 4 * index)
+    run.window(st.WINDOW_CORE_CUT)
+    write_falling_at(run, cycle + 20, pda.REG_CONTROL, 0x100)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    first = after_clear(run)
+    run.tolerate(cycle, first)
+    run.wait(first + 2 * US)
+    run.window(0)
+    traffic(run, source, first + 2 * US, 2, latency=US)
+    run.wait(quiet(run) + 4 * US)
+    read_counters(run, ["TRIGGER_LOST", "TRIGGERS"])
+    run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], mask=0xFFFF, source=st.READ_BENCH_CUT)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 1 << 15)
+    run.ring_read(pda.COUNTER_ADDRESS["OUT_ABORTED"], 0, mask=0xFFFF)
     run.end()
     return run
 

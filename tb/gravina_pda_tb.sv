@@ -115,6 +115,7 @@ module gravina_pda_tb;
   int broken_frames = 0;
   int frames_seen = 0;
   int watchdog_us = 2000;
+  bit verbose = 1'b0;
 
   task automatic fail(input string message);
     errors++;
@@ -351,6 +352,9 @@ module gravina_pda_tb;
     int skipped;
     frames_seen++;
     trigger_id = frame_words[0][19:12];
+    if (verbose)
+      $display("frame of trigger %0d from cycle %0d: %0d words, flags 0x%04x%s", trigger_id, frame_start_cycle, length,
+               frame_words[1][13:0], cut ? ", cut" : "");
 
     // structure
     if (frame_words[0][31:24] != 8'hF5 || frame_words[0][20] != 1'b0)
@@ -791,6 +795,7 @@ module gravina_pda_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.695;
+    verbose = $test$plusargs("verbose");
     path = {"tests/cases/", test_name, ".ops.hex"};
     $readmemh(path, ops);
     path = {"tests/cases/", test_name, ".stim.hex"};
