@@ -529,8 +529,9 @@ def errors():
     # a fragment is complete at its last stated data word, not at the end of its
     # records: the timeout falls between the two and closes it
     cycle = quiet(run) + 2 * US
-    trigger_id = event(run, source, cycle, lanes=(0, 2, 3), latency=US)
-    source.fragment(1, cycle + US, pda.Fragment(trigger_id, [single(20, 20)], word_count=40))
+    trigger_id = event(run, source, cycle, lanes=(0, 2), latency=US)
+    for lane in (1, 3):
+        source.fragment(lane, cycle + US, pda.Fragment(trigger_id, [single(20 + lane, 20)], word_count=40))
     cycle += 12 * US
     event(run, source, cycle, latency=US)
 
@@ -570,14 +571,47 @@ def errors():
     source.fragment(3, cycle + timeout + 6 + US, small(streamed))
     event(run, source, cycle + timeout + 3 * US, latency=US)
     run.tolerate(cycle, cycle + timeout + 3 * US)
+
+    # a slot reused after a closure: trigger A times out while lane 0 still sends its
+    # fragment, and trigger B takes a slot while A's last words arrive
     run.wait(quiet(run) + 14 * US)
-    read_counters(run, ["FRAMES", "MISSING", "LATE", "MISMATCHED", "TRUNCATED", "FRAME_TRUNCATED"])
+    cycle = set_timeout(run, 43)
+    reused = source.trigger(cycle)
+    source.fragment(0, cycle + 8, traffic_fragment(generator, reused, 20))
+    for index in range(15):
+        source.trigger(cycle + US + index)
+    taker = source.trigger(cycle + 4 * US)
+    source.fragment(0, cycle + 4 * US, pda.Fragment(taker, [single(50, 7)]))
+
+    # fragments whose last words arrive from 8 bunch cycles before to 7 after their
+    # trigger's timeout: each is in the frame or closed and counted in LATE once
+    run.wait(quiet(run) + 4 * US)
+    cycle = set_timeout(run, 10)
+    deadline = int((150.0 + 8 * 10 * st.CORE_PERIOD) / st.BUNCH_PERIOD)
+    for offset in range(-8, 8):
+        slot = run.lanes[0].first_slot(cycle + 5 * US)
+        start_cycle = run.lanes[0].slot_start(slot)
+        trigger_cycle = start_cycle + 15 - deadline - offset
+        raced = source.trigger(trigger_cycle)
+        source.fragment(0, 0, pda.Fragment(raced, [single(offset + 8, 9)]), at_slot=slot)
+        run.tolerate(trigger_cycle, trigger_cycle)
+        cycle = start_cycle
+    run.wait(quiet(run) + 14 * US)
+    read_counters(run, ["FRAMES", "MISSING", "LATE", "MISMATCHED", "TRUNCATED", "FRAME_TRUNCATED", "ABORTED"])
     run.end()
     return run
 
 
 def small(trigger_id):
     return pda.Fragment(trigger_id, [single(trigger_id % 64, trigger_id % 61)])
+
+
+def lane_zero(record):
+    """One record on lane 0 and empty fragments on the other lanes."""
+    fragments = {lane: pda.Fragment(0, []) for lane in range(4)}
+    if record is not None:
+        fragments[0].records.append(record)
+    return fragments
 
 
 def slots():
@@ -622,13 +656,31 @@ def slots():
     run.wait(cycle + 18 * US)
     read_counters(run, ["NO_SLOT", "MISSING", "LATE", "FRAMES"], nominal=True)
 
-    # one trigger held by its timeout while the next fourteen complete, so their frames
-    # come out back to back and fill the frame buffer
+    # two triggers in consecutive bunch cycles, each with one record on lane 0 and
+    # empty fragments elsewhere: the second's region is not merged into the first
     cycle = set_timeout(run, 1000)
-    for index in range(15):
+    event(run, source, cycle, fragments=lane_zero(single(5, 1)))
+    event(run, source, cycle + 1, fragments=lane_zero(single(6, 2)))
+    cycle += 4 * US
+
+    # one trigger held by its timeout while the next nine complete, so their frames
+    # come out back to back and fill the frame buffer; behind them a trigger with one
+    # region, one with empty fragments and one with another region, then three
+    # triggers without lanes, which are ready at once and release the held one
+    for index in range(10):
         lanes = (1, 2, 3) if index == 0 else (0, 1, 2, 3)
-        event(run, source, cycle, lanes=lanes, data_words=16)
-        cycle += 4 * US
+        event(run, source, cycle, lanes=lanes, data_words=24)
+        cycle += int(5.5 * US)
+    event(run, source, cycle, fragments=lane_zero(single(5, 1)))
+    event(run, source, cycle + 1, fragments=lane_zero(None))
+    event(run, source, cycle + 2, fragments=lane_zero(single(6, 2)))
+    run.wait(quiet(run) + US)
+    run.ring_write(pda.REG_CONTROL, 0x0)
+    cycle = st.cycle_at(run.now) + 2 * US
+    for index in range(3):
+        source.trigger(cycle + index)
+    run.wait(cycle + 4)
+    run.ring_write(pda.REG_CONTROL, 0xF)
     run.wait(cycle + 80 * US)
     read_counters(run, ["MISSING", "FRAMES"], nominal=True)
     run.end()
