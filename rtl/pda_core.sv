@@ -460,6 +460,7 @@ module pda_core #(
   ) u_aligner (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .keep_rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .cfg_lane_enable(cfg_lane_enable_core),
     .cfg_timeout(cfg_timeout),
