@@ -481,6 +481,15 @@ def errors():
     }
     event(run, source, cycle, fragments=merging)
 
+    # data words after the last record are ignored, also one that looks like a header
+    cycle += 4 * US
+    padded = {}
+    for lane in range(4):
+        records = [single(10 + lane, 3 * lane + 1), single(20 + lane, 5)]
+        tail = pda.Fragment(0, records).data_words() + [0xE5FF0101 + lane] + [0] * lane
+        padded[lane] = pda.Fragment(0, records, tail=tail)
+    event(run, source, cycle, fragments=padded)
+
     # dense trigger, then an empty one in the next bunch cycle, then a small one
     cycle += 4 * US
     fragments = {lane: pda.Fragment(0, [dense(generator, address, generator.randrange(10, 20))
