@@ -153,7 +153,7 @@ A fragment is also marked truncated when its data words end before its stated nu
 Slots, trigger latency and the timeout
 --------------------------------------
 
-A trigger takes a slot when it reaches the aligner, about 150 ns after the trigger pin, and keeps it until its frame has been formed. The slot count ``SLOTS`` is 16.
+A trigger takes a slot when it reaches the aligner, about 150 ns after the trigger pin, and keeps it until its frame has been formed and every lane that was closed on it (see Events) has stopped writing. The slot count ``SLOTS`` is 16.
 
 Every trigger stays in the chip for the front-end latency (from the trigger pin to the first nibble of the fragment header on the lane), the fragment's transfer (about 1 us at full load) and the frame's forming, which waits for the merger's bank swap (up to 1 us at full load). With triggers at a steady 1 MHz a slot is free again when the trigger ``SLOTS`` places later arrives, so a trigger may stay up to ``SLOTS`` microseconds (16 us). The front-end latency that the chip tolerates without loss is therefore 14 us at 16 slots and full load. Bursts use more slots for a while, and a trigger that finds no free slot is handled as described below.
 
@@ -178,7 +178,9 @@ Each bunch cycle in which ``trigger`` is sampled high gives one trigger. Trigger
 
 Only ``rst_n`` clears the trigger and bunch ID counters. A trigger sampled while the bunch or core domain is in reset still takes an ID and is counted in ``TRIGGER_LOST``.
 
-The aligner keeps up to ``2 * SLOTS`` (32) triggers in order, with or without a slot. A trigger that finds this order queue full takes an ID, gives no frame, is counted in ``TRIGGER_LOST`` and sets the ``trigger_lost`` flag of the next frame.
+The aligner keeps up to ``2 * SLOTS`` (32) triggers in order, with or without a slot. A trigger that finds this order queue full takes an ID, gives no frame, is counted in ``TRIGGER_LOST`` and sets the ``trigger_lost`` flag of the next frame. So does a trigger whose ID is still held by a trigger in the order queue, which can happen only after at least 225 lost triggers while the oldest one waits. Without this rule a header could match two outstanding triggers.
+
+A lane of a trigger's mask that is already disabled in the core domain when the trigger reaches the aligner is finished for that trigger from the start and flagged missing.
 
 Events
 ------
@@ -187,7 +189,9 @@ Frames are formed strictly in trigger order, one for each trigger that entered t
 
 A trigger is ready when every lane of its mask holds a complete fragment for it, or when its timeout has run out. The oldest trigger is streamed once it is ready. Lanes of its mask without a complete fragment are then flagged missing and counted in ``MISSING``. A lane that is still receiving the trigger's fragment at that moment is closed: the rest of that fragment is dropped, nothing of it appears in any frame, and it is counted in ``LATE``.
 
-A fragment header is checked against the trigger IDs when it is parsed. Let ``N`` be the ID that the next trigger will take.
+A fragment that is still being received when its trigger is streamed is closed, even if its last word arrives in the same cycle: it is left out of the frame, its lane is flagged missing, and it is counted in ``LATE``.
+
+A fragment header is checked against the trigger IDs when it is parsed. Let ``N`` be the ID that the next trigger will take. The rows of the table below are tried in order and the first that matches decides, so a timed-out trigger without a slot gives ``UNSLOTTED`` and a timed-out trigger whose mask lacks the lane gives ``LATE``. A fragment abandoned by a disable counts as the lane's fragment for its trigger, so a later header from that lane for the same trigger is mismatched.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +451,7 @@ Configuration changes
    * - Field
      - Takes effect
    * - ``LANE_ENABLE`` bit cleared
-     - at once. A fragment in reception is abandoned and counted in ``ABORTED`` (not in ``LATE``), and the lane's parser is reset. A fragment that is already being dropped is not counted again. Outstanding triggers stop waiting for the lane, which is flagged missing in their frames.
+     - at once. A fragment in reception is abandoned and counted in ``ABORTED``, and the lane's parser is reset. Every fragment is counted once: a fragment closed at streaming before the disable reached the core domain stays counted in ``LATE``, a fragment that is already being dropped counts only as dropped, and a header that arrives while the lane is disabled in the core domain counts in ``ABORTED``. The lane's complete fragments of outstanding triggers stay in their frames. For every other outstanding trigger the lane is finished and flagged missing, and a later header from the lane for one of them is mismatched.
    * - ``LANE_ENABLE`` bit set
      - the lane searches for alignment and accepts the next fragment header after lock. Triggers sampled after the change include the lane.
    * - ``TOT_THRESHOLD``

@@ -315,7 +315,11 @@ Aligner to merger
      - 34
      - flags in bits 33:20, bunch ID in 19:8, trigger ID in 7:0
 
-The merger takes at most one map beat every two cycles. It takes a closing beat only once the fill bank can be swapped, and stalls the aligner until then.
+The merger takes a map beat only on even cycles of a fixed phase, so at most one every two cycles. The occupancy bit is looked up and set when the map is taken, and a clear bit skips the read. The bypass compares the merging map's address with the write of the previous cycle and then merges with that write's data in place of the read data. Each map in the pipeline keeps the bank that was the fill bank when it was taken.
+
+The merger takes a closing beat only once the fill bank can be swapped, and stalls the aligner until then. The swap waits for an empty pipeline, a clear drain bank and the drain's END of the previous trigger, because the drain holds the information of one trigger only. The drain marks the read that clears the last occupancy bit and sends END after its map without looking at the bank again, so a swap after the last read cannot add words to the trigger being drained. The HEAD's region count is the number of occupied words at the swap.
+
+These rules come from the merge pipeline model (Protocol models). Without the bypass, or with a swap that does not wait for the pipeline, the drain bank or the previous HEAD, the model finds a map merged into the wrong trigger or a lost frame.
 
 Merger to frame encoder
 ~~~~~~~~~~~~~~~~~~~~~~~
