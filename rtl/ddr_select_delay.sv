@@ -5,17 +5,20 @@ module ddr_select_delay #(
   output logic x
 );
 
-  logic [COUNT:0] chain;
+  logic [2*COUNT:0] chain;
 
   assign chain[0] = a;
 
-  for (genvar i = 0; i < COUNT; i++) begin : g_cell
-    sg13g2_dlygate4sd3_1 u_delay (
+  // COUNT pairs of equal strong inverters, so that each edge passes as many
+  // rising as falling stages. The layout places the stages far apart, because
+  // wire slows less than cells from the fast to the slow corner.
+  for (genvar i = 0; i < 2 * COUNT; i++) begin : g_stage
+    sg13g2_inv_16 u_inverter (
       .A(chain[i]),
-      .X(chain[i+1])
+      .Y(chain[i+1])
     );
   end
 
-  assign x = chain[COUNT];
+  assign x = chain[2*COUNT];
 
 endmodule
