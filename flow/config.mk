@@ -46,14 +46,18 @@ export OUTPUT_STAGE = \
   u_pad_out_data6 u_core/u_out_link/u_ddr_6/* u_pad_out_data7 u_core/u_out_link/u_ddr_7/* \
   u_pad_out_data8 u_core/u_out_link/u_ddr_8/* u_pad_out_data9 u_core/u_out_link/u_ddr_9/* \
   u_pad_out_data10 u_core/u_out_link/u_ddr_10/* u_pad_out_data11 u_core/u_out_link/u_ddr_11/* \
-  u_pad_out_clk {u_core/u_out_link/u_clk_ddr/* u_core/u_out_link/u_select_delay/*}
+  u_pad_out_clk {u_core/u_out_link/u_clk_ddr/*}
+export SELECT_DELAY_PAD = u_pad_out_clk
+export SELECT_DELAY = u_core/u_out_link/u_select_delay/*
+export SELECT_DELAY_OFFSET = 410
+export SELECT_DRIVER = sg13g2_buf_8
 
 export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
 export PDN_TCL = $(FLOW_REPO)/flow/pdn.tcl
 
 # buffer removal and repair leave the cells that the RTL places by hand
 export PRE_FLOORPLAN_TCL = $(FLOW_REPO)/flow/keep.tcl
-export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate*
+export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate* sg13g2_inv_16
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 5
 
@@ -89,8 +93,32 @@ export GLOBAL_PLACEMENT_ARGS = -random_seed 7 -skip_initial_place
 export SKIP_LAST_GASP = 1
 export TNS_END_PERCENT = 20
 
+# clock tree
+# the Liberty fanout limit of 8 binds the tree's leaves and the root's buffers
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 500
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_REPO)/flow/cts_repair.tcl
+export CTS_CONSTRAINTS = $(FLOW_REPO)/constraints/gravina_pda.sdc
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+export CLOCK_SELECT = u_core/u_out_link/u_clk_ddr/u_mux
+export CLOCK_PAD = u_pad_bunch_clk
+export OUTPUT_CLOCK_DRIVER = sg13g2_buf_16
+export SELECT_DELAY_INPUT = u_core/u_out_link/u_select_delay/g_stage[0].u_inverter
+
 # global route
-# until the clock tree stage joins the flow, global route reads the placement
-# and maps congestion only; repair waits for the tree
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/tools/select_routing.tcl
+export SELECT_DELAY_LAYERS = Metal2-Metal3
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# detailed route
+export OR_SEED = 7
+export DETAILED_ROUTE_END_ITERATION = 30
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# decap cells break Metal1 spacing (M1.b) beside some cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -21,6 +21,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 PLACED_DB := $(FLOW_RESULTS)/3_place.odb
 PLACED_DEF := $(FLOW_RESULTS)/3_place.def
 ROUTED_GUIDE_DB := $(FLOW_RESULTS)/5_1_grt.odb
+CTS_DB := $(FLOW_RESULTS)/4_cts.odb
+ROUTED_DB := $(FLOW_RESULTS)/5_route.odb
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -55,7 +58,7 @@ define stamp
 	else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sha; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth synth-slots floorplan place groute place-checks eqcheck flow-pictures FORCE
+.PHONY: synth synth-slots floorplan place cts groute route finish place-checks eqcheck flow-pictures FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rst
@@ -135,24 +138,54 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PLACED_DB) flow/report_timing.tcl flow/load_
 	  $(PNR_RUN) flow/report_timing.tcl > $(FLOW_WORK)/logs/3_timing.log 2>&1
 	cat $@
 
-# global route for the congestion map
+# clock tree, with timing repair after the constraints are read again
+cts: $(CTS_DB) $(FLOW_REPORTS)/cts_timing.rpt
+
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
+	$(call stamp,cts,cat $(FLOW_STAMPS)/place.sha flow/cts_repair.tcl $(FLOW_SDC); $(call config_section,clock tree))
+
+$(CTS_DB): $(FLOW_STAMPS)/cts.sha $(PLACED_DB)
+	$(ORFS) do-cts
+
+$(FLOW_REPORTS)/cts_timing.rpt: $(CTS_DB) flow/report_timing.tcl flow/load_layout.tcl $(FLOW_SDC)
+	$(LAYOUT_ENV) FLOW_DB=$< FLOW_REPORT=$@ FLOW_PARASITICS=placement FLOW_CLOCK_TREE=1 \
+	  $(PNR_RUN) flow/report_timing.tcl > $(FLOW_WORK)/logs/4_timing.log 2>&1
+	cat $@
+
+# global route
 groute: $(ROUTED_GUIDE_DB) $(FLOW_REPORTS)/groute_timing.rpt
 
-GROUTE_SOURCE ?= $(FLOW_RESULTS)/3_place
+$(FLOW_STAMPS)/groute.sha: $(FLOW_STAMPS)/cts.sha FORCE
+	$(call stamp,groute,cat $(FLOW_STAMPS)/cts.sha flow/layers.tcl tools/select_routing.tcl; $(call config_section,global route))
 
-$(FLOW_STAMPS)/groute.sha: $(FLOW_STAMPS)/place.sha FORCE
-	$(call stamp,groute,cat $(FLOW_STAMPS)/place.sha; echo $(GROUTE_SOURCE); $(call config_section,global route))
-
-$(ROUTED_GUIDE_DB): $(FLOW_STAMPS)/groute.sha $(PLACED_DB)
-	@# until the clock tree stage joins the flow, global route reads the placement
-	cp $(GROUTE_SOURCE).odb $(FLOW_RESULTS)/4_cts.odb
-	cp $(GROUTE_SOURCE).sdc $(FLOW_RESULTS)/4_cts.sdc
+$(ROUTED_GUIDE_DB): $(FLOW_STAMPS)/groute.sha $(CTS_DB)
 	$(ORFS) do-5_1_grt
 
 $(FLOW_REPORTS)/groute_timing.rpt: $(ROUTED_GUIDE_DB) flow/report_timing.tcl flow/load_layout.tcl $(FLOW_SDC)
-	$(LAYOUT_ENV) FLOW_DB=$< FLOW_REPORT=$@ FLOW_PARASITICS=global_routing \
+	$(LAYOUT_ENV) FLOW_DB=$< FLOW_REPORT=$@ FLOW_PARASITICS=global_routing FLOW_CLOCK_TREE=1 \
 	  $(PNR_RUN) flow/report_timing.tcl > $(FLOW_WORK)/logs/5_timing.log 2>&1
 	cat $@
+
+# detailed route, antenna repair and fill cells
+route: $(ROUTED_DB)
+
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/groute.sha FORCE
+	$(call stamp,route,cat $(FLOW_STAMPS)/groute.sha; $(call config_section,detailed route))
+
+$(ROUTED_DB): $(FLOW_STAMPS)/route.sha $(ROUTED_GUIDE_DB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, the routed DEF and netlist, and the merged GDS
+finish: $(FINAL_DEF) $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
+	$(call stamp,finish,cat $(FLOW_STAMPS)/route.sha; $(call config_section,finishing))
+
+$(FINAL_DEF): $(FLOW_STAMPS)/finish.sha $(ROUTED_DB)
+	$(ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FINAL_DEF)
+	$(ORFS) do-gds
 
 # pictures of the placement and the routing congestion
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
@@ -182,3 +215,26 @@ eqcheck: $(PLACED_DB) flow/eq_netlist.tcl
 	  FLOW_PHYSICAL_CELLS="bondpad_70x70 sg13g2_Corner sg13g2_Filler*" \
 	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	$(EQ_RUN)
+
+# seal ring and metal fill on the merged GDS, with the kit's scripts
+GDS_DIR := $(FLOW_BUILD)/gds
+FINAL_GDS := $(GDS_DIR)/$(TOP).gds
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+KIT_KLAYOUT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT)
+die_side = $(shell awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(FINAL_DEF))
+
+.PHONY: gds
+
+gds: $(FINAL_GDS)
+
+$(GDS_DIR)/sealed.gds: $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(GDS_DIR)
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	  -rd width=$(die_side) -rd height=$(die_side) -rd input=$< -rd output=$@ > $(GDS_DIR)/sealring.log 2>&1
+
+# The kit's Activ and poly fill had not ended after half an hour on a die of
+# this size, so filler.py fills the metals only.
+$(FINAL_GDS): $(GDS_DIR)/sealed.gds
+	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	  -rd output_file=$@ -rd no_activ $< > $(GDS_DIR)/filler.log 2>&1

@@ -74,3 +74,123 @@ foreach {pad patterns} $::env(OUTPUT_STAGE) {
     utl::error FLW 919 "no cell of the output stage for $pad"
   }
 }
+
+# The select delay's first stage stands beside out_clk's stage, and the others
+# alternately at the south end of the output stage and SELECT_DELAY_OFFSET west
+# of its north end, so that each drives about 1.4 mm of wire. Wire slows less
+# than cells from the fast to the slow corner, which the lag window needs.
+set clock_box [[$block findInst $::env(SELECT_DELAY_PAD)] getBBox]
+set ends {}
+foreach {pad patterns} $::env(OUTPUT_STAGE) {
+  set box [[$block findInst $pad] getBBox]
+  lappend ends [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set south_end [tcl::mathfunc::min {*}$ends]
+set north_end [tcl::mathfunc::max {*}$ends]
+set stages {}
+foreach inst [$block getInsts] {
+  set inst_name [string map {\\ {}} [$inst getName]]
+  if {[regexp "^[string map {* {}} $::env(SELECT_DELAY)]g_stage\\\[(\\d+)\\\]" $inst_name -> index]} {
+    lappend stages [list $index $inst]
+  }
+}
+if {[llength $stages] == 0} {
+  utl::error FLW 920 "no stage of the select delay"
+}
+set stages [lsort -integer -index 0 $stages]
+
+proc place_on_row {block inst x y} {
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax] || $x < [$box xMin] || $x + [[$inst getMaster] getWidth] > [$box xMax]} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$origin + (($x - $origin) / $site) * $site}] [$box yMin]
+    $inst setPlacementStatus FIRM
+    return
+  }
+  utl::error FLW 924 "no row at [expr {$y / 1000.0}] um for [$inst getName]"
+}
+
+set column [expr {$core_right - $width - round(4 * $dbu)}]
+set step [expr {round(10 * $dbu)}]
+set south_count 0
+set north_count 0
+foreach stage $stages {
+  lassign $stage index inst
+  if {$index == 0} {
+    place_on_row $block $inst [expr {$column - $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+  } elseif {$index % 2 == 1} {
+    incr south_count
+    place_on_row $block $inst [expr {$column - $south_count * $step}] $south_end
+  } else {
+    incr north_count
+    place_on_row $block $inst [expr {$column - round($::env(SELECT_DELAY_OFFSET) * $dbu) - $north_count * $step}] $north_end
+  }
+}
+utl::info FLW 921 "select delay: [llength $stages] stages between [expr {$south_end / $dbu}] and [expr {$north_end / $dbu}] um"
+
+# The select drives twelve multiplexers over 1.1 mm of the east edge, beyond
+# the fanout limit of 8. One buffer for the bits south of out_clk and one for
+# those north of it, each at the middle of its bits, keep the bits' lags close.
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set south {}
+set north {}
+set south_y {}
+set north_y {}
+foreach {pad patterns} $::env(OUTPUT_STAGE) {
+  if {$pad eq $::env(SELECT_DELAY_PAD)} {
+    continue
+  }
+  set bit_box [[$block findInst $pad] getBBox]
+  set y [expr {([$bit_box yMin] + [$bit_box yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    if {![string match [lindex $patterns 0] $inst_name] || [[$inst getMaster] getName] ne "sg13g2_mux2_1"} {
+      continue
+    }
+    if {[string match *u_test_mux $inst_name]} {
+      continue
+    }
+    if {$y < $clock_y} {
+      lappend south $inst
+      lappend south_y $y
+    } else {
+      lappend north $inst
+      lappend north_y $y
+    }
+  }
+}
+if {[llength $south] + [llength $north] != 12} {
+  utl::error FLW 922 "found [expr {[llength $south] + [llength $north]}] select pins, not 12"
+}
+set select_x [expr {double($column - round(6 * $dbu)) / $dbu}]
+foreach side {south north} {
+  set muxes [set $side]
+  set ys [set ${side}_y]
+  set mean_y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys]) / double($dbu)}]
+  set pins [lmap inst $muxes { get_pins "[$inst getName]/S" }]
+
+  # the kept cells are opened for the insertion alone
+  set kept [concat $muxes [lmap driver [[[[lindex $muxes 0] findITerm S] getNet] getITerms] {
+    expr {[$driver isOutputSignal] ? [$driver getInst] : [continue]}
+  }]]
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  insert_buffer -buffer_cell $::env(SELECT_DRIVER) -load_pins $pins \
+    -location [list $select_x $mean_y] -buffer_name select_$side -net_name select_$side
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  set net [[[lindex $muxes 0] findITerm S] getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      [$driver getInst] setDoNotTouch 1
+      utl::info FLW 923 "select driver [[$driver getInst] getName] for [llength $muxes] bits"
+    }
+  }
+}

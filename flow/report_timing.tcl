@@ -1,4 +1,7 @@
 source [file dirname [info script]]/load_layout.tcl
+if {[info exists ::env(FLOW_CLOCK_TREE)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC_FILE)
 if {$::env(FLOW_PARASITICS) == "placement"} {
   estimate_parasitics -placement
