@@ -114,6 +114,11 @@ if {!$test} {
   set_false_path -hold -through [get_pins -hierarchical {*u_ddr_*u_mux/A0 *u_ddr_*u_mux/A1}] -to [get_ports out_data*]
 }
 
+# The bunch clock drives the select of every output multiplexer, out_clk's
+# included, whose register inputs change only while deselected. The timer takes
+# each such multiplexer for a clock gate, a check that does not apply here.
+set_disable_clock_gating_check [get_cells -hierarchical {*u_ddr_*u_mux *u_clk_ddr*u_mux}]
+
 # register ring
 if {$mode ne "shift"} {
   set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_in ring_sel}]
