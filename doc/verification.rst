@@ -26,18 +26,20 @@ The three clocks run from the start with odd phase offsets, so that their edges 
 
 Lane nibbles and the trigger change 6.1 ns after a rising edge of ``bunch_clk`` and are sampled at the next one. One line of the stimulus file holds the four nibbles, the trigger and four bits that mark fragment data, for one bunch cycle. After the last line every lane carries idle words at its own word phase. The lanes have different word phases in every run.
 
-The output link is sampled a quarter of a bunch period after each edge of ``out_clk``, in the middle of each half symbol when the design has no delays. The receiver rebuilds frames from the symbols and checks their structure on its own: the ``0xF5`` mark, bit 20, ``chip_id``, the length field, the CRC word, the region entries in increasing address order, tree codes without a ``00`` node, the body's fill bits and the zero fill of the last symbol. Between frames only the idle symbol is allowed. It then compares the frame with the next expected one.
+The output link is sampled a quarter of a bunch period after each edge of ``out_clk``, in the middle of each half symbol when the design has no delays. The receiver rebuilds frames from the symbols and checks their structure on its own: the ``0xF5`` mark, bit 20, ``chip_id``, the length field of 3 to 256 words, the CRC word, the region entries in increasing address order, tree codes without a ``00`` node, the body's fill bits and the zero fill of the last symbol. Between frames only the idle symbol is allowed. It then compares the frame with the next expected one. A frame whose last word is ``0xFFFFFFFF`` was cut on the link, and only the words before the first cut word are compared. With ``+verbose`` the testbench prints every frame that it receives.
 
 The ring master shifts each access in with the command first and reads ``ring_out`` before every shifting edge, keeping ``ring_sel`` low for the minimum of 16 ring cycles between accesses. Because the shift register keeps what a write or a no-operation shifted in, every access checks the 40 bits that the previous one left: the same bits after a write, and the register's value after a read.
 
 A run is a list of operations that the testbench executes in order: wait for a bunch cycle, ring write, ring read with an expected range, a chained access of 80 cycles, polling of a register, an ``rst_n`` pulse with a picosecond offset, a check of ``status``, reset windows and the measurement window. A watchdog ends each run at 1.3 times its planned length. A run passes when every check passed and all mandatory frames arrived, and it then prints ``BENCH PASS``.
+
+The sign-off command builds and runs the testbench in Verilator. The make targets ``bench-cases``, ``bench-poppy`` and ``bench-verilator`` regenerate the case files and run the testbench outside it, in the simulator and in Verilator (see the tools folder).
 
 Expected results
 ----------------
 
 The reference model reads the Interface document's rules for lane words, records, tree codes, the ToT threshold, slot storage and truncation, header checks, timeouts, merging, frame building, the body limit, CRC-16 and the output symbols. A second layer simulates the chip's protocol over time: the lane receivers nibble by nibble, the trigger and ID counters, the order queue and the slots, the decoders, streaming in trigger order, the flags of the next frame, the frame buffer, the link and the counters.
 
-The Interface document does not give every internal latency. Each latency that can change an outcome is therefore drawn from a range, and every run is simulated 16 times: with all latencies at their minimum under each reading of the choices below, at nominal values, at their maximum, and with random draws. A frame or a flag that differs between draws depends on timing that the pins do not fix. The generator rejects such a case unless it lies in a marked reset window, where the frame becomes optional, its differing flags are not compared, and a cut frame is allowed.
+The Interface document does not give every internal latency. Each latency that can change an outcome is therefore drawn from a range, and every run is simulated 16 times: with all latencies at their minimum under both readings below, at nominal values, at their maximum, and with random draws. A frame or a flag that differs between draws depends on timing that the pins do not fix. The generator rejects such a case unless it lies in a marked window, where the frame becomes optional, its differing flags and regions are not compared, and a cut frame is allowed.
 
 .. list-table:: Latency ranges of the model
    :header-rows: 1
@@ -48,40 +50,36 @@ The Interface document does not give every internal latency. Each latency that c
      - 40 to 400 ns
    * - last nibble of a lane word to the decoder
      - 40 to 600 ns
-   * - last data word to a complete fragment
-     - 40 to 1200 ns
-   * - ring_sel fall to a new configuration or a counter capture
+   * - last stated data word at the decoder to a complete fragment
+     - 0 to 200 ns
+   * - ``ring_sel`` fall to a new configuration or a counter capture
      - 0 to 1.8 us
    * - soft reset end after the clearing access
      - 20 ring cycles plus 2 to 3 cycles of the domain
    * - streaming of a trigger
      - 2 to 3 core cycles per map, plus 2 to 30
+   * - stream start to the free slot of a trigger with a closed lane
+     - 2 to 20 core cycles, and no earlier than the frame is formed
    * - encoding of a frame of n words
      - n + 2 to 2n + 40 core cycles, and frame buffer space
    * - complete frame to its first symbol
      - 2 to 10 bunch cycles
+   * - core reset to the cut on the output link
+     - 2 to 3 bunch cycles
    * - timeout
      - 8 ``TIMEOUT`` core cycles, plus or minus 8
 
-Where the Interface document leaves a choice, both readings are drawn, so that an expected result never depends on the choice.
+Bunch ID 0 is placed on the third rising edge of ``bunch_clk`` after ``rst_n`` rises, the release of its two-stage synchronizer. Where the Interface document leaves a choice, both readings are drawn, so that an expected result never depends on the choice.
 
 .. list-table:: Readings drawn by the model
    :header-rows: 1
 
    * - Case
      - Readings
-   * - frame of a trigger without a slot
-     - streamed at once or after its timeout, with or without its lanes flagged missing (the ``missing`` bits of such frames are not compared)
-   * - lanes after a core soft reset
-     - keep their alignment or search for it again
-   * - a fragment abandoned by a bunch reset
-     - its trigger stops waiting for the lane or waits for its timeout
-   * - a lane disabled while it drops a fragment
-     - counted in ``ABORTED`` or not
-   * - triggers in the order queue at a core soft reset
-     - counted in ``TRIGGER_LOST`` or not
    * - alignment after an enable or an error
      - lock after four or after five idle words
+   * - the eighth bunch cycle after ``rst_n`` rises, from which triggers and lane words are accepted
+     - the seventh or the eighth rising edge of ``bunch_clk`` after the rise, depending on whether the cycle in which ``rst_n`` rises counts
 
 The latency limit of the Slots section is tested with the Interface document's own budget, so its frames and counters are taken from the draws with the shortest latencies.
 
@@ -101,7 +99,7 @@ Runs
      - Interface sections
      - Review cases
    * - ``workload``
-     - All four lanes with fragment data in 95% of their symbol slots, 266 triggers with pseudo-random spacing of 0.5 to 1.5 us (exactly 1 MHz over the window), fragments 3 us after their triggers and queued behind earlier ones, random records of one to twenty hits with repeated regions. Every frame is checked; the run gives both figures and the full-load activity.
+     - All four lanes with fragment data in 95% of their symbol slots, 266 triggers with pseudo-random spacing of 0.5 to 1.5 us (exactly 1 MHz over the window), fragments 3 us after their triggers and queued behind earlier ones, random records of one to twenty hits with repeated regions. Every frame is checked, and the run gives both figures and the full-load activity.
      - Lanes, Triggers, Events, Frames
      - R1
    * - ``idle``
@@ -113,19 +111,19 @@ Runs
      - Fragment storage and truncation, Configuration changes
      - R8
    * - ``errors``
-     - Records of one region merged, also back to back, and a node code ``00``; a dense trigger followed in the next bunch cycle by an empty one; a slot filled exactly, overflow by a one-word and a three-word record, records past the data words; the ToT threshold; a missing lane and its timeout; a timeout during a fragment's reception followed by 18 triggers that reuse the slots; a late, a mismatched and a duplicated fragment; a frame over 253 body words.
+     - Records of one region merged, also back to back, node codes ``00`` at the root, inside the tree and at a leaf; a dense trigger followed in the next bunch cycle by an empty one; a slot filled exactly, overflow by a one-word and a three-word record, records past the data words; the ToT threshold; a missing lane and its timeout; a timeout during a fragment's reception followed by 18 triggers that reuse the slots; fragments on two lanes whose records end before their last stated data word, closed by the timeout in between; a late, a mismatched and a duplicated fragment; a frame over 253 body words, with dense records stored while it is streamed; a header for a trigger streamed after its timeout; a slot taken while a closed fragment's last words still arrive; 16 fragments whose last words arrive from 8 bunch cycles before to 7 after their trigger's timeout.
      - Fragments, Fragment storage and truncation, Events, Frames
      - R2, S1
    * - ``slots``
-     - A burst of 20 triggers (16 slots, then ``no_slot`` frames and unslotted fragments), a burst of 40 (order queue full, 8 triggers lost), 40 triggers at 1 MHz with 14.5 us front-end latency at full load, and 14 complete triggers held behind one that waits for its timeout, whose frames then fill the frame buffer.
+     - A burst of 20 triggers (16 slots, then ``no_slot`` frames with their lanes missing, and unslotted fragments), a burst of 40 (order queue full, 8 triggers lost), 40 triggers at 1 MHz with 14 us front-end latency at full load and no loss, two one-region triggers in consecutive bunch cycles, and nine complete triggers held behind one that waits, whose frames then fill the frame buffer, followed by one-region triggers, a trigger with empty fragments and three triggers without lanes; with the longest timeout, a full order queue, 225 lost triggers that wrap the IDs and a trigger whose ID is still held in the queue, which is lost too, while the header with that ID goes to the waiting trigger.
      - Slots, trigger latency and the timeout, Triggers, Events
      - R1, R2, S5
    * - ``lanes``
-     - Lane 2 disabled in mid-fragment under traffic and enabled again, a fragment whose trigger's mask lacks the lane; lane 1 disabled and enabled again inside one fragment; lane 3's front-end stopped in mid-fragment with its pins held, then disabled (its frame must come out within 4 us); two symbol errors and a header before the lane has locked again; idle, then traffic on every lane.
+     - Lane 2 disabled in mid-fragment under traffic and enabled again, a fragment whose trigger's mask lacks the lane; lane 1 disabled and enabled again inside one fragment; lane 3's front-end stopped in mid-fragment with its pins held, then disabled (its frame must come out within 4 us); two symbol errors and a header before the lane has locked again; disables of a lane that drops a mismatched fragment and of one that drops the rest of a closed fragment, counted nowhere, where a header that reaches the decoder after the disable has reached the core domain counts in ``ABORTED``; idle, then traffic on every lane.
      - Alignment, Configuration changes, Events
      - R3, R7, S4
    * - ``resets``
-     - A random start, then ``rst_n`` and both soft resets; ``rst_n`` in mid-traffic for 1 us with a ring access, a trigger and a header in the first cycle out of reset; ``CORE_RESET`` while a 256-word frame is on the link (the cut frame and ``OUT_ABORTED``); ``BUNCH_RESET`` while every decoder is in a fragment, with a trigger during it; both soft resets in mid-traffic. Each soft reset is followed by an access, a trigger and a header in the first cycle after it ends.
+     - A random start, then ``rst_n`` and both soft resets; ``rst_n`` in mid-traffic for 1 us with a ring access, a trigger and a header in the first cycle that accepts input, and a trigger two cycles earlier that is lost; a core reset with three triggers in the order queue; ``CORE_RESET`` while a 256-word frame is on the link (the cut frame and ``OUT_ABORTED``); ``BUNCH_RESET`` while every decoder is in a fragment, with a trigger during it; both soft resets in mid-traffic; a core reset inside long fragments, after which the lanes must accept headers that follow the last data words without an idle word; a core reset while frames of three words follow each other on the link. Each soft reset is followed by an access, a trigger and a header in the first cycle after it ends.
      - Resets, Output link, Triggers
      - R4, S3
    * - ``reset_sweep``
@@ -133,13 +131,19 @@ Runs
      - Resets
      - R4, S3
    * - ``ring``
-     - Reset values, writes and read-back, read-only and unused bits, no-operation commands, a chained access of 80 cycles, the threshold, timeout and lane enable taking effect, counters, ``COUNTER_CLEAR`` and ``status`` under ``STATUS_MASK``.
+     - Reset values, writes and read-back of both bit patterns in every writable register, read-only and unused bits, writes to unused addresses, no-operation commands, a chained access of 80 cycles, the threshold, timeout and lane enable taking effect, counters, ``COUNTER_CLEAR`` and ``status`` under ``STATUS_MASK``.
      - Register ring
      - R9
    * - ``bist``
-     - The self-test from idle and after traffic, started and polled through the ring (``PASS``, no ``FAIL`` bit, frame buffer included), starts refused with either soft reset clear during traffic, and traffic after the core soft reset that ends the test.
+     - The self-test stopped at ten times over a full test, from idle and after traffic, started and polled through the ring (not done after 60 us, then ``PASS``, no ``FAIL`` bit, frame buffer included), a write of ``START`` that is already set, starts refused with either soft reset clear during traffic, and traffic after the core soft reset that ends the test.
      - Memory self-test
      - R5, S2
+   * - ``counters``
+     - A symbol error on every lane, then events for every counter, each counter cleared by its own ``COUNTER_CLEAR`` bit in two patterns, and ``TRIGGER_LOST`` saturating at ``0xFFFF`` with the trigger held high for 65,600 bunch cycles during a bunch reset.
+     - Register ring, Triggers
+     - R9, S5
+
+A run that fails on the design stays in the list. The testbench's pending list gives, for each one, the figures of the miss and the Interface section that it breaks.
 
 .. list-table:: Figures
    :header-rows: 1
@@ -160,7 +164,65 @@ Runs
      - ``workload``, ``partial``, ``idle``
      - measurement window, for the activity of the power runs
 
+The eleven runs take 10 s together in Verilator on one core.
+
+Mutants and coverage
+--------------------
+
+Mutant and coverage figures are taken from the sign-off command on the runs above, with the RTL of the lane-side revision and, because both checks need every run to pass, with the three checks that fail on that design taken out of the resets run (the lost triggers' flags and the ``FRAMES`` reads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Result
+     - Bar
+   * - mutants over all modules
+     - 29 of 30 caught (96.7%), 2 proved equivalent, 1 set aside
+     - 85%
+   * - mutants in control logic
+     - 18 of 20 caught (90%), 2 proved equivalent
+     - 70%
+   * - lines
+     - 1652 of 1667 (99.1%)
+     - 90%
+   * - branches
+     - 804 of 817 (98.4%)
+     - 90%
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Reason no run catches it
+   * - ``ring_shadow``, ``was_running`` stuck at 1 in the bunch shadow's reload
+     - The bunch shadow is reset by ``rst_n`` alone, keeps its value through a soft reset and takes every ring write through its update toggle, also during a reset. The reload at the end of a bunch reset loads the value that it already holds, so no pin sequence tells the mutant apart.
+   * - ``reset_ctrl``, ``bunch_running`` stuck at 1
+     - The signal drives only the same reload.
+   * - ``lane_decoder`` of lane 3, the empty test of ``drain_word`` inverted
+     - The decoder then counts a fragment's data words after its last record without reading them. The fragment's end is still taken from the lane receiver's word count and the unread words are dropped, so fragments with such words, zero or like a header, give the same frames and counters.
+
+.. list-table:: Branches that no run reaches
+   :header-rows: 1
+
+   * - Place
+     - Reason
+   * - ``aligner``, ``dense_broken`` in the row parser (two branches)
+     - A three-word record cut at the end of a lane's stored words. The decoder stores whole records only, so the pins cannot produce one.
+   * - ``bist_collar`` and ``bist_read_check``, a read mismatch
+     - Needs a faulty memory.
+   * - ``bist_read_check``, idle without a request, and ``mbist``, idle with ``START`` already seen
+     - The unit's clock gate is closed in exactly that state, so the branch never gets a clock edge.
+   * - ``out_link``, a length field below 3
+     - Every frame has at least three words.
+   * - ``bist_collar``, stop in the guard cycles before the march
+     - A window of three core cycles, which the ring cannot hit on purpose.
+   * - ``lane_decoder``, fragment queue write buffer full (three branches), and a disable in the finishing cycle
+     - The buffer fills only when the aligner reads the lane's bank for more cycles than it holds while the decoder stores, which no run produces.
+   * - ``lane_rx``, lane FIFO full inside a fragment
+     - The decoder reads faster than a lane delivers.
+
 Not covered
 -----------
 
-Test mode and scan, the timing of the double data rate output, and the stopped clocks of the power states cannot be seen by a testbench without delays. The testbench does not inject memory faults, so ``FAIL`` bits are only seen clear, and it does not stop a running self-test. Counter saturation at ``0xFFFF``, a counter and its clear in the same cycle, ring accesses closer than 16 ring cycles and ``TIMEOUT`` values of 0 and above 1000 are not run. Accesses in the first cycle after a soft reset and the frames around every reset are checked only as far as their outcome does not depend on internal timing.
+Test mode and scan, the timing of the double data rate output, and the stopped clocks of the power states cannot be seen by a testbench without delays. The testbench does not inject memory faults, so ``FAIL`` bits are only seen clear. Saturation is run for ``TRIGGER_LOST`` alone, because the other counters cannot reach ``0xFFFF`` within the time budget of the runs. A counter and its clear in the same cycle, ring accesses closer than 16 ring cycles and ``TIMEOUT`` values of 0 and above 1000 are not run. Accesses in the first cycle after a soft reset and the frames around every reset are checked only as far as their outcome does not depend on internal timing.

@@ -692,6 +692,21 @@ def slots():
     run.ring_write(pda.REG_CONTROL, 0xF)
     run.wait(cycle + 80 * US)
     read_counters(run, ["MISSING", "FRAMES"], nominal=True)
+
+    # an ID still held in the order queue: with the longest timeout the queue fills,
+    # 225 more triggers are lost and the IDs wrap, and after the first frame a trigger
+    # takes the ID of one still waiting, so it is lost too and the header with that ID
+    # matches one trigger
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+    cycle = set_timeout(run, 4095)
+    first_id = source.trigger(cycle)
+    held_ids = [source.trigger(cycle + 100 * US + index) for index in range(31 + 225)]
+    timeout = int(8 * 4095 * st.CORE_PERIOD / st.BUNCH_PERIOD)
+    duplicate = source.trigger(cycle + timeout + 5 * US)
+    assert duplicate == held_ids[0] == (first_id + 1) & 0xFF
+    source.fragment(0, cycle + timeout + 6 * US, pda.Fragment(duplicate, [single(33, 3)]))
+    run.wait(cycle + 100 * US + timeout + 12 * US)
+    read_counters(run, ["FRAMES", "TRIGGER_LOST", "MISMATCHED", "MISSING"])
     run.end()
     return run
 

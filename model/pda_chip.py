@@ -380,7 +380,7 @@ class Model:
         if self.core_in_reset(time):
             self.on_trigger_lost(time, trigger)
             return
-        if len(self.queue) >= pda.ORDER_QUEUE:
+        if len(self.queue) >= pda.ORDER_QUEUE or any(queued.id == trigger.id for queued in self.queue):
             self.on_trigger_lost(time, trigger)
             return
         trigger.arrival = time
@@ -393,7 +393,7 @@ class Model:
             self.count("NO_SLOT", time)
         for lane in range(4):
             if (trigger.mask >> lane) & 1:
-                trigger.lanes[lane] = NONE
+                trigger.lanes[lane] = NONE if (self.core_enable >> lane) & 1 else GAVE_UP
         self.queue.append(trigger)
         self.outcomes[trigger.cycle] = ("pending",)
         self.schedule_deadline(trigger, time)
@@ -420,7 +420,11 @@ class Model:
             return
         decoder = self.decoders[lane]
         decoder.reset()
-        if self.core_in_reset(time) or not (self.core_enable >> lane) & 1:
+        if self.core_in_reset(time):
+            return
+        if not (self.core_enable >> lane) & 1:
+            self.count("ABORTED", time)
+            self.flag(time, pda.FLAG_ABORTED)
             return
         trigger_id, _, count = pda.header_fields(word)
         decoder.remaining = count
@@ -636,6 +640,9 @@ class Model:
         trigger.snap = timing.pick(time, time, formed)
         trigger.leave = timing.pick(time, time, formed)
         trigger.free = timing.pick(time, formed, formed + 5 * CORE)
+        if any(state == CLOSED for state in trigger.lanes.values()):
+            # the slot waits until the closed lanes have stopped writing
+            trigger.free = max(trigger.free, time + timing.pick(2, 4, 20) * CORE)
         trigger.flags = flags
         trigger.regions = regions
         self.streaming = trigger
