@@ -110,7 +110,7 @@ module aligner #(
   logic [11:0] entry_bunch [DEPTH];
   logic [3:0] entry_mask [DEPTH];
   logic [3:0] entry_slot [DEPTH];
-  logic [11:0] entry_time [DEPTH];
+  logic [12:0] entry_time [DEPTH];
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
   logic [INDEX_BITS:0] count;
@@ -134,12 +134,15 @@ module aligner #(
   logic [7:0] arrive_id;
   logic [7:0] expected_id;
   logic id_skipped;
+  logic [DEPTH-1:0] id_match;
+  logic id_held;
+  logic held_fresh;
 
   // timeouts
   logic [2:0] prescale;
-  logic [11:0] now;
+  logic [12:0] now;
   logic [INDEX_BITS-1:0] timeout_ptr;
-  logic [11:0] timeout_time;
+  logic [12:0] timeout_time;
   logic [1:0] timeout_age;
   logic timeout_due;
   logic expire;
@@ -248,7 +251,7 @@ module aligner #(
                 | (|ev_mismatched) | (|ev_unslotted) | (|dec_hdr_ack);
   assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
                  | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
-                 | stream_valid | pulses;
+                 | stream_valid | held_fresh | pulses;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -259,9 +262,9 @@ module aligner #(
 
   // arrivals: one every other cycle, none while a lookup holds the queue
   assign frozen = lookup_state != LOOKUP_IDLE;
-  assign trig_ready = ~frozen & ~arrive_block;
+  assign trig_ready = ~frozen & ~arrive_block & held_fresh;
   assign arrive = trig_valid & trig_ready;
-  assign push = arrive & (32'(count) != DEPTH);
+  assign push = arrive & (32'(count) != DEPTH) & ~id_held;
   assign pop = (stream_state == STREAM_POP) & ~frozen;
   always_comb begin
     count_next = count;
@@ -273,6 +276,27 @@ module aligner #(
   end
   assign arrive_id = trig_data[7:0];
   assign id_skipped = arrive & (arrive_id != expected_id);
+
+  // A trigger whose ID is still in the queue is lost, so that a header never
+  // matches two entries. The compare runs a cycle ahead on the fifo's head and
+  // counts only if neither the head nor the queue changed since.
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      id_match[i] = entry_valid[i] & (entry_id[i] == arrive_id);
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_fresh <= 1'b0;
+    end else begin
+      held_fresh <= trig_valid & ~arrive & ~pop;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    id_held <= |id_match;
+  end
 
   // free slot, picked a cycle ahead; arrivals are spaced so that the pick is fresh
   always_comb begin
@@ -307,12 +331,14 @@ module aligner #(
 
   // timeouts expire in arrival order, so one pointer walks the queue: the
   // entry's time is read in one cycle, compared in the next and applied in the
-  // third, unless the pointer or the entry changed in between
+  // third, unless the pointer or the entry changed in between. The time stamps
+  // have one bit more than TIMEOUT, so an entry that the pointer reaches late
+  // is still seen as due, also at the largest TIMEOUT.
   assign expire = timeout_due & (timeout_age == 2'd2) & entry_valid[timeout_ptr];
 
   always_ff @(posedge gclk) begin
     timeout_time <= entry_time[timeout_ptr];
-    timeout_due <= (timeout_age != 2'd0) & ((now - timeout_time) >= cfg_timeout);
+    timeout_due <= (timeout_age != 2'd0) & ((now - timeout_time) >= {1'b0, cfg_timeout});
   end
 
   // queue control
@@ -352,7 +378,7 @@ module aligner #(
 
       prescale <= prescale + 3'd1;
       if (prescale == 3'd7) begin
-        now <= now + 12'd1;
+        now <= now + 13'd1;
       end
 
       if (expire) begin
