@@ -15,6 +15,7 @@ module aligner #(
   input  logic trig_valid,
   output logic trig_ready,
   input  logic [23:0] trig_data,
+  input  logic trig_lost_fifo,
 
   // header lookups from the lane decoders, lane i in bit i or byte i
   input  logic [3:0] dec_hdr_req,
@@ -251,7 +252,7 @@ module aligner #(
                 | (|ev_mismatched) | (|ev_unslotted) | (|dec_hdr_ack);
   assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
                  | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
-                 | stream_valid | held_fresh | pulses;
+                 | stream_valid | held_fresh | trig_lost_fifo | pulses;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -647,7 +648,7 @@ module aligner #(
       sticky_late <= (sticky_late & ~end_accepted) | set_late;
       sticky_mismatched <= (sticky_mismatched & ~end_accepted) | set_mismatched;
       sticky_aborted <= (sticky_aborted & ~end_accepted) | (|dec_aborted);
-      sticky_lost <= (sticky_lost & ~end_accepted) | id_skipped | (arrive & ~push);
+      sticky_lost <= (sticky_lost & ~end_accepted) | id_skipped | (arrive & ~push) | trig_lost_fifo;
     end
   end
 

@@ -90,6 +90,8 @@ module pda_core #(
   logic [3:0] ev_aborted;
   logic ev_frame_truncated;
   logic ev_trigger_lost;
+  logic ev_trigger_lost_queue;
+  logic ev_trigger_lost_fifo;
   logic ev_trigger_lost_bunch;
   logic [3:0] ev_lane_error;
   logic ev_out_aborted;
@@ -173,10 +175,12 @@ module pda_core #(
     .cfg_lane_enable(cfg_lane_enable_bunch),
     .ev_trigger_lost_bunch(ev_trigger_lost_bunch),
     .core_clk(core_clk),
+    .core_keep_rst_n(core_keep_rst_n),
     .fifo_rst_core_n(fifo_rst_core_n),
     .trig_valid(trig_valid),
     .trig_ready(trig_ready),
     .trig_data(trig_data),
+    .ev_trigger_lost_fifo(ev_trigger_lost_fifo),
     .scan_en(scan_en)
   );
 
@@ -467,6 +471,7 @@ module pda_core #(
     .trig_valid(trig_valid),
     .trig_ready(trig_ready),
     .trig_data(trig_data),
+    .trig_lost_fifo(ev_trigger_lost_fifo),
     .dec_hdr_req(dec_hdr_req),
     .dec_hdr_id(dec_hdr_id),
     .dec_hdr_ack(dec_hdr_ack),
@@ -492,12 +497,16 @@ module pda_core #(
     .stream_info(stream_info),
     .ev_trigger(ev_trigger),
     .ev_no_slot(ev_no_slot),
-    .ev_trigger_lost(ev_trigger_lost),
+    .ev_trigger_lost(ev_trigger_lost_queue),
     .ev_missing(ev_missing),
     .ev_late(ev_late),
     .ev_mismatched(ev_mismatched),
     .ev_unslotted(ev_unslotted)
   );
+
+  // the two never pulse in the same cycle: the aligner takes no trigger while
+  // the fifo's read side is in reset
+  assign ev_trigger_lost = ev_trigger_lost_queue | ev_trigger_lost_fifo;
 
   // merger and its banks
   logic merge_en [2];

@@ -10,10 +10,12 @@ module trigger_unit (
 
   // core clock side, trigger records to the aligner
   input  logic core_clk,
+  input  logic core_keep_rst_n,
   input  logic fifo_rst_core_n,
   output logic trig_valid,
   input  logic trig_ready,
   output logic [23:0] trig_data,
+  output logic ev_trigger_lost_fifo,
 
   // test
   input  logic scan_en
@@ -76,5 +78,71 @@ module trigger_unit (
   );
 
   assign trig_valid = ~fifo_empty;
+
+  // triggers cleared from the fifo by a soft reset
+  // Pushes and reads are counted outside the fifo reset. While the read side
+  // is in reset, every push that it has not read is counted lost, one per
+  // cycle. The difference is taken as signed, because the two pointer
+  // synchronizers may resolve a cycle apart.
+  logic [4:0] push_count;
+  logic [4:0] push_count_next;
+  logic [4:0] push_gray;
+  logic [4:0] push_gray_core;
+  logic [4:0] pushed;
+  logic [4:0] read_count;
+  logic [4:0] unread;
+  logic fifo_read;
+  logic catch_up;
+  logic count_en;
+  logic count_clk;
+
+  assign push_count_next = push_count + 5'd1;
+
+  always_ff @(posedge bunch_clk or negedge id_rst_n) begin
+    if (!id_rst_n) begin
+      push_count <= '0;
+      push_gray <= '0;
+    end else if (push) begin
+      push_count <= push_count_next;
+      push_gray <= push_count_next ^ (push_count_next >> 1);
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH(5)
+  ) u_push_sync (
+    .clk(core_clk),
+    .rst_n(core_keep_rst_n),
+    .d(push_gray),
+    .q(push_gray_core)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 5; i++) begin
+      pushed[i] = ^(push_gray_core >> i);
+    end
+  end
+
+  assign unread = pushed - read_count;
+  assign fifo_read = trig_ready & ~fifo_empty;
+  assign catch_up = ~fifo_rst_core_n & (unread != 5'd0) & ~unread[4];
+  assign count_en = fifo_read | catch_up | ev_trigger_lost_fifo;
+
+  clock_gate u_count_gate (
+    .clk(core_clk),
+    .en(count_en),
+    .test_en(scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_keep_rst_n) begin
+    if (!core_keep_rst_n) begin
+      read_count <= '0;
+      ev_trigger_lost_fifo <= 1'b0;
+    end else begin
+      read_count <= read_count + 5'(fifo_read | catch_up);
+      ev_trigger_lost_fifo <= catch_up;
+    end
+  end
 
 endmodule
