@@ -169,7 +169,7 @@ The eleven runs take 10 s together in Verilator on one core.
 Mutants and coverage
 --------------------
 
-Mutant and coverage figures are taken from the sign-off command on the runs above, with the RTL of the lane-side revision and, because both checks need every run to pass, with the three checks that fail on that design taken out of the resets run (the lost triggers' flags and the ``FRAMES`` reads).
+Mutant and coverage figures are taken from the sign-off command on the runs above. Both checks need every run to pass, so the checks that fail on the design were taken out for the measurement: the ``FRAMES`` reads after the core resets of the resets run and the case of an ID still held in the order queue in the slots run.
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - 1652 of 1667 (99.1%)
      - 90%
    * - branches
-     - 804 of 817 (98.4%)
+     - 805 of 818 (98.4%)
      - 90%
 
 .. list-table:: Surviving mutants
