@@ -199,6 +199,7 @@ module aligner #(
   logic sticky_mismatched;
   logic sticky_aborted;
   logic sticky_lost;
+  logic [4:0] info_flags;
   logic set_late;
   logic set_mismatched;
   logic end_accepted;
@@ -644,11 +645,11 @@ module aligner #(
         end
       end
 
-      // flags of the next frame
-      sticky_late <= (sticky_late & ~end_accepted) | set_late;
-      sticky_mismatched <= (sticky_mismatched & ~end_accepted) | set_mismatched;
-      sticky_aborted <= (sticky_aborted & ~end_accepted) | (|dec_aborted);
-      sticky_lost <= (sticky_lost & ~end_accepted) | id_skipped | (arrive & ~push) | trig_lost_fifo;
+      // flags of the next frame, taken over by the closing beat when it is loaded
+      sticky_late <= (sticky_late & ~load_end) | set_late;
+      sticky_mismatched <= (sticky_mismatched & ~load_end) | set_mismatched;
+      sticky_aborted <= (sticky_aborted & ~load_end) | (|dec_aborted);
+      sticky_lost <= (sticky_lost & ~load_end) | id_skipped | (arrive & ~push) | trig_lost_fifo;
     end
   end
 
@@ -820,18 +821,38 @@ module aligner #(
       stream_addr <= {row_lane[row_head], first_word[29:24]};
       stream_map <= dense ? dense_map : sparse_map;
     end
+    if (load_end) begin
+      info_flags <= {sticky_lost, sticky_aborted, 1'b0, sticky_mismatched, sticky_late};
+    end
   end
 
-  assign stream_info = {sticky_lost, sticky_aborted, 1'b0, sticky_mismatched, sticky_late, frame_no_slot,
-                        frame_truncated, frame_missing, frame_bunch, frame_id};
+  assign stream_info = {info_flags, frame_no_slot, frame_truncated, frame_missing, frame_bunch, frame_id};
 
 `ifndef SYNTHESIS
+  logic end_held;
+  logic [33:0] info_held;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_held <= 1'b0;
+    end else begin
+      end_held <= stream_valid & stream_end & ~stream_ready;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    info_held <= stream_info;
+  end
+
   always_ff @(posedge gclk) begin
     if (pipe_valid[2]) begin
       assert (row_count != 3'(ROWS_AHEAD) || row_pop != 2'd0);
     end
     if (stream_valid && !stream_ready) begin
       assert (!parse && !load_end);
+    end
+    if (end_held) begin
+      assert (stream_valid && stream_end && stream_info == info_held);
     end
     assert (32'(count) <= DEPTH);
   end
