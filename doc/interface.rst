@@ -87,7 +87,7 @@ Between fragments the front-end sends the idle word ``0xBC5A3C0F``. No rotation 
 Alignment
 ~~~~~~~~~
 
-After reset, after a lane is enabled and after an alignment loss, the lane receiver compares the last eight nibbles with the idle word in every cycle. It locks to a word boundary once it has seen four idle words in a row at the same boundary. Nothing is accepted before lock.
+After reset, after a lane is enabled and after an alignment loss, the lane receiver compares the last eight nibbles with the idle word in every cycle. It locks to a word boundary at the end of the fourth idle word in a row at the same boundary. Nothing is accepted before lock.
 
 Once locked, it looks at each word outside a fragment:
 
@@ -114,7 +114,7 @@ A fragment is a header word followed by its data words, sent without gaps.
    * - 7:0
      - number of data words that follow (0 to 255)
 
-The data words form one bit stream, each word most significant bit first. The records follow each other in this stream without padding, and the bits after the last record up to the end of the last data word are zero and are ignored.
+The data words form one bit stream, each word most significant bit first. The records follow each other in this stream without padding. The front-end sends zeros after the last record up to the end of the last data word, and the decoder ignores whatever those bits hold.
 
 Each record describes one core region of 8 x 8 pixels:
 
@@ -486,7 +486,7 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released in each domain through a two-stage synchronizer. A soft reset holds its domain and both sides of every FIFO between the domains until both sides have entered reset, however short the bit was set. It ends 20 ring cycles after ``ring_sel`` falls on the access that clears it, plus two to three cycles of the domain's own clock for its synchronizer. After any reset ends, the configuration is loaded again from the ring registers.
 
-While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. After ``rst_n`` rises, triggers and lane words are accepted from the eighth bunch cycle on. A trigger sampled earlier takes an ID and is counted in ``TRIGGER_LOST``. After ``rst_n`` or a bunch reset the lanes search for alignment again. After a core reset a lane that is locked stays locked. In every case a lane then accepts the next fragment header, and the output link starts with the next complete frame.
+While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. After ``rst_n`` rises, triggers and lane words are accepted from the eighth rising edge of ``bunch_clk`` on, counting the first edge after ``rst_n`` rises as the first. A trigger sampled earlier takes an ID and is counted in ``TRIGGER_LOST``. After ``rst_n`` or a bunch reset the lanes search for alignment again. After a core reset a lane that is locked stays locked. In every case a lane then accepts the next fragment header, and the output link starts with the next complete frame.
 
 The running domain sees the reset of the other one as follows:
 
