@@ -63,6 +63,7 @@ module frame_encoder (
   logic frame_crc;
 
   // input and tree pipeline
+  logic hold;
   logic take;
   logic head_take;
   logic advance;
@@ -113,8 +114,10 @@ module frame_encoder (
     .out_length(tree_length)
   );
 
-  // the pipeline moves while the packer can take the next entry
-  assign working = (state == STATE_BODY) | (state == STATE_DRAIN);
+  // the pipeline moves while the packer can take the next entry; every step
+  // that may write a word waits while the frame buffer is full
+  assign hold = ~frame_space & (state != STATE_IDLE) & (state != STATE_DONE);
+  assign working = ((state == STATE_BODY) | (state == STATE_DRAIN)) & ~hold;
   assign entry_last = entry_left <= 8'd32;
   assign advance = working & (~tree_valid | entry_last);
 
@@ -154,7 +157,7 @@ module frame_encoder (
         truncated <= 1'b1;
       end
       packed_fill <= combined_fill[4:0];
-    end else if (state == STATE_FLUSH) begin
+    end else if (state == STATE_FLUSH && !hold) begin
       packed_fill <= '0;
     end
   end
@@ -170,7 +173,7 @@ module frame_encoder (
         entry_bits <= entry_bits << 32;
       end
       packed_bits <= word_ready ? combined[31:0] : combined[63:32];
-    end else if (state == STATE_FLUSH) begin
+    end else if (state == STATE_FLUSH && !hold) begin
       packed_bits <= '0;
     end
   end
@@ -219,7 +222,7 @@ module frame_encoder (
       ev_frame <= 1'b0;
       ev_frame_truncated <= 1'b0;
 
-      case (state)
+      if (!hold) case (state)
         STATE_IDLE: begin
           if (head_take) begin
             frame_info <= drain_map[33:0];
@@ -280,7 +283,7 @@ module frame_encoder (
   end
 
   always_ff @(posedge gclk) begin
-    case (state)
+    if (!hold) case (state)
       STATE_FLUSH: frame_data <= packed_bits;
       STATE_WORD0: frame_data <= word0;
       STATE_WORD1: frame_data <= word1;

@@ -38,6 +38,8 @@ module out_buffer (
   input  logic [31:0] rd_data
 );
 
+  localparam logic [9:0] SPACE_LIMIT = 10'd504;
+
   // core side clock gate
   logic write_gate_en;
   logic write_gclk;
@@ -67,6 +69,7 @@ module out_buffer (
   logic [9:0] write_ptr;
   logic [9:0] write_ptr_next;
   logic [9:0] write_gray;
+  logic [9:0] write_end;
   logic discard;
 
   always_ff @(posedge write_gclk) begin
@@ -98,13 +101,22 @@ module out_buffer (
     end
   end
 
+  // words written so far, published or not
+  always_ff @(posedge write_gclk or negedge fifo_rst_core_n) begin
+    if (!fifo_rst_core_n) begin
+      write_end <= '0;
+    end else if (done_q) begin
+      write_end <= (discard ? write_ptr : write_ptr_next) + 10'(frame_write);
+    end else if (frame_write) begin
+      write_end <= write_end + 10'd1;
+    end
+  end
+
   // free space from the synchronized read pointer
   logic [9:0] read_gray;
   logic [9:0] read_gray_core;
   logic [9:0] read_ptr_core;
-  logic [9:0] used;
   logic space_q;
-  logic space_stale;
 
   sync_2ff #(
     .WIDTH(10)
@@ -121,20 +133,22 @@ module out_buffer (
     end
   end
 
-  assign used = write_ptr - read_ptr_core;
-
+  // The encoder writes one word per cycle while frame_space is high and stops
+  // within three cycles of its fall. Space is kept for those three words and
+  // for words 0 and 1, which are written last, so no write ever reaches an
+  // unread word. A frame has at most 256 words and the link drains the
+  // published frames without waiting for the encoder, so once they are sent
+  // the whole buffer less the frame's own words is free and the encoder
+  // always finishes its frame.
   always_ff @(posedge core_clk or negedge fifo_rst_core_n) begin
     if (!fifo_rst_core_n) begin
       space_q <= 1'b0;
-      space_stale <= 1'b0;
     end else begin
-      space_q <= used <= 10'd256;
-      space_stale <= frame_done | done_q;
+      space_q <= (write_end - read_ptr_core) <= SPACE_LIMIT;
     end
   end
 
-  // low from frame_done until space_q has seen the new write pointer
-  assign frame_space = space_q & ~space_stale & ~frame_done & ~done_q;
+  assign frame_space = space_q;
 
   // bunch side clock gate
   logic read_gate_en;
@@ -218,8 +232,11 @@ module out_buffer (
   );
 
 `ifndef SYNTHESIS
-  // a frame fits into the free space that the encoder waited for
+  // no write lands on a word that the link has not read
   always_ff @(posedge write_gclk) begin
+    if (frame_write && !discard) begin
+      assert (10'(write_ptr + {2'b00, frame_offset} - read_ptr_core) < 10'd512);
+    end
     if (done_q && !discard) begin
       assert ((write_ptr_next - read_ptr_core) <= 10'd512);
     end
