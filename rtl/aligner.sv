@@ -28,8 +28,11 @@ module aligner #(
   output logic [3:0] dec_close_valid,
   output logic [3:0] dec_close_slot,
 
-  // abandoned fragments, the lane decoders' ev_aborted
+  // abandoned fragments, the lane decoders' ev_aborted, and those that hold a
+  // slot lane with the decoders' slots
   input  logic [3:0] dec_aborted,
+  input  logic [3:0] dec_frag_aborted,
+  input  logic [15:0] dec_slot,
 
   // fragment ends from the fragment queues, lane i in bit i or nibble i
   input  logic [3:0] fq_end_valid,
@@ -186,6 +189,13 @@ module aligner #(
   logic lookup_accept;
   logic commit;
 
+  // closures counted late, and fragments abandoned before their end reached the slot table
+  logic late_check;
+  logic [3:0] late_lanes;
+  logic [3:0] abort_open;
+  logic [3:0] abort_slot [4];
+  logic [3:0] lane_abandoned;
+
   // frame
   stream_state_t stream_state;
   logic [3:0] close_pending;
@@ -251,7 +261,7 @@ module aligner #(
 
   assign pulses = ev_trigger | ev_no_slot | ev_trigger_lost | (|ev_missing) | (|ev_late)
                 | (|ev_mismatched) | (|ev_unslotted) | (|dec_hdr_ack);
-  assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
+  assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted) | late_check
                  | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
                  | stream_valid | held_fresh | trig_lost_fifo | pulses;
 
@@ -509,7 +519,7 @@ module aligner #(
             ev_mismatched[lookup_lane] <= ~lookup_left;
           end else if (!lookup_slotted) begin
             ev_unslotted[lookup_lane] <= 1'b1;
-          end else if (lookup_timed_out || lookup_streaming) begin
+          end else if (lookup_timed_out) begin
             ev_late[lookup_lane] <= 1'b1;
           end else if (!lookup_accept) begin
             ev_mismatched[lookup_lane] <= 1'b1;
@@ -520,10 +530,10 @@ module aligner #(
         end
       endcase
 
-      // lanes still receiving when their trigger is streamed are closed and late;
-      // a disabled lane's fragment is aborted by its decoder instead
-      if (decide) begin
-        ev_late <= head_receiving & cfg_lane_enable;
+      // lanes still receiving when their trigger is streamed are closed and
+      // late, unless their decoder has abandoned the fragment and counted it
+      if (late_check) begin
+        ev_late <= late_lanes & ~lane_abandoned;
       end
     end
   end
@@ -573,7 +583,9 @@ module aligner #(
       for (int s = 0; s < SLOTS; s++) begin
         if (push && free_valid && free_slot == 4'(s)) begin
           slot_owned[s] <= 1'b1;
-          slot_lanes[s] <= '0;
+          for (int l = 0; l < 4; l++) begin
+            slot_lanes[s][2*l +: 2] <= cfg_lane_enable[l] ? LANE_WAIT : LANE_DEAD;
+          end
         end
         if (pop && !frame_no_slot && frame_slot == 4'(s)) begin
           slot_owned[s] <= 1'b0;
@@ -592,6 +604,41 @@ module aligner #(
           end
         end
       end
+    end
+  end
+
+  // late decision, one cycle after the trigger is streamed
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_check <= 1'b0;
+      abort_open <= '0;
+    end else begin
+      late_check <= decide;
+      for (int l = 0; l < 4; l++) begin
+        if (dec_frag_aborted[l]) begin
+          abort_open[l] <= 1'b1;
+        end else if (fq_end_valid[l] && fq_end_slot[4*l +: 4] == abort_slot[l]) begin
+          abort_open[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (decide) begin
+      late_lanes <= head_receiving;
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (dec_frag_aborted[l]) begin
+        abort_slot[l] <= dec_slot[4*l +: 4];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_abandoned[l] = (abort_open[l] & (abort_slot[l] == frame_slot))
+                        | (dec_frag_aborted[l] & (dec_slot[4*l +: 4] == frame_slot));
     end
   end
 

@@ -41,6 +41,9 @@ module lane_decoder #(
   output logic [6:0] wr_word,
   output logic [31:0] wr_data,
 
+  // abandoned fragment that holds a slot lane, with ev_aborted; wr_slot is its slot
+  output logic frag_aborted,
+
   // events, core domain
   output logic ev_truncated,
   output logic ev_aborted
@@ -103,7 +106,7 @@ module lane_decoder #(
     .q(fifo_live)
   );
 
-  assign gate_en = (state != IDLE) | ~fifo_empty | ev_truncated | ev_aborted;
+  assign gate_en = (state != IDLE) | ~fifo_empty | ev_truncated | ev_aborted | frag_aborted;
 
   clock_gate u_clock_gate (
     .clk(clk),
@@ -260,16 +263,23 @@ module lane_decoder #(
       state <= IDLE;
       ev_truncated <= 1'b0;
       ev_aborted <= 1'b0;
+      frag_aborted <= 1'b0;
       abandon_pending <= 1'b0;
     end else begin
       ev_truncated <= 1'b0;
       ev_aborted <= 1'b0;
+      frag_aborted <= 1'b0;
 
       case (state)
         IDLE: begin
-          if (!fifo_empty && cfg_lane_enable && fifo_data[32] && fifo_data[31:24] == pda_pkg::HEADER_MARK) begin
-            state <= LOOKUP;
-            abandon_pending <= 1'b0;
+          // a header on a disabled lane is dropped and counts as aborted
+          if (!fifo_empty && fifo_data[32] && fifo_data[31:24] == pda_pkg::HEADER_MARK) begin
+            if (cfg_lane_enable) begin
+              state <= LOOKUP;
+              abandon_pending <= 1'b0;
+            end else begin
+              ev_aborted <= 1'b1;
+            end
           end
         end
 
@@ -283,6 +293,7 @@ module lane_decoder #(
             end else if (abandon_pending || stop) begin
               state <= ABANDON;
               ev_aborted <= 1'b1;
+              frag_aborted <= 1'b1;
             end else if (records_left == 8'd0) begin
               state <= DRAIN;
             end else begin
@@ -307,9 +318,12 @@ module lane_decoder #(
         end
 
         default: begin
+          // a fragment closed by the aligner was counted late when its
+          // trigger was streamed, so it is not counted again
           if (abandon_now) begin
             state <= ABANDON;
-            ev_aborted <= abandon_counted;
+            ev_aborted <= abandon_counted & ~close_hit;
+            frag_aborted <= abandon_counted & ~close_hit;
           end else if (state == DRAIN) begin
             if (words_left == 8'd0) begin
               state <= FINISH;

@@ -209,6 +209,8 @@ module pda_core #(
   logic [3:0] fq_info_slot;
   logic [27:0] fq_info_count;
   logic [3:0] fq_info_trunc;
+  logic [3:0] dec_frag_aborted;
+  logic [15:0] dec_slot;
 
   // queue banks, lane i bank b at index 2 i + b
   logic [7:0] queue_en;
@@ -290,9 +292,12 @@ module pda_core #(
       .wr_slot(wr_slot),
       .wr_word(wr_word),
       .wr_data(wr_data),
+      .frag_aborted(dec_frag_aborted[i]),
       .ev_truncated(ev_truncated[i]),
       .ev_aborted(ev_aborted[i])
     );
+
+    assign dec_slot[4*i +: 4] = wr_slot;
 
     frag_queue #(
       .SLOTS(SLOTS)
@@ -480,6 +485,8 @@ module pda_core #(
     .dec_close_valid(dec_close_valid),
     .dec_close_slot(dec_close_slot),
     .dec_aborted(ev_aborted),
+    .dec_frag_aborted(dec_frag_aborted),
+    .dec_slot(dec_slot),
     .fq_end_valid(fq_end_valid),
     .fq_end_slot(fq_end_slot),
     .fq_end_ok(fq_end_ok),
