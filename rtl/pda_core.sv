@@ -36,14 +36,18 @@ module pda_core #(
   localparam int FRAME_BUFFER = 10;
 
   // resets
+  // The fifo resets are also read as data: the decoders, the link and the
+  // trigger unit act on a fifo reset of the other side, through synchronizers.
   logic core_keep_rst_n;
   logic core_rst_n;
+  /* verilator lint_off SYNCASYNCNET */
   logic fifo_rst_core_n;
   logic core_running;
   logic bunch_keep_rst_n;
   logic id_rst_n;
   logic bunch_rst_n;
   logic fifo_rst_bunch_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic bunch_running;
   logic ring_rst_n;
   logic core_reset_request;
