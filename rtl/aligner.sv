@@ -261,9 +261,9 @@ module aligner #(
 
   assign pulses = ev_trigger | ev_no_slot | ev_trigger_lost | (|ev_missing) | (|ev_late)
                 | (|ev_mismatched) | (|ev_unslotted) | (|dec_hdr_ack);
-  assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted) | late_check
+  assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
                  | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
-                 | stream_valid | held_fresh | trig_lost_fifo | pulses;
+                 | stream_valid | held_fresh | late_check | trig_lost_fifo | pulses;
 
   clock_gate u_clock_gate (
     .clk(clk),
