@@ -185,7 +185,7 @@ A lane of a trigger's mask that is already disabled in the core domain when the 
 Events
 ------
 
-Frames are formed strictly in trigger order, one for each trigger that entered the order queue.
+Frames are formed strictly in trigger order, one for each trigger that entered the order queue. A frame counts as formed when the aligner has streamed its trigger's last map. The flags that report events "since the previous frame" take every event up to that moment.
 
 A trigger is ready when every lane of its mask holds a complete fragment for it, or when its timeout has run out. The oldest trigger is streamed once it is ready. Lanes of its mask without a complete fragment are then flagged missing and counted in ``MISSING``. A lane that is still receiving the trigger's fragment at that moment is closed: the rest of that fragment is dropped, nothing of it appears in any frame, and it is counted in ``LATE``.
 
@@ -492,7 +492,7 @@ The running domain sees the reset of the other one as follows:
 
 * A core reset while the output link sends a frame: the frame is cut as described under Output link and counted in ``OUT_ABORTED``.
 * A bunch reset while a decoder parses a fragment: the partial fragment is abandoned and counted in ``ABORTED``, its trigger stops waiting for that lane, which is flagged missing in its frame, and the next frame carries the ``aborted`` flag.
-* A bunch reset loses the triggers that were in the trigger FIFO, which are counted in ``TRIGGER_LOST``. Triggers already in the order queue keep their frames.
+* A bunch or core reset loses the triggers that were in the trigger FIFO, which are counted in ``TRIGGER_LOST``. After a bunch reset, triggers already in the order queue keep their frames.
 * A core reset discards the triggers in the order queue and the fragments in the slots. These triggers give no frame and are not counted as lost, so ``TRIGGERS`` exceeds ``FRAMES`` by their number. The first trigger after the reset takes the next ID without a ``trigger_lost`` flag.
 
 Memory self-test
