@@ -1,0 +1,58 @@
+# power of the layout's netlist: the chip testbench's runs on the netlist in
+# Poppy with a dump of the measurement window, power at the slow corner in
+# laypnr
+#   make power            workload, idle, partial and bist on the latest stage
+#   make test-power       a dump read at a scope that holds no instance fails
+
+BUILD ?= build
+GATESYN ?= gatesyn
+POPPY ?= poppy
+LAYPNR ?= $(or $(shell command -v laypnr),laypnr)
+
+POWER_BUILD = $(BUILD)/power
+POWER_THREADS ?= 4
+POWER_RESULTS ?= $(abspath $(BUILD))/gravina_pda/flow/results
+POWER_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+POWER_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+POWER_CELL_LIBS = $(POWER_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(POWER_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+POWER_LIBS = $(POWER_CELL_LIBS) \
+  $(foreach macro,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist,\
+    $(POWER_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+POWER_PHYSICAL_CELLS = bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_* sg13g2_decap_*
+
+# models without delays; the clock gate gets none from Liberty, so the
+# harness folder's is used
+$(POWER_BUILD)/cell_models.v: $(POWER_CELL_LIBS)
+	@mkdir -p $(@D)
+	$(GATESYN) models $(foreach lib,$(POWER_CELL_LIBS),--lib $(lib)) -o $@ > $(@D)/cell_models.log 2>&1 \
+	  || { cat $(@D)/cell_models.log; exit 1; }
+
+# the script sets SIM_FILES, SIM_TOPS and SIM_PLUSARGS; FUNCTIONAL selects the
+# memory models without timing checks
+POWER_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --seed 1 --timescale 1ns/1ps \
+  +define+FUNCTIONAL --threads $(POWER_THREADS) --cache $(abspath $(POWER_BUILD))/cache $$SIM_PLUSARGS
+POWER_LAYOUT = $(LAYPNR) -no_init -threads $(POWER_THREADS) -exit
+
+POWER = SIM_COMMAND='$(POWER_SIM)' LAYOUT_COMMAND='$(POWER_LAYOUT)' python3 scripts/power.py --design design.json \
+  --results $(POWER_RESULTS) --liberty $(POWER_LIBS) --rc $(POWER_PLATFORM)/setRC.tcl \
+  --rcx-rules $(POWER_PLATFORM)/rcx_patterns.rules \
+  --physical-cells "$(POWER_PHYSICAL_CELLS)" --cell-models $(POWER_BUILD)/cell_models.v \
+  --sram-models $(POWER_SRAM)/verilog
+
+.PHONY: power test-power
+
+power: $(POWER_BUILD)/cell_models.v
+	$(POWER) --build $(POWER_BUILD)
+
+# the dump holds the design one scope below the testbench, so no pin is found
+test-power: $(POWER_BUILD)/cell_models.v
+	@mkdir -p $(POWER_BUILD)/tests
+	@if $(POWER) --build $(POWER_BUILD)/tests/scope --runs idle --scope gravina_pda_tb \
+	  > $(POWER_BUILD)/tests/scope.log 2>&1; then \
+	  cat $(POWER_BUILD)/tests/scope.log; echo "FAIL $@: a dump without the design's pins passed"; exit 1; fi
+	@for message in "pins without activity from the dump" "FAIL power: "; do \
+	  grep -q -- "$$message" $(POWER_BUILD)/tests/scope.log \
+	    || { cat $(POWER_BUILD)/tests/scope.log; echo "FAIL $@: no '$$message'"; exit 1; }; \
+	done
+	@echo "PASS $@: a dump read at the testbench's scope leaves every pin without activity and fails"
