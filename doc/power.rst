@@ -1,0 +1,203 @@
+Power
+=====
+
+The chip's power is measured at the slow corner (1.08 V, 125 C) on the layout's netlist, with the activity of four runs of the chip testbench and the parasitics of the layout. The standard cells, the eleven memories and the pads are reported apart, because the targets of the Specification (Power) are stated on the standard cells alone for idle and on the core, cells and memories together, for partial load. The pads are supplied from the I/O rails and are reported for completeness only.
+
+Workloads
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Run
+     - Activity in the window
+     - Window
+     - Target
+   * - ``workload``
+     - full load: all four lanes with fragment data in 95% of their symbol slots, triggers at 1 MHz
+     - the run's measurement window, 250 us
+     - reference for both ratios
+   * - ``idle``
+     - idle words on every lane, no trigger, all clocks running
+     - the run's measurement window, 40 us
+     - standard-cell power at most 15% of full load, no memory enabled
+   * - ``partial``
+     - lane 0 at the full-load occupancy, lanes 1 to 3 disabled through the ring, triggers at 250 kHz
+     - the run's measurement window, 240 us
+     - core power at most 40% of full load
+   * - ``bist``
+     - the memory self-test from idle, both memory groups
+     - from the ring write that starts the test to the first read of ``BIST_STATUS`` that shows ``DONE``, 126.4 us, and each fifth of it
+     - the heavier of this and full load sets the static IR-drop workload
+
+The first three windows are the ones that the runs print as ``FIGURE window_from_ns`` and ``FIGURE window_to_ns``. They start after reset and after the ring setup of the run. The ``bist`` run prints no window, so a monitor of the ring pins finds it. The run starts a test that it stops after 20 us, then a full test from idle, which is the one measured, then refused starts and a second full test after traffic. The status is polled every 4 us, so the window can hold up to 4 us after the test has ended. Because the memories are tested in two groups, the self-test is also measured in five equal slices (``bist_1`` to ``bist_5``, 25.3 us each), and the heaviest slice is compared with full load as well.
+
+Activity
+--------
+
+The netlist is written from the layout database that is measured, so that the simulated netlist and the analysed one are the same. It is simulated in four states with the kit's cell models written from the slow Liberty (without delays), the clock gate model of the harness folder and the memories' functional models. The testbench is used as it is. Two harness modules are added as further top levels: ``power_ring`` decodes the ring accesses at the pins and prints them, and ``power_window`` dumps every net and cell pin below ``gravina_pda_tb.dut`` from ``+power_from_ns`` to ``+power_to_ns``. Each run is simulated once to find its window and once more for each dump. Every dumping run must show the same window as the first one, and its dump must start and end on the requested times.
+
+Two steps prepare a dump for the power analysis. Stopping a dump writes every signal as unknown, so the file is cut there and ends on the window's last time step. The flat netlist's instance names contain the hierarchy divider (``u_core/u_aligner/...``), which the dump reader splits on unless it is escaped, so the divider is escaped in the dump's scope names. Every pin of a cell with a Liberty view must then take its activity from the dump, or from a clock that the dump also shows, or the analysis fails. The bond pads alone have no Liberty view.
+
+Analysis
+--------
+
+The layout database is read with the slow Liberty of the cells, pads and memories, the constraints that the layout flow wrote with the database (the clocks are propagated through the built tree, and ``out_data`` and ``out_clk`` carry a 10 pF board load) and the parasitics of its stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of the database
+     - Parasitics
+   * - placement, clock tree
+     - estimated from the placement, with the platform's resistance and capacitance per layer
+   * - global route
+     - estimated from the global route
+   * - detailed route
+     - extracted from the routed database with the platform's extraction rules
+   * - final
+     - the slow-corner SPEF that the sign-off command writes, if it is newer than the database, otherwise extracted
+
+The script takes the latest stage whose database is newer than those of every earlier stage, so that a database left from a previous layout run is not used, and it fails while a layout run is in progress.
+
+Standard-cell power is the sum of the sequential, combinational and clock groups of the power report. The memories need a step of their own. Their Liberty gives the energy of an access (29 to 58 pJ) on the clock pin under a condition on the enables (``A_MEN & A_WEN``, for example). The power analysis weighs that energy with the probability of the condition, which it takes from the enables' duty cycles as if they were independent of the clock. A memory's clock is gated, so it runs in exactly the cycles in which the memory is enabled, and the analysis gave 0.2 mW at full load where the accesses take 3.5 mW. The access energy is therefore counted from the dump: at each edge of a memory clock pin, the condition of each of the pin's Liberty entries is evaluated on the values that the memory's pins held before the edge, and the matching energy is added. The analysis itself keeps the memories' leakage and the energy of their other pins, with their clock pins set quiet. Core power is the standard cells plus the memories. A memory counts as enabled when any of its pins whose name ends in ``MEN`` (the enables of both ports and of the self-test) is high at any time in the window.
+
+Results
+-------
+
+The figures below come from the global-route database of the layout run of 06:33 UTC on 23 December 2026 (SHA-1 ``431d6061``, 72,632 instances including the pads and the clock tree), with parasitics estimated from the global route. All four runs passed their own checks on this netlist (``BENCH PASS``).
+
+.. list-table:: Power at the slow corner, mW
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Memories
+     - Core
+     - Pads
+     - Total
+     - Memories enabled
+   * - ``workload``
+     - 19.07
+     - 3.62
+     - 22.68
+     - 49.87
+     - 72.56
+     - 11
+   * - ``idle``
+     - 3.60
+     - 0.02
+     - 3.62
+     - 66.20
+     - 69.81
+     - 0
+   * - ``partial``
+     - 12.41
+     - 1.01
+     - 13.42
+     - 61.67
+     - 75.09
+     - 5
+   * - ``bist``
+     - 9.38
+     - 14.99
+     - 24.37
+     - 66.21
+     - 90.58
+     - 11
+   * - ``bist_1`` (first fifth)
+     - 11.06
+     - 26.57
+     - 37.63
+     - 66.19
+     - 103.82
+     - 6
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Result
+   * - idle standard cells over full-load standard cells
+     - 15%
+     - 18.9% (3.60 over 19.07 mW), no memory enabled
+     - missed
+   * - partial-load core over full-load core
+     - 40%
+     - 59.2% (13.42 over 22.68 mW)
+     - missed
+   * - IR-drop workload
+     - the heavier of full load and self-test
+     - self-test 24.37 mW on average and 37.63 mW in its first fifth, full load 22.68 mW
+     - self-test
+
+The self-test is the heavier workload. Its first fifth runs the four bank-0 queue memories and both merger memories in every core cycle. The second group (the bank-1 queue memories and the frame buffer) runs in the third fifth, which takes 30.0 mW.
+
+The clock tree takes 7.5 mW at full load and 2.0 mW at idle, which is over half of the idle standard-cell power. The aligner's clock gate is open in every cycle at full load and at partial load, because an outstanding trigger keeps it open, and the aligner takes 4.4 mW of the 13.4 mW of partial load. Each lane's decoder is clocked in about 90% of the cycles while its lane streams. During the self-test the merger takes 1.6 mW with the core data path in soft reset.
+
+.. list-table:: Largest parts of the power, mW
+   :header-rows: 1
+
+   * - Part
+     - ``workload``
+     - ``idle``
+     - ``partial``
+     - ``bist``
+   * - clock tree
+     - 7.49
+     - 2.05
+     - 5.43
+     - 4.36
+   * - ``u_aligner``
+     - 4.50
+     - 0.01
+     - 4.44
+     - 0.01
+   * - ``u_lane_decoder``, four lanes
+     - 2.08
+     - 0.03
+     - 0.58
+     - 0.02
+   * - ``u_merger``
+     - 1.35
+     - 0.01
+     - 0.36
+     - 1.59
+   * - queue banks, eight, memories included
+     - 1.29
+     - 0.06
+     - 0.41
+     - 12.27
+   * - merger banks and frame buffer, memories included
+     - 2.50
+     - 0.04
+     - 0.71
+     - 4.63
+   * - cells without a unit name (logic and repair buffers)
+     - 1.34
+     - 0.26
+     - 0.41
+     - 0.83
+   * - ``u_out_link``
+     - 0.47
+     - 0.43
+     - 0.44
+     - 0.37
+   * - ``u_lane_rx``, four lanes
+     - 0.29
+     - 0.35
+     - 0.09
+     - 0.01
+
+Estimates and limits
+--------------------
+
+Until the layout is routed and extracted the parasitics are an estimate, and so are the figures above. The simulation has no delays, so glitches are not counted. The clock tree is counted from the clock-tree stage on; a database from the placement stage has ideal clock nets, which makes its clock power too low. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. The pads' power depends on the board load in the constraints, and it is higher at idle than at full load because the idle symbol toggles every output at each half symbol.
+
+Running
+-------
+
+``make power`` measures the four runs on the latest stage and writes ``power.rpt`` and ``power.json`` in ``build/power``, with each run's logs, dumps and power reports in a folder named after the stage. It fails if an input is missing, a run ends before its window closes, the self-test does not finish, a pin is left without activity, or a target is missed. ``make test-power`` reads the idle dump at the testbench's scope, one level above the design, where no pin of the design is found, and passes only if the measurement fails for that reason.
