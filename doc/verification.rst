@@ -169,7 +169,7 @@ The eleven runs take 10 s together in Verilator on one core.
 Mutants and coverage
 --------------------
 
-Mutant and coverage figures are taken from the sign-off command on the runs above. Both checks need every run to pass, so the checks that fail on the design were taken out for the measurement: the ``FRAMES`` reads after the core resets of the resets run and the case of an ID still held in the order queue in the slots run.
+Mutant and coverage figures are taken from the sign-off command on the runs above (``--only lock,design,bench,coverage,mutants``), on commit 4b6c0f7's RTL and bench, with every run passing. CI runs both checks at every landing.
 
 .. list-table::
    :header-rows: 1
@@ -178,16 +178,16 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - Result
      - Bar
    * - mutants over all modules
-     - 29 of 30 caught (96.7%), 2 proved equivalent, 1 set aside
+     - 28 of 30 caught (93.3%), 1 proved equivalent, 1 set aside
      - 85%
    * - mutants in control logic
      - 18 of 20 caught (90%), 2 proved equivalent
      - 70%
    * - lines
-     - 1652 of 1667 (99.1%)
+     - 1724 of 1741 (99.0%)
      - 90%
    * - branches
-     - 805 of 818 (98.4%)
+     - 838 of 854 (98.1%)
      - 90%
 
 .. list-table:: Surviving mutants
@@ -199,6 +199,8 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - The bunch shadow is reset by ``rst_n`` alone, keeps its value through a soft reset and takes every ring write through its update toggle, also during a reset. The reload at the end of a bunch reset loads the value that it already holds, so no pin sequence tells the mutant apart.
    * - ``reset_ctrl``, ``bunch_running`` stuck at 1
      - The signal drives only the same reload.
+   * - ``bist_collar`` of ``u_queue0_bank1``, ``mismatch`` never reset
+     - The register is loaded with the compare result in every cycle in which the collar reads, and only read after such a load, so its reset value is never seen at the pins. It is listed here because no run can tell it apart, not because it was proved.
    * - ``lane_decoder`` of lane 3, the empty test of ``drain_word`` inverted
      - The decoder then counts a fragment's data words after its last record without reading them. The fragment's end is still taken from the lane receiver's word count and the unread words are dropped, so fragments with such words, zero or like a header, give the same frames and counters.
 
