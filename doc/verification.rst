@@ -169,7 +169,7 @@ The eleven runs take 10 s together in Verilator on one core.
 Mutants and coverage
 --------------------
 
-Mutant and coverage figures are taken from the sign-off command on the runs above (``--only lock,design,bench,coverage,mutants``), on commit 4b6c0f7's RTL and bench, with every run passing. CI runs both checks at every landing.
+Mutant and coverage figures are taken from the sign-off command on the runs above (``--only lock,design,bench,coverage,mutants``), on the RTL and bench of commit 2b63537, with every run passing. CI runs both checks at every landing.
 
 .. list-table::
    :header-rows: 1
