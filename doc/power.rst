@@ -66,7 +66,7 @@ Standard-cell power is the sum of the sequential, combinational and clock groups
 Results
 -------
 
-The figures below come from the global-route database of the layout run of 06:33 UTC on 23 December 2026 (SHA-1 ``431d6061``, 72,632 instances including the pads and the clock tree), with parasitics estimated from the global route. All four runs passed their own checks on this netlist (``BENCH PASS``).
+The figures below come from the routed database of the layout run of 07:01 UTC on 23 December 2026 (SHA-1 ``f22df3af``, 74,125 instances without fill and decoupling cells), with parasitics extracted from it at the slow corner. All four runs passed their own checks on this netlist (``BENCH PASS``).
 
 .. list-table:: Power at the slow corner, mW
    :header-rows: 1
@@ -79,39 +79,39 @@ The figures below come from the global-route database of the layout run of 06:33
      - Total
      - Memories enabled
    * - ``workload``
-     - 19.07
+     - 19.18
      - 3.62
-     - 22.68
-     - 49.87
-     - 72.56
+     - 22.80
+     - 55.00
+     - 77.79
      - 11
    * - ``idle``
-     - 3.60
+     - 3.77
      - 0.02
-     - 3.62
-     - 66.20
-     - 69.81
+     - 3.79
+     - 73.00
+     - 76.79
      - 0
    * - ``partial``
-     - 12.41
+     - 12.64
      - 1.01
-     - 13.42
-     - 61.67
-     - 75.09
+     - 13.65
+     - 68.01
+     - 81.65
      - 5
    * - ``bist``
-     - 9.38
+     - 9.67
      - 14.99
-     - 24.37
-     - 66.21
-     - 90.58
+     - 24.67
+     - 73.01
+     - 97.68
      - 11
    * - ``bist_1`` (first fifth)
-     - 11.06
+     - 11.41
      - 26.57
-     - 37.63
-     - 66.19
-     - 103.82
+     - 37.98
+     - 72.99
+     - 110.97
      - 6
 
 .. list-table:: Targets
@@ -123,20 +123,20 @@ The figures below come from the global-route database of the layout run of 06:33
      - Result
    * - idle standard cells over full-load standard cells
      - 15%
-     - 18.9% (3.60 over 19.07 mW), no memory enabled
+     - 19.7% (3.77 over 19.18 mW), no memory enabled
      - missed
    * - partial-load core over full-load core
      - 40%
-     - 59.2% (13.42 over 22.68 mW)
+     - 59.9% (13.65 over 22.80 mW)
      - missed
    * - IR-drop workload
      - the heavier of full load and self-test
-     - self-test 24.37 mW on average and 37.63 mW in its first fifth, full load 22.68 mW
+     - self-test 24.67 mW on average and 37.98 mW in its first fifth, full load 22.80 mW
      - self-test
 
-The self-test is the heavier workload. Its first fifth runs the four bank-0 queue memories and both merger memories in every core cycle. The second group (the bank-1 queue memories and the frame buffer) runs in the third fifth, which takes 30.0 mW.
+The self-test is the heavier workload. Its first fifth runs the four bank-0 queue memories and both merger memories in every core cycle. The second group (the bank-1 queue memories and the frame buffer) runs in the third fifth, which takes 30.3 mW.
 
-The clock tree takes 7.5 mW at full load and 2.0 mW at idle, which is over half of the idle standard-cell power. The aligner's clock gate is open in every cycle at full load and at partial load, because an outstanding trigger keeps it open, and the aligner takes 4.4 mW of the 13.4 mW of partial load. Each lane's decoder is clocked in about 90% of the cycles while its lane streams. During the self-test the merger takes 1.6 mW with the core data path in soft reset.
+The clock tree takes 7.5 mW at full load and 2.1 mW at idle, which is over half of the idle standard-cell power. The aligner's clock gate is open in every cycle at full load and at partial load, because an outstanding trigger keeps it open, and the aligner takes 4.4 mW of the 13.6 mW of partial load. Each lane's decoder is clocked in about 90% of the cycles while its lane streams. During the self-test the merger takes 1.6 mW with the core data path in soft reset.
 
 .. list-table:: Largest parts of the power, mW
    :header-rows: 1
@@ -147,14 +147,14 @@ The clock tree takes 7.5 mW at full load and 2.0 mW at idle, which is over half 
      - ``partial``
      - ``bist``
    * - clock tree
-     - 7.49
-     - 2.05
-     - 5.43
-     - 4.36
+     - 7.46
+     - 2.06
+     - 5.48
+     - 4.43
    * - ``u_aligner``
      - 4.50
      - 0.01
-     - 4.44
+     - 4.45
      - 0.01
    * - ``u_lane_decoder``, four lanes
      - 2.08
@@ -167,7 +167,7 @@ The clock tree takes 7.5 mW at full load and 2.0 mW at idle, which is over half 
      - 0.36
      - 1.59
    * - queue banks, eight, memories included
-     - 1.29
+     - 1.28
      - 0.06
      - 0.41
      - 12.27
@@ -179,23 +179,25 @@ The clock tree takes 7.5 mW at full load and 2.0 mW at idle, which is over half 
    * - cells without a unit name (logic and repair buffers)
      - 1.34
      - 0.26
-     - 0.41
-     - 0.83
+     - 0.42
+     - 0.89
    * - ``u_out_link``
-     - 0.47
-     - 0.43
-     - 0.44
-     - 0.37
+     - 0.63
+     - 0.58
+     - 0.60
+     - 0.53
    * - ``u_lane_rx``, four lanes
      - 0.29
      - 0.35
      - 0.09
      - 0.01
 
+The global-route database of the layout run of 06:33 UTC, with parasitics estimated from the global route, gave 18.9% and 59.2% and the self-test as the heavier workload as well.
+
 Estimates and limits
 --------------------
 
-Until the layout is routed and extracted the parasitics are an estimate, and so are the figures above. The simulation has no delays, so glitches are not counted. The clock tree is counted from the clock-tree stage on; a database from the placement stage has ideal clock nets, which makes its clock power too low. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. The pads' power depends on the board load in the constraints, and it is higher at idle than at full load because the idle symbol toggles every output at each half symbol.
+Before the detailed route the parasitics are an estimate. The extraction above is the layout flow's own, with the platform's rules, and not yet the sign-off command's. The simulation has no delays, so glitches are not counted. A database from the placement stage has no clock tree yet, so its clock power is too low. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. The pads' power depends on the board load in the constraints, and it is higher at idle than at full load because the idle symbol toggles every output at each half symbol.
 
 Running
 -------
