@@ -4,7 +4,7 @@
 set nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match $::env(SELECT_DELAY) [string map {\\ {}} [$inst getName]]]} {
-    lappend nets [get_nets -of_objects [get_pins "[$inst getName]/Y"]]
+    lappend nets [get_nets -of_objects [get_pins "[$inst getName]/*" -filter "direction == output"]]
   }
 }
 set_net_routing -layers $::env(SELECT_DELAY_LAYERS) $nets
