@@ -1,24 +1,28 @@
 module ddr_select_delay #(
-  parameter int COUNT = 4
+  parameter int COUNT = 4,
+  parameter int SECTION_STAGES = 4
 ) (
   input  logic a,
   output logic x
 );
 
-  logic [2*COUNT:0] chain;
+  localparam int STAGES = COUNT * SECTION_STAGES;
+
+  logic [STAGES:0] chain;
 
   assign chain[0] = a;
 
-  // COUNT pairs of equal strong inverters, so that each edge passes as many
-  // rising as falling stages. The layout places the stages far apart, because
-  // wire slows less than cells from the fast to the slow corner.
-  for (genvar i = 0; i < 2 * COUNT; i++) begin : g_stage
-    sg13g2_inv_16 u_inverter (
+  // COUNT sections of SECTION_STAGES strong buffers. The layout places the
+  // stages far apart, because wire slows less than cells from the fast to the
+  // slow corner, and a buffer's small input keeps the early and late delays of
+  // each stage close.
+  for (genvar i = 0; i < STAGES; i++) begin : g_stage
+    sg13g2_buf_16 u_buffer (
       .A(chain[i]),
-      .Y(chain[i+1])
+      .X(chain[i+1])
     );
   end
 
-  assign x = chain[2*COUNT];
+  assign x = chain[STAGES];
 
 endmodule
