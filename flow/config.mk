@@ -49,7 +49,7 @@ export OUTPUT_STAGE = \
   u_pad_out_clk {u_core/u_out_link/u_clk_ddr/*}
 export SELECT_DELAY_PAD = u_pad_out_clk
 export SELECT_DELAY = u_core/u_out_link/u_select_delay/*
-export SELECT_DELAY_OFFSET = 410
+export SELECT_DELAY_OFFSET = 980
 export SELECT_DRIVER = sg13g2_buf_8
 
 export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
@@ -57,7 +57,7 @@ export PDN_TCL = $(FLOW_REPO)/flow/pdn.tcl
 
 # buffer removal and repair leave the cells that the RTL places by hand
 export PRE_FLOORPLAN_TCL = $(FLOW_REPO)/flow/keep.tcl
-export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate* sg13g2_inv_16
+export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate* sg13g2_buf_16
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 5
 
@@ -106,7 +106,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_SELECT = u_core/u_out_link/u_clk_ddr/u_mux
 export CLOCK_PAD = u_pad_bunch_clk
 export OUTPUT_CLOCK_DRIVER = sg13g2_buf_16
-export SELECT_DELAY_INPUT = u_core/u_out_link/u_select_delay/g_stage[0].u_inverter
+export SELECT_DELAY_INPUT = u_core/u_out_link/u_select_delay/g_stage[0].u_buffer
 
 # global route
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -14,11 +14,27 @@ foreach inst [$block getInsts] {
 }
 set root [[$clock_pad findITerm p2c] getNet]
 set taps [list [$clock_select findITerm S] [$first_stage findITerm A]]
+set leaves {}
 foreach tap $taps {
+  lappend leaves [$tap getNet]
   [$tap getInst] setDoNotTouch 0
   $tap disconnect
   $tap connect $root
 }
+
+# tree buffers left with no load go
+set removed 0
+foreach leaf [lsort -unique $leaves] {
+  while {$leaf != "NULL" && [llength [$leaf getITerms]] == 1} {
+    set buffer [[lindex [$leaf getITerms] 0] getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr removed
+    set leaf $input
+  }
+}
+utl::info FLW 942 "$removed tree buffers without load removed"
 set box [$clock_select getBBox]
 set location [list [expr {[$box xMin] / 1000.0 - 20}] [expr {[$box yMin] / 1000.0}]]
 insert_buffer -buffer_cell $::env(OUTPUT_CLOCK_DRIVER) -load_pins [list \

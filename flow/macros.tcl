@@ -116,7 +116,7 @@ proc place_on_row {block inst x y} {
 }
 
 set column [expr {$core_right - $width - round(4 * $dbu)}]
-set step [expr {round(10 * $dbu)}]
+set step [expr {[[[lindex $stages 0 1] getMaster] getWidth] + round(2 * $dbu)}]
 set south_count 0
 set north_count 0
 foreach stage $stages {
