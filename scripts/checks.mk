@@ -13,12 +13,14 @@ CHECK_SLOW_LIBS ?= $(strip $(SLOW_LIBS) $(SRAM_SLOW_LIBS))
 CHECK_FAST_LIBS ?= $(strip $(FAST_LIBS) $(SRAM_FAST_LIBS))
 
 # timing checks take the routed layout with sign-off's extraction once it
-# exists, and the placed one with estimated parasitics until then
+# exists (CHECK_SIGNOFF_DIR is the run's --out folder), and the placed one
+# with estimated parasitics until then
 CHECK_FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 ifneq ($(wildcard $(CHECK_FINAL_DEF)),)
 CHECK_TIMING_DEF ?= $(CHECK_FINAL_DEF)
-CHECK_SLOW_SPEF ?= $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef)
-CHECK_FAST_SPEF ?= $(wildcard $(BUILD)/signoff/$(TOP)/parasitics/fast_1p32V_m40C.spef)
+CHECK_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+CHECK_SLOW_SPEF ?= $(wildcard $(CHECK_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef)
+CHECK_FAST_SPEF ?= $(wildcard $(CHECK_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef)
 else
 CHECK_TIMING_DEF ?= $(CHECK_PLACED_DEF)
 endif

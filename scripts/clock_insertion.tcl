@@ -73,12 +73,23 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   if {[catch {read_spef $spef} message]} {
     fail "cannot read $spef: $message"
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated} $annotation]} {
     fail "cannot read the parasitic annotation report: $annotation"
   }
-  if {$unannotated > 0} {
-    fail "$unannotated nets have no parasitics in $spef"
+
+  # The sign-off extraction leaves out the ports' nets between the pads and
+  # their bond pads, which carry no path of the core.
+  set missing {}
+  foreach driver [split $annotation \n] {
+    set driver [string trim $driver]
+    if {$driver eq "" || [string match Found* $driver] || [string first / $driver] < 0 || [string match */pad $driver]} {
+      continue
+    }
+    lappend missing $driver
+  }
+  if {[llength $missing] > 0} {
+    fail "[llength $missing] nets have no parasitics in $spef, such as the one driven by [lindex $missing 0]"
   }
   set basis "extracted parasitics from $spef"
 } else {
