@@ -114,11 +114,6 @@ if {!$test} {
   set_false_path -hold -through [get_pins -hierarchical {*u_ddr_*u_mux/A0 *u_ddr_*u_mux/A1}] -to [get_ports out_data*]
 }
 
-# The bunch clock drives the select of every output multiplexer, out_clk's
-# included, whose register inputs change only while deselected. The timer takes
-# each such multiplexer for a clock gate, a check that does not apply here.
-set_disable_clock_gating_check [get_cells -hierarchical {*u_ddr_*u_mux *u_clk_ddr*u_mux}]
-
 # register ring
 if {$mode ne "shift"} {
   set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_in ring_sel}]
@@ -166,9 +161,14 @@ if {$mode eq "capture"} {
 
 # static and asynchronous pins
 # rst_n is asserted asynchronously and released through a reset synchronizer in
-# each domain, and in test mode it drives every reset directly. One core period
-# bounds its tree.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+# each domain, and one core period bounds its tree. In test mode it drives every
+# reset directly and the tester holds it high while the clocks run, so one
+# bunch period bounds it there, as it bounds status.
+if {$test} {
+  set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_n]
+} else {
+  set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+}
 set_false_path -hold -from [get_ports rst_n]
 
 # chip_id is strapped on the board and never changes while the clocks run.
