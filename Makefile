@@ -9,11 +9,12 @@ NUM_CORES ?= 8
 all: gds views
 
 help:
-	@echo "targets: model bench synth place flow gds views checks early signoff clean"
+	@echo "targets: model bench synth place groute checks power test-power early signoff clean"
 
 include tools/tools.mk
 include tools/sim.mk
 include tools/bench.mk
+include tools/power.mk
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
