@@ -226,7 +226,7 @@ Clock insertion from the pad to every register and macro clock pin is under 3.5 
 Power
 -----
 
-Power is measured at the slow corner on the routed netlist with extracted parasitics and the activity of three testbench runs. Idle is the lanes sending idle words with no triggers: its standard-cell power must be at most 15% of full load, with no memory enabled. Partial load is lane 0 streaming at the full-load occupancy, lanes 1 to 3 disabled through the ring and triggers at 250 kHz: its core power including the memories must be at most 40% of full load. Static IR drop must be at most 2% per rail at 1.25 times the heavier of full load and memory self-test, fed from the twelve core supply pads only, which is 1.6% at the workload's own power.
+Power is measured at the slow corner on the routed netlist with extracted parasitics and the activity of three testbench runs. Idle is the lanes sending idle words with no triggers: its standard-cell power must be at most 15% of full load, with no memory enabled. Partial load is lane 0 streaming at the full-load occupancy, lanes 1 to 3 disabled through the ring and triggers at 250 kHz: its core power including the memories must be at most 40% of full load. Static IR drop must be at most 2% per rail at 1.25 times the heavier of full load and memory self-test, fed from the twelve core supply pads only, which is 1.6% at the heavier workload's own power. The memory self-test is the heavier one (Power measurement), so the sign-off's drop is taken at the self-test's activity.
 
 Floorplan
 ---------
