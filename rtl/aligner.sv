@@ -254,23 +254,129 @@ module aligner #(
   logic [63:0] sparse_map;
   logic [63:0] dense_map;
 
-  // clock gate
+  // clock gates
   logic pulses;
-  logic gate_en;
+  logic busy;
+  logic activity;
+  logic settle;
+  logic [3:0] lane_waiting;
+  logic lane_dropped;
   logic gclk;
+  logic timer_clk;
+  logic now_clk;
+  logic timeout_clk;
+  logic entry_clk;
+  logic slot_clk;
+  logic lookup_clk;
+  logic frame_clk;
+  logic stream_clk;
+  logic row_clk;
 
   assign pulses = ev_trigger | ev_no_slot | ev_trigger_lost | (|ev_missing) | (|ev_late)
                 | (|ev_mismatched) | (|ev_unslotted) | (|dec_hdr_ack);
-  assign gate_en = (count != '0) | trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
-                 | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
-                 | stream_valid | held_fresh | late_check | trig_lost_fifo | pulses;
+  assign busy = trig_valid | (|dec_hdr_req) | (|fq_end_valid) | (|dec_aborted)
+              | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
+              | stream_valid | held_fresh | late_check | trig_lost_fifo | pulses;
+
+  // control registers, open one cycle longer than any activity so that the
+  // head entry and the free slot pick follow a change of the queue or slot table
+  assign activity = busy | (|dec_frag_aborted) | expire | decide;
 
   clock_gate u_clock_gate (
     .clk(clk),
-    .en(gate_en),
+    .en(activity | settle),
     .test_en(scan_en),
     .gclk(gclk)
   );
+
+  // The time base counts whenever the control registers did before they were
+  // split, so that time stamps and timeouts keep their cycle.
+  clock_gate u_timer_gate (
+    .clk(clk),
+    .en(busy | (count != '0)),
+    .test_en(scan_en),
+    .gclk(timer_clk)
+  );
+
+  clock_gate u_now_gate (
+    .clk(clk),
+    .en((busy | (count != '0)) & (prescale == 3'd7)),
+    .test_en(scan_en),
+    .gclk(now_clk)
+  );
+
+  // timeout walk: after a queue change until the pointer's entry is compared,
+  // and in the cycle after each tick of the time base
+  clock_gate u_timeout_gate (
+    .clk(clk),
+    .en(push | pop | expire | (timeout_age != 2'd2) | ((count != '0) & (prescale == 3'd0))),
+    .test_en(scan_en),
+    .gclk(timeout_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .en(push),
+    .test_en(scan_en),
+    .gclk(entry_clk)
+  );
+
+  // a lane disabled while a slot still waits for it must reach LANE_DEAD
+  always_comb begin
+    lane_waiting = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (slot_lanes[s][2*l +: 2] == LANE_WAIT) begin
+          lane_waiting[l] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign lane_dropped = |(lane_waiting & ~cfg_lane_enable);
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .en(push | pop | commit | (|fq_end_valid) | lane_dropped),
+    .test_en(scan_en),
+    .gclk(slot_clk)
+  );
+
+  clock_gate u_lookup_gate (
+    .clk(clk),
+    .en((lookup_state != LOOKUP_IDLE) | (|dec_hdr_req)),
+    .test_en(scan_en),
+    .gclk(lookup_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .en(decide),
+    .test_en(scan_en),
+    .gclk(frame_clk)
+  );
+
+  clock_gate u_stream_gate (
+    .clk(clk),
+    .en((stream_state != STREAM_IDLE) | stream_valid | decide),
+    .test_en(scan_en),
+    .gclk(stream_clk)
+  );
+
+  clock_gate u_row_gate (
+    .clk(clk),
+    .en(pipe_valid[2]),
+    .test_en(scan_en),
+    .gclk(row_clk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 1'b0;
+    end else begin
+      settle <= activity;
+    end
+  end
 
   // arrivals: one every other cycle, none while a lookup holds the queue
   assign frozen = lookup_state != LOOKUP_IDLE;
@@ -348,7 +454,7 @@ module aligner #(
   // is still seen as due, also at the largest TIMEOUT.
   assign expire = timeout_due & (timeout_age == 2'd2) & entry_valid[timeout_ptr];
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge timeout_clk) begin
     timeout_time <= entry_time[timeout_ptr];
     timeout_due <= (timeout_age != 2'd0) & ((now - timeout_time) >= {1'b0, cfg_timeout});
   end
@@ -362,10 +468,6 @@ module aligner #(
       entry_valid <= '0;
       entry_timed_out <= '0;
       arrive_block <= 1'b0;
-      prescale <= '0;
-      now <= '0;
-      timeout_ptr <= '0;
-      timeout_age <= '0;
       ev_trigger <= 1'b0;
       ev_no_slot <= 1'b0;
       ev_trigger_lost <= 1'b0;
@@ -388,14 +490,35 @@ module aligner #(
         head <= next_index(head);
       end
 
-      prescale <= prescale + 3'd1;
-      if (prescale == 3'd7) begin
-        now <= now + 13'd1;
-      end
-
       if (expire) begin
         entry_timed_out[timeout_ptr] <= 1'b1;
       end
+    end
+  end
+
+  // time base
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 3'd1;
+    end
+  end
+
+  always_ff @(posedge now_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now <= '0;
+    end else begin
+      now <= now + 13'd1;
+    end
+  end
+
+  // timeout pointer
+  always_ff @(posedge timeout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_ptr <= '0;
+      timeout_age <= '0;
+    end else begin
       if (expire || (pop && timeout_ptr == head)) begin
         timeout_ptr <= next_index(timeout_ptr);
       end
@@ -407,7 +530,7 @@ module aligner #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge entry_clk) begin
     if (push) begin
       entry_id[tail] <= arrive_id;
       entry_bunch[tail] <= trig_data[19:8];
@@ -547,7 +670,7 @@ module aligner #(
     .index(match_index)
   );
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge lookup_clk) begin
     if (lookup_state == LOOKUP_IDLE) begin
       lookup_lane <= lookup_pick;
       lookup_id <= dec_hdr_id[8*lookup_pick +: 8];
@@ -573,7 +696,7 @@ module aligner #(
   end
 
   // slot table
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_owned <= '0;
       for (int s = 0; s < SLOTS; s++) begin
@@ -624,10 +747,13 @@ module aligner #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge frame_clk) begin
     if (decide) begin
       late_lanes <= head_receiving;
     end
+  end
+
+  always_ff @(posedge gclk) begin
     for (int l = 0; l < 4; l++) begin
       if (dec_frag_aborted[l]) begin
         abort_slot[l] <= dec_slot[4*l +: 4];
@@ -700,7 +826,7 @@ module aligner #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge frame_clk) begin
     if (decide) begin
       frame_missing <= head_mask & ~head_done;
       frame_truncated <= head_done & fq_info_trunc;
@@ -725,7 +851,7 @@ module aligner #(
   assign issue = (stream_state == STREAM_RUN) & ~issue_done & ~issue_lane_end
                & ((row_count + rows_in_flight) < 3'(ROWS_AHEAD));
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_lane <= '0;
       issue_row <= '0;
@@ -752,7 +878,7 @@ module aligner #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stream_clk) begin
     if (issue) begin
       fq_rd_addr <= {frame_slot, issue_row[4:0]};
     end
@@ -767,7 +893,7 @@ module aligner #(
   end
 
   // landing: read data is registered here before any logic uses it
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge row_clk) begin
     if (pipe_valid[2]) begin
       row_data[row_tail] <= fq_rd_data[64*pipe_lane[2] +: 64];
       row_lane[row_tail] <= pipe_lane[2];
@@ -815,7 +941,7 @@ module aligner #(
     end
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_head <= '0;
       row_tail <= '0;
@@ -844,7 +970,7 @@ module aligner #(
   end
 
   // stream register
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_valid <= 1'b0;
       stream_end <= 1'b0;
@@ -863,7 +989,7 @@ module aligner #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge stream_clk) begin
     if (parse) begin
       stream_addr <= {row_lane[row_head], first_word[29:24]};
       stream_map <= dense ? dense_map : sparse_map;
