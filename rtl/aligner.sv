@@ -147,6 +147,7 @@ module aligner #(
   logic [12:0] now;
   logic [INDEX_BITS-1:0] timeout_ptr;
   logic [12:0] timeout_time;
+  logic [11:0] timeout_limit;
   logic [1:0] timeout_age;
   logic timeout_due;
   logic expire;
@@ -306,10 +307,11 @@ module aligner #(
   );
 
   // timeout walk: after a queue change until the pointer's entry is compared,
-  // and in the cycle after each tick of the time base
+  // in the cycle after each tick of the time base and when TIMEOUT is written
   clock_gate u_timeout_gate (
     .clk(clk),
-    .en(push | pop | expire | (timeout_age != 2'd2) | ((count != '0) & (prescale == 3'd0))),
+    .en(push | pop | expire | (timeout_age != 2'd2) | ((count != '0) & (prescale == 3'd0))
+        | (timeout_limit != cfg_timeout)),
     .test_en(scan_en),
     .gclk(timeout_clk)
   );
@@ -518,7 +520,9 @@ module aligner #(
     if (!rst_n) begin
       timeout_ptr <= '0;
       timeout_age <= '0;
+      timeout_limit <= '0;
     end else begin
+      timeout_limit <= cfg_timeout;
       if (expire || (pop && timeout_ptr == head)) begin
         timeout_ptr <= next_index(timeout_ptr);
       end
