@@ -59,6 +59,14 @@ module merger (
     .gclk(gclk)
   );
 
+  // register banks that load on an enable; none of them is clocked in reset
+  logic fill_clk;
+  logic drain_clk;
+  logic slot_clk;
+  logic wdata_clk;
+  logic flight_clk;
+  logic queue_clk;
+
   // bank roles and occupancy
   logic fill_bank;
   logic [255:0] fill_occupied;
@@ -157,22 +165,30 @@ module merger (
   end
 
   // occupancy, region count and swap
-  always_ff @(posedge gclk or negedge rst_n) begin
+  clock_gate u_fill_gate (
+    .clk(clk),
+    .en(take_map | take_end),
+    .test_en(scan_en),
+    .gclk(fill_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk(clk),
+    .en(next_load | take_end),
+    .test_en(scan_en),
+    .gclk(drain_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_bank <= 1'b0;
       fill_occupied <= '0;
       fill_count <= '0;
-      drain_occupied <= '0;
-      head_info <= '0;
-      head_count <= '0;
     end else begin
       if (take_end) begin
         fill_bank <= ~fill_bank;
         fill_occupied <= '0;
         fill_count <= '0;
-        drain_occupied <= fill_occupied;
-        head_info <= stream_info;
-        head_count <= fill_count;
       end else begin
         if (take_map) begin
           fill_occupied[stream_addr] <= 1'b1;
@@ -180,15 +196,35 @@ module merger (
         if (take_map && !map_occupied) begin
           fill_count <= fill_count + 9'd1;
         end
-        if (next_load) begin
-          drain_occupied[group_pick*16 +: 16] <= 16'd0;
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge drain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_occupied <= '0;
+      head_info <= '0;
+      head_count <= '0;
+    end else begin
+      if (take_end) begin
+        drain_occupied <= fill_occupied;
+        head_info <= stream_info;
+        head_count <= fill_count;
+      end else if (next_load) begin
+        drain_occupied[group_pick*16 +: 16] <= 16'd0;
       end
     end
   end
 
   // map slots, used alternately
-  always_ff @(posedge gclk) begin
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .en(take_map),
+    .test_en(scan_en),
+    .gclk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (take_map) begin
       slot_addr[slot_select] <= stream_addr;
       slot_map[slot_select] <= stream_map;
@@ -256,7 +292,14 @@ module merger (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  clock_gate u_wdata_gate (
+    .clk(clk),
+    .en(fill_we),
+    .test_en(scan_en),
+    .gclk(wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (!fill_bank && fill_we) begin
       bank0_wdata <= merged;
     end
@@ -378,7 +421,15 @@ module merger (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // an operation's stage is loaded only while the operation moves through it
+  clock_gate u_flight_gate (
+    .clk(clk),
+    .en(issue | flight_valid[0] | flight_valid[1]),
+    .test_en(scan_en),
+    .gclk(flight_clk)
+  );
+
+  always_ff @(posedge flight_clk) begin
     flight_op[0] <= issue_op;
     flight_addr[0] <= drain_read_addr;
     flight_op[1] <= flight_op[0];
@@ -393,7 +444,14 @@ module merger (
   assign queue_push_data = (flight_op[2] == OP_HEAD) ? {21'd0, head_count, head_info} : drain_rdata;
   assign queue_pop = drain_valid & drain_ready;
 
-  always_ff @(posedge gclk) begin
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .en(queue_push),
+    .test_en(scan_en),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push) begin
       queue_op[queue_write_ptr] <= flight_op[2];
       queue_addr[queue_write_ptr] <= flight_addr[2];
