@@ -2,6 +2,7 @@ module out_link (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic scan_en,
 
   // frame reads from the frame buffer
   input  logic link_ready,
@@ -141,10 +142,25 @@ module out_link (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_word[queue_write_ptr] <= link_data;
+  // each entry is clocked only when it is written
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .en(queue_push & (queue_write_ptr == POINTER_BITS'(i))),
+      .test_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (queue_push && queue_write_ptr == POINTER_BITS'(i)) begin
+        word <= link_data;
+      end
     end
+
+    assign queue_word[i] = word;
   end
 
   // after a buffer reset the queue is emptied, but not before the frame being sent has its words 0 and 1

@@ -690,6 +690,7 @@ module pda_core #(
     .clk(bunch_clk),
     .rst_n(bunch_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .link_ready(link_ready),
     .link_start(link_start),
     .link_read(link_read),
