@@ -10,7 +10,10 @@ module lane_fifo #(
 
   // read side, core clock, oldest word shown while not empty
   input  logic rd_clk,
+  // the lane decoder also samples this reset as data, through its own synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   input  logic rd_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic rd_empty,
@@ -52,8 +55,23 @@ module lane_fifo #(
     end
   end
 
-  always_ff @(posedge wr_gclk) begin
-    entries[wr_binary[2:0]] <= wr_data;
+  // each entry is clocked only when it is written
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] word;
+
+    clock_gate u_gate (
+      .clk(wr_clk),
+      .en(wr_gate_en & (wr_binary[2:0] == 3'(i))),
+      .test_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= wr_data;
+    end
+
+    assign entries[i] = word;
   end
 
   // read side
