@@ -372,21 +372,96 @@ module lane_decoder #(
     end
   end
 
+  // banks that load on an enable
+  logic header_clk;
+  logic hit_clk;
+  logic kept_clk;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .en(((state == IDLE) & ~fifo_empty) | ((state == LOOKUP) & hdr_ack)),
+    .test_en(scan_en),
+    .gclk(header_clk)
+  );
+
+  clock_gate u_hit_gate (
+    .clk(clk),
+    .en(take_pair & (((state == REGION) & (step == 2'd2)) | ((state == TREE) & (level == 3'd5))
+                     | (state == TOT_LOW))),
+    .test_en(scan_en),
+    .gclk(hit_clk)
+  );
+
+  clock_gate u_kept_gate (
+    .clk(clk),
+    .en(take_pair & (state == TOT_LOW) & keep_hit),
+    .test_en(scan_en),
+    .gclk(kept_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    if (state == IDLE && !fifo_empty) begin
+      hdr_id <= fifo_data[23:16];
+      threshold <= cfg_tot_threshold;
+    end
+    if (state == LOOKUP && hdr_ack) begin
+      slot <= hdr_slot;
+    end
+  end
+
+  // hit map and the hits whose tot is still unread
+  always_ff @(posedge hit_clk) begin
+    if (take_pair) begin
+      case (state)
+        REGION: begin
+          if (step == 2'd2) begin
+            hit_map <= '0;
+            unread <= '0;
+          end
+        end
+        TREE: begin
+          if (level == 3'd5) begin
+            if (node_zero) begin
+              hit_map[{prefix[5:1], 1'b0}] <= 1'b1;
+              unread[{prefix[5:1], 1'b0}] <= 1'b1;
+            end
+            if (node_one) begin
+              hit_map[{prefix[5:1], 1'b1}] <= 1'b1;
+              unread[{prefix[5:1], 1'b1}] <= 1'b1;
+            end
+          end
+        end
+        TOT_HIGH: begin
+        end
+        default: begin
+          if (!keep_hit) begin
+            hit_map[hit_index] <= 1'b0;
+          end
+          unread[hit_index] <= 1'b0;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge kept_clk) begin
+    if (take_pair && state == TOT_LOW && keep_hit) begin
+      for (int i = 0; i < 4; i++) begin
+        if (3'(i) >= kept_count) begin
+          kept[i] <= hit_index;
+        end
+      end
+    end
+  end
+
   // data path
   always_ff @(posedge gclk) begin
     if (state == IDLE && !fifo_empty) begin
-      hdr_id <= fifo_data[23:16];
       records_left <= fifo_data[15:8];
       words_left <= fifo_data[7:0];
-      threshold <= cfg_tot_threshold;
       pairs_left <= '0;
       used <= '0;
       truncated <= 1'b0;
       step <= '0;
-    end
-
-    if (state == LOOKUP && hdr_ack) begin
-      slot <= hdr_slot;
     end
 
     // bit stream
@@ -431,25 +506,13 @@ module lane_decoder #(
             level <= '0;
             prefix <= '0;
             pending <= '0;
-            hit_map <= '0;
-            unread <= '0;
             has_hits <= 1'b0;
           end
         end
 
         TREE: begin
-          if (level == 3'd5) begin
-            if (node_zero) begin
-              hit_map[{prefix[5:1], 1'b0}] <= 1'b1;
-              unread[{prefix[5:1], 1'b0}] <= 1'b1;
-            end
-            if (node_one) begin
-              hit_map[{prefix[5:1], 1'b1}] <= 1'b1;
-              unread[{prefix[5:1], 1'b1}] <= 1'b1;
-            end
-            if (node_zero || node_one) begin
-              has_hits <= 1'b1;
-            end
+          if (level == 3'd5 && (node_zero || node_one)) begin
+            has_hits <= 1'b1;
           end
           if (level != 3'd5 && (node_zero || node_one)) begin
             pending[level] <= node_zero & node_one;
@@ -475,15 +538,7 @@ module lane_decoder #(
         default: begin
           if (keep_hit) begin
             kept_count <= kept_after;
-            for (int i = 0; i < 4; i++) begin
-              if (3'(i) >= kept_count) begin
-                kept[i] <= hit_index;
-              end
-            end
-          end else begin
-            hit_map[hit_index] <= 1'b0;
           end
-          unread[hit_index] <= 1'b0;
           if (!more_hits && !keep_hit && kept_count == 3'd0) begin
             records_left <= records_left - 8'd1;
           end
