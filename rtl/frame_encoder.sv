@@ -99,8 +99,18 @@ module frame_encoder (
   assign take = drain_valid & drain_ready;
   assign head_take = take & (state == STATE_IDLE) & drain_head;
 
+  // the tree's registers load only when the pipeline advances
+  logic tree_clk;
+
+  clock_gate u_tree_gate (
+    .clk(clk),
+    .en(advance),
+    .test_en(scan_en),
+    .gclk(tree_clk)
+  );
+
   frame_tree u_tree (
-    .clk(gclk),
+    .clk(tree_clk),
     .rst_n(rst_n),
     .advance(advance),
     .in_valid(take & (state == STATE_BODY)),
@@ -162,16 +172,31 @@ module frame_encoder (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk(clk),
+    .en(head_take | (working & (entry_load | (entry_left != 8'd0)))),
+    .test_en(scan_en),
+    .gclk(entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (head_take) begin
       entry_bits <= '0;
-      packed_bits <= '0;
     end else if (working) begin
       if (entry_load) begin
         entry_bits <= {tree_addr, tree_code};
       end else if (entry_left != 8'd0) begin
         entry_bits <= entry_bits << 32;
       end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (head_take) begin
+      packed_bits <= '0;
+    end else if (working) begin
       packed_bits <= word_ready ? combined[31:0] : combined[63:32];
     end else if (state == STATE_FLUSH && !hold) begin
       packed_bits <= '0;
@@ -201,11 +226,28 @@ module frame_encoder (
     end
   end
 
+  // frame information of the head beat
+  logic info_clk;
+
+  clock_gate u_info_gate (
+    .clk(clk),
+    .en(head_take),
+    .test_en(scan_en),
+    .gclk(info_clk)
+  );
+
+  always_ff @(posedge info_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_info <= '0;
+    end else if (head_take) begin
+      frame_info <= drain_map[33:0];
+    end
+  end
+
   // sequence
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
-      frame_info <= '0;
       body_words <= '0;
       frame_start <= 1'b0;
       frame_write <= 1'b0;
@@ -225,7 +267,6 @@ module frame_encoder (
       if (!hold) case (state)
         STATE_IDLE: begin
           if (head_take) begin
-            frame_info <= drain_map[33:0];
             body_words <= '0;
             state <= STATE_BODY;
           end
@@ -282,7 +323,17 @@ module frame_encoder (
     end
   end
 
-  always_ff @(posedge gclk) begin
+  logic data_clk;
+
+  clock_gate u_data_gate (
+    .clk(clk),
+    .en(~hold & ((state == STATE_FLUSH) | (state == STATE_WORD0) | (state == STATE_WORD1)
+                 | (state == STATE_CRC) | (working & word_ready))),
+    .test_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (!hold) case (state)
       STATE_FLUSH: frame_data <= packed_bits;
       STATE_WORD0: frame_data <= word0;
