@@ -89,7 +89,16 @@ module frag_queue #(
   assign wr_ready = buffer_count != 3'(BUFFER_DEPTH);
   assign push = wr_valid & wr_ready;
 
-  always_ff @(posedge gclk) begin
+  logic buffer_clk;
+
+  clock_gate u_buffer_gate (
+    .clk(clk),
+    .en(push),
+    .test_en(scan_en),
+    .gclk(buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (push) begin
       buffer_end[write_ptr] <= wr_end;
       buffer_ok[write_ptr] <= wr_ok;
@@ -138,7 +147,16 @@ module frag_queue #(
   assign rd_data = {bank1_rdata, bank0_rdata};
 
   // fragment end: record the slot's word count and report it
-  always_ff @(posedge gclk) begin
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .en(pop & head_end & buffer_ok[read_ptr]),
+    .test_en(scan_en),
+    .gclk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
     if (pop && head_end && buffer_ok[read_ptr]) begin
       slot_count[head_slot] <= head_word;
       slot_trunc[head_slot] <= buffer_trunc[read_ptr];
