@@ -262,6 +262,8 @@ module aligner #(
   logic settle;
   logic [3:0] lane_waiting;
   logic lane_dropped;
+  logic unit_en;
+  logic unit_clk;
   logic gclk;
   logic timer_clk;
   logic now_clk;
@@ -279,12 +281,24 @@ module aligner #(
               | (lookup_state != LOOKUP_IDLE) | (stream_state != STREAM_IDLE) | (|close_pending)
               | stream_valid | held_fresh | late_check | trig_lost_fifo | pulses;
 
+  // The aligner's gates take the clock of one gate on the root clock, which
+  // is closed at idle.
+  assign unit_en = busy | activity | settle | (count != '0) | push | pop | expire | (timeout_age != 2'd2)
+                 | (timeout_limit != cfg_timeout) | commit | lane_dropped;
+
+  clock_gate u_unit_gate (
+    .clk(clk),
+    .en(unit_en),
+    .test_en(scan_en),
+    .gclk(unit_clk)
+  );
+
   // control registers, open one cycle longer than any activity so that the
   // head entry and the free slot pick follow a change of the queue or slot table
   assign activity = busy | (|dec_frag_aborted) | expire | decide;
 
   clock_gate u_clock_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(activity | settle),
     .test_en(scan_en),
     .gclk(gclk)
@@ -293,14 +307,14 @@ module aligner #(
   // The time base counts whenever the control registers did before they were
   // split, so that time stamps and timeouts keep their cycle.
   clock_gate u_timer_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(busy | (count != '0)),
     .test_en(scan_en),
     .gclk(timer_clk)
   );
 
   clock_gate u_now_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en((busy | (count != '0)) & (prescale == 3'd7)),
     .test_en(scan_en),
     .gclk(now_clk)
@@ -309,7 +323,7 @@ module aligner #(
   // timeout walk: after a queue change until the pointer's entry is compared,
   // in the cycle after each tick of the time base and when TIMEOUT is written
   clock_gate u_timeout_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(push | pop | expire | (timeout_age != 2'd2) | ((count != '0) & (prescale == 3'd0))
         | (timeout_limit != cfg_timeout)),
     .test_en(scan_en),
@@ -317,7 +331,7 @@ module aligner #(
   );
 
   clock_gate u_entry_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(push),
     .test_en(scan_en),
     .gclk(entry_clk)
@@ -338,35 +352,35 @@ module aligner #(
   assign lane_dropped = |(lane_waiting & ~cfg_lane_enable);
 
   clock_gate u_slot_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(push | pop | commit | (|fq_end_valid) | lane_dropped),
     .test_en(scan_en),
     .gclk(slot_clk)
   );
 
   clock_gate u_lookup_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en((lookup_state != LOOKUP_IDLE) | (|dec_hdr_req)),
     .test_en(scan_en),
     .gclk(lookup_clk)
   );
 
   clock_gate u_frame_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(decide),
     .test_en(scan_en),
     .gclk(frame_clk)
   );
 
   clock_gate u_stream_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en((stream_state != STREAM_IDLE) | stream_valid | decide),
     .test_en(scan_en),
     .gclk(stream_clk)
   );
 
   clock_gate u_row_gate (
-    .clk(clk),
+    .clk(unit_clk),
     .en(pipe_valid[2]),
     .test_en(scan_en),
     .gclk(row_clk)

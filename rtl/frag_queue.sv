@@ -92,7 +92,7 @@ module frag_queue #(
   logic buffer_clk;
 
   clock_gate u_buffer_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(push),
     .test_en(scan_en),
     .gclk(buffer_clk)
@@ -150,7 +150,7 @@ module frag_queue #(
   logic slot_clk;
 
   clock_gate u_slot_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(pop & head_end & buffer_ok[read_ptr]),
     .test_en(scan_en),
     .gclk(slot_clk)

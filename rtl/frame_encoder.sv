@@ -103,7 +103,7 @@ module frame_encoder (
   logic tree_clk;
 
   clock_gate u_tree_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(advance),
     .test_en(scan_en),
     .gclk(tree_clk)
@@ -175,7 +175,7 @@ module frame_encoder (
   logic entry_clk;
 
   clock_gate u_entry_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(head_take | (working & (entry_load | (entry_left != 8'd0)))),
     .test_en(scan_en),
     .gclk(entry_clk)
@@ -230,7 +230,7 @@ module frame_encoder (
   logic info_clk;
 
   clock_gate u_info_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(head_take),
     .test_en(scan_en),
     .gclk(info_clk)
@@ -326,7 +326,7 @@ module frame_encoder (
   logic data_clk;
 
   clock_gate u_data_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(~hold & ((state == STATE_FLUSH) | (state == STATE_WORD0) | (state == STATE_WORD1)
                  | (state == STATE_CRC) | (working & word_ready))),
     .test_en(scan_en),

@@ -378,14 +378,14 @@ module lane_decoder #(
   logic kept_clk;
 
   clock_gate u_header_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(((state == IDLE) & ~fifo_empty) | ((state == LOOKUP) & hdr_ack)),
     .test_en(scan_en),
     .gclk(header_clk)
   );
 
   clock_gate u_hit_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(take_pair & (((state == REGION) & (step == 2'd2)) | ((state == TREE) & (level == 3'd5))
                      | (state == TOT_LOW))),
     .test_en(scan_en),
@@ -393,7 +393,7 @@ module lane_decoder #(
   );
 
   clock_gate u_kept_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(take_pair & (state == TOT_LOW) & keep_hit),
     .test_en(scan_en),
     .gclk(kept_clk)

@@ -61,7 +61,7 @@ module lane_fifo #(
     logic [WIDTH-1:0] word;
 
     clock_gate u_gate (
-      .clk(wr_clk),
+      .clk(wr_gclk),
       .en(wr_gate_en & (wr_binary[2:0] == 3'(i))),
       .test_en(scan_en),
       .gclk(entry_clk)

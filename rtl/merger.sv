@@ -166,14 +166,14 @@ module merger (
 
   // occupancy, region count and swap
   clock_gate u_fill_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(take_map | take_end),
     .test_en(scan_en),
     .gclk(fill_clk)
   );
 
   clock_gate u_drain_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(next_load | take_end),
     .test_en(scan_en),
     .gclk(drain_clk)
@@ -218,7 +218,7 @@ module merger (
 
   // map slots, used alternately
   clock_gate u_slot_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(take_map),
     .test_en(scan_en),
     .gclk(slot_clk)
@@ -293,7 +293,7 @@ module merger (
   end
 
   clock_gate u_wdata_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(fill_we),
     .test_en(scan_en),
     .gclk(wdata_clk)
@@ -423,7 +423,7 @@ module merger (
 
   // an operation's stage is loaded only while the operation moves through it
   clock_gate u_flight_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(issue | flight_valid[0] | flight_valid[1]),
     .test_en(scan_en),
     .gclk(flight_clk)
@@ -445,7 +445,7 @@ module merger (
   assign queue_pop = drain_valid & drain_ready;
 
   clock_gate u_queue_gate (
-    .clk(clk),
+    .clk(gclk),
     .en(queue_push),
     .test_en(scan_en),
     .gclk(queue_clk)

@@ -142,13 +142,23 @@ module out_link (
     end
   end
 
-  // each entry is clocked only when it is written
+  // each entry is clocked only when it is written, below one gate for all
+  // of them so that the idle link clocks a single gate
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .en(queue_push),
+    .test_en(scan_en),
+    .gclk(queue_clk)
+  );
+
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_entry
     logic entry_clk;
     logic [31:0] word;
 
     clock_gate u_gate (
-      .clk(clk),
+      .clk(queue_clk),
       .en(queue_push & (queue_write_ptr == POINTER_BITS'(i))),
       .test_en(scan_en),
       .gclk(entry_clk)
