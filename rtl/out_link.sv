@@ -77,7 +77,26 @@ module out_link (
                & ((queue_count + flight_count) < COUNT_BITS'(QUEUE_DEPTH));
   assign queue_push = flight[1] & ~link_flush & ~flush_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // fetch and gearbox registers hold between frames
+  logic fetch_clk;
+  logic gear_clk;
+
+  clock_gate u_fetch_gate (
+    .clk(clk),
+    .en((fetch_state != FETCH_IDLE) | link_ready | link_flush | link_start | link_done | link_read
+        | (flight != 2'd0) | queue_push | frame_begin),
+    .test_en(scan_en),
+    .gclk(fetch_clk)
+  );
+
+  clock_gate u_gear_gate (
+    .clk(clk),
+    .en(frame_begin | sending | ev_out_aborted),
+    .test_en(scan_en),
+    .gclk(gear_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
       fetch_index <= '0;
@@ -230,7 +249,7 @@ module out_link (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gear_clk or negedge rst_n) begin
     if (!rst_n) begin
       sending <= 1'b0;
       aborting <= 1'b0;
