@@ -37,7 +37,6 @@ module trigger_unit (
     if (!id_rst_n) begin
       trigger_sampled <= 1'b0;
       mask_sampled <= '0;
-      trigger_id <= '0;
       bunch_id <= '1;
       ev_trigger_lost_bunch <= 1'b0;
       warm_up <= '0;
@@ -48,9 +47,6 @@ module trigger_unit (
       trigger_sampled <= trigger;
       mask_sampled <= cfg_lane_enable;
       bunch_id <= bunch_id + 12'd1;
-      if (trigger_sampled) begin
-        trigger_id <= trigger_id + 8'd1;
-      end
       ev_trigger_lost_bunch <= trigger_sampled & ~push;
     end
   end
@@ -98,13 +94,30 @@ module trigger_unit (
 
   assign push_count_next = push_count + 5'd1;
 
-  always_ff @(posedge bunch_clk or negedge id_rst_n) begin
+  // trigger ID and push count, clocked only with a sampled trigger; the gate
+  // also opens in reset, which has no edge in simulation when held from power-up
+  logic record_clk;
+
+  clock_gate u_record_gate (
+    .clk(bunch_clk),
+    .en(trigger_sampled | ~id_rst_n),
+    .test_en(scan_en),
+    .gclk(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge id_rst_n) begin
     if (!id_rst_n) begin
+      trigger_id <= '0;
       push_count <= '0;
       push_gray <= '0;
-    end else if (push) begin
-      push_count <= push_count_next;
-      push_gray <= push_count_next ^ (push_count_next >> 1);
+    end else begin
+      if (trigger_sampled) begin
+        trigger_id <= trigger_id + 8'd1;
+      end
+      if (push) begin
+        push_count <= push_count_next;
+        push_gray <= push_count_next ^ (push_count_next >> 1);
+      end
     end
   end
 
