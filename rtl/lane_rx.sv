@@ -91,7 +91,6 @@ module lane_rx (
       state <= OFF;
       phase <= '0;
       idle_count <= '0;
-      words_left <= '0;
       abort_pending <= 1'b0;
       ev_lane_error <= 1'b0;
     end else begin
@@ -134,7 +133,6 @@ module lane_rx (
           BETWEEN: begin
             if (word_ready) begin
               if (is_header) begin
-                words_left <= shift[7:0];
                 if (shift[7:0] != 8'd0) begin
                   state <= write_word ? RECEIVE : DISCARD;
                 end
@@ -155,7 +153,6 @@ module lane_rx (
               end
             end
             if (word_ready) begin
-              words_left <= words_left - 8'd1;
               if (words_left == 8'd1) begin
                 state <= BETWEEN;
               end
@@ -163,6 +160,26 @@ module lane_rx (
           end
         endcase
       end
+    end
+  end
+
+  // word count of the fragment, loaded from a header and counted down inside it
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(gclk),
+    .en(word_ready & cfg_lane_enable & (is_header | (state != BETWEEN))),
+    .test_en(scan_en),
+    .gclk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+    end else if (state == BETWEEN) begin
+      words_left <= shift[7:0];
+    end else begin
+      words_left <= words_left - 8'd1;
     end
   end
 
