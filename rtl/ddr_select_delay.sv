@@ -1,6 +1,6 @@
 module ddr_select_delay #(
   parameter int COUNT = 4,
-  parameter int SECTION_STAGES = 4
+  parameter int SECTION_STAGES = 3
 ) (
   input  logic a,
   output logic x
