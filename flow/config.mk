@@ -49,7 +49,7 @@ export OUTPUT_STAGE = \
   u_pad_out_clk {u_core/u_out_link/u_clk_ddr/*}
 export SELECT_DELAY_PAD = u_pad_out_clk
 export SELECT_DELAY = u_core/u_out_link/u_select_delay/*
-export SELECT_DELAY_OFFSET = 980
+export SELECT_DELAY_OFFSET = 1050
 export SELECT_DRIVER = sg13g2_buf_8
 
 export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
@@ -92,6 +92,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -random_seed 7 -skip_initial_place
 export SKIP_LAST_GASP = 1
 export TNS_END_PERCENT = 20
+
+# repair keeps 20% from the slew limit, which extraction came within 4% of
+export SLEW_MARGIN = 20
 
 # clock tree
 # the Liberty fanout limit of 8 binds the tree's leaves and the root's buffers

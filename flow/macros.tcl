@@ -75,10 +75,11 @@ foreach {pad patterns} $::env(OUTPUT_STAGE) {
   }
 }
 
-# The select delay's first stage stands beside out_clk's stage, and the others
-# alternately at the south end of the output stage and SELECT_DELAY_OFFSET west
-# of its north end, so that each drives about 1.4 mm of wire. Wire slows less
-# than cells from the fast to the slow corner, which the lag window needs.
+# The select delay's first and last stages stand beside out_clk's stage, and
+# the others alternately at the south end of the output stage and
+# SELECT_DELAY_OFFSET west of its north end, so that each drives about 2 mm of
+# wire. Wire slows less than cells from the fast to the slow corner, which the
+# lag window needs. The last stage feeds both halves of the bits equally.
 set clock_box [[$block findInst $::env(SELECT_DELAY_PAD)] getBBox]
 set ends {}
 foreach {pad patterns} $::env(OUTPUT_STAGE) {
@@ -119,10 +120,13 @@ set column [expr {$core_right - $width - round(4 * $dbu)}]
 set step [expr {[[[lindex $stages 0 1] getMaster] getWidth] + round(2 * $dbu)}]
 set south_count 0
 set north_count 0
+set last [lindex $stages end 0]
 foreach stage $stages {
   lassign $stage index inst
   if {$index == 0} {
     place_on_row $block $inst [expr {$column - $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+  } elseif {$index == $last} {
+    place_on_row $block $inst [expr {$column - 2 * $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
   } elseif {$index % 2 == 1} {
     incr south_count
     place_on_row $block $inst [expr {$column - $south_count * $step}] $south_end
