@@ -8,3 +8,7 @@ r5,2026-12-23,a05c65b,placement,0.866,0.000,-0.277,,,1.163,7 crossing exceptions
 r6,2026-12-23,a05c65b + work tree,global route,-0.052,-0.184,-0.282,3,,1.163,output stage fenced beside its pads; core 2056.32 um at 53.0%; at global route core_clk -0.596 ns and TNS -3.734 ns
 r7,2026-12-23,ccbde86 + work tree,global route,1.201,0.000,-0.283,2,,1.159,placement density 0.58; core_clk 1.202 ns at global route; slow-corner lag estimate 5.86 ns
 r8,2026-12-23,ab3ece7,global route,1.197,0.000,-0.283,1,,1.184,RTL of 35e58d6 with lane_first_set.sv added to the file list (design.json lacks it); core_clk 1.198 ns at global route; lag 1.67 ns fast (fails) and 5.34 ns slow
+r9,2026-12-23,ac9aeb9,sign-off timing and layout,-0.502,-14.780,-1.700,1,0,1.238,first routed layout; select delay of eight sg13g2_inv_16 gives 0.92 ns of lag at the fast corner with sign-off extraction; shift and capture miss on rst_n; 43 pad nets on TopMetal2
+r10,2026-12-23,1ba0515,sign-off timing and layout,-1.596,-18.520,0.066,1,0,1.241,sixteen sg13g2_buf_16 stages; output setup at the slow corner takes the bunch_clk pad's slower fall and misses by 1.60 ns
+r11,2026-12-23,3a23e5e + offset 980,sign-off timing and layout,-0.043,-0.206,0.014,1,0,1.238,twelve stages; output setup misses by 0.043 ns on the northern bits; two pins over the slew limit
+r12,2026-12-23,46ecf0e,sign-off,0.057,0.000,-0.030,1,0,1.236,last stage beside out_clk's and 20% slew margin; output hold misses by 0.030 ns at the fast corner; all other slack met in every mode and corner
