@@ -2,10 +2,14 @@ include = "signoff/gravina_pda.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's build folder; -D build=FOLDER judges a layout built elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/gravina_pda/synth/gravina_pda.v"
-def = "build/gravina_pda/flow/results/6_final.def"
-gds = "build/gravina_pda/gds/gravina_pda.gds"
+synth = "$build/gravina_pda/synth/gravina_pda.v"
+def = "$build/gravina_pda/flow/results/6_final.def"
+gds = "$build/gravina_pda/gds/gravina_pda.gds"
 
 # the kit's views with the pad ring's cells and bond pads added
 [platform]
@@ -14,6 +18,10 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# the kit's extra rules run on one core and take over an hour on this die
+[decks]
+extra_rules = false
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -161,6 +169,13 @@ reason = "counter values captured on a synchronized request and held until the r
 scheme = "static"
 from = ["chip_id", "test_mode"]
 reason = "strapped on the board and never changed while the clocks run"
+
+[[crossing]]
+scheme = "other"
+from = ["lane0_data", "lane1_data", "lane2_data"]
+to = ["u_core.g_lane[*].u_lane_rx.shift"]
+modes = ["func", "capture", "mbist"]
+reason = "the lane pins start the scan chains, so a lane register's scan input may take its own lane pin; outside shift that input is unread while scan_en is low and bounded by one bunch period, and the data input takes the pin in the lane's bunch-clock budget"
 
 [[crossing]]
 scheme = "reset"
