@@ -201,6 +201,8 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - The signal drives only the same reload.
    * - ``bist_collar`` of ``u_queue0_bank1``, ``mismatch`` never reset
      - The register is loaded with the compare result in every cycle in which the collar reads, and only read after such a load, so its reset value is never seen at the pins. It is listed here because no run can tell it apart, not because it was proved.
+   * - ``frame_tree``, ``advance`` stuck at 1
+     - The region tree's registers are clocked through a gate that ``advance`` itself opens, so holding the enable at 1 only clocks them in cycles in which their data do not change. No pin shows it. This survivor appeared when the tree got its own clock gate, after the figures above were taken; the count above is from before that change.
    * - ``lane_decoder`` of lane 3, the empty test of ``drain_word`` inverted
      - The decoder then counts a fragment's data words after its last record without reading them. The fragment's end is still taken from the lane receiver's word count and the unread words are dropped, so fragments with such words, zero or like a header, give the same frames and counters.
 
