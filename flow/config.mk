@@ -49,7 +49,7 @@ export OUTPUT_STAGE = \
   u_pad_out_clk {u_core/u_out_link/u_clk_ddr/*}
 export SELECT_DELAY_PAD = u_pad_out_clk
 export SELECT_DELAY = u_core/u_out_link/u_select_delay/*
-export SELECT_DELAY_OFFSET = 1050
+export SELECT_DELAY_OFFSET = 1095
 export SELECT_DRIVER = sg13g2_buf_8
 
 export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
