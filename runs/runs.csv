@@ -12,3 +12,5 @@ r9,2026-12-23,ac9aeb9,sign-off timing and layout,-0.502,-14.780,-1.700,1,0,1.238
 r10,2026-12-23,1ba0515,sign-off timing and layout,-1.596,-18.520,0.066,1,0,1.241,sixteen sg13g2_buf_16 stages; output setup at the slow corner takes the bunch_clk pad's slower fall and misses by 1.60 ns
 r11,2026-12-23,3a23e5e + offset 980,sign-off timing and layout,-0.043,-0.206,0.014,1,0,1.238,twelve stages; output setup misses by 0.043 ns on the northern bits; two pins over the slew limit
 r12,2026-12-23,46ecf0e,sign-off,0.057,0.000,-0.030,1,0,1.236,last stage beside out_clk's and 20% slew margin; output hold misses by 0.030 ns at the fast corner; all other slack met in every mode and corner
+r13,2026-12-23,e6b3132,sign-off timing and layout,0.159,0.000,-0.102,1,0,1.25,RTL as committed at e6b3132 with the units' new clock gates; output hold misses by 0.102 ns at the fast corner with 1050 um
+r14,2026-12-23,3b64d41,sign-off timing and layout,-0.041,-0.041,-0.013,1,0,1.251,offset 1095 um; output setup misses by 0.041 ns (out_data[10]) and output hold by 0.013 ns (10 bits); the final layout
