@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The DDR data must lag ``out_clk`` by 2.76 ns at fast and at most 5.82 ns at slow (ratio 2.11). Delay cells (ratio 2.15) miss setup, and a clock tapped ahead of the tree cuts the allowed ratio further.
      - high
      - ``out_clk`` leaves from the same clock leaf as the data through an identical flip-flop, multiplexer and pad. The lag is one designed delay on the data multiplexers' select. The thirteen pads are contiguous.
-     - lag window script at both corners; sign-off port budgets
+     - lag window script at both corners; sign-off port budgets. Still open: sign-off's setup check launches on the falling bunch_clk edge, whose pad delay is 1.12 ns against 0.26 ns rising, so the slow-corner bound at the pads is about 5.19 ns and the allowed ratio 1.92, not 2.11. The buffer chain's lag grows 1.92 to 1.93 times, and the budget misses by 0.041 ns (setup) and 0.013 ns (hold) in run r14.
    * - R11
      - Lane streets of 130 um held 79% of their area before collars and hold cells, while the north band was 12% full.
      - high
