@@ -23,6 +23,10 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 [decks]
 extra_rules = false
 
+# the memory self-test draws more than full load, so the IR drop is taken at its activity
+[power]
+workload = "test=bist"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
