@@ -2,52 +2,58 @@
 
 gravina-pda is the data aggregator of one pixel tracker module. It takes the hit data of four pixel readout chips on four 4-bit lanes at 160 Mb/s, builds one event per trigger from the four fragments, merges the hit maps of each 8 x 8 core region, and sends the event as one CRC-protected frame on a 12-bit double data rate link with a forwarded clock. Configuration, counters and the memory self-test are reached through a daisy-chained register ring. It is a full chip in IHP SG13G2 with 65 pads and eleven SRAM macros, with a 115 MHz core clock, a 40 MHz bunch clock and a 10 MHz ring clock.
 
-![placed chip](runs/r7_place.png)
+![routed chip](runs/r12_route.png)
 
-The picture shows the placed trial layout of run r7 (queue banks on the west, merger banks and frame buffer on the east, the monitor keep-out at the north-east corner).
+The routed chip of run r12: queue banks on the west, merger banks and frame buffer on the east, the monitor keep-out at the north-east corner of the core, 65 pads with their bond pads around it.
 
-**The design is not signed off.** It has reached placement and global route on the designed floorplan. Clock tree, routing, GDS and the sign-off run in every mode are open.
+**The design is not signed off.** The layout is routed with no router violation and passes LVS, but two output timing budgets, the fill density, the routing layer limit at the pads and the power ratios are still open (see below and signoff/pending).
 
 ## Targets and results
 
-| Target | Specification | Result | From |
+Figures name the run that made them. Run r14 is the layout of the RTL at commit e6b3132 through the flow of commit 3b64d41, judged by `signoff run --only timing,layout`. Run r12 is the previous layout, which had the whole sign-off run.
+
+| Target | Specification | Result | Run |
 |---|---|---|---|
-| core clock | 115 MHz at the slow corner with 5% OCV and 3% setup uncertainty | setup WNS +1.198 ns on `core_clk` at global route, ideal clocks (estimate) | run r8, commit ab3ece7 |
-| size | about 30,000 cells after scan | 55,873 cells after synthesis, 40,973 without buffers and ties; not met (see Open) | runs r6 and r8 |
-| memories | 11 SRAMs | 11 | synthesis |
-| utilization | 53% of the core less the keep-out | 53.6% by the floorplan rule, 51.2 to 51.8% measured at placement; core 2,056.32 um, die 2,857.68 um | run r8 |
-| throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load (RTL bench, `+test=workload`) | bench, commit of this README |
-| partial load run | lane 0 at full occupancy, 250 kHz | 250 frames per ms at 93% lane load | bench |
-| clock insertion | under 3.5 ns | not measured: no clock tree yet | |
-| DDR lag window | 2.76 ns at fast to 5.82 ns at slow | 1.67 to 2.74 ns at fast (fails), 5.34 ns at slow, from placement wires (estimate) | run r8 |
-| idle power | at most 15% of full load | not measured | |
-| partial-load power | at most 40% of full load | not measured | |
-| IR drop | at most 1.6% at the workload's power | not measured | |
-| sign-off | SIGNOFF PASS in every mode | `--only lock,design,bench`: bench OPEN (one run of eleven listed as a miss) | `signoff run` |
+| core clock | 115 MHz at the slow corner, 5% OCV, 3% setup uncertainty | register paths met with 1.09 ns to spare in every mode; hold met everywhere but the output pins | r14 |
+| output budget | 5 ns setup and 2 ns hold per edge into 10 pF | setup -0.041 ns on one bit (slow), hold -0.013 ns on ten bits (fast): **missed** | r14 |
+| DDR lag window | 2.76 ns at fast to 5.82 ns at slow | 2.719 ns at fast (**missed**), 5.150 ns at slow | r14 |
+| clock insertion | under 3.5 ns from the pad | core_clk 3.114 ns, bunch_clk 2.935 ns, ring_clk 2.293 ns | r14 |
+| size | about 30,000 cells after scan | 55,512 cells after synthesis (50,907 without buffers and ties), 72,932 placed: **off the estimate** at every `SLOTS` from 12 to 16 | r12, r14 |
+| memories | 11 SRAMs | 11 | |
+| utilization | 53% of the core less the keep-out | 52.6% (sign-off's figure); core 2,056.32 um, die 2,857.68 um | r14 |
+| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations; 43 pad-to-bond-pad nets on TopMetal2 (**open**) | r14 |
+| DRC and LVS | kit decks, no waiver | LVS 27 of 27; DRC clean but for 7 fill density rules (**open**) | r12 |
+| throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load | bench `+test=workload` |
+| idle power | standard cells at most 15% of full load | 19.7% (**missed**) | layout of 07:01 UTC, before the finer clock gating |
+| partial-load power | core at most 40% of full load | 59.9% (**missed**) | the same layout |
+| IR drop | at most 1.6% at the heavier workload | 0.13% at full load (r14); the self-test is the heavier workload and is configured but not yet run | r14 |
+| testbench | self-checking, from the specification | 11 of 11 runs pass; 28 of 30 mutants (18 of 20 in control logic), 99.0% of lines, 98.1% of branches | bench, commit 2b63537 |
+| scan | full scan, twelve chains | 12 chains, 11,018 flip-flops, shift simulation passes on the routed netlist | r14 |
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the full RTL at size, the chip testbench and its reference model (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan stitching and placement, the equivalence check of the placed netlist, the early sign-off of the placed design, and the project's own checks of the floorplan, the reset state and the scan chains.
+Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree, routing, antenna repair, seal ring and GDS, and the project's checks of floorplan, utilization, clock insertion, reset state and scan chains.
 
-Open, with their reasons in signoff/pending and tb/pending:
+Open, each with its figure and cause in signoff/pending:
 
-- The cell count is far above the planned 30,000 at every `SLOTS` value from 12 to 16 (51,834 to 54,525 cells for the core); the aligner's order queue and slot tables alone take about 13,400 cells.
-- The bench's `resets` run still fails one check (the `FRAMES` count after a core reset).
-- The DDR lag window misses at the fast corner.
-- Clock tree, routing, fill, seal ring, GDS, the sign-off run in every mode, power and IR drop.
-- Mutants and coverage are not yet part of CI, because the bench does not yet pass in full.
+- The output budget and the lag window. The setup check launches on the falling edge of bunch_clk, whose pad delay is 1.12 ns against 0.26 ns rising, so the lag may grow only 1.92 times from the fast to the slow corner, and the buffer chain's lag grows 1.92 to 1.93 times. A different output stage or clock is needed (doc/design_review.rst, R10).
+- Idle and partial-load power. The units' register banks got their own clock gates after the measured layout. An estimate from toggle counts gives about 27% idle and 52% partial: full load drops more than idle, which is held by the clock tree, the ungated synchronizers and the lane receivers. Gating near the clock roots is the next step.
+- Fill density: the kit's Activ and poly fill step did not end on this die.
+- 43 pad-to-bond-pad nets on TopMetal2 against the Metal5 routing limit.
+- The whole sign-off run on the current layout (r14 had timing and layout only), and the `--record` run.
+- The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 
 ## Use
 
     make synth        # synthesis, cells per unit in build/gravina_pda/synth/units.rst
-    make place        # floorplan, scan stitching and placement
-    make groute       # global route and congestion map
+    make place        # floorplan, scan and placement
     make bench        # sign-off command: lock, design and testbench
     make model        # protocol models (needs the Debian package rumur)
     make checks       # the project's own checks
+    make power        # idle, partial and full-load power of the layout
     bash .ci/run      # the test command of CI
 
-`build/` may be a link to a cache folder. Nothing under it is committed.
+The layout stages beyond placement (clock tree, routing, GDS) are targets of flow/flow.mk. `build/` may be a link to a cache folder, and nothing under it is committed.
 
 ## Tools
 
@@ -62,8 +68,8 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | formal/ | protocol models |
 | constraints/ | timing constraints of the four modes |
 | flow/ | floorplan, pad ring, power grid, scan, placement and routing scripts and settings |
-| tools/ | tool-specific make include, synthesis script, hooks and log excerpts |
-| scripts/ | the project's own checks |
+| tools/ | tool-specific make includes, synthesis script, hooks and log excerpts |
+| scripts/ | the project's own checks and power measurement |
 | signoff/ | sign-off configuration, locked limits and open items |
-| runs/ | table of runs and their records |
-| doc/ | specification, interface, design review, verification, protocol models |
+| runs/ | table of runs, their records and sign-off excerpts |
+| doc/ | specification, interface, design review, verification, protocol models, power |
