@@ -24,9 +24,9 @@ Figures name the run that made them. Run r14 is the layout of the RTL at commit 
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations; 43 pad-to-bond-pad nets on TopMetal2 (**open**) | r14 |
 | DRC and LVS | kit decks, no waiver | LVS 27 of 27; DRC clean but for 7 fill density rules (**open**) | r12 |
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load | bench `+test=workload` |
-| idle power | standard cells at most 15% of full load | 19.7% (**missed**) | layout of 07:01 UTC, before the finer clock gating |
-| partial-load power | core at most 40% of full load | 59.9% (**missed**) | the same layout |
-| IR drop | at most 1.6% at the heavier workload | 0.13% at full load (r14); the self-test is the heavier workload and is configured but not yet run | r14 |
+| idle power | standard cells at most 15% of full load | 39.4%, 3.77 over 9.57 mW (**missed**) | r14, `make power` |
+| partial-load power | core at most 40% of full load | 41.9%, 5.52 over 13.18 mW (**missed**) | r14, `make power` |
+| IR drop | at most 1.6% at the heavier workload | 0.13% at full load; the self-test (21.8 mW core against 13.2 mW) is the heavier workload, configured for sign-off but not yet run | r14 |
 | testbench | self-checking, from the specification | 11 of 11 runs pass; 28 of 30 mutants (18 of 20 in control logic), 99.0% of lines, 98.1% of branches | bench, commit 2b63537 |
 | scan | full scan, twelve chains | 12 chains, 11,018 flip-flops, shift simulation passes on the routed netlist | r14 |
 
@@ -37,7 +37,7 @@ Closed: the specification (doc/interface.rst, doc/specification.rst), the design
 Open, each with its figure and cause in signoff/pending:
 
 - The output budget and the lag window. The setup check launches on the falling edge of bunch_clk, whose pad delay is 1.12 ns against 0.26 ns rising, so the lag may grow only 1.92 times from the fast to the slow corner, and the buffer chain's lag grows 1.92 to 1.93 times. A different output stage or clock is needed (doc/design_review.rst, R10).
-- Idle and partial-load power. The units' register banks got their own clock gates after the measured layout. An estimate from toggle counts gives about 27% idle and 52% partial: full load drops more than idle, which is held by the clock tree, the ungated synchronizers and the lane receivers. Gating near the clock roots is the next step.
+- Idle and partial-load power. The units' own clock gates halved full load but left idle at 3.77 mW, of which the clock tree takes 1.89 mW, so the idle ratio rose from 19.7% to 39.4%. Gating near the clock roots, and quieter lane FIFOs and receivers while the lanes send idle words, are the next steps (doc/power.rst).
 - Fill density: the kit's Activ and poly fill step did not end on this die.
 - 43 pad-to-bond-pad nets on TopMetal2 against the Metal5 routing limit.
 - The whole sign-off run on the current layout (r14 had timing and layout only), and the `--record` run.
