@@ -153,8 +153,13 @@ from = ["u_core.u_out_buffer.u_collar.check_toggle", "u_core.u_out_buffer.u_coll
 reason = "the frame buffer's self-test request and pattern from the write side and its result from the read side, toggles and levels held until answered"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_trigger_unit.push_gray"]
+reason = "Gray count of the triggers pushed into the trigger FIFO, read in the core domain to count the triggers that a FIFO reset loses"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_core.g_lane[*].u_lane_fifo.entries", "u_core.u_trigger_unit.u_trigger_fifo.entries"]
+from = ["u_core.g_lane[*].u_lane_fifo.g_entry[*].word", "u_core.u_trigger_unit.u_trigger_fifo.g_entry[*].word"]
 reason = "FIFO words, written before the write pointer moves and read only once its synchronized copy shows them"
 
 [[crossing]]
