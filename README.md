@@ -10,7 +10,7 @@ The routed chip of run r12: queue banks on the west, merger banks and frame buff
 
 ## Targets and results
 
-Figures name the run that made them. Run r14 is the layout of the RTL at commit e6b3132 through the flow of commit 3b64d41, judged by `signoff run --only timing,layout`. Run r12 is the previous layout, which had the whole sign-off run.
+Figures name the run that made them. Run r14 is the layout of the RTL at commit e6b3132 (unchanged since) through the flow of commit 3b64d41, judged by the whole `signoff run`; its crossings were judged again after their names were listed. Run r12 is the previous layout.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -26,8 +26,10 @@ Figures name the run that made them. Run r14 is the layout of the RTL at commit 
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load | bench `+test=workload` |
 | idle power | standard cells at most 15% of full load | 39.4%, 3.77 over 9.57 mW (**missed**) | r14, `make power` |
 | partial-load power | core at most 40% of full load | 41.9%, 5.52 over 13.18 mW (**missed**) | r14, `make power` |
-| IR drop | at most 1.6% at the heavier workload | 0.13% at full load; the self-test (21.8 mW core against 13.2 mW) is the heavier workload, configured for sign-off but not yet run | r14 |
-| testbench | self-checking, from the specification | 11 of 11 runs pass; 28 of 30 mutants (18 of 20 in control logic), 99.0% of lines, 98.1% of branches | bench, commit 2b63537 |
+| IR drop | at most 1.6% at the heavier workload | 0.10% on VDD and 0.09% on VSS at the memory self-test, the heavier workload (0.13% at full load) | r14 |
+| testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL and on r14's synthesized and final netlists (gate-level, four starts each); 28 of 30 mutants (18 of 20 in control logic), 99.0% of lines, 98.1% of branches | bench, commit 2b63537; r14 |
+| equivalence | final netlist against the RTL | sign-off's equiv and rtl checks pass | r14 |
+| crossings | every crossing listed and of a known scheme | pass in all four modes | r14 |
 | scan | full scan, twelve chains | 12 chains, 11,018 flip-flops, shift simulation passes on the routed netlist | r14 |
 
 ## Closed and open
@@ -40,7 +42,7 @@ Open, each with its figure and cause in signoff/pending:
 - Idle and partial-load power. The units' own clock gates halved full load but left idle at 3.77 mW, of which the clock tree takes 1.89 mW, so the idle ratio rose from 19.7% to 39.4%. Gating near the clock roots, and quieter lane FIFOs and receivers while the lanes send idle words, are the next steps (doc/power.rst).
 - Fill density: the kit's Activ and poly fill step did not end on this die.
 - 43 pad-to-bond-pad nets on TopMetal2 against the Metal5 routing limit.
-- The whole sign-off run on the current layout (r14 had timing and layout only), and the `--record` run.
+- The `--record` run, which waits for a layout without open items.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 
 ## Use
