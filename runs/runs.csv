@@ -14,3 +14,4 @@ r11,2026-12-23,3a23e5e + offset 980,sign-off timing and layout,-0.043,-0.206,0.0
 r12,2026-12-23,46ecf0e,sign-off,0.057,0.000,-0.030,1,0,1.236,last stage beside out_clk's and 20% slew margin; output hold misses by 0.030 ns at the fast corner; all other slack met in every mode and corner
 r13,2026-12-23,e6b3132,sign-off timing and layout,0.159,0.000,-0.102,1,0,1.25,RTL as committed at e6b3132 with the units' new clock gates; output hold misses by 0.102 ns at the fast corner with 1050 um
 r14,2026-12-23,3b64d41,sign-off timing and layout,-0.041,-0.041,-0.013,1,0,1.251,offset 1095 um; output setup misses by 0.041 ns (out_data[10]) and output hold by 0.013 ns (10 bits); the final layout
+r14s,2026-12-23,3b64d41,whole sign-off,-0.041,-0.041,-0.013,1,8,1.251,whole sign-off of r14: gatesim rtl equiv structure ir (0.10% at the self-test) power pass; crossings pass once listed (separate run); open: two output budgets and 8 fill density rules and top_layer at the pads
