@@ -22,7 +22,7 @@ Figures name the run that made them. Run r14 is the layout of the RTL at commit 
 | memories | 11 SRAMs | 11 | |
 | utilization | 53% of the core less the keep-out | 52.6% (sign-off's figure); core 2,056.32 um, die 2,857.68 um | r14 |
 | routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations; 43 pad-to-bond-pad nets on TopMetal2 (**open**) | r14 |
-| DRC and LVS | kit decks, no waiver | LVS 27 of 27; DRC clean but for 7 fill density rules (**open**) | r12 |
+| DRC and LVS | kit decks, no waiver | DRC clean but for 8 fill density rules (**open**, r14); LVS 27 of 27 (r12; r14's LVS had not finished at this commit) | r12, r14 |
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load | bench `+test=workload` |
 | idle power | standard cells at most 15% of full load | 39.4%, 3.77 over 9.57 mW (**missed**) | r14, `make power` |
 | partial-load power | core at most 40% of full load | 41.9%, 5.52 over 13.18 mW (**missed**) | r14, `make power` |
