@@ -24,8 +24,8 @@ link_design $top
 
 read_sdc $::env(SYNTH_SDC)
 
-# instantiated clock gates, multiplexers, delay cells, inverters and buffers stay as written
-set kept [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp* || ref_name =~ sg13g2_mux2* || ref_name =~ sg13g2_dlygate* || ref_name =~ sg13g2_inv* || ref_name =~ sg13g2_buf*"]
+# instantiated clock gates, multiplexers, delay cells, gates, inverters and buffers stay as written
+set kept [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp* || ref_name =~ sg13g2_mux2* || ref_name =~ sg13g2_dlygate* || ref_name =~ sg13g2_and2* || ref_name =~ sg13g2_inv* || ref_name =~ sg13g2_buf*"]
 if {[llength $kept] > 0} {
   set_dont_touch $kept
 }
