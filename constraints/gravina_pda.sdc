@@ -114,6 +114,15 @@ if {!$test} {
   set_false_path -hold -through [get_pins -hierarchical {*u_ddr_*u_mux/A0 *u_ddr_*u_mux/A1}] -to [get_ports out_data*]
 }
 
+# The select delay's join gate rises with the end of its chain and falls with
+# an earlier tap, which changes three buffer stages ahead of the end at every
+# corner (the lag window script checks this order). A rise through the tap and a
+# fall through the end therefore never reach the select.
+if {!$test} {
+  set_false_path -rise_through [get_pins u_core/u_out_link/u_select_delay/u_join/B]
+  set_false_path -fall_through [get_pins u_core/u_out_link/u_select_delay/u_join/A]
+}
+
 # register ring
 if {$mode ne "shift"} {
   set_input_delay -clock ring_clk -max 45.0 [get_ports {ring_in ring_sel}]

@@ -57,7 +57,7 @@ export PDN_TCL = $(FLOW_REPO)/flow/pdn.tcl
 
 # buffer removal and repair leave the cells that the RTL places by hand
 export PRE_FLOORPLAN_TCL = $(FLOW_REPO)/flow/keep.tcl
-export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate* sg13g2_buf_16
+export KEEP_MASTERS = sg13g2_slgcp* sg13g2_mux2* sg13g2_dlygate* sg13g2_buf_16 sg13g2_and2_1
 export REMOVE_ABC_BUFFERS = 1
 export TIE_SEPARATION = 5
 

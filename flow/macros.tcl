@@ -135,6 +135,13 @@ foreach stage $stages {
     place_on_row $block $inst [expr {$column - round($::env(SELECT_DELAY_OFFSET) * $dbu) - $north_count * $step}] $north_end
   }
 }
+
+# the gate that joins the chain's end and its falling-edge tap stands beside them
+set join [$block findInst "[string map {* {}} $::env(SELECT_DELAY)]u_join"]
+if {$join eq "NULL"} {
+  utl::error FLW 926 "no join gate in the select delay"
+}
+place_on_row $block $join [expr {$column - 3 * $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
 utl::info FLW 921 "select delay: [llength $stages] stages between [expr {$south_end / $dbu}] and [expr {$north_end / $dbu}] um"
 
 # The select drives twelve multiplexers over 1.1 mm of the east edge, beyond

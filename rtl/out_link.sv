@@ -302,7 +302,8 @@ module out_link (
   logic select;
 
   ddr_select_delay #(
-    .COUNT(4)
+    .STAGES(13),
+    .FALL_TAP(10)
   ) u_select_delay (
     .a(clk),
     .x(select)

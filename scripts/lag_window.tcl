@@ -1,6 +1,7 @@
 # The output data's lag behind out_clk inside the chip, at the output pads' core
-# pins, against the specification's window: at least 2.76 ns at the fast corner
-# and at most 5.82 ns at the slow one, for every out_data bit and both edges.
+# pins, against the specification's window for each edge of bunch_clk: at least
+# 2.80 ns (rising) and 2.42 ns (falling) at the fast corner, at most 6.38 ns
+# (rising) and 5.01 ns (falling) at the slow one, for every out_data bit.
 #
 #   CHECK_DEF=layout.def CHECK_CORNER=fast|slow [CHECK_SPEF=corner.spef] openroad -no_init -exit scripts/lag_window.tcl
 #
@@ -164,15 +165,54 @@ foreach {edge transition} {^ rise v fall} {
   }
 }
 
+# Where the select has a join gate, its rising edge comes from the chain's end
+# (A) and its falling edge from an earlier tap (B), provided that the tap
+# changes first on both edges. Each edge is then measured through its own input.
+set join [get_cells -quiet u_core/u_out_link/u_select_delay/u_join]
+set data_edges {}
+if {[llength $join] > 0} {
+  set join_name [get_full_name $join]
+  set chain_end [clock_arrivals [get_pins $join_name/A]]
+  set tap [clock_arrivals [get_pins $join_name/B]]
+  foreach {edge transition} {^ rise v fall} {
+    foreach arrivals [list $chain_end $tap] {
+      foreach side {min max} {
+        if {![dict exists $arrivals [list $edge $transition $side]]} {
+          fail "bunch_clk does not reach both inputs of $join_name on its $transition edge"
+        }
+      }
+    }
+    set lead [expr {[dict get $chain_end [list $edge $transition min]] - [dict get $tap [list $edge $transition max]]}]
+    puts [format "join gate: the tap leads the chain's end by %.3f ns at least on the %s edge" $lead $transition]
+    if {$lead <= 0} {
+      fail "the select delay's tap does not change before the chain's end on the $transition edge"
+    }
+  }
+  foreach {edge kept dropped} {^ A B v B A} {
+    set_disable_timing -from $dropped -to X $join
+    sta::worst_slack_cmd max
+    foreach port [get_ports out_data*] {
+      dict set data_edges [get_full_name $port] $edge [clock_arrivals [pad_input $port]]
+    }
+    unset_disable_timing -from $dropped -to X $join
+  }
+  sta::worst_slack_cmd max
+}
+
 puts "lag of out_data behind out_clk at the $corner corner, at the pads' core pins, $basis, without derates"
-set least ""
-set most ""
+set bounds [dict create fast {^ 2.80 v 2.42} slow {^ 6.38 v 5.01}]
 set failed 0
+set worst ""
+set worst_edge ""
+set worst_margin ""
 foreach port [get_ports out_data*] {
   set pin [pad_input $port]
   set data [clock_arrivals $pin]
   set lags {}
   foreach {edge transition} {^ rise v fall} {
+    if {[dict exists $data_edges [get_full_name $port] $edge]} {
+      set data [dict get $data_edges [get_full_name $port] $edge]
+    }
     set early {}
     set late {}
     foreach change {rise fall} {
@@ -183,19 +223,20 @@ foreach port [get_ports out_data*] {
     }
     if {![llength $early]} {
       puts "FAIL [get_full_name $port]: the $edge edge of bunch_clk does not reach [get_full_name $pin] as a clock"
-      incr failed
+      set bad 1
       continue
     }
     set low [expr {[tcl::mathfunc::min {*}$early] - [dict get $clock [list $edge $transition max]]}]
     set high [expr {[tcl::mathfunc::max {*}$late] - [dict get $clock [list $edge $transition min]]}]
     lappend lags [format "%s %.3f to %.3f ns" $edge $low $high]
-    if {$least eq "" || $low < $least} {
-      set least $low
+    set bound [dict get $bounds $corner $edge]
+    set margin [expr {$corner eq "fast" ? $low - $bound : $bound - $high}]
+    if {$worst_margin eq "" || $margin < $worst_margin} {
+      set worst_margin $margin
+      set worst [expr {$corner eq "fast" ? $low : $high}]
+      set worst_edge $edge
     }
-    if {$most eq "" || $high > $most} {
-      set most $high
-    }
-    if {($corner eq "fast" && $low < 2.76) || ($corner eq "slow" && $high > 5.82)} {
+    if {$margin < 0} {
       set bad 1
     }
   }
@@ -204,13 +245,16 @@ foreach port [get_ports out_data*] {
   incr failed $bad
   unset -nocomplain bad
 }
-if {$least eq ""} {
+if {$worst eq ""} {
   fail "no out_data bit is reached by bunch_clk, $def"
 }
+set edge_name [expr {$worst_edge eq "^" ? "rising" : "falling"}]
 if {$corner eq "fast"} {
-  set verdict [format "least lag %.3f ns, at least 2.76 ns at the fast corner" $least]
+  set verdict [format "least lag %.3f ns on the %s edge, at least %.2f ns at the fast corner" \
+    $worst $edge_name [dict get $bounds fast $worst_edge]]
 } else {
-  set verdict [format "largest lag %.3f ns, at most 5.82 ns at the slow corner" $most]
+  set verdict [format "largest lag %.3f ns on the %s edge, at most %.2f ns at the slow corner" \
+    $worst $edge_name [dict get $bounds slow $worst_edge]]
 }
 if {$failed} {
   puts "FAIL lag window: $verdict, $failed bits outside, $def"
