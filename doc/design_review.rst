@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurement and the sign-off of the layout of run r14 gave the cases L1 and L2. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The aligner keeps an order queue of ``2 * SLOTS`` triggers with or without a slot. A trigger that finds it full is counted in ``TRIGGER_LOST`` and flagged in the next frame.
      - fragment protocol model; bench error run (trigger burst, order queue full)
+   * - L1
+     - The idle run of the layout of run r14 drew 39.4% of the full-load standard-cell power against 15%. The core clock tree took 1.37 mW of it, because the root of ``core_clk`` drove 66 unit gates and 110 ungated flip-flops in every cycle.
+     - high
+     - A root gate, ``u_core_root_gate``, clocks every unit gate, memory gate and collar of the core domain. Its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs, each the OR of a unit's own gate enables and of the conditions under which its registers behind the root gate change, so every gate behind it is clocked exactly as before. Only the synchronizers, the reset controller and the frame buffer's space flag stay on ``core_clk`` (94 flip-flops). The lane and trigger FIFOs also hold their write data at zero between writes.
+     - bench idle run and every other run; idle power by ``make power`` on the next layout (planned)
+   * - L2
+     - Sign-off of layout run r14: output setup -0.041 ns at the slow corner (``out_data[10]``, data launched by the falling ``bunch_clk`` edge) and output hold -0.013 ns at the fast corner (10 bits, rising edge). The clock's input pad falls 0.86 ns later than it rises at slow and the output pads rise 0.40 ns later than they fall at fast, so the two edges have different lag windows (2.80 to 6.38 ns and 2.42 to 5.01 ns), and one lag for both has to grow less than 1.79 times from fast to slow.
+     - high
+     - The select rises with the end of the delay chain and falls with an earlier tap, joined by an AND gate. The lag window is checked for each edge against its own bounds, after the order of the gate's inputs.
+     - sign-off port budgets on ``out_data``; lag window script at both corners

@@ -140,7 +140,54 @@ Clocks
      - 100.0 ns
      - register ring
 
-The three pad clocks are asynchronous to each other. Each unit has a clock gate at its root, with ``scan_en`` on its test enable, between the clock root and its registers, and each memory wrapper has its own. Synchronizers, FIFO pointer compares and the logic that opens the gates run on the ungated root clock, so that a unit can wake.
+The three pad clocks are asynchronous to each other.
+
+Clock gating
+------------
+
+Each unit has a clock gate at its root, between the clock root and its registers, and each memory wrapper has its own for the macro, for the read data register and for the self-test collar. All clock gates take ``scan_en`` on their test enable.
+
+In the core domain these gates sit behind one more gate near the clock root, ``u_core_root_gate`` in ``pda_core``. Its output ``core_gclk`` clocks the unit gates, memory gates and collars of the domain and the core registers that can be held while the chip is idle. Its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs. A unit's request is the OR of the enables of the unit's gates on ``core_gclk`` and of the conditions under which its registers on ``core_gclk`` change. A gate behind the root gate is therefore clocked in exactly the cycles of its own enable. The memory wrappers' requests include the read-pending flag and the collar's reset, and the core shadow's includes a change of ``core_running``. While the lanes send idle words and no trigger is outstanding the root gate is closed, and it is open for the whole memory self-test.
+
+Synchronizers, FIFO pointer compares and the logic that opens the gates run on the ungated root clock, so that a unit can wake. The reset controller stays on it as well. On ``core_clk`` that leaves the registers below, 94 flip-flops in seven places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers on ``core_clk``
+     - Flip-flops
+   * - ``lane_fifo`` x4, read side
+     - ``u_wr_gray_sync``
+     - 4 x 8
+   * - ``lane_decoder`` x4
+     - ``u_fifo_reset_sync``
+     - 4 x 2
+   * - ``trigger_unit``
+     - ``u_trigger_fifo.u_wr_gray_sync``, ``u_push_sync``
+     - 18
+   * - ``out_buffer``
+     - ``u_read_sync``, ``space_q``, which wakes the encoder when a sent frame frees space
+     - 21
+   * - ``reset_ctrl``
+     - ``u_core_sync``, ``u_core_request_sync``, ``u_bunch_toggle_sync``, ``core_fifo_reset``, ``core_toggle``, ``core_reset``
+     - 11
+   * - ``ring_shadow``, core
+     - ``u_update_sync``
+     - 2
+   * - ``status_counters``, core
+     - ``u_read_sync``
+     - 2
+
+The frame buffer collar's result synchronizer is behind the root gate. It is read only in the collar's ``CHECK`` state, which the collar reaches through the march, with the root gate open.
+
+``core_busy`` is launched by registers late in the clock tree and captured at the root gate early in it, so its path is timed with the propagated clock and has the period less that difference in insertion.
+
+The bunch domain has no root gate. The lane receivers, the trigger unit's bunch counter and the output link run in each bunch cycle while the chip is idle, and a root gate there would stay open.
+
+The lane and trigger FIFOs hold their write data at zero in cycles without a write, so that the entry registers' inputs do not follow the lanes' idle words or the bunch counter.
+
+While aligned idle words arrive, a lane receiver's shift register holds the idle word and gets no clock, and each nibble is compared with the idle word's nibble of its phase. At phase 7, where the word is read, the register then holds what shifting would have given. The first other nibble, or a disable, loads the window that shifting would hold by then, and shifting resumes.
 
 Resets and modes
 ----------------
@@ -219,7 +266,27 @@ Setup uncertainty is 3% of each period (0.261 ns on ``core_clk``, 0.75 ns on ``b
 
 Lanes and ``trigger`` are timed against ``bunch_clk`` with 13 ns input delay and 2 ns hold. Hold is tightest at the slow corner: with the pad and the capture register's own figures, the bunch clock may reach the lane capture registers at most about 2.2 ns after the pin, or the input path needs delay. Setup has about 11 ns to spare. The ring pins have 45 ns input and output delay against ``ring_clk`` in ``func``, ``capture`` and ``mbist``. In ``shift`` they are not used, since ``ring_out`` could not meet 45 ns in a 50 ns period. With the ring registers in the north band and ``ring_clk`` entering on the south edge, the ring inputs need about 2 ns of input delay for hold.
 
-``out_data`` changes on both edges of ``bunch_clk`` and ``out_clk`` is the bunch clock forwarded. The receiver needs 5 ns setup and 2 ns hold at each edge of ``out_clk``. The data must therefore change at the pins between 2.05 and 6.75 ns after an ``out_clk`` edge, uncertainty included. With the output pads' delays into 10 pF and 5% on-chip variation, the data's lag behind the clock inside the chip must be at least 2.76 ns at the fast corner and at most 5.82 ns at the slow one, a ratio of 2.11. Delay cells and flip-flops slow down 2.15 times from fast to slow, buffers 1.89 times and wires far less, so a lag made of delay cells alone misses the window. ``out_clk`` therefore leaves ``out_link`` from the same clock leaf as the data, through a flip-flop, multiplexer and pad identical to a data bit, and the lag is one designed delay of buffers and wire on the data multiplexers' select. The output pads' board load lies above their Liberty capacitance limit and is listed as a macro pin limit.
+``out_data`` changes on both edges of ``bunch_clk`` and ``out_clk`` is the bunch clock forwarded. The receiver needs 5 ns setup and 2 ns hold at each edge of ``out_clk``. The data must therefore change at the pins between 2.05 and 6.75 ns after an ``out_clk`` edge, uncertainty included. ``out_clk`` leaves ``out_link`` from the same clock point as the data, through a flip-flop, multiplexer and pad identical to a data bit, and the data's lag behind it is one designed delay of buffers and wire on the data multiplexers' select. Delay cells and flip-flops slow down 2.15 times from fast to slow, buffers 1.89 times and wires far less, so the delay is a chain of strong buffers placed far apart. The output pads' board load lies above their Liberty capacitance limit and is listed as a macro pin limit.
+
+The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has a window of its own for each edge of ``bunch_clk``, because two pads are not symmetric. The bunch clock's input pad falls 0.86 ns later than it rises at the slow corner, and a data change that follows a falling edge is checked for setup against the next rising edge of ``out_clk``. The output pads rise 0.40 ns later than they fall at the fast corner, and a data bit that falls after a rising edge is checked for hold against the rising ``out_clk``. With 5% on-chip variation on every cell, wire and pad, and the clock path from the pad to ``out_clk``'s multiplexer (0.44 and 1.01 ns at fast, 1.07 and 1.93 ns at slow, rising and falling, layout run r14), the lag must lie in these windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``bunch_clk``
+     - Lag at the fast corner
+     - Lag at the slow corner
+     - Ratio
+   * - rising
+     - at least 2.80 ns
+     - at most 6.38 ns
+     - 2.28
+   * - falling
+     - at least 2.42 ns
+     - at most 5.01 ns
+     - 2.07
+
+A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (13 buffers) and falls with its tenth stage, joined by one AND gate (``ddr_select_delay``). The tap changes three stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
 
 Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
 
@@ -380,7 +447,7 @@ Each wrapper holds its macro, the macro's clock gate, the read data register and
      - RM_IHPSG13_2P_512x32_c2_bm_bist
      - write port on ``core_clk``: ``wr_en``, ``wr_addr[8:0]``, ``wr_data[31:0]``; read port on ``bunch_clk``: ``rd_en``, ``rd_addr[8:0]``, ``rd_data[31:0]``
 
-Every wrapper also has ``clk`` (or ``wr_clk`` and ``rd_clk``), ``rst_n`` for the collar, ``scan_en``, and the self-test ports ``bist_mode``, ``bist_start``, ``bist_done`` and ``bist_fail`` in the core domain. ``out_buffer_ram`` also takes ``rd_rst_n``, the bunch-domain reset of its read-port checker.
+Every wrapper also has ``clk`` (or ``wr_clk`` and ``rd_clk``), ``rst_n`` for the collar, ``scan_en``, and the self-test ports ``bist_mode``, ``bist_start``, ``bist_done`` and ``bist_fail`` in the core domain. ``out_buffer_ram`` also takes ``rd_rst_n``, the bunch-domain reset of its read-port checker. Each wrapper requests the core root gate through ``clock_request`` (``wr_clock_request`` in ``out_buffer_ram``), which is high in cycles with ``en`` high, while the self-test owns the macro, while a read is pending and in reset.
 
 Pads
 ----

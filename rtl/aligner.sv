@@ -64,7 +64,10 @@ module aligner #(
   output logic [3:0] ev_missing,
   output logic [3:0] ev_late,
   output logic [3:0] ev_mismatched,
-  output logic [3:0] ev_unslotted
+  output logic [3:0] ev_unslotted,
+
+  // the unit gate's enable, for the core root gate
+  output logic clock_request
 );
 
   localparam int DEPTH = 2 * SLOTS;
@@ -285,6 +288,7 @@ module aligner #(
   // is closed at idle.
   assign unit_en = busy | activity | settle | (count != '0) | push | pop | expire | (timeout_age != 2'd2)
                  | (timeout_limit != cfg_timeout) | commit | lane_dropped;
+  assign clock_request = unit_en;
 
   clock_gate u_unit_gate (
     .clk(clk),

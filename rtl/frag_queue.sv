@@ -43,7 +43,10 @@ module frag_queue #(
   output logic bank1_we,
   output logic [8:0] bank1_addr,
   output logic [31:0] bank1_wdata,
-  input  logic [31:0] bank1_rdata
+  input  logic [31:0] bank1_rdata,
+
+  // the unit's clock gate enable, for the core root gate
+  output logic clock_request
 );
 
   localparam int BUFFER_DEPTH = 4;
@@ -78,6 +81,7 @@ module frag_queue #(
   logic gclk;
 
   assign gate_en = wr_valid | (buffer_count != 3'd0) | end_valid;
+  assign clock_request = gate_en;
 
   clock_gate u_clock_gate (
     .clk(clk),

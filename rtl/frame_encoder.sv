@@ -23,7 +23,10 @@ module frame_encoder (
 
   // events
   output logic ev_frame,
-  output logic ev_frame_truncated
+  output logic ev_frame_truncated,
+
+  // the unit's clock gate enable, for the core root gate
+  output logic clock_request
 );
 
   localparam logic [13:0] BODY_MAX_BITS = 14'(pda_pkg::BODY_MAX_WORDS * 32);
@@ -44,6 +47,7 @@ module frame_encoder (
   logic gclk;
 
   assign gate_en = (drain_valid & (frame_space | (state != STATE_IDLE))) | busy;
+  assign clock_request = gate_en;
 
   clock_gate u_clock_gate (
     .clk(clk),

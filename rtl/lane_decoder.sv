@@ -3,8 +3,9 @@
 module lane_decoder #(
   parameter int SLOTS = 16
 ) (
-  // core clock, reset and test
+  // core clock behind the root gate, the ungated root clock, reset and test
   input  logic clk,
+  input  logic root_clk,
   input  logic rst_n,
   input  logic fifo_rst_n,
   input  logic scan_en,
@@ -46,7 +47,10 @@ module lane_decoder #(
 
   // events, core domain
   output logic ev_truncated,
-  output logic ev_aborted
+  output logic ev_aborted,
+
+  // the unit's clock gate enable, for the core root gate
+  output logic clock_request
 );
   /* verilator lint_on UNUSEDPARAM */
 
@@ -100,13 +104,14 @@ module lane_decoder #(
   sync_2ff #(
     .WIDTH(1)
   ) u_fifo_reset_sync (
-    .clk(clk),
+    .clk(root_clk),
     .rst_n(rst_n),
     .d(fifo_rst_n),
     .q(fifo_live)
   );
 
   assign gate_en = (state != IDLE) | ~fifo_empty | ev_truncated | ev_aborted | frag_aborted;
+  assign clock_request = gate_en;
 
   clock_gate u_clock_gate (
     .clk(clk),

@@ -8,8 +8,10 @@ module lane_fifo #(
   input  logic [WIDTH-1:0] wr_data,
   output logic wr_full,
 
-  // read side, core clock, oldest word shown while not empty
+  // read side, oldest word shown while not empty, with the pointer
+  // synchronizer on the ungated root clock
   input  logic rd_clk,
+  input  logic rd_root_clk,
   // the lane decoder also samples this reset as data, through its own synchronizer
   /* verilator lint_off SYNCASYNCNET */
   input  logic rd_rst_n,
@@ -29,6 +31,7 @@ module lane_fifo #(
   // write side
   logic wr_gate_en;
   logic wr_gclk;
+  logic [WIDTH-1:0] wr_data_isolated;
   logic [3:0] wr_binary;
   logic [3:0] wr_binary_next;
   logic [3:0] wr_gray;
@@ -37,6 +40,10 @@ module lane_fifo #(
   assign wr_full = wr_gray == {~rd_gray_synced[3:2], rd_gray_synced[1:0]};
   assign wr_gate_en = wr_en & ~wr_full;
   assign wr_binary_next = wr_binary + 4'd1;
+
+  // The entries' data inputs are held at zero between writes. Each entry
+  // flip-flop draws power on every change of its D pin, clocked or not.
+  assign wr_data_isolated = wr_data & {WIDTH{wr_en}};
 
   clock_gate u_wr_gate (
     .clk(wr_clk),
@@ -68,7 +75,7 @@ module lane_fifo #(
     );
 
     always_ff @(posedge entry_clk) begin
-      word <= wr_data;
+      word <= wr_data_isolated;
     end
 
     assign entries[i] = word;
@@ -117,7 +124,7 @@ module lane_fifo #(
   sync_2ff #(
     .WIDTH(4)
   ) u_wr_gray_sync (
-    .clk(rd_clk),
+    .clk(rd_root_clk),
     .rst_n(rd_rst_n),
     .d(wr_gray),
     .q(wr_gray_synced)

@@ -43,6 +43,11 @@ module lane_rx (
   logic write_abort;
   logic gate_en;
   logic gclk;
+  logic idle_hold;
+  logic idle_hold_next;
+  logic [3:0] idle_nibble;
+  logic [31:0] idle_window;
+  logic shift_clk;
 
   // root clock gate: the receiver runs while enabled to keep its alignment
   assign gate_en = cfg_lane_enable | (state != OFF) | abort_pending | ev_lane_error;
@@ -76,12 +81,43 @@ module lane_rx (
   assign fifo_wr_en = write_word | write_abort;
   assign fifo_wr_data = write_abort ? pda_pkg::FIFO_ABORT : {state == BETWEEN, shift};
 
+  // idle words in place
+  // While aligned idle words arrive, the shift register holds LANE_IDLE and
+  // gets no clock. Each nibble is compared with the idle word's nibble of its
+  // phase instead, so the register holds what shifting would have given
+  // whenever it is read, at phase 7. The first other nibble, or a disable,
+  // loads the window that shifting would hold by then.
+  logic [63:0] idle_twice;
+
+  assign idle_twice = {pda_pkg::LANE_IDLE, pda_pkg::LANE_IDLE};
+  assign idle_nibble = pda_pkg::LANE_IDLE[4 * 3'(3'd6 - phase) +: 4];
+  assign idle_window = idle_twice[59 - 4 * phase -: 32];
+  assign idle_hold_next = (state == BETWEEN) & cfg_lane_enable & (lane_data == idle_nibble)
+                        & (idle_hold | (word_ready & is_idle));
+
+  clock_gate u_shift_gate (
+    .clk(gclk),
+    .en(~idle_hold_next),
+    .test_en(scan_en),
+    .gclk(shift_clk)
+  );
+
   // symbol capture; cleared by a reset so that alignment starts from new symbols
-  always_ff @(posedge gclk or negedge rst_n) begin
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift <= '0;
+    end else if (idle_hold) begin
+      shift <= {idle_window[27:0], lane_data};
     end else begin
       shift <= {shift[27:0], lane_data};
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_hold <= 1'b0;
+    end else begin
+      idle_hold <= idle_hold_next;
     end
   end
 

@@ -19,7 +19,10 @@ module mbist #(
   input  logic [MEMORIES-1:0] bist_fail,
 
   // BIST_STATUS: 0 done, 1 pass, 2 refused, 14:4 fail
-  output logic [14:0] status
+  output logic [14:0] status,
+
+  // the sequencer's gate enable, for the core root gate
+  output logic clock_request
 );
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -40,9 +43,11 @@ module mbist #(
   assign group_done = &(bist_done | ~bist_mode);
   assign group_fail = fail | (bist_fail & bist_mode);
 
+  assign clock_request = (start ^ start_seen) | (state != IDLE) | ~rst_n;
+
   clock_gate u_gate (
     .clk(clk),
-    .en((start ^ start_seen) | (state != IDLE) | ~rst_n),
+    .en(clock_request),
     .test_en(scan_en),
     .gclk(sequencer_clk)
   );

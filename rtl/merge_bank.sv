@@ -14,7 +14,10 @@ module merge_bank (
   input  logic bist_mode,
   input  logic bist_start,
   output logic bist_done,
-  output logic bist_fail
+  output logic bist_fail,
+
+  // enable of the wrapper's gates and collar, for the core root gate
+  output logic clock_request
 );
 
   // collar
@@ -116,6 +119,9 @@ module merge_bank (
   always_ff @(posedge read_clk) begin
     rdata <= dout;
   end
+
+  // root gate request
+  assign clock_request = en | bist_block | read_pending | ~rst_n;
 
 `ifndef SYNTHESIS
   // the macro allows no access in the cycles next to a change of A_BIST_EN

@@ -32,7 +32,10 @@ module merger (
   output logic drain_head,
   output logic drain_end,
   output logic [7:0] drain_addr,
-  output logic [63:0] drain_map
+  output logic [63:0] drain_map,
+
+  // the unit's clock gate enable, for the core root gate
+  output logic clock_request
 );
 
   localparam logic [1:0] OP_REGION = 2'd0;
@@ -51,6 +54,7 @@ module merger (
   logic gclk;
 
   assign gate_en = stream_valid | busy;
+  assign clock_request = gate_en;
 
   clock_gate u_clock_gate (
     .clk(clk),

@@ -1,6 +1,8 @@
 module out_buffer (
-  // core side
+  // core side, with the read pointer's synchronizer and the space flag on
+  // the ungated root clock
   input  logic core_clk,
+  input  logic core_root_clk,
   input  logic core_rst_n,
   input  logic fifo_rst_core_n,
   input  logic scan_en,
@@ -18,6 +20,7 @@ module out_buffer (
   input  logic [31:0] frame_data,
   input  logic frame_done,
   input  logic [8:0] frame_words,
+  output logic core_clock_request,
 
   // buffer write port (core)
   output logic wr_en,
@@ -47,6 +50,7 @@ module out_buffer (
   logic [8:0] done_words;
 
   assign write_gate_en = frame_start | frame_write | frame_done | wr_en | done_q;
+  assign core_clock_request = write_gate_en;
 
   clock_gate u_write_gate (
     .clk(core_clk),
@@ -121,7 +125,7 @@ module out_buffer (
   sync_2ff #(
     .WIDTH(10)
   ) u_read_sync (
-    .clk(core_clk),
+    .clk(core_root_clk),
     .rst_n(fifo_rst_core_n),
     .d(read_gray),
     .q(read_gray_core)
@@ -139,8 +143,9 @@ module out_buffer (
   // unread word. A frame has at most 256 words and the link drains the
   // published frames without waiting for the encoder, so once they are sent
   // the whole buffer less the frame's own words is free and the encoder
-  // always finishes its frame.
-  always_ff @(posedge core_clk or negedge fifo_rst_core_n) begin
+  // always finishes its frame. The flag runs on the root clock, because it
+  // wakes the encoder when a sent frame frees space.
+  always_ff @(posedge core_root_clk or negedge fifo_rst_core_n) begin
     if (!fifo_rst_core_n) begin
       space_q <= 1'b0;
     end else begin

@@ -19,7 +19,10 @@ module out_buffer_ram (
   input  logic bist_mode,
   input  logic bist_start,
   output logic bist_done,
-  output logic bist_fail
+  output logic bist_fail,
+
+  // enable of the write side's gates and collar, for the core root gate
+  output logic wr_clock_request
 );
 
   // write side collar: march on port A, then the read port check
@@ -178,6 +181,9 @@ module out_buffer_ram (
   always_ff @(posedge write_read_clk) begin
     write_read_data <= write_dout;
   end
+
+  // root gate request
+  assign wr_clock_request = wr_en | write_block | write_read_pending | ~rst_n;
 
   // port B read data register at the macro pins
   logic read_pending;

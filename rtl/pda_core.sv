@@ -73,6 +73,36 @@ module pda_core #(
     .ring_rst_n(ring_rst_n)
   );
 
+  // core root clock gate
+  // Each request is the enable of a unit's own gates, so every gate behind
+  // this one sees exactly its own enable. A gate or register added on
+  // core_gclk must bring its enable into core_busy.
+  logic ring_ctrl_request;
+  logic mbist_request;
+  logic trigger_unit_request;
+  logic [3:0] lane_decoder_request;
+  logic [3:0] frag_queue_request;
+  logic [7:0] queue_bank_request;
+  logic aligner_request;
+  logic merger_request;
+  logic [1:0] merge_bank_request;
+  logic frame_encoder_request;
+  logic out_buffer_ctrl_request;
+  logic out_buffer_request;
+  logic core_busy;
+  logic core_gclk;
+
+  assign core_busy = ring_ctrl_request | mbist_request | trigger_unit_request | (|lane_decoder_request)
+                   | (|frag_queue_request) | (|queue_bank_request) | aligner_request | merger_request
+                   | (|merge_bank_request) | frame_encoder_request | out_buffer_ctrl_request | out_buffer_request;
+
+  clock_gate u_core_root_gate (
+    .clk(core_clk),
+    .en(core_busy),
+    .test_en(scan_en),
+    .gclk(core_gclk)
+  );
+
   // configuration and events
   logic [3:0] cfg_lane_enable_core;
   logic [3:0] cfg_lane_enable_bunch;
@@ -104,7 +134,8 @@ module pda_core #(
     .SLOTS(SLOTS)
   ) u_ring_ctrl (
     .ring_clk(ring_clk),
-    .core_clk(core_clk),
+    .core_clk(core_gclk),
+    .core_root_clk(core_clk),
     .bunch_clk(bunch_clk),
     .scan_en(scan_en),
     .ring_rst_n(ring_rst_n),
@@ -127,6 +158,7 @@ module pda_core #(
     .cfg_bunch_reset(cfg_bunch_reset),
     .cfg_lane_enable_bunch(cfg_lane_enable_bunch),
     .bist_status(bist_status),
+    .core_clock_request(ring_ctrl_request),
     .ev_frame(ev_frame),
     .ev_trigger(ev_trigger),
     .ev_no_slot(ev_no_slot),
@@ -152,7 +184,7 @@ module pda_core #(
   mbist #(
     .MEMORIES(MEMORIES)
   ) u_mbist (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .start(cfg_bist_start),
@@ -162,7 +194,8 @@ module pda_core #(
     .bist_start(bist_start),
     .bist_done(bist_done),
     .bist_fail(bist_fail),
-    .status(bist_status)
+    .status(bist_status),
+    .clock_request(mbist_request)
   );
 
   // trigger capture
@@ -178,13 +211,15 @@ module pda_core #(
     .trigger(trigger),
     .cfg_lane_enable(cfg_lane_enable_bunch),
     .ev_trigger_lost_bunch(ev_trigger_lost_bunch),
-    .core_clk(core_clk),
+    .core_clk(core_gclk),
+    .core_root_clk(core_clk),
     .core_keep_rst_n(core_keep_rst_n),
     .fifo_rst_core_n(fifo_rst_core_n),
     .trig_valid(trig_valid),
     .trig_ready(trig_ready),
     .trig_data(trig_data),
     .ev_trigger_lost_fifo(ev_trigger_lost_fifo),
+    .core_clock_request(trigger_unit_request),
     .scan_en(scan_en)
   );
 
@@ -261,7 +296,8 @@ module pda_core #(
       .wr_en(fifo_wr_en),
       .wr_data(fifo_wr_data),
       .wr_full(fifo_full),
-      .rd_clk(core_clk),
+      .rd_clk(core_gclk),
+      .rd_root_clk(core_clk),
       .rd_rst_n(fifo_rst_core_n),
       .rd_en(fifo_rd_en),
       .rd_data(fifo_rd_data),
@@ -272,7 +308,8 @@ module pda_core #(
     lane_decoder #(
       .SLOTS(SLOTS)
     ) u_lane_decoder (
-      .clk(core_clk),
+      .clk(core_gclk),
+      .root_clk(core_clk),
       .rst_n(core_rst_n),
       .fifo_rst_n(fifo_rst_core_n),
       .scan_en(scan_en),
@@ -298,7 +335,8 @@ module pda_core #(
       .wr_data(wr_data),
       .frag_aborted(dec_frag_aborted[i]),
       .ev_truncated(ev_truncated[i]),
-      .ev_aborted(ev_aborted[i])
+      .ev_aborted(ev_aborted[i]),
+      .clock_request(lane_decoder_request[i])
     );
 
     assign dec_slot[4*i +: 4] = wr_slot;
@@ -306,7 +344,7 @@ module pda_core #(
     frag_queue #(
       .SLOTS(SLOTS)
     ) u_frag_queue (
-      .clk(core_clk),
+      .clk(core_gclk),
       .rst_n(core_rst_n),
       .scan_en(scan_en),
       .wr_valid(wr_valid),
@@ -335,13 +373,14 @@ module pda_core #(
       .bank1_we(queue_we[2*i+1]),
       .bank1_addr(queue_addr[2*i+1]),
       .bank1_wdata(queue_wdata[2*i+1]),
-      .bank1_rdata(queue_rdata[2*i+1])
+      .bank1_rdata(queue_rdata[2*i+1]),
+      .clock_request(frag_queue_request[i])
     );
   end
 
   // fragment queue banks
   queue_bank u_queue0_bank0 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[0]),
@@ -352,11 +391,12 @@ module pda_core #(
     .bist_mode(bist_mode[0]),
     .bist_start(bist_start[0]),
     .bist_done(bist_done[0]),
-    .bist_fail(bist_fail[0])
+    .bist_fail(bist_fail[0]),
+    .clock_request(queue_bank_request[0])
   );
 
   queue_bank u_queue0_bank1 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[1]),
@@ -367,11 +407,12 @@ module pda_core #(
     .bist_mode(bist_mode[1]),
     .bist_start(bist_start[1]),
     .bist_done(bist_done[1]),
-    .bist_fail(bist_fail[1])
+    .bist_fail(bist_fail[1]),
+    .clock_request(queue_bank_request[1])
   );
 
   queue_bank u_queue1_bank0 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[2]),
@@ -382,11 +423,12 @@ module pda_core #(
     .bist_mode(bist_mode[2]),
     .bist_start(bist_start[2]),
     .bist_done(bist_done[2]),
-    .bist_fail(bist_fail[2])
+    .bist_fail(bist_fail[2]),
+    .clock_request(queue_bank_request[2])
   );
 
   queue_bank u_queue1_bank1 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[3]),
@@ -397,11 +439,12 @@ module pda_core #(
     .bist_mode(bist_mode[3]),
     .bist_start(bist_start[3]),
     .bist_done(bist_done[3]),
-    .bist_fail(bist_fail[3])
+    .bist_fail(bist_fail[3]),
+    .clock_request(queue_bank_request[3])
   );
 
   queue_bank u_queue2_bank0 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[4]),
@@ -412,11 +455,12 @@ module pda_core #(
     .bist_mode(bist_mode[4]),
     .bist_start(bist_start[4]),
     .bist_done(bist_done[4]),
-    .bist_fail(bist_fail[4])
+    .bist_fail(bist_fail[4]),
+    .clock_request(queue_bank_request[4])
   );
 
   queue_bank u_queue2_bank1 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[5]),
@@ -427,11 +471,12 @@ module pda_core #(
     .bist_mode(bist_mode[5]),
     .bist_start(bist_start[5]),
     .bist_done(bist_done[5]),
-    .bist_fail(bist_fail[5])
+    .bist_fail(bist_fail[5]),
+    .clock_request(queue_bank_request[5])
   );
 
   queue_bank u_queue3_bank0 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[6]),
@@ -442,11 +487,12 @@ module pda_core #(
     .bist_mode(bist_mode[6]),
     .bist_start(bist_start[6]),
     .bist_done(bist_done[6]),
-    .bist_fail(bist_fail[6])
+    .bist_fail(bist_fail[6]),
+    .clock_request(queue_bank_request[6])
   );
 
   queue_bank u_queue3_bank1 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(queue_en[7]),
@@ -457,7 +503,8 @@ module pda_core #(
     .bist_mode(bist_mode[7]),
     .bist_start(bist_start[7]),
     .bist_done(bist_done[7]),
-    .bist_fail(bist_fail[7])
+    .bist_fail(bist_fail[7]),
+    .clock_request(queue_bank_request[7])
   );
 
   // aligner
@@ -471,7 +518,7 @@ module pda_core #(
   aligner #(
     .SLOTS(SLOTS)
   ) u_aligner (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_rst_n),
     .keep_rst_n(core_keep_rst_n),
     .scan_en(scan_en),
@@ -512,7 +559,8 @@ module pda_core #(
     .ev_missing(ev_missing),
     .ev_late(ev_late),
     .ev_mismatched(ev_mismatched),
-    .ev_unslotted(ev_unslotted)
+    .ev_unslotted(ev_unslotted),
+    .clock_request(aligner_request)
   );
 
   // the two never pulse in the same cycle: the aligner takes no trigger while
@@ -534,7 +582,7 @@ module pda_core #(
   logic [63:0] drain_map;
 
   merger u_merger (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .stream_valid(stream_valid),
@@ -558,11 +606,12 @@ module pda_core #(
     .drain_head(drain_head),
     .drain_end(drain_end),
     .drain_addr(drain_addr),
-    .drain_map(drain_map)
+    .drain_map(drain_map),
+    .clock_request(merger_request)
   );
 
   merge_bank u_merge_bank0 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(merge_en[0]),
@@ -573,11 +622,12 @@ module pda_core #(
     .bist_mode(bist_mode[MERGE_BANK0]),
     .bist_start(bist_start[MERGE_BANK0]),
     .bist_done(bist_done[MERGE_BANK0]),
-    .bist_fail(bist_fail[MERGE_BANK0])
+    .bist_fail(bist_fail[MERGE_BANK0]),
+    .clock_request(merge_bank_request[0])
   );
 
   merge_bank u_merge_bank1 (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .en(merge_en[1]),
@@ -588,7 +638,8 @@ module pda_core #(
     .bist_mode(bist_mode[MERGE_BANK1]),
     .bist_start(bist_start[MERGE_BANK1]),
     .bist_done(bist_done[MERGE_BANK1]),
-    .bist_fail(bist_fail[MERGE_BANK1])
+    .bist_fail(bist_fail[MERGE_BANK1]),
+    .clock_request(merge_bank_request[1])
   );
 
   // frame encoder
@@ -601,7 +652,7 @@ module pda_core #(
   logic [8:0] frame_words;
 
   frame_encoder u_frame_encoder (
-    .clk(core_clk),
+    .clk(core_gclk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .chip_id(chip_id),
@@ -619,7 +670,8 @@ module pda_core #(
     .frame_done(frame_done),
     .frame_words(frame_words),
     .ev_frame(ev_frame),
-    .ev_frame_truncated(ev_frame_truncated)
+    .ev_frame_truncated(ev_frame_truncated),
+    .clock_request(frame_encoder_request)
   );
 
   // frame buffer
@@ -638,7 +690,8 @@ module pda_core #(
   logic link_flush;
 
   out_buffer u_out_buffer_ctrl (
-    .core_clk(core_clk),
+    .core_clk(core_gclk),
+    .core_root_clk(core_clk),
     .core_rst_n(core_rst_n),
     .fifo_rst_core_n(fifo_rst_core_n),
     .scan_en(scan_en),
@@ -652,6 +705,7 @@ module pda_core #(
     .frame_data(frame_data),
     .frame_done(frame_done),
     .frame_words(frame_words),
+    .core_clock_request(out_buffer_ctrl_request),
     .wr_en(buffer_wr_en),
     .wr_addr(buffer_wr_addr),
     .wr_data(buffer_wr_data),
@@ -667,7 +721,7 @@ module pda_core #(
   );
 
   out_buffer_ram u_out_buffer (
-    .wr_clk(core_clk),
+    .wr_clk(core_gclk),
     .rd_clk(bunch_clk),
     .rst_n(core_keep_rst_n),
     .rd_rst_n(bunch_keep_rst_n),
@@ -681,7 +735,8 @@ module pda_core #(
     .bist_mode(bist_mode[FRAME_BUFFER]),
     .bist_start(bist_start[FRAME_BUFFER]),
     .bist_done(bist_done[FRAME_BUFFER]),
-    .bist_fail(bist_fail[FRAME_BUFFER])
+    .bist_fail(bist_fail[FRAME_BUFFER]),
+    .wr_clock_request(out_buffer_request)
   );
 
   // output link

@@ -1,8 +1,11 @@
 module ring_ctrl #(
   parameter int SLOTS = 16
 ) (
+  // clocks, with core_clk behind the core root gate and core_root_clk
+  // ungated for the synchronizers
   input  logic ring_clk,
   input  logic core_clk,
+  input  logic core_root_clk,
   input  logic bunch_clk,
   input  logic scan_en,
 
@@ -37,6 +40,9 @@ module ring_ctrl #(
 
   // self-test status, core
   input  logic [14:0] bist_status,
+
+  // enable of the core shadow's and core counters' gates, for the core root gate
+  output logic core_clock_request,
 
   // core events
   input  logic ev_frame,
@@ -302,6 +308,7 @@ module ring_ctrl #(
 
   // core shadows and counter clears
   logic [CORE_COUNTERS-1:0] core_clear;
+  logic core_shadow_request;
 
   ring_shadow #(
     .WIDTH(23),
@@ -309,6 +316,7 @@ module ring_ctrl #(
     .CLEAR_BITS(CORE_COUNTERS)
   ) u_core_shadow (
     .clk(core_clk),
+    .root_clk(core_root_clk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .domain_running(core_running),
@@ -316,11 +324,13 @@ module ring_ctrl #(
     .source({bunch_reset_bit, core_reset_bit, bist_start_bit, timeout, tot_threshold, lane_enable}),
     .clear_source(counter_clear[CORE_COUNTERS-1:0]),
     .value({cfg_bunch_reset, cfg_core_reset, cfg_bist_start, cfg_timeout, cfg_tot_threshold, cfg_lane_enable_core}),
-    .clear(core_clear)
+    .clear(core_clear),
+    .clock_request(core_shadow_request)
   );
 
   // bunch shadow and counter clears
   logic [BUNCH_COUNTERS-1:0] bunch_clear;
+  logic unused_bunch_shadow_request;
 
   ring_shadow #(
     .WIDTH(4),
@@ -328,6 +338,7 @@ module ring_ctrl #(
     .CLEAR_BITS(BUNCH_COUNTERS)
   ) u_bunch_shadow (
     .clk(bunch_clk),
+    .root_clk(bunch_clk),
     .rst_n(bunch_keep_rst_n),
     .scan_en(scan_en),
     .domain_running(bunch_running),
@@ -335,12 +346,14 @@ module ring_ctrl #(
     .source(lane_enable),
     .clear_source(counter_clear[15:BUNCH_FIRST]),
     .value(cfg_lane_enable_bunch),
-    .clear(bunch_clear)
+    .clear(bunch_clear),
+    .clock_request(unused_bunch_shadow_request)
   );
 
   // core counters 0x10 to 0x1a
   logic [CORE_COUNTERS-1:0][3:0] core_events;
   logic [CORE_COUNTERS-1:0] core_nonzero;
+  logic core_counters_request;
 
   assign core_events[0] = {3'b000, ev_frame};
   assign core_events[1] = {3'b000, ev_trigger};
@@ -360,6 +373,7 @@ module ring_ctrl #(
     .HAS_BIST_STATUS(1'b1)
   ) u_core_counters (
     .clk(core_clk),
+    .root_clk(core_root_clk),
     .rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .events(core_events),
@@ -369,12 +383,16 @@ module ring_ctrl #(
     .read_address(read_address),
     .bist_status(bist_status),
     .read_value(core_value),
-    .read_ack(core_ack)
+    .read_ack(core_ack),
+    .clock_request(core_counters_request)
   );
+
+  assign core_clock_request = core_shadow_request | core_counters_request;
 
   // bunch counters 0x1a to 0x1f
   logic [BUNCH_COUNTERS-1:0][3:0] bunch_events;
   logic [BUNCH_COUNTERS-1:0] bunch_nonzero;
+  logic unused_bunch_counters_request;
 
   assign bunch_events[0] = {3'b000, ev_trigger_lost_bunch};
   assign bunch_events[1] = {3'b000, ev_lane_error[0]};
@@ -389,6 +407,7 @@ module ring_ctrl #(
     .HAS_BIST_STATUS(1'b0)
   ) u_bunch_counters (
     .clk(bunch_clk),
+    .root_clk(bunch_clk),
     .rst_n(bunch_keep_rst_n),
     .scan_en(scan_en),
     .events(bunch_events),
@@ -398,7 +417,8 @@ module ring_ctrl #(
     .read_address(read_address),
     .bist_status(15'd0),
     .read_value(bunch_value),
-    .read_ack(bunch_ack)
+    .read_ack(bunch_ack),
+    .clock_request(unused_bunch_counters_request)
   );
 
   // status pin from the error counters 0x12 to 0x1f

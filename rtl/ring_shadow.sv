@@ -4,6 +4,7 @@ module ring_shadow #(
   parameter int CLEAR_BITS = 1
 ) (
   input  logic clk,
+  input  logic root_clk,
   input  logic rst_n,
   input  logic scan_en,
 
@@ -16,7 +17,10 @@ module ring_shadow #(
   input  logic [CLEAR_BITS-1:0] clear_source,
 
   output logic [WIDTH-1:0] value,
-  output logic [CLEAR_BITS-1:0] clear
+  output logic [CLEAR_BITS-1:0] clear,
+
+  // the gate enable, and a change of domain_running, for a root gate
+  output logic clock_request
 );
 
   logic toggle_sync;
@@ -28,7 +32,7 @@ module ring_shadow #(
   logic shadow_clk;
 
   sync_2ff #(.WIDTH(1)) u_update_sync (
-    .clk(clk),
+    .clk(root_clk),
     .rst_n(rst_n),
     .d(update_toggle),
     .q(toggle_sync)
@@ -54,6 +58,8 @@ module ring_shadow #(
     .test_en(scan_en),
     .gclk(shadow_clk)
   );
+
+  assign clock_request = load | (|clear) | ~rst_n | (domain_running ^ was_running);
 
   always_ff @(posedge shadow_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -4,6 +4,7 @@ module status_counters #(
   parameter bit HAS_BIST_STATUS = 1'b0
 ) (
   input  logic clk,
+  input  logic root_clk,
   input  logic rst_n,
   input  logic scan_en,
 
@@ -17,7 +18,10 @@ module status_counters #(
   input  logic [5:0] read_address,
   input  logic [14:0] bist_status,
   output logic [15:0] read_value,
-  output logic read_ack
+  output logic read_ack,
+
+  // enable of every gate here, for a root gate
+  output logic clock_request
 );
 
   logic [COUNT-1:0][15:0] count;
@@ -96,7 +100,7 @@ module status_counters #(
   logic [15:0] selected;
 
   sync_2ff #(.WIDTH(1)) u_read_sync (
-    .clk(clk),
+    .clk(root_clk),
     .rst_n(rst_n),
     .d(read_toggle),
     .q(toggle_sync)
@@ -132,6 +136,9 @@ module status_counters #(
       read_value <= selected;
     end
   end
+
+  // the event stage covers the counters' gates
+  assign clock_request = event_active | read_request;
 
   assign read_ack = toggle_seen;
 

@@ -8,14 +8,17 @@ module trigger_unit (
   input  logic [3:0] cfg_lane_enable,
   output logic ev_trigger_lost_bunch,
 
-  // core clock side, trigger records to the aligner
+  // core clock side, trigger records to the aligner, with the synchronizers
+  // on the ungated root clock
   input  logic core_clk,
+  input  logic core_root_clk,
   input  logic core_keep_rst_n,
   input  logic fifo_rst_core_n,
   output logic trig_valid,
   input  logic trig_ready,
   output logic [23:0] trig_data,
   output logic ev_trigger_lost_fifo,
+  output logic core_clock_request,
 
   // test
   input  logic scan_en
@@ -66,6 +69,7 @@ module trigger_unit (
     .wr_data({mask_sampled, bunch_id, trigger_id}),
     .wr_full(fifo_full),
     .rd_clk(core_clk),
+    .rd_root_clk(core_root_clk),
     .rd_rst_n(fifo_rst_core_n),
     .rd_en(trig_ready),
     .rd_data(trig_data),
@@ -124,7 +128,7 @@ module trigger_unit (
   sync_2ff #(
     .WIDTH(5)
   ) u_push_sync (
-    .clk(core_clk),
+    .clk(core_root_clk),
     .rst_n(core_keep_rst_n),
     .d(push_gray),
     .q(push_gray_core)
@@ -140,6 +144,9 @@ module trigger_unit (
   assign fifo_read = trig_ready & ~fifo_empty;
   assign catch_up = ~fifo_rst_core_n & (unread != 5'd0) & ~unread[4];
   assign count_en = fifo_read | catch_up | ev_trigger_lost_fifo;
+
+  // fifo reads are counted, so this also covers the fifo's read gate
+  assign core_clock_request = count_en;
 
   clock_gate u_count_gate (
     .clk(core_clk),
