@@ -205,6 +205,10 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - The region tree's registers are clocked through a gate that ``advance`` itself opens, so holding the enable at 1 only clocks them in cycles in which their data do not change. No pin shows it. This survivor appeared when the tree got its own clock gate, after the figures above were taken; the count above is from before that change.
    * - ``lane_decoder`` of lane 3, the empty test of ``drain_word`` inverted
      - The decoder then counts a fragment's data words after its last record without reading them. The fragment's end is still taken from the lane receiver's word count and the unread words are dropped, so fragments with such words, zero or like a header, give the same frames and counters.
+   * - ``out_buffer_ram``, the write side's clock request inverted
+     - The request only opens the core root gate. Every gate behind the root gate is still clocked by its own enable, so the mutant only keeps the root gate open in more cycles, which changes the idle power and no pin. No run checks the root gate's activity yet, because the chip testbench sees only the pins.
+   * - ``pda_core``, the lane decoders' clock requests stuck at 1 in ``core_busy``
+     - The same: the root gate stays open, and no pin tells it apart.
 
 .. list-table:: Branches that no run reaches
    :header-rows: 1

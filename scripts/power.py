@@ -414,7 +414,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--results", required=True, help="results folder of the layout flow")
     parser.add_argument("--database", help="a layout database instead of the latest stage")
-    parser.add_argument("--spef", default="build/signoff/*/parasitics/*.spef", help="routed parasitics, a pattern")
+    parser.add_argument("--spef", default="build/signoff/*/parasitics/slow_*.spef", help="routed parasitics at the slow corner, a pattern")
     parser.add_argument("--rcx-rules", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--rc", required=True, help="wire resistance and capacitance per layer")

@@ -182,7 +182,7 @@ reason = "strapped on the board and never changed while the clocks run"
 [[crossing]]
 scheme = "other"
 from = ["lane0_data", "lane1_data", "lane2_data"]
-to = ["u_core.g_lane[*].u_lane_rx.shift"]
+to = ["u_core.g_lane[*].u_lane_rx.shift", "u_core.g_lane[*].u_lane_rx.idle_hold"]
 modes = ["func", "capture", "mbist"]
 reason = "the lane pins start the scan chains, so a lane register's scan input may take its own lane pin; outside shift that input is unread while scan_en is low and bounded by one bunch period, and the data input takes the pin in the lane's bunch-clock budget"
 
