@@ -16,6 +16,10 @@ export NUM_CORES = 8
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# the core clock's root gate, placed beside its pad and fed from it
+export CORE_ROOT_GATE = u_core/u_core_root_gate/u_icg
+export CORE_CLOCK_PAD = u_pad_core_clk
+
 # synthesis
 # flow.mk synthesizes and hands over the netlist and the SDC
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)

@@ -22,6 +22,20 @@ foreach tap $taps {
   $tap connect $root
 }
 
+# The core clock's root gate stands beside the clock pad and takes the clock
+# straight from it, so the gated tree starts where the clock enters and its
+# insertion does not stack on the free tree's.
+set root_gate [$block findInst $::env(CORE_ROOT_GATE)]
+if {$root_gate eq "NULL"} {
+  utl::error FLW 943 "no root gate $::env(CORE_ROOT_GATE)"
+}
+set gate_clock [$root_gate findITerm CLK]
+lappend leaves [$gate_clock getNet]
+$root_gate setDoNotTouch 0
+$gate_clock disconnect
+$gate_clock connect [[[$block findInst $::env(CORE_CLOCK_PAD)] findITerm p2c] getNet]
+$root_gate setDoNotTouch 1
+
 # tree buffers left with no load go
 set removed 0
 foreach leaf [lsort -unique $leaves] {

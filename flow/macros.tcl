@@ -142,6 +142,13 @@ if {$join eq "NULL"} {
   utl::error FLW 926 "no join gate in the select delay"
 }
 place_on_row $block $join [expr {$column - 3 * $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+# the core clock's root gate stands at the core's edge beside the clock pad
+set root_gate [$block findInst $::env(CORE_ROOT_GATE)]
+if {$root_gate eq "NULL"} {
+  utl::error FLW 927 "no root gate $::env(CORE_ROOT_GATE)"
+}
+set core_pad_box [[$block findInst $::env(CORE_CLOCK_PAD)] getBBox]
+place_on_row $block $root_gate [expr {([$core_pad_box xMin] + [$core_pad_box xMax]) / 2}] [expr {round(($core_y0 + 1) * $dbu)}]
 utl::info FLW 921 "select delay: [llength $stages] stages between [expr {$south_end / $dbu}] and [expr {$north_end / $dbu}] um"
 
 # The select drives twelve multiplexers over 1.1 mm of the east edge, beyond
