@@ -216,7 +216,7 @@ eqcheck: $(PLACED_DB) flow/eq_netlist.tcl
 	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	$(EQ_RUN)
 
-# seal ring and metal fill on the merged GDS, with the kit's scripts
+# seal ring with the kit's script, then fill of our own on the merged GDS
 GDS_DIR := $(FLOW_BUILD)/gds
 FINAL_GDS := $(GDS_DIR)/$(TOP).gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
@@ -233,8 +233,10 @@ $(GDS_DIR)/sealed.gds: $(FLOW_RESULTS)/6_final.gds
 	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
 	  -rd width=$(die_side) -rd height=$(die_side) -rd input=$< -rd output=$@ > $(GDS_DIR)/sealring.log 2>&1
 
-# The kit's Activ and poly fill had not ended after half an hour on a die of
-# this size, so filler.py fills the metals only.
-$(FINAL_GDS): $(GDS_DIR)/sealed.gds
-	$(KIT_KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	  -rd output_file=$@ -rd no_activ $< > $(GDS_DIR)/filler.log 2>&1
+# The kit's filler.py had not ended its Activ and poly fill after half an hour
+# on this die, and it fills the monitor corner, so fill.py does all the fill.
+monitor_box = $(shell sed -n 's/^set floorplan_monitor {\(.*\)}/\1/p' $(FLOW_FLOORPLAN)/floorplan.tcl)
+
+$(FINAL_GDS): $(GDS_DIR)/sealed.gds flow/fill.py
+	$(or $(PYTHON_EXE),python3) flow/fill.py --input $< --output $@ --keepout "$(monitor_box)" \
+	  --threads $(FLOW_THREADS) > $(GDS_DIR)/fill.log 2>&1 || { tail -20 $(GDS_DIR)/fill.log; exit 1; }
