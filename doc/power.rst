@@ -247,6 +247,59 @@ The units' register banks then got their own clock gates (commits a236e98 to 240
 
 The finer gating cut full load to half and partial load to 40% of their earlier figures, but left idle where it was, so the idle ratio doubled. At idle the clock tree takes 1.89 mW, the lane FIFOs 0.69 mW, the lane receivers 0.34 mW and the output link 0.28 mW. The idle target therefore needs gating near the clock roots, so that the trunks to the units' gates stop, and less activity in the lane FIFOs' synchronizers and the lane receivers while the lanes send idle words.
 
+Results on run r15
+------------------
+
+Run r15 laid out the RTL with the core root gate, the FIFOs' write-data isolation and the quieter lane receiver (commit 23b9581, review case L1). ``make power`` on its routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (mW)
+     - Memories (mW)
+     - Core (mW)
+     - Memories enabled
+   * - workload
+     - 9.730
+     - 3.615
+     - 13.345
+     - 11
+   * - idle
+     - 1.709
+     - 0.015
+     - 1.723
+     - 0
+   * - partial
+     - 4.908
+     - 1.008
+     - 5.916
+     - 5
+   * - bist
+     - 7.486
+     - 14.994
+     - 22.480
+     - 11
+   * - bist, first fifth
+     - 9.377
+     - 26.569
+     - 35.946
+     - 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on r15
+   * - idle cells at most 15% of full-load cells
+     - 17.6% (1.709 over 9.730 mW): missed
+   * - partial-load core at most 40% of full-load core
+     - 44.3% (5.916 over 13.345 mW): missed
+   * - heavier workload for the IR drop
+     - the self-test (22.5 mW, 35.9 mW in its first fifth, against 13.3 mW)
+
+At idle the root gate stays closed, and the clock trees take 0.813 mW, the output link 0.293 mW (the select chain's 13 strong buffers toggle at 40 MHz while idle symbols are sent), the lane receivers 0.137 mW and the lane FIFOs' synchronizers 0.091 mW. The 94 flip-flops on the free core root are spread over the die, so the free tree still reaches every street. At partial load the root gate is open in 88% of the core cycles, because an outstanding trigger keeps the aligner requesting the clock, so partial load gained nothing from it and paid for the gate and the request logic: 44.3% against 41.9% in r14. Run r16, the same RTL with the root gate placed beside the core clock pad, gave 9.322 mW of cells and 12.937 mW of core at full load, 1.679 mW at idle (18.0%) and 5.505 mW of core at partial load (42.6%), both still missed. Reaching both targets needs the aligner to stop requesting the clock while it only waits for a fragment, and fewer flip-flops on the free core root.
+
 Estimates and limits
 --------------------
 

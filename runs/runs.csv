@@ -15,3 +15,7 @@ r12,2026-12-23,46ecf0e,sign-off,0.057,0.000,-0.030,1,0,1.236,last stage beside o
 r13,2026-12-23,e6b3132,sign-off timing and layout,0.159,0.000,-0.102,1,0,1.25,RTL as committed at e6b3132 with the units' new clock gates; output hold misses by 0.102 ns at the fast corner with 1050 um
 r14,2026-12-23,3b64d41,sign-off timing and layout,-0.041,-0.041,-0.013,1,0,1.251,offset 1095 um; output setup misses by 0.041 ns (out_data[10]) and output hold by 0.013 ns (10 bits); the final layout
 r14s,2026-12-23,3b64d41,whole sign-off,-0.041,-0.041,-0.013,1,8,1.251,whole sign-off of r14: gatesim rtl equiv structure ir (0.10% at the self-test) power pass; crossings pass once listed (separate run); open: two output budgets and 8 fill density rules and top_layer at the pads
+r15t,2026-12-23,1764a6e,sign-off timing,0.350,0.000,0.051,0,,,output select with a falling-edge tap in a separate build on the RTL before the root gate; output setup +0.350 ns and hold +0.132 ns; lag window 2.534 ns (fast) and 4.708 ns (slow) on the falling edge
+r15,2026-12-23,deb4837,whole sign-off,0.417,0.000,0.051,0,8,1.249,RTL with the core root gate; crossings fail on the lane receiver's idle register until listed; core_clk insertion 4.195 ns; idle 17.6% and partial 44.3% of full load; LVS pass; record written
+r16t,2026-12-23,45f5cd9,sign-off timing,,0.000,,0,,,root gate beside the core clock pad; every slack item passes; core_clk insertion 3.305 ns; lag window 2.447 ns (fast) and 4.592 ns (slow) on the falling edge
+r16,2026-12-23,0ebd266,whole sign-off,0.420,0.000,0.049,0,0,1.247,root gate beside the core clock pad and the own fill; every check passes but routing top_layer at the pads; DRC clean (the density row goes); LVS pass; core_clk insertion 3.305 ns; idle 18.0% and partial 42.6% of full load
