@@ -1,8 +1,10 @@
 module aligner #(
   parameter int SLOTS = 16
 ) (
-  // core clock, reset and test
+  // core clock, with the ungated root clock for the prescaler's gate, reset
+  // and test
   input  logic clk,
+  input  logic root_clk,
   input  logic rst_n,
   input  logic keep_rst_n,
   input  logic scan_en,
@@ -265,6 +267,7 @@ module aligner #(
   logic settle;
   logic [3:0] lane_waiting;
   logic lane_dropped;
+  logic ticking;
   logic unit_en;
   logic unit_clk;
   logic gclk;
@@ -285,8 +288,10 @@ module aligner #(
               | stream_valid | held_fresh | late_check | trig_lost_fifo | pulses;
 
   // The aligner's gates take the clock of one gate on the root clock, which
-  // is closed at idle.
-  assign unit_en = busy | activity | settle | (count != '0) | push | pop | expire | (timeout_age != 2'd2)
+  // is closed at idle. Outstanding triggers alone open it only for the tick
+  // of the time base and the timeout compare after it, two cycles in eight.
+  assign ticking = (count != '0) & ((prescale == 3'd7) | (prescale == 3'd0));
+  assign unit_en = busy | activity | settle | ticking | push | pop | expire | (timeout_age != 2'd2)
                  | (timeout_limit != cfg_timeout) | commit | lane_dropped;
   assign clock_request = unit_en;
 
@@ -308,10 +313,11 @@ module aligner #(
     .gclk(gclk)
   );
 
-  // The time base counts whenever the control registers did before they were
-  // split, so that time stamps and timeouts keep their cycle.
+  // The prescaler counts whenever the control registers did before they were
+  // split, so that time stamps and timeouts keep their cycle. Its gate is on
+  // the root clock, so that the unit's gate can stay closed between ticks.
   clock_gate u_timer_gate (
-    .clk(unit_clk),
+    .clk(root_clk),
     .en(busy | (count != '0)),
     .test_en(scan_en),
     .gclk(timer_clk)

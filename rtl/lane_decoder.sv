@@ -97,6 +97,7 @@ module lane_decoder #(
   logic [5:0] kept [4];
 
   logic fifo_live;
+  logic starved;
   logic gate_en;
   logic gclk;
 
@@ -110,7 +111,6 @@ module lane_decoder #(
     .q(fifo_live)
   );
 
-  assign gate_en = (state != IDLE) | ~fifo_empty | ev_truncated | ev_aborted | frag_aborted;
   assign clock_request = gate_en;
 
   clock_gate u_clock_gate (
@@ -155,6 +155,14 @@ module lane_decoder #(
   // a fragment is complete only once its last stated data word has arrived
   assign drain_word = (state == DRAIN) & ~abandon_now & (words_left != 8'd0) & ~fifo_empty;
   assign fifo_rd_en = ((state == IDLE) & ~fifo_empty) | (take_pair & need_word) | drain_word;
+
+  // clock request
+  // A decoder that waits inside a fragment for the lane's next word changes
+  // nothing until the word arrives, the lane stops or the aligner closes a
+  // slot, so its clock is stopped meanwhile.
+  assign starved = fifo_empty & (words_left != 8'd0) & ((parsing & need_word) | (state == DRAIN))
+                 & ~stop & ~close_valid;
+  assign gate_en = ((state != IDLE) & ~starved) | ~fifo_empty | ev_truncated | ev_aborted | frag_aborted;
 
   // tree walk
   logic node_zero;

@@ -519,6 +519,7 @@ module pda_core #(
     .SLOTS(SLOTS)
   ) u_aligner (
     .clk(core_gclk),
+    .root_clk(core_clk),
     .rst_n(core_rst_n),
     .keep_rst_n(core_keep_rst_n),
     .scan_en(scan_en),
