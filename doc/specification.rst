@@ -149,7 +149,9 @@ Each unit has a clock gate at its root, between the clock root and its registers
 
 In the core domain these gates sit behind one more gate near the clock root, ``u_core_root_gate`` in ``pda_core``. Its output ``core_gclk`` clocks the unit gates, memory gates and collars of the domain and the core registers that can be held while the chip is idle. Its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs. A unit's request is the OR of the enables of the unit's gates on ``core_gclk`` and of the conditions under which its registers on ``core_gclk`` change. A gate behind the root gate is therefore clocked in exactly the cycles of its own enable. The memory wrappers' requests include the read-pending flag and the collar's reset, and the core shadow's includes a change of ``core_running``. While the lanes send idle words and no trigger is outstanding the root gate is closed, and it is open for the whole memory self-test.
 
-Synchronizers, FIFO pointer compares and the logic that opens the gates run on the ungated root clock, so that a unit can wake. The reset controller stays on it as well. On ``core_clk`` that leaves the registers below, 94 flip-flops in seven places.
+Two requests are narrowed for partial load, where one lane streams and a trigger is nearly always outstanding. A lane decoder that waits inside a fragment for the lane's next word does not request the clock, since nothing in it changes until the word arrives, the lane stops (``stop``) or the aligner closes a slot (``close_valid``), and each of these requests it again. The prescaler of the aligner's time base has its own gate on the ungated root clock, open while the aligner is busy or a trigger is outstanding, as the whole unit's was. Outstanding triggers alone then request the root gate in two cycles of the prescaler's eight: the tick of ``now`` and the timeout compare after it.
+
+Synchronizers, FIFO pointer compares and the logic that opens the gates run on the ungated root clock, so that a unit can wake. The reset controller stays on it as well. On ``core_clk`` that leaves the registers below, 94 flip-flops in seven places, and the gate of the aligner's prescaler. The layout fences them and the prescaler's gate into one block beside the root gate (Floorplan), so that the free clock tree stays at the pad.
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +334,9 @@ The data flows west to east. Coordinates are in um from the core's south-west co
    * - monitor keep-out
      - x 1,500 to 1,750, y 1,500 to 1,750
      - no cells, and no shapes on Metal1 to Metal5 or their vias
+   * - free core root
+     - at the south edge, centered on the ``core_clk`` pad, twice as wide as tall
+     - ``u_core_root_gate``, and above it a fence holding the registers on ``core_clk`` at half density
 
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so signals cross a macro only east to west on Metal5, and every north-south path goes round a macro through the center column or a street's end. No macro is rotated by 90 degrees. The center column carries about 265 wires through y 300 to 450, about half its tracks.
 

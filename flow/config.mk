@@ -19,6 +19,10 @@ export MAX_ROUTING_LAYER = Metal5
 # the core clock's root gate, placed beside its pad and fed from it
 export CORE_ROOT_GATE = u_core/u_core_root_gate/u_icg
 export CORE_CLOCK_PAD = u_pad_core_clk
+# the free core root's registers fill this share of their fence, which is
+# this many times as wide as it is tall
+export FREE_ROOT_DENSITY = 0.5
+export FREE_ROOT_ASPECT = 2
 
 # synthesis
 # flow.mk synthesizes and hands over the netlist and the SDC
@@ -105,6 +109,18 @@ export SLEW_MARGIN = 20
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUF_DISTANCE = 500
+# Balancing the gates' subtrees against each other put delay buffers above
+# the gates, which run while the gated units idle. The tree balances up to the
+# gates alone, and the skew behind them goes to hold repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -no_insertion_delay
+# early branches are delayed to this far below the mean of their registers,
+# one cell at a time
+export PORT_SKEW_AIM = 0.4
+export CLOCK_DELAY_CELL = sg13g2_dlygate4sd2_1
+export CLOCK_DELAY_LIMIT = 12
+export CAPTURE_PORTS = lane0_data* lane1_data* lane2_data* lane3_data* trigger
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_REPO)/flow/cts_repair.tcl
 export CTS_CONSTRAINTS = $(FLOW_REPO)/constraints/gravina_pda.sdc
@@ -125,6 +141,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # detailed route
 export OR_SEED = 7
 export DETAILED_ROUTE_END_ITERATION = 30
+# Setup repair on extracted parasitics. The flow extracts nominal
+# capacitance, which sign-off takes 12% higher at the slow corner; on the
+# merger's drain paths that cost 0.46 ns (run r21), hence the margin.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_REPO)/tools/routed_repair.tcl
+export ROUTED_REPAIR_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+export ROUTED_SETUP_MARGIN = 0.5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # decap cells break Metal1 spacing (M1.b) beside some cells

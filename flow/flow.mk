@@ -170,7 +170,7 @@ $(FLOW_REPORTS)/groute_timing.rpt: $(ROUTED_GUIDE_DB) flow/report_timing.tcl flo
 route: $(ROUTED_DB)
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/groute.sha FORCE
-	$(call stamp,route,cat $(FLOW_STAMPS)/groute.sha; $(call config_section,detailed route))
+	$(call stamp,route,cat $(FLOW_STAMPS)/groute.sha tools/routed_repair.tcl; $(call config_section,detailed route))
 
 $(ROUTED_DB): $(FLOW_STAMPS)/route.sha $(ROUTED_GUIDE_DB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -212,3 +212,40 @@ foreach side {south north} {
     }
   }
 }
+
+# free core root beside its gate
+# Every register on the ungated core clock runs at idle, as does the tree that
+# reaches it. They are fenced into one block beside the root gate, so that
+# the free tree is a few leaves at the pad and the long branches all lie
+# behind the gate.
+set free_net [[[$block findInst $::env(CORE_CLOCK_PAD)] findITerm p2c] getNet]
+set free_group_members {}
+set free_area 0
+foreach iterm [$free_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst eq $root_gate || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+    continue
+  }
+  lappend free_group_members $inst
+  set master [$inst getMaster]
+  set free_area [expr {$free_area + double([$master getWidth]) * [$master getHeight]}]
+}
+if {[llength $free_group_members] == 0} {
+  utl::error FLW 928 "no register on the free core root"
+}
+set free_height [expr {sqrt($free_area / $::env(FREE_ROOT_DENSITY) / $::env(FREE_ROOT_ASPECT))}]
+set free_width [expr {$free_height * $::env(FREE_ROOT_ASPECT)}]
+set root_box [$root_gate getBBox]
+set free_x0 [expr {round((([$root_box xMin] + [$root_box xMax]) / 2 - $free_width / 2) / $grid) * $grid}]
+set free_y0 [expr {[$root_box yMax] + round(4 * $dbu)}]
+set free_x1 [expr {$free_x0 + round($free_width / $grid) * $grid}]
+set free_y1 [expr {$free_y0 + round($free_height / $grid) * $grid}]
+set free_region [odb::dbRegion_create $block free_core_root]
+$free_region setRegionType EXCLUSIVE
+odb::dbBox_create $free_region $free_x0 $free_y0 $free_x1 $free_y1
+set free_group [odb::dbGroup_create $free_region free_core_root]
+foreach inst $free_group_members {
+  $free_group addInst $inst
+}
+utl::info FLW 929 "[llength $free_group_members] registers of the free core root fenced in\
+  [expr {($free_x1 - $free_x0) / $dbu}] x [expr {($free_y1 - $free_y0) / $dbu}] um"
