@@ -101,8 +101,9 @@ export GLOBAL_PLACEMENT_ARGS = -random_seed 7 -skip_initial_place
 export SKIP_LAST_GASP = 1
 export TNS_END_PERCENT = 20
 
-# repair keeps 20% from the slew limit, which extraction came within 4% of
-export SLEW_MARGIN = 20
+# repair keeps 30% from the slew limit; extraction read one 1.2 mm net 29%
+# over its estimate in run r23
+export SLEW_MARGIN = 30
 
 # clock tree
 # the Liberty fanout limit of 8 binds the tree's leaves and the root's buffers
@@ -116,8 +117,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -no_insertion_delay
 # early branches are delayed to this far below the mean of their registers,
-# one cell at a time
+# one cell at a time; the free core root's registers are port registers in
+# shift mode only, where the limit is twice that of the bunch ports, and the
+# prescaler's gate among them must keep its tree under the insertion limit
 export PORT_SKEW_AIM = 0.4
+export FREE_ROOT_LEAD = 0.8
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd2_1
 export CLOCK_DELAY_LIMIT = 12
 export CAPTURE_PORTS = lane0_data* lane1_data* lane2_data* lane3_data* trigger

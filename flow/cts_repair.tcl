@@ -110,7 +110,7 @@ foreach iterm [[[[$block findInst $::env(CORE_CLOCK_PAD)] findITerm p2c] getNet]
     lappend free_loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
 }
-delay_branch $free_loads $free_probes [expr {[mean_arrival $core_pins] - $::env(PORT_SKEW_AIM)}] free_core_root
+delay_branch $free_loads $free_probes [expr {[mean_arrival $core_pins] - $::env(FREE_ROOT_LEAD)}] free_core_root
 
 # The port registers are those whose data or clock gate enable the ports
 # reach in the bunch domain; scan inputs lead to other domains and to the

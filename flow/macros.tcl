@@ -218,17 +218,28 @@ foreach side {south north} {
 # reaches it. They are fenced into one block beside the root gate, so that
 # the free tree is a few leaves at the pad and the long branches all lie
 # behind the gate.
+# A gate on the free root other than the root gate (the aligner's prescaler)
+# brings its registers along, so that their tree stays short as well.
 set free_net [[[$block findInst $::env(CORE_CLOCK_PAD)] findITerm p2c] getNet]
 set free_group_members {}
 set free_area 0
-foreach iterm [$free_net getITerms] {
-  set inst [$iterm getInst]
-  if {$inst eq $root_gate || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-    continue
+set free_nets [list $free_net]
+while {[llength $free_nets] > 0} {
+  set net [lindex $free_nets 0]
+  set free_nets [lrange $free_nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $root_gate || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend free_group_members $inst
+    set master [$inst getMaster]
+    set free_area [expr {$free_area + double([$master getWidth]) * [$master getHeight]}]
+    set gated [$inst findITerm GCLK]
+    if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+      lappend free_nets [$gated getNet]
+    }
   }
-  lappend free_group_members $inst
-  set master [$inst getMaster]
-  set free_area [expr {$free_area + double([$master getWidth]) * [$master getHeight]}]
 }
 if {[llength $free_group_members] == 0} {
   utl::error FLW 928 "no register on the free core root"
