@@ -122,3 +122,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - The select rises with the end of the delay chain and falls with an earlier tap, joined by an AND gate. The lag window is checked for each edge against its own bounds, after the order of the gate's inputs.
      - sign-off port budgets on ``out_data``; lag window script at both corners
+   * - L3
+     - Layout runs r15 and r16 missed idle (18.0%) and partial load (42.6%). The free core tree reached 94 flip-flops in every street and balanced them with a delay chain (0.39 mW in every run), the tree behind the root gate put its balancing buffers above the unit gates (1.06 mW whenever the root gate was open), the aligner requested the clock whenever a trigger was outstanding and a decoder for the whole of a fragment, so the root gate was open in 88% of the partial-load cycles.
+     - high
+     - A decoder waiting for the lane's next word and an aligner waiting for fragments no longer request the clock. The free root's registers are fenced beside the root gate. The tree is balanced only up to the gates, and the early branches that this leaves get delay cells toward the mean of their port set. Setup is repaired once more on extracted parasitics after the detailed route, because the estimates before it put the deeper gated subtrees 1 ns on the safe side.
+     - runs r17 to r23 (runs/r17.rst); sign-off port skew and slack; ``make power``; clock insertion script

@@ -300,6 +300,59 @@ Run r15 laid out the RTL with the core root gate, the FIFOs' write-data isolatio
 
 At idle the root gate stays closed, and the clock trees take 0.813 mW, the output link 0.293 mW (the select chain's 13 strong buffers toggle at 40 MHz while idle symbols are sent), the lane receivers 0.137 mW and the lane FIFOs' synchronizers 0.091 mW. The 94 flip-flops on the free core root are spread over the die, so the free tree still reaches every street. At partial load the root gate is open in 88% of the core cycles, because an outstanding trigger keeps the aligner requesting the clock, so partial load gained nothing from it and paid for the gate and the request logic: 44.3% against 41.9% in r14. Run r16, the same RTL with the root gate placed beside the core clock pad, gave 9.322 mW of cells and 12.937 mW of core at full load, 1.679 mW at idle (18.0%) and 5.505 mW of core at partial load (42.6%), both still missed. Reaching both targets needs the aligner to stop requesting the clock while it only waits for a fragment, and fewer flip-flops on the free core root.
 
+Results on run r24
+------------------
+
+Runs r17 to r24 (runs/r17.rst) narrowed the clock requests of a waiting decoder and aligner, fenced the free core root's registers beside the root gate, and balanced the clock tree only up to the gates. Run r24 is the RTL of commit da8970a through the flow of commit 8228274. ``make power`` on its routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (mW)
+     - Memories (mW)
+     - Core (mW)
+     - Memories enabled
+   * - workload
+     - 8.292
+     - 3.614
+     - 11.906
+     - 11
+   * - idle
+     - 1.383
+     - 0.015
+     - 1.398
+     - 0
+   * - partial
+     - 3.556
+     - 1.008
+     - 4.564
+     - 5
+   * - bist
+     - 6.533
+     - 14.994
+     - 21.527
+     - 11
+   * - bist, first fifth
+     - 8.491
+     - 26.569
+     - 35.060
+     - 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on r24
+   * - idle cells at most 15% of full-load cells
+     - 16.7% (1.383 over 8.292 mW): missed
+   * - partial-load core at most 40% of full-load core
+     - 38.3% (4.564 over 11.906 mW): met
+   * - heavier workload for the IR drop
+     - the self-test (21.5 mW, 35.1 mW in its first fifth, against 11.9 mW)
+
+The clock trees fell from 3.90 to 2.93 mW at full load and from 0.78 to 0.45 mW at idle (r16 to r24). In the partial-load run the root gate is open in 72.6% of the core cycles, against 88% before. The idle budget is 1.244 mW and 0.14 mW is still over it. Of the 1.383 mW, the clock trees take 0.447 mW (the bunch tree most of it, which must reach the lane receivers on the west edge, the output link on the east edge and the trigger input on the south edge), the output link 0.297 mW (the select chain's 13 strong buffers toggle at 40 MHz with the forwarded clock), cells without a unit name 0.184 mW, the lane receivers 0.136 mW and the lane FIFOs' write sides 0.093 mW. These run in the bunch domain, which has no root gate, because the lanes, the bunch counter and the link run in every bunch cycle at idle.
+
 Estimates and limits
 --------------------
 

@@ -302,6 +302,8 @@ Floorplan
 
 The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
 
+The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
 The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
 
 .. list-table::

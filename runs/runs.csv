@@ -19,3 +19,11 @@ r15t,2026-12-23,1764a6e,sign-off timing,0.350,0.000,0.051,0,,,output select with
 r15,2026-12-23,deb4837,whole sign-off,0.417,0.000,0.051,0,8,1.249,RTL with the core root gate; crossings fail on the lane receiver's idle register until listed; core_clk insertion 4.195 ns; idle 17.6% and partial 44.3% of full load; LVS pass; record written
 r16t,2026-12-23,45f5cd9,sign-off timing,,0.000,,0,,,root gate beside the core clock pad; every slack item passes; core_clk insertion 3.305 ns; lag window 2.447 ns (fast) and 4.592 ns (slow) on the falling edge
 r16,2026-12-23,0ebd266,whole sign-off,0.420,0.000,0.049,0,0,1.247,root gate beside the core clock pad and the own fill; every check passes but routing top_layer at the pads; DRC clean (the density row goes); LVS pass; core_clk insertion 3.305 ns; idle 18.0% and partial 42.6% of full load
+r17,2026-12-23,da8970a + work tree,sign-off timing,0.602,0.000,-0.033,0,,1.253,free core root fenced beside the root gate and narrower clock requests; output hold -0.033 ns at fast (falling lag 2.362 ns); idle 17.9% and partial 41.7%
+r18,2026-12-23,da8970a + work tree,sign-off timing,0.216,0.000,0.054,0,,1.249,tree balanced up to the gates; clock trees at full load 3.90 to 2.72 mW; port skew fails (bunch_clk 0.7505 ns; shift core_clk 1.715 ns); idle 17.8% and partial 38.4%
+r19,2026-12-23,da8970a + work tree,sign-off timing,-0.119,,0.072,0,,1.261,early branches delayed; two buffers after the select tap with a slow chain route: output setup -0.119 ns at slow (falling lag 5.144 ns)
+r20,2026-12-23,da8970a + work tree,sign-off timing,0.362,0.000,0.054,0,,1.263,tap buffers out again; port set without the clock gates' enables: port skew 0.906 ns
+r21,2026-12-23,da8970a + work tree,sign-off timing,-0.031,-0.031,0.040,0,,1.263,port set as sign-off counts it; one merger setup path -0.031 ns that every estimate put 1 ns on the safe side
+r22,2026-12-23,8ed1312,sign-off timing,0.097,0.000,0.040,0,,1.263,setup repair on extracted parasitics after routing; every slack item passes; core_clk insertion 3.602 ns at the aligner's prescaler (project check fails)
+r23,2026-12-23,74f5fed + work tree,sign-off timing,0.335,0.000,0.037,0,,1.255,free root 0.8 ns below the core mean; routed repair of design rules stopped with an internal error and was left out; slew 2.577 ns against 2.507 ns on one 1.2 mm net
+r24,2026-12-23,8228274,whole sign-off,0.522,0.000,-0.002,0,0,1.259,prescaler registers fenced; slew margin 30%; 27 checks pass; output hold -0.0018 ns at fast; DRC clean; LVS pass; IR 0.092%; core_clk insertion 3.791 ns and lag 2.394 ns at fast missed; idle 16.7% (missed) and partial 38.3% (met) of full load
