@@ -302,8 +302,8 @@ module out_link (
   logic select;
 
   ddr_select_delay #(
-    .STAGES(13),
-    .FALL_TAP(10)
+    .STAGES(15),
+    .FALL_TAP(12)
   ) u_select_delay (
     .a(clk),
     .x(select)
