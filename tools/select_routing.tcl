@@ -1,6 +1,5 @@
-# The select delay's wires stay on Metal2 and Metal3, whose resistance the
-# lag window was designed with; the router would otherwise take the long
-# ones higher, where the wire's share of the delay falls.
+# The select delay's wires keep to the layers of SELECT_DELAY_LAYERS, where
+# the router gives them a steady via count, because the lag moves with it.
 set nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match $::env(SELECT_DELAY) [string map {\\ {}} [$inst getName]]]} {
