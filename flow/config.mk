@@ -57,7 +57,7 @@ export OUTPUT_STAGE = \
   u_pad_out_clk {u_core/u_out_link/u_clk_ddr/*}
 export SELECT_DELAY_PAD = u_pad_out_clk
 export SELECT_DELAY = u_core/u_out_link/u_select_delay/*
-export SELECT_DELAY_OFFSET = 1095
+export SELECT_DELAY_OFFSET = 1070
 export SELECT_DRIVER = sg13g2_buf_8
 
 export PRE_PDN_TCL = $(FLOW_REPO)/flow/keepout.tcl
@@ -104,6 +104,9 @@ export TNS_END_PERCENT = 20
 # repair keeps 30% from the slew limit; extraction read one 1.2 mm net 29%
 # over its estimate in run r23
 export SLEW_MARGIN = 30
+# and from the capacitance limit, which two queue read registers' nets broke
+# by up to 20% after extraction in run r27
+export CAP_MARGIN = 30
 
 # clock tree
 # the Liberty fanout limit of 8 binds the tree's leaves and the root's buffers
@@ -125,6 +128,14 @@ export FREE_ROOT_LEAD = 0.8
 export CLOCK_DELAY_CELL = sg13g2_dlygate4sd2_1
 export CLOCK_DELAY_LIMIT = 12
 export CAPTURE_PORTS = lane0_data* lane1_data* lane2_data* lane3_data* trigger
+# gates behind a unit gate take its output through buffers of their own, and
+# units still late move up the tree; the aim is on the rising edge at
+# placement, 0.9 ns below the limit, since the clock pad's output falls 0.8 ns
+# after it rises at the slow corner
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export GATE_CLOCK_BUFFER = sg13g2_buf_16
+export GATE_CLOCK_FANOUT = 6
+export INSERTION_AIM = 2.6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_REPO)/flow/cts_repair.tcl
 export CTS_CONSTRAINTS = $(FLOW_REPO)/constraints/gravina_pda.sdc
@@ -138,7 +149,10 @@ export SELECT_DELAY_INPUT = u_core/u_out_link/u_select_delay/g_stage[0].u_buffer
 # global route
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_REPO)/tools/select_routing.tcl
-export SELECT_DELAY_LAYERS = Metal2-Metal3
+# Above the cells' pin access the select delay's wires take 8 to 18 vias
+# each, against 16 to 32 on Metal2 and Metal3, and sign-off's extraction
+# counts 20 ohm a via.
+export SELECT_DELAY_LAYERS = Metal4-Metal5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 

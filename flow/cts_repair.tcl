@@ -65,6 +65,218 @@ foreach driver [$net getITerms] {
   }
 }
 
+# A gate behind a unit's gate sits at a leaf of the unit's tree and has a tree
+# of its own below, so its registers arrived a whole subtree after the unit's
+# own (0.8 ns in run r24, over the insertion limit). Such gates take the unit
+# gate's output through a buffer of their own, placed beside the unit gate.
+proc gate_above {iterm} {
+  set inverted 0
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq $::env(CLOCK_GATE_CELL)} {
+      return [list $inst $inverted]
+    }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      return {}
+    }
+    if {[string match *inv* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+}
+
+set children [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || $inst eq $root_gate} {
+    continue
+  }
+  set above [gate_above [$inst findITerm CLK]]
+  if {[llength $above] == 0 || [lindex $above 0] eq $root_gate} {
+    continue
+  }
+  lassign $above parent inverted
+  if {$inverted} {
+    utl::error FLW 947 "[$inst getName] takes an inverted clock from [$parent getName]"
+  }
+  dict lappend children [$parent getName] $inst
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(GATE_CLOCK_BUFFER)]
+set leaves {}
+set count 0
+dict for {parent_name gates} $children {
+  set parent [$block findInst $parent_name]
+  set parent_box [$parent getBBox]
+  set output [[$parent findITerm GCLK] getNet]
+  set gates [lsort -command {apply {{a b} {
+    expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}
+  }}} $gates]
+  for {set first 0} {$first < [llength $gates]} {incr first $::env(GATE_CLOCK_FANOUT)} {
+    set net [odb::dbNet_create $block gate_clock$count]
+    $net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $buffer_master gate_clock_buffer$count]
+    incr count
+    $buffer setLocation [$parent_box xMax] [$parent_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    foreach gate [lrange $gates $first [expr {$first + $::env(GATE_CLOCK_FANOUT) - 1}]] {
+      set clock_pin [$gate findITerm CLK]
+      lappend leaves [$clock_pin getNet]
+      $gate setDoNotTouch 0
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $buffer setDoNotTouch 1
+  }
+}
+
+# tree buffers left with no load go
+set removed 0
+foreach leaf [lsort -unique $leaves] {
+  while {$leaf != "NULL" && [llength [$leaf getITerms]] == 1} {
+    set buffer [[lindex [$leaf getITerms] 0] getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr removed
+    set leaf $input
+  }
+}
+utl::info FLW 948 "[dict size $children] unit gates drive [llength [concat {*}[dict values $children]]] gates\
+  through $count buffers; $removed tree buffers without load removed"
+
+# Units whose registers still arrive late take their clock from an earlier
+# net of the root gate's tree, two inverters or one buffer at a time, until
+# the latest of them is under INSERTION_AIM. The aim is on the rising edge;
+# the clock pad's output falls about 0.8 ns after it rises at the slow
+# corner, which the insertion limit counts as well.
+proc clock_loads {output} {
+  set found {}
+  set nets [list [$output getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $::env(CLOCK_GATE_CELL)} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend found [get_pins "[$inst getName]/[[$pin getMTerm] getName]"]
+      }
+    }
+  }
+  return $found
+}
+
+proc latest_arrival {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
+estimate_parasitics -placement
+set units {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL) || $inst eq $root_gate} {
+    continue
+  }
+  set above [gate_above [$inst findITerm CLK]]
+  if {[llength $above] == 0 || [lindex $above 0] ne $root_gate} {
+    continue
+  }
+  set loads [clock_loads [$inst findITerm GCLK]]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  lappend units [list [latest_arrival $loads] $inst $loads]
+}
+
+set advanced 0
+set leaves {}
+foreach unit [lsort -real -decreasing -index 0 $units] {
+  lassign $unit latest inst loads
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set first $net
+  set best $latest
+  set best_net $net
+  set inverted 0
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  while {$best > $::env(INSERTION_AIM)} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      break
+    }
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$inverted} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set arrival [latest_arrival $loads]
+    if {$arrival >= $best} {
+      $clock_pin disconnect
+      $clock_pin connect $best_net
+      break
+    }
+    set best $arrival
+    set best_net $net
+  }
+  $inst setDoNotTouch $kept
+  if {$best_net ne $first} {
+    lappend leaves $first
+    incr advanced
+    utl::info FLW 950 "[$inst getName]: latest register [format %.3f $latest] ns, [format %.3f $best] ns from an\
+      earlier net of the tree"
+  }
+}
+set removed 0
+foreach leaf [lsort -unique $leaves] {
+  while {$leaf != "NULL" && [llength [$leaf getITerms]] == 1} {
+    set buffer [[lindex [$leaf getITerms] 0] getInst]
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $leaf
+    incr removed
+    set leaf $input
+  }
+}
+utl::info FLW 952 "$advanced unit gates take an earlier net of the tree; $removed tree buffers without load removed"
+
 # The tree balances up to the gates alone, so registers on short branches
 # arrive early: the free core root beside its pad and a port register far from
 # the others. Delay cells at the branch bring them near the mean of their set,
