@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurement and the sign-off of the layout of run r14 gave the cases L1 and L2. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,13 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - A decoder waiting for the lane's next word and an aligner waiting for fragments no longer request the clock. The free root's registers are fenced beside the root gate. The tree is balanced only up to the gates, and the early branches that this leaves get delay cells toward the mean of their port set. Setup is repaired once more on extracted parasitics after the detailed route, because the estimates before it put the deeper gated subtrees 1 ns on the safe side.
      - runs r17 to r23 (runs/r17.rst); sign-off port skew and slack; ``make power``; clock insertion script
+   * - L4
+     - The whole sign-off of run r24 failed output hold at fast by 2 ps, and the lag at fast moved by up to 0.3 ns between runs whose select delay had the same wire lengths. Sign-off's extraction counts 20 ohm for each via, and the router gave the delay's wires on Metal2 and Metal3 16 to 32 vias each, a different count in every run.
+     - high
+     - The delay's wires run on Metal4 and Metal5 (8 to 18 vias each). The chain has 15 buffers with the falling tap at the twelfth (RTL commit cbedaa1), and the east-west wire length is set from five runs to centre the falling lag in its window.
+     - runs r25 to r31 (runs/r25.rst); lag window script; sign-off output hold and setup
+   * - L5
+     - With the tree balanced only up to the gates, registers behind a gate of a unit arrived a whole subtree after the unit's own: ``core_clk`` insertion 3.791 ns in run r24. The falling edge counts, and the clock pad's output falls 0.8 ns after it rises at slow.
+     - medium
+     - Gates behind a unit gate take its output through their own buffers, and unit gates whose registers are still late take an earlier net of the root gate's tree.
+     - runs r28 to r31 (runs/r25.rst); clock insertion script

@@ -353,6 +353,59 @@ Runs r17 to r24 (runs/r17.rst) narrowed the clock requests of a waiting decoder 
 
 The clock trees fell from 3.90 to 2.93 mW at full load and from 0.78 to 0.45 mW at idle (r16 to r24). In the partial-load run the root gate is open in 72.6% of the core cycles, against 88% before. The idle budget is 1.244 mW and 0.14 mW is still over it. Of the 1.383 mW, the clock trees take 0.447 mW (the bunch tree most of it, which must reach the lane receivers on the west edge, the output link on the east edge and the trigger input on the south edge), the output link 0.297 mW (the select chain's 13 strong buffers toggle at 40 MHz with the forwarded clock), cells without a unit name 0.184 mW, the lane receivers 0.136 mW and the lane FIFOs' write sides 0.093 mW. These run in the bunch domain, which has no root gate, because the lanes, the bunch counter and the link run in every bunch cycle at idle.
 
+Results on run r31
+------------------
+
+Run r31 (runs/r25.rst) is the RTL of commit cbedaa1 through the flow of commit 3b87e18: the select delay has two more strong buffers, its wires run on Metal4 and Metal5, and gates behind unit gates take their clock through buffers of their own. ``make power`` on its routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells (mW)
+     - Memories (mW)
+     - Core (mW)
+     - Memories enabled
+   * - workload
+     - 8.332
+     - 3.614
+     - 11.947
+     - 11
+   * - idle
+     - 1.441
+     - 0.015
+     - 1.456
+     - 0
+   * - partial
+     - 3.613
+     - 1.008
+     - 4.621
+     - 5
+   * - bist
+     - 6.376
+     - 14.994
+     - 21.370
+     - 11
+   * - bist, first fifth
+     - 8.356
+     - 26.569
+     - 34.925
+     - 6
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on r31
+   * - idle cells at most 15% of full-load cells
+     - 17.3% (1.441 over 8.332 mW): missed
+   * - partial-load core at most 40% of full-load core
+     - 38.7% (4.621 over 11.947 mW): met
+   * - heavier workload for the IR drop
+     - the self-test (21.4 mW, 34.9 mW in its first fifth, against 11.9 mW)
+
+Idle rose from 1.383 to 1.441 mW against r24. The output link took 0.327 mW (0.297 in r24), because the two added stages of the select delay toggle at 40 MHz with the forwarded clock, and the clock trees 0.457 mW (0.447). The rest of the idle power is as in r24: cells without a unit name 0.196 mW, the lane receivers 0.139 mW and the lane FIFOs' write sides 0.094 mW, all in the bunch domain.
+
 Estimates and limits
 --------------------
 

@@ -268,7 +268,7 @@ Setup uncertainty is 3% of each period (0.261 ns on ``core_clk``, 0.75 ns on ``b
 
 Lanes and ``trigger`` are timed against ``bunch_clk`` with 13 ns input delay and 2 ns hold. Hold is tightest at the slow corner: with the pad and the capture register's own figures, the bunch clock may reach the lane capture registers at most about 2.2 ns after the pin, or the input path needs delay. Setup has about 11 ns to spare. The ring pins have 45 ns input and output delay against ``ring_clk`` in ``func``, ``capture`` and ``mbist``. In ``shift`` they are not used, since ``ring_out`` could not meet 45 ns in a 50 ns period. With the ring registers in the north band and ``ring_clk`` entering on the south edge, the ring inputs need about 2 ns of input delay for hold.
 
-``out_data`` changes on both edges of ``bunch_clk`` and ``out_clk`` is the bunch clock forwarded. The receiver needs 5 ns setup and 2 ns hold at each edge of ``out_clk``. The data must therefore change at the pins between 2.05 and 6.75 ns after an ``out_clk`` edge, uncertainty included. ``out_clk`` leaves ``out_link`` from the same clock point as the data, through a flip-flop, multiplexer and pad identical to a data bit, and the data's lag behind it is one designed delay of buffers and wire on the data multiplexers' select. Delay cells and flip-flops slow down 2.15 times from fast to slow, buffers 1.89 times and wires far less, so the delay is a chain of strong buffers placed far apart. The output pads' board load lies above their Liberty capacitance limit and is listed as a macro pin limit.
+``out_data`` changes on both edges of ``bunch_clk`` and ``out_clk`` is the bunch clock forwarded. The receiver needs 5 ns setup and 2 ns hold at each edge of ``out_clk``. The data must therefore change at the pins between 2.05 and 6.75 ns after an ``out_clk`` edge, uncertainty included. ``out_clk`` leaves ``out_link`` from the same clock point as the data, through a flip-flop, multiplexer and pad identical to a data bit, and the data's lag behind it is one designed delay of buffers and wire on the data multiplexers' select. Delay cells and flip-flops slow down 2.15 times from fast to slow, buffers 1.89 times and wires far less, so the delay is a chain of strong buffers placed far apart. Its wires run on Metal4 and Metal5, above the cells' pin access, where the router gives them few vias: sign-off's extraction counts 20 ohm for each via, and on Metal2 and Metal3 their count changed the lag by up to 0.3 ns between layouts. The output pads' board load lies above their Liberty capacitance limit and is listed as a macro pin limit.
 
 The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has a window of its own for each edge of ``bunch_clk``, because two pads are not symmetric. The bunch clock's input pad falls 0.86 ns later than it rises at the slow corner, and a data change that follows a falling edge is checked for setup against the next rising edge of ``out_clk``. The output pads rise 0.40 ns later than they fall at the fast corner, and a data bit that falls after a rising edge is checked for hold against the rising ``out_clk``. With 5% on-chip variation on every cell, wire and pad, and the clock path from the pad to ``out_clk``'s multiplexer (0.44 and 1.01 ns at fast, 1.07 and 1.93 ns at slow, rising and falling, layout run r14), the lag must lie in these windows:
 
@@ -288,9 +288,11 @@ The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has
      - at most 5.01 ns
      - 2.07
 
-A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (13 buffers) and falls with its tenth stage, joined by one AND gate (``ddr_select_delay``). The tap changes three stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
+A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its twelfth stage, joined by one AND gate (``ddr_select_delay``). The tap changes three stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
 
 Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
+
+Clock insertion is taken on both edges of the clock, and the clock pads' outputs fall about 0.8 ns after they rise at the slow corner, so the rising edge must reach every register within about 2.7 ns. The core clock tree is balanced only up to the gates, because balancing the gated subtrees against each other put delay buffers above the gates, which run whenever the root gate is open. A gate behind a unit gate therefore takes the unit gate's output through a buffer of its own rather than from a leaf of the unit's tree, and a unit gate whose registers would still arrive late takes its clock from an earlier net of the root gate's tree.
 
 Power
 -----
@@ -302,7 +304,7 @@ Floorplan
 
 The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
 
-The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change followed: commit cbedaa1 gives the output select delay 15 buffers in place of 13 and its falling tap at the twelfth in place of the tenth, because the whole sign-off of run r24 failed output hold at the fast corner and the delay's wires on Metal4 and Metal5 lowered the lag further (run r25).
 
 The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
 

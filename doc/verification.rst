@@ -169,7 +169,7 @@ The eleven runs take 10 s together in Verilator on one core.
 Mutants and coverage
 --------------------
 
-Mutant and coverage figures are taken from the sign-off command on the runs above (``--only lock,design,bench,coverage,mutants``), on the RTL and bench of commit 2b63537, with every run passing. CI runs both checks at every landing. The whole sign-off of run r24, on the frozen RTL of commit da8970a, caught 27 of 30 mutants (4 others proved equivalent, 1 set aside) and 18 of 20 in control logic, with 99.0% of lines and 95.4% of branches; its five survivors are all in the table below.
+Mutant and coverage figures are taken from the sign-off command on the runs above (``--only lock,design,bench,coverage,mutants``), on the RTL and bench of commit 2b63537, with every run passing. CI runs both checks at every landing. The whole sign-off of run r24, on the frozen RTL of commit da8970a, and that of run r31, on commit cbedaa1, each caught 27 of 30 mutants (4 others proved equivalent, 1 set aside) and 18 of 20 in control logic, with 99.0% of lines and 95.4% of branches; the five survivors, the same in both runs, are all in the table below.
 
 .. list-table::
    :header-rows: 1

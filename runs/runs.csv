@@ -27,3 +27,10 @@ r21,2026-12-23,da8970a + work tree,sign-off timing,-0.031,-0.031,0.040,0,,1.263,
 r22,2026-12-23,8ed1312,sign-off timing,0.097,0.000,0.040,0,,1.263,setup repair on extracted parasitics after routing; every slack item passes; core_clk insertion 3.602 ns at the aligner's prescaler (project check fails)
 r23,2026-12-23,74f5fed + work tree,sign-off timing,0.335,0.000,0.037,0,,1.255,free root 0.8 ns below the core mean; routed repair of design rules stopped with an internal error and was left out; slew 2.577 ns against 2.507 ns on one 1.2 mm net
 r24,2026-12-23,8228274,whole sign-off,0.522,0.000,-0.002,0,0,1.259,prescaler registers fenced; slew margin 30%; 27 checks pass; output hold -0.0018 ns at fast; DRC clean; LVS pass; IR 0.092%; core_clk insertion 3.791 ns and lag 2.394 ns at fast missed; idle 16.7% (missed) and partial 38.3% (met) of full load
+r25,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.690,0.000,-0.256,0,,1.260,select delay on Metal4 and Metal5: 8 to 18 vias a wire against 16 to 32; falling lag 2.126 ns at fast
+r26,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.095,0.000,0.052,0,,1.256,15 select stages with the falling tap at the twelfth; output hold met; lag 2.580 ns at fast and 4.949 ns at slow
+r27,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.344,0.000,0.041,0,,1.255,select offset 1035 um: lag 2.439 and 4.716 ns; capacitance 358.7 fF against 300 fF on two queue read nets
+r28,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.627,0.000,-0.055,0,,1.264,gates behind unit gates on their own buffers (select delay as in r24): core_clk insertion 3.503 ns
+r29,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.089,0.000,0.059,0,,1.261,r26 to r28 together with clock gates moved to the middle of their loads: root tree one level deeper; core_clk insertion 3.551 ns
+r30,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.377,0.000,0.015,0,,1.255,gate move dropped; late unit gates on earlier nets of the root tree: core_clk insertion 3.321 ns; lag 2.411 ns at fast (offset 1050 um)
+r31,2026-12-23,3b87e18,whole sign-off,0.165,0.000,0.079,0,0,1.252,select delay of 15 stages on Metal4 and Metal5 at 1070 um; gates behind unit gates on own buffers; SIGNOFF OPEN (top_layer only); lag 2.543 and 4.877 ns; core_clk insertion 3.362 ns; idle 17.3% (missed) and partial 38.7% (met)
