@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+"""Core root gate of the gravina_pda RTL in the idle run's measurement window."""
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+SIMULATION_SECONDS = 1800
+BENCH_TOP = "gravina_pda_tb"
+HARNESS_TOP = "root_gate_window"
+
+
+class CheckError(Exception):
+    pass
+
+
+def need(path, what):
+    if not Path(path).is_file():
+        raise CheckError(f"no {what}: {path}")
+    return Path(path).resolve()
+
+
+def rtl_files(design, root, build, patch):
+    files = [need(root / name, "RTL source") for name in design["files"]]
+    if patch is None:
+        return files
+
+    # a patched copy of the RTL in the build area
+    copy = build / "rtl_patched"
+    shutil.rmtree(copy, ignore_errors=True)
+    for name in design["files"]:
+        (copy / name).parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(root / name, copy / name)
+    command = ["patch", "-p1", "--batch", "--forward", "-d", str(copy), "-i", str(Path(patch).resolve())]
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CheckError(f"{patch} does not apply to the RTL:\n{result.stdout}{result.stderr}")
+    return [copy / name for name in design["files"]]
+
+
+def source_files(args, design, root, build):
+    files = [need(Path(args.sram_models) / f"{macro}.v", "memory model") for macro in design.get("macros", [])]
+    behavioral = sorted(Path(args.sram_models).glob("RM_IHPSG13_*_core_behavioral_bm_bist*.v"))
+    if not behavioral:
+        raise CheckError(f"no behavioral memory core in {args.sram_models}")
+    files += [path.resolve() for path in behavioral]
+    files.append(need(args.cell_models, "cell models"))
+    files.append(need(Path(args.harness) / "sg13g2_slgcp_1.v", "clock gate model"))
+    files += rtl_files(design, root, build, args.patch)
+    files += [need(root / name, "testbench source") for name in design["bench"]["files"]]
+    files.append(need(Path(args.harness) / f"{HARNESS_TOP}.sv", "harness"))
+    return files
+
+
+# the testbench reads its case files from the repository's root
+def simulate(args, root, file_list, plusargs, log):
+    command = os.environ.get("SIM_COMMAND")
+    if not command:
+        raise CheckError("SIM_COMMAND is not set")
+    environment = dict(os.environ, SIM_FILES=str(file_list), SIM_TOPS=f"{BENCH_TOP} {HARNESS_TOP}",
+                       SIM_PLUSARGS=" ".join([f"+test={args.run}", f"+period_ns={args.period_ns}"] + plusargs))
+    with open(log, "w") as output:
+        try:
+            status = subprocess.run(["bash", "-c", command], stdout=output, stderr=subprocess.STDOUT,
+                                    env=environment, cwd=root, timeout=SIMULATION_SECONDS).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"the simulation ran longer than {SIMULATION_SECONDS} s, see {log}")
+    text = log.read_text()
+    verdict = re.findall(r"^BENCH (PASS|FAIL.*)$", text, re.M)
+    if not verdict:
+        tail = "\n".join(text.splitlines()[-15:])
+        raise CheckError(f"the testbench gave no verdict (status {status}), see {log}\n{tail}")
+    if verdict[-1] != "PASS" or status != 0:
+        raise CheckError(f"the {args.run} run ended with BENCH {verdict[-1]} and status {status}, see {log}")
+    return text
+
+
+def window(text, log):
+    figures = dict(re.findall(r"^FIGURE (window_from_ns|window_to_ns) (\d+)$", text, re.M))
+    if len(figures) != 2:
+        raise CheckError(f"the testbench printed no measurement window, see {log}")
+    return int(figures["window_from_ns"]), int(figures["window_to_ns"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--cell-models", required=True)
+    parser.add_argument("--harness", default="scripts/harness")
+    parser.add_argument("--sram-models", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--patch", help="patch applied to a copy of the RTL")
+    parser.add_argument("--run", default="idle")
+    parser.add_argument("--period-ns", type=float, default=8.695)
+    args = parser.parse_args()
+
+    design_path = Path(args.design).resolve()
+    design = json.loads(design_path.read_text())
+    root = design_path.parent
+    build = Path(args.build).resolve()
+    build.mkdir(parents=True, exist_ok=True)
+    file_list = build / "files.f"
+    file_list.write_text("".join(f"{name}\n" for name in source_files(args, design, root, build)))
+    if args.patch:
+        print(f"root gate check: RTL patched with {args.patch}")
+
+    # a first run finds the window, a second one counts the edges in it
+    log = build / f"{args.run}.log"
+    first, last = window(simulate(args, root, file_list, [], log), log)
+    print(f"root gate check: {args.run} run, measurement window {first} to {last} ns")
+
+    log = build / f"{args.run}.count.log"
+    text = simulate(args, root, file_list, [f"+root_gate_from_ns={first}", f"+root_gate_to_ns={last}"], log)
+    if window(text, log) != (first, last):
+        raise CheckError(f"the counting run's window differs from {first} to {last} ns, see {log}")
+    marks = dict(re.findall(r"^ROOT GATE (from|to)_ns (\d+)$", text, re.M))
+    if (int(marks.get("from", -1)), int(marks.get("to", -1))) != (first, last):
+        raise CheckError(f"the harness did not count from {first} to {last} ns, see {log}")
+    counts = re.findall(r"^ROOT GATE core_clk (\d+) core_gclk (\d+)$", text, re.M)
+    if not counts:
+        raise CheckError(f"the harness printed no edge counts, see {log}")
+    core, opened = map(int, counts[-1])
+
+    # a window without its core cycles means that the harness missed the clock
+    expected = (last - first) / args.period_ns
+    if abs(core - expected) > 2:
+        raise CheckError(f"{core} core_clk edges in the window, {expected:.0f} expected")
+
+    share = 100.0 * opened / core
+    print(f"root gate check: core_gclk rises in {opened} of {core} core_clk cycles ({share:.1f}%)")
+    if opened:
+        print(f"FAIL root gate check: the root gate is open in {opened} of {core} core cycles "
+              f"of the {args.run} window, and must stay closed")
+        return 1
+    print(f"PASS root gate check: the root gate is closed in all {core} core cycles of the {args.run} window")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        print(f"FAIL root gate check: {error}")
+        sys.exit(1)
