@@ -1,5 +1,5 @@
-# four-state simulation for the reset check and the scan shift check, with
-# cell models written by synthesis from the kit's Liberty
+# four-state simulation for the reset check, the scan shift check and the root
+# gate check, with cell models written by synthesis from the kit's Liberty
 
 BUILD ?= build
 TOP ?= gravina_pda
@@ -11,6 +11,7 @@ SIM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 SIM_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 XCHECK_BUILD = $(BUILD)/xcheck
 SCAN_SHIFT_BUILD = $(BUILD)/scan
+ROOT_GATE_BUILD = $(BUILD)/root_gate
 
 # models without delays; clock gates get none, so the harness folder has one
 SIM_MODELS = $(GATESYN) models $(foreach lib,$(SIM_LIBS),--lib $(lib))
@@ -20,11 +21,12 @@ SIM_MODELS = $(GATESYN) models $(foreach lib,$(SIM_LIBS),--lib $(lib))
 SIM_FOUR_STATE = $(POPPY) sim -f $$SIM_FILES --top $$SIM_TOP --seed $$SIM_SEED --timescale 1ns/1ps \
   +define+FUNCTIONAL --threads 4 $$SIM_PLUSARGS
 
-$(XCHECK_BUILD)/cell_models.v $(SCAN_SHIFT_BUILD)/cell_models.v: $(SIM_LIBS)
+$(XCHECK_BUILD)/cell_models.v $(SCAN_SHIFT_BUILD)/cell_models.v $(ROOT_GATE_BUILD)/cell_models.v: $(SIM_LIBS)
 	@mkdir -p $(@D)
 	$(SIM_MODELS) -o $@ > $(@D)/cell_models.log 2>&1 || { cat $(@D)/cell_models.log; exit 1; }
 
-.PHONY: check-reset-x check-scan-shift test-check-reset-x test-check-scan-shift
+.PHONY: check-reset-x check-scan-shift check-root-gate test-check-reset-x test-check-scan-shift \
+  test-check-root-gate
 
 # reset check on the RTL
 XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -47,6 +49,16 @@ SCAN_SHIFT = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_shift.py --des
 check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
 	$(SCAN_SHIFT) $(if $(SCAN_SHIFT_REPORT),--report $(SCAN_SHIFT_REPORT)) \
 	  --build $(SCAN_SHIFT_BUILD)/netlist $(SCAN_SHIFT_NETLIST)
+
+# root gate in the idle run on the RTL, with the chip testbench and the
+# harness as two tops; the case files are read from the repository's root
+ROOT_GATE_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --seed 1 --timescale 1ns/1ps \
+  +define+FUNCTIONAL --threads 4 --cache $(abspath $(ROOT_GATE_BUILD))/cache $$SIM_PLUSARGS
+ROOT_GATE = SIM_COMMAND='$(ROOT_GATE_SIM)' python3 scripts/root_gate.py --design design.json \
+  --cell-models $(ROOT_GATE_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS)
+
+check-root-gate: $(ROOT_GATE_BUILD)/cell_models.v
+	$(ROOT_GATE) --build $(ROOT_GATE_BUILD)/rtl
 
 # each check fails on its case of tests/cases; sim_expect_failure LOG,
 # COMMAND, MESSAGES: the command fails and prints each message
@@ -79,3 +91,9 @@ test-check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
 	  $(SCAN_SHIFT) --build $(SCAN_SHIFT_TESTS)/noscan $(SCAN_SHIFT_TESTS)/scan_noscan.v,\
 	  "FAIL scan shift: no scan chain")
 	@echo "PASS $@: good chains pass, four faults are found, a netlist without scan fails"
+
+test-check-root-gate: $(ROOT_GATE_BUILD)/cell_models.v
+	$(call sim_expect_failure,$(ROOT_GATE_BUILD)/tests/core_busy.log,\
+	  $(ROOT_GATE) --build $(ROOT_GATE_BUILD)/tests/core_busy --patch tests/cases/root_gate_core_busy.patch,\
+	  "the root gate is open in" "FAIL root gate check")
+	@echo "PASS $@: the lane decoders' requests held at 1 in core_busy keep the root gate open and fail"
