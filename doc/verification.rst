@@ -206,9 +206,9 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
    * - ``lane_decoder`` of lane 3, the empty test of ``drain_word`` inverted
      - The decoder then counts a fragment's data words after its last record without reading them. The fragment's end is still taken from the lane receiver's word count and the unread words are dropped, so fragments with such words, zero or like a header, give the same frames and counters.
    * - ``out_buffer_ram``, the write side's clock request inverted
-     - The request only opens the core root gate. Every gate behind the root gate is still clocked by its own enable, so the mutant only keeps the root gate open in more cycles, which changes the idle power and no pin. No run checks the root gate's activity yet, because the chip testbench sees only the pins.
+     - The request only opens the core root gate. Every gate behind the root gate is still clocked by its own enable, so the mutant only keeps the root gate open in more cycles, which changes the idle power and no pin. The sign-off command's mutant check still counts it as a survivor, because its testbench may not look inside the design. The root gate check below catches it, with the gate open in 4600 of the 4600 core cycles of the idle window.
    * - ``pda_core``, the lane decoders' clock requests stuck at 1 in ``core_busy``
-     - The same: the root gate stays open, and no pin tells it apart.
+     - The same. The root gate stays open and no pin tells it apart, so the sign-off command's mutant check still counts it. The root gate check catches it too, with the gate open in 4600 of 4600 core cycles.
 
 .. list-table:: Branches that no run reaches
    :header-rows: 1
@@ -229,6 +229,29 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - The buffer fills only when the aligner reads the lane's bank for more cycles than it holds while the decoder stores, which no run produces.
    * - ``lane_rx``, lane FIFO full inside a fragment
      - The decoder reads faster than a lane delivers.
+
+Root gate check
+---------------
+
+The Specification document, section Clock gating, requires the core root gate (``u_core_root_gate`` in ``pda_core``) to be closed while the lanes send idle words and no trigger is outstanding. The sign-off command's design check rejects a testbench that reaches inside the design, so this rule is checked outside it by ``make check-root-gate``, one of the project's checks that ``make checks`` runs.
+
+The check runs the ``idle`` run on the RTL in the simulator twice. The first run gives the measurement window from the testbench's ``window_from_ns`` and ``window_to_ns`` figures. In the second, the harness ``root_gate_window`` is placed beside ``gravina_pda_tb`` as a second top and counts the rising edges of ``core_clk`` and of ``core_gclk`` inside that window. The check fails if ``core_gclk`` rises in any core cycle of the window. It also fails if the run does not pass, if no window is printed, or if the number of ``core_clk`` edges differs from the window's length in core periods by more than two. ``make test-check-root-gate`` applies the ``core_busy`` mutant below to a copy of the RTL and expects the check to fail.
+
+.. list-table:: Root gate in the idle window of 5205 to 45205 ns
+   :header-rows: 1
+
+   * - RTL
+     - Rising edges of ``core_gclk``
+     - Result
+   * - as committed
+     - 0 of 4600 (0%)
+     - pass
+   * - ``out_buffer_ram``, the write side's clock request inverted
+     - 4600 of 4600 (100%)
+     - fail
+   * - ``pda_core``, the lane decoders' clock requests stuck at 1 in ``core_busy``
+     - 4600 of 4600 (100%)
+     - fail
 
 Not covered
 -----------

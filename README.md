@@ -38,13 +38,13 @@ The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root and gates behind unit gates on buffers of their own, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the partial-load power target, and the project's checks of floorplan, utilization, reset state and scan chains.
+Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root and gates behind unit gates on buffers of their own, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the partial-load power target, and the project's checks of floorplan, utilization, reset state, scan chains and the idle root gate.
 
 Open, each with its figure and cause in signoff/pending:
 
 - Idle power, 17.3% against 15%, after three attempts that each cut it (doc/power.rst). What remains runs in the bunch domain in every bunch cycle, and the two select stages added for the output hold cost 0.6 points of it.
 - 43 pad-to-bond-pad nets on TopMetal2 against the Metal5 routing limit. The requirement limits signal routing; the locked limit also counts the bond pads.
-- Mutants that survive because the testbench sees only the pins (doc/verification.rst).
+- Mutants that survive because the testbench sees only the pins (doc/verification.rst). The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 
 ## Use
