@@ -11,8 +11,9 @@ ir_drop_pct = 1.6
 [power]
 corner = "slow_1p08V_125C"
 
+# The chip's ports are its bond pads on TopMetal2, so no signal top layer is set
+# here; signal wiring on Metal1 to Metal5 is held by the floorplan check.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -111,3 +112,15 @@ min = 1000
 [[goal]]
 figure = "bench_lane_load_pct"
 min = 90
+
+# outline fixed at RTL freeze: square core of 2,056.32 um (53% utilization),
+# die of 2,857.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 8166000
+max = 8166700
+
+[[goal]]
+figure = "core_area_um2"
+min = 4228200
+max = 4228700
