@@ -298,6 +298,33 @@ module out_link (
     end
   end
 
+  // The select delay runs from the cycle before a frame's first symbol until
+  // two cycles after its last, and is stopped between frames. The idle symbol's
+  // halves are equal, so the pins hold still while the select rests low on the
+  // falling-edge half. Reset keeps it running, as before the gate.
+  logic [1:0] select_idle;
+  logic select_enable;
+  logic select_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_idle <= '0;
+    end else if (frame_begin || sending) begin
+      select_idle <= '0;
+    end else if (select_idle != 2'd2) begin
+      select_idle <= select_idle + 2'd1;
+    end
+  end
+
+  assign select_enable = frame_begin | sending | (select_idle != 2'd2);
+
+  clock_gate u_select_gate (
+    .clk(clk),
+    .en(select_enable),
+    .test_en(scan_en),
+    .gclk(select_clk)
+  );
+
   // double data rate stage: the data select lags the clock by a designed delay
   logic select;
 
@@ -305,7 +332,7 @@ module out_link (
     .STAGES(15),
     .FALL_TAP(12)
   ) u_select_delay (
-    .a(clk),
+    .a(select_clk),
     .x(select)
   );
 

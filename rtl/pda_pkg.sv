@@ -9,7 +9,7 @@ package pda_pkg;
 
   // frames
   localparam logic [7:0] FRAME_MARK = 8'hF5;
-  localparam logic [23:0] OUT_IDLE = 24'h3C3C3C;
+  localparam logic [23:0] OUT_IDLE = 24'h3C33C3;
   localparam int FRAME_MAX_WORDS = 256;
   localparam int BODY_MAX_WORDS = 253;
 
