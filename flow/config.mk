@@ -144,7 +144,8 @@ export HOLD_SLACK_MARGIN = 0.1
 export CLOCK_SELECT = u_core/u_out_link/u_clk_ddr/u_mux
 export CLOCK_PAD = u_pad_bunch_clk
 export OUTPUT_CLOCK_DRIVER = sg13g2_buf_16
-export SELECT_DELAY_INPUT = u_core/u_out_link/u_select_delay/g_stage[0].u_buffer
+export SELECT_DELAY_INPUT = u_core/u_out_link/u_select_gate/u_icg
+export SELECT_DELAY_INPUT_PIN = CLK
 
 # global route
 export SKIP_INCREMENTAL_REPAIR = 0

@@ -1,4 +1,4 @@
-# The select delay and out_clk's multiplexer take the clock from the pad
+# The select delay's gate and out_clk's multiplexer take the clock from the pad
 # through one buffer of their own, ahead of the tree. The lag then counts from
 # one point, and the tree's levels, early and late, stay out of it.
 set block [ord::get_db_block]
@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
   }
 }
 set root [[$clock_pad findITerm p2c] getNet]
-set taps [list [$clock_select findITerm S] [$first_stage findITerm A]]
+set taps [list [$clock_select findITerm S] [$first_stage findITerm $::env(SELECT_DELAY_INPUT_PIN)]]
 set leaves {}
 foreach tap $taps {
   lappend leaves [$tap getNet]
@@ -52,7 +52,7 @@ utl::info FLW 942 "$removed tree buffers without load removed"
 set box [$clock_select getBBox]
 set location [list [expr {[$box xMin] / 1000.0 - 20}] [expr {[$box yMin] / 1000.0}]]
 insert_buffer -buffer_cell $::env(OUTPUT_CLOCK_DRIVER) -load_pins [list \
-  [get_pins "[$clock_select getName]/S"] [get_pins "[$first_stage getName]/A"]] \
+  [get_pins "[$clock_select getName]/S"] [get_pins "[$first_stage getName]/$::env(SELECT_DELAY_INPUT_PIN)"]] \
   -location $location -buffer_name output_clock -net_name output_clock
 foreach tap $taps {
   [$tap getInst] setDoNotTouch 1

@@ -142,6 +142,13 @@ if {$join eq "NULL"} {
   utl::error FLW 926 "no join gate in the select delay"
 }
 place_on_row $block $join [expr {$column - 3 * $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+
+# and the gate that stops the chain between frames ahead of its first stage
+set select_gate [$block findInst $::env(SELECT_DELAY_INPUT)]
+if {$select_gate eq "NULL"} {
+  utl::error FLW 928 "no gate $::env(SELECT_DELAY_INPUT) ahead of the select delay"
+}
+place_on_row $block $select_gate [expr {$column - 4 * $step}] [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
 # the core clock's root gate stands at the core's edge beside the clock pad
 set root_gate [$block findInst $::env(CORE_ROOT_GATE)]
 if {$root_gate eq "NULL"} {
