@@ -307,7 +307,7 @@ Output link
 
 The link sends one 24-bit symbol per bunch cycle. Bits 23:12 are on ``out_data`` after the rising edge of ``out_clk`` and bits 11:0 after its falling edge. The receiver captures the first half on the falling edge and the second on the next rising edge.
 
-Between frames the link sends the idle symbol ``0x3C3C3C``. A frame starts on a symbol boundary, its words follow one another without gaps, and the last symbol is filled with zeros. A frame of ``n`` words takes ``ceil(32 * n / 24)`` symbols. A symbol that starts a frame always begins with ``0xF5``; the idle symbol does not.
+Between frames the link sends the idle symbol ``0x3C33C3``. Its two halves are equal (``0x3C3``), so ``out_data`` holds still between frames while ``out_clk`` runs on, and the symbol phase is given by ``out_clk`` alone. A frame starts on a symbol boundary, its words follow one another without gaps, and the last symbol is filled with zeros. A frame of ``n`` words takes ``ceil(32 * n / 24)`` symbols. A symbol that starts a frame always begins with ``0xF5``; the idle symbol does not.
 
 If the frame buffer is reset while a frame is being sent (a core soft reset), the link keeps words 0 and 1 of that frame, sends every later word that it has not yet sent, the CRC word included, as ``0xFFFFFFFF``, and then idles. The cut takes effect two to three bunch cycles after the reset is asserted. Because a valid CRC word has zeros in bits 31:16, the receiver can always tell such a frame from a good one. A frame whose first symbol has not been sent when the buffer is reset is dropped without a trace on the link and is not counted in ``OUT_ABORTED``.
 

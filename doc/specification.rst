@@ -290,6 +290,8 @@ The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has
 
 A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its twelfth stage, joined by one AND gate (``ddr_select_delay``). The tap changes three stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
 
+Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.25 mW of 1.44 mW in run r31). The gate opens in the cycle in which a frame is about to start (``frame_begin``), stays open while the frame's symbols are sent, and closes three cycles after the last one, once both data registers of every bit hold the idle symbol's halves. While it is closed the select rests low, and the pins show the falling-edge registers. Because the idle symbol's halves are equal, the pins do not change when the gate closes or opens. Reset of the bunch domain holds the gate open. The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag.
+
 Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
 
 Clock insertion is taken on both edges of the clock, and the clock pads' outputs fall about 0.8 ns after they rise at the slow corner, so the rising edge must reach every register within about 2.7 ns. The core clock tree is balanced only up to the gates, because balancing the gated subtrees against each other put delay buffers above the gates, which run whenever the root gate is open. A gate behind a unit gate therefore takes the unit gate's output through a buffer of its own rather than from a leaf of the unit's tree, and a unit gate whose registers would still arrive late takes its clock from an earlier net of the root gate's tree.
