@@ -23,9 +23,15 @@ netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME
 [decks]
 extra_rules = false
 
-# the memory self-test draws more than full load, so the IR drop is taken at its activity
+# The memory self-test draws more than full load, so the IR drop is taken at
+# its activity, in its heaviest fifth (the first, from the start of March C-
+# on all eleven memories): 34.9 mW of core power in run r31 against 21.4 mW
+# averaged over the whole run, which also holds the aborted start, the idle
+# gaps and the traffic before it.
 [power]
 workload = "test=bist"
+from_ns = 915261
+to_ns = 940541
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
