@@ -56,3 +56,23 @@ test-power: $(POWER_BUILD)/cell_models.v
 	    || { cat $(POWER_BUILD)/tests/scope.log; echo "FAIL $@: no '$$message'"; exit 1; }; \
 	done
 	@echo "PASS $@: a dump read at the testbench's scope leaves every pin without activity and fails"
+
+# power of one run by clock tree branch and unit, on the snapshot and
+# parasitics that the last make power used
+BRANCH_RUN ?= idle
+BRANCH_SNAPSHOT = $(lastword $(sort $(wildcard $(POWER_BUILD)/*/layout.odb)))
+
+.PHONY: power-branches
+
+power-branches:
+	@test -f "$(BRANCH_SNAPSHOT)" || { echo "FAIL $@: no power snapshot; run make power first"; exit 1; }
+	@spef=$$(sed -n 's/.*parasitics spef (\(.*\))$$/\1/p' $(POWER_BUILD)/power.rpt); \
+	test -f "$$spef" || { echo "FAIL $@: no parasitics named in $(POWER_BUILD)/power.rpt"; exit 1; }; \
+	snapshot=$(dir $(BRANCH_SNAPSHOT)); \
+	POWER_DB=$$snapshot/layout.odb POWER_LIBERTY="$(POWER_LIBS)" POWER_RC=$(POWER_PLATFORM)/setRC.tcl \
+	  POWER_SDC=$$snapshot/layout.sdc POWER_SPEF=$$spef POWER_VCD=$$snapshot/$(BRANCH_RUN).vcd \
+	  POWER_SCOPE=gravina_pda_tb/dut BRANCH_CLOCK_PADS="core u_pad_core_clk bunch u_pad_bunch_clk ring u_pad_ring_clk" \
+	  BRANCH_REPORT=$(POWER_BUILD)/$(BRANCH_RUN)_branches.rpt \
+	  $(POWER_LAYOUT) scripts/power_branches.tcl > $(POWER_BUILD)/$(BRANCH_RUN)_branches.log 2>&1 \
+	  || { tail -20 $(POWER_BUILD)/$(BRANCH_RUN)_branches.log; exit 1; }
+	cat $(POWER_BUILD)/$(BRANCH_RUN)_branches.rpt
