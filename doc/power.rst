@@ -1,54 +1,89 @@
 Power
 =====
 
-The chip's power is measured at the slow corner (1.08 V, 125 C) on the layout's netlist, with the activity of four runs of the chip testbench and the parasitics of the layout. The standard cells, the eleven memories and the pads are reported apart, because the targets of the Specification (Power) are stated on the standard cells alone for idle and on the core, cells and memories together, for partial load. The pads are supplied from the I/O rails and are reported for completeness only.
+The core of gravina-pda, its standard cells and its eleven memories, is supplied from the twelve core supply pads. The pads themselves are supplied from the I/O rails. Power is measured on the routed netlist at the slow corner (1.08 V, 125 C) with the activity of four runs of the chip testbench, and the standard cells, the memories and the pads are reported apart.
+
+Targets
+-------
+
+The targets are those of the Specification, section Power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Limit
+     - Measured on
+   * - idle power
+     - standard-cell power at most 15% of the full-load standard-cell power, with no memory enabled
+     - ``idle`` against ``workload``
+   * - partial-load power
+     - core power, memories included, at most 40% of the full-load core power
+     - ``partial`` against ``workload``
+   * - static IR drop
+     - at most 2% per rail at 1.25 times the power of the heavier of full load and memory self-test, fed from the twelve core supply pads only, which is 1.6% at the workload's own power
+     - the heaviest fifth of ``bist``
 
 Workloads
 ---------
 
+Each workload is one run of the chip testbench (``+test=<run>``), used as it is, and is measured over a window of that run.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 44 22 22
+   :widths: 14 46 20 20
 
    * - Run
      - Activity in the window
-     - Window
-     - Target
+     - Window on r31 (ns)
+     - Length
    * - ``workload``
      - full load: all four lanes with fragment data in 95% of their symbol slots, triggers at 1 MHz
-     - the run's measurement window, 250 us
-     - reference for both ratios
+     - 20,630 to 270,630
+     - 250 us
    * - ``idle``
      - idle words on every lane, no trigger, all clocks running
-     - the run's measurement window, 40 us
-     - standard-cell power at most 15% of full load, no memory enabled
+     - 5,205 to 45,205
+     - 40 us
    * - ``partial``
      - lane 0 at the full-load occupancy, lanes 1 to 3 disabled through the ring, triggers at 250 kHz
-     - the run's measurement window, 240 us
-     - core power at most 40% of full load
+     - 9,305 to 249,305
+     - 240 us
    * - ``bist``
-     - the memory self-test from idle, both memory groups
-     - from the ring write that starts the test to the first read of ``BIST_STATUS`` that shows ``DONE``, 126.4 us, and each fifth of it
-     - the heavier of this and full load sets the static IR-drop workload
+     - the memory self-test of both memory groups, started from idle
+     - 915,261 to 1,041,661
+     - 126.4 us
+   * - ``bist_1`` to ``bist_5``
+     - the five equal parts of the ``bist`` window, in order
+     - from 915,261 in steps of 25,280
+     - 25.28 us each
 
-The first three windows are the ones that the runs print as ``FIGURE window_from_ns`` and ``FIGURE window_to_ns``. They start after reset and after the ring setup of the run. The ``bist`` run prints no window, so a monitor of the ring pins finds it. The run starts a test that it stops after 20 us, then a full test from idle, which is the one measured, then refused starts and a second full test after traffic. The status is polled every 4 us, so the window can hold up to 4 us after the test has ended. Because the memories are tested in two groups, the self-test is also measured in five equal slices (``bist_1`` to ``bist_5``, 25.3 us each), and the heaviest slice is compared with full load as well.
+The testbench marks the first three windows itself (``FIGURE window_from_ns`` and ``FIGURE window_to_ns``), after reset and the ring setup of the run. The ``bist`` run has no mark, so its window is found from the ring accesses at the pins. It runs from the write to ``BIST_CONTROL`` that starts a test to the first read of ``BIST_STATUS`` that shows ``DONE``. The run starts a test that it stops after 20 us, then a full test from idle, then starts that are refused and a second full test after traffic. The window is that of the first full test, and the stopped and refused tests are passed over. The status is polled every 4 us, so the window can hold up to 4 us after the test has ended.
+
+The memories are tested in two groups, so the self-test is measured in fifths as well. The first fifth runs the four bank-0 queue memories and both merge bank memories in every core cycle, and the second group (the bank-1 queue memories and the frame buffer) mostly in the third and fourth.
+
+Measurement
+-----------
+
+``make power`` measures the layout database of the latest stage of the layout flow. The figures in this document are taken on the final database, with the slow-corner parasitics that the sign-off command extracts from it.
 
 Activity
---------
+~~~~~~~~
 
-The netlist is written from the layout database that is measured, so that the simulated netlist and the analysed one are the same. It is simulated in four states with the kit's cell models written from the slow Liberty (without delays), the clock gate model of the harness folder and the memories' functional models. The testbench is used as it is. Two harness modules are added as further top levels: ``power_ring`` decodes the ring accesses at the pins and prints them, and ``power_window`` dumps every net and cell pin below ``gravina_pda_tb.dut`` from ``+power_from_ns`` to ``+power_to_ns``. Each run is simulated once to find its window and once more for each dump. Every dumping run must show the same window as the first one, and its dump must start and end on the requested times.
+The netlist is written from the measured database, without the cells that are only drawn (bond pads, corners, pad fillers, fill and decoupling cells), so that the simulated netlist and the analysed one are the same. It is simulated with cell models written from the slow Liberty without delays, the clock gate model of the harness folder (``scripts/harness``) and the memories' functional models. Two harness modules are added as further top levels. ``power_ring`` decodes the ring accesses at the pins and prints them, and ``power_window`` dumps every net and cell pin below ``gravina_pda_tb.dut`` from ``+power_from_ns`` to ``+power_to_ns``.
 
-Two steps prepare a dump for the power analysis. Stopping a dump writes every signal as unknown, so the file is cut there and ends on the window's last time step. The flat netlist's instance names contain the hierarchy divider (``u_core/u_aligner/...``), which the dump reader splits on unless it is escaped, so the divider is escaped in the dump's scope names. Every pin of a cell with a Liberty view must then take its activity from the dump, or from a clock that the dump also shows, or the analysis fails. The bond pads alone have no Liberty view.
+Each run is simulated once to find its window and once more for each dump. Every dumping run must show the same window as the first one, and its dump must start and end on the requested times. Stopping a dump writes every signal as unknown, so the file is cut there. The flat netlist's instance names contain the hierarchy divider (``u_core/u_aligner/...``), which the dump reader splits on unless it is escaped, so the divider is escaped in the dump's scope names.
 
 Analysis
---------
+~~~~~~~~
 
-The layout database is read with the slow Liberty of the cells, pads and memories, the constraints that the layout flow wrote with the database (the clocks are propagated through the built tree, and ``out_data`` and ``out_clk`` carry a 10 pF board load) and the parasitics of its stage.
+The database is read with the slow Liberty of the cells, pads and memories and with the constraints that the layout flow wrote with it. The clocks are propagated through the built tree, and ``out_data`` and ``out_clk`` carry their 10 pF board load. Every pin of a cell with a Liberty view must take its activity from the dump, or from a clock that the dump also shows, or the measurement fails.
 
-.. list-table::
+.. list-table:: Parasitics by stage of the database
    :header-rows: 1
 
-   * - Stage of the database
+   * - Stage
      - Parasitics
    * - placement, clock tree
      - estimated from the placement, with the platform's resistance and capacitance per layer
@@ -57,359 +92,167 @@ The layout database is read with the slow Liberty of the cells, pads and memorie
    * - detailed route
      - extracted from the routed database with the platform's extraction rules
    * - final
-     - the slow-corner SPEF that the sign-off command writes, if it is newer than the database, otherwise extracted
+     - the sign-off command's slow-corner SPEF if it is newer than the database, otherwise extracted as for the detailed route
 
-The script takes the latest stage whose database is newer than those of every earlier stage, so that a database left from a previous layout run is not used, and it fails while a layout run is in progress.
+The latest stage is the one whose database is newer than those of every earlier stage, so that a database left from an earlier layout run is never used. The measurement fails while a layout run is in progress.
 
-Standard-cell power is the sum of the sequential, combinational and clock groups of the power report. The memories need a step of their own. Their Liberty gives the energy of an access (29 to 58 pJ) on the clock pin under a condition on the enables (``A_MEN & A_WEN``, for example). The power analysis weighs that energy with the probability of the condition, which it takes from the enables' duty cycles as if they were independent of the clock. A memory's clock is gated, so it runs in exactly the cycles in which the memory is enabled, and the analysis gave 0.2 mW at full load where the accesses take 3.5 mW. The access energy is therefore counted from the dump: at each edge of a memory clock pin, the condition of each of the pin's Liberty entries is evaluated on the values that the memory's pins held before the edge, and the matching energy is added. The analysis itself keeps the memories' leakage and the energy of their other pins, with their clock pins set quiet. Core power is the standard cells plus the memories. A memory counts as enabled when any of its pins whose name ends in ``MEN`` (the enables of both ports and of the self-test) is high at any time in the window.
+What is counted
+~~~~~~~~~~~~~~~
 
-Results
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Figure
+     - Contents
+   * - standard cells
+     - the sequential, combinational and clock groups of the power report, which include the clock gates and clock tree buffers
+   * - memories
+     - the macro group of the power report (leakage and the pins other than the clocks), plus the access energy counted from the dump
+   * - core
+     - standard cells and memories
+   * - pads
+     - the pad group, supplied from the I/O rails and reported for completeness only
+   * - total
+     - core and pads
+
+The memories' Liberty gives the energy of an access (29 to 58 pJ) on the clock pin under a condition on the enables (``A_MEN & A_WEN``, for example). The power analysis would weigh that energy with the probability of the condition, taken from the enables' duty cycles as if they were independent of the clock. A memory's clock is gated and runs in exactly the cycles in which the memory is enabled, so that weighting counts only a small part of the accesses (0.2 mW against 3.5 mW at full load in the first measurement, runs/r9.rst). The access energy is therefore counted from the dump instead. At each edge of a memory's clock pin, the condition of each of the pin's Liberty entries is evaluated on the values that the memory's pins held before the edge, and the matching energy is added. In the analysis the memories' clock pins are set quiet.
+
+A memory counts as enabled when any of its pins whose name ends in ``MEN`` (the enables of both ports and of the self-test) is high at any time in the window.
+
+The report also splits the power by unit. A unit is an instance below ``u_core``, and its row includes the memories of that unit. The lanes' units and the eight queue banks are each summed into one row. ``clock_tree`` is the clock tree buffers of all three clocks, ``pads`` the pad cells, and ``unnamed`` the cells outside the units, such as top-level logic and repair buffers. The rows other than ``pads`` add up to the core power.
+
+Clock gating and power structure
+--------------------------------
+
+The figures rest on the clock gating of the Specification, section Clock gating, and on the clock tree and floorplan built for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - Function
+   * - unit gates
+     - one clock gate at the root of each unit, and one each for a memory wrapper's macro, read data register and self-test collar; a memory's gate opens only for an access or the self-test, so that no memory is enabled at idle
+   * - core root gate
+     - ``u_core_root_gate`` in ``pda_core`` clocks every unit gate, memory gate and collar of the core domain; its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs, so the gate is closed at idle and open for the whole self-test
+   * - narrowed requests
+     - a lane decoder that waits inside a fragment for the lane's next word does not request the clock, and the aligner's prescaler has its own gate on the ungated root, so that outstanding triggers alone request the root gate in two cycles of eight
+   * - free core root
+     - the 94 flip-flops that stay on ``core_clk`` (synchronizers, the reset controller and the frame buffer's space flag) and the prescaler's gate are fenced into one block beside the root gate at the core clock pad, so that the ungated tree stays short
+   * - core clock tree
+     - balanced only up to the gates, so that no delay buffer sits above a gate; a gate behind a unit gate takes the unit gate's output through a buffer of its own
+   * - bunch domain
+     - no root gate, because the lane receivers, the trigger unit's bunch counter and the output link run in every bunch cycle at idle; the lane and trigger FIFOs hold their write data at zero between writes
+
+Figures
 -------
 
-The figures below come from the routed database of the layout run of 07:01 UTC on 23 December 2026 (SHA-1 ``f22df3af``, 74,125 instances without fill and decoupling cells), with parasitics extracted from it at the slow corner. All four runs passed their own checks on this netlist (``BENCH PASS``).
+The figures below are those of run r31 (runs/r25.rst), the RTL of commit cbedaa1 through the layout flow of commit 3b87e18, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
 
-.. list-table:: Power at the slow corner, mW
-   :header-rows: 1
+.. table:: Power of run r31 at the slow corner, mW
 
-   * - Run
-     - Standard cells
-     - Memories
-     - Core
-     - Pads
-     - Total
-     - Memories enabled
-   * - ``workload``
-     - 19.18
-     - 3.62
-     - 22.80
-     - 55.00
-     - 77.79
-     - 11
-   * - ``idle``
-     - 3.77
-     - 0.02
-     - 3.79
-     - 73.00
-     - 76.79
-     - 0
-   * - ``partial``
-     - 12.64
-     - 1.01
-     - 13.65
-     - 68.01
-     - 81.65
-     - 5
-   * - ``bist``
-     - 9.67
-     - 14.99
-     - 24.67
-     - 73.01
-     - 97.68
-     - 11
-   * - ``bist_1`` (first fifth)
-     - 11.41
-     - 26.57
-     - 37.98
-     - 72.99
-     - 110.97
-     - 6
+   ========  =====  ========  ======  ======  =======  ================
+   Run       Cells  Memories    Core    Pads    Total  Memories enabled
+   ========  =====  ========  ======  ======  =======  ================
+   workload  8.332     3.614  11.947  49.865   61.812  11
+   idle      1.441     0.015   1.456  66.190   67.645  0
+   partial   3.613     1.008   4.621  61.661   66.282  5
+   bist      6.376    14.994  21.370  66.197   87.567  11
+   bist_1    8.356    26.569  34.925  66.177  101.102  6
+   bist_2    6.375    16.190  22.565  66.209   88.775  9
+   bist_3    7.232    19.629  26.861  66.190   93.051  5
+   bist_4    5.553    11.086  16.639  66.221   82.860  5
+   bist_5    4.344     1.591   5.935  66.189   72.125  1
+   ========  =====  ========  ======  ======  =======  ================
 
-.. list-table:: Targets
+.. list-table:: Targets on run r31
    :header-rows: 1
 
    * - Target
      - Limit
      - Measured
      - Result
-   * - idle standard cells over full-load standard cells
-     - 15%
-     - 19.7% (3.77 over 19.18 mW), no memory enabled
+   * - idle cells over full-load cells
+     - 15%, no memory enabled
+     - 17.3% (1.441 over 8.332 mW), no memory enabled
      - missed
    * - partial-load core over full-load core
      - 40%
-     - 59.9% (13.65 over 22.80 mW)
-     - missed
-   * - IR-drop workload
+     - 38.7% (4.621 over 11.947 mW)
+     - met
+   * - heavier workload for the IR drop
      - the heavier of full load and self-test
-     - self-test 24.67 mW on average and 37.98 mW in its first fifth, full load 22.80 mW
+     - self-test, 21.370 mW on average and 34.925 mW in its first fifth, against 11.947 mW at full load
      - self-test
+   * - static IR drop at the heaviest fifth
+     - 1.6% per rail
+     - not yet run
+     - open
 
-The self-test is the heavier workload. Its first fifth runs the four bank-0 queue memories and both merger memories in every core cycle. The second group (the bank-1 queue memories and the frame buffer) runs in the third fifth, which takes 30.3 mW.
+The missed idle target stands in signoff/pending.
 
-The clock tree takes 7.5 mW at full load and 2.1 mW at idle, which is over half of the idle standard-cell power. The aligner's clock gate is open in every cycle at full load and at partial load, because an outstanding trigger keeps it open, and the aligner takes 4.4 mW of the 13.6 mW of partial load. Each lane's decoder is clocked in about 90% of the cycles while its lane streams. During the self-test the merger takes 1.6 mW with the core data path in soft reset.
+Idle power by unit and clock branch
+-----------------------------------
 
-.. list-table:: Largest parts of the power, mW
-   :header-rows: 1
+At run r31's full load the idle target allows 1.250 mW of standard cells, and the idle run takes 1.441 mW, 0.191 mW more. With the root gate closed, the largest parts are the clock tree (0.457 mW) and the bunch-domain units that run in every bunch cycle: the output link with the select delay (0.327 mW), the lane receivers (0.139 mW) and the lane FIFOs' write sides (0.094 mW).
 
-   * - Part
-     - ``workload``
-     - ``idle``
-     - ``partial``
-     - ``bist``
-   * - clock tree
-     - 7.46
-     - 2.06
-     - 5.48
-     - 4.43
-   * - ``u_aligner``
-     - 4.50
-     - 0.01
-     - 4.45
-     - 0.01
-   * - ``u_lane_decoder``, four lanes
-     - 2.08
-     - 0.03
-     - 0.58
-     - 0.02
-   * - ``u_merger``
-     - 1.35
-     - 0.01
-     - 0.36
-     - 1.59
-   * - queue banks, eight, memories included
-     - 1.28
-     - 0.06
-     - 0.41
-     - 12.27
-   * - merger banks and frame buffer, memories included
-     - 2.50
-     - 0.04
-     - 0.71
-     - 4.63
-   * - cells without a unit name (logic and repair buffers)
-     - 1.34
-     - 0.26
-     - 0.42
-     - 0.89
-   * - ``u_out_link``
-     - 0.63
-     - 0.58
-     - 0.60
-     - 0.53
-   * - ``u_lane_rx``, four lanes
-     - 0.29
-     - 0.35
-     - 0.09
-     - 0.01
+.. table:: Power by unit on run r31 at the slow corner, mW
 
-The global-route database of the layout run of 06:33 UTC, with parasitics estimated from the global route, gave 18.9% and 59.2% and the self-test as the heavier workload as well.
+   =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
+   Unit                   workload  idle    partial  bist    bist_1  bist_2  bist_3  bist_4  bist_5
+   =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
+   clock_tree                2.793   0.457    1.455   2.521   2.742   2.619   2.462   2.445   2.338
+   unnamed                   1.644   0.196    0.567   1.021   1.762   0.925   1.460   0.692   0.236
+   u_queue_bank x8           1.291   0.016    0.401  12.281  17.288  16.808  17.595   9.177   0.597
+   u_out_buffer              0.980   0.007    0.282   2.126   0.021   0.970   4.385   3.400   1.863
+   u_lane_decoder x4         0.903   0.020    0.284   0.031   0.047   0.039   0.034   0.021   0.014
+   u_merge_bank0             0.768   0.002    0.213   1.248   6.071   0.164   0.008   0.008   0.008
+   u_merge_bank1             0.757   0.002    0.211   1.248   6.073   0.164   0.008   0.008   0.008
+   u_aligner                 0.542   0.009    0.153   0.163   0.163   0.163   0.165   0.163   0.163
+   u_merger                  0.488   0.004    0.121   0.088   0.126   0.079   0.079   0.079   0.079
+   u_out_link                0.422   0.327    0.353   0.325   0.324   0.324   0.324   0.326   0.329
+   u_frame_encoder           0.411   0.002    0.108   0.008   0.004   0.004   0.019   0.009   0.004
+   u_lane_rx x4              0.286   0.139    0.081   0.011   0.011   0.011   0.011   0.011   0.011
+   u_lane_fifo x4            0.247   0.094    0.133   0.041   0.041   0.041   0.041   0.041   0.041
+   u_frag_queue x4           0.129   0.004    0.036   0.016   0.014   0.014   0.027   0.016   0.009
+   u_out_buffer_ctrl         0.125   0.058    0.077   0.022   0.022   0.022   0.024   0.022   0.022
+   u_trigger_unit            0.074   0.062    0.068   0.051   0.051   0.051   0.051   0.051   0.051
+   u_ring_ctrl               0.051   0.027    0.044   0.050   0.047   0.047   0.051   0.052   0.052
+   u_reset_ctrl              0.030   0.030    0.030   0.030   0.030   0.030   0.030   0.030   0.030
+   u_core_root_gate          0.004   0.001    0.004   0.004   0.004   0.004   0.004   0.004   0.004
+   u_mbist                   0.002   0.000    0.001   0.083   0.085   0.085   0.084   0.084   0.078
+   pads                     49.865  66.190   61.661  66.197  66.177  66.209  66.190  66.221  66.189
+   =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
 
-Results on run r14
-------------------
+The power by clock branch is not part of ``make power``'s report, so it is given per run, in the record of the run that measured it (run r16's in runs/r17.rst).
 
-The units' register banks then got their own clock gates (commits a236e98 to 2407631), and run r14 laid out that RTL. ``make power`` on r14's routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
+IR drop
+-------
 
-.. list-table::
+The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 34.925 mW of core on run r31) draws 2.9 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 940,541 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
+
+.. list-table:: Static IR drop, limit 1.6% per rail
    :header-rows: 1
 
    * - Run
-     - Cells (mW)
-     - Memories (mW)
-     - Core (mW)
-     - Memories enabled
-   * - workload
-     - 9.565
-     - 3.614
-     - 13.179
-     - 11
-   * - idle
-     - 3.767
-     - 0.015
-     - 3.782
-     - 0
-   * - partial
-     - 4.515
-     - 1.008
-     - 5.523
-     - 5
-   * - bist
-     - 6.777
-     - 14.994
-     - 21.771
-     - 11
-   * - bist, first fifth
-     - 8.576
-     - 26.569
-     - 35.145
-     - 6
+     - Activity
+     - VDD
+     - VSS
+   * - r31
+     - self-test run, no window set
+     - 0.107% (1.15 mV)
+     - 0.086% (0.926 mV)
+   * - not yet run
+     - heaviest fifth, 915,261 to 940,541 ns (34.9 mW of core)
+     - not yet run
+     - not yet run
 
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result on r14
-   * - idle cells at most 15% of full-load cells
-     - 39.4% (3.767 over 9.565 mW): missed
-   * - partial-load core at most 40% of full-load core
-     - 41.9% (5.523 over 13.179 mW): missed
-   * - heavier workload for the IR drop
-     - the self-test (21.8 mW, 35.1 mW in its first fifth, against 13.2 mW)
-
-The finer gating cut full load to half and partial load to 40% of their earlier figures, but left idle where it was, so the idle ratio doubled. At idle the clock tree takes 1.89 mW, the lane FIFOs 0.69 mW, the lane receivers 0.34 mW and the output link 0.28 mW. The idle target therefore needs gating near the clock roots, so that the trunks to the units' gates stop, and less activity in the lane FIFOs' synchronizers and the lane receivers while the lanes send idle words.
-
-Results on run r15
-------------------
-
-Run r15 laid out the RTL with the core root gate, the FIFOs' write-data isolation and the quieter lane receiver (commit 23b9581, review case L1). ``make power`` on its routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Cells (mW)
-     - Memories (mW)
-     - Core (mW)
-     - Memories enabled
-   * - workload
-     - 9.730
-     - 3.615
-     - 13.345
-     - 11
-   * - idle
-     - 1.709
-     - 0.015
-     - 1.723
-     - 0
-   * - partial
-     - 4.908
-     - 1.008
-     - 5.916
-     - 5
-   * - bist
-     - 7.486
-     - 14.994
-     - 22.480
-     - 11
-   * - bist, first fifth
-     - 9.377
-     - 26.569
-     - 35.946
-     - 6
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result on r15
-   * - idle cells at most 15% of full-load cells
-     - 17.6% (1.709 over 9.730 mW): missed
-   * - partial-load core at most 40% of full-load core
-     - 44.3% (5.916 over 13.345 mW): missed
-   * - heavier workload for the IR drop
-     - the self-test (22.5 mW, 35.9 mW in its first fifth, against 13.3 mW)
-
-At idle the root gate stays closed, and the clock trees take 0.813 mW, the output link 0.293 mW (the select chain's 13 strong buffers toggle at 40 MHz while idle symbols are sent), the lane receivers 0.137 mW and the lane FIFOs' synchronizers 0.091 mW. The 94 flip-flops on the free core root are spread over the die, so the free tree still reaches every street. At partial load the root gate is open in 88% of the core cycles, because an outstanding trigger keeps the aligner requesting the clock, so partial load gained nothing from it and paid for the gate and the request logic: 44.3% against 41.9% in r14. Run r16, the same RTL with the root gate placed beside the core clock pad, gave 9.322 mW of cells and 12.937 mW of core at full load, 1.679 mW at idle (18.0%) and 5.505 mW of core at partial load (42.6%), both still missed. Reaching both targets needs the aligner to stop requesting the clock while it only waits for a fragment, and fewer flip-flops on the free core root.
-
-Results on run r24
-------------------
-
-Runs r17 to r24 (runs/r17.rst) narrowed the clock requests of a waiting decoder and aligner, fenced the free core root's registers beside the root gate, and balanced the clock tree only up to the gates. Run r24 is the RTL of commit da8970a through the flow of commit 8228274. ``make power`` on its routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Cells (mW)
-     - Memories (mW)
-     - Core (mW)
-     - Memories enabled
-   * - workload
-     - 8.292
-     - 3.614
-     - 11.906
-     - 11
-   * - idle
-     - 1.383
-     - 0.015
-     - 1.398
-     - 0
-   * - partial
-     - 3.556
-     - 1.008
-     - 4.564
-     - 5
-   * - bist
-     - 6.533
-     - 14.994
-     - 21.527
-     - 11
-   * - bist, first fifth
-     - 8.491
-     - 26.569
-     - 35.060
-     - 6
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result on r24
-   * - idle cells at most 15% of full-load cells
-     - 16.7% (1.383 over 8.292 mW): missed
-   * - partial-load core at most 40% of full-load core
-     - 38.3% (4.564 over 11.906 mW): met
-   * - heavier workload for the IR drop
-     - the self-test (21.5 mW, 35.1 mW in its first fifth, against 11.9 mW)
-
-The clock trees fell from 3.90 to 2.93 mW at full load and from 0.78 to 0.45 mW at idle (r16 to r24). In the partial-load run the root gate is open in 72.6% of the core cycles, against 88% before. The idle budget is 1.244 mW and 0.14 mW is still over it. Of the 1.383 mW, the clock trees take 0.447 mW (the bunch tree most of it, which must reach the lane receivers on the west edge, the output link on the east edge and the trigger input on the south edge), the output link 0.297 mW (the select chain's 13 strong buffers toggle at 40 MHz with the forwarded clock), cells without a unit name 0.184 mW, the lane receivers 0.136 mW and the lane FIFOs' write sides 0.093 mW. These run in the bunch domain, which has no root gate, because the lanes, the bunch counter and the link run in every bunch cycle at idle.
-
-Results on run r31
-------------------
-
-Run r31 (runs/r25.rst) is the RTL of commit cbedaa1 through the flow of commit 3b87e18: the select delay has two more strong buffers, its wires run on Metal4 and Metal5, and gates behind unit gates take their clock through buffers of their own. ``make power`` on its routed database, with the sign-off command's extracted parasitics at the slow corner, gave the figures below. All runs passed their own checks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Cells (mW)
-     - Memories (mW)
-     - Core (mW)
-     - Memories enabled
-   * - workload
-     - 8.332
-     - 3.614
-     - 11.947
-     - 11
-   * - idle
-     - 1.441
-     - 0.015
-     - 1.456
-     - 0
-   * - partial
-     - 3.613
-     - 1.008
-     - 4.621
-     - 5
-   * - bist
-     - 6.376
-     - 14.994
-     - 21.370
-     - 11
-   * - bist, first fifth
-     - 8.356
-     - 26.569
-     - 34.925
-     - 6
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result on r31
-   * - idle cells at most 15% of full-load cells
-     - 17.3% (1.441 over 8.332 mW): missed
-   * - partial-load core at most 40% of full-load core
-     - 38.7% (4.621 over 11.947 mW): met
-   * - heavier workload for the IR drop
-     - the self-test (21.4 mW, 34.9 mW in its first fifth, against 11.9 mW)
-
-Idle rose from 1.383 to 1.441 mW against r24. The output link took 0.327 mW (0.297 in r24), because the two added stages of the select delay toggle at 40 MHz with the forwarded clock, and the clock trees 0.457 mW (0.447). The rest of the idle power is as in r24: cells without a unit name 0.196 mW, the lane receivers 0.139 mW and the lane FIFOs' write sides 0.094 mW, all in the bunch domain.
-
-Estimates and limits
+Limits of the method
 --------------------
 
-Before the detailed route the parasitics are an estimate. The extraction above is the layout flow's own, with the platform's rules, and not yet the sign-off command's. The simulation has no delays, so glitches are not counted. A database from the placement stage has no clock tree yet, so its clock power is too low. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. The pads' power depends on the board load in the constraints, and it is higher at idle than at full load because the idle symbol toggles every output at each half symbol.
+The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. It is higher at idle than at full load, because the idle symbol toggles every output at each half symbol.
 
 Running
 -------
