@@ -49,3 +49,42 @@ Fixes
 -----
 
 The select delay became sixteen sg13g2_buf_16 stages (r10), the test-mode bound of rst_n one bunch period, and the unmatched exception was removed.
+
+Power
+-----
+
+The first power measurements were taken on two layouts of this flow, with the access energy of the memories counted at their clock edges. On the global-route database of the layout run of 06:33 UTC on 23 December 2026 (SHA-1 ``431d6061``, 72,632 instances including the pads and the clock tree), with parasitics estimated from the global route, idle took 18.9% and partial load 59.2% of full load, and the self-test was the heavier workload. On that database the analysis's own weighting of the memories' access energy by the enables' duty cycles gave 0.2 mW at full load, where the accesses counted at the clock edges take 3.5 mW.
+
+The routed database of the layout run of 07:01 UTC (SHA-1 ``f22df3af``, 74,125 instances without fill and decoupling cells) was measured with the layout flow's own extraction at the slow corner, not yet with the sign-off command's parasitics. All four runs passed their own checks on that netlist.
+
+.. table:: Power of the routed database of 07:01 UTC at the slow corner, mW
+
+   ========  =====  ========  =====  =====  ======  ================
+   Run       Cells  Memories   Core   Pads   Total  Memories enabled
+   ========  =====  ========  =====  =====  ======  ================
+   workload  19.18      3.62  22.80  55.00   77.79  11
+   idle       3.77      0.02   3.79  73.00   76.79  0
+   partial   12.64      1.01  13.65  68.01   81.65  5
+   bist       9.67     14.99  24.67  73.01   97.68  11
+   bist_1    11.41     26.57  37.98  72.99  110.97  6
+   ========  =====  ========  =====  =====  ======  ================
+
+Idle took 19.7% of the full-load standard-cell power (3.77 over 19.18 mW) and partial load 59.9% of the full-load core power (13.65 over 22.80 mW), both missed. The self-test was the heavier workload, with 24.67 mW on average, 37.98 mW in its first fifth and 30.3 mW in its third, where the second memory group runs.
+
+.. table:: Largest parts of the power of the same database, mW
+
+   =====================================================  ========  ====  =======  =====
+   Part                                                   workload  idle  partial   bist
+   =====================================================  ========  ====  =======  =====
+   clock tree                                                 7.46  2.06     5.48   4.43
+   ``u_aligner``                                              4.50  0.01     4.45   0.01
+   ``u_lane_decoder``, four lanes                             2.08  0.03     0.58   0.02
+   ``u_merger``                                               1.35  0.01     0.36   1.59
+   queue banks, eight, memories included                      1.28  0.06     0.41  12.27
+   merge banks and frame buffer, memories included            2.50  0.04     0.71   4.63
+   cells without a unit name (logic and repair buffers)       1.34  0.26     0.42   0.89
+   ``u_out_link``                                             0.63  0.58     0.60   0.53
+   ``u_lane_rx``, four lanes                                  0.29  0.35     0.09   0.01
+   =====================================================  ========  ====  =======  =====
+
+The clock tree took over half of the idle standard-cell power. The aligner's clock gate was open in every cycle at full load and at partial load, because an outstanding trigger kept it open, and the aligner took 4.4 mW of the 13.6 mW of partial load. Each lane's decoder was clocked in about 90% of the cycles while its lane streamed. During the self-test the merger took 1.6 mW with the core data path in soft reset. The units' register banks then got clock gates of their own (runs/r14.rst).
