@@ -90,3 +90,34 @@ Project checks
      - pass, 8 seeds
    * - scan shift, routed netlist
      - pass: 12 chains, 11,018 flip-flops
+
+Power
+-----
+
+``make power`` on r14's routed database with sign-off's extracted parasitics at the slow corner. This is the first layout of the units' own clock gates (commits a236e98 to 2407631). All runs passed their own checks.
+
+.. table:: Power of r14 at the slow corner, mW
+
+   ========  =====  ========  ======  ================
+   Run       Cells  Memories    Core  Memories enabled
+   ========  =====  ========  ======  ================
+   workload  9.565     3.614  13.179  11
+   idle      3.767     0.015   3.782  0
+   partial   4.515     1.008   5.523  5
+   bist      6.777    14.994  21.771  11
+   bist_1    8.576    26.569  35.145  6
+   ========  =====  ========  ======  ================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on r14
+   * - idle cells at most 15% of full-load cells
+     - 39.4% (3.767 over 9.565 mW): missed
+   * - partial-load core at most 40% of full-load core
+     - 41.9% (5.523 over 13.179 mW): missed
+   * - heavier workload for the IR drop
+     - the self-test (21.8 mW, 35.1 mW in its first fifth, against 13.2 mW)
+
+The finer gating cut full load to half and partial load to 40% of their figures on the first routed layout (runs/r9.rst), but left idle where it was, so the idle ratio doubled. At idle the clock tree takes 1.89 mW, the lane FIFOs 0.69 mW, the lane receivers 0.34 mW and the output link 0.28 mW. The idle target therefore needs gating near the clock roots, so that the trunks to the units' gates stop, and less activity in the lane FIFOs' synchronizers and the lane receivers while the lanes send idle words. Runs r15 and r16 make that first attempt (runs/r15.rst).
