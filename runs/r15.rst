@@ -68,6 +68,41 @@ Run r15 laid out both changes (RTL of commit 23b9581, flow of 1764a6e) and was j
 
 Run r16t is the layout flow of the root-gate placement in a separate build, judged by sign-off's timing group alone (every slack item passes) and by the project's timing scripts on sign-off's parasitics. The whole sign-off of r15 passed lock, design, size, bench, coverage, mutants (27 of 30, control 17 of 20), structure, placement, equiv, rtl, gatesim, antenna, grid, parasitics, electrical, slack, corners, power, clocks, constrained, exceptions, sdc, macros, ir (0.108% on VDD at the self-test) and LVS (594,557 instances, 73,312 nets, 47 ports). DRC kept the eight fill density rules of r14, as r15 still had the kit's metal fill alone.
 
-Power of r15 (``make power``, sign-off parasitics at the slow corner): full load 9.730 mW of cells and 13.345 mW of core; idle 1.709 mW of cells, of which the clock trees take 0.813 mW, the output link 0.293 mW (the select chain toggles at 40 MHz) and the lane receivers 0.137 mW; partial load 5.916 mW of core. Partial load rose, because the root gate is open in 88% of the core cycles there (an outstanding trigger keeps the aligner requesting the clock) while the gate and the request logic add their own load.
+Run r16 is the layout of commit 45f5cd9 (root gate beside the pad) with the own fill of the next commit, judged by the whole sign-off with ``--record``. Every check passes but two: routing's ``top_layer`` (the 43 pad-to-bond-pad nets on TopMetal2, open) and drc, whose only failing item is the pending row of the eight density rules, which now pass and whose row goes. LVS passes, IR drop is 0.108% on VDD. ``make checks`` on r16 with sign-off's parasitics: floorplan, utilization (51.7% at placement), clock insertion (core_clk 3.305 ns, bunch_clk 2.848 ns, ring_clk 2.196 ns), lag window (2.447 ns at fast, 4.592 ns at slow, both on the falling edge), reset check and scan shift (12 chains, 11,022 flip-flops) pass.
 
-Run r16 is the layout of commit 45f5cd9 (root gate beside the pad) with the own fill of the next commit, judged by the whole sign-off with ``--record``. Every check passes but two: routing's ``top_layer`` (the 43 pad-to-bond-pad nets on TopMetal2, open) and drc, whose only failing item is the pending row of the eight density rules, which now pass and whose row goes. LVS passes, IR drop is 0.108% on VDD. ``make checks`` on r16 with sign-off's parasitics: floorplan, utilization (51.7% at placement), clock insertion (core_clk 3.305 ns, bunch_clk 2.848 ns, ring_clk 2.196 ns), lag window (2.447 ns at fast, 4.592 ns at slow, both on the falling edge), reset check and scan shift (12 chains, 11,022 flip-flops) pass. ``make power`` on r16: full load 9.322 mW of cells and 12.937 mW of core, idle 1.679 mW (18.0%), partial 5.505 mW (42.6%), both missed.
+Power
+-----
+
+The root gate, the FIFOs' write-data isolation and the quieter lane receiver are the first attempt at the idle target. ``make power`` on r15's routed database with sign-off's extracted parasitics at the slow corner gave the figures below, and all runs passed their own checks.
+
+.. table:: Power of r15 at the slow corner, mW
+
+   ========  =====  ========  ======  ================
+   Run       Cells  Memories    Core  Memories enabled
+   ========  =====  ========  ======  ================
+   workload  9.730     3.615  13.345  11
+   idle      1.709     0.015   1.723  0
+   partial   4.908     1.008   5.916  5
+   bist      7.486    14.994  22.480  11
+   bist_1    9.377    26.569  35.946  6
+   ========  =====  ========  ======  ================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - r15
+     - r16
+   * - idle cells at most 15% of full-load cells
+     - 17.6% (1.709 over 9.730 mW): missed
+     - 18.0% (1.679 over 9.322 mW): missed
+   * - partial-load core at most 40% of full-load core
+     - 44.3% (5.916 over 13.345 mW): missed
+     - 42.6% (5.505 over 12.937 mW): missed
+   * - heavier workload for the IR drop
+     - the self-test (22.5 mW, 35.9 mW in its first fifth, against 13.3 mW)
+     - not recorded
+
+At idle the root gate stays closed. In r15 the clock trees take 0.813 mW, the output link 0.293 mW (the select chain's 13 strong buffers toggle at 40 MHz while idle symbols are sent), the lane receivers 0.137 mW and the lane FIFOs' synchronizers 0.091 mW. The 94 flip-flops on the free core root are spread over the die, so the free tree still reaches every street.
+
+At partial load the root gate is open in 88% of the core cycles, because an outstanding trigger keeps the aligner requesting the clock. Partial load therefore gained nothing from the gate and paid for it and for the request logic, with 44.3% against 41.9% in r14. Run r16, the same RTL with the root gate beside the core clock pad, gave 9.322 mW of cells and 12.937 mW of core at full load, 1.679 mW at idle and 5.505 mW of core at partial load. Reaching both targets needs the aligner to stop requesting the clock while it only waits for a fragment, and fewer flip-flops on the free core root (runs/r17.rst).
