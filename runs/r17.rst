@@ -94,3 +94,34 @@ Run r22 passed every item of sign-off's timing and layout groups, but the projec
 Whole sign-off of r24 (``--record``, RTL da8970a, flow 8228274: 27 checks pass, among them bench, coverage, mutants (27 of 30, control 18 of 20), gatesim, equiv, rtl, crossings, electrical, clocks, ir (0.092% on VDD), drc (0 violations) and lvs (592,479 instances, 74,177 nets, 47 ports)). Failing: slack, on ``output_hold`` in func and mbist at fast (-0.0018 ns on ``out_data[5]`` and one more bit). Open: routing ``top_layer`` (the 43 pad-to-bond-pad nets). ``make checks`` on r24 with sign-off's parasitics: floorplan, utilization (51.7% at placement), reset check and scan shift (12 chains, 11,022 flip-flops) pass; clock insertion fails (core_clk 3.791 ns at ``u_merger/fill_occupied[23]``, mean 3.220 ns; bunch_clk 3.136 ns, ring_clk 2.753 ns) and the lag window fails at fast (2.394 ns on the falling edge against 2.42 ns; slow 4.516 ns against 5.01 ns).
 
 The falling lag at fast was 2.447 ns in r16, 2.362 ns in r17, 2.66 ns (estimated without the tap buffers) in r19 and 2.394 ns in r24, over stage wires of the same lengths. It is the router's via count on the chain's wires, not the placement, that moves it, so no tap setting passes every routing; a chain routed with a fixed via count is the fix still open. The clock insertion miss comes with the tree balanced only up to the gates: registers behind two gates arrive up to 0.8 ns after those behind one.
+
+Power of r24
+------------
+
+The fence and the narrower requests (r17, idle 17.9%) and the tree balanced up to the gates (r18 to r24, idle 16.7%) are the second and third attempts at the idle target, after the root gate of r15 and r16 (runs/r15.rst). ``make power`` on r24's routed database (RTL da8970a, flow 8228274) with sign-off's extracted parasitics at the slow corner gave the figures below, and all runs passed their own checks.
+
+.. table:: Power of r24 at the slow corner, mW
+
+   ========  =====  ========  ======  ================
+   Run       Cells  Memories    Core  Memories enabled
+   ========  =====  ========  ======  ================
+   workload  8.292     3.614  11.906  11
+   idle      1.383     0.015   1.398  0
+   partial   3.556     1.008   4.564  5
+   bist      6.533    14.994  21.527  11
+   bist_1    8.491    26.569  35.060  6
+   ========  =====  ========  ======  ================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result on r24
+   * - idle cells at most 15% of full-load cells
+     - 16.7% (1.383 over 8.292 mW): missed
+   * - partial-load core at most 40% of full-load core
+     - 38.3% (4.564 over 11.906 mW): met
+   * - heavier workload for the IR drop
+     - the self-test (21.5 mW, 35.1 mW in its first fifth, against 11.9 mW)
+
+From r16 to r24 the clock trees fell from 3.90 to 2.93 mW at full load and from 0.78 to 0.45 mW at idle. The idle budget is 1.244 mW, and r24 is 0.14 mW over it. Of the 1.383 mW at idle, the clock trees take 0.447 mW, most of it the bunch tree, which must reach the lane receivers on the west edge, the output link on the east edge and the trigger input on the south edge. The output link takes 0.297 mW (the select chain's 13 strong buffers toggle at 40 MHz with the forwarded clock), cells without a unit name 0.184 mW, the lane receivers 0.136 mW and the lane FIFOs' write sides 0.093 mW. These run in the bunch domain, which has no root gate, because the lanes, the bunch counter and the link run in every bunch cycle at idle.
