@@ -116,7 +116,7 @@ What is counted
    * - total
      - core and pads
 
-The memories' Liberty gives the energy of an access (29 to 58 pJ) on the clock pin under a condition on the enables (``A_MEN & A_WEN``, for example). The power analysis would weigh that energy with the probability of the condition, taken from the enables' duty cycles as if they were independent of the clock. A memory's clock is gated and runs in exactly the cycles in which the memory is enabled, so that weighting counts only a small part of the accesses (0.2 mW against 3.5 mW at full load in the first measurement, runs/r9.rst). The access energy is therefore counted from the dump instead. At each edge of a memory's clock pin, the condition of each of the pin's Liberty entries is evaluated on the values that the memory's pins held before the edge, and the matching energy is added. In the analysis the memories' clock pins are set quiet.
+The memories' Liberty gives the energy of an access (29 to 58 pJ) on the clock pin under a condition on the enables (``A_MEN & A_WEN``, for example). The power analysis would weigh that energy with the probability of the condition, taken from the enables' duty cycles as if they were independent of the clock. A memory's clock is gated and runs in exactly the cycles in which the memory is enabled, so that weighting counts only a small part of the accesses (0.2 mW against 3.5 mW at full load in the first measurement, record of run r9, section Power). The access energy is therefore counted from the dump instead. At each edge of a memory's clock pin, the condition of each of the pin's Liberty entries is evaluated on the values that the memory's pins held before the edge, and the matching energy is added. In the analysis the memories' clock pins are set quiet.
 
 A memory counts as enabled when any of its pins whose name ends in ``MEN`` (the enables of both ports and of the self-test) is high at any time in the window.
 
@@ -149,7 +149,7 @@ The figures rest on the clock gating of the Specification, section Clock gating,
 Figures
 -------
 
-The figures below are those of run r31 (runs/r25.rst), the RTL of commit cbedaa1 through the layout flow of commit 3b87e18, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
+The figures below are those of run r31 (record of runs r25 to r31), the RTL of commit cbedaa1 through the layout flow of commit 3b87e18, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
 
 .. table:: Power of run r31 at the slow corner, mW
 
@@ -191,7 +191,7 @@ The figures below are those of run r31 (runs/r25.rst), the RTL of commit cbedaa1
      - not yet run
      - open
 
-The missed idle target stands in signoff/pending.
+The missed idle target stands among the sign-off's open items.
 
 Idle power by unit and clock branch
 -----------------------------------
@@ -226,7 +226,7 @@ At run r31's full load the idle target allows 1.250 mW of standard cells, and th
    pads                     49.865  66.190   61.661  66.197  66.177  66.209  66.190  66.221  66.189
    =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
 
-The power by clock branch is not part of ``make power``'s report, so it is given per run, in the record of the run that measured it (run r16's in runs/r17.rst).
+The power by clock branch is not part of ``make power``'s report, so it is given per run, in the record of the run that measured it (run r16's in the record of runs r17 to r24).
 
 IR drop
 -------

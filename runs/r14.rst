@@ -120,4 +120,4 @@ Power
    * - heavier workload for the IR drop
      - the self-test (21.8 mW, 35.1 mW in its first fifth, against 13.2 mW)
 
-The finer gating cut full load to half and partial load to 40% of their figures on the first routed layout (runs/r9.rst), but left idle where it was, so the idle ratio doubled. At idle the clock tree takes 1.89 mW, the lane FIFOs 0.69 mW, the lane receivers 0.34 mW and the output link 0.28 mW. The idle target therefore needs gating near the clock roots, so that the trunks to the units' gates stop, and less activity in the lane FIFOs' synchronizers and the lane receivers while the lanes send idle words. Runs r15 and r16 make that first attempt (runs/r15.rst).
+The finer gating cut full load to half and partial load to 40% of their figures on the first routed layout (record of run r9, section Power), but left idle where it was, so the idle ratio doubled. At idle the clock tree takes 1.89 mW, the lane FIFOs 0.69 mW, the lane receivers 0.34 mW and the output link 0.28 mW. The idle target therefore needs gating near the clock roots, so that the trunks to the units' gates stop, and less activity in the lane FIFOs' synchronizers and the lane receivers while the lanes send idle words. Runs r15 and r16 make that first attempt (record of runs r15 and r16, section Power).

@@ -105,4 +105,4 @@ The root gate, the FIFOs' write-data isolation and the quieter lane receiver are
 
 At idle the root gate stays closed. In r15 the clock trees take 0.813 mW, the output link 0.293 mW (the select chain's 13 strong buffers toggle at 40 MHz while idle symbols are sent), the lane receivers 0.137 mW and the lane FIFOs' synchronizers 0.091 mW. The 94 flip-flops on the free core root are spread over the die, so the free tree still reaches every street.
 
-At partial load the root gate is open in 88% of the core cycles, because an outstanding trigger keeps the aligner requesting the clock. Partial load therefore gained nothing from the gate and paid for it and for the request logic, with 44.3% against 41.9% in r14. Run r16, the same RTL with the root gate beside the core clock pad, gave 9.322 mW of cells and 12.937 mW of core at full load, 1.679 mW at idle and 5.505 mW of core at partial load. Reaching both targets needs the aligner to stop requesting the clock while it only waits for a fragment, and fewer flip-flops on the free core root (runs/r17.rst).
+At partial load the root gate is open in 88% of the core cycles, because an outstanding trigger keeps the aligner requesting the clock. Partial load therefore gained nothing from the gate and paid for it and for the request logic, with 44.3% against 41.9% in r14. Run r16, the same RTL with the root gate beside the core clock pad, gave 9.322 mW of cells and 12.937 mW of core at full load, 1.679 mW at idle and 5.505 mW of core at partial load. Reaching both targets needs the aligner to stop requesting the clock while it only waits for a fragment, and fewer flip-flops on the free core root (record of runs r17 to r24).

@@ -98,7 +98,7 @@ The falling lag at fast was 2.447 ns in r16, 2.362 ns in r17, 2.66 ns (estimated
 Power of r24
 ------------
 
-The fence and the narrower requests (r17, idle 17.9%) and the tree balanced up to the gates (r18 to r24, idle 16.7%) are the second and third attempts at the idle target, after the root gate of r15 and r16 (runs/r15.rst). ``make power`` on r24's routed database (RTL da8970a, flow 8228274) with sign-off's extracted parasitics at the slow corner gave the figures below, and all runs passed their own checks.
+The fence and the narrower requests (r17, idle 17.9%) and the tree balanced up to the gates (r18 to r24, idle 16.7%) are the second and third attempts at the idle target, after the root gate of r15 and r16 (record of runs r15 and r16, section Power). ``make power`` on r24's routed database (RTL da8970a, flow 8228274) with sign-off's extracted parasitics at the slow corner gave the figures below, and all runs passed their own checks.
 
 .. table:: Power of r24 at the slow corner, mW
 

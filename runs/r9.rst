@@ -87,4 +87,4 @@ Idle took 19.7% of the full-load standard-cell power (3.77 over 19.18 mW) and pa
    ``u_lane_rx``, four lanes                                  0.29  0.35     0.09   0.01
    =====================================================  ========  ====  =======  =====
 
-The clock tree took over half of the idle standard-cell power. The aligner's clock gate was open in every cycle at full load and at partial load, because an outstanding trigger kept it open, and the aligner took 4.4 mW of the 13.6 mW of partial load. Each lane's decoder was clocked in about 90% of the cycles while its lane streamed. During the self-test the merger took 1.6 mW with the core data path in soft reset. The units' register banks then got clock gates of their own (runs/r14.rst).
+The clock tree took over half of the idle standard-cell power. The aligner's clock gate was open in every cycle at full load and at partial load, because an outstanding trigger kept it open, and the aligner took 4.4 mW of the 13.6 mW of partial load. Each lane's decoder was clocked in about 90% of the cycles while its lane streamed. During the self-test the merger took 1.6 mW with the core data path in soft reset. The units' register banks then got clock gates of their own (record of runs r13 and r14, section Power).
