@@ -96,6 +96,34 @@ Run r31
 
 Run r31 is the layout of RTL commit cbedaa1 through the flow of commit 3b87e18, from a clean build; runs r25 to r30 were trials of the same changes in scratch work trees. The whole sign-off of r31 (``--record``) ends in ``SIGNOFF OPEN`` with 28 checks passing and only routing's layer limit at the bond pads open (runs/signoff_excerpt.rst). Output hold at fast is +0.139 ns and output setup at slow +0.165 ns, register setup +1.059 ns and hold +0.079 ns. ``make checks`` on its parasitics passes all six checks: floorplan, utilization (51.9% at placement), clock insertion (``core_clk`` 3.362 ns at ``g_lane[1].u_frag_queue/buffer_end[0]``, ``bunch_clk`` 3.335 ns, ``ring_clk`` 3.036 ns), lag window, reset check and scan shift (12 chains, 11,022 flip-flops).
 
-``make power`` on r31 gives idle 17.3% of full load (1.441 over 8.332 mW, missed) and partial load 38.7% (4.621 over 11.947 mW, met). The two added select stages cost about 0.03 mW at idle (doc/power.rst).
+``make power`` on r31 gives idle 17.3% of full load (1.441 over 8.332 mW, missed) and partial load 38.7% (4.621 over 11.947 mW, met). Its full report stands in the Power document, section Figures. Against r24, idle rose by 0.058 mW. The output link took 0.030 mW more, because the two added stages of the select delay toggle at 40 MHz with the forwarded clock, and the clock trees 0.010 mW more. The rest of the idle power is as in r24 and runs in the bunch domain.
+
+.. list-table:: idle run, mW at the slow corner (``make power``, sign-off's parasitics)
+   :header-rows: 1
+
+   * - Part
+     - r24
+     - r31
+   * - standard cells
+     - 1.383
+     - 1.441
+   * - clock trees
+     - 0.447
+     - 0.457
+   * - ``u_out_link``
+     - 0.297
+     - 0.327
+   * - cells without a unit name
+     - 0.184
+     - 0.196
+   * - ``u_lane_rx``, four lanes
+     - 0.136
+     - 0.139
+   * - ``u_lane_fifo``, four lanes
+     - 0.093
+     - 0.094
+   * - idle over full-load cells
+     - 16.7%
+     - 17.3%
 
 Not checked here: the rising lag at slow and fast in runs r27 to r30 (only the failing edge's figure was kept), and the kit's extra DRC rules, as in every whole run.
