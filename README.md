@@ -42,7 +42,7 @@ Closed: the specification (doc/interface.rst, doc/specification.rst), the design
 
 Open, each with its figure and cause in signoff/pending:
 
-- Idle power, 17.3% against 15%, after three attempts that each cut it (doc/power.rst). What remains runs in the bunch domain in every bunch cycle, and the two select stages added for the output hold cost 0.6 points of it.
+- Idle power, 17.3% against 15%, after three attempts that each cut it (records of runs r15 and r16 and of runs r17 to r24). The figures by unit are in doc/power.rst. What remains runs in the bunch domain in every bunch cycle, and the two select stages added for the output hold cost 0.6 points of it.
 - 43 pad-to-bond-pad nets on TopMetal2 against the Metal5 routing limit. The requirement limits signal routing; the locked limit also counts the bond pads.
 - Mutants that survive because the testbench sees only the pins (doc/verification.rst). The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
