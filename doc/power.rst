@@ -106,7 +106,7 @@ What is counted
    * - Figure
      - Contents
    * - standard cells
-     - the sequential, combinational and clock groups of the power report, which include the clock gates and clock tree buffers
+     - the sequential, combinational and clock groups of the power report, which together hold every standard cell, the clock gates and clock tree buffers included
    * - memories
      - the macro group of the power report (leakage and the pins other than the clocks), plus the access energy counted from the dump
    * - core
@@ -134,17 +134,17 @@ The figures rest on the clock gating of the Specification, section Clock gating,
    * - Part
      - Function
    * - unit gates
-     - one clock gate at the root of each unit, and one each for a memory wrapper's macro, read data register and self-test collar; a memory's gate opens only for an access or the self-test, so that no memory is enabled at idle
+     - Each unit has one clock gate at its root, and each memory wrapper one for its macro, one for its read data register and one for its self-test collar. A memory's gate opens only for an access or for the self-test, so no memory is enabled at idle.
    * - core root gate
-     - ``u_core_root_gate`` in ``pda_core`` clocks every unit gate, memory gate and collar of the core domain; its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs, so the gate is closed at idle and open for the whole self-test
+     - ``u_core_root_gate`` in ``pda_core`` clocks every unit gate, memory gate and collar of the core domain. Its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs. It is closed at idle and open for the whole self-test.
    * - narrowed requests
-     - a lane decoder that waits inside a fragment for the lane's next word does not request the clock, and the aligner's prescaler has its own gate on the ungated root, so that outstanding triggers alone request the root gate in two cycles of eight
+     - A lane decoder that waits inside a fragment for the lane's next word does not request the clock. The aligner's prescaler has its own gate on the ungated root, so outstanding triggers alone request the root gate in two cycles of eight.
    * - free core root
-     - the 94 flip-flops that stay on ``core_clk`` (synchronizers, the reset controller and the frame buffer's space flag) and the prescaler's gate are fenced into one block beside the root gate at the core clock pad, so that the ungated tree stays short
+     - The 94 flip-flops that stay on ``core_clk`` (synchronizers, the reset controller and the frame buffer's space flag) and the prescaler's gate are fenced into one block beside the root gate at the core clock pad, which keeps the ungated tree short.
    * - core clock tree
-     - balanced only up to the gates, so that no delay buffer sits above a gate; a gate behind a unit gate takes the unit gate's output through a buffer of its own
+     - The tree is balanced only up to the gates, so no delay buffer sits above a gate. A gate behind a unit gate takes the unit gate's output through a buffer of its own.
    * - bunch domain
-     - no root gate, because the lane receivers, the trigger unit's bunch counter and the output link run in every bunch cycle at idle; the lane and trigger FIFOs hold their write data at zero between writes
+     - There is no root gate, because the lane receivers, the trigger unit's bunch counter and the output link run in every bunch cycle at idle. The lane and trigger FIFOs hold their write data at zero between writes.
 
 Figures
 -------
