@@ -9,7 +9,7 @@ NUM_CORES ?= 8
 all: gds views
 
 help:
-	@echo "targets: model bench synth place groute checks power test-power early signoff clean"
+	@echo "targets: model bench synth place groute checks power test-power pad-list early signoff clean"
 
 include tools/tools.mk
 include tools/sim.mk
@@ -18,6 +18,7 @@ include tools/power.mk
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
+include scripts/documents.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
