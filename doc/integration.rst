@@ -1,0 +1,253 @@
+Integration
+===========
+
+gravina-pda sits between the four pixel readout chips of a tracker module and the module's output link. It takes one 4-bit lane from each readout chip and the trigger on ``bunch_clk``, sends one frame per trigger on a 12-bit double data rate output with the forwarded clock ``out_clk``, and is configured through the register ring on ``ring_clk``. This document gives what the module board and its firmware must provide. The pins and their behaviour are specified in the Interface document, the pad positions are in the Pad list and the registers in the Register map.
+
+Supplies, power-up and reset
+----------------------------
+
+The core runs from VDD and VSS at 1.2 V, and the pads from IOVDD and IOVSS at 3.3 V. Timing is closed at the slow corner (1.08 V and 3.0 V, 125 C) and the fast corner (1.32 V and 3.6 V, -40 C). Six VDD and six VSS pads feed the core grid, one pair or more on every edge, and five IOVDD and five IOVSS pads feed the pad ring. All of them must be bonded, because the IR drop was analysed with the core fed from the twelve core supply pads only.
+
+``rst_n`` must be held low while the supplies come up and for at least 1 us (10 ring cycles) after all three clocks run. It is asserted asynchronously and released through a two-stage synchronizer in each domain. ``test_mode`` and ``scan_en`` are held low in operation, and ``chip_id[2:0]`` is strapped on the board.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After it ends
+   * - ``rst_n`` low
+     - 1 us, with all three clocks running
+     - Triggers and lane words are accepted from the eighth rising edge of ``bunch_clk`` after ``rst_n`` rises. Every register holds its reset value.
+   * - ``CORE_RESET``, ``BUNCH_RESET``
+     - one ring access with the bit set, then one with it clear; the reset lasts at least 16 ring cycles after the clearing access
+     - The reset ends 20 ring cycles after ``ring_sel`` falls on the clearing access, plus two to three cycles of the domain's clock. Registers and counters are kept.
+
+After ``rst_n`` or a bunch reset each lane searches for alignment and locks at the end of the fourth idle word in a row (32 bunch cycles), so the readout chips must send idle words before their first fragment header. Resets are specified in the Interface document (Resets).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Use
+   * - ``core_clk``
+     - 115 MHz
+     - 8.695 ns
+     - decoders, slots, aligner, merger, encoder, memory self-test
+   * - ``bunch_clk``
+     - 40 MHz
+     - 25.0 ns
+     - lane and trigger capture, output link, ``out_clk``
+   * - ``ring_clk``
+     - 10 MHz
+     - 100.0 ns
+     - register ring and ``status``
+
+The three clocks are asynchronous to each other, and every crossing between them passes a synchronizer, so no phase or frequency relation is required. Timing is closed at the periods above with a 50% duty cycle and a 0.5 ns input transition on each clock. ``out_data`` changes on both edges of ``bunch_clk``, so a duty cycle away from 50% takes directly from the output link's setup margin. The core clock also sets the chip's throughput, since each trigger at full load takes about 80 of the 115 core cycles of a microsecond (Specification, Rates). ``out_clk`` is ``bunch_clk`` forwarded through a flip-flop, multiplexer and pad built like a data bit.
+
+Board timing
+------------
+
+The budgets below count at the chip's pins from the edge of the named clock at its pad. Inputs other than the clocks are timed with a 1.0 ns transition. The board loads are the ones that the constraints and the sign-off assume.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Pins
+     - Reference
+     - Requirement
+   * - ``lane0_data`` to ``lane3_data``, ``trigger``
+     - rising ``bunch_clk``
+     - change only between 2 ns and 13 ns after each rising edge (13 ns input delay, 2 ns hold)
+   * - ``ring_in``, ``ring_sel``
+     - rising ``ring_clk``
+     - arrive at most 45 ns after the rising edge and change no earlier than the edge, so the master drives them from the rising edge and not from the falling one
+   * - ``ring_out``
+     - rising ``ring_clk``
+     - valid at most 55 ns after the rising edge (45 ns output delay) into 5 pF
+   * - ``out_data[11:0]``, ``out_clk``
+     - both edges of ``out_clk``
+     - 10 pF each; the data change between 2.05 ns and 6.75 ns after each edge at the pins, which gives the receiver 5 ns setup and 2 ns hold with the constraints' uncertainty included
+   * - ``status``
+     - none
+     - asynchronous, registered on ``ring_clk`` inside, 5 pF
+   * - ``rst_n``
+     - none
+     - asynchronous
+   * - ``chip_id[2:0]``, ``test_mode``
+     - none
+     - static while the clocks run
+
+The routed layout of run r31 meets the output budget with 0.165 ns of setup at the slow corner and 0.139 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
+
+On the same layout, with the sign-off's parasitics, ``ring_out`` changes 3.1 ns (fast corner) to 9.3 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and ``ring_in`` holds with 0.3 ns to spare at the fast corner. Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 35 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
+
+Output link receiver
+--------------------
+
+The link sends one 24-bit symbol per bunch cycle. Bits 23:12 are driven after the rising edge of ``out_clk`` and bits 11:0 after its falling edge, so the receiver captures the first half on the falling edge and the second half on the next rising edge. The rising edge of ``out_clk`` therefore marks the symbol boundary, and the receiver needs no symbol alignment of its own.
+
+A frame is a run of 32-bit words sent without gaps, most significant bit first, packed into symbols from a symbol boundary on. A frame of ``n`` words takes ``ceil(32 * n / 24)`` symbols, and the last symbol is filled with zeros. Word 1 gives the length (bits 31:23) and the CRC word closes the frame. The format, the flags and the CRC are specified in the Interface document (Frames).
+
+Idle and frame start
+~~~~~~~~~~~~~~~~~~~~
+
+Between frames the link sends the idle symbol ``0x3C3C3C``. A frame starts with a symbol that begins with ``0xF5``, which the idle symbol never does, so the receiver starts a frame on the first symbol whose bits 23:16 are ``0xF5`` and takes the length from word 1. After the last symbol of a frame it looks for the next such symbol again. While the bunch domain is in reset the link sends idle symbols, and after any reset it starts with the next complete frame.
+
+Cut frames
+~~~~~~~~~~
+
+A core soft reset while a frame is on the link cuts it. Words 0 and 1 stay as sent, every later word, the CRC word included, is sent as ``0xFFFFFFFF``, and the link then idles. A valid CRC word has zeros in bits 31:16, so the receiver can tell a cut frame from a good one by its last word and must discard it. Cut frames are counted in ``OUT_ABORTED``. A frame whose first symbol was not yet sent at the reset is dropped without a trace on the link.
+
+Configuration
+-------------
+
+The module controller is the ring master. It drives ``ring_clk``, ``ring_sel`` and ``ring_in`` and reads ``ring_out`` before each shifting edge. An access is 40 ring cycles per chip with ``ring_sel`` high, followed by at least 16 cycles with ``ring_sel`` low, and a read returns its value in the access after it. After ``rst_n`` every lane is enabled, the ToT threshold is 0 and the timeout is 16.0 us, so the chip runs without any write. The Register map gives the access words and sequences.
+
+``status`` is high while an error counter whose ``STATUS_MASK`` bit is set is non-zero, and the controller samples it asynchronously. It goes low when those counters are cleared through ``COUNTER_CLEAR`` or masked.
+
+Memory self-test
+----------------
+
+The self-test checks all eleven memories through the ring with the data path held in both soft resets. It runs March C- at 115 MHz on every memory's write port in two groups, then checks the frame buffer's read port on ``bunch_clk``, and takes about 125 us. ``BIST_STATUS`` then shows ``DONE`` and either ``PASS`` or one ``FAIL`` bit per failing memory. The sequence and the ``FAIL`` bits are in the Register map (Memory self-test). The self-test is the chip's heaviest load on the core supply.
+
+Scan
+----
+
+The chip has full scan with twelve chains, each within one clock domain, so no lockup latches are needed. With ``test_mode`` high the scan inputs are the pins of lanes 0 to 2 and the scan outputs are ``out_data[11:0]``, ``out_clk`` is held low, and ``rst_n`` drives every asynchronous reset directly, so it is held high while shifting and capturing.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - shift
+     - 1
+     - 1
+     - all three pad clocks at 20 MHz (50 ns) with the same edges
+   * - capture
+     - 1
+     - 0
+     - the functional periods
+
+In shift the tester drives every input 5 to 10 ns after the rising clock edge and strobes every output 10 ns before the next rising edge. The ring pins are not used. In capture the outputs are strobed in the next shift cycle, at least 40 ns after the capture edge.
+
+.. list-table:: Scan chains of run r31
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Scan input
+     - Scan output
+     - Flip-flops
+   * - 0
+     - ``core_clk``
+     - ``lane0_data[0]``
+     - ``out_data[0]``
+     - 989
+   * - 1
+     - ``core_clk``
+     - ``lane0_data[1]``
+     - ``out_data[1]``
+     - 944
+   * - 2
+     - ``core_clk``
+     - ``lane0_data[2]``
+     - ``out_data[2]``
+     - 944
+   * - 3
+     - ``core_clk``
+     - ``lane0_data[3]``
+     - ``out_data[3]``
+     - 944
+   * - 4
+     - ``core_clk``
+     - ``lane1_data[0]``
+     - ``out_data[4]``
+     - 944
+   * - 5
+     - ``core_clk``
+     - ``lane1_data[1]``
+     - ``out_data[5]``
+     - 944
+   * - 6
+     - ``core_clk``
+     - ``lane1_data[2]``
+     - ``out_data[6]``
+     - 946
+   * - 7
+     - ``core_clk``
+     - ``lane1_data[3]``
+     - ``out_data[7]``
+     - 944
+   * - 8
+     - ``core_clk``
+     - ``lane2_data[0]``
+     - ``out_data[8]``
+     - 939
+   * - 9
+     - ``bunch_clk``, falling-edge flip-flops first
+     - ``lane2_data[1]``
+     - ``out_data[9]``
+     - 1,170
+   * - 10
+     - ``bunch_clk``
+     - ``lane2_data[2]``
+     - ``out_data[10]``
+     - 1,159
+   * - 11
+     - ``ring_clk``
+     - ``lane2_data[3]``
+     - ``out_data[11]``
+     - 155
+
+The chains hold 11,022 flip-flops. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,170 cycles or 58.5 us at 20 MHz. Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
+
+Power and IR drop
+-----------------
+
+The figures below come from the routed layout of run r31 at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
+
+.. list-table:: Power and IR drop of run r31
+   :header-rows: 1
+
+   * - Workload
+     - Figure
+     - Target
+   * - full load, standard cells
+     - 8.332 mW
+     -
+   * - full load, core (standard cells and memories)
+     - 11.947 mW
+     -
+   * - idle, standard cells
+     - 1.441 mW, 17.3% of full load
+     - at most 15% (missed)
+   * - partial load, core
+     - 4.621 mW, 38.7% of full load
+     - at most 40%
+   * - static IR drop on VDD, memory self-test
+     - 0.107%
+     - at most 1.6%
+
+Limits and open items
+---------------------
+
+The chip tolerates a front-end latency of 14 us at full load with triggers at 1 MHz, and holds up to 16 triggers with slots and 32 in order. A trigger's timeout is at most 4,095 x 8 core cycles (284.8 us). A frame holds at most 253 body words, and regions beyond that are left out and flagged. These limits and their effects on the frames are specified in the Interface document (Slots, trigger latency and the timeout, and Frames).
+
+The following items are open at run r31:
+
+* The design is not signed off. The sign-off passes every check but routing's layer limit, which it leaves open for the 43 nets between the signal pads and their bond pads on TopMetal2.
+* Idle power is 17.3% of full load against a target of 15%. What remains runs in the bunch domain in every bunch cycle.
+* The cells are about 1.8 times the planned count, so the die is 2,857.68 um square against the planned 2,410 to 2,480 um.
+* The equivalence of the final netlist with the RTL settles 13 of 35,337 compare points by 20,000 random cycles, not by proof.
+* The testbench does not inject memory faults, so the ``FAIL`` bits have only been seen clear. ``TIMEOUT`` values of 0 and above 1,000, ring accesses closer than 16 ring cycles and test mode are not simulated by the chip testbench.
+* Some mutants of the design survive the testbench because no pin shows them (Verification, Mutants and coverage).

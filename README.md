@@ -76,4 +76,4 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | scripts/ | the project's own checks and power measurement |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs, their records and sign-off excerpts |
-| doc/ | specification, interface, design review, verification, protocol models, power |
+| doc/ | specification, interface, design review, verification, protocol models, power, [pad list](doc/pads.rst), [register map](doc/registers.rst), [integration notes](doc/integration.rst) |
