@@ -20,7 +20,7 @@ The core runs from VDD and VSS at 1.2 V, and the pads from IOVDD and IOVSS at 3.
      - 1 us, with all three clocks running
      - Triggers and lane words are accepted from the eighth rising edge of ``bunch_clk`` after ``rst_n`` rises. Every register holds its reset value.
    * - ``CORE_RESET``, ``BUNCH_RESET``
-     - one ring access with the bit set, then one with it clear; the reset lasts at least 16 ring cycles after the clearing access
+     - one ring access with the bit set, then one with it clear. The reset lasts at least 16 ring cycles after the clearing access.
      - The reset ends 20 ring cycles after ``ring_sel`` falls on the clearing access, plus two to three cycles of the domain's clock. Registers and counters are kept.
 
 After ``rst_n`` or a bunch reset each lane searches for alignment and locks at the end of the fourth idle word in a row (32 bunch cycles), so the readout chips must send idle words before their first fragment header. Resets are specified in the Interface document (Resets).
@@ -73,7 +73,7 @@ The budgets below count at the chip's pins from the edge of the named clock at i
      - valid at most 55 ns after the rising edge (45 ns output delay) into 5 pF
    * - ``out_data[11:0]``, ``out_clk``
      - both edges of ``out_clk``
-     - 10 pF each; the data change between 2.05 ns and 6.75 ns after each edge at the pins, which gives the receiver 5 ns setup and 2 ns hold with the constraints' uncertainty included
+     - 10 pF each. The data change between 2.05 ns and 6.75 ns after each edge at the pins, which gives the receiver 5 ns setup and 2 ns hold with the constraints' uncertainty included
    * - ``status``
      - none
      - asynchronous, registered on ``ring_clk`` inside, 5 pF

@@ -34,7 +34,7 @@ In a chain of several chips the master drives ``ring_in`` of the first chip, eac
    * - Word (hex)
      - Access
    * - ``80_0000_0000``
-     - read ``CHIP_INFO``; the next access returns ``80_0110_000n`` for ``chip_id`` n
+     - read ``CHIP_INFO``, which the next access returns as ``80_0110_000n`` for ``chip_id`` n
    * - ``41_0000_000F``
      - write ``CONTROL``: every lane enabled, no soft reset (the reset value)
    * - ``41_0000_0300``
@@ -72,7 +72,7 @@ Unused addresses (0x08 to 0x0F and 0x20 to 0x3F) read as 0, and writes to them a
      - ``CONTROL``
      - read, write
      - ``0x0000000F``
-     - ring; ``LANE_ENABLE`` is shadowed in the core and bunch domains
+     - ring, with ``LANE_ENABLE`` shadowed in the core and bunch domains
    * - 0x02
      - ``TOT_THRESHOLD``
      - read, write
@@ -177,7 +177,7 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - timeout
      - read, write
      - 230
-     - a trigger's timeout in units of 8 core cycles (69.56 ns); 230 gives 16.0 us
+     - a trigger's timeout in units of 8 core cycles (69.56 ns), so 230 gives 16.0 us
    * - ``STATUS_MASK``
      - 13:0
      - 14
@@ -406,7 +406,7 @@ The test runs March C- on every memory's write port, and then checks the frame b
    * - ``0x00000005``
      - done, start refused because a soft reset was clear
    * - ``DONE`` set, ``PASS`` clear
-     - done; the ``FAIL`` bits name the failing memories
+     - done, with the ``FAIL`` bits naming the failing memories
 
 .. list-table:: FAIL bits
    :header-rows: 1

@@ -44,7 +44,7 @@ class PadDef(Def):
 
 
 def pad_cells(spec):
-    """{pad kind: cell} from the cell table of the specification's Pads section; a kind is
+    """{pad kind: cell} from the cell table of the specification's Pads section. A kind is
     'input', a port name or a supply kind (vdd, vss, iovdd, iovss)."""
     try:
         lines = Path(spec).read_text().splitlines()
@@ -108,7 +108,7 @@ def collect(report, design):
     report.rule("pad names", not stray, f"{len(pad_instances)} pad cells"
                 + (f"; not named u_pad_: {', '.join(stray[:6])}" if stray else ", every one named u_pad_"))
 
-    # a pad's signal net may sit in NETS or SPECIALNETS; supplies join by bond pad and wildcard pin
+    # a pad's net may sit in NETS or in SPECIALNETS, as the router left it
     joined_by = {net: body["connections"] for net, body in design.nets.items()}
     joined_by.update(design.special_connections)
     signal_of = {}
