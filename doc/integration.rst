@@ -108,7 +108,7 @@ A core soft reset while a frame is on the link cuts it. Words 0 and 1 stay as se
 Configuration
 -------------
 
-The module controller is the ring master. It drives ``ring_clk``, ``ring_sel`` and ``ring_in`` and reads ``ring_out`` before each shifting edge. An access is 40 ring cycles per chip with ``ring_sel`` high, followed by at least 16 cycles with ``ring_sel`` low, and a read returns its value in the access after it. After ``rst_n`` every lane is enabled, the ToT threshold is 0 and the timeout is 16.0 us, so the chip runs without any write. The Register map gives the access words and sequences.
+The module controller is the ring master. It drives ``ring_sel`` and ``ring_in`` from the rising edge of ``ring_clk`` and reads ``ring_out`` before each shifting edge. An access is 40 ring cycles per chip with ``ring_sel`` high, followed by at least 16 cycles with ``ring_sel`` low, and a read returns its value in the access after it. After ``rst_n`` every lane is enabled, the ToT threshold is 0 and the timeout is 16.0 us, so the chip runs without any write. The Register map gives the access words and sequences.
 
 ``status`` is high while an error counter whose ``STATUS_MASK`` bit is set is non-zero, and the controller samples it asynchronously. It goes low when those counters are cleared through ``COUNTER_CLEAR`` or masked.
 
