@@ -330,7 +330,7 @@ module out_link (
 
   ddr_select_delay #(
     .STAGES(15),
-    .FALL_TAP(12)
+    .FALL_TAP(11)
   ) u_select_delay (
     .a(select_clk),
     .x(select)
@@ -468,6 +468,14 @@ module out_link (
   );
 
 `ifndef SYNTHESIS
+  // while the gate is closed the select rests on the falling-edge registers,
+  // so both halves of every bit must hold the idle symbol
+  always_ff @(posedge clk) begin
+    if (rst_n && !select_enable) begin
+      assert (symbol == pda_pkg::OUT_IDLE && symbol_low == pda_pkg::OUT_IDLE[11:0]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (queue_pop) begin
       assert (queue_count != '0);
