@@ -288,9 +288,9 @@ The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has
      - at most 5.01 ns
      - 2.07
 
-A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its twelfth stage, joined by one AND gate (``ddr_select_delay``). The tap changes three stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
+A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its eleventh stage, joined by one AND gate (``ddr_select_delay``). The tap changes four stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
 
-Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.25 mW of 1.44 mW in run r31). The gate opens in the cycle in which a frame is about to start (``frame_begin``), stays open while the frame's symbols are sent, and closes three cycles after the last one, once both data registers of every bit hold the idle symbol's halves. While it is closed the select rests low, and the pins show the falling-edge registers. Because the idle symbol's halves are equal, the pins do not change when the gate closes or opens. Reset of the bunch domain holds the gate open. The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag.
+Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.26 mW of 1.44 mW in run r31). The gate's enable is the OR of three terms: ``frame_begin``, the combinational start of a frame one cycle before its first symbol is registered, so that opening always wins over closing; ``sending``, while the frame's symbols are registered; and a count of bunch cycles since the last of them, or since the bunch domain's reset ended, which holds the gate open for three cycles. A frame that is dropped after ``frame_begin`` therefore closes the gate three cycles later, as does an idle chip after reset, and back-to-back frames keep it open. While the gate is closed the select rests low and the pins show the falling-edge registers. When the gate closes, both data registers of every bit already hold the idle symbol's halves, which are equal, so the pins do not change when it closes or opens. A simulation assertion in ``out_link`` checks this in every cycle in which the gate is closed. Reset of the bunch domain holds the gate open. The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag: 0.11 ns at fast and 0.26 ns at slow on the falling edge in run r32, which moved the falling tap from the twelfth stage to the eleventh.
 
 Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
 
@@ -306,7 +306,7 @@ Floorplan
 
 The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
 
-The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. One change followed: commit cbedaa1 gives the output select delay 15 buffers in place of 13 and its falling tap at the twelfth in place of the tenth, because the whole sign-off of run r24 failed output hold at the fast corner and the delay's wires on Metal4 and Metal5 lowered the lag further (run r25).
+The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes followed. Commit cbedaa1 gives the output select delay 15 buffers in place of 13 and its falling tap at the twelfth in place of the tenth, because the whole sign-off of run r24 failed output hold at the fast corner and the delay's wires on Metal4 and Metal5 lowered the lag further (run r25). Commits 129ff81 and the one after run r32 stop the select delay between frames with a clock gate, give the idle symbol equal halves and move the falling tap to the eleventh stage, because the idle power report of run r31 put the select delay at 0.26 mW of the idle chip's 1.44 mW and the gate's delay broke output setup at slow in run r32.
 
 The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
 
