@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Gates behind a unit gate take its output through their own buffers, and unit gates whose registers are still late take an earlier net of the root gate's tree.
      - runs r28 to r31 (runs/r25.rst); clock insertion script
+   * - G1
+     - The select gate's own delay enters the falling lag, and a gate (a latch and an AND) slows about 2.15 times from fast to slow against the chain's 1.89, so the window shrinks to about 0.2 ns. Run r32 measured 0.11 ns more lag at fast and 0.26 ns more at slow: falling lag 5.138 ns against 5.01 ns, output setup -0.100 ns at slow.
+     - medium
+     - The falling tap moves from the twelfth stage to the eleventh (RTL commit f88ec90). An identical gate ahead of ``out_clk``'s multiplexer would cancel the delay instead, but it adds a cell to the forwarded clock and was not needed.
+     - lag window script at both corners and sign-off output setup and hold of the next layout
+   * - G2
+     - If the gate closes only a few cycles after a frame's last symbol, it stays open at idle after reset (no frame has ended yet), after a frame dropped by a core reset once ``frame_begin`` had opened it, and after the memory self-test, and the idle chip saves nothing.
+     - medium
+     - The closing count runs from the last frame symbol or from the end of the bunch domain's reset, and ``frame_begin`` restarts it, so the gate closes three cycles after either.
+     - select gate check on the idle run (Verification, Project checks); idle power
+   * - G3
+     - If closing wins over opening, or ``frame_begin`` acts a cycle late, the gate does not pulse for a frame's first symbol: the pins show the falling-edge register (``0x3C3``) where ``0xF5`` is due, the register's next change reaches the pins with no select lag, inside the receiver's hold, and the frame is lost.
+     - low
+     - ``frame_begin`` enters the enable combinationally, so opening always wins. A simulation assertion in ``out_link`` checks, in every cycle in which the gate is closed, that both data registers of every bit hold the idle halves; the output hold false path through the multiplexers' data inputs rests on this too.
+     - the assertion in every bench run; bench frame checks and the check that the pins hold still between frames
+   * - G4
+     - The gate's enable drives only the gate, whose output reaches no scan register, so a stuck-at fault on it is not observable by scan: stuck low loses every frame's first halves, stuck high costs only power.
+     - low
+     - None in the design. The project has no scan test patterns; a functional pattern on the output link at production test covers the fault (Integration notes, Scan).
+     - not covered on silicon; bench frame runs on the RTL and netlists
+   * - G5
+     - Found during this review, older than the change: a bunch soft reset of the minimum length (about 304 bunch cycles) is shorter than the longest frame (342 symbols). A receiver that counts a cut frame's length from its word 1 consumes the start of the next frame.
+     - low
+     - None in the design. The module controller issues every soft reset through the ring, so the receiver drops the frame in progress and searches for the next ``0xF5`` symbol from the first idle symbol after it (Integration notes, Output link receiver).
+     - bench reset run (cut frames at the pins)

@@ -98,12 +98,14 @@ A frame is a run of 32-bit words sent without gaps, most significant bit first, 
 Idle and frame start
 ~~~~~~~~~~~~~~~~~~~~
 
-Between frames the link sends the idle symbol ``0x3C3C3C``. A frame starts with a symbol that begins with ``0xF5``, which the idle symbol never does, so the receiver starts a frame on the first symbol whose bits 23:16 are ``0xF5`` and takes the length from word 1. After the last symbol of a frame it looks for the next such symbol again. While the bunch domain is in reset the link sends idle symbols, and after any reset it starts with the next complete frame.
+Between frames the link sends the idle symbol ``0x3C33C3``, whose two halves are equal, so ``out_data`` holds still between frames while ``out_clk`` runs on. A frame starts with a symbol that begins with ``0xF5``, which the idle symbol never does, so the receiver starts a frame on the first symbol whose bits 23:16 are ``0xF5`` and takes the length from word 1. After the last symbol of a frame it looks for the next such symbol again. While the bunch domain is in reset the link sends idle symbols, and after any reset it starts with the next complete frame.
 
 Cut frames
 ~~~~~~~~~~
 
 A core soft reset while a frame is on the link cuts it. Words 0 and 1 stay as sent, every later word, the CRC word included, is sent as ``0xFFFFFFFF``, and the link then idles. A valid CRC word has zeros in bits 31:16, so the receiver can tell a cut frame from a good one by its last word and must discard it. Cut frames are counted in ``OUT_ABORTED``. A frame whose first symbol was not yet sent at the reset is dropped without a trace on the link.
+
+A bunch soft reset while a frame is on the link also cuts it, and the link sends idle symbols from then on. The minimum bunch reset (about 304 bunch cycles) is shorter than the longest frame (342 symbols), so a receiver that kept counting the cut frame's length could take the start of the next frame into it. The module controller issues every soft reset through the ring, so the receiver must drop the frame in progress when its controller resets the bunch domain, and search for the next ``0xF5`` symbol from there.
 
 Configuration
 -------------
