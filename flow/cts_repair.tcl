@@ -366,3 +366,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# cells made with odb (the gate clock buffers) get no supply pins of their own
+global_connect
