@@ -3,7 +3,7 @@
 from dataclasses import dataclass, field
 
 IDLE_WORD = 0xBC5A3C0F
-IDLE_SYMBOL = 0x3C3C3C
+IDLE_SYMBOL = 0x3C33C3
 HEADER_MARK = 0xE5
 FRAME_MARK = 0xF5
 SLOTS = 16
@@ -389,6 +389,14 @@ def frame_symbols(words):
 
 def symbol_count(word_count):
     return -(-32 * word_count // 24)
+
+
+def link_pins(symbols):
+    """Values of out_data in each half symbol, bits 23:12 first."""
+    pins = []
+    for symbol in symbols:
+        pins += [symbol >> 12, symbol & 0xFFF]
+    return pins
 
 
 def link_frames(symbols):

@@ -116,9 +116,21 @@ def test_records_past_data_words():
 
 def test_symbols_of_idle_and_frame_start():
     assert pda.IDLE_SYMBOL >> 16 != pda.FRAME_MARK
+    assert pda.IDLE_SYMBOL >> 12 == pda.IDLE_SYMBOL & 0xFFF
     for shift in range(1, 8):
         rotated = ((pda.IDLE_WORD << (4 * shift)) | (pda.IDLE_WORD >> (32 - 4 * shift))) & 0xFFFFFFFF
         assert rotated != pda.IDLE_WORD
+
+
+def test_pins_hold_between_frames():
+    frame = pda.build_frame(3, 0x21, 0x456, 0, {0x41: 1 << 9})
+    symbols = pda.frame_symbols(frame.words)
+    pins = pda.link_pins([pda.IDLE_SYMBOL] * 4 + symbols + [pda.IDLE_SYMBOL] * 4)
+    idle_half = pda.IDLE_SYMBOL & 0xFFF
+    assert pins[:8] == [idle_half] * 8 and pins[-8:] == [idle_half] * 8
+    assert pins[8] >> 4 == pda.FRAME_MARK
+    moves = [index for index in range(len(pins) - 1) if pins[index] != pins[index + 1]]
+    assert moves[0] == 7 and moves[-1] <= 7 + 2 * len(symbols)
 
 
 if __name__ == "__main__":

@@ -15,7 +15,7 @@ module gravina_pda_tb;
   localparam int OPS_SIZE = 8192;
   localparam int FRAMES_SIZE = 131072;
   localparam logic [31:0] IDLE_WORD = 32'hBC5A3C0F;
-  localparam logic [23:0] IDLE_SYMBOL = 24'h3C3C3C;
+  localparam logic [23:0] IDLE_SYMBOL = 24'h3C33C3;
 
   localparam int OP_END = 0;
   localparam int OP_WAIT_CYCLE = 1;

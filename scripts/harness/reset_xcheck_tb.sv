@@ -8,7 +8,7 @@ module reset_xcheck_tb;
   localparam realtime RESET_LENGTH = 1000.0;
   localparam realtime RESET_ACTED = 200.0;
   localparam logic [31:0] IDLE_WORD = 32'hBC5A3C0F;
-  localparam logic [23:0] IDLE_SYMBOL = 24'h3C3C3C;
+  localparam logic [23:0] IDLE_SYMBOL = 24'h3C33C3;
   localparam logic [2:0] CHIP_ID = 3'b101;
   localparam int REPORT_LIMIT = 5;
 
