@@ -226,6 +226,7 @@ module gravina_pda_tb;
   int frame_length = 0;
   int frame_start_cycle = 0;
   int idle_run = 0;
+  bit frame_ended = 1'b0;
   logic [23:0] last_symbol = '0;
   int started_id = -1;
 
@@ -464,6 +465,7 @@ module gravina_pda_tb;
         fail($sformatf("frame of trigger %0d broken off (%s)", started_id, reason));
     end
     in_frame = 1'b0;
+    frame_ended = 1'b1;
     frame_bits = 0;
   endtask
 
@@ -517,6 +519,7 @@ module gravina_pda_tb;
         return;
       end
       in_frame = 1'b0;
+      frame_ended = 1'b1;
       cut = frame_words[frame_length - 1] == 32'hFFFFFFFF;
       cut_at = frame_length - 1;
       if (cut) begin
@@ -528,16 +531,85 @@ module gravina_pda_tb;
     end
   endtask
 
+  // pin hold check
+
+  // Every bit of out_data may change once in a half symbol, and only where the
+  // two samples around it differ. Between frames it may not change at all. The
+  // changes of one time step count as one, because a simulation without delays
+  // can pass through other values within it.
+  logic [11:0] pins_settled = '0;
+  logic [11:0] pins_latest = '0;
+  realtime pins_time = 0.0;
+  int pin_moves [0:11] = '{default: 0};
+  bit pins_armed = 1'b0;
+  realtime out_clk_time = 0.0;
+
+  function automatic void settle_pins();
+    for (int bit_index = 0; bit_index < 12; bit_index++)
+      if (pins_latest[bit_index] !== pins_settled[bit_index])
+        pin_moves[bit_index]++;
+    pins_settled = pins_latest;
+  endfunction
+
+  initial forever begin
+    @(out_data);
+    if ($realtime != pins_time)
+      settle_pins();
+    pins_time = $realtime;
+    pins_latest = out_data;
+  end
+
+  // runs at each sample point, after first_half is taken and before the
+  // symbol is passed to the receiver
+  task automatic check_pins(input bit second_half);
+    logic [11:0] twice;
+    logic [11:0] moved;
+    bit quiet;
+    if (pins_time < $realtime)
+      settle_pins();
+    twice = '0;
+    moved = '0;
+    for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      twice[bit_index] = pin_moves[bit_index] > 1;
+      moved[bit_index] = pin_moves[bit_index] > 0;
+      pin_moves[bit_index] = 0;
+    end
+    if (!monitor_on) begin
+      pins_armed = 1'b0;
+      return;
+    end
+    quiet = !in_frame && !frame_ended && first_half[11:4] != 8'hF5
+            && (window_flags & (WINDOW_LINK_RESET | WINDOW_CORE_CUT)) == 0;
+    if (pins_armed && quiet && moved != 0)
+      fail($sformatf("out_data changed between frames (bits 0x%03x, now 0x%03x)", moved, out_data));
+    else if (pins_armed && twice != 0)
+      fail($sformatf("out_data bits 0x%03x changed more than once in a half symbol", twice));
+    if (!second_half)
+      frame_ended = 1'b0;
+    pins_armed = 1'b1;
+  endtask
+
+  initial forever begin
+    @(out_clk);
+    out_clk_time = $realtime;
+  end
+
+  always @(posedge bunch_clk)
+    if (monitor_on && $realtime - out_clk_time > BUNCH_PERIOD)
+      fail("out_clk stopped");
+
   // each half is sampled a quarter period after the edge that launches it, the
   // middle of its eye when the design has no delays
   always @(posedge out_clk) begin
     #(BUNCH_PERIOD / 4.0);
     first_half = out_data;
     first_valid = monitor_on;
+    check_pins(1'b0);
   end
 
   always @(negedge out_clk) begin
     #(BUNCH_PERIOD / 4.0);
+    check_pins(1'b1);
     if (monitor_on && first_valid) begin
       if ($isunknown({first_half, out_data}))
         fail("out_data unknown after reset");
