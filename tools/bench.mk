@@ -3,6 +3,7 @@
 #   make bench-cases                      case files from the reference model
 #   make bench-poppy BENCH_TESTS=slots    one or more runs in Poppy
 #   make bench-verilator                  every run in Verilator
+#   make test-bench-pins                  the pin hold check fails on a bad RTL
 
 BUILD ?= build
 GATESYN ?= gatesyn
@@ -34,7 +35,7 @@ $(BENCH_BUILD)/cell_models.v: $(BENCH_LIBS)
 	$(GATESYN) models $(foreach lib,$(BENCH_LIBS),--lib $(lib)) -o $@ > $(@D)/cell_models.log 2>&1 \
 	  || { cat $(@D)/cell_models.log; exit 1; }
 
-.PHONY: bench-cases bench-poppy bench-verilator
+.PHONY: bench-cases bench-poppy bench-verilator test-bench-pins
 
 bench-cases:
 	cd model && python3 -m pytest -q . && python3 gen_cases.py
@@ -60,3 +61,22 @@ bench-verilator: $(BENCH_BUILD)/verilator/gravina_pda_tb
 	  $< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/verilator/$$test.log 2>&1; \
 	  printf '%-12s %s\n' $$test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/verilator/$$test.log | tail -n 1)"; \
 	done
+
+# the idle run on a copy of the RTL whose idle symbol has unequal halves; the
+# testbench ends with $finish after too many errors, so its log is judged and
+# not Poppy's exit status
+BENCH_PIN_TEST = $(BENCH_BUILD)/tests/idle_halves
+BENCH_PIN_MESSAGES = "out_data changed between frames" "BENCH FAIL"
+
+test-bench-pins: $(BENCH_BUILD)/cell_models.v
+	@rm -rf $(BENCH_PIN_TEST) && mkdir -p $(BENCH_PIN_TEST)
+	@cp --parents $(BENCH_RTL) $(BENCH_PIN_TEST)
+	patch -p1 --batch --forward -d $(BENCH_PIN_TEST) -i $(CURDIR)/tests/cases/bench_idle_halves_unequal.patch
+	-@$(POPPY) sim $(BENCH_MODELS) $(addprefix $(BENCH_PIN_TEST)/,$(BENCH_RTL)) $(BENCH_TB) --top gravina_pda_tb --seed 1 \
+	  --timescale 1ns/1ps +define+FUNCTIONAL -y $(BENCH_PIN_TEST)/rtl +libext+.sv --threads $(BENCH_THREADS) \
+	  +test=idle +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_PIN_TEST)/idle.log 2>&1
+	@for message in $(BENCH_PIN_MESSAGES); do \
+	  grep -q -- "$$message" $(BENCH_PIN_TEST)/idle.log \
+	    || { tail -n 20 $(BENCH_PIN_TEST)/idle.log; echo "FAIL $@: no '$$message'"; exit 1; }; \
+	done
+	@echo "PASS $@: an idle symbol with unequal halves moves out_data between frames and fails"
