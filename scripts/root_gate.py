@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Core root gate of the gravina_pda RTL in the idle run's measurement window."""
+"""Core root gate and output select gate of the gravina_pda RTL in the idle run's measurement window."""
 
 import argparse
 import json
@@ -13,6 +13,12 @@ from pathlib import Path
 SIMULATION_SECONDS = 1800
 BENCH_TOP = "gravina_pda_tb"
 HARNESS_TOP = "root_gate_window"
+BUNCH_PERIOD_NS = 25.0
+
+# The select gate closes three bunch cycles after a frame's last symbol and
+# opens one cycle before a frame's first, so a window without frames or resets
+# may hold those four cycles at its ends.
+SELECT_OPEN_LIMIT = 4
 
 
 class CheckError(Exception):
@@ -122,23 +128,40 @@ def main():
     if (int(marks.get("from", -1)), int(marks.get("to", -1))) != (first, last):
         raise CheckError(f"the harness did not count from {first} to {last} ns, see {log}")
     counts = re.findall(r"^ROOT GATE core_clk (\d+) core_gclk (\d+)$", text, re.M)
-    if not counts:
+    select_counts = re.findall(r"^ROOT GATE bunch_clk (\d+) select_clk (\d+)$", text, re.M)
+    if not counts or not select_counts:
         raise CheckError(f"the harness printed no edge counts, see {log}")
     core, opened = map(int, counts[-1])
+    bunch, selected = map(int, select_counts[-1])
 
-    # a window without its core cycles means that the harness missed the clock
+    # a window without its clock cycles means that the harness missed the clock
     expected = (last - first) / args.period_ns
     if abs(core - expected) > 2:
         raise CheckError(f"{core} core_clk edges in the window, {expected:.0f} expected")
+    expected = (last - first) / BUNCH_PERIOD_NS
+    if abs(bunch - expected) > 2:
+        raise CheckError(f"{bunch} bunch_clk edges in the window, {expected:.0f} expected")
 
+    failed = False
     share = 100.0 * opened / core
     print(f"root gate check: core_gclk rises in {opened} of {core} core_clk cycles ({share:.1f}%)")
     if opened:
         print(f"FAIL root gate check: the root gate is open in {opened} of {core} core cycles "
               f"of the {args.run} window, and must stay closed")
-        return 1
-    print(f"PASS root gate check: the root gate is closed in all {core} core cycles of the {args.run} window")
-    return 0
+        failed = True
+    else:
+        print(f"PASS root gate check: the root gate is closed in all {core} core cycles of the {args.run} window")
+
+    share = 100.0 * selected / bunch
+    print(f"root gate check: select_clk rises in {selected} of {bunch} bunch_clk cycles ({share:.1f}%)")
+    if selected > SELECT_OPEN_LIMIT:
+        print(f"FAIL root gate check: the select gate is open in {selected} of {bunch} bunch cycles "
+              f"of the {args.run} window, at most {SELECT_OPEN_LIMIT} allowed")
+        failed = True
+    else:
+        print(f"PASS root gate check: the select gate is open in {selected} of {bunch} bunch cycles "
+              f"of the {args.run} window, at most {SELECT_OPEN_LIMIT} allowed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
