@@ -50,8 +50,9 @@ check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
 	$(SCAN_SHIFT) $(if $(SCAN_SHIFT_REPORT),--report $(SCAN_SHIFT_REPORT)) \
 	  --build $(SCAN_SHIFT_BUILD)/netlist $(SCAN_SHIFT_NETLIST)
 
-# root gate in the idle run on the RTL, with the chip testbench and the
-# harness as two tops; the case files are read from the repository's root
+# root gate and output select gate in the idle run on the RTL, with the chip
+# testbench and the harness as two tops; the case files are read from the
+# repository's root
 ROOT_GATE_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --seed 1 --timescale 1ns/1ps \
   +define+FUNCTIONAL --threads 4 --cache $(abspath $(ROOT_GATE_BUILD))/cache $$SIM_PLUSARGS
 ROOT_GATE = SIM_COMMAND='$(ROOT_GATE_SIM)' python3 scripts/root_gate.py --design design.json \
@@ -96,4 +97,8 @@ test-check-root-gate: $(ROOT_GATE_BUILD)/cell_models.v
 	$(call sim_expect_failure,$(ROOT_GATE_BUILD)/tests/core_busy.log,\
 	  $(ROOT_GATE) --build $(ROOT_GATE_BUILD)/tests/core_busy --patch tests/cases/root_gate_core_busy.patch,\
 	  "the root gate is open in" "FAIL root gate check")
-	@echo "PASS $@: the lane decoders' requests held at 1 in core_busy keep the root gate open and fail"
+	$(call sim_expect_failure,$(ROOT_GATE_BUILD)/tests/select_open.log,\
+	  $(ROOT_GATE) --build $(ROOT_GATE_BUILD)/tests/select_open --patch tests/cases/root_gate_select_open.patch,\
+	  "the select gate is open in" "FAIL root gate check")
+	@echo "PASS $@: the lane decoders' requests held at 1 in core_busy keep the root gate open and fail," \
+	  "and so does a select gate whose enable is held high"
