@@ -28,6 +28,8 @@ Lane nibbles and the trigger change 6.1 ns after a rising edge of ``bunch_clk`` 
 
 The output link is sampled a quarter of a bunch period after each edge of ``out_clk``, in the middle of each half symbol when the design has no delays. The receiver rebuilds frames from the symbols and checks their structure on its own: the ``0xF5`` mark, bit 20, ``chip_id``, the length field of 3 to 256 words, the CRC word, the region entries in increasing address order, tree codes without a ``00`` node, the body's fill bits and the zero fill of the last symbol. Between frames only the idle symbol is allowed. It then compares the frame with the next expected one. A frame whose last word is ``0xFFFFFFFF`` was cut on the link, and only the words before the first cut word are compared. With ``+verbose`` the testbench prints every frame that it receives.
 
+Between the sample points the pin hold check of the testbench follows every change of ``out_data``. Each bit may change at most once in a half symbol, and only where the samples before and after it differ. Between frames the pins must not change at all, because both halves of the idle symbol are equal. The half symbol after a frame's last symbol and the first half of a frame are excepted from that rule, and inside the reset windows of a run only the first rule applies. Changes within one simulation time step count as one, because a simulation without delays can pass through other values within it. The testbench also fails when ``out_clk`` has no edge for a whole bunch period. ``make test-bench-pins`` runs the ``idle`` run on a copy of the RTL whose idle symbol has unequal halves (``0x3C3C3C``) and expects the testbench to fail with ``out_data changed between frames``.
+
 The ring master shifts each access in with the command first and reads ``ring_out`` before every shifting edge, keeping ``ring_sel`` low for the minimum of 16 ring cycles between accesses. Because the shift register keeps what a write or a no-operation shifted in, every access checks the 40 bits that the previous one left: the same bits after a write, and the register's value after a read.
 
 A run is a list of operations that the testbench executes in order: wait for a bunch cycle, ring write, ring read with an expected range, a chained access of 80 cycles, polling of a register, an ``rst_n`` pulse with a picosecond offset, a check of ``status``, reset windows and the measurement window. A watchdog ends each run at 1.3 times its planned length. A run passes when every check passed and all mandatory frames arrived, and it then prints ``BENCH PASS``.
@@ -164,7 +166,7 @@ A run that fails on the design stays in the list. The testbench's pending list g
      - ``workload``, ``partial``, ``idle``
      - measurement window, for the activity of the power runs
 
-The eleven runs take 10 s together in Verilator on one core.
+The eleven runs take about 15 s together in Verilator on one core.
 
 Mutants and coverage
 --------------------
@@ -233,27 +235,35 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
 Root gate check
 ---------------
 
-The Specification document, section Clock gating, requires the core root gate (``u_core_root_gate`` in ``pda_core``) to be closed while the lanes send idle words and no trigger is outstanding. The sign-off command's design check rejects a testbench that reaches inside the design, so this rule is checked outside it by ``make check-root-gate``, one of the project's checks that ``make checks`` runs.
+The Specification document, section Clock gating, requires the core root gate (``u_core_root_gate`` in ``pda_core``) to be closed while the lanes send idle words and no trigger is outstanding. In its section Budgets the output select delay is stopped between frames by the select gate (``u_select_gate`` in ``out_link``), which opens in the cycle before a frame's first symbol and closes three cycles after its last. The sign-off command's design check rejects a testbench that reaches inside the design, so both rules are checked outside it by ``make check-root-gate``, one of the project's checks that ``make checks`` runs.
 
-The check runs the ``idle`` run on the RTL in the simulator twice. The first run gives the measurement window from the testbench's ``window_from_ns`` and ``window_to_ns`` figures. In the second, the harness ``root_gate_window`` is placed beside ``gravina_pda_tb`` as a second top and counts the rising edges of ``core_clk`` and of ``core_gclk`` inside that window. The check fails if ``core_gclk`` rises in any core cycle of the window. It also fails if the run does not pass, if no window is printed, or if the number of ``core_clk`` edges differs from the window's length in core periods by more than two. ``make test-check-root-gate`` applies the ``core_busy`` mutant below to a copy of the RTL and expects the check to fail.
+The check runs the ``idle`` run on the RTL in the simulator twice. The first run gives the measurement window from the testbench's ``window_from_ns`` and ``window_to_ns`` figures. In the second, the harness ``root_gate_window`` is placed beside ``gravina_pda_tb`` as a second top and counts, inside that window, the rising edges of ``core_clk`` and ``core_gclk`` and those of ``bunch_clk`` and the select gate's output ``select_clk``. The check fails if ``core_gclk`` rises in any core cycle of the window, or if ``select_clk`` rises in more than four bunch cycles of it. The window holds no frame and no reset, so the select gate may only be open in the three cycles that close a frame just before the window and in the one that opens a frame just after it. The check also fails if the run does not pass, if no window is printed, or if the number of ``core_clk`` or ``bunch_clk`` edges differs from the window's length in periods by more than two. ``make test-check-root-gate`` applies the ``core_busy`` mutant below and a select gate whose enable is held high to copies of the RTL and expects the check to fail on each.
 
-.. list-table:: Root gate in the idle window of 5205 to 45205 ns
+.. list-table:: Root gate and select gate in the idle window of 5205 to 45205 ns
    :header-rows: 1
 
    * - RTL
      - Rising edges of ``core_gclk``
+     - Rising edges of ``select_clk``
      - Result
    * - as committed
      - 0 of 4600 (0%)
+     - 0 of 1600 (0%)
      - pass
    * - ``out_buffer_ram``, the write side's clock request inverted
      - 4600 of 4600 (100%)
+     - not counted
      - fail
    * - ``pda_core``, the lane decoders' clock requests stuck at 1 in ``core_busy``
      - 4600 of 4600 (100%)
+     - 0 of 1600 (0%)
+     - fail
+   * - ``out_link``, the select gate's enable held high
+     - 0 of 4600 (0%)
+     - 1600 of 1600 (100%)
      - fail
 
 Not covered
 -----------
 
-Test mode and scan, the timing of the double data rate output, and the stopped clocks of the power states cannot be seen by a testbench without delays. The testbench does not inject memory faults, so ``FAIL`` bits are only seen clear. Saturation is run for ``TRIGGER_LOST`` alone, because the other counters cannot reach ``0xFFFF`` within the time budget of the runs. A counter and its clear in the same cycle, ring accesses closer than 16 ring cycles and ``TIMEOUT`` values of 0 and above 1000 are not run. Accesses in the first cycle after a soft reset and the frames around every reset are checked only as far as their outcome does not depend on internal timing.
+Test mode and scan, the timing of the double data rate output, and the stopped clocks of the power states cannot be seen by a testbench without delays. Without delays ``out_data`` changes only at the edges of ``bunch_clk``, so the pin hold check finds pins that move between frames but not the glitches of a real output stage. The testbench does not inject memory faults, so ``FAIL`` bits are only seen clear. Saturation is run for ``TRIGGER_LOST`` alone, because the other counters cannot reach ``0xFFFF`` within the time budget of the runs. A counter and its clear in the same cycle, ring accesses closer than 16 ring cycles and ``TIMEOUT`` values of 0 and above 1000 are not run. Accesses in the first cycle after a soft reset and the frames around every reset are checked only as far as their outcome does not depend on internal timing.

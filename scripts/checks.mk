@@ -31,11 +31,12 @@ CHECK_LEF_OPTIONS = $(foreach lef,$(CHECK_LEF_FILES),--lef $(lef))
 CHECK_FLOORPLAN = FLOW_REPO=$(CURDIR) FLOW_FLOORPLAN=$(CHECK_FLOORPLAN_DIR) python3 scripts/check_floorplan.py
 CHECK_TIMING = CHECK_DEF=$(CHECK_TIMING_DEF) CHECK_LEFS="$(CHECK_LEF_FILES)"
 
-# with the simulation checks of the reset, the scan chains and the root gate
+# with the simulation checks of the reset, the scan chains and the root gate,
+# and the test of the testbench's pin hold check
 PROJECT_CHECKS += check-floorplan check-utilization check-clock-insertion check-lag-window check-reset-x check-scan-shift \
   check-root-gate
 CHECK_TESTS += test-check-floorplan test-check-utilization test-check-clock-insertion test-check-lag-window \
-  test-check-reset-x test-check-scan-shift test-check-root-gate
+  test-check-reset-x test-check-scan-shift test-check-root-gate test-bench-pins
 
 .PHONY: checks check-tests $(PROJECT_CHECKS) $(CHECK_TESTS)
 

@@ -38,7 +38,7 @@ The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root and gates behind unit gates on buffers of their own, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the partial-load power target, and the project's checks of floorplan, utilization, reset state, scan chains and the idle root gate.
+Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root and gates behind unit gates on buffers of their own, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the partial-load power target, and the project's checks of floorplan, utilization, reset state, scan chains and the idle root and select gates.
 
 Open, each with its figure and cause in signoff/pending:
 
