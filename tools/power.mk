@@ -12,6 +12,7 @@ LAYPNR ?= $(or $(shell command -v laypnr),laypnr)
 POWER_BUILD = $(BUILD)/power
 POWER_THREADS ?= 4
 POWER_RESULTS ?= $(abspath $(BUILD))/gravina_pda/flow/results
+POWER_SPEF ?= $(BUILD)/signoff/*/parasitics/slow_*.spef
 POWER_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 POWER_CELL_LIBS = $(POWER_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -35,7 +36,7 @@ POWER_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --s
 POWER_LAYOUT = $(LAYPNR) -no_init -threads $(POWER_THREADS) -exit
 
 POWER = SIM_COMMAND='$(POWER_SIM)' LAYOUT_COMMAND='$(POWER_LAYOUT)' python3 scripts/power.py --design design.json \
-  --results $(POWER_RESULTS) --liberty $(POWER_LIBS) --rc $(POWER_PLATFORM)/setRC.tcl \
+  --results $(POWER_RESULTS) --spef '$(POWER_SPEF)' --liberty $(POWER_LIBS) --rc $(POWER_PLATFORM)/setRC.tcl \
   --rcx-rules $(POWER_PLATFORM)/rcx_patterns.rules \
   --physical-cells "$(POWER_PHYSICAL_CELLS)" --cell-models $(POWER_BUILD)/cell_models.v \
   --sram-models $(POWER_SRAM)/verilog
