@@ -2,6 +2,7 @@
 """Power of the layout's netlist at the slow corner, from the activity of testbench runs."""
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -69,7 +70,7 @@ def latest_stage(results):
 
 
 def routed_spef(pattern, database):
-    files = [Path(name) for name in sorted(Path().glob(pattern)) if "slow" in Path(name).name]
+    files = [Path(name) for name in sorted(glob.glob(pattern)) if "slow" in Path(name).name]
     files = [spef for spef in files if spef.stat().st_mtime >= database.stat().st_mtime]
     return max(files, key=lambda spef: spef.stat().st_mtime) if files else None
 
