@@ -18,6 +18,7 @@ include tools/power.mk
 include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
+include flow/views.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
