@@ -146,3 +146,71 @@ views-check-liberty-%:
 views-check-sdc-%:
 	$(call view_check,sdc-$*,$(VIEWS_CHECK_ENV) VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_NETLIST=$(VIEWS_NETLIST) \
 	  VIEWS_SDC=$(VIEWS_DIR)/$(TOP).$*.sdc $(PNR_RUN) scripts/views_sdc.tcl)
+
+# each check is seen to fail on a faulty copy of its view
+VIEWS_TESTS := $(VIEWS_WORK)/tests
+
+views-tests:
+	@passed=0; failed=0; \
+	for test in $(VIEW_TESTS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$test; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$test"; fi; \
+	done; \
+	echo "view tests: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+test-views-gds:
+	@rm -rf $(VIEWS_TESTS)/gds* && mkdir -p $(VIEWS_TESTS)
+	$(call expect_failure,$(VIEWS_TESTS)/gds.log,\
+	  $(or $(PYTHON_EXE),python3) scripts/views_gds.py $(GDS_DIR)/sealed.gds --reference $(GDS_DIR)/sealed.gds \
+	    --ports $(VIEWS_PORTS) --top $(TOP) --report $(VIEWS_TESTS)/gds.rpt,\
+	  "FAIL gds: no fill")
+	@echo "PASS $@: the sealed GDS before fill fails"
+
+test-views-lef:
+	@rm -rf $(VIEWS_TESTS)/lef* && mkdir -p $(VIEWS_TESTS)
+	sed 's/^\(  [A-Z]* \)status$$/\1status_n/' $(VIEWS_LEF) > $(VIEWS_TESTS)/renamed.lef
+	$(call expect_failure,$(VIEWS_TESTS)/lef.log,\
+	  VIEWS_NAME=lef VIEWS_REPORT=$(VIEWS_TESTS)/lef.rpt $(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(TECH_LEF) \
+	    VIEWS_LEF=$(VIEWS_TESTS)/renamed.lef $(PNR_RUN) scripts/views_lef.tcl,\
+	  "FAIL lef: pin status_n is no port")
+	@echo "PASS $@: a renamed pin fails"
+
+test-views-netlist:
+	@rm -rf $(VIEWS_TESTS)/netlist* && mkdir -p $(VIEWS_TESTS)
+	sed '/^    test_mode,$$/d; /^ input test_mode;$$/d' $(VIEWS_NETLIST) > $(VIEWS_TESTS)/netlist.v
+	$(call expect_failure,$(VIEWS_TESTS)/netlist.log,\
+	  VIEWS_NAME=netlist VIEWS_REPORT=$(VIEWS_TESTS)/netlist.rpt $(VIEWS_CHECK_ENV) \
+	    VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_NETLIST=$(VIEWS_TESTS)/netlist.v $(PNR_RUN) scripts/views_netlist.tcl,\
+	  "FAIL netlist: no port test_mode")
+	@echo "PASS $@: a netlist without the test_mode port fails"
+
+test-views-spef:
+	@rm -rf $(VIEWS_TESTS)/spef* && mkdir -p $(VIEWS_TESTS)
+	awk '/^\*D_NET/ && !cut {skip = 1; cut = 1} !skip; /^\*END/ {skip = 0}' \
+	  $(VIEWS_DIR)/$(TOP)_typ_1p20V_25C.spef > $(VIEWS_TESTS)/spef.spef
+	$(call expect_failure,$(VIEWS_TESTS)/spef.log,\
+	  VIEWS_NAME=spef VIEWS_REPORT=$(VIEWS_TESTS)/spef.rpt $(VIEWS_CHECK_ENV) VIEWS_LIBS="$(VIEWS_LIBS_typ_1p20V_25C)" \
+	    VIEWS_NETLIST=$(VIEWS_PG_NETLIST) VIEWS_SPEF=$(VIEWS_TESTS)/spef.spef VIEWS_RC_SCALE=1 \
+	    VIEWS_UNEXTRACTED="$(VIEWS_UNEXTRACTED)" $(PNR_RUN) scripts/views_spef.tcl,\
+	  "FAIL spef: 1 drivers without parasitics")
+	@echo "PASS $@: a file without one net fails"
+
+test-views-liberty:
+	@rm -rf $(VIEWS_TESTS)/liberty* && mkdir -p $(VIEWS_TESTS)
+	$(call expect_failure,$(VIEWS_TESTS)/liberty.log,\
+	  VIEWS_NAME=liberty VIEWS_REPORT=$(VIEWS_TESTS)/liberty.rpt VIEWS_LIBERTY=$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.lib \
+	    VIEWS_CHIP_ARCS=$(VIEWS_WORK)/chip_arcs_slow_1p08V_125C.txt VIEWS_SDC=$(VIEWS_DIR)/$(TOP).func.sdc \
+	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_ARC_TOLERANCE=$(VIEWS_ARC_TOLERANCE) $(STA) -no_init -exit scripts/views_liberty.tcl,\
+	  "FAIL liberty: 9 arcs off the chip's" "ring_in hold to ring_clk")
+	@echo "PASS $@: the fast model against the slow chip fails"
+
+test-views-sdc:
+	@rm -rf $(VIEWS_TESTS)/sdc* && mkdir -p $(VIEWS_TESTS)
+	sed 's#u_join/B}#u_joint/B}#' \
+	  $(VIEWS_DIR)/$(TOP).func.sdc > $(VIEWS_TESTS)/sdc.sdc
+	$(call expect_failure,$(VIEWS_TESTS)/sdc.log,\
+	  VIEWS_NAME=sdc VIEWS_REPORT=$(VIEWS_TESTS)/sdc.rpt $(VIEWS_CHECK_ENV) VIEWS_LIBS="$(VIEWS_LIBS_slow_1p08V_125C)" \
+	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SDC=$(VIEWS_TESTS)/sdc.sdc $(PNR_RUN) scripts/views_sdc.tcl,\
+	  "FAIL sdc")
+	@echo "PASS $@: a constraint on a misnamed pin fails"
