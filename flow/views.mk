@@ -26,9 +26,6 @@ VIEWS_RC_SCALE_fast_1p32V_m40C := 0.88
 VIEWS_BOND_PAD := bondpad_70x70
 VIEWS_PHYSICAL_CELLS := $(VIEWS_BOND_PAD) sg13g2_Corner sg13g2_Filler* sg13g2_fill_*
 
-# supply nets, which the extraction leaves out
-VIEWS_UNEXTRACTED := VDD VSS IOVDD IOVSS
-
 # the model's tables against the chip's own timing at the constraints' slews
 # and loads; the interpolation in the model stays within a few ps
 VIEWS_ARC_TOLERANCE := 0.02
@@ -68,14 +65,26 @@ $(VIEWS_GDS): $(FINAL_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# abstract, netlists and parasitics, with the ports and pads that the checks compare
-$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST) $(VIEWS_SPEFS) $(VIEWS_PORTS) &: $(FINAL_DEF) flow/views.tcl
+# abstract and netlists, with the ports, pads and special nets that the checks compare
+$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST) $(VIEWS_PORTS) &: $(FINAL_DEF) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	FLOW_DB=$(FINAL_DB) VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_LEF=$(VIEWS_LEF) \
+	FLOW_DB=$(FINAL_DB) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_LEF=$(VIEWS_LEF) \
 	  VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_PG_NETLIST=$(VIEWS_PG_NETLIST) \
-	  VIEWS_PHYSICAL_CELLS="$(VIEWS_PHYSICAL_CELLS)" VIEWS_BOND_PAD=$(VIEWS_BOND_PAD) VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
-	  VIEWS_SPEFS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_RC_SCALE_$(corner)))" \
+	  VIEWS_PHYSICAL_CELLS="$(VIEWS_PHYSICAL_CELLS)" VIEWS_BOND_PAD=$(VIEWS_BOND_PAD) \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
+
+# Parasitics by OpenROAD's extractor, from the final DEF. The layout tool's own
+# extraction counts less via resistance than the kit's extractor that sign-off
+# runs: on run r31 it put out_data 0.45 ns earlier at the slow corner, and the
+# lag window check read 2.258 ns at the fast one, under its 2.42 ns limit,
+# where sign-off's parasitics give 2.543 ns.
+$(VIEWS_SPEFS) &: $(FINAL_DEF) flow/views_spef.tcl
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" FLOW_DEF=$(FINAL_DEF) VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
+	  VIEWS_WORK=$(VIEWS_WORK) \
+	  VIEWS_SPEFS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_RC_SCALE_$(corner)))" \
+	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/spef.log; exit 1; }
 
 # constraints of each mode, as the flow reads and writes them
 $(VIEWS_DIR)/$(TOP).%.sdc: $(FINAL_DEF) flow/views_sdc.tcl flow/load_layout.tcl $(FLOW_SDC)
@@ -133,7 +142,7 @@ views-check-pg-netlist:
 # parasitics onto the netlist with supplies, which has every net and instance
 views-check-spef-%:
 	$(call view_check,spef-$*,$(VIEWS_CHECK_ENV) VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_NETLIST=$(VIEWS_PG_NETLIST) \
-	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEWS_RC_SCALE=$(VIEWS_RC_SCALE_$*) VIEWS_UNEXTRACTED="$(VIEWS_UNEXTRACTED)" \
+	  VIEWS_SPEF=$(VIEWS_DIR)/$(TOP)_$*.spef VIEWS_RC_SCALE=$(VIEWS_RC_SCALE_$*) \
 	  $(PNR_RUN) scripts/views_spef.tcl)
 
 # The model is read by the open timer, in place of the chip on a board of its
@@ -192,7 +201,7 @@ test-views-spef:
 	$(call expect_failure,$(VIEWS_TESTS)/spef.log,\
 	  VIEWS_NAME=spef VIEWS_REPORT=$(VIEWS_TESTS)/spef.rpt $(VIEWS_CHECK_ENV) VIEWS_LIBS="$(VIEWS_LIBS_typ_1p20V_25C)" \
 	    VIEWS_NETLIST=$(VIEWS_PG_NETLIST) VIEWS_SPEF=$(VIEWS_TESTS)/spef.spef VIEWS_RC_SCALE=1 \
-	    VIEWS_UNEXTRACTED="$(VIEWS_UNEXTRACTED)" $(PNR_RUN) scripts/views_spef.tcl,\
+	    $(PNR_RUN) scripts/views_spef.tcl,\
 	  "FAIL spef: 1 drivers without parasitics")
 	@echo "PASS $@: a file without one net fails"
 

@@ -5,39 +5,7 @@ set block [ord::get_db_block]
 write_verilog -remove_cells $::env(VIEWS_PHYSICAL_CELLS) $::env(VIEWS_NETLIST)
 write_verilog -include_pwr_gnd $::env(VIEWS_PG_NETLIST)
 
-# parasitics
-# The kit's rules give nominal capacitance. The slow and fast files carry the
-# same values under a C_UNIT scaled to the corner, as sign-off's RC corners do.
-proc scale_spef {source target scale} {
-  set input [open $source]
-  set output [open $target w]
-  set found 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-      puts $output "*C_UNIT $scale PF"
-      set found 1
-      break
-    }
-    puts $output $line
-  }
-  if {!$found} {
-    utl::error FLW 971 "$source has no C_UNIT line of 1 PF"
-  }
-  fcopy $input $output
-  close $input
-  close $output
-}
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEWS_RC_RULES) -max_res 50 -coupling_threshold 0.1
-set nominal $::env(VIEWS_WORK)/nominal.spef
-write_spef $nominal
-foreach {file scale} $::env(VIEWS_SPEFS) {
-  scale_spef $nominal $file $scale
-}
-file delete $nominal
-
-# ports and bond pads, for the read-back checks
+# ports, bond pads and special nets, for the read-back checks
 set report [open $::env(VIEWS_PORTS) w]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -45,6 +13,11 @@ puts $report "die [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / dou
   [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]"
 foreach bterm [$block getBTerms] {
   puts $report "port [$bterm getName] [$bterm getIoType] [$bterm getSigType] [[$bterm getNet] getName]"
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    puts $report "special [$net getName] [$net getSigType]"
+  }
 }
 set pads {}
 set physical 0

@@ -31,6 +31,7 @@ proc input {name} {
 # die, ports and bond pads of the final database
 proc read_reference {} {
   set ::ports [dict create]
+  set ::special [dict create]
   set ::pads {}
   set stream [open [input VIEWS_PORTS]]
   foreach line [split [read $stream] \n] {
@@ -38,6 +39,7 @@ proc read_reference {} {
       die { set ::die [lrange $line 1 end] }
       port { dict set ::ports [lindex $line 1] [lrange $line 2 end] }
       pad { lappend ::pads [lindex $line 1] [lrange $line 2 end] }
+      special { dict set ::special [lindex $line 1] [lindex $line 2] }
       instances { set ::instances [lrange $line 1 end] }
       "" {}
       default { fail "unparsed line in $::env(VIEWS_PORTS): $line" }
