@@ -111,7 +111,7 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_WORK)/chip_arcs_%.txt: $(VIEWS_DIR)/$(TOP)_%.s
 # view_check NAME, COMMAND: the command writes $(VIEWS_WORK)/NAME.rpt, which
 # must end in a PASS line; a crash or a missing report fails too
 define view_check
-	@rm -f $(VIEWS_WORK)/$(1).rpt $(VIEWS_WORK)/$(1).rpt.*
+	@mkdir -p $(VIEWS_WORK) && rm -f $(VIEWS_WORK)/$(1).rpt $(VIEWS_WORK)/$(1).rpt.*
 	@VIEWS_NAME="$(subst -, ,$(1))" VIEWS_REPORT=$(VIEWS_WORK)/$(1).rpt $(2) > $(VIEWS_WORK)/$(1).log 2>&1; status=$$?; \
 	  [ $$status -eq 0 ] && tail -1 $(VIEWS_WORK)/$(1).rpt 2>/dev/null | grep -q '^PASS ' \
 	  || { grep -q '^FAIL ' $(VIEWS_WORK)/$(1).rpt 2>/dev/null \

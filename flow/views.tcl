@@ -6,11 +6,13 @@ write_verilog -remove_cells $::env(VIEWS_PHYSICAL_CELLS) $::env(VIEWS_NETLIST)
 write_verilog -include_pwr_gnd $::env(VIEWS_PG_NETLIST)
 
 # ports, bond pads and special nets, for the read-back checks
+proc microns {box} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($units)} }]
+}
+
 set report [open $::env(VIEWS_PORTS) w]
-set units [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-puts $report "die [expr {[$die xMin] / double($units)}] [expr {[$die yMin] / double($units)}]\
-  [expr {[$die xMax] / double($units)}] [expr {[$die yMax] / double($units)}]"
+puts $report "die [microns [$block getDieArea]]"
 foreach bterm [$block getBTerms] {
   puts $report "port [$bterm getName] [$bterm getIoType] [$bterm getSigType] [[$bterm getNet] getName]"
 }
@@ -35,16 +37,15 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set net [[lindex [$inst getITerms] 0] getNet]
   lappend pads [$net getName] $box
-  puts $report "pad [$net getName] [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]\
-    [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]"
+  puts $report "pad [$net getName] [microns $box]"
 }
 puts $report "instances [llength [$block getInsts]] [expr {[llength [$block getInsts]] - $physical}]"
 close $report
 
 # abstract
-# The supply pins take their bond pads alone, on the pads' top layer, so that
-# the core's rings and stripes go into the obstruction with the rest. The
-# database is not written.
+# The supply pins keep their bond pads alone, on the pads' top layer, so that
+# the core's rings and stripes fall into the obstruction with the rest. The
+# database is changed in this session only and never written.
 set pad_layer ""
 foreach mterm [[[ord::get_db] findMaster $::env(VIEWS_BOND_PAD)] getMTerms] {
   foreach mpin [$mterm getMPins] {

@@ -15,7 +15,8 @@ proc output_delays {clock ports delay} {
   return $values
 }
 
-# latency of the clock that the output ports are timed against
+# latency of the clock that the output ports are timed against; setup checks
+# take its early latency and hold checks its late one
 proc capture_latencies {ports delay} {
   set values {}
   foreach path [find_timing_paths -to [get_ports $ports] -path_delay $delay -group_path_count 1000 -endpoint_path_count 2] {

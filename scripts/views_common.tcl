@@ -28,7 +28,7 @@ proc input {name} {
   return $::env($name)
 }
 
-# die, ports and bond pads of the final database
+# die, ports, bond pads, special nets and instance counts of the final database
 proc read_reference {} {
   set ::ports [dict create]
   set ::special [dict create]

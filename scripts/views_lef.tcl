@@ -16,13 +16,15 @@ proc microns {value} {
 
 # outline
 set size [list [microns [$master getWidth]] [microns [$master getHeight]]]
-set outline [list [format %.3f [expr {[lindex $die 2] - [lindex $die 0]}]] [format %.3f [expr {[lindex $die 3] - [lindex $die 1]}]]]
+lassign $die left bottom right top
+set outline [list [format %.3f [expr {$right - $left}]] [format %.3f [expr {$top - $bottom}]]]
 if {$size ne $outline} {
   fail "size $size, the die is $outline"
 }
 
 # pins: each port once, with its direction and use, drawn on its bond pads alone
 set found {}
+set pin_layers {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
   if {![dict exists $ports $name]} {
@@ -36,6 +38,7 @@ foreach mterm [$master getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach shape [$mpin getGeometry] {
       lappend shapes [list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]]
+      dict set pin_layers [[$shape getTechLayer] getName] [[$shape getTechLayer] getRoutingLevel]
     }
   }
   set expected {}
@@ -59,15 +62,18 @@ if {[llength $missing] > 0} {
   fail "no pin for the ports $missing"
 }
 
-# everything else is obstruction, on every routing layer up to the pads
+# everything else is obstruction, on every routing layer up to the pads'
+if {[dict size $pin_layers] != 1} {
+  fail "pins on the layers [dict keys $pin_layers], not on the pads' layer alone"
+}
+set pad_layer [lindex [dict keys $pin_layers] 0]
 set covered {}
 foreach box [$master getObstructions] {
   lappend covered [[$box getTechLayer] getName]
 }
-set pad_layer [[lindex [[lindex [[lindex [$master getMTerms] 0] getMPins] 0] getGeometry] 0] getTechLayer]
 set open {}
 foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [$pad_layer getRoutingLevel]
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [dict get $pin_layers $pad_layer]
       && [$layer getName] ni $covered} {
     lappend open [$layer getName]
   }
@@ -85,5 +91,5 @@ dict for {name properties} $ports {
     incr supplies
   }
 }
-pass "$signals signal and $supplies supply pins on [expr {[llength $pads] / 2}] bond pads ([$pad_layer getName]),\
+pass "$signals signal and $supplies supply pins on [expr {[llength $pads] / 2}] bond pads ($pad_layer),\
   obstruction on [llength [lsort -unique $covered]] layers, [join $size { x }] um"

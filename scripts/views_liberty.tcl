@@ -35,7 +35,9 @@ if {[catch {link_design ${top}_board} message]} {
   fail "the model does not link in place of the chip: $message"
 }
 
-# the functional mode's port constraints; the model holds the rest
+# The functional mode's port constraints, with their derates: the model's
+# delay arcs are written without the derates, and its setup and hold checks
+# with them, so a board must derate the model as the chip's constraints do.
 set keep {create_clock create_generated_clock set_clock_uncertainty set_propagated_clock set_input_delay
   set_output_delay set_load set_input_transition set_timing_derate}
 set stream [open [input VIEWS_SDC]]
