@@ -1,0 +1,204 @@
+Hand-off views
+==============
+
+gravina-pda is handed to the module's integration as a set of views of its final layout. ``make views`` writes them into ``build/gravina_pda/views/`` from the routed and filled database of the flow's last stage (``6_1_fill.odb``, with ``6_final.def``) and from the sealed and filled GDS, and changes neither. Each view is then read back by a tool that uses it. Every check runs, each prints one PASS or FAIL line, and the target fails if one check fails. The lines are also collected in ``checks.rpt`` beside the views.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - File
+     - Contents
+     - Written by
+   * - ``gravina_pda.gds``
+     - the sealed and filled layout that sign-off judges
+     - copy of the ``gds`` target's GDS
+   * - ``gravina_pda.lef``
+     - abstract: the 43 signal ports and the four supplies as pins on their 65 bond pads on TopMetal2, the rest as obstruction over the die on Metal1 to TopMetal2
+     - the layout tool's ``write_abstract_lef -bloat_occupied_layers``
+   * - ``gravina_pda.v``
+     - netlist without supplies, without fill, filler, corner and bond pad cells
+     - the layout tool's ``write_verilog -remove_cells``
+   * - ``gravina_pda.pg.v``
+     - netlist with supplies and every instance
+     - the layout tool's ``write_verilog -include_pwr_gnd``
+   * - ``gravina_pda_<corner>.spef``
+     - parasitics of the corner
+     - OpenROAD's extractor with the kit's rules
+   * - ``gravina_pda_<corner>.lib``
+     - timing model of the chip in the functional mode
+     - the layout tool's ``write_timing_model``
+   * - ``gravina_pda.<mode>.sdc``
+     - constraints of ``func``, ``shift``, ``capture`` and ``mbist``
+     - the layout tool's ``write_sdc``
+
+In the abstract the supply pins keep only their bond pads. The database gives the supplies' pins on the core rings and stripes as well, which would offer the module's layout connections inside the chip, so they are dropped in the writing session and go into the obstruction with the rest. The obstruction on TopMetal2 covers the pad ring and thus overlaps the pins, as LEF allows.
+
+The constraints of each mode are ``constraints/gravina_pda.sdc`` read with the mode's ``MODE`` and the propagated clocks of the routed layout, and written back by ``write_sdc`` on the routed database, as the flow writes its own.
+
+Corners
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and pads
+     - Memories
+     - Capacitance
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - slow, 1.08 V, 125 C
+     - nominal times 1.12
+   * - ``typ_1p20V_25C``
+     - typical, 1.2 V, 25 C
+     - typical, 1.2 V, 25 C
+     - nominal
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C
+     - fast, 1.32 V, -55 C
+     - nominal times 0.88
+
+The cell and pad Liberty is the platform's, as in the flow. The capacitance factors are those of sign-off's maximum and minimum RC corners.
+
+Parasitics
+----------
+
+The parasitics are extracted from the final DEF by OpenROAD's extractor with the kit's rules (``IHP_rcx_patterns.rules``), a resistance limit of 50 ohm for merged segments and a coupling threshold of 0.1 fF. The rules hold one nominal model. The slow and fast files carry the same values under a ``C_UNIT`` of 1.12 and 0.88 pF, which every reader applies to the capacitances. For run r31 the three files equal sign-off's own extraction apart from the date in the header.
+
+The layout tool's own extraction is not used for the hand-off. It counts less via resistance than the kit's extractor that sign-off runs, which matters most on the output select delay, whose wires change layer often. With its parasitics ``out_data`` arrived 0.45 ns earlier at the slow corner of run r31, and the lag window check read 2.258 ns at the fast corner against its limit of 2.42 ns, where sign-off's parasitics give 2.543 ns.
+
+The extraction leaves out the 47 special nets: the supplies VDD, VSS, IOVDD and IOVSS, and the 43 nets from the signal pads to their bond pads, which are drawn as special wiring on TopMetal2. A timer then loads these nets with the pins alone (23 fF of wire on each pad net, against a board load of 5 to 10 pF).
+
+Timing models
+-------------
+
+Each model describes the chip as one cell ``gravina_pda`` in a library ``gravina_pda_<corner>``, in the functional mode with propagated clocks and the corner's parasitics. Each is written in a session that holds its corner alone, because with several corners loaded a fast model takes the slow corner's delays and hides hold misses at the module. The constraints are read without ``set_driving_cell`` lines, since a driving cell of the slow library would go into every arc from its port at every corner. The constraints have none at present.
+
+The models carry the constraints' 5% on-chip variation in their setup and hold checks, but not in their delay arcs. The module's timing must therefore apply ``set_timing_derate -early 0.95 -late 1.05`` to the chip, as the functional constraints do. The models' early delays stand in timing groups of their own beside the late ones, so that a timer takes them for minimum paths.
+
+Path exceptions with ``-through`` or ``-to`` are left out of the models, which the layout tool warns can make a model tighter than the chip. The two false paths of the output select delay (Specification, section Budgets) are among them, so ``out_data`` has a wider window in the model than on the chip: 0.80 ns later at most and 0.67 ns earlier at least at the slow corner, 0.43 and 0.39 ns at the fast corner. The lag window of the output link is therefore judged on the chip, not on the model. The other exceptions of this kind are the bounds of the clock crossings and of the lane pins' scan paths, the hold false path of the output stage's data registers and the bound on ``status``.
+
+Read-back
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - View
+     - Read by
+     - Passes when
+   * - GDS
+     - KLayout
+     - the file is the ``gds`` target's, its only top cell is ``gravina_pda``, no cell is referenced without layout, the outline is the die, the seal ring is placed, fill is drawn (datatype 22) and each of the 65 bond pads is drawn in full on TopMetal2
+   * - abstract
+     - layout tool
+     - its size is the die's, each port of the database is a pin exactly once with its direction and use, each pin's shapes are exactly its bond pads on one layer, and every routing layer up to that one carries obstruction
+   * - netlists
+     - layout tool
+     - the netlist links against the technology, cell, pad, bond pad and memory LEF and the slow Liberty, its ports are the chip's 43 signal ports (and the four supplies in the netlist with supplies), it has as many instances as the layout (73,425 without fill, fillers, corners and bond pads, 594,250 in all), and every cell but those has a Liberty view
+   * - parasitics
+     - layout tool
+     - read onto the netlist with supplies, every driver is annotated but those of the 47 special nets, every net but those has a ``D_NET`` and every ``D_NET`` is a net of the netlist, and ``C_UNIT`` is the corner's factor
+   * - timing models
+     - OpenSTA
+     - the model links in place of the chip on a board netlist made from the netlist's ports, under the functional constraints' clocks, uncertainties, port delays, loads, input transitions and derates, and its arcs below lie within 0.02 ns of the same arcs on the chip; the two ``out_data`` arcs may only be wider
+   * - constraints
+     - layout tool
+     - read onto the netlist without supplies and written again, every constraint comes back unchanged
+
+The arcs on the chip are timed in the session that writes the model, with the same parasitics. Output arcs run from the launching clock edge at its port to the output port, for both edges and every bit, and the latest and earliest are kept. ``out_clk``'s arcs are its latency as the output checks take it, the early latency at setup and the late one at hold. An input's setup is its data path plus the register's setup less the capturing clock's latency, its hold the latency plus the register's hold less the data path, each against the rising edge and the largest over the ports. Uncertainty is left out of both. The 0.02 ns allow for the interpolation in the model's tables at the constraints' slews and loads. The differences on run r31 were 5 ps at most.
+
+Arcs of run r31, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - slow chip
+     - slow model
+     - typical chip
+     - typical model
+     - fast chip
+     - fast model
+   * - ``bunch_clk`` to ``out_data``, latest
+     - 11.626
+     - 12.428
+     - 7.844
+     - 8.425
+     - 5.764
+     - 6.197
+   * - ``bunch_clk`` to ``out_data``, earliest
+     - 10.066
+     - 9.400
+     - 6.582
+     - 6.063
+     - 4.708
+     - 4.313
+   * - ``bunch_clk`` to ``out_clk``, latest
+     - 6.187
+     - 6.187
+     - 3.762
+     - 3.766
+     - 2.619
+     - 2.621
+   * - ``bunch_clk`` to ``out_clk``, earliest
+     - 5.041
+     - 5.040
+     - 3.115
+     - 3.113
+     - 2.188
+     - 2.188
+   * - lane data setup to ``bunch_clk``
+     - 1.539
+     - 1.538
+     - 1.172
+     - 1.168
+     - 0.959
+     - 0.960
+   * - lane data hold to ``bunch_clk``
+     - 1.135
+     - 1.135
+     - 0.755
+     - 0.755
+     - 0.523
+     - 0.524
+   * - ``ring_in`` setup to ``ring_clk``
+     - 3.108
+     - 3.107
+     - 2.197
+     - 2.194
+     - 1.670
+     - 1.672
+   * - ``ring_in`` hold to ``ring_clk``
+     - -1.080
+     - -1.080
+     - -0.645
+     - -0.645
+     - -0.440
+     - -0.440
+   * - ``ring_clk`` to ``ring_out``, latest
+     - 9.157
+     - 9.161
+     - 5.641
+     - 5.644
+     - 3.801
+     - 3.803
+   * - ``ring_clk`` to ``ring_out``, earliest
+     - 7.934
+     - 7.933
+     - 4.722
+     - 4.722
+     - 3.162
+     - 3.162
+
+On run r31 ``make views`` took 84 s with four threads and at most 0.7 GB: 30 s for the parasitics, 5 s for each timing model, 2 s for each mode's constraints, 1 s for the abstract and netlists, and 33 s for the fourteen checks.
+
+Tests
+-----
+
+``make views-tests`` shows each check failing on a faulty copy of its view, once the views are built: the sealed GDS before fill, an abstract with a renamed pin, a netlist without the ``test_mode`` port, parasitics without one net, the fast model against the slow corner's chip arcs, and constraints with a misnamed pin.

@@ -55,13 +55,15 @@ Open, each with its figure and cause in signoff/pending:
     make model        # protocol models (needs the Debian package rumur)
     make checks       # the project's own checks
     make power        # idle, partial and full-load power of the layout
+    make views        # hand-off views of the final layout, each read back (doc: Hand-off views)
+    make views-tests  # each read-back check fails on a faulty view
     bash .ci/run      # the test command of CI
 
-The layout stages beyond placement (clock tree, routing, GDS) are targets of flow/flow.mk. `build/` may be a link to a cache folder, and nothing under it is committed. runs/signoff.csv is written by `signoff run --record`.
+The layout stages beyond placement (clock tree, routing, GDS) are targets of flow/flow.mk. The hand-off views (GDS, abstract, timing models at three corners, netlists with and without supplies, parasitics and the four modes' constraints) go to build/gravina_pda/views/. `build/` may be a link to a cache folder, and nothing under it is committed. runs/signoff.csv is written by `signoff run --record`.
 
 ## Tools
 
-The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2 PDK, OpenROAD, Verilator, KLayout and Python 3 with pytest. Synthesis, placement and routing, simulation and the equivalence check run on the tools named in tools/README.rst, which also says which tool runs each step. The protocol models need rumur.
+The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-scripts with the IHP SG13G2 platform, the IHP SG13G2 PDK, OpenROAD and its timer OpenSTA, Verilator, KLayout and Python 3 with pytest. Synthesis, placement and routing, simulation and the equivalence check run on the tools named in tools/README.rst, which also says which tool runs each step. The protocol models need rumur.
 
 ## Layout of the repository
 
@@ -71,9 +73,9 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | tb/, model/, tests/ | chip testbench, Python reference model, generated cases |
 | formal/ | protocol models |
 | constraints/ | timing constraints of the four modes |
-| flow/ | floorplan, pad ring, power grid, scan, placement and routing scripts and settings |
+| flow/ | floorplan, pad ring, power grid, scan, placement, routing and hand-off view scripts and settings |
 | tools/ | tool-specific make includes, synthesis script, hooks and log excerpts |
-| scripts/ | the project's own checks and power measurement |
+| scripts/ | the project's own checks, the read-back of the hand-off views and power measurement |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs, their records and sign-off excerpts |
 | doc/ | specification, interface, design review, verification, protocol models, power |
