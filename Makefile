@@ -19,6 +19,7 @@ include flow/flow.mk
 include formal/model.mk
 include scripts/checks.mk
 include scripts/documents.mk
+include flow/views.mk
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
