@@ -144,30 +144,30 @@ The figures rest on the clock gating of the Specification, section Clock gating,
    * - core clock tree
      - The tree is balanced only up to the gates, so no delay buffer sits above a gate. A gate behind a unit gate takes the unit gate's output through a buffer of its own.
    * - bunch domain
-     - There is no root gate, because the lane receivers, the trigger unit's bunch counter and the output link run in every bunch cycle at idle. The lane and trigger FIFOs hold their write data at zero between writes.
+     - There is no root gate, because the lane receivers, the trigger unit's bunch counter and the output link's registers run in every bunch cycle at idle. The output select delay has a gate of its own that stops it between frames, and the idle symbol's halves are equal, so the output pins hold still. The lane and trigger FIFOs hold their write data at zero between writes.
 
 Figures
 -------
 
-The figures below are those of run r31 (record of runs r25 to r31), the RTL of commit cbedaa1 through the layout flow of commit 3b87e18, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
+The figures below are those of run r33, with the sign-off command's extracted parasitics at the slow corner (the run's record names its commits). Every run passed its own checks on the netlist (``BENCH PASS``).
 
-.. table:: Power of run r31 at the slow corner, mW
+.. table:: Power of run r33 at the slow corner, mW
 
    ========  =====  ========  ======  ======  =======  ================
    Run       Cells  Memories    Core    Pads    Total  Memories enabled
    ========  =====  ========  ======  ======  =======  ================
-   workload  8.332     3.614  11.947  49.865   61.812  11
-   idle      1.441     0.015   1.456  66.190   67.645  0
-   partial   3.613     1.008   4.621  61.661   66.282  5
-   bist      6.376    14.994  21.370  66.197   87.567  11
-   bist_1    8.356    26.569  34.925  66.177  101.102  6
-   bist_2    6.375    16.190  22.565  66.209   88.775  9
-   bist_3    7.232    19.629  26.861  66.190   93.051  5
-   bist_4    5.553    11.086  16.639  66.221   82.860  5
-   bist_5    4.344     1.591   5.935  66.189   72.125  1
+   workload  8.135     3.614  11.749  19.228   30.977  11
+   idle      1.136     0.015   1.151   5.147    6.298  0
+   partial   3.290     1.008   4.298   8.941   13.239  5
+   bist      6.321    14.994  21.315   5.155   26.470  11
+   bist_1    8.292    26.569  34.861   5.147   40.008  6
+   bist_2    6.305    16.190  22.495   5.149   27.644  9
+   bist_3    7.144    19.629  26.773   5.160   31.933  5
+   bist_4    5.517    11.086  16.603   5.161   21.764  5
+   bist_5    4.331     1.591   5.922   5.159   11.081  1
    ========  =====  ========  ======  ======  =======  ================
 
-.. list-table:: Targets on run r31
+.. list-table:: Targets on run r33
    :header-rows: 1
 
    * - Target
@@ -176,57 +176,122 @@ The figures below are those of run r31 (record of runs r25 to r31), the RTL of c
      - Result
    * - idle cells over full-load cells
      - 15%, no memory enabled
-     - 17.3% (1.441 over 8.332 mW), no memory enabled
-     - missed
+     - 14.0% (1.136 over 8.135 mW), no memory enabled
+     - met
    * - partial-load core over full-load core
      - 40%
-     - 38.7% (4.621 over 11.947 mW)
+     - 36.6% (4.298 over 11.749 mW)
      - met
    * - heavier workload for the IR drop
      - the heavier of full load and self-test
-     - self-test, 21.370 mW on average and 34.925 mW in its first fifth, against 11.947 mW at full load
+     - self-test, 21.315 mW on average and 34.861 mW in its first fifth, against 11.749 mW at full load
      - self-test
    * - static IR drop at the heaviest fifth
      - 1.6% per rail
-     - not yet run
-     - open
-
-The missed idle target stands among the sign-off's open items.
+     - see IR drop
+     - see IR drop
 
 Idle power by unit and clock branch
 -----------------------------------
 
-At run r31's full load the idle target allows 1.250 mW of standard cells, and the idle run takes 1.441 mW, 0.191 mW more. With the root gate closed, the largest parts are the clock tree (0.457 mW) and the bunch-domain units that run in every bunch cycle: the output link with the select delay (0.327 mW), the lane receivers (0.139 mW) and the lane FIFOs' write sides (0.094 mW).
+``make power-branches`` splits one run's standard-cell power (idle by default) on make power's snapshot and parasitics. A clock tree cell counts toward the unit whose registers and gates it alone drives, or toward the trunk when it drives several units. The select delay (its gate, its fifteen buffers, the join gate and the two select drivers, with the wire they drive) and the output stage's registers and multiplexers are counted apart. In run r31 the select delay took 0.259 mW of the idle chip's 1.440 mW, because the idle symbol's unequal halves made the select matter in every bunch cycle. Since run r32 a gate stops it between frames and the idle symbol has equal halves (Specification, Budgets).
 
-.. table:: Power by unit on run r31 at the slow corner, mW
+.. list-table:: Idle standard-cell power by part at the slow corner, mW
+   :header-rows: 1
 
-   =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
-   Unit                   workload  idle    partial  bist    bist_1  bist_2  bist_3  bist_4  bist_5
-   =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
-   clock_tree                2.793   0.457    1.455   2.521   2.742   2.619   2.462   2.445   2.338
-   unnamed                   1.644   0.196    0.567   1.021   1.762   0.925   1.460   0.692   0.236
-   u_queue_bank x8           1.291   0.016    0.401  12.281  17.288  16.808  17.595   9.177   0.597
-   u_out_buffer              0.980   0.007    0.282   2.126   0.021   0.970   4.385   3.400   1.863
-   u_lane_decoder x4         0.903   0.020    0.284   0.031   0.047   0.039   0.034   0.021   0.014
-   u_merge_bank0             0.768   0.002    0.213   1.248   6.071   0.164   0.008   0.008   0.008
-   u_merge_bank1             0.757   0.002    0.211   1.248   6.073   0.164   0.008   0.008   0.008
-   u_aligner                 0.542   0.009    0.153   0.163   0.163   0.163   0.165   0.163   0.163
-   u_merger                  0.488   0.004    0.121   0.088   0.126   0.079   0.079   0.079   0.079
-   u_out_link                0.422   0.327    0.353   0.325   0.324   0.324   0.324   0.326   0.329
-   u_frame_encoder           0.411   0.002    0.108   0.008   0.004   0.004   0.019   0.009   0.004
-   u_lane_rx x4              0.286   0.139    0.081   0.011   0.011   0.011   0.011   0.011   0.011
-   u_lane_fifo x4            0.247   0.094    0.133   0.041   0.041   0.041   0.041   0.041   0.041
-   u_frag_queue x4           0.129   0.004    0.036   0.016   0.014   0.014   0.027   0.016   0.009
-   u_out_buffer_ctrl         0.125   0.058    0.077   0.022   0.022   0.022   0.024   0.022   0.022
-   u_trigger_unit            0.074   0.062    0.068   0.051   0.051   0.051   0.051   0.051   0.051
-   u_ring_ctrl               0.051   0.027    0.044   0.050   0.047   0.047   0.051   0.052   0.052
-   u_reset_ctrl              0.030   0.030    0.030   0.030   0.030   0.030   0.030   0.030   0.030
-   u_core_root_gate          0.004   0.001    0.004   0.004   0.004   0.004   0.004   0.004   0.004
-   u_mbist                   0.002   0.000    0.001   0.083   0.085   0.085   0.084   0.084   0.078
-   pads                     49.865  66.190   61.661  66.197  66.177  66.209  66.190  66.221  66.189
-   =====================  ========  ======  =======  ======  ======  ======  ======  ======  ======
+   * - Part
+     - r31
+     - r33
+   * - select delay (cells and wire)
+     - 0.259
+     - 0.006
+   * - output registers and multiplexers
+     - 0.069
+     - 0.023
+   * - bunch tree, trunk shared by several units
+     - 0.163
+     - 0.150
+   * - bunch tree, lane receivers (west)
+     - 0.061
+     - 0.058
+   * - bunch tree, trigger and bunch counter (south)
+     - 0.011
+     - 0.014
+   * - bunch tree, output link (east)
+     - 0.094
+     - 0.091
+   * - bunch tree, FIFO write sides
+     - 0.008
+     - 0.010
+   * - bunch tree, frame buffer read side
+     - 0.008
+     - 0.012
+   * - bunch tree, ring shadow, counters and resets
+     - 0.008
+     - 0.010
+   * - core tree up to the gates, free root
+     - 0.147
+     - 0.142
+   * - ring tree
+     - 0.036
+     - 0.037
+   * - lane receivers
+     - 0.122
+     - 0.124
+   * - lane FIFOs (write sides and pointer synchronizers)
+     - 0.092
+     - 0.089
+   * - trigger unit
+     - 0.061
+     - 0.061
+   * - frame buffer pointers and synchronizers
+     - 0.061
+     - 0.061
+   * - output link logic
+     - 0.017
+     - 0.018
+   * - reset controller and ring
+     - 0.052
+     - 0.052
+   * - cells without a unit name
+     - 0.127
+     - 0.134
+   * - other units (core side, leakage)
+     - 0.043
+     - 0.043
+   * - standard cells
+     - 1.440
+     - 1.136
 
-The power by clock branch is not part of ``make power``'s report, so it is given per run, in the record of the run that measured it (run r16's in the record of runs r17 to r24).
+What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW). The per-unit table of ``make power`` for run r33:
+
+.. table:: Power by unit on run r33 at the slow corner, mW
+
+   =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+   Unit                   workload      idle   partial      bist    bist_1    bist_2    bist_3    bist_4    bist_5
+   =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
+   pads                     19.228     5.147     8.941     5.155     5.147     5.149     5.160     5.161     5.159
+   clock_tree                2.741     0.448     1.397     2.541     2.752     2.634     2.489     2.471     2.357
+   unnamed                   1.632     0.186     0.545     0.996     1.744     0.893     1.397     0.674     0.245
+   u_queue_bank x8           1.288     0.015     0.401    12.269    17.290    16.808    17.547     9.162     0.599
+   u_out_buffer              0.979     0.007     0.282     2.133     0.021     0.971     4.408     3.408     1.863
+   u_lane_decoder x4         0.897     0.020     0.284     0.021     0.029     0.025     0.019     0.016     0.014
+   u_merge_bank0             0.767     0.002     0.213     1.250     6.084     0.164     0.008     0.008     0.008
+   u_merge_bank1             0.757     0.002     0.211     1.250     6.082     0.165     0.008     0.008     0.008
+   u_aligner                 0.542     0.009     0.154     0.164     0.165     0.164     0.164     0.164     0.164
+   u_merger                  0.484     0.004     0.120     0.084     0.101     0.080     0.080     0.080     0.080
+   u_frame_encoder           0.414     0.002     0.109     0.007     0.004     0.004     0.015     0.008     0.004
+   u_out_link                0.298     0.043     0.112     0.283     0.282     0.282     0.282     0.283     0.285
+   u_lane_rx x4              0.293     0.142     0.081     0.011     0.011     0.011     0.011     0.011     0.011
+   u_lane_fifo x4            0.240     0.091     0.132     0.041     0.041     0.041     0.043     0.041     0.041
+   u_frag_queue x4           0.129     0.004     0.036     0.022     0.013     0.014     0.050     0.024     0.009
+   u_out_buffer_ctrl         0.127     0.057     0.077     0.022     0.020     0.021     0.027     0.023     0.020
+   u_trigger_unit            0.073     0.062     0.066     0.052     0.054     0.051     0.053     0.052     0.051
+   u_ring_ctrl               0.051     0.027     0.044     0.050     0.047     0.047     0.051     0.052     0.052
+   u_reset_ctrl              0.030     0.030     0.030     0.030     0.030     0.030     0.030     0.030     0.030
+   u_core_root_gate          0.005     0.001     0.005     0.005     0.005     0.005     0.005     0.005     0.005
+   u_mbist                   0.002     0.000     0.001     0.083     0.085     0.084     0.087     0.084     0.077
+   =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 IR drop
 -------
@@ -252,7 +317,7 @@ The sign-off command's ir check takes the static drop on VDD and VSS with the co
 Limits of the method
 --------------------
 
-The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. It is higher at idle than at full load, because the idle symbol toggles every output at each half symbol.
+The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. Between frames the pins hold still, so the pads draw far less at idle (5.147 mW in run r33) than at full load (19.228 mW).
 
 Running
 -------
