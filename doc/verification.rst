@@ -230,6 +230,33 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
    * - ``lane_rx``, lane FIFO full inside a fragment
      - The decoder reads faster than a lane delivers.
 
+Project checks
+--------------
+
+Requirements that the sign-off command does not judge are checked by the project's own scripts. ``make checks`` runs them all on the latest layout, the timing checks with sign-off's parasitics once the layout is routed. ``make check-tests`` shows every check failing on a bad input from ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``check-floorplan``
+     - core, utilization, keep-out, pad order, memory placement, routing layers, signal wiring and scan chains against the Specification document
+   * - ``check-utilization``
+     - standard-cell and macro area over the core less the keep-out
+   * - ``check-clock-insertion``
+     - clock insertion from each clock pad at the slow corner
+   * - ``check-lag-window``
+     - lag of ``out_data`` behind ``out_clk`` at both corners
+   * - ``check-reset-x``
+     - known outputs, and the idle symbol on ``out_data``, late in reset and after it, on the RTL from random start states
+   * - ``check-scan-shift``
+     - shift through the twelve scan chains of the latest netlist
+   * - ``check-root-gate``
+     - core root gate closed in the idle window (below)
+
+The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r31 the rule reads 73,808 nets with 591,839 wires and 532,807 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
+
 Root gate check
 ---------------
 

@@ -2,14 +2,15 @@
 """Holds a placed or routed DEF and the flow's settings to the floorplan and
 scan targets of the specification (Floorplan, Test and Pads sections).
 
-    scripts/check_floorplan.py DEF [--config flow/config.mk] [--spec doc/specification.rst]
+    scripts/check_floorplan.py DEF [--routed DEF] [--config flow/config.mk] [--spec doc/specification.rst]
                                [--lef FILE ...] [--no-scan]
     scripts/check_floorplan.py --print-lefs
 
 Each rule prints PASS or FAIL; the exit status is 1 if any rule fails or an
 input is missing or unreadable. --no-scan leaves the chains out, before they
-are stitched, and says so. --print-lefs gives the kit's LEFs that are read
-when no --lef is given."""
+are stitched, and says so. The signal wiring rule reads the routed DEF where
+--routed gives one, and the placed DEF otherwise. --print-lefs gives the
+kit's LEFs that are read when no --lef is given."""
 
 import argparse
 import os
@@ -20,13 +21,14 @@ import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from utilization import KEEPOUT_UM, Def, Lef, ParseError, keepout_box, overlap, utilization  # noqa: E402
+from utilization import KEEPOUT_UM, ORIENTS, Def, Lef, ParseError, keepout_box, overlap, unescape, utilization  # noqa: E402
 
 UTILIZATION_RANGE = (0.50, 0.56)
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 KEEPOUT_LAYERS = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
 CHAINS = {"core_clk": 9, "bunch_clk": 2, "ring_clk": 1}
 CLOCK_PADS = {"u_pad_core_clk": "core_clk", "u_pad_bunch_clk": "bunch_clk", "u_pad_ring_clk": "ring_clk"}
+PAD_PIN = "pad"
 
 # orientation of each memory in the plan: R0 is N and MX is FS in DEF
 MACROS = {
@@ -276,16 +278,263 @@ def check_macros(report, design, core):
         report.rule(f"macro {plan}", passed, detail)
 
 
-def check_layers(report, design, config_values):
+def check_layers(report, config_values):
     low, high = config_values.get("MIN_ROUTING_LAYER", ""), config_values.get("MAX_ROUTING_LAYER", "")
     passed = high == "Metal5" and low in SIGNAL_LAYERS
     report.rule("routing layers", passed, f"MIN_ROUTING_LAYER = {low or '(unset)'}, MAX_ROUTING_LAYER = {high or '(unset)'}; "
                 "signals route on Metal1 to Metal5")
-    order = design.lef.layers
-    top = order.index("Metal5")
-    above = sorted(layer for layer in design.signal_layers if layer in order and order.index(layer) > top)
-    report.rule("signal wiring", not above, "no signal wire above Metal5" if not above else
-                f"signal wires on {', '.join(above)}")
+
+
+class Wiring:
+    """Every wire and via of the signal and clock nets of a DEF, read a line at a
+    time, so that a routed DEF of over 100 MB stays out of memory. The nets
+    between a pad cell's pad pin and its bond pad are left out by name."""
+
+    SECTIONS = {"COMPONENTS", "VIAS", "NETS", "SPECIALNETS"}
+    NET_OPTIONS = {"SOURCE", "WEIGHT", "NONDEFAULTRULE", "ORIGINAL", "PATTERN", "ESTCAP", "SHIELDNET", "XTALK",
+                   "FREQUENCY", "VOLTAGE", "FIXEDBUMP", "STYLE"}
+
+    def __init__(self, path, lef):
+        self.path = path
+        self.lef = lef
+        self.order = {layer: index for index, layer in enumerate(lef.layers)}
+        self.top = self.order["Metal5"]
+        self.pad_masters = {name for name, master in lef.masters.items()
+                            if master["class"].startswith("PAD") and PAD_PIN in master["pins"]}
+        self.bond_masters = {name for name, master in lef.masters.items() if master["class"] == "COVER"}
+        self.pads, self.bonds = set(), set()
+        self.vias = {}
+        self.nets = self.wires = self.via_count = 0
+        self.left_out = []
+        self.above = []
+        self.read()
+
+    def error(self, number, message):
+        raise ParseError(f"{self.path}:{number}: {message}")
+
+    def read(self):
+        try:
+            source = open(self.path, errors="replace")
+        except OSError as error:
+            raise ParseError(f"{self.path}: cannot read ({error.strerror})")
+        section, words, start, ended = None, [], None, False
+        with source:
+            for number, line in enumerate(source, 1):
+                tokens = line.split()
+                if not tokens or tokens[0].startswith("#"):
+                    continue
+                if section is None:
+                    if tokens[0] in self.SECTIONS:
+                        section = tokens[0]
+                    elif tokens[:2] == ["END", "DESIGN"]:
+                        ended = True
+                    continue
+                if tokens[0] == "END" and not words:
+                    if tokens[1:] != [section]:
+                        self.error(number, f"unparsed end of {section}: '{line.strip()}'")
+                    section = None
+                    continue
+                if section == "COMPONENTS":
+                    if tokens[0] == "-" and len(tokens) > 2:
+                        if tokens[2] in self.pad_masters:
+                            self.pads.add(unescape(tokens[1]))
+                        elif tokens[2] in self.bond_masters:
+                            self.bonds.add(unescape(tokens[1]))
+                    continue
+                for token in tokens:
+                    if not words:
+                        start = number
+                    if token == ";":
+                        self.statement(section, words, start)
+                        words = []
+                    else:
+                        words.append(token)
+        if section or words:
+            self.error(start or 0, f"{section or 'a statement'} has no end")
+        if not ended:
+            raise ParseError(f"{self.path}: no END DESIGN")
+
+    def statement(self, section, words, number):
+        if words[0] != "-" or len(words) < 2:
+            self.error(number, f"unparsed statement in {section}: '{' '.join(words[:4])}'")
+        if section == "VIAS":
+            self.read_via(words, number)
+        else:
+            self.read_net(words, number, special=section == "SPECIALNETS")
+
+    def read_via(self, words, number):
+        layers = set()
+        for at, word in enumerate(words):
+            if word == "LAYERS":
+                layers.update(words[at + 1:at + 4])
+            elif word in ("RECT", "POLYGON"):
+                layers.add(words[at + 1])
+        unknown = sorted(layer for layer in layers if layer not in self.order)
+        if not layers or unknown:
+            self.error(number, f"unparsed via {words[1]}: layers {', '.join(unknown) or 'not given'}")
+        self.vias[words[1]] = layers
+
+    def via_layers(self, name):
+        if name in self.vias:
+            return self.vias[name]
+        if name in self.lef.vias:
+            return set(self.lef.vias[name])
+        return None
+
+    def read_net(self, words, number, special):
+        name, at, count = unescape(words[1]), 2, len(words)
+        connections = []
+        while at < count and words[at] == "(":
+            try:
+                close = words.index(")", at)
+            except ValueError:
+                self.error(number, f"unclosed connection in net {name}")
+            connections.append((unescape(words[at + 1]), words[at + 2] if close > at + 2 else ""))
+            at = close + 1
+        use, wiring = "SIGNAL", [0, 0, []]
+        while at < count:
+            if words[at] != "+" or at + 1 >= count:
+                self.error(number, f"unparsed word '{words[at]}' in net {name}")
+            key = words[at + 1]
+            if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD") or special and key == "SHIELD":
+                at = self.read_wiring(words, at + 2 + (key == "SHIELD"), number, special, name, wiring)
+            elif key == "USE":
+                use, at = words[at + 2], at + 3
+            elif key in self.NET_OPTIONS:
+                at += 3
+            elif key == "PROPERTY":
+                at += 2
+                while at < count and words[at] != "+":
+                    at += 1
+            elif special and key in ("RECT", "POLYGON", "VIA"):
+                at = self.read_shape(words, at + 1, number, name, wiring)
+            else:
+                self.error(number, f"unparsed option '+ {key}' in net {name}")
+        if use in ("POWER", "GROUND"):
+            return
+        wires, vias, above = wiring
+        if any(component in self.pads and pin == PAD_PIN for component, pin in connections) and all(
+                component == "PIN" or component in self.bonds or component in self.pads and pin == PAD_PIN
+                for component, pin in connections):
+            self.left_out.append((name, wires, vias))
+            return
+        self.nets += 1
+        self.wires += wires
+        self.via_count += vias
+        self.above += above
+
+    def check_layer(self, layer, number, name, wiring, what):
+        if layer not in self.order:
+            self.error(number, f"net {name} has a {what} on {layer}, which no LEF gives")
+        if self.order[layer] > self.top:
+            wiring[2].append((name, layer, what, number))
+
+    def read_wiring(self, words, at, number, special, name, wiring):
+        """Wiring after ROUTED, FIXED or COVER; returns the index of the next option or the end."""
+        count, layer, points = len(words), None, 0
+        while at < count:
+            word = words[at]
+            if word == "+":
+                if special and at + 1 < count and words[at + 1] in ("SHAPE", "STYLE", "MASK"):
+                    at += 3
+                    continue
+                return at
+            if word == "NEW" or layer is None:
+                at += word == "NEW"
+                if at >= count:
+                    break
+                layer, points = words[at], 0
+                if layer not in self.order:
+                    self.error(number, f"unparsed wiring in net {name}: '{layer}' where a layer belongs")
+                at += 1
+                if special:
+                    if at >= count or not words[at].isdigit():
+                        self.error(number, f"special wiring on {layer} without a width in net {name}")
+                    at += 1
+                continue
+            if word == "(":
+                close = at + 3 if at + 3 < count and words[at + 3] == ")" else at + 4
+                if close >= count or words[close] != ")":
+                    self.error(number, f"unparsed point in net {name}: '{' '.join(words[at:at + 5])}'")
+                points += 1
+                if points > 1:
+                    wiring[0] += 1
+                    self.check_layer(layer, number, name, wiring, "wire")
+                at = close + 1
+            elif word == "RECT":
+                if at + 6 > count or words[at + 1] != "(" or words[at + 6] != ")":
+                    self.error(number, f"unparsed patch in net {name}: '{' '.join(words[at:at + 7])}'")
+                wiring[0] += 1
+                self.check_layer(layer, number, name, wiring, "wire")
+                at += 7
+            elif word == "VIRTUAL":
+                if at + 4 >= count or words[at + 1] != "(" or words[at + 4] != ")":
+                    self.error(number, f"unparsed virtual point in net {name}")
+                points = 1
+                at += 5
+            elif word in ("TAPER",):
+                at += 1
+            elif word in ("TAPERRULE", "STYLE", "MASK"):
+                at += 2
+            elif word == "DO" and special:
+                at += 7
+            elif word in ORIENTS:
+                at += 1
+            else:
+                layers = self.via_layers(word)
+                if layers is None:
+                    self.error(number, f"unparsed wiring in net {name}: '{word}' is no via of a LEF or of the VIAS section")
+                wiring[1] += 1
+                self.check_via(word, layers, number, name, wiring)
+                # a path that goes on after a via does so on the via's other metal
+                metals = [via_layer for via_layer in layers if self.lef.layer_type.get(via_layer) == "ROUTING"]
+                if layer in metals and len(metals) == 2:
+                    layer = metals[1 - metals.index(layer)]
+                points = 1
+                at += 1
+        return at
+
+    def check_via(self, via, layers, number, name, wiring):
+        if not layers or any(via_layer not in self.order for via_layer in layers):
+            self.error(number, f"via {via} of net {name} has layers that no LEF gives: {', '.join(sorted(layers))}")
+        highest = max(layers, key=lambda via_layer: self.order[via_layer])
+        if self.order[highest] > self.top:
+            wiring[2].append((name, highest, f"via {via}", number))
+
+    def read_shape(self, words, at, number, name, wiring):
+        """A special net's RECT, POLYGON or VIA shape; returns the index of the next option or the end."""
+        kind = words[at - 1]
+        end = at + 1
+        while end < len(words) and words[end] != "+":
+            end += 1
+        if kind == "VIA":
+            layers = self.via_layers(words[at])
+            if layers is None:
+                self.error(number, f"unparsed via shape in net {name}: '{words[at]}'")
+            wiring[1] += 1
+            self.check_via(words[at], layers, number, name, wiring)
+        else:
+            wiring[0] += 1
+            self.check_layer(words[at], number, name, wiring, "shape")
+        return end
+
+
+def check_wiring(report, path, lef, kind):
+    try:
+        wiring = Wiring(path, lef)
+    except ParseError as error:
+        report.rule("signal wiring", False, f"the {kind} DEF's wiring cannot be read: {error}")
+        return
+    detail = (f"{wiring.nets} signal and clock nets, {wiring.wires} wires and {wiring.via_count} vias of the {kind} DEF "
+              f"{path}; left out: {len(wiring.left_out)} pad-to-bond-pad nets "
+              f"({sum(wires for _, wires, _ in wiring.left_out)} wires, {sum(vias for _, _, vias in wiring.left_out)} vias)")
+    if not wiring.above:
+        report.rule("signal wiring", True, f"{detail}; none above Metal5")
+        return
+    nets = sorted({name for name, _, _, _ in wiring.above})
+    shown = ", ".join(f"{name} ({what} on {layer}, net from line {number})" for name, layer, what, number in wiring.above[:4])
+    report.rule("signal wiring", False, f"{detail}; above Metal5: {len(wiring.above)} wires or vias in "
+                f"{len(nets)} nets, {shown}")
 
 
 def chain_clock(index):
@@ -441,6 +690,7 @@ def main(argv):
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--lef", action="append", help="LEF files in place of the kit's")
     parser.add_argument("--no-scan", action="store_true", help="leave the scan chains out")
+    parser.add_argument("--routed", metavar="DEF", help="routed DEF whose wiring the signal wiring rule reads")
     options = parser.parse_args(argv)
 
     report = Report()
@@ -458,7 +708,11 @@ def main(argv):
     check_keepout(report, design, keepout_box(core))
     check_pads(report, design, order)
     check_macros(report, design, core)
-    check_layers(report, design, config_values)
+    check_layers(report, config_values)
+    if options.routed:
+        check_wiring(report, options.routed, lef, "routed")
+    else:
+        check_wiring(report, options.def_file, lef, "placed")
     if options.no_scan:
         print("NOTE scan chains: not checked (--no-scan)")
     else:

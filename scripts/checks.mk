@@ -34,7 +34,7 @@ CHECK_TIMING = CHECK_DEF=$(CHECK_TIMING_DEF) CHECK_LEFS="$(CHECK_LEF_FILES)"
 # with the simulation checks of the reset, the scan chains and the root gate
 PROJECT_CHECKS += check-floorplan check-utilization check-clock-insertion check-lag-window check-reset-x check-scan-shift \
   check-root-gate
-CHECK_TESTS += test-check-floorplan test-check-utilization test-check-clock-insertion test-check-lag-window \
+CHECK_TESTS += test-check-floorplan test-check-signal-wiring test-check-utilization test-check-clock-insertion test-check-lag-window \
   test-check-reset-x test-check-scan-shift test-check-root-gate
 
 .PHONY: checks check-tests $(PROJECT_CHECKS) $(CHECK_TESTS)
@@ -49,8 +49,10 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# the signal wiring rule reads the routed DEF once there is one
 check-floorplan:
-	$(CHECK_FLOORPLAN) $(CHECK_PLACED_DEF) --config $(CHECK_CONFIG) $(CHECK_LEF_OPTIONS)
+	$(CHECK_FLOORPLAN) $(CHECK_PLACED_DEF) $(if $(wildcard $(CHECK_FINAL_DEF)),--routed $(CHECK_FINAL_DEF)) \
+	  --config $(CHECK_CONFIG) $(CHECK_LEF_OPTIONS)
 
 check-utilization:
 	python3 scripts/utilization.py $(CHECK_PLACED_DEF) $(or $(CHECK_LEF_FILES),$(shell python3 scripts/check_floorplan.py --print-lefs))
@@ -103,6 +105,17 @@ test-check-floorplan:
 	  python3 scripts/check_floorplan.py $(CHECK_BUILD)/tests/missing.def --config tests/cases/floorplan_bad_config.mk,\
 	  "FAIL input")
 	@echo "PASS $@: the good floorplan passes, the bad one fails on each of its eleven faults, a missing one fails"
+
+# a copy of the routed layout with one core wire on TopMetal1
+test-check-signal-wiring:
+	@mkdir -p $(CHECK_BUILD)/tests
+	python3 tests/cases/wiring_case.py $(CHECK_FINAL_DEF) $(CHECK_BUILD)/tests/wiring_bad.def
+	$(call expect_failure,$(CHECK_BUILD)/tests/wiring_bad.log,\
+	  $(CHECK_FLOORPLAN) $(CHECK_PLACED_DEF) --routed $(CHECK_BUILD)/tests/wiring_bad.def --config $(CHECK_CONFIG) \
+	  $(CHECK_LEF_OPTIONS),\
+	  "FAIL signal wiring" "above Metal5: 1 wires or vias in 1 nets" "wire on TopMetal1")
+	@rm -f $(CHECK_BUILD)/tests/wiring_bad.def
+	@echo "PASS $@: one wire of the routed layout moved to TopMetal1 fails"
 
 test-check-utilization:
 	$(call expect_failure,$(CHECK_BUILD)/tests/utilization_bad.log,\

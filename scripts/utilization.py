@@ -256,7 +256,6 @@ class Def:
         self.vias = {}
         self.nets = {}
         self.watched_shapes = []
-        self.signal_layers = set()
         self.read()
 
     def error(self, number, message):
@@ -470,7 +469,7 @@ class Def:
                 self.error(number, f"unparsed word '{words[at]}' in net {name}")
             key = words[at + 1]
             if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
-                at = self.read_wiring(words, at + 2, number, special=False, net=name, use=use)
+                at = self.read_wiring(words, at + 2, number, special=False, net=name)
                 continue
             if key == "USE":
                 use = words[at + 2]
@@ -489,7 +488,7 @@ class Def:
                 self.error(number, f"unparsed word '{words[at]}' in special net {name}")
             key = words[at + 1]
             if key in ("ROUTED", "FIXED", "COVER", "SHIELD"):
-                at = self.read_wiring(words, at + 2 + (key == "SHIELD"), number, special=True, net=name, use="POWER")
+                at = self.read_wiring(words, at + 2 + (key == "SHIELD"), number, special=True, net=name)
                 continue
             if key in ("RECT", "POLYGON"):
                 layer = words[at + 2]
@@ -522,7 +521,7 @@ class Def:
             else:
                 at += 1
 
-    def read_wiring(self, words, at, number, special, net, use):
+    def read_wiring(self, words, at, number, special, net):
         """Wiring after ROUTED; returns the index of the next '+' option or the end."""
         layer, width, last, count = None, 0.0, None, len(words)
         expect_layer = True
@@ -544,8 +543,6 @@ class Def:
                 if special and at < count and re.fullmatch(r"\d+", words[at]):
                     width = self.um(words[at])
                     at += 1
-                if use in ("SIGNAL", "CLOCK", "RESET", "SCAN", "TIEOFF", "ANALOG"):
-                    self.signal_layers.add(layer)
                 expect_layer = False
                 continue
             if word in ("TAPER", "VIRTUAL"):
@@ -597,8 +594,6 @@ class Def:
             for via_layer, boxes in shapes.items():
                 for box in boxes:
                     self.watch_shape(via_layer, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]), net)
-                if use in ("SIGNAL", "CLOCK", "RESET", "SCAN", "TIEOFF", "ANALOG"):
-                    self.signal_layers.add(via_layer)
             at += 1
         return at
 
