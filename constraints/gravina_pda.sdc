@@ -110,6 +110,9 @@ if {!$test} {
 # The output stage's data registers change while their multiplexer input is
 # deselected, so the pin changes only with the delayed select, whose clock path
 # through S the budget above times. Their own hold against out_clk is false.
+# The lag window check proves this for every bit at the slow and fast corners
+# (data before select): each register's new value settles at its multiplexer
+# input before the select turns to that input.
 if {!$test} {
   set_false_path -hold -through [get_pins -hierarchical {*u_ddr_*u_mux/A0 *u_ddr_*u_mux/A1}] -to [get_ports out_data*]
 }

@@ -140,4 +140,8 @@ test-check-lag-window:
 	$(call expect_failure,$(CHECK_BUILD)/tests/lag_window_missing.log,\
 	  CHECK_DEF=tests/cases/timing_case.def CHECK_SDC=tests/cases/timing_case.sdc $(CHECK_OPENROAD) scripts/lag_window.tcl,\
 	  "FAIL lag window: CHECK_CORNER")
-	@echo "PASS $@: an undelayed select fails at the fast corner, a missing corner fails"
+	$(call expect_failure,$(CHECK_BUILD)/tests/lag_window_select.log,\
+	  CHECK_DEF=tests/cases/select_case.def CHECK_SDC=tests/cases/select_case.sdc CHECK_CORNER=slow \
+	  $(CHECK_OPENROAD) scripts/lag_window.tcl,\
+	  "PASS lag window" "FAIL out_data.0.: u_rise_q .* after the select rises" "FAIL data before select")
+	@echo "PASS $@: an undelayed select fails at fast, a missing corner fails, a select shorter than clock-to-output fails"

@@ -1,7 +1,9 @@
 # The output data's lag behind out_clk inside the chip, at the output pads' core
 # pins, against the specification's window for each edge of bunch_clk: at least
 # 2.80 ns (rising) and 2.42 ns (falling) at the fast corner, at most 6.38 ns
-# (rising) and 5.01 ns (falling) at the slow one, for every out_data bit.
+# (rising) and 5.01 ns (falling) at the slow one, for every out_data bit. Then
+# the margin by which each data register's new value settles at its output
+# multiplexer before the select turns to it, which must not be negative.
 #
 #   CHECK_DEF=layout.def CHECK_CORNER=fast|slow [CHECK_SPEF=corner.spef] openroad -no_init -exit scripts/lag_window.tcl
 #
@@ -165,39 +167,96 @@ foreach {edge transition} {^ rise v fall} {
   }
 }
 
-# Where the select has a join gate, its rising edge comes from the chain's end
-# (A) and its falling edge from an earlier tap (B), provided that the tap
-# changes first on both edges. Each edge is then measured through its own input.
-set join [get_cells -quiet u_core/u_out_link/u_select_delay/u_join]
-set data_edges {}
-if {[llength $join] > 0} {
-  set join_name [get_full_name $join]
-  set chain_end [clock_arrivals [get_pins $join_name/A]]
-  set tap [clock_arrivals [get_pins $join_name/B]]
-  foreach {edge transition} {^ rise v fall} {
-    foreach arrivals [list $chain_end $tap] {
-      foreach side {min max} {
-        if {![dict exists $arrivals [list $edge $transition $side]]} {
-          fail "bunch_clk does not reach both inputs of $join_name on its $transition edge"
-        }
+# The output multiplexers are the constraints' own (the hold exception through
+# their data inputs), and each one's out_data bit is the port that it reaches.
+set muxes {}
+foreach data_pin [get_pins -quiet -hierarchical {*u_ddr_*u_mux/A1}] {
+  set mux [get_full_name [get_cells -of_objects $data_pin]]
+  foreach endpoint [get_fanout -from [get_pins $mux/X] -endpoints_only -flat] {
+    if {[$endpoint is_top_level_port] && [string match out_data* [get_full_name $endpoint]]} {
+      dict set muxes [get_full_name $endpoint] $mux
+    }
+  }
+}
+
+# The select's join gates are the cells ahead of a select input that bunch_clk
+# reaches as a clock on more than one input.
+set joins {}
+foreach mux [lsort -unique [dict values $muxes]] {
+  foreach cell [get_fanin -to [get_pins $mux/S] -only_cells -flat] {
+    if {[catch {get_full_name $cell} name] || [dict exists $joins $name]} {
+      continue
+    }
+    set clocked {}
+    set output ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin direction] eq "output"} {
+        set output $pin
+      } elseif {[dict size [clock_arrivals $pin]] > 0} {
+        lappend clocked $pin
       }
     }
-    set lead [expr {[dict get $chain_end [list $edge $transition min]] - [dict get $tap [list $edge $transition max]]}]
-    puts [format "join gate: the tap leads the chain's end by %.3f ns at least on the %s edge" $lead $transition]
+    if {[llength $clocked] > 2} {
+      fail "bunch_clk reaches [llength $clocked] inputs of $name, which is no join of two taps"
+    }
+    if {[llength $clocked] == 2} {
+      dict set joins $name [list $output {*}$clocked]
+    }
+  }
+}
+
+# A join gate's rising edge comes from the chain's end and its falling edge
+# from an earlier tap, provided that the tap changes first on both edges. Each
+# edge is then measured through its own input.
+set data_edges {}
+set select_edges {}
+dict for {join pins} $joins {
+  lassign $pins output first second
+  set first_arrivals [clock_arrivals $first]
+  set second_arrivals [clock_arrivals $second]
+  foreach arrivals [list $first_arrivals $second_arrivals] {
+    foreach key {{^ rise min} {^ rise max} {v fall min} {v fall max}} {
+      if {![dict exists $arrivals $key]} {
+        fail "bunch_clk does not reach both inputs of $join on both edges"
+      }
+    }
+  }
+  if {[dict get $first_arrivals {^ rise max}] > [dict get $second_arrivals {^ rise max}]} {
+    set chain_end $first
+    set tap $second
+  } else {
+    set chain_end $second
+    set tap $first
+  }
+  dict set joins $join [list $output $chain_end $tap]
+  foreach {edge transition} {^ rise v fall} {
+    set lead [expr {[dict get [clock_arrivals $chain_end] [list $edge $transition min]]
+      - [dict get [clock_arrivals $tap] [list $edge $transition max]]}]
+    puts [format "join gate %s: the tap (%s) leads the chain's end (%s) by %.3f ns at least on the %s edge" \
+      $join [get_property $tap lib_pin_name] [get_property $chain_end lib_pin_name] $lead $transition]
     if {$lead <= 0} {
       fail "the select delay's tap does not change before the chain's end on the $transition edge"
     }
   }
-  foreach {edge kept dropped} {^ A B v B A} {
-    set_disable_timing -from $dropped -to X $join
-    sta::worst_slack_cmd max
-    foreach port [get_ports out_data*] {
-      dict set data_edges [get_full_name $port] $edge [clock_arrivals [pad_input $port]]
-    }
-    unset_disable_timing -from $dropped -to X $join
+}
+foreach {edge dropped} {^ 2 v 1} {
+  dict for {join pins} $joins {
+    set_disable_timing -from [get_property [lindex $pins $dropped] lib_pin_name] \
+      -to [get_property [lindex $pins 0] lib_pin_name] [get_cells $join]
   }
   sta::worst_slack_cmd max
+  foreach port [get_ports out_data*] {
+    dict set data_edges [get_full_name $port] $edge [clock_arrivals [pad_input $port]]
+  }
+  dict for {port mux} $muxes {
+    dict set select_edges $port $edge [clock_arrivals [get_pins $mux/S]]
+  }
+  dict for {join pins} $joins {
+    unset_disable_timing -from [get_property [lindex $pins $dropped] lib_pin_name] \
+      -to [get_property [lindex $pins 0] lib_pin_name] [get_cells $join]
+  }
 }
+sta::worst_slack_cmd max
 
 puts "lag of out_data behind out_clk at the $corner corner, at the pads' core pins, $basis, without derates"
 set bounds [dict create fast {^ 2.80 v 2.42} slow {^ 6.38 v 5.01}]
@@ -258,6 +317,113 @@ if {$corner eq "fast"} {
 }
 if {$failed} {
   puts "FAIL lag window: $verdict, $failed bits outside, $def"
+} else {
+  puts "PASS lag window: $verdict, $def"
+}
+
+# Latest arrival at a pin of the data launched on an edge of bunch_clk by the
+# register of a clock pin. A data path's tag names the last pin that its clock
+# path shares with others, which must lie on that register's own clock path.
+proc data_arrival {pin edge clock_pin} {
+  set clock_path {}
+  foreach vertex [[get_pins $clock_pin] vertices] {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        foreach path_pin [[$paths next] pins] {
+          lappend clock_path [string map {\\ {}} [get_full_name $path_pin]]
+        }
+      }
+      $paths finish
+    }
+  }
+  set latest ""
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set paths [$vertex path_iterator $transition max]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ bunch_clk ([v^]) clk_src \S+ crpr_pin (\S+)} [$path tag] -> launch leaf]
+            && $launch eq $edge && [string map {\\ {}} $leaf] in $clock_path} {
+          set time [sta::time_sta_ui [$path arrival]]
+          if {$latest eq "" || $time > $latest} {
+            set latest $time
+          }
+        }
+      }
+      $paths finish
+    }
+  }
+  return $latest
+}
+
+# The constraints take the data registers' own hold to out_data as false,
+# because a register's new value reaches its multiplexer input while that
+# input is deselected. Here each value must settle before the select turns to
+# its input, the latest data against the earliest select of the same edge.
+puts "data before select at the $corner corner: margin from each data register's new value at its multiplexer input to the select turning to that input"
+set unproved 0
+set least ""
+foreach port [get_ports out_data*] {
+  set name [get_full_name $port]
+  if {![dict exists $muxes $name]} {
+    puts "FAIL $name: no output multiplexer (u_ddr_*/u_mux) drives it"
+    incr unproved
+    continue
+  }
+  set mux [dict get $muxes $name]
+  set prefix [string range $mux 0 [string last / $mux]]
+  set margins {}
+  set bad 0
+  foreach {edge transition input} {^ rise A1 v fall A0} {
+    set edge_name [expr {$edge eq "^" ? "rising" : "falling"}]
+    set pin [get_pins $mux/$input]
+    set starts [get_fanin -to $pin -startpoints_only -flat]
+    if {[llength $starts] != 1} {
+      lappend margins "$input is reached from [llength $starts] startpoints, not from one register"
+      set bad 1
+      continue
+    }
+    set clock_pin [get_full_name [lindex $starts 0]]
+    set register [string range $clock_pin 0 [string last / $clock_pin]-1]
+    if {[string first $prefix $register] == 0} {
+      set register [string range $register [string length $prefix] end]
+    }
+    set data [data_arrival $pin $edge $clock_pin]
+    set select [dict get $select_edges $name $edge]
+    if {$data eq ""} {
+      lappend margins "$register launches nothing on the $edge_name edge that reaches $input"
+      set bad 1
+      continue
+    }
+    if {![dict exists $select [list $edge $transition min]]} {
+      lappend margins "the select does not [expr {$edge eq "^" ? "rise" : "fall"}] after the $edge_name edge"
+      set bad 1
+      continue
+    }
+    set margin [expr {[dict get $select [list $edge $transition min]] - $data}]
+    lappend margins [format "%s %.3f ns %s the select %s" $register [expr {abs($margin)}] \
+      [expr {$margin < 0 ? "after" : "before"}] [expr {$edge eq "^" ? "rises" : "falls"}]]
+    if {$least eq "" || $margin < [lindex $least 0]} {
+      set least [list $margin $name $edge_name]
+    }
+    if {$margin < 0} {
+      set bad 1
+    }
+  }
+  puts "[expr {$bad ? "FAIL" : "PASS"}] $name: [join $margins {, }]"
+  incr unproved $bad
+}
+if {$least eq ""} {
+  puts "FAIL data before select: no margin measured at the $corner corner, $def"
   exit 1
 }
-puts "PASS lag window: $verdict, $def"
+lassign $least margin port edge_name
+if {$unproved} {
+  puts [format "FAIL data before select: %d bits unproved, least margin %.3f ns (%s, %s edge) at the %s corner, %s" \
+    $unproved $margin $port $edge_name $corner $def]
+  exit 1
+}
+puts [format "PASS data before select: least margin %.3f ns (%s, %s edge) at the %s corner, %s" \
+  $margin $port $edge_name $corner $def]
+exit [expr {$failed > 0}]

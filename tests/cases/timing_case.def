@@ -1,3 +1,4 @@
+# written by tests/cases/timing_cases.tcl (CASE=timing_case)
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

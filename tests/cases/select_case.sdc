@@ -1,0 +1,5 @@
+create_clock -name bunch_clk -period 25.0 [get_ports bunch_clk]
+create_generated_clock -name out_clk -source [get_ports bunch_clk] -divide_by 1 -combinational [get_ports out_clk]
+set_case_analysis 0 [get_ports test_mode]
+set_load 10.0 [get_ports {out_data* out_clk}]
+set_input_transition 0.5 [all_inputs]
