@@ -1,8 +1,8 @@
 # chip testbench outside the sign-off command, in Poppy (four states) and in
 # Verilator (two states, as sign-off runs it):
-#   make bench-cases                      case files from the reference model
-#   make bench-poppy BENCH_TESTS=slots    one or more runs in Poppy
-#   make bench-verilator                  every run in Verilator
+#   make bench-cases                        case files from the reference model
+#   make bench-simulator BENCH_TESTS=slots  one or more runs in Poppy
+#   make bench-verilator                    every run in Verilator
 
 BUILD ?= build
 GATESYN ?= gatesyn
@@ -34,13 +34,13 @@ $(BENCH_BUILD)/cell_models.v: $(BENCH_LIBS)
 	$(GATESYN) models $(foreach lib,$(BENCH_LIBS),--lib $(lib)) -o $@ > $(@D)/cell_models.log 2>&1 \
 	  || { cat $(@D)/cell_models.log; exit 1; }
 
-.PHONY: bench-cases bench-poppy bench-verilator
+.PHONY: bench-cases bench-simulator bench-verilator
 
 bench-cases:
 	cd model && python3 -m pytest -q . && python3 gen_cases.py
 
 # Poppy compiles and runs in one call, so each run builds anew
-bench-poppy: $(BENCH_BUILD)/cell_models.v
+bench-simulator: $(BENCH_BUILD)/cell_models.v
 	@mkdir -p $(BENCH_BUILD)/poppy
 	@for test in $(BENCH_TESTS); do \
 	  $(POPPY) sim $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) --top gravina_pda_tb --seed 1 --timescale 1ns/1ps \

@@ -29,6 +29,15 @@ EQ_WALL_S ?= 900
 EQ_THREADS ?= 4
 EQ_REF = $(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
   -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(RTL_FILES))
+EQ_NETLIST = $(EQ_DIR)/in/net.v
+
+# a fresh folder with the reference and synthesis's stage hints; the layout's
+# netlist goes to EQ_NETLIST before EQ_RUN
+define EQ_PREPARE
+rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+$(EQ_REF) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+endef
 define EQ_JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
