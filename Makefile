@@ -9,7 +9,7 @@ NUM_CORES ?= 8
 all: gds views
 
 help:
-	@echo "targets: model bench synth place groute checks power test-power early signoff clean"
+	@echo "targets: model bench synth place groute equivalence checks power test-power early signoff clean"
 
 include tools/tools.mk
 include tools/sim.mk

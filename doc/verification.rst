@@ -32,7 +32,7 @@ The ring master shifts each access in with the command first and reads ``ring_ou
 
 A run is a list of operations that the testbench executes in order: wait for a bunch cycle, ring write, ring read with an expected range, a chained access of 80 cycles, polling of a register, an ``rst_n`` pulse with a picosecond offset, a check of ``status``, reset windows and the measurement window. A watchdog ends each run at 1.3 times its planned length. A run passes when every check passed and all mandatory frames arrived, and it then prints ``BENCH PASS``.
 
-The sign-off command builds and runs the testbench in Verilator. The make targets ``bench-cases``, ``bench-poppy`` and ``bench-verilator`` regenerate the case files and run the testbench outside it, in the simulator and in Verilator (see the tools folder).
+The sign-off command builds and runs the testbench in Verilator. The make targets ``bench-cases``, ``bench-simulator`` and ``bench-verilator`` regenerate the case files and run the testbench outside it, in the simulator and in Verilator (see the tools folder).
 
 Expected results
 ----------------

@@ -58,7 +58,7 @@ define stamp
 	else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sha; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth synth-slots floorplan place cts groute route finish place-checks eqcheck flow-pictures FORCE
+.PHONY: synth synth-slots floorplan place cts groute route finish place-checks equivalence flow-pictures FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rst
@@ -207,11 +207,9 @@ $(FLOW_REPORTS)/congestion.png: $(ROUTED_GUIDE_DB) flow/picture.tcl flow/layers.
 	  openroad -threads $(FLOW_THREADS) -exit flow/picture.tcl < /dev/null > $(FLOW_WORK)/logs/congestion_picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL, scan held off
-eqcheck: $(PLACED_DB) flow/eq_netlist.tcl
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(EQ_REF) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	FLOW_DB=$(PLACED_DB) FLOW_VERILOG=$(EQ_DIR)/in/net.v SCAN_OUTPUT_MUX='*u_test_mux' \
+equivalence: $(PLACED_DB) flow/eq_netlist.tcl
+	$(EQ_PREPARE)
+	FLOW_DB=$(PLACED_DB) FLOW_VERILOG=$(EQ_NETLIST) SCAN_OUTPUT_MUX='*u_test_mux' \
 	  FLOW_PHYSICAL_CELLS="bondpad_70x70 sg13g2_Corner sg13g2_Filler*" \
 	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	$(EQ_RUN)
