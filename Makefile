@@ -4,12 +4,12 @@ TOP := gravina_pda
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 NUM_CORES ?= 8
 
-.PHONY: all help model bench synth place flow gds views signoff checks early clean
+.PHONY: all help model bench synth place flow gds views signoff signoff-checks checks early clean
 
 all: gds views
 
 help:
-	@echo "targets: model bench synth place groute equivalence checks power test-power early signoff clean"
+	@echo "targets: model bench synth place groute equivalence checks power test-power early signoff signoff-checks clean"
 
 include tools/tools.mk
 include tools/sim.mk
@@ -25,9 +25,21 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-signoff: gds views
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) checks
+# The whole sign-off builds the layout and its views, runs the sign-off command
+# and then every project check, each to its end, and fails on a failure that
+# signoff/pending does not list. A release passes SIGNOFF_ARGS=--record, and
+# SIGNOFF_CLEAN=1 empties the build folder first.
+SIGNOFF_ARGS ?=
+SIGNOFF_VERDICT = python3 scripts/signoff_all.py --pending signoff/pending --logs $(BUILD)/verdict \
+  --make "$(MAKE) --no-print-directory"
+
+signoff:
+	$(SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "gds views" \
+	  --signoff "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
+
+# the project checks of the whole sign-off alone, on the layout and parasitics at hand
+signoff-checks:
+	$(SIGNOFF_VERDICT) $(SIGNOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/$(TOP)

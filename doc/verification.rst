@@ -233,27 +233,40 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
 Project checks
 --------------
 
-Requirements that the sign-off command does not judge are checked by the project's own scripts. ``make checks`` runs them all on the latest layout, the timing checks with sign-off's parasitics once the layout is routed. ``make check-tests`` shows every check failing on a bad input from ``tests/cases``.
+Requirements that the sign-off command does not judge are checked by the project's own scripts. ``make checks`` runs them all on the latest layout, the timing checks with sign-off's parasitics once the layout is routed, and ``make power`` measures the power targets. ``make check-tests`` shows every check failing on a bad input from ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
+     - Key
      - Checks
    * - ``check-floorplan``
+     - ``floorplan``
      - core, utilization, keep-out, pad order, memory placement, routing layers, signal wiring and scan chains against the Specification document
    * - ``check-utilization``
+     - ``utilization``
      - standard-cell and macro area over the core less the keep-out
    * - ``check-clock-insertion``
+     - ``clock_insertion``
      - clock insertion from each clock pad at the slow corner
    * - ``check-lag-window``
-     - lag of ``out_data`` behind ``out_clk`` at both corners
+     - ``lag_window``
+     - lag of ``out_data`` behind ``out_clk`` and data before select, at both corners
    * - ``check-reset-x``
+     - ``reset_x``
      - known outputs, and the idle symbol on ``out_data``, late in reset and after it, on the RTL from random start states
    * - ``check-scan-shift``
+     - ``scan_shift``
      - shift through the twelve scan chains of the latest netlist
    * - ``check-root-gate``
+     - ``root_gate``
      - core root gate closed in the idle window (below)
+   * - ``power``
+     - ``power_idle``, ``power_partial``
+     - idle standard-cell power at most 15% of full load with no memory enabled, partial-load core power at most 40% of full load, at the slow corner (Specification document, section Power)
+
+``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` use the keys above, which carry no colon. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict``.
 
 The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r31 the rule reads 73,808 nets with 591,839 wires and 532,807 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
 

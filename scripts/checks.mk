@@ -35,7 +35,12 @@ CHECK_TIMING = CHECK_DEF=$(CHECK_TIMING_DEF) CHECK_LEFS="$(CHECK_LEF_FILES)"
 PROJECT_CHECKS += check-floorplan check-utilization check-clock-insertion check-lag-window check-reset-x check-scan-shift \
   check-root-gate
 CHECK_TESTS += test-check-floorplan test-check-signal-wiring test-check-utilization test-check-clock-insertion test-check-lag-window \
-  test-check-reset-x test-check-scan-shift test-check-root-gate
+  test-check-reset-x test-check-scan-shift test-check-root-gate test-signoff-verdict
+
+# keys of the whole sign-off's verdict and of signoff/pending: each check's
+# name without check-, and power's two ratios
+SIGNOFF_CHECKS = $(foreach check,$(PROJECT_CHECKS),$(subst -,_,$(check:check-%=%))=$(check)) \
+  power_idle,power_partial=power
 
 .PHONY: checks check-tests $(PROJECT_CHECKS) $(CHECK_TESTS)
 
@@ -145,3 +150,30 @@ test-check-lag-window:
 	  $(CHECK_OPENROAD) scripts/lag_window.tcl,\
 	  "PASS lag window" "FAIL out_data.0.: u_rise_q .* after the select rises" "FAIL data before select")
 	@echo "PASS $@: an undelayed select fails at fast, a missing corner fails, a select shorter than clock-to-output fails"
+
+# the whole sign-off's verdict with a stand-in for make and for the sign-off command
+VERDICT_TEST = python3 scripts/signoff_all.py --pending tests/cases/verdict_pending --logs $(CHECK_BUILD)/tests/verdict \
+  --make "sh tests/cases/verdict_case.sh"
+VERDICT_TEST_ITEMS = good=pass bad=fail waiting=fail ratio_high,ratio_low=ratios lost_a,lost_b=silent stale=pass
+
+test-signoff-verdict:
+	$(call expect_failure,$(CHECK_BUILD)/tests/verdict_fail.log,\
+	  $(VERDICT_TEST) $(VERDICT_TEST_ITEMS),\
+	  "PASS good" "FAIL bad: exit status 1" "FAIL waiting .pending: a failure known" "FAIL ratio_high .pending:" \
+	  "PASS ratio_low" "FAIL lost_a: no result" "FAIL stale: passes. but" "VERDICT FAIL: 4 of 8")
+	$(call expect_failure,$(CHECK_BUILD)/tests/verdict_build.log,\
+	  $(VERDICT_TEST) --build silent --signoff "sh tests/cases/verdict_case.sh signoff_open" good=pass,\
+	  "FAIL build: exit status 1" "FAIL signoff: not run" "FAIL good: not run" "VERDICT FAIL: 3 of 3")
+	@$(VERDICT_TEST) --signoff "sh tests/cases/verdict_case.sh signoff_open" good=pass waiting=fail \
+	  > $(CHECK_BUILD)/tests/verdict_open.log 2>&1 || { cat $(CHECK_BUILD)/tests/verdict_open.log; \
+	  echo "FAIL $@: failures that are all pending fail the verdict"; exit 1; }
+	@for message in "FAIL signoff .pending: its own rows" "FAIL waiting .pending:" "VERDICT OPEN"; do \
+	  grep -q -- "$$message" $(CHECK_BUILD)/tests/verdict_open.log \
+	    || { cat $(CHECK_BUILD)/tests/verdict_open.log; echo "FAIL $@: no '$$message'"; exit 1; }; \
+	done
+	@rm -rf $(CHECK_BUILD)/tests/verdict_build && mkdir -p $(CHECK_BUILD)/tests/verdict_build/stage/results \
+	  && touch $(CHECK_BUILD)/tests/verdict_build/stage/results/layout.def $(CHECK_BUILD)/tests/verdict_build/report.json
+	@$(VERDICT_TEST) --clean $(CHECK_BUILD)/tests/verdict_build good=pass > $(CHECK_BUILD)/tests/verdict_clean.log 2>&1
+	@[ -d $(CHECK_BUILD)/tests/verdict_build ] && [ -z "$$(ls -A $(CHECK_BUILD)/tests/verdict_build)" ] \
+	  || { echo "FAIL $@: --clean left $$(ls -A $(CHECK_BUILD)/tests/verdict_build)"; exit 1; }
+	@echo "PASS $@: failures not pending, missing results and stale rows fail, pending ones leave it open"

@@ -527,20 +527,26 @@ def main():
 
     lines = report(stage, database, parasitics, spef, results, list(results))
     verdict = 0
+    targets = []
     if "workload" in results:
         full = results["workload"]
         lines.append("")
         if "idle" in results:
             ratio = results["idle"]["cells_mw"] / full["cells_mw"]
             met = ratio <= IDLE_TARGET and results["idle"]["memories_enabled"] == 0
-            lines.append(f"idle cells / full load cells: {100 * ratio:.1f}% (at most {100 * IDLE_TARGET:.0f}%), "
-                         f"{results['idle']['memories_enabled']} memories enabled: {'met' if met else 'MISSED'}")
+            detail = (f"idle cells / full load cells: {100 * ratio:.1f}% (at most {100 * IDLE_TARGET:.0f}%), "
+                      f"{results['idle']['memories_enabled']} memories enabled")
+            lines.append(f"{detail}: {'met' if met else 'MISSED'}")
+            targets.append(("power_idle", met, f"{detail}, {results['idle']['cells_mw']:.3f} over "
+                                               f"{full['cells_mw']:.3f} mW"))
             verdict |= not met
         if "partial" in results:
             ratio = results["partial"]["core_mw"] / full["core_mw"]
             met = ratio <= PARTIAL_TARGET
-            lines.append(f"partial core / full load core: {100 * ratio:.1f}% (at most {100 * PARTIAL_TARGET:.0f}%): "
-                         f"{'met' if met else 'MISSED'}")
+            detail = f"partial core / full load core: {100 * ratio:.1f}% (at most {100 * PARTIAL_TARGET:.0f}%)"
+            lines.append(f"{detail}: {'met' if met else 'MISSED'}")
+            targets.append(("power_partial", met, f"{detail}, {results['partial']['core_mw']:.3f} over "
+                                                  f"{full['core_mw']:.3f} mW"))
             verdict |= not met
         if "bist" in results:
             slices = [name for name in results if name.startswith("bist_")]
@@ -557,6 +563,9 @@ def main():
         {"stage": stage, "database": str(database), "parasitics": parasitics, "spef": str(spef) if spef else None,
          "runs": results}, indent=2) + "\n")
     print("\n".join(lines))
+    # each ratio under its own key, as the sign-off verdict and signoff/pending name it
+    for key, met, detail in targets:
+        print(f"{'PASS' if met else 'FAIL'} {key}: {detail}")
     print(f"{'FAIL' if verdict else 'PASS'} power targets")
     return verdict
 

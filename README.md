@@ -54,6 +54,7 @@ Open, each with its figure and cause in signoff/pending:
     make bench        # sign-off command: lock, design and testbench
     make model        # protocol models (needs the Debian package rumur)
     make checks       # the project's own checks
+    make signoff      # whole sign-off: layout, sign-off command, every project check, one verdict
     make power        # idle, partial and full-load power of the layout
     bash .ci/run      # the test command of CI
 
