@@ -17,8 +17,8 @@ Views
      - the sealed and filled layout that sign-off judges
      - copy of the ``gds`` target's GDS
    * - ``gravina_pda.lef``
-     - abstract: the 43 signal ports and the four supplies as pins on their 65 bond pads on TopMetal2, the rest as obstruction over the die on Metal1 to TopMetal2
-     - the layout tool's ``write_abstract_lef -bloat_occupied_layers``
+     - abstract: the 43 signal ports and the four supplies as pins on their 65 bond pads on TopMetal2, obstruction over the die on Metal1 to TopMetal1 and over the die less the bond pads on TopMetal2
+     - the layout tool's ``write_abstract_lef -bloat_occupied_layers``, with the obstruction on TopMetal2 written again
    * - ``gravina_pda.v``
      - netlist without supplies, without fill, filler, corner and bond pad cells
      - the layout tool's ``write_verilog -remove_cells``
@@ -35,7 +35,9 @@ Views
      - constraints of ``func``, ``shift``, ``capture`` and ``mbist``
      - the layout tool's ``write_sdc``
 
-In the abstract the supply pins keep only their bond pads. The database gives the supplies' pins on the core rings and stripes as well, which would offer the module's layout connections inside the chip, so they are dropped in the writing session and go into the obstruction with the rest. The obstruction on TopMetal2 covers the pad ring and thus overlaps the pins, as LEF allows.
+In the abstract the supply pins keep only their bond pads. The database gives the supplies' pins on the core rings and stripes as well, which would offer the module's layout connections inside the chip, so they are dropped in the writing session and go into the obstruction with the rest. The supplies are ``USE POWER`` or ``USE GROUND`` with ``DIRECTION INOUT``, as in the netlist with supplies.
+
+``write_abstract_lef -bloat_occupied_layers`` blocks TopMetal2 over the whole pad ring, bond pads included, and a router that reads the abstract may then find every pin blocked. The writing session therefore replaces that obstruction with rectangles that cover the die less the 65 bond pads (148 rectangles on run r34). Each pin is open on TopMetal2 and abuts the obstruction around it.
 
 The constraints of each mode are ``constraints/gravina_pda.sdc`` read with the mode's ``MODE`` and the propagated clocks of the routed layout, and written back by ``write_sdc`` on the routed database, as the flow writes its own.
 
@@ -97,7 +99,7 @@ Read-back
      - the file is the ``gds`` target's, its only top cell is ``gravina_pda``, no cell is referenced without layout, the outline is the die, the seal ring is placed, fill is drawn (datatype 22) and each of the 65 bond pads is drawn in full on TopMetal2
    * - abstract
      - layout tool
-     - its size is the die's, each port of the database is a pin exactly once with its direction and use, each pin's shapes are exactly its bond pads on one layer, and every routing layer up to that one carries obstruction
+     - its size is the die's, each port of the database is a pin exactly once with its direction and use (supplies ``INOUT``), each pin's shapes are exactly its bond pads on one layer, every routing layer up to that one carries obstruction, every obstruction lies inside the die, no pin overlaps an obstruction on its own layer, and on the pins' layer the pins and the obstruction together cover the die
    * - netlists
      - layout tool
      - the netlist links against the technology, cell, pad, bond pad and memory LEF and the slow Liberty, its ports are the chip's 43 signal ports (and the four supplies in the netlist with supplies), it has as many instances as the layout (73,425 without fill, fillers, corners and bond pads, 594,250 in all), and every cell but those has a Liberty view
@@ -201,4 +203,4 @@ On run r31 ``make views`` took 84 s with four threads and at most 0.7 GB: 30 s f
 Tests
 -----
 
-``make views-tests`` shows each check failing on a faulty copy of its view, once the views are built: the sealed GDS before fill, an abstract with a renamed pin, a netlist without the ``test_mode`` port, parasitics without one net, the fast model against the slow corner's chip arcs, and constraints with a misnamed pin.
+``make views-tests`` shows each check failing on a faulty copy of its view, once the views are built: the sealed GDS before fill, an abstract with a renamed pin, an abstract with an obstruction over the ``status`` bond pad, a netlist without the ``test_mode`` port, parasitics without one net, the fast model against the slow corner's chip arcs, and constraints with a misnamed pin.

@@ -44,7 +44,8 @@ VIEW_CHECKS := views-check-gds views-check-lef views-check-netlist views-check-p
   $(foreach corner,$(VIEWS_CORNERS),views-check-spef-$(corner)) \
   $(foreach corner,$(VIEWS_CORNERS),views-check-liberty-$(corner)) \
   $(foreach mode,$(VIEWS_MODES),views-check-sdc-$(mode))
-VIEW_TESTS := test-views-gds test-views-lef test-views-netlist test-views-spef test-views-liberty test-views-sdc
+VIEW_TESTS := test-views-gds test-views-lef test-views-lef-obstruction test-views-netlist test-views-spef test-views-liberty \
+  test-views-sdc
 
 .PHONY: views views-tests views-check-gds views-check-lef views-check-netlist views-check-pg-netlist $(VIEW_TESTS)
 
@@ -184,6 +185,17 @@ test-views-lef:
 	    VIEWS_LEF=$(VIEWS_TESTS)/renamed.lef $(PNR_RUN) scripts/views_lef.tcl,\
 	  "FAIL lef: pin status_n is no port")
 	@echo "PASS $@: a renamed pin fails"
+
+test-views-lef-obstruction:
+	@rm -rf $(VIEWS_TESTS)/obstruction* && mkdir -p $(VIEWS_TESTS)
+	awk 'FNR == NR { if ($$1 == "pad" && $$2 == "status") box = $$3 " " $$4 " " $$5 " " $$6; next } \
+	  { print } /^    LAYER TopMetal2 ;$$/ { print "     RECT  " box " ;" }' \
+	  $(VIEWS_PORTS) $(VIEWS_LEF) > $(VIEWS_TESTS)/obstruction.lef
+	$(call expect_failure,$(VIEWS_TESTS)/obstruction.log,\
+	  VIEWS_NAME=lef VIEWS_REPORT=$(VIEWS_TESTS)/obstruction.rpt $(VIEWS_CHECK_ENV) VIEWS_TECH_LEF=$(TECH_LEF) \
+	    VIEWS_LEF=$(VIEWS_TESTS)/obstruction.lef $(PNR_RUN) scripts/views_lef.tcl,\
+	  "FAIL lef: pin status overlaps the obstruction on TopMetal2")
+	@echo "PASS $@: an obstruction over the status pad fails"
 
 test-views-netlist:
 	@rm -rf $(VIEWS_TESTS)/netlist* && mkdir -p $(VIEWS_TESTS)
