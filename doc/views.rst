@@ -82,7 +82,9 @@ Each model describes the chip as one cell ``gravina_pda`` in a library ``gravina
 
 The models carry the constraints' 5% on-chip variation in their setup and hold checks, but not in their delay arcs. The module's timing must therefore apply ``set_timing_derate -early 0.95 -late 1.05`` to the chip, as the functional constraints do. The models' early delays stand in timing groups of their own beside the late ones, so that a timer takes them for minimum paths.
 
-Path exceptions with ``-through`` or ``-to`` are left out of the models, which the layout tool warns can make a model tighter than the chip. The two false paths of the output select delay (Specification, section Budgets) are among them, so ``out_data`` has a wider window in the model than on the chip: 0.80 ns later at most and 0.67 ns earlier at least at the slow corner, 0.43 and 0.39 ns at the fast corner. The lag window of the output link is therefore judged on the chip, not on the model. The other exceptions of this kind are the bounds of the clock crossings and of the lane pins' scan paths, the hold false path of the output stage's data registers and the bound on ``status``.
+Path exceptions with ``-through`` or ``-to`` are left out of the models, which the layout tool warns can make a model tighter than the chip. The two false paths of the output select delay (Specification, section Budgets) are of this kind. Each names one edge through one input of the join gate ``u_core/u_out_link/u_select_delay/u_join``, and without them ``out_data`` had a window 0.4 to 0.8 ns wider in the models than on the chip. The model session therefore drops the same paths by case analysis, which the writer keeps: ``set_case_analysis falling`` on the gate's input B, whose rise is false, and ``rising`` on its input A, whose fall is false. The pins are taken from the constraints' ``set_false_path -rise_through`` and ``-fall_through`` lines. The chip's arcs for the read-back check are timed before the case analysis is set, under the constraints alone. Unlike a false path, case analysis also holds on clock paths, but the join gate drives only the select inputs of the output multiplexers, which start no clock.
+
+The other exceptions left out are the bounds of the clock crossings and of the lane pins' scan paths, the hold false path of the output stage's data registers and the bound on ``status``. They leave the arcs below within the check's 0.02 ns.
 
 Read-back
 ---------
@@ -102,20 +104,20 @@ Read-back
      - its size is the die's, each port of the database is a pin exactly once with its direction and use (supplies ``INOUT``), each pin's shapes are exactly its bond pads on one layer, every routing layer up to that one carries obstruction, every obstruction lies inside the die, no pin overlaps an obstruction on its own layer, and on the pins' layer the pins and the obstruction together cover the die
    * - netlists
      - layout tool
-     - the netlist links against the technology, cell, pad, bond pad and memory LEF and the slow Liberty, its ports are the chip's 43 signal ports (and the four supplies in the netlist with supplies), it has as many instances as the layout (73,425 without fill, fillers, corners and bond pads, 594,250 in all), and every cell but those has a Liberty view
+     - the netlist links against the technology, cell, pad, bond pad and memory LEF and the slow Liberty, its ports are the chip's 43 signal ports (and the four supplies in the netlist with supplies), it has as many instances as the layout (73,022 without fill, fillers, corners and bond pads, 594,953 in all, on run r34), and every cell but those has a Liberty view
    * - parasitics
      - layout tool
      - read onto the netlist with supplies, every driver is annotated but those of the 47 special nets, every net but those has a ``D_NET`` and every ``D_NET`` is a net of the netlist, and ``C_UNIT`` is the corner's factor
    * - timing models
      - OpenSTA
-     - the model links in place of the chip on a board netlist made from the netlist's ports, under the functional constraints' clocks, uncertainties, port delays, loads, input transitions and derates, and its arcs below lie within 0.02 ns of the same arcs on the chip; the two ``out_data`` arcs may only be wider
+     - the model links in place of the chip on a board netlist made from the netlist's ports, under the functional constraints' clocks, uncertainties, port delays, loads, input transitions and derates, and its arcs below lie within 0.02 ns of the same arcs on the chip
    * - constraints
      - layout tool
      - read onto the netlist without supplies and written again, every constraint comes back unchanged
 
-The arcs on the chip are timed in the session that writes the model, with the same parasitics. Output arcs run from the launching clock edge at its port to the output port, for both edges and every bit, and the latest and earliest are kept. ``out_clk``'s arcs are its latency as the output checks take it, the early latency at setup and the late one at hold. An input's setup is its data path plus the register's setup less the capturing clock's latency, its hold the latency plus the register's hold less the data path, each against the rising edge and the largest over the ports. Uncertainty is left out of both. The 0.02 ns allow for the interpolation in the model's tables at the constraints' slews and loads. The differences on run r31 were 5 ps at most.
+The arcs on the chip are timed in the session that writes the model, with the same parasitics. Output arcs run from the launching clock edge at its port to the output port, for both edges and every bit, and the latest and earliest are kept. ``out_clk``'s arcs are its latency as the output checks take it, the early latency at setup and the late one at hold. An input's setup is its data path plus the register's setup less the capturing clock's latency, its hold the latency plus the register's hold less the data path, each against the rising edge and the largest over the ports. Uncertainty is left out of both. The 0.02 ns allow for the interpolation in the model's tables at the constraints' slews and loads. The differences on run r34 were 14 ps at most, on the latest ``out_data`` arc at the slow corner.
 
-Arcs of run r31, in ns:
+Arcs of run r34, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -128,77 +130,77 @@ Arcs of run r31, in ns:
      - fast chip
      - fast model
    * - ``bunch_clk`` to ``out_data``, latest
-     - 11.626
-     - 12.428
-     - 7.844
-     - 8.425
-     - 5.764
-     - 6.197
+     - 11.930
+     - 11.944
+     - 7.972
+     - 7.978
+     - 5.801
+     - 5.802
    * - ``bunch_clk`` to ``out_data``, earliest
-     - 10.066
-     - 9.400
-     - 6.582
-     - 6.063
-     - 4.708
-     - 4.313
+     - 10.013
+     - 10.005
+     - 6.563
+     - 6.557
+     - 4.722
+     - 4.722
    * - ``bunch_clk`` to ``out_clk``, latest
-     - 6.187
-     - 6.187
-     - 3.762
+     - 6.195
+     - 6.195
      - 3.766
-     - 2.619
+     - 3.770
      - 2.621
+     - 2.622
    * - ``bunch_clk`` to ``out_clk``, earliest
-     - 5.041
-     - 5.040
-     - 3.115
-     - 3.113
-     - 2.188
-     - 2.188
+     - 5.052
+     - 5.051
+     - 3.119
+     - 3.118
+     - 2.190
+     - 2.190
    * - lane data setup to ``bunch_clk``
-     - 1.539
-     - 1.538
-     - 1.172
-     - 1.168
-     - 0.959
-     - 0.960
+     - 1.720
+     - 1.719
+     - 1.303
+     - 1.299
+     - 1.067
+     - 1.069
    * - lane data hold to ``bunch_clk``
-     - 1.135
-     - 1.135
-     - 0.755
-     - 0.755
-     - 0.523
-     - 0.524
+     - 1.076
+     - 1.076
+     - 0.710
+     - 0.710
+     - 0.488
+     - 0.488
    * - ``ring_in`` setup to ``ring_clk``
-     - 3.108
-     - 3.107
-     - 2.197
-     - 2.194
-     - 1.670
-     - 1.672
+     - 2.178
+     - 2.177
+     - 1.649
+     - 1.645
+     - 1.306
+     - 1.308
    * - ``ring_in`` hold to ``ring_clk``
-     - -1.080
-     - -1.080
-     - -0.645
-     - -0.645
-     - -0.440
-     - -0.440
+     - -0.310
+     - -0.310
+     - -0.182
+     - -0.182
+     - -0.121
+     - -0.121
    * - ``ring_clk`` to ``ring_out``, latest
-     - 9.157
-     - 9.161
-     - 5.641
-     - 5.644
-     - 3.801
-     - 3.803
+     - 9.125
+     - 9.130
+     - 5.600
+     - 5.602
+     - 3.800
+     - 3.802
    * - ``ring_clk`` to ``ring_out``, earliest
-     - 7.934
-     - 7.933
-     - 4.722
-     - 4.722
-     - 3.162
-     - 3.162
+     - 8.137
+     - 8.133
+     - 4.837
+     - 4.837
+     - 3.227
+     - 3.227
 
-On run r31 ``make views`` took 84 s with four threads and at most 0.7 GB: 30 s for the parasitics, 5 s for each timing model, 2 s for each mode's constraints, 1 s for the abstract and netlists, and 33 s for the fourteen checks.
+On run r34 ``make views`` took 93 s with four threads and at most 0.6 GB: 29 s for the parasitics, 6 s for each timing model, 1 s for each mode's constraints, 2 s for the abstract and netlists, and 36 s for the fourteen checks.
 
 Tests
 -----

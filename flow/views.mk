@@ -223,7 +223,7 @@ test-views-liberty:
 	  VIEWS_NAME=liberty VIEWS_REPORT=$(VIEWS_TESTS)/liberty.rpt VIEWS_LIBERTY=$(VIEWS_DIR)/$(TOP)_fast_1p32V_m40C.lib \
 	    VIEWS_CHIP_ARCS=$(VIEWS_WORK)/chip_arcs_slow_1p08V_125C.txt VIEWS_SDC=$(VIEWS_DIR)/$(TOP).func.sdc \
 	    VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_ARC_TOLERANCE=$(VIEWS_ARC_TOLERANCE) $(STA) -no_init -exit scripts/views_liberty.tcl,\
-	  "FAIL liberty: 9 arcs off the chip's" "ring_in hold to ring_clk")
+	  "FAIL liberty: 10 arcs off the chip's" "bunch_clk to out_data")
 	@echo "PASS $@: the fast model against the slow chip fails"
 
 test-views-sdc:

@@ -67,8 +67,3 @@ proc view_arcs {} {
     "ring_clk to ring_out, max" [extreme max [output_delays ring_clk ring_out max]] \
     "ring_clk to ring_out, min" [extreme min [output_delays ring_clk ring_out min]]]
 }
-
-# The model leaves out path exceptions with -through, as the layout tool warns
-# when it writes one. Without the select delay's two false paths, out_data's
-# window in the model is wider than on the chip, on the safe side only.
-set widened_arcs {"bunch_clk to out_data, max" above "bunch_clk to out_data, min" below}

@@ -76,17 +76,12 @@ foreach {name value} [view_arcs] {
     fail "no paths for the arc '$name' on the chip or the model"
   }
   set difference [expr {$value - [dict get $chip $name]}]
-  set side ""
-  if {[dict exists $widened_arcs $name]} {
-    set side [dict get $widened_arcs $name]
-  }
-  if {($side ne "above" && $difference > $tolerance) || ($side ne "below" && $difference < -$tolerance)} {
+  if {abs($difference) > $tolerance} {
     lappend failed $name
   }
-  report [string trimright [format "%-30s %9.3f %9.3f %+9.3f %s" $name [dict get $chip $name] $value $difference \
-    [expr {$side eq "" ? "" : "(model may be wider)"}]]]
+  report [format "%-30s %9.3f %9.3f %+9.3f" $name [dict get $chip $name] $value $difference]
 }
 if {[llength $failed] > 0} {
   fail "[llength $failed] arcs off the chip's by more than $tolerance ns: [join $failed {; }]"
 }
-pass "[dict size $chip] arcs within $tolerance ns of the chip's, or wider where the model leaves out exceptions"
+pass "[dict size $chip] arcs within $tolerance ns of the chip's"
