@@ -90,8 +90,7 @@ proc subtract_boxes {outline holes} {
   }
   set edges [lsort -integer -unique $edges]
 
-  # free spans of each band between edges; a span that continues one of the
-  # band below extends that rectangle
+  # free spans band by band, each extending an equal span of the band below
   set boxes {}
   set open [dict create]
   foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
