@@ -141,12 +141,12 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The select gate's own delay enters the falling lag, and a gate (a latch and an AND) slows about 2.15 times from fast to slow against the chain's 1.89, so the window shrinks to about 0.2 ns. Run r32 measured 0.11 ns more lag at fast and 0.26 ns more at slow: falling lag 5.138 ns against 5.01 ns, output setup -0.100 ns at slow.
      - medium
      - The falling tap moves from the twelfth stage to the eleventh (RTL commit f88ec90). An identical gate ahead of ``out_clk``'s multiplexer would cancel the delay instead, but it adds a cell to the forwarded clock and was not needed.
-     - lag window script at both corners and sign-off output setup and hold of the next layout
+     - runs r32 and r33 (runs/r32.rst); lag window script at both corners; sign-off output setup and hold
    * - G2
      - If the gate closes only a few cycles after a frame's last symbol, it stays open at idle after reset (no frame has ended yet), after a frame dropped by a core reset once ``frame_begin`` had opened it, and after the memory self-test, and the idle chip saves nothing.
      - medium
      - The closing count runs from the last frame symbol or from the end of the bunch domain's reset, and ``frame_begin`` restarts it, so the gate closes three cycles after either.
-     - select gate check on the idle run (Verification, Project checks); idle power
+     - select gate check on the idle run (Verification, Project checks); idle power of run r33
    * - G3
      - If closing wins over opening, or ``frame_begin`` acts a cycle late, the gate does not pulse for a frame's first symbol: the pins show the falling-edge register (``0x3C3``) where ``0xF5`` is due, the register's next change reaches the pins with no select lag, inside the receiver's hold, and the frame is lost.
      - low

@@ -306,7 +306,7 @@ Floorplan
 
 The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
 
-The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes followed. Commit cbedaa1 gives the output select delay 15 buffers in place of 13 and its falling tap at the twelfth in place of the tenth, because the whole sign-off of run r24 failed output hold at the fast corner and the delay's wires on Metal4 and Metal5 lowered the lag further (run r25). Commits 129ff81 and the one after run r32 stop the select delay between frames with a clock gate, give the idle symbol equal halves and move the falling tap to the eleventh stage, because the idle power report of run r31 put the select delay at 0.26 mW of the idle chip's 1.44 mW and the gate's delay broke output setup at slow in run r32.
+The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes followed. Commit cbedaa1 gives the output select delay 15 buffers in place of 13 and its falling tap at the twelfth in place of the tenth, because the whole sign-off of run r24 failed output hold at the fast corner and the delay's wires on Metal4 and Metal5 lowered the lag further (run r25). Commits 129ff81 and f88ec90 stop the select delay between frames with a clock gate, give the idle symbol equal halves and move the falling tap to the eleventh stage, because the idle power report of run r31 put the select delay at 0.26 mW of the idle chip's 1.44 mW and the gate's delay broke output setup at slow in run r32.
 
 The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
 
