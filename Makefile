@@ -4,7 +4,7 @@ TOP := gravina_pda
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 NUM_CORES ?= 8
 
-.PHONY: all help model bench synth place flow gds views signoff signoff-checks checks early clean
+.PHONY: all help model bench synth place flow gds views signoff signoff-checks checks early drc-extra clean
 
 all: gds views
 
@@ -45,3 +45,12 @@ signoff-checks:
 
 clean:
 	rm -rf $(BUILD)/$(TOP)
+
+# The kit's extra DRC rules run on one core and take over an hour on this die,
+# so the sign-off configuration leaves them out; this runs them alone on the
+# final GDS, from a copy of the configuration with them switched on.
+drc-extra: gds
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(TOP).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP).toml
+	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc --out $(BUILD)/signoff/drc_extra
