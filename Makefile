@@ -27,7 +27,8 @@ bench:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The whole sign-off builds the layout and its views, runs the sign-off command
+# The whole sign-off builds the layout (with the placed DEF that the floorplan
+# and utilization checks read) and its views, runs the sign-off command
 # and then every project check, each to its end, and fails on a failure that
 # signoff/pending does not list. A release passes SIGNOFF_ARGS=--record, and
 # SIGNOFF_CLEAN=1 empties the build folder first.
@@ -36,7 +37,7 @@ SIGNOFF_VERDICT = python3 scripts/signoff_all.py --pending signoff/pending --log
   --make "$(MAKE) --no-print-directory"
 
 signoff:
-	$(SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "gds views" \
+	$(SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "place gds views" \
 	  --signoff "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # the project checks of the whole sign-off alone, on the layout and parasitics at hand
