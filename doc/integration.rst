@@ -84,9 +84,9 @@ The budgets below count at the chip's pins from the edge of the named clock at i
      - none
      - static while the clocks run
 
-The routed layout of run r31 meets the output budget with 0.165 ns of setup at the slow corner and 0.139 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
+The routed layout of run r36 (release 1.0) meets the output budget with 0.183 ns of setup at the slow corner and 0.096 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
 
-On the same layout, with the sign-off's parasitics, ``ring_out`` changes 3.1 ns (fast corner) to 9.3 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and ``ring_in`` holds with 0.3 ns to spare at the fast corner. Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 35 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
+On the same layout, the hand-off timing models (Hand-off views) give ``ring_out`` 3.2 ns (fast corner) to 9.1 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and a ``ring_in`` hold requirement of -0.12 ns (fast) to -0.31 ns (slow). Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 35 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
 
 Output link receiver
 --------------------
@@ -142,7 +142,7 @@ The chip has full scan with twelve chains, each within one clock domain, so no l
 
 In shift the tester drives every input 5 to 10 ns after the rising clock edge and strobes every output 10 ns before the next rising edge. The ring pins are not used. In capture the outputs are strobed in the next shift cycle, at least 40 ns after the capture edge.
 
-.. list-table:: Scan chains of run r31
+.. list-table:: Scan chains of run r36
    :header-rows: 1
 
    * - Chain
@@ -199,45 +199,48 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
      - ``bunch_clk``, falling-edge flip-flops first
      - ``lane2_data[1]``
      - ``out_data[9]``
-     - 1,170
+     - 1,164
    * - 10
      - ``bunch_clk``
      - ``lane2_data[2]``
      - ``out_data[10]``
-     - 1,159
+     - 1,167
    * - 11
      - ``ring_clk``
      - ``lane2_data[3]``
      - ``out_data[11]``
      - 155
 
-The chains hold 11,022 flip-flops. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,170 cycles or 58.5 us at 20 MHz. Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
+The chains hold 11,024 flip-flops. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,167 cycles or 58.4 us at 20 MHz. Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
 
 Power and IR drop
 -----------------
 
-The figures below come from the routed layout of run r31 at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
+The figures below come from the routed layout of run r36 (release 1.0) at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
 
-.. list-table:: Power and IR drop of run r31
+.. list-table:: Power and IR drop of run r36
    :header-rows: 1
 
    * - Workload
      - Figure
      - Target
    * - full load, standard cells
-     - 8.332 mW
+     - 8.134 mW
      -
    * - full load, core (standard cells and memories)
-     - 11.947 mW
+     - 11.748 mW
      -
    * - idle, standard cells
-     - 1.441 mW, 17.3% of full load
-     - at most 15% (missed)
+     - 1.137 mW, 14.0% of full load
+     - at most 15%
    * - partial load, core
-     - 4.621 mW, 38.7% of full load
+     - 4.297 mW, 36.6% of full load
      - at most 40%
-   * - static IR drop on VDD, memory self-test
-     - 0.107%
+   * - memory self-test, core, heaviest fifth (915,261 to 940,541 ns)
+     - 34.859 mW
+     -
+   * - static IR drop on VDD and VSS, self-test's heaviest fifth
+     - 0.296% and 0.244%
      - at most 1.6%
 
 Limits and open items
@@ -245,11 +248,9 @@ Limits and open items
 
 The chip tolerates a front-end latency of 14 us at full load with triggers at 1 MHz, and holds up to 16 triggers with slots and 32 in order. A trigger's timeout is at most 4,095 x 8 core cycles (284.8 us). A frame holds at most 253 body words, and regions beyond that are left out and flagged. These limits and their effects on the frames are specified in the Interface document (Slots, trigger latency and the timeout, and Frames).
 
-The following items are open at run r31:
+The following items are open at release 1.0 (run r36):
 
-* The design is not signed off. The sign-off passes every check but routing's layer limit, which it leaves open for the 43 nets between the signal pads and their bond pads on TopMetal2.
-* Idle power is 17.3% of full load against a target of 15%. What remains runs in the bunch domain in every bunch cycle.
 * The cells are about 1.8 times the planned count, so the die is 2,857.68 um square against the planned 2,410 to 2,480 um.
-* The equivalence of the final netlist with the RTL settles 13 of 35,337 compare points by 20,000 random cycles, not by proof.
+* The equivalence of the final netlist with the RTL settles 10 of 35,353 compare points by 20,000 random cycles, not by proof.
 * The testbench does not inject memory faults, so the ``FAIL`` bits have only been seen clear. ``TIMEOUT`` values of 0 and above 1,000, ring accesses closer than 16 ring cycles and test mode are not simulated by the chip testbench.
 * Some mutants of the design survive the testbench because no pin shows them (Verification, Mutants and coverage).

@@ -36,7 +36,7 @@ Each workload is one run of the chip testbench (``+test=<run>``), used as it is,
 
    * - Run
      - Activity in the window
-     - Window on r31 (ns)
+     - Window (ns)
      - Length
    * - ``workload``
      - full load: all four lanes with fragment data in 95% of their symbol slots, triggers at 1 MHz
@@ -149,25 +149,25 @@ The figures rest on the clock gating of the Specification, section Clock gating,
 Figures
 -------
 
-The figures below are those of run r33, with the sign-off command's extracted parasitics at the slow corner (the run's record names its commits). Every run passed its own checks on the netlist (``BENCH PASS``).
+The figures below are those of run r36, with the sign-off command's extracted parasitics at the slow corner (the run's record names its commits). Every run passed its own checks on the netlist (``BENCH PASS``).
 
-.. table:: Power of run r33 at the slow corner, mW
+.. table:: Power of run r36 at the slow corner, mW
 
    ========  =====  ========  ======  ======  =======  ================
    Run       Cells  Memories    Core    Pads    Total  Memories enabled
    ========  =====  ========  ======  ======  =======  ================
-   workload  8.135     3.614  11.749  19.228   30.977  11
-   idle      1.136     0.015   1.151   5.147    6.298  0
-   partial   3.290     1.008   4.298   8.941   13.239  5
-   bist      6.321    14.994  21.315   5.155   26.470  11
-   bist_1    8.292    26.569  34.861   5.147   40.008  6
-   bist_2    6.305    16.190  22.495   5.149   27.644  9
-   bist_3    7.144    19.629  26.773   5.160   31.933  5
-   bist_4    5.517    11.086  16.603   5.161   21.764  5
-   bist_5    4.331     1.591   5.922   5.159   11.081  1
+   workload  8.134     3.614  11.748  19.228   30.976  11
+   idle      1.137     0.015   1.152   5.147    6.299  0
+   partial   3.289     1.008   4.297   8.940   13.237  5
+   bist      6.321    14.994  21.316   5.155   26.470  11
+   bist_1    8.290    26.569  34.859   5.146   40.006  6
+   bist_2    6.306    16.190  22.497   5.149   27.645  9
+   bist_3    7.145    19.629  26.773   5.160   31.933  5
+   bist_4    5.518    11.086  16.604   5.160   21.765  5
+   bist_5    4.332     1.591   5.923   5.159   11.082  1
    ========  =====  ========  ======  ======  =======  ================
 
-.. list-table:: Targets on run r33
+.. list-table:: Targets on run r36
    :header-rows: 1
 
    * - Target
@@ -176,15 +176,15 @@ The figures below are those of run r33, with the sign-off command's extracted pa
      - Result
    * - idle cells over full-load cells
      - 15%, no memory enabled
-     - 14.0% (1.136 over 8.135 mW), no memory enabled
+     - 14.0% (1.137 over 8.134 mW), no memory enabled
      - met
    * - partial-load core over full-load core
      - 40%
-     - 36.6% (4.298 over 11.749 mW)
+     - 36.6% (4.297 over 11.748 mW)
      - met
    * - heavier workload for the IR drop
      - the heavier of full load and self-test
-     - self-test, 21.315 mW on average and 34.861 mW in its first fifth, against 11.749 mW at full load
+     - self-test, 21.316 mW on average and 34.859 mW in its first fifth, against 11.748 mW at full load
      - self-test
    * - static IR drop at the heaviest fifth
      - 1.6% per rail
@@ -194,14 +194,14 @@ The figures below are those of run r33, with the sign-off command's extracted pa
 Idle power by unit and clock branch
 -----------------------------------
 
-``make power-branches`` splits one run's standard-cell power (idle by default) on make power's snapshot and parasitics. A clock tree cell counts toward the unit whose registers and gates it alone drives, or toward the trunk when it drives several units. The select delay (its gate, its fifteen buffers, the join gate and the two select drivers, with the wire they drive) and the output stage's registers and multiplexers are counted apart. In run r31 the select delay took 0.259 mW of the idle chip's 1.440 mW, because the idle symbol's unequal halves made the select matter in every bunch cycle. Since run r32 a gate stops it between frames and the idle symbol has equal halves (Specification, Budgets).
+``make power-branches`` splits one run's standard-cell power (idle by default) on make power's snapshot and parasitics. A clock tree cell counts toward the unit whose registers and gates it alone drives, or toward the trunk when it drives several units. The select delay (its gate, its fifteen buffers, the join gate and the two select drivers, with the wire they drive) and the output stage's registers and multiplexers are counted apart. In run r31 the select delay took 0.259 mW of the idle chip's 1.440 mW, because the idle symbol's unequal halves made the select matter in every bunch cycle. Since run r32 (RTL commits 129ff81 and f88ec90) a gate stops it between frames and the idle symbol has equal halves (Specification, Budgets).
 
 .. list-table:: Idle standard-cell power by part at the slow corner, mW
    :header-rows: 1
 
    * - Part
      - r31
-     - r33
+     - r36
    * - select delay (cells and wire)
      - 0.259
      - 0.006
@@ -231,7 +231,7 @@ Idle power by unit and clock branch
      - 0.010
    * - core tree up to the gates, free root
      - 0.147
-     - 0.142
+     - 0.141
    * - ring tree
      - 0.036
      - 0.037
@@ -263,29 +263,29 @@ Idle power by unit and clock branch
      - 1.440
      - 1.136
 
-What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW). The per-unit table of ``make power`` for run r33:
+What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW). The per-unit table of ``make power`` for run r36:
 
-.. table:: Power by unit on run r33 at the slow corner, mW
+.. table:: Power by unit on run r36 at the slow corner, mW
 
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
    Unit                   workload      idle   partial      bist    bist_1    bist_2    bist_3    bist_4    bist_5
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
-   pads                     19.228     5.147     8.941     5.155     5.147     5.149     5.160     5.161     5.159
-   clock_tree                2.741     0.448     1.397     2.541     2.752     2.634     2.489     2.471     2.357
-   unnamed                   1.632     0.186     0.545     0.996     1.744     0.893     1.397     0.674     0.245
-   u_queue_bank x8           1.288     0.015     0.401    12.269    17.290    16.808    17.547     9.162     0.599
-   u_out_buffer              0.979     0.007     0.282     2.133     0.021     0.971     4.408     3.408     1.863
+   pads                     19.228     5.147     8.940     5.155     5.146     5.149     5.160     5.160     5.159
+   clock_tree                2.743     0.448     1.398     2.543     2.754     2.635     2.492     2.473     2.359
+   unnamed                   1.629     0.186     0.543     0.994     1.740     0.892     1.395     0.672     0.244
+   u_queue_bank x8           1.288     0.015     0.401    12.270    17.293    16.810    17.546     9.162     0.599
+   u_out_buffer              0.979     0.007     0.282     2.133     0.021     0.971     4.410     3.409     1.863
    u_lane_decoder x4         0.897     0.020     0.284     0.021     0.029     0.025     0.019     0.016     0.014
    u_merge_bank0             0.767     0.002     0.213     1.250     6.084     0.164     0.008     0.008     0.008
-   u_merge_bank1             0.757     0.002     0.211     1.250     6.082     0.165     0.008     0.008     0.008
+   u_merge_bank1             0.757     0.002     0.211     1.250     6.080     0.165     0.008     0.008     0.008
    u_aligner                 0.542     0.009     0.154     0.164     0.165     0.164     0.164     0.164     0.164
    u_merger                  0.484     0.004     0.120     0.084     0.101     0.080     0.080     0.080     0.080
    u_frame_encoder           0.414     0.002     0.109     0.007     0.004     0.004     0.015     0.008     0.004
-   u_out_link                0.298     0.043     0.112     0.283     0.282     0.282     0.282     0.283     0.285
-   u_lane_rx x4              0.293     0.142     0.081     0.011     0.011     0.011     0.011     0.011     0.011
+   u_out_link                0.297     0.043     0.112     0.282     0.282     0.282     0.282     0.283     0.284
+   u_lane_rx x4              0.294     0.142     0.081     0.011     0.011     0.011     0.011     0.011     0.011
    u_lane_fifo x4            0.240     0.091     0.132     0.041     0.041     0.041     0.043     0.041     0.041
    u_frag_queue x4           0.129     0.004     0.036     0.022     0.013     0.014     0.050     0.024     0.009
-   u_out_buffer_ctrl         0.127     0.057     0.077     0.022     0.020     0.021     0.027     0.023     0.020
+   u_out_buffer_ctrl         0.128     0.057     0.077     0.022     0.020     0.021     0.027     0.023     0.020
    u_trigger_unit            0.073     0.062     0.066     0.052     0.054     0.051     0.053     0.052     0.051
    u_ring_ctrl               0.051     0.027     0.044     0.050     0.047     0.047     0.051     0.052     0.052
    u_reset_ctrl              0.030     0.030     0.030     0.030     0.030     0.030     0.030     0.030     0.030
@@ -296,7 +296,7 @@ What remains at idle runs in every cycle by design: the bunch tree to the lane r
 IR drop
 -------
 
-The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 34.925 mW of core on run r31) draws 2.9 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 940,541 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
+The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 34.859 mW of core on run r36) draws 2.9 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 940,541 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
 
 .. list-table:: Static IR drop, limit 1.6% per rail
    :header-rows: 1
@@ -309,10 +309,10 @@ The sign-off command's ir check takes the static drop on VDD and VSS with the co
      - self-test run, no window set
      - 0.107% (1.15 mV)
      - 0.086% (0.926 mV)
-   * - not yet run
-     - heaviest fifth, 915,261 to 940,541 ns (34.9 mW of core)
-     - not yet run
-     - not yet run
+   * - r36 (release 1.0)
+     - heaviest fifth, 915,261 to 940,541 ns (36.2 mW at slow with the pads in the sign-off's own power figure, 34.9 mW of core in ``make power``)
+     - 0.296% (3.20 mV)
+     - 0.244% (2.63 mV)
 
 Limits of the method
 --------------------

@@ -270,22 +270,22 @@ Requirements that the sign-off command does not judge are checked by the project
 
 ``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` use the keys above, which carry no colon. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict``.
 
-The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r31 the rule reads 73,808 nets with 591,839 wires and 532,807 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
+The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r36 the rule reads 73,403 nets with 589,437 wires and 529,310 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
 
 The constraints take the hold of the output stage's data registers against ``out_clk`` as false (``set_false_path -hold`` through the data inputs of the ``u_ddr_*/u_mux`` multiplexers), because a register's new value reaches its multiplexer input while that input is deselected. A false path inside one clock needs a proof, and the lag window check gives it at the slow and fast corners. For every ``out_data`` bit it finds the multiplexer by the constraints' own pattern, the data registers as the startpoints of its ``A1`` and ``A0`` inputs, and the select's join gate as the one cell ahead of ``S`` that ``bunch_clk`` reaches as a clock on two inputs. More delay stages or a clock gate ahead of the chain therefore need no change to the check. The margin of ``rise_q`` is the earliest rise of the select at ``S`` after the rising edge of ``bunch_clk``, taken through the end of the delay chain, less the latest arrival at ``A1`` of the data that ``rise_q`` launches on the same edge through its own clock leaf. The margin of ``fall_q`` is the earliest fall of the select after the falling edge, taken through the tap, less the latest arrival of its data at ``A0``. A negative margin fails the check (``FAIL data before select``). ``make test-check-lag-window`` includes a case whose select delay of one buffer is shorter than the registers' clock-to-output, which keeps the lag window at the slow corner and fails the proof.
 
-.. list-table:: Least margins of data before select on run r31
+.. list-table:: Least margins of data before select on run r36
    :header-rows: 1
 
    * - Corner
      - ``rise_q`` before the select rises
      - ``fall_q`` before the select falls
    * - fast
-     - 2.461 ns (``out_data[0]``)
-     - 1.975 ns (``out_data[1]``)
+     - 2.610 ns (``out_data[1]``)
+     - 2.006 ns (``out_data[10]``)
    * - slow
-     - 4.198 ns (``out_data[0]``)
-     - 3.300 ns (``out_data[1]``)
+     - 4.472 ns (``out_data[1]``)
+     - 3.511 ns (``out_data[10]``)
 
 Root gate check
 ---------------

@@ -36,3 +36,6 @@ r30,2026-12-23,4b5dcf7 + work tree,sign-off timing,0.377,0.000,0.015,0,,1.255,ga
 r31,2026-12-23,3b87e18,whole sign-off,0.165,0.000,0.079,0,0,1.252,select delay of 15 stages on Metal4 and Metal5 at 1070 um; gates behind unit gates on own buffers; SIGNOFF OPEN (top_layer only); lag 2.543 and 4.877 ns; core_clk insertion 3.362 ns; idle 17.3% (missed) and partial 38.7% (met)
 r32,2026-12-24,129ff81,sign-off timing,-0.100,,0.050,0,,1.253,select delay gated between frames and idle symbol with equal halves; the gate's delay adds 0.26 ns of falling lag at slow: output setup -0.100 ns; lag 2.657 and 5.138 ns
 r33,2026-12-24,f88ec90,sign-off timing,0.162,0.000,0.063,0,,1.248,falling tap at the eleventh stage: every timing item passes; lag 2.509 and 4.877 ns; idle 14.0% (met) and partial 36.6% (met) of full load; pads 5.1 mW at idle
+r34,2026-12-24,5e47dee,whole sign-off,0.183,0.000,0.059,0,0,1.248,supplies connected to the gate clock buffers; 28 checks pass; exceptions failed once only because the constraints file changed during the run (passed alone on the same layout); record failed on the figures changed since r31
+r35,2026-12-24,e3e5934,release rebuild,0.183,0.000,0.059,0,0,1.248,clean rebuild by make signoff: SIGNOFF PASS; VERDICT FAIL on floorplan and utilization, whose placed DEF make gds does not write
+r36,2026-12-24,7193a38,release rebuild,0.183,0.000,0.059,0,0,1.248,release 1.0: clean rebuild by make signoff --record in 51 min: SIGNOFF PASS and VERDICT PASS; idle 14.0% and partial 36.6% of full load; IR 0.296% at the self-test's heaviest fifth

@@ -5,16 +5,16 @@ gravina_pda,bench_partial_trigger_rate_khz,250
 gravina_pda,bench_trigger_rate_khz,1000
 gravina_pda,bench_window_from_ns,20630
 gravina_pda,bench_window_to_ns,270630
-gravina_pda,cell_area_um2,1.2516e+06
+gravina_pda,cell_area_um2,1.24783e+06
 gravina_pda,core_area_um2,4.22845e+06
 gravina_pda,die_area_um2,8.16633e+06
-gravina_pda,excepted_endpoints,42320
+gravina_pda,excepted_endpoints,42344
 gravina_pda,exceptions,30
-gravina_pda,hold_slack_ns,0.079249
+gravina_pda,hold_slack_ns,0.059391
 gravina_pda,max_delays_ns,73.695
 gravina_pda,period_ns,8.695
-gravina_pda,power_mw,74.0986
-gravina_pda,setup_slack_ns,0.165342
-gravina_pda,synth_cells,54136
-gravina_pda,timed_endpoints,118552
-gravina_pda,wire_length_um,4.25292e+06
+gravina_pda,power_mw,36.2398
+gravina_pda,setup_slack_ns,0.182876
+gravina_pda,synth_cells,54191
+gravina_pda,timed_endpoints,118591
+gravina_pda,wire_length_um,4.17634e+06
