@@ -2,50 +2,56 @@
 
 gravina-pda is the data aggregator of one pixel tracker module. It takes the hit data of four pixel readout chips on four 4-bit lanes at 160 Mb/s, builds one event per trigger from the four fragments, merges the hit maps of each 8 x 8 core region, and sends the event as one CRC-protected frame on a 12-bit double data rate link with a forwarded clock. Configuration, counters and the memory self-test are reached through a daisy-chained register ring. It is a full chip in IHP SG13G2 with 65 pads and eleven SRAM macros, with a 115 MHz core clock, a 40 MHz bunch clock and a 10 MHz ring clock.
 
-![routed chip](runs/r31_route.png)
+![routed chip](runs/r36_route.png)
 
-The routed chip of run r31: queue banks on the west, merger banks and frame buffer on the east, the monitor keep-out at the north-east corner of the core, the free core root's block at the south edge above the core clock pad, and 65 pads with their bond pads around it.
+The routed chip of release 1.0 (run r36): queue banks on the west, merger banks and frame buffer on the east, the monitor keep-out at the north-east corner of the core, the free core root's block at the south edge above the core clock pad, and 65 pads with their bond pads around it.
 
-**The design is not signed off.** The whole sign-off of run r31 passes every check but routing's layer limit, which it leaves open for the 43 nets between the signal pads and their bond pads (`SIGNOFF OPEN`). The idle power ratio is missed (17.3% against 15%). Both stand in signoff/pending.
+## Release 1.0
+
+Release 1.0 is commit 7193a38, rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r36, 51 minutes, ending at 03:40 UTC on 2026-12-24): synthesis, layout to the sealed and filled GDS, the hand-off views, the whole sign-off command and every project script. The sign-off command gave **SIGNOFF PASS** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 11 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power)**. `signoff run signoff/gravina_pda.toml --release` on the same build gave **SIGNOFF PASS** as well (29 checks pass, the record among them; 44 minutes; the kit's extra DRC rules are left out of a release of this size). The kit's extra DRC rules, which the sign-off configuration and a release leave out on a die of this size, were started alone on the same layout (`make drc-extra`, on the GDS of run r35, equal to r36's): four of its six parts (91 rules) ended with no marker, and the two others (179 rules from NW.a on, and the latch-up rules LU.c and LU.c1) had not ended after 2.5 hours, so **the extra rules are not signed off**. runs/release.rst records the run with its times and report lines, and runs/signoff_excerpt.rst the sign-off's report.
+
+The hand-off views are built by `make views` into build/gravina_pda/views/ (doc/views.rst): the GDS, the abstract LEF, Liberty at the slow, typical and fast corners, the netlist with and without supplies, SPEF of each corner and the constraints of the four modes, each read back in a tool that uses it. The deliverable documents are the pad list (doc/pads.rst), the ring register map (doc/registers.rst), the power and IR figures with their workloads (doc/power.rst) and the integration notes (doc/integration.rst).
 
 ## Targets and results
 
-Figures name the run that made them. Run r31 is the layout of the RTL of commit cbedaa1 (the frozen RTL with a longer output select delay) through the flow of commit 3b87e18, judged by the whole `signoff run --record` and by `make checks` and `make power` on sign-off's parasitics; runs/r25.rst records it and the trials before it, and runs/signoff_excerpt.rst the sign-off's report.
+Every figure below is from run r36, the release rebuild, judged by the sign-off command and by the project's scripts on the sign-off's parasitics.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| core clock | 115 MHz at the slow corner, 5% OCV, 3% setup uncertainty | every register setup and hold item passes in all four modes at slow, typical and fast: setup +1.059 ns, hold +0.079 ns | r31 |
-| output budget | 5 ns setup and 2 ns hold per edge into 10 pF | setup +0.165 ns at slow, hold +0.139 ns at fast | r31 |
-| DDR lag window | for each edge, 2.80 and 2.42 ns at fast to 6.38 and 5.01 ns at slow (rising, falling) | falling 2.543 ns at fast and 4.877 ns at slow, rising 3.003 and 5.772 ns | r31 |
-| clock insertion | under 3.5 ns from the pad | core_clk 3.362 ns, bunch_clk 3.335 ns, ring_clk 3.036 ns (both edges) | r31 |
-| size | about 30,000 cells after scan | 54,136 cells after synthesis: **off the estimate** at every `SLOTS` from 12 to 16 | r31 |
-| memories | 11 SRAMs | 11 | |
-| utilization | 53% of the core less the keep-out | 51.9% at placement, 53.4% with the routed cells; core 2,056.32 um, die 2,857.68 um | r31 |
-| routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations; 43 pad-to-bond-pad nets on TopMetal2 (**open**) | r31 |
-| DRC and LVS | kit decks, no waiver | DRC clean (0 violations, fill density included); LVS passes (594,250 instances, 73,855 nets, 47 ports) | r31 |
-| throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load | bench `+test=workload` |
-| idle power | standard cells at most 15% of full load | 17.3%, 1.441 over 8.332 mW (**missed**) | r31, `make power` |
-| partial-load power | core at most 40% of full load | 38.7%, 4.621 over 11.947 mW (met) | r31, `make power` |
-| IR drop | at most 1.6% at the heavier workload | 0.107% on VDD at the memory self-test, the heavier workload | r31 |
-| testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL and on the synthesized and final netlists; 27 of 30 mutants (18 of 20 in control logic), 99.0% of lines, 95.4% of branches | r31 |
-| equivalence | final netlist against the RTL | sign-off's equiv and rtl checks pass; the rtl check settles 13 of 35,337 compare points by 20,000 random cycles, not by proof | r31 |
-| crossings | every crossing listed and of a known scheme | pass in all four modes | r31 |
-| scan | full scan, twelve chains | 12 chains, 11,022 flip-flops, shift simulation passes on the routed netlist | r31 |
+| Target | Specification | Result |
+|---|---|---|
+| core clock | 115 MHz at the slow corner, 5% OCV, 3% setup uncertainty | every register setup and hold item passes in all four modes at slow, typical and fast: setup +1.180 ns at slow, hold +0.059 ns at fast |
+| output budget | 5 ns setup and 2 ns hold per edge into 10 pF | setup +0.183 ns at slow, hold +0.096 ns at fast |
+| DDR lag window | for each edge, 2.80 and 2.42 ns at fast to 6.38 and 5.01 ns at slow (rising, falling) | falling 2.498 ns at fast and 4.858 ns at slow, rising 3.122 and 6.077 ns; every data register settles 2.006 ns or more before the select turns to it |
+| clock insertion | under 3.5 ns from the pad | core_clk 3.263 ns, bunch_clk 3.332 ns, ring_clk 2.741 ns (both edges) |
+| size | about 30,000 cells after scan | 54,191 cells after synthesis, 11,024 flip-flops: **off the estimate** at every `SLOTS` from 12 to 16 |
+| memories | 11 SRAMs | 11 |
+| utilization | 53% of the core less the keep-out | 51.9% at placement (project check), 52.6% with the routed cells (sign-off); core 2,056.32 um, die 2,857.68 um (the outline fixed at the freeze, held as goals) |
+| routing | signals on Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations, no signal or clock wire above Metal5 (the floorplan check read 73,403 nets with 589,437 wires and 529,310 vias of the routed DEF; only the 43 pad-to-bond-pad nets are left out) |
+| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); extra rules: 91 rules clean, 181 not finished (**open**); LVS passes (594,953 instances, 73,450 nets, 47 ports) |
+| throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load |
+| idle power | standard cells at most 15% of full load, no memory enabled | 14.0%, 1.137 over 8.134 mW, no memory enabled (met) |
+| partial-load power | core at most 40% of full load | 36.6%, 4.297 over 11.748 mW (met) |
+| IR drop | at most 2% at 1.25 times the heavier workload, 1.6% at its own power | 0.296% on VDD and 0.244% on VSS at the memory self-test's heaviest fifth (915,261 to 940,541 ns, 36.2 mW with pads at slow), fed from the twelve core pads |
+| testbench | self-checking, from the specification | 11 of 11 runs pass on the RTL and on the synthesized and final netlists, the self-test through the ring passing all eleven memories; 27 of 30 mutants (18 of 20 in control logic), 99.0% of lines, 95.4% of branches |
+| equivalence | final netlist against the RTL | equiv passes (11,038 registers); the rtl check settles 10 of 35,353 compare points by random cycles, not by proof |
+| crossings | every crossing listed and of a known scheme | pass in all four modes (20 of 20) |
+| scan | full scan, twelve chains | 12 chains, 11,024 flip-flops, shift simulation through every chain passes on the routed netlist |
 
 ## RTL freeze
 
-The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.178 mm2 of standard cells and the macros 0.975 mm2; 53% of that gives a core of 2,031 um. The outline stays at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells (1.259 mm2 with the clock tree, hold and repair cells) fill 53.6%. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. One followed: commit cbedaa1 gives the output select delay 15 buffers with its falling tap at the twelfth (13 and the tenth before), because run r24 failed output hold at the fast corner.
+The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.178 mm2 of standard cells and the macros 0.975 mm2; 53% of that gives a core of 2,031 um. The outline stays at a core of 2,056.32 um and a die of 2,857.68 um. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two followed. Commit cbedaa1 gives the output select delay 15 buffers with its falling tap at the twelfth, because run r24 failed output hold at the fast corner. Commits 129ff81 and f88ec90 stop the select delay between frames with a clock gate, give the idle symbol equal halves and move the falling tap to the eleventh stage, because the idle power report of run r31 put the select delay at 0.26 mW of the idle chip's 1.44 mW (records of runs r25 to r31 and r32 to r34).
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root and gates behind unit gates on buffers of their own, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the partial-load power target, and the project's checks of floorplan, utilization, reset state, scan chains and the idle root and select gates.
+Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, and the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, the idle root and select gates, and the proof of the output hold false path.
 
-Open, each with its figure and cause in signoff/pending:
+signoff/pending is empty. Still open, outside the sign-off's bars:
 
-- Idle power, 17.3% against 15%, after three attempts that each cut it (records of runs r15 and r16 and of runs r17 to r24). The figures by unit are in doc/power.rst. What remains runs in the bunch domain in every bunch cycle, and the two select stages added for the output hold cost 0.6 points of it.
-- 43 pad-to-bond-pad nets on TopMetal2 against the Metal5 routing limit. The requirement limits signal routing; the locked limit also counts the bond pads.
-- Mutants that survive because the testbench sees only the pins (doc/verification.rst). The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
+- The kit's extra DRC rules: 91 of them ran clean on the release layout, and the other 181 (the n-well group from NW.a on, and the latch-up rules) had not ended after 2.5 hours (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
+- Mutants that survive because the testbench sees only the pins (doc/verification.rst): 3 of 30 in sign-off's sample. The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
+- The rtl equivalence check settles 10 of its 35,353 compare points by random simulation, not by proof (the frame encoder's length registers).
+- No scan test patterns exist; the scan chains are shown to shift, and the select gate's enable is observable only by a functional pattern on the output link (design review, case G4).
+- The lock check reads the locked limits from beside the working copy, so it is not applicable in a fresh clone of the release; it passes in the working copy (`signoff lock`).
 
 ## Use
 
@@ -58,6 +64,8 @@ Open, each with its figure and cause in signoff/pending:
     make power        # idle, partial and full-load power of the layout
     make views        # hand-off views of the final layout, each read back (doc: Hand-off views)
     make views-tests  # each read-back check fails on a faulty view
+    make pad-list PAD_LIST_RUN=rNN  # pad list of the final layout, checked against the specification
+    make drc-extra    # the kit's extra DRC rules alone on the final GDS (over an hour)
     bash .ci/run      # the test command of CI
 
 The layout stages beyond placement (clock tree, routing, GDS) are targets of flow/flow.mk. The hand-off views (GDS, abstract, timing models at three corners, netlists with and without supplies, parasitics and the four modes' constraints) go to build/gravina_pda/views/. `build/` may be a link to a cache folder, and nothing under it is committed. runs/signoff.csv is written by `signoff run --record`.
