@@ -87,4 +87,4 @@ The project needs the machine's `signoff` command (its sign-off), OpenROAD-flow-
 | scripts/ | the project's own checks, the read-back of the hand-off views and power measurement |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | table of runs, their records and sign-off excerpts |
-| doc/ | specification, interface, design review, verification, protocol models, power, [pad list](doc/pads.rst), [register map](doc/registers.rst), [integration notes](doc/integration.rst) |
+| doc/ | specification, interface, design review, verification, protocol models, power, [pad list](doc/pads.rst), [register map](doc/registers.rst), [integration notes](doc/integration.rst), [hand-off views](doc/views.rst) |
