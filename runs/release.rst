@@ -96,16 +96,16 @@ The sign-off command leaves the kit's extra rules out of this die and of a relea
 
    * - Part
      - Rules
-     - Result at 04:47 UTC
+     - Result
    * - extra1, extra2, extra3, extra5
      - 91
      - ended, 0 markers
-   * - extra0
-     - 179 (NW.a onwards)
-     - not ended after 2 hours 25 minutes
    * - extra4
      - 2 (LU.c, LU.c1)
-     - not ended after 2 hours 25 minutes
+     - ended at 05:35 UTC, 0 markers
+   * - extra0
+     - 179 (NW.a onwards)
+     - not ended at 05:55 UTC, after 3 hours 33 minutes
 
 An unfinished check is not a pass: the extra rules are open for release 1.0. The main rules and the density rules, which every sign-off run checks, pass with no marker.
 

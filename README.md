@@ -8,7 +8,7 @@ The routed chip of release 1.0 (run r36): queue banks on the west, merger banks 
 
 ## Release 1.0
 
-Release 1.0 is commit 7193a38, rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r36, 51 minutes, ending at 03:40 UTC on 2026-12-24): synthesis, layout to the sealed and filled GDS, the hand-off views, the whole sign-off command and every project script. The sign-off command gave **SIGNOFF PASS** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 11 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power)**. `signoff run signoff/gravina_pda.toml --release` on the same build gave **SIGNOFF PASS** as well (29 checks pass, the record among them; 44 minutes; the kit's extra DRC rules are left out of a release of this size). The kit's extra DRC rules, which the sign-off configuration and a release leave out on a die of this size, were started alone on the same layout (`make drc-extra`, on the GDS of run r35, equal to r36's): four of its six parts (91 rules) ended with no marker, and the two others (179 rules from NW.a on, and the latch-up rules LU.c and LU.c1) had not ended after 2 hours 25 minutes, so **the extra rules are not signed off**. runs/release.rst records the run with its times and report lines, and runs/signoff_excerpt.rst the sign-off's report.
+Release 1.0 is commit 7193a38, rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r36, 51 minutes, ending at 03:40 UTC on 2026-12-24): synthesis, layout to the sealed and filled GDS, the hand-off views, the whole sign-off command and every project script. The sign-off command gave **SIGNOFF PASS** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 11 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power)**. `signoff run signoff/gravina_pda.toml --release` on the same build gave **SIGNOFF PASS** as well (29 checks pass, the record among them; 44 minutes; the kit's extra DRC rules are left out of a release of this size). The kit's extra DRC rules, which the sign-off configuration and a release leave out on a die of this size, were started alone on the same layout (`make drc-extra`, on the GDS of run r35, equal to r36's): five of its six parts (93 rules, the latch-up rules among them) ended with no marker, and the sixth (179 rules from NW.a on) had not ended after 3 hours 33 minutes, so **the extra rules are not signed off**. runs/release.rst records the run with its times and report lines, and runs/signoff_excerpt.rst the sign-off's report.
 
 The hand-off views are built by `make views` into build/gravina_pda/views/ (doc/views.rst): the GDS, the abstract LEF, Liberty at the slow, typical and fast corners, the netlist with and without supplies, SPEF of each corner and the constraints of the four modes, each read back in a tool that uses it. The deliverable documents are the pad list (doc/pads.rst), the ring register map (doc/registers.rst), the power and IR figures with their workloads (doc/power.rst) and the integration notes (doc/integration.rst).
 
@@ -26,7 +26,7 @@ Every figure below is from run r36, the release rebuild, judged by the sign-off 
 | memories | 11 SRAMs | 11 |
 | utilization | 53% of the core less the keep-out | 51.9% at placement (project check), 52.6% with the routed cells (sign-off); core 2,056.32 um, die 2,857.68 um (the outline fixed at the freeze, held as goals) |
 | routing | signals on Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations, no signal or clock wire above Metal5 (the floorplan check read 73,403 nets with 589,437 wires and 529,310 vias of the routed DEF; only the 43 pad-to-bond-pad nets are left out) |
-| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); extra rules: 91 rules clean, 181 not finished (**open**); LVS passes (594,953 instances, 73,450 nets, 47 ports) |
+| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); extra rules: 93 rules clean, 179 not finished (**open**); LVS passes (594,953 instances, 73,450 nets, 47 ports) |
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load |
 | idle power | standard cells at most 15% of full load, no memory enabled | 14.0%, 1.137 over 8.134 mW, no memory enabled (met) |
 | partial-load power | core at most 40% of full load | 36.6%, 4.297 over 11.748 mW (met) |
@@ -46,7 +46,7 @@ Closed: the specification (doc/interface.rst, doc/specification.rst), the design
 
 signoff/pending is empty. Still open, outside the sign-off's bars:
 
-- The kit's extra DRC rules: 91 of them ran clean on the release layout, and the other 181 (the n-well group from NW.a on, and the latch-up rules) had not ended after 2 hours 25 minutes (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
+- The kit's extra DRC rules: 93 of them ran clean on the release layout, the latch-up rules among them, and the other 179 (the n-well group from NW.a on) had not ended after 3 hours 33 minutes (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
 - Mutants that survive because the testbench sees only the pins (doc/verification.rst): 3 of 30 in sign-off's sample. The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 - The rtl equivalence check settles 10 of its 35,353 compare points by random simulation, not by proof (the frame encoder's length registers).
