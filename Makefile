@@ -16,6 +16,7 @@ include tools/sim.mk
 include tools/bench.mk
 include tools/power.mk
 include flow/flow.mk
+include eco/eco.mk
 include formal/model.mk
 include scripts/checks.mk
 include scripts/documents.mk
