@@ -74,7 +74,9 @@ Pins
 
 In test mode (``test_mode`` high) the twelve scan chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` (chain ``4*i + j`` from ``lane<i>_data[j]``) and drive ``out_data`` (chain ``k`` on ``out_data[k]``); ``out_clk`` is then low. The chains hold 989, 944, 944, 944, 944, 944, 946, 944, 939, 1,164, 1,168 and 155 flip-flops (chains 0 to 11, release 1.1). Chains 0 to 8 shift on ``core_clk``, 9 and 10 on ``bunch_clk`` and 11 on ``ring_clk``.
 
-From release 1.1 on, flip-flop 235 of chain 10, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture cycle (``scan_en`` low, one rising edge of ``bunch_clk``) it takes the enable of the output select gate, which is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and for three bunch cycles after the last of them or after the bunch reset (``select_idle`` below 2). Its value then leaves on ``out_data[10]`` after 933 more shift cycles. The register has no function outside test.
+Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 5 and 1 to 8), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
+
+From release 1.1 on, flip-flop 235 of chain 10, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 933 more shift cycles. The register has no function outside test. Release 1.0 has no such register, and its chain 10 holds 1,167 flip-flops, so a part's release can be told by the flush length of chain 10.
 
 Everything below describes operation with ``test_mode`` and ``scan_en`` low.
 

@@ -290,7 +290,7 @@ The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has
 
 A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its eleventh stage, joined by one AND gate (``ddr_select_delay``). The tap changes four stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
 
-Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.26 mW of 1.44 mW in run r31). The gate's enable is the OR of three terms: ``frame_begin``, the combinational start of a frame one cycle before its first symbol is registered, so that opening always wins over closing; ``sending``, while the frame's symbols are registered; and a count of bunch cycles since the last of them, or since the bunch domain's reset ended, which holds the gate open for three cycles. A frame that is dropped after ``frame_begin`` therefore closes the gate three cycles later, as does an idle chip after reset, and back-to-back frames keep it open. While the gate is closed the select rests low and the pins show the falling-edge registers. When the gate closes, both data registers of every bit already hold the idle symbol's halves, which are equal, so the pins do not change when it closes or opens. A simulation assertion in ``out_link`` checks this in every cycle in which the gate is closed. Reset of the bunch domain holds the gate open. The enable reaches no register of its own, so from release 1.1 on a flip-flop (``select_enable_observed`` in ``out_link``) takes it in every bunch cycle, for the scan chains alone (Test). The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag: 0.11 ns at fast and 0.26 ns at slow on the falling edge in run r32, which moved the falling tap from the twelfth stage to the eleventh.
+Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.26 mW of 1.44 mW in run r31). The gate's enable is the OR of three terms: ``frame_begin``, the combinational start of a frame one cycle before its first symbol is registered, so that opening always wins over closing; ``sending``, while the frame's symbols are registered; and a count of bunch cycles (``select_idle``) that is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts to 2 and stops, the enable being high while it is below 2. The gate therefore stays open for the two cycles after the last cycle with ``frame_begin`` or ``sending``, and for the first two cycles after the bunch domain's reset ends. A frame that is dropped after ``frame_begin`` closes the gate two cycles later, as does an idle chip after reset, and back-to-back frames keep it open. While the gate is closed the select rests low and the pins show the falling-edge registers. When the gate closes, both data registers of every bit already hold the idle symbol's halves, which are equal, so the pins do not change when it closes or opens. A simulation assertion in ``out_link`` checks this in every cycle in which the gate is closed. Reset of the bunch domain holds the gate open. The enable reaches no register of its own, so from release 1.1 on a flip-flop (``select_enable_observed`` in ``out_link``) takes it in every bunch cycle, for the scan chains alone (Test). The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag: 0.11 ns at fast and 0.26 ns at slow on the falling edge in run r32, which moved the falling tap from the twelfth stage to the eleventh.
 
 Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
 
@@ -353,7 +353,7 @@ Test
 
 Full scan with twelve chains, each within one clock domain (nine on ``core_clk``, two on ``bunch_clk``, one on ``ring_clk``), so no lockup latches are needed. The chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` and drive ``out_data`` through the test multiplexers of the output stage. Clock gates take ``scan_en`` on their test enable.
 
-The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. From release 1.1 on, the observation register ``select_enable_observed`` in ``out_link`` captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop. It is added to release 1.0's layout as a functional change (ECO), which places it beside the gate and stitches it into the chain of the nearest register on the same clock branch outside the output stage.
+The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. From release 1.1 on, the observation register ``select_enable_observed`` in ``out_link`` captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop. It is added to release 1.0's layout as a functional change (ECO). The register is placed beside the gate. It follows the nearest register on ``bunch_clk`` that continues a chain, outside the output stage and off the output stage's clock leaves, and takes that register's clock leaf, so the matched clocks of the output stage and the select delay keep their loads.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,9 @@ The enable of the output select gate drives only that gate, so a stuck-at fault 
      - 155
      - 155
 
-In chain 10 the register is flip-flop 235, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[7]`` and ``symbol_low[6]`` of ``out_link``. After one capture cycle it holds the enable of the cycle before, and it reaches ``out_data[10]`` after 933 more shift cycles. The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
+In chain 10 the register is flip-flop 235, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[7]`` and ``symbol_low[6]`` of ``out_link``, on the clock leaf of ``symbol_low[7]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 933 more shift cycles.
+
+The enable after the register's branch point (the gate, its output, the select delay's buffers and the output multiplexers' select inputs) is still not observed by scan, since in test mode the pins take the chains through the test multiplexers. A stuck-at-0 fault there loses the rising-edge half of every symbol, and it is covered by the functional pattern of the production test (Integration notes, Scan). The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
 
 Internal interfaces
 -------------------
