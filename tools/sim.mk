@@ -26,7 +26,7 @@ $(XCHECK_BUILD)/cell_models.v $(SCAN_SHIFT_BUILD)/cell_models.v $(ROOT_GATE_BUIL
 	$(SIM_MODELS) -o $@ > $(@D)/cell_models.log 2>&1 || { cat $(@D)/cell_models.log; exit 1; }
 
 .PHONY: check-reset-x check-scan-shift check-root-gate test-check-reset-x test-check-scan-shift \
-  test-check-root-gate
+  test-check-root-gate check-scan-capture test-check-scan-capture
 
 # reset check on the RTL
 XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -49,6 +49,19 @@ SCAN_SHIFT = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_shift.py --des
 check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
 	$(SCAN_SHIFT) $(if $(SCAN_SHIFT_REPORT),--report $(SCAN_SHIFT_REPORT)) \
 	  --build $(SCAN_SHIFT_BUILD)/netlist $(SCAN_SHIFT_NETLIST)
+
+# scan capture of the select gate's enable on the functional change's routed
+# netlist, with the scan shift check's cell models
+SCAN_CAPTURE_BUILD = $(BUILD)/scan_capture
+SCAN_CAPTURE_NETLIST ?= $(ECO_RESULTS)/6_final.v
+SCAN_CAPTURE_REPORT ?= $(ECO_REPORTS)/scan_chains.rpt
+SCAN_CAPTURE_DESIGN ?= $(ECO_DESIGN)
+SCAN_CAPTURE = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_capture.py --liberty $(SIM_LIBS) \
+  --cell-models $(SCAN_SHIFT_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS)
+
+check-scan-capture: $(SCAN_SHIFT_BUILD)/cell_models.v
+	$(SCAN_CAPTURE) --design $(SCAN_CAPTURE_DESIGN) --report $(SCAN_CAPTURE_REPORT) \
+	  --build $(SCAN_CAPTURE_BUILD)/netlist $(SCAN_CAPTURE_NETLIST)
 
 # root gate and output select gate in the idle run on the RTL, with the chip
 # testbench and the harness as two tops; the case files are read from the
@@ -102,3 +115,21 @@ test-check-root-gate: $(ROOT_GATE_BUILD)/cell_models.v
 	  "the select gate is open in" "FAIL root gate check")
 	@echo "PASS $@: the lane decoders' requests held at 1 in core_busy keep the root gate open and fail," \
 	  "and so does a select gate whose enable is held high"
+
+SCAN_CAPTURE_TESTS = $(SCAN_CAPTURE_BUILD)/tests
+SCAN_CAPTURE_STUCK = $(SCAN_CAPTURE) --design $(SCAN_CAPTURE_DESIGN) --report $(SCAN_CAPTURE_REPORT)
+
+test-check-scan-capture: $(SCAN_SHIFT_BUILD)/cell_models.v
+	$(call sim_expect_failure,$(SCAN_CAPTURE_TESTS)/enable_low.log,\
+	  $(SCAN_CAPTURE_STUCK) --force-enable 0 --build $(SCAN_CAPTURE_TESTS)/enable_low $(SCAN_CAPTURE_NETLIST),\
+	  "FAIL state open" "PASS state closed" "FAIL scan capture: 1 of 2 states")
+	$(call sim_expect_failure,$(SCAN_CAPTURE_TESTS)/enable_high.log,\
+	  $(SCAN_CAPTURE_STUCK) --force-enable 1 --build $(SCAN_CAPTURE_TESTS)/enable_high $(SCAN_CAPTURE_NETLIST),\
+	  "PASS state open" "FAIL state closed" "FAIL scan capture: 1 of 2 states")
+	python3 tests/cases/scan_shift_cases.py $(SCAN_CAPTURE_TESTS)
+	$(call sim_expect_failure,$(SCAN_CAPTURE_TESTS)/no_register.log,\
+	  $(SCAN_CAPTURE) --design design.json --report $(SCAN_CAPTURE_TESTS)/scan_good.rpt \
+	  --build $(SCAN_CAPTURE_TESTS)/no_register $(SCAN_CAPTURE_TESTS)/scan_good.v,\
+	  "FAIL scan capture: no register u_core/u_out_link/select_enable_observed")
+	@echo "PASS $@: the enable held at 0 fails in the open state, held at 1 in the closed state," \
+	  "and a netlist without the observation register fails"
