@@ -318,6 +318,73 @@ The check runs the ``idle`` run on the RTL in the simulator twice. The first run
      - 1600 of 1600 (100%)
      - fail
 
+Scan capture check
+------------------
+
+From release 1.1 the enable of the output select gate is captured by the observation register ``select_enable_observed`` in ``out_link``, which sits on chain 10 (Specification document, section Test). ``make check-scan-capture`` shows in the simulator that one capture cycle puts the enable into that register and that the chain brings it to ``out_data[10]``. It reads the routed netlist, the scan chain report and the design description of the functional change that ``make eco`` leaves in the build folder, and ``SCAN_CAPTURE_NETLIST``, ``SCAN_CAPTURE_REPORT`` and ``SCAN_CAPTURE_DESIGN`` can name others.
+
+The register, the select gate and the enable net on the gate's ``GATE`` pin are found in the netlist by their names and connections. The enable's fan-in must reach exactly the ten flip-flops of its terms, or the check fails before it simulates. These are ``sending``, ``select_idle``, ``pending_valid``, ``flush_pending`` and ``queue_count`` of ``out_link`` and the output buffer's synchronized reset ``link_flush`` (``u_flush_sync/q``). The enable is 1 when ``sending`` is high, when ``select_idle`` is not 2, or when ``frame_begin`` is high, which needs ``pending_valid`` high, ``sending``, ``link_flush`` and ``flush_pending`` low and ``queue_count`` of at least 3.
+
+With ``test_mode`` and ``rst_n`` high, all twelve chains are loaded on the three clocks together, with seeded random bits in every flip-flop but the enable's registers, which hold one of the states below. One capture cycle follows with ``scan_en`` low and a single pulse of ``bunch_clk``, while ``core_clk`` and ``ring_clk`` stay low. The next load shifts the chains out. The expected bit is computed from the loaded register values by the enable's definition. A state fails if the register's bit is unknown or differs, or if a flip-flop of the core or ring chains does not come back as it was loaded.
+
+Registers that reset to 1 are built from scan cells that only clear, so they store the complement of their value. ``link_flush`` is one of them. The check takes each register's polarity from the reset value in its netlist name and the reset of its cell in the Liberty file.
+
+.. list-table:: Loaded states
+   :header-rows: 1
+
+   * - State
+     - ``sending``
+     - ``select_idle``
+     - ``pending_valid``
+     - ``link_flush``
+     - ``flush_pending``
+     - ``queue_count``
+     - Enable
+   * - open
+     - 0
+     - 2
+     - 1
+     - 0
+     - 0
+     - 3
+     - 1
+   * - closed
+     - 0
+     - 2
+     - 1
+     - 0
+     - 0
+     - 2
+     - 0
+
+The two states differ in ``queue_count`` alone, so the enable changes through ``frame_begin``. ``make test-check-scan-capture`` runs the check with the enable net forced to 0 and then to 1 in the harness (``--force-enable``), the two stuck-at faults of design review case G4, and expects each to fail in the state where the enable should have the other value. It also runs the check on a small netlist without the register, which must fail.
+
+.. list-table:: Runs on the routed netlist of the functional change
+   :header-rows: 1
+
+   * - Run
+     - open
+     - closed
+     - Result
+     - Time
+   * - as built
+     - 1, expected 1
+     - 0, expected 0
+     - pass
+     - 9 s
+   * - enable forced to 0
+     - 0, expected 1
+     - 0, expected 0
+     - fail
+     - 8 s
+   * - enable forced to 1
+     - 1, expected 1
+     - 1, expected 0
+     - fail
+     - 8 s
+
+In every run the 8,693 flip-flops of the core and ring chains came back as loaded. The register and the gate share the enable net, so a fault on the gate's input pin alone is still not seen by the chains.
+
 Not covered
 -----------
 
