@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -145,7 +145,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - G2
      - If the gate closes only a few cycles after a frame's last symbol, it stays open at idle after reset (no frame has ended yet), after a frame dropped by a core reset once ``frame_begin`` had opened it, and after the memory self-test, and the idle chip saves nothing.
      - medium
-     - The closing count runs from the last frame symbol or from the end of the bunch domain's reset, and ``frame_begin`` restarts it, so the gate closes three cycles after either.
+     - The closing count runs from the last frame symbol or from the end of the bunch domain's reset, and ``frame_begin`` restarts it, so the gate closes after the two cycles that follow either (case E3).
      - select gate check on the idle run (Verification, Project checks); idle power of run r33
    * - G3
      - If closing wins over opening, or ``frame_begin`` acts a cycle late, the gate does not pulse for a frame's first symbol: the pins show the falling-edge register (``0x3C3``) where ``0xF5`` is due, the register's next change reaches the pins with no select lag, inside the receiver's hold, and the frame is lost.
@@ -155,10 +155,45 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - G4
      - The gate's enable drives only the gate, whose output reaches no scan register, so a stuck-at fault on it is not observable by scan: stuck low loses every frame's first halves, stuck high costs only power.
      - low
-     - None in the design. The project has no scan test patterns; a functional pattern on the output link at production test covers the fault (Integration notes, Scan).
-     - not covered on silicon; bench frame runs on the RTL and netlists
+     - Release 1.1 adds the observation register ``select_enable_observed``, which captures the enable for chain 10 (Specification, Test), as a functional change on release 1.0's layout. Release 1.0 itself keeps the fault, and a functional pattern on the output link at production test covers it there (Integration notes, Scan).
+     - scan capture check on release 1.1's routed netlist, passing, and failing with the enable net held at 0 and at 1 (Verification, Scan capture check)
    * - G5
      - Found during this review, older than the change: a bunch soft reset of the minimum length (about 304 bunch cycles) is shorter than the longest frame (342 symbols). A receiver that counts a cut frame's length from its word 1 consumes the start of the next frame.
      - low
      - None in the design. The module controller issues every soft reset through the ring, so the receiver drops the frame in progress and searches for the next ``0xF5`` symbol from the first idle symbol after it (Integration notes, Output link receiver).
      - bench reset run (cut frames at the pins)
+   * - E1
+     - The register sees the enable net, not the branch into the gate. A stuck-at-0 fault on the gate's input pin, its output, any of the select delay's fifteen buffers or the output multiplexers' select inputs still loses the rising-edge half of every symbol and passes every scan pattern, because in test mode the pins take the chains through the test multiplexers.
+     - medium
+     - None in the design. The specification states the path that scan does not observe, and the production test keeps the functional pattern on the output link, a short frame whose first symbol must begin with ``0xF5`` on the rising-edge half (Integration notes, Scan).
+     - bench frame checks at the pins on the RTL and both netlists; not covered on silicon without the functional pattern
+   * - E2
+     - The scan shift simulation passes whatever the register captures, since its only load is the next flip-flop's scan input. A register whose data input is tied or inverted would pass every run.
+     - medium
+     - A scan capture check on the routed netlist loads all twelve chains with the enable set open and closed, pulses one ``bunch_clk`` capture and reads the register back on ``out_data[10]``. The bench cannot hold this test, because the chains exist only in the layout, and a mutant of the register in the RTL changes no output.
+     - scan capture check, and its failure test with the enable held at 0 and at 1
+   * - E3
+     - The documents said both that the gate stays open three cycles after the last symbol and that the enable is high while ``select_idle`` is below 2. Counting from a count cleared to 0, the register captures 1 at the first and second edges and 0 at the third.
+     - low
+     - The specification and interface now state the count's reset value and steps, and two open cycles after the last cycle with ``frame_begin`` or ``sending`` and after the bunch reset. Case G2 read three cycles in the same way.
+     - scan capture check (state closed loads ``select_idle`` at 2); select gate check on the idle run
+   * - E4
+     - Chains 9 and 10 hold flip-flops of both edges. A falling-edge flip-flop after a rising-edge one would take its new value in the same shift cycle, lose a stage and move the register's bit to 932 shifts.
+     - low
+     - The falling-edge flip-flops come first (positions 1 to 5 of chain 9, 1 to 8 of chain 10), as the stitching orders them, and the interface states it.
+     - scan shift check through chains 9 and 10; scan capture check (933 shifts)
+   * - E5
+     - The capture procedure was not stated. In a ``scan_en``-low window of 40 ns with ``bunch_clk`` at 25 ns a capture holds one or two rising edges, and from ``select_idle`` at 1 the register then takes 1 or 0.
+     - low
+     - The interface defines a capture as one rising edge of one chain clock, the other clocks held, ``scan_en`` settled one period before and after, and ``test_mode`` and ``rst_n`` high.
+     - scan capture check (one ``bunch_clk`` pulse, the core and ring chains unloaded unchanged)
+   * - E6
+     - ``CHIP_INFO`` gives the same version for releases 1.0 and 1.1. Patterns for 1,168 flip-flops in chain 10, loaded into a 1.0 part with 1,167, put the bits of positions 1 to 234 one flip-flop early, and good parts fail.
+     - low
+     - None in the design, because the version is folded into gates and a change to it is more than the register. The interface gives both lengths of chain 10, and a chain flush tells the releases apart.
+     - scan shift check on each release's netlist (1,167 and 1,168)
+   * - E7
+     - If the register took its clock from the gate's clock point or an output stage leaf, it would load the matched clocks of the lag window, and routing near the select delay could move the lag.
+     - low
+     - The change takes the clock leaf of ``symbol_low[7]``, which clocks no output stage flip-flop, and routes only the register's nets. The lag window and output budgets are measured again on the changed layout.
+     - release 1.1 sign-off (output setup and hold); lag window script on release 1.1's layout

@@ -5,7 +5,7 @@ Writes, as Tcl for the layout's change script, each new register's cell and,
 for each of its pins, the net's name and the cells of the frozen netlist that
 share that net in the new netlist. Fails on a removed register, and on a new register
 whose input net holds no cell that both netlists name alike, since its fan-in
-would then have to be copied gate by gate.
+would then have to be copied gate by gate, or whose output drives any cell.
 """
 
 import argparse
@@ -13,6 +13,7 @@ import re
 import sys
 from pathlib import Path
 
+OUTPUTS = ("Q", "Q_N")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
@@ -84,7 +85,12 @@ def main():
             peers = [(cell, peer_pin) for cell, peer_pin in changed_nets.get(net, [])
                      if cell != name and stable(cell) and cell in frozen_cells
                      and frozen_cells[cell][1].get(peer_pin) is not None]
-            if not peers and pin != "Q":
+            if pin in OUTPUTS:
+                loads = [cell for cell, _ in changed_nets.get(net, []) if cell != name]
+                if loads:
+                    failures.append(f"{name}/{pin}: drives {len(loads)} cells, and the change connects a new "
+                                    "register's output to its scan chain only")
+            elif not peers:
                 failures.append(f"{name}/{pin}: net {net} reaches no cell of the frozen netlist")
             print(f"  {name} ({master}) {pin}: {len(peers)} cells of the frozen netlist on its net"
                   + (f", e.g. {peers[0][0]}/{peers[0][1]}" if peers else ""))
