@@ -4,12 +4,14 @@ TOP := gravina_pda
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 NUM_CORES ?= 8
 
-.PHONY: all help model bench synth place flow gds views signoff signoff-checks checks early drc-extra clean
+.PHONY: all help model bench synth place flow gds views signoff signoff-1.0 signoff-checks signoff-checks-1.0 checks early \
+  drc-extra eco-drc-extra clean
 
 all: gds views
 
 help:
 	@echo "targets: model bench synth place groute equivalence checks power test-power pad-list views early signoff signoff-checks clean"
+	@echo "release 1.0: signoff-1.0 signoff-checks-1.0 drc-extra; the functional change: eco eco-equivalence eco-drc-extra, and LAYOUT=eco for checks, power and views"
 
 include tools/tools.mk
 include tools/sim.mk
@@ -37,12 +39,28 @@ SIGNOFF_ARGS ?=
 SIGNOFF_VERDICT = python3 scripts/signoff_all.py --pending signoff/pending --logs $(BUILD)/verdict \
   --make "$(MAKE) --no-print-directory"
 
+# Release 1.1 is release 1.0's layout with the functional change of eco/, so
+# its sign-off builds both, signs off the change's layout with its own
+# configuration and runs the project checks on it (LAYOUT=eco), the scan
+# capture check and the change's equivalence step included. Release 1.0's
+# own sign-off stays as signoff-1.0.
+ECO_SIGNOFF_CHECKS = $(SIGNOFF_CHECKS) scan_capture=check-scan-capture equivalence=eco-equivalence
+ECO_SIGNOFF_VERDICT = python3 scripts/signoff_all.py --pending signoff/pending --logs $(BUILD)/verdict_eco \
+  --make "$(MAKE) --no-print-directory LAYOUT=eco"
+
 signoff:
+	$(ECO_SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "place gds eco views" \
+	  --signoff "signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(ECO_SIGNOFF_CHECKS)
+
+signoff-1.0:
 	$(SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "place gds views" \
 	  --signoff "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # the project checks of the whole sign-off alone, on the layout and parasitics at hand
 signoff-checks:
+	$(ECO_SIGNOFF_VERDICT) $(ECO_SIGNOFF_CHECKS)
+
+signoff-checks-1.0:
 	$(SIGNOFF_VERDICT) $(SIGNOFF_CHECKS)
 
 clean:
@@ -55,4 +73,10 @@ drc-extra: gds
 	@mkdir -p $(BUILD)/drc_extra
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(TOP).toml
 	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP).toml
-	signoff run $(BUILD)/drc_extra/$(TOP).toml --only drc --out $(BUILD)/signoff/drc_extra
+	signoff run $(BUILD)/drc_extra/$(TOP).toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff/drc_extra
+
+eco-drc-extra: eco-gds
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(TOP)_eco.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP)_eco.toml
+	signoff run $(BUILD)/drc_extra/$(TOP)_eco.toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff/drc_extra_eco

@@ -70,9 +70,10 @@ $(ECO_PATCH_TCL): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) flow/eco_patch.py
 	mv $@.tmp $@
 
 ECO_SCRIPTS := flow/eco.tcl flow/load_layout.tcl flow/layers.tcl
+ECO_MAX_FANOUT := $(shell awk '/default_max_fanout/ {gsub(/;/, ""); print $$3; exit}' $(firstword $(SLOW_LIBS)))
 
 $(FLOW_STAMPS)/eco_layout.sha: $(FLOW_STAMPS)/finish.sha $(ECO_PATCH_TCL) FORCE
-	$(call stamp,eco_layout,cat $(FLOW_STAMPS)/finish.sha $(ECO_PATCH_TCL) $(ECO_SCRIPTS); \
+	$(call stamp,eco_layout,cat $(FLOW_STAMPS)/finish.sha $(ECO_PATCH_TCL) $(ECO_SCRIPTS); echo $(ECO_MAX_FANOUT); \
 	  $(call config_section,detailed route); $(call config_section,finishing))
 
 $(ECO_DB): $(FLOW_STAMPS)/eco_layout.sha $(FINAL_DEF)
@@ -80,7 +81,7 @@ $(ECO_DB): $(FLOW_STAMPS)/eco_layout.sha $(FINAL_DEF)
 	$(LAYOUT_ENV) FLOW_REPO=$(FLOW_REPO) FLOW_DB=$(ECO_START_DB) ECO_PATCH=$(ECO_PATCH_TCL) \
 	  ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_DB=$@.tmp.odb ECO_REPORT=$(ECO_REPORTS)/eco.rpt ECO_REPORTS=$(ECO_REPORTS) \
 	  ECO_START_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt ECO_SCAN_REPORT=$(ECO_REPORTS)/scan_chains.rpt \
-	  ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules FILL_CELLS="$(call config_value,FILL_CELLS)" \
+	  ECO_RC_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_MAX_FANOUT=$(ECO_MAX_FANOUT) FILL_CELLS="$(call config_value,FILL_CELLS)" \
 	  OUTPUT_STAGE="$(call config_value,OUTPUT_STAGE)" SCAN_TWINS="$(call config_value,SCAN_TWINS)" SCAN_FIRST_STAGES="$(call config_value,SCAN_FIRST_STAGES)" \
 	  OR_SEED=$(call config_value,OR_SEED) DETAILED_ROUTE_END_ITERATION=$(call config_value,DETAILED_ROUTE_END_ITERATION) \
 	  $(PNR_RUN) flow/eco.tcl > $(ECO_WORK)/logs/6_eco.log 2>&1 || { tail -30 $(ECO_WORK)/logs/6_eco.log; exit 1; }
@@ -113,3 +114,16 @@ $(ECO_GDS): $(ECO_GDS_DIR)/sealed.gds flow/fill.py
 	  --threads $(FLOW_THREADS) > $(ECO_GDS_DIR)/fill.log 2>&1 || { tail -20 $(ECO_GDS_DIR)/fill.log; exit 1; }
 
 eco-gds: $(ECO_GDS)
+
+# equivalence of the change's routed netlist with the changed RTL, scan held off
+.PHONY: eco-equivalence
+
+eco-equivalence: EQ_DIR = $(shell mkdir -p $(ECO_BUILD) && cd $(ECO_BUILD) && pwd -P)/eqcheck
+eco-equivalence: RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence: SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equivalence: $(ECO_DB) flow/eq_netlist.tcl
+	$(EQ_PREPARE)
+	FLOW_DB=$(ECO_DB) FLOW_VERILOG=$(EQ_NETLIST) SCAN_OUTPUT_MUX='*u_test_mux' \
+	  FLOW_PHYSICAL_CELLS="bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*" \
+	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	$(EQ_RUN)

@@ -18,6 +18,16 @@ proc distance {inst x y} {
   return [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
 }
 
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc in_output_stage {name} {
   foreach pattern $::env(OUTPUT_STAGE) {
     if {[string match $pattern $name]} {
@@ -39,6 +49,7 @@ foreach inst [$block getInsts] {
 }
 
 set fill_masters $::env(FILL_CELLS)
+set max_fanout $::env(ECO_MAX_FANOUT)
 set first_stages $::env(SCAN_FIRST_STAGES)
 
 source $::env(FLOW_REPO)/flow/layers.tcl
@@ -54,7 +65,9 @@ foreach entry $eco_registers {
     utl::error FLW 961 "no scan twin for $master"
   }
 
-  # nets of the frozen layout that the new netlist gives each data pin
+  # nets of the frozen layout that the new netlist gives each data pin; the
+  # new register goes beside their drivers, so that its data inputs are short
+  # branches and its clock and scan wiring stays among its neighbours
   set nets [dict create]
   set anchors {}
   set net_names [dict create]
@@ -66,8 +79,14 @@ foreach entry $eco_registers {
       continue
     }
     lassign [lindex $peers 0] peer peer_pin
+    set net [[$cell_of($peer) findITerm $peer_pin] getNet]
+    dict set nets $pin $net
     set anchor $cell_of($peer)
-    dict set nets $pin [[$anchor findITerm $peer_pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] == "OUTPUT"} {
+        set anchor [$iterm getInst]
+      }
+    }
     lappend anchors $anchor
   }
   if {[llength $anchors] == 0} {
@@ -116,6 +135,10 @@ foreach entry $eco_registers {
     if {$skip || [llength $next] != 1} {
       continue
     }
+    # the new register is one more load on the clock leaf
+    if {[loads [[$inst findITerm CLK] getNet]] >= $max_fanout} {
+      continue
+    }
     set d [distance $inst $target_x $target_y]
     if {$predecessor == "NULL" || $d < $best} {
       set predecessor $inst
@@ -127,15 +150,34 @@ foreach entry $eco_registers {
     utl::error FLW 963 "$name: no register on its clock continues a chain"
   }
   dict set nets CLK [[$predecessor findITerm CLK] getNet]
-  dict set nets SCE [[$predecessor findITerm SCE] getNet]
   dict set nets SCD [[$predecessor findITerm Q] getNet]
 
-  # the nearest register on the same reset gives the reset branch
+  # every scan flip-flop's scan enable is scan_en through buffers, so the
+  # nearest branch with room for one more load serves
+  set enable_cell "NULL"
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SCE]
+    if {$iterm == "NULL" || [$iterm getNet] == "NULL" || [loads [$iterm getNet]] >= $max_fanout} {
+      continue
+    }
+    set d [distance $inst $target_x $target_y]
+    if {$enable_cell == "NULL" || $d < $best} {
+      set enable_cell $inst
+      set best $d
+    }
+  }
+  if {$enable_cell == "NULL"} {
+    utl::error FLW 967 "$name: no scan enable branch with room for a load"
+  }
+  dict set nets SCE [[$enable_cell findITerm SCE] getNet]
+
+  # the nearest register on the same reset gives the reset branch, unless its
+  # net is at the fanout limit
   set reset_cell "NULL"
   foreach peer [dict get $peers_of RESET_B] {
     lassign $peer peer_name peer_pin
     set inst $cell_of($peer_name)
-    if {[$inst findITerm RESET_B] == "NULL"} {
+    if {[$inst findITerm RESET_B] == "NULL" || [loads [[$inst findITerm RESET_B] getNet]] >= $max_fanout} {
       continue
     }
     set d [distance $inst $target_x $target_y]

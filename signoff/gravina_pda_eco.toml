@@ -20,19 +20,22 @@ gds = "$build/gravina_pda/eco/gds/gravina_pda.gds"
 [frozen]
 start = "$build/gravina_pda/flow/results/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+# The placement keep does not judge fill cells, and a name that matches no
+# change fails, so the fill cells that make way for the register are not
+# listed; the change's report names them.
 except = [
   # the new register, a new sink of the clock tree
   "u_core.u_out_link.select_enable_observed$_DFF_PN0_",
-  # the fill cells that made way for it, one row of 17.28 um at x 2,382.72, y 1,141.56
-  "FILLER_196_4130",  "FILLER_196_4132",  "FILLER_196_4134",  "FILLER_196_4136",  "FILLER_196_4138",  "FILLER_196_4140",
-  "FILLER_196_4142",  "FILLER_196_4144",  "FILLER_196_4146",  "FILLER_196_4148",  "FILLER_196_4150",  "FILLER_196_4152",
-  "FILLER_196_4154",  "FILLER_196_4156",  "FILLER_196_4158",  "FILLER_196_4160",  "FILLER_196_4162",  "FILLER_196_4164",
-  # the nets of its pins, routed again (the select gate's enable, the clock
-  # leaf, the scan enable, the reset, symbol_low[7] as its scan input, and its
-  # own output), and one neighbour that the router moved to clear a short
-  # with the new wiring
-  "_031377_", "clknet_leaf_41__000559_", "net10381", "net17250", "_000068_",
-  "u_core/u_out_link/select_enable_observed", "_013137_",
+  # the nets of its pins, routed again: the select gate's enable, the clock
+  # leaf of symbol_low[0], symbol_low[0] as its scan input, a scan enable
+  # branch, the bunch reset branch and its own output
+  "_031377_", "clknet_leaf_41__000559_", "_000065_", "net10380", "net23470",
+  "u_core.u_out_link.select_enable_observed",
+  # a neighbour's Metal2 wire beside the register's pins, which the router
+  # moved to clear a short with the new wiring
+  "net13249",
 ]
 reason = "the observation register of the select gate's enable, added by the functional change of release 1.1"
 
