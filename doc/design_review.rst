@@ -178,10 +178,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The specification and interface now state the count's reset value and steps, and two open cycles after the last cycle with ``frame_begin`` or ``sending`` and after the bunch reset. Case G2 read three cycles in the same way.
      - scan capture check (state closed loads ``select_idle`` at 2); select gate check on the idle run
    * - E4
-     - Chains 9 and 10 hold flip-flops of both edges. A falling-edge flip-flop after a rising-edge one would take its new value in the same shift cycle, lose a stage and move the register's bit to 932 shifts.
+     - Chains 9 and 10 hold flip-flops of both edges. A falling-edge flip-flop after a rising-edge one would take its new value in the same shift cycle, lose a stage and move the register's bit one shift earlier.
      - low
      - The falling-edge flip-flops come first (positions 1 to 5 of chain 9, 1 to 8 of chain 10), as the stitching orders them, and the interface states it.
-     - scan shift check through chains 9 and 10; scan capture check (933 shifts)
+     - scan shift check through chains 9 and 10; scan capture check (936 shifts)
    * - E5
      - The capture procedure was not stated. In a ``scan_en``-low window of 40 ns with ``bunch_clk`` at 25 ns a capture holds one or two rising edges, and from ``select_idle`` at 1 the register then takes 1 or 0.
      - low
@@ -195,5 +195,5 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - E7
      - If the register took its clock from the gate's clock point or an output stage leaf, it would load the matched clocks of the lag window, and routing near the select delay could move the lag.
      - low
-     - The change takes the clock leaf of ``symbol_low[7]``, which clocks no output stage flip-flop, and routes only the register's nets. The lag window and output budgets are measured again on the changed layout.
+     - The change takes the clock leaf of ``symbol_low[0]``, which clocks no output stage flip-flop, and routes only the register's nets. The lag window and output budgets are measured again on the changed layout.
      - release 1.1 sign-off (output setup and hold); lag window script on release 1.1's layout

@@ -76,7 +76,7 @@ In test mode (``test_mode`` high) the twelve scan chains take their inputs from 
 
 Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 5 and 1 to 8), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
 
-From release 1.1 on, flip-flop 235 of chain 10, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 933 more shift cycles. The register has no function outside test. Release 1.0 has no such register, and its chain 10 holds 1,167 flip-flops, so a part's release can be told by the flush length of chain 10.
+From release 1.1 on, flip-flop 232 of chain 10, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 936 more shift cycles. The register has no function outside test. Release 1.0 has no such register, and its chain 10 holds 1,167 flip-flops, so a part's release can be told by the flush length of chain 10.
 
 Everything below describes operation with ``test_mode`` and ``scan_en`` low.
 

@@ -353,7 +353,7 @@ Test
 
 Full scan with twelve chains, each within one clock domain (nine on ``core_clk``, two on ``bunch_clk``, one on ``ring_clk``), so no lockup latches are needed. The chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` and drive ``out_data`` through the test multiplexers of the output stage. Clock gates take ``scan_en`` on their test enable.
 
-The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. From release 1.1 on, the observation register ``select_enable_observed`` in ``out_link`` captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop. It is added to release 1.0's layout as a functional change (ECO). The register is placed beside the gate. It follows the nearest register on ``bunch_clk`` that continues a chain, outside the output stage and off the output stage's clock leaves, and takes that register's clock leaf, so the matched clocks of the output stage and the select delay keep their loads.
+The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. From release 1.1 on, the observation register ``select_enable_observed`` in ``out_link`` captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop. It is added to release 1.0's layout as a functional change (ECO). The register is placed beside the driver of the enable, next to ``select_idle``, because the gate itself sits among the output stage 490 um away. It follows the nearest register on ``bunch_clk`` that continues a chain, outside the output stage and off the output stage's clock leaves, and takes that register's clock leaf, so the matched clocks of the output stage and the select delay keep their loads.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +391,7 @@ The enable of the output select gate drives only that gate, so a stuck-at fault 
      - 155
      - 155
 
-In chain 10 the register is flip-flop 235, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[7]`` and ``symbol_low[6]`` of ``out_link``, on the clock leaf of ``symbol_low[7]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 933 more shift cycles.
+In chain 10 the register is flip-flop 232, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[0]`` and ``symbol_low[9]`` of ``out_link``, on the clock leaf of ``symbol_low[0]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 936 more shift cycles.
 
 The enable after the register's branch point (the gate, its output, the select delay's buffers and the output multiplexers' select inputs) is still not observed by scan, since in test mode the pins take the chains through the test multiplexers. A stuck-at-0 fault there loses the rising-edge half of every symbol, and it is covered by the functional pattern of the production test (Integration notes, Scan). The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
 

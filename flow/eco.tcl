@@ -13,6 +13,12 @@ proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
 
+# the layout keeps hierarchical names flat, with the separators and
+# brackets escaped
+proc flat_name {name} {
+  return [string map {/ \\/ [ \\[ ] \\]} $name]
+}
+
 proc distance {inst x y} {
   lassign [$inst getLocation] cell_x cell_y
   return [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
@@ -250,13 +256,13 @@ foreach entry $eco_registers {
     }
   }
 
-  set inst [odb::dbInst_create $block $twin $name]
+  set inst [odb::dbInst_create $block $twin [flat_name $name]]
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 
   # its nets: the data inputs', its chain's and a new one for its output
-  set q [odb::dbNet_create $block [dict get $net_names Q]]
+  set q [odb::dbNet_create $block [flat_name [dict get $net_names Q]]]
   dict set nets Q $q
   dict for {pin net} $nets {
     [$inst findITerm $pin] connect $net
