@@ -9,7 +9,9 @@ GATESYN ?= gatesyn
 POPPY ?= poppy
 LAYPNR ?= $(or $(shell command -v laypnr),laypnr)
 
-POWER_BUILD = $(BUILD)/power
+# eco/layout.mk names the layout of the functional change for LAYOUT=eco
+POWER_DESIGN = design.json
+POWER_BUILD = $(BUILD)$(if $(LAYOUT),/$(LAYOUT))/power
 POWER_THREADS ?= 4
 POWER_RESULTS ?= $(abspath $(BUILD))/gravina_pda/flow/results
 POWER_SPEF ?= $(BUILD)/signoff/*/parasitics/slow_*.spef
@@ -35,7 +37,7 @@ POWER_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --s
   +define+FUNCTIONAL --threads $(POWER_THREADS) --cache $(abspath $(POWER_BUILD))/cache $$SIM_PLUSARGS
 POWER_LAYOUT = $(LAYPNR) -no_init -threads $(POWER_THREADS) -exit
 
-POWER = SIM_COMMAND='$(POWER_SIM)' LAYOUT_COMMAND='$(POWER_LAYOUT)' python3 scripts/power.py --design design.json \
+POWER = SIM_COMMAND='$(POWER_SIM)' LAYOUT_COMMAND='$(POWER_LAYOUT)' python3 scripts/power.py --design $(POWER_DESIGN) \
   --results $(POWER_RESULTS) --spef '$(POWER_SPEF)' --liberty $(POWER_LIBS) --rc $(POWER_PLATFORM)/setRC.tcl \
   --rcx-rules $(POWER_PLATFORM)/rcx_patterns.rules \
   --physical-cells "$(POWER_PHYSICAL_CELLS)" --cell-models $(POWER_BUILD)/cell_models.v \

@@ -9,9 +9,12 @@ POPPY ?= poppy
 SIM_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SIM_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-XCHECK_BUILD = $(BUILD)/xcheck
-SCAN_SHIFT_BUILD = $(BUILD)/scan
-ROOT_GATE_BUILD = $(BUILD)/root_gate
+# eco/layout.mk names the changed sources for LAYOUT=eco
+SIM_DESIGN = design.json
+SIM_BUILD = $(BUILD)$(if $(LAYOUT),/$(LAYOUT))
+XCHECK_BUILD = $(SIM_BUILD)/xcheck
+SCAN_SHIFT_BUILD = $(SIM_BUILD)/scan
+ROOT_GATE_BUILD = $(SIM_BUILD)/root_gate
 
 # models without delays; clock gates get none, so the harness folder has one
 SIM_MODELS = $(GATESYN) models $(foreach lib,$(SIM_LIBS),--lib $(lib))
@@ -31,7 +34,7 @@ $(XCHECK_BUILD)/cell_models.v $(SCAN_SHIFT_BUILD)/cell_models.v $(ROOT_GATE_BUIL
 # reset check on the RTL
 XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
 XCHECK_NS ?= 10000
-RESET_XCHECK = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/reset_xcheck.py --design design.json \
+RESET_XCHECK = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/reset_xcheck.py --design $(SIM_DESIGN) \
   --cell-models $(XCHECK_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS) \
   --seeds $(XCHECK_SEEDS) --check-ns $(XCHECK_NS)
 
@@ -43,7 +46,7 @@ SCAN_SHIFT_RESULTS ?= $(abspath $(BUILD))/$(TOP)/flow/results
 SCAN_SHIFT_NETLIST ?= $(firstword $(wildcard $(SCAN_SHIFT_RESULTS)/6_final.v $(SCAN_SHIFT_RESULTS)/3_place.v) \
   $(abspath $(BUILD))/$(TOP)/synth/$(TOP).v)
 SCAN_SHIFT_REPORT ?= $(wildcard $(abspath $(BUILD))/$(TOP)/flow/reports/scan_chains.rpt)
-SCAN_SHIFT = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_shift.py --design design.json \
+SCAN_SHIFT = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_shift.py --design $(SIM_DESIGN) \
   --liberty $(SIM_LIBS) --cell-models $(SCAN_SHIFT_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS)
 
 check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
@@ -53,9 +56,9 @@ check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
 # root gate and output select gate in the idle run on the RTL, with the chip
 # testbench and the harness as two tops; the case files are read from the
 # repository's root
-ROOT_GATE_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --seed 1 --timescale 1ns/1ps \
+ROOT_GATE_SIM = cd $(CURDIR) && $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --seed 1 --timescale 1ns/1ps \
   +define+FUNCTIONAL --threads 4 --cache $(abspath $(ROOT_GATE_BUILD))/cache $$SIM_PLUSARGS
-ROOT_GATE = SIM_COMMAND='$(ROOT_GATE_SIM)' python3 scripts/root_gate.py --design design.json \
+ROOT_GATE = SIM_COMMAND='$(ROOT_GATE_SIM)' python3 scripts/root_gate.py --design $(SIM_DESIGN) \
   --cell-models $(ROOT_GATE_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS)
 
 check-root-gate: $(ROOT_GATE_BUILD)/cell_models.v
