@@ -14,7 +14,8 @@ POWER_DESIGN = design.json
 POWER_BUILD = $(BUILD)$(if $(LAYOUT),/$(LAYOUT))/power
 POWER_THREADS ?= 4
 POWER_RESULTS ?= $(abspath $(BUILD))/gravina_pda/flow/results
-POWER_SPEF ?= $(BUILD)/signoff/*/parasitics/slow_*.spef
+# release 1.0's own sign-off run, since the change's run writes newer parasitics beside it
+POWER_SPEF ?= $(BUILD)/signoff/gravina_pda/parasitics/slow_*.spef
 POWER_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 POWER_CELL_LIBS = $(POWER_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
