@@ -17,6 +17,7 @@ include tools/bench.mk
 include tools/power.mk
 include flow/flow.mk
 include eco/eco.mk
+include eco/layout.mk
 include formal/model.mk
 include scripts/checks.mk
 include scripts/documents.mk

@@ -1,9 +1,18 @@
 # hand-off views of the final layout: GDS, abstract, timing models, netlists,
 # parasitics and constraints, each read back by a tool that uses it
 
-VIEWS_DIR := $(FLOW_BUILD)/views
-VIEWS_WORK := $(FLOW_BUILD)/views_work
-FINAL_DB := $(FLOW_RESULTS)/6_1_fill.odb
+# layout of the views; eco/layout.mk sets these for LAYOUT=eco, with a stamp of
+# the change's files in place of the flow's stages as the views' prerequisite
+VIEWS_BUILD ?= $(FLOW_BUILD)
+VIEWS_DB ?= $(FLOW_RESULTS)/6_1_fill.odb
+VIEWS_DEF ?= $(FINAL_DEF)
+VIEWS_SOURCE_GDS ?= $(FINAL_GDS)
+VIEWS_SEALED_GDS ?= $(GDS_DIR)/sealed.gds
+VIEWS_GDS_INPUT ?= $(VIEWS_SOURCE_GDS)
+VIEWS_DEF_INPUT ?= $(VIEWS_DEF)
+
+VIEWS_DIR := $(VIEWS_BUILD)/views
+VIEWS_WORK := $(VIEWS_BUILD)/views_work
 STA ?= sta
 
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -62,14 +71,14 @@ views: $(VIEW_FILES)
 	[ $$failed -eq 0 ]
 
 # GDS
-$(VIEWS_GDS): $(FINAL_GDS)
+$(VIEWS_GDS): $(VIEWS_GDS_INPUT)
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	cp $(VIEWS_SOURCE_GDS) $@
 
 # abstract and netlists, with the ports, pads and special nets that the checks compare
-$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST) $(VIEWS_PORTS) &: $(FINAL_DEF) flow/views.tcl
+$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST) $(VIEWS_PORTS) &: $(VIEWS_DEF_INPUT) flow/views.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	FLOW_DB=$(FINAL_DB) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_LEF=$(VIEWS_LEF) \
+	FLOW_DB=$(VIEWS_DB) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_LEF=$(VIEWS_LEF) \
 	  VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_PG_NETLIST=$(VIEWS_PG_NETLIST) \
 	  VIEWS_PHYSICAL_CELLS="$(VIEWS_PHYSICAL_CELLS)" VIEWS_BOND_PAD=$(VIEWS_BOND_PAD) \
 	  $(PNR_RUN) flow/views.tcl > $(VIEWS_WORK)/views.log 2>&1 || { tail -20 $(VIEWS_WORK)/views.log; exit 1; }
@@ -79,18 +88,18 @@ $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PG_NETLIST) $(VIEWS_PORTS) &: $(FINAL_DEF)
 # runs: on run r31 it put out_data 0.45 ns earlier at the slow corner, and the
 # lag window check read 2.258 ns at the fast one, under its 2.42 ns limit,
 # where sign-off's parasitics give 2.543 ns.
-$(VIEWS_SPEFS) &: $(FINAL_DEF) flow/views_spef.tcl
+$(VIEWS_SPEFS) &: $(VIEWS_DEF_INPUT) flow/views_spef.tcl
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" FLOW_DEF=$(FINAL_DEF) VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
+	VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)" FLOW_DEF=$(VIEWS_DEF) VIEWS_RC_RULES=$(VIEWS_RC_RULES) \
 	  VIEWS_WORK=$(VIEWS_WORK) \
 	  VIEWS_SPEFS="$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef $(VIEWS_RC_SCALE_$(corner)))" \
 	  $(OPENROAD) -no_init -threads $(FLOW_THREADS) -exit flow/views_spef.tcl > $(VIEWS_WORK)/spef.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/spef.log; exit 1; }
 
 # constraints of each mode, as the flow reads and writes them
-$(VIEWS_DIR)/$(TOP).%.sdc: $(FINAL_DEF) flow/views_sdc.tcl flow/load_layout.tcl $(FLOW_SDC)
+$(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_DEF_INPUT) flow/views_sdc.tcl flow/load_layout.tcl $(FLOW_SDC)
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
-	$(LAYOUT_ENV) FLOW_DB=$(FINAL_DB) SIGNOFF_MODE=$* VIEWS_SDC=$@ \
+	$(LAYOUT_ENV) FLOW_DB=$(VIEWS_DB) SIGNOFF_MODE=$* VIEWS_SDC=$@ \
 	  $(PNR_RUN) flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1; }
 
 # Timing models, each in a session with its corner alone, since with several
@@ -103,7 +112,7 @@ $(VIEWS_WORK)/model.sdc: $(FLOW_SDC)
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_WORK)/chip_arcs_%.txt: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_WORK)/model.sdc \
     flow/views_model.tcl scripts/views_arcs.tcl
-	FLOW_DB=$(FINAL_DB) SIGNOFF_MODE=func VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
+	FLOW_DB=$(VIEWS_DB) SIGNOFF_MODE=func VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_MODEL_SDC=$(VIEWS_WORK)/model.sdc \
 	  VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEWS_LIBERTY=$(VIEWS_DIR)/$(TOP)_$*.lib \
 	  VIEWS_CHIP_ARCS=$(VIEWS_WORK)/chip_arcs_$*.txt \
 	  $(PNR_RUN) flow/views_model.tcl > $(VIEWS_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$*.log; exit 1; }
@@ -125,7 +134,7 @@ VIEWS_CHECK_ENV = VIEWS_TOP=$(TOP) VIEWS_PORTS=$(VIEWS_PORTS) VIEWS_PHYSICAL_CEL
   VIEWS_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)"
 
 views-check-gds:
-	$(call view_check,gds,$(or $(PYTHON_EXE),python3) scripts/views_gds.py $(VIEWS_GDS) --reference $(FINAL_GDS) \
+	$(call view_check,gds,$(or $(PYTHON_EXE),python3) scripts/views_gds.py $(VIEWS_GDS) --reference $(VIEWS_SOURCE_GDS) \
 	  --ports $(VIEWS_PORTS) --top $(TOP) --report $(VIEWS_WORK)/gds.rpt)
 
 views-check-lef:
@@ -172,7 +181,7 @@ views-tests:
 test-views-gds:
 	@rm -rf $(VIEWS_TESTS)/gds* && mkdir -p $(VIEWS_TESTS)
 	$(call expect_failure,$(VIEWS_TESTS)/gds.log,\
-	  $(or $(PYTHON_EXE),python3) scripts/views_gds.py $(GDS_DIR)/sealed.gds --reference $(GDS_DIR)/sealed.gds \
+	  $(or $(PYTHON_EXE),python3) scripts/views_gds.py $(VIEWS_SEALED_GDS) --reference $(VIEWS_SEALED_GDS) \
 	    --ports $(VIEWS_PORTS) --top $(TOP) --report $(VIEWS_TESTS)/gds.rpt,\
 	  "FAIL gds: no fill")
 	@echo "PASS $@: the sealed GDS before fill fails"
