@@ -287,6 +287,8 @@ The constraints take the hold of the output stage's data registers against ``out
      - 4.472 ns (``out_data[1]``)
      - 3.511 ns (``out_data[10]``)
 
+Release 1.1's layout, which ``make eco`` makes from release 1.0's final database, is checked by the same targets with ``LAYOUT=eco`` (``make checks LAYOUT=eco``, ``make power LAYOUT=eco``, ``make views LAYOUT=eco``). The change has no placement of its own, so the floorplan and utilization checks read its final DEF as both the placed and the routed DEF. That DEF holds the clock tree and the buffers added after placement, and it has no routing blockages, because the flow's final report removes them before writing it. The ``keep-out blockages`` rule therefore fails on the change's layout, while the ``keep-out cells`` and ``keep-out shapes`` rules find the keep-out empty. The timing checks and power take the parasitics of the change's own sign-off run, the simulation checks and power its patched sources, and every result goes to a folder of its own. A missing input of the change fails the target instead of falling back to release 1.0's files, which ``make test-layout-eco`` shows on an empty build folder.
+
 Root gate check
 ---------------
 
