@@ -9,10 +9,13 @@ GATESYN ?= gatesyn
 POPPY ?= poppy
 LAYPNR ?= $(or $(shell command -v laypnr),laypnr)
 
-POWER_BUILD = $(BUILD)/power
+# eco/layout.mk names the layout of the functional change for LAYOUT=eco
+POWER_DESIGN = design.json
+POWER_BUILD = $(BUILD)$(if $(LAYOUT),/$(LAYOUT))/power
 POWER_THREADS ?= 4
 POWER_RESULTS ?= $(abspath $(BUILD))/gravina_pda/flow/results
-POWER_SPEF ?= $(BUILD)/signoff/*/parasitics/slow_*.spef
+# release 1.0's own sign-off run, since the change's run writes newer parasitics beside it
+POWER_SPEF ?= $(BUILD)/signoff/gravina_pda/parasitics/slow_*.spef
 POWER_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 POWER_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 POWER_CELL_LIBS = $(POWER_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -35,7 +38,7 @@ POWER_SIM = $(POPPY) sim -f $$SIM_FILES $$(printf -- "--top %s " $$SIM_TOPS) --s
   +define+FUNCTIONAL --threads $(POWER_THREADS) --cache $(abspath $(POWER_BUILD))/cache $$SIM_PLUSARGS
 POWER_LAYOUT = $(LAYPNR) -no_init -threads $(POWER_THREADS) -exit
 
-POWER = SIM_COMMAND='$(POWER_SIM)' LAYOUT_COMMAND='$(POWER_LAYOUT)' python3 scripts/power.py --design design.json \
+POWER = SIM_COMMAND='$(POWER_SIM)' LAYOUT_COMMAND='$(POWER_LAYOUT)' python3 scripts/power.py --design $(POWER_DESIGN) \
   --results $(POWER_RESULTS) --spef '$(POWER_SPEF)' --liberty $(POWER_LIBS) --rc $(POWER_PLATFORM)/setRC.tcl \
   --rcx-rules $(POWER_PLATFORM)/rcx_patterns.rules \
   --physical-cells "$(POWER_PHYSICAL_CELLS)" --cell-models $(POWER_BUILD)/cell_models.v \
