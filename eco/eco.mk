@@ -16,13 +16,14 @@ ECO_START_DB := $(FLOW_RESULTS)/6_final.odb
 ECO_START_DEF := $(FINAL_DEF)
 ECO_DB := $(ECO_RESULTS)/6_1_fill.odb
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+ECO_PLACED_DEF := $(ECO_RESULTS)/eco_place.def
 ECO_GDS_DIR := $(ECO_BUILD)/gds
 ECO_GDS := $(ECO_GDS_DIR)/$(TOP).gds
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-gds
 
-eco: eco-gds
+eco: eco-gds $(ECO_PLACED_DEF)
 
 # sources: the repository's RTL and testbench with every patch applied, and a
 # design description that names the copies
@@ -91,6 +92,12 @@ $(ECO_DB): $(FLOW_STAMPS)/eco_layout.sha $(FINAL_DEF)
 	cat $(ECO_REPORTS)/eco.rpt
 
 eco-layout: $(ECO_DB)
+
+# The final report removes the routing blockages before it writes its DEF, so
+# the floorplan check reads the placement and keep-outs from this export of
+# the change's database.
+$(ECO_PLACED_DEF): $(ECO_DB) flow/export.tcl
+	FLOW_DB=$< FLOW_DEF=$@ FLOW_VERILOG=$(ECO_RESULTS)/eco_place.v $(PNR_RUN) flow/export.tcl > $(ECO_WORK)/logs/6_export.log 2>&1
 
 # the stock flow's final report and merged GDS in the change's own folders
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_WORK)/logs \

@@ -13,12 +13,10 @@ ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)_eco
 ECO_SLOW_SPEF := $(ECO_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
 ECO_FAST_SPEF := $(ECO_SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
 
-# The change has no placement of its own, so its final DEF stands for the
-# placed one as well, with release 1.0's floorplan settings, which it keeps.
-# Note that the flow's final report removes the routing blockages before it
-# writes that DEF, so the floorplan check's keep-out blockages rule fails.
+# The change has no placement of its own: an export of its database stands
+# for the placed DEF, with release 1.0's floorplan settings, which it keeps.
 CHECK_RESULTS := $(ECO_RESULTS)
-CHECK_PLACED_DEF := $(ECO_FINAL_DEF)
+CHECK_PLACED_DEF := $(ECO_PLACED_DEF)
 CHECK_FINAL_DEF := $(ECO_FINAL_DEF)
 CHECK_TIMING_DEF := $(ECO_FINAL_DEF)
 CHECK_SIGNOFF_DIR := $(ECO_SIGNOFF_DIR)

@@ -35,7 +35,7 @@ CHECK_TIMING = CHECK_DEF=$(CHECK_TIMING_DEF) CHECK_LEFS="$(CHECK_LEF_FILES)"
 # and the test of the testbench's pin hold check
 PROJECT_CHECKS += check-floorplan check-utilization check-clock-insertion check-lag-window check-reset-x check-scan-shift \
   check-root-gate
-CHECK_TESTS += test-check-floorplan test-check-signal-wiring test-check-utilization test-check-clock-insertion test-check-lag-window \
+CHECK_TESTS += test-check-scan-capture test-check-floorplan test-check-signal-wiring test-check-utilization test-check-clock-insertion test-check-lag-window \
   test-check-reset-x test-check-scan-shift test-check-root-gate test-signoff-verdict test-bench-pins
 
 # keys of the whole sign-off's verdict and of signoff/pending: each check's
