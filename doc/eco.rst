@@ -43,18 +43,20 @@ Synthesis keeps every register under its RTL name, but it numbers its own gates 
      - Net in the layout
    * - ``D``
      - the net of the first anchor on the data input (for release 1.1, the enable pin of the select gate ``u_select_gate``)
-   * - ``CLK``, ``SCE``
-     - clock leaf and scan enable of the chain predecessor
+   * - ``CLK``
+     - clock leaf of the chain predecessor
    * - ``SCD``
      - output of the chain predecessor
+   * - ``SCE``
+     - the nearest branch of the scan enable tree
    * - ``RESET_B``
      - reset net of the nearest register on the same reset
    * - ``Q``
      - a new net, which takes over the scan input that the predecessor drove
 
-Distances are measured from the anchors of the data inputs. The chain predecessor is the nearest scan flip-flop on the same clock in the changed netlist whose output drives exactly one scan input. A register that ends a chain or is the first stage of a synchronizer is passed over. So is every register whose clock leaf also clocks the output stage, because the loads of those branches are matched for the lag window. The new register follows the predecessor in its chain, so that chain grows by one flip-flop and no other chain changes.
+Distances are measured from the drivers of the data-input nets, and the register is placed beside them, so that its data inputs are short branches and its clock and scan wiring stays among its neighbours. For release 1.1 that is the gate driving the select gate's enable next to ``select_idle``. The select gate itself sits among the output stage 490 um further south, where the only registers are the output stage's. No net takes the register as a load once its driver is at the kit's fanout limit of 8, which a first sign-off run of the change found on a reset branch and on a scan enable branch. The chain predecessor is the nearest scan flip-flop on the same clock in the changed netlist whose output drives exactly one scan input. A register that ends a chain or is the first stage of a synchronizer is passed over. So is every register whose clock leaf also clocks the output stage, because the loads of those branches are matched for the lag window. The new register follows the predecessor in its chain, so that chain grows by one flip-flop and no other chain changes.
 
-The register is placed in the nearest stretch of fill cells in one row that is wide enough for it, within 60 um of its data input in x and in y. Sites that hold no fill are not used, because a keep-out or a halo may be what empties them. The fill cells under the register are removed. Every other cell is locked while the placer legalizes the new one, and fill then closes the rest of the gap.
+The register is placed in the nearest stretch of fill cells in one row that is wide enough for it, within 60 um of its data inputs' drivers in x and in y. Sites that hold no fill are not used, because a keep-out or a halo may be what empties them. The fill cells under the register are removed. Every other cell is locked while the placer legalizes the new one, and fill then closes the rest of the gap.
 
 The wiring of every net that joins a new register's pin is removed, and only those nets are routed again, by incremental global routing and then detailed routing with the seed and iteration limit of release 1.0. While antenna violations remain, antenna repair and detailed routing are repeated, at most three times. The router may still move the wire of a neighbouring net to clear a short with the new wiring. The scan chains are then traced again from their inputs through buffers and delay cells, and a new chain report is written. ``eco.rpt`` gives each new register's place, chain neighbours, position and nets, the fill cells removed and the nets routed again. The layout keeps the constraints of release 1.0.
 
@@ -97,6 +99,9 @@ The sign-off configuration of release 1.1 (``signoff/gravina_pda_eco.toml``) com
    * - ``clock_tree``
      - cells, places and sinks of the clock tree
      - yes
+   * - ``layers``, Metal1 to TopMetal2 with their vias
+     - the wiring of every net
+     - yes
    * - ``netlist``, ``logic``
      - every cell and connection, or the logic apart from sizing and buffering
      - no, because a register is added. The equivalence checks judge the logic instead.
@@ -104,7 +109,7 @@ The sign-off configuration of release 1.1 (``signoff/gravina_pda_eco.toml``) com
      - the same cells in the same places, fill included
      - no, because a cell is added. A metal-only change keeps it.
 
-The excepted names are those of the layout step's report for release 1.1. A change of the patch or of the layout settings that moves the register needs them taken again from that report.
+The excepted names are those of the layout step's report for release 1.1. A change of the patch or of the layout settings that moves the register needs them taken again from that report. The placement kind does not judge fill cells, and sign-off fails a name that matches no change, so the 18 fill cells that make way for the register (one row of 17.28 um, one site wider than the register because a fill cell that it overlaps in part goes too) are not listed. The report names them.
 
 .. list-table::
    :header-rows: 1
@@ -113,20 +118,18 @@ The excepted names are those of the layout step's report for release 1.1. A chan
      - Reason
    * - ``u_core.u_out_link.select_enable_observed$_DFF_PN0_``
      - the new register, a new sink of the clock tree
-   * - ``FILLER_196_4130`` to ``FILLER_196_4164``, even numbers (18 cells)
-     - fill removed for the register, one row of 17.28 um at x 2,382.72 um and y 1,141.56 um, one site wider than the register (16.80 um) because a fill cell that it overlaps in part is removed as well
-   * - ``_031377_``, ``clknet_leaf_41__000559_``, ``net10381``, ``net17250``, ``_000068_``
-     - nets of the register's inputs, routed again: the select gate's enable, the clock leaf, the scan enable, the reset and the output of ``symbol_low[7]`` as its scan input
-   * - ``u_core/u_out_link/select_enable_observed``
+   * - ``_031377_``, ``clknet_leaf_41__000559_``, ``_000065_``, ``net10380``, ``net23470``
+     - nets of the register's inputs, routed again: the select gate's enable, the clock leaf of ``symbol_low[0]``, the output of ``symbol_low[0]`` as its scan input, a scan enable branch and a reset branch
+   * - ``u_core.u_out_link.select_enable_observed``
      - the register's own output, a new net
-   * - ``_013137_``
-     - a neighbouring net that the router moved to clear a short with the new wiring
+   * - ``net13249``
+     - a neighbouring net whose Metal2 wire the router moved to clear a short with the new wiring
 
 The table's goals allow at most 4 cells added, no cell moved and at most 8 nets routed again.
 
 Sign-off
 --------
 
-``signoff run signoff/gravina_pda_eco.toml`` judges release 1.1. The configuration is that of release 1.0 with its own design description, files, frozen table and goals, and it includes the same locked limits. Its design description is that of the patched copy, so the lock, design, testbench, coverage and mutant checks run on the changed sources. The equivalence checker compares the routed netlist of the change with the synthesis of the changed RTL and with the changed RTL itself. Timing, DRC, LVS and the other layout checks read the final DEF and GDS of the change.
+``signoff run signoff/gravina_pda_eco.toml`` judges release 1.1. The configuration is that of release 1.0 with its own design description, files, frozen table and goals, and it includes the same locked limits. Its design description is that of the patched copy, so the lock, design, testbench, coverage and mutant checks run on the changed sources. The sign-off's equivalence checks compare the routed netlist of the change with the synthesis of the changed RTL and with the changed RTL itself, and the project's own equivalence step (``make eco-equivalence``) compares it with the changed RTL, with the clock tree taken out. Timing, DRC, LVS and the other layout checks read the final DEF and GDS of the change.
 
-The project's checks run on the layout of the change with ``LAYOUT=eco`` (``make checks LAYOUT=eco``), and the hand-off views of release 1.1 are written from the database of the change in the same way (``make views LAYOUT=eco``). The run record of release 1.1 holds the figures of the change, from its place and chain position to the results of sign-off.
+The project's checks run on the layout of the change with ``LAYOUT=eco`` (``make checks LAYOUT=eco``), and the hand-off views of release 1.1 are written from the database of the change in the same way (``make views LAYOUT=eco``). The run record Release 1.1 holds the figures of the change, from its place and chain position to the results of sign-off.
