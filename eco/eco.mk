@@ -123,8 +123,7 @@ $(ECO_GDS): $(ECO_GDS_DIR)/sealed.gds flow/fill.py
 eco-gds: $(ECO_GDS)
 
 # equivalence of the change's routed netlist with the changed RTL, scan held
-# off and the clock tree taken out; a tree of inverters leaves the checker
-# without an answer after 750 s, where the placed netlist takes seconds
+# off and the clock tree taken out
 .PHONY: eco-equivalence
 
 eco-equivalence: EQ_DIR = $(shell mkdir -p $(ECO_BUILD) && cd $(ECO_BUILD) && pwd -P)/eqcheck
