@@ -142,7 +142,7 @@ The chip has full scan with twelve chains, each within one clock domain, so no l
 
 In shift the tester drives every input 5 to 10 ns after the rising clock edge and strobes every output 10 ns before the next rising edge. The ring pins are not used. In capture the outputs are strobed in the next shift cycle, at least 40 ns after the capture edge.
 
-.. list-table:: Scan chains of run r36
+.. list-table:: Scan chains of run r36 (release 1.0); release 1.1 has 1,168 in chain 10
    :header-rows: 1
 
    * - Chain
@@ -211,7 +211,9 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
      - ``out_data[11]``
      - 155
 
-The chains hold 11,024 flip-flops. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,167 cycles or 58.4 us at 20 MHz. Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
+The chains hold 11,024 flip-flops in release 1.0 and 11,025 in release 1.1. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,168 cycles or 58.4 us at 20 MHz in release 1.1. A flush of chain 10 tells the releases apart (1,167 and 1,168 flip-flops). Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
+
+Release 1.1 adds the observation register ``select_enable_observed`` as flip-flop 232 of chain 10, which captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 936 more shift cycles (Specification, Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``. Release 1.0 relies on that pattern for the enable as well.
 
 Power and IR drop
 -----------------
