@@ -64,3 +64,31 @@ export EQ_JOB
 comma := ,
 EQ_RUN = cp $(FLOW_REPO)/tools/pad_cells.lib $(EQ_DIR)/in/pad_cells.lib && cd $(EQ_DIR) \
   && printf '%s\n' "$$EQ_JOB" > job.yaml && $(EQCHECK) --config job.yaml
+
+# the same claim between two netlists of library cells: the golden netlist goes
+# to EQ_GOLDEN_NETLIST and the candidate to EQ_NETLIST, with neither word cells
+# nor synthesis hints
+EQ_GOLDEN_NETLIST = $(EQ_DIR)/in/golden.v
+define EQ_NETLIST_JOB
+input_paths:
+  - in/golden.v
+  - in/net.v
+verilog_design1_top: '$(TOP)'
+verilog_design2_top: '$(TOP)'
+liberty_files: [in/pad_cells.lib, $(subst $(eval) ,$(comma) ,$(EQ_CELL_LIBS))]
+mode: replace
+golden_x: dont_care
+reset: {rst_n: 0}
+reset_cycles: 4
+unset_registers: chosen_after_reset
+clock: [core_clk, bunch_clk, ring_clk]
+constants: {scan_en: 0}
+control_rule: off
+budget_wall_s: $(EQ_WALL_S)
+threads: $(EQ_THREADS)
+report_json: report.json
+log_file: eqcheck.log
+endef
+export EQ_NETLIST_JOB
+EQ_NETLIST_RUN = cp $(FLOW_REPO)/tools/pad_cells.lib $(EQ_DIR)/in/pad_cells.lib && cd $(EQ_DIR) \
+  && printf '%s\n' "$$EQ_NETLIST_JOB" > job.yaml && $(EQCHECK) --config job.yaml
