@@ -123,15 +123,29 @@ $(ECO_GDS): $(ECO_GDS_DIR)/sealed.gds flow/fill.py
 eco-gds: $(ECO_GDS)
 
 # equivalence of the change's routed netlist with the changed RTL, scan held
-# off and the clock tree taken out
-.PHONY: eco-equivalence
+# off, in two proofs: the changed RTL's synthesis against the RTL, then the
+# routed netlist against that synthesis. The checker finds no relation between
+# the routed netlist and the RTL in one step, on release 1.0's routed netlist
+# as well.
+.PHONY: eco-equivalence eco-equivalence-synth eco-equivalence-layout
 
-eco-equivalence: EQ_DIR = $(shell mkdir -p $(ECO_BUILD) && cd $(ECO_BUILD) && pwd -P)/eqcheck
-eco-equivalence: RTL_FILES = $(ECO_RTL_FILES)
-eco-equivalence: SYNTH_DIR = $(ECO_SYNTH_DIR)
-eco-equivalence: $(ECO_DB) flow/eq_netlist.tcl
+ECO_EQ_DIR = $(shell mkdir -p $(ECO_BUILD) && cd $(ECO_BUILD) && pwd -P)/eqcheck
+
+eco-equivalence: eco-equivalence-synth eco-equivalence-layout
+
+eco-equivalence-synth: EQ_DIR = $(ECO_EQ_DIR)/synth
+eco-equivalence-synth: RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence-synth: SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equivalence-synth: $(ECO_SYNTH_NETLIST)
 	$(EQ_PREPARE)
-	FLOW_DB=$(ECO_DB) FLOW_VERILOG=$(EQ_NETLIST) SCAN_OUTPUT_MUX='*u_test_mux' \
-	  FLOW_PHYSICAL_CELLS="bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*" FLOW_CLOCK_TREE_CELLS='sg13g2_[bi][un][fv]_*' \
-	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	cp $(ECO_SYNTH_NETLIST) $(EQ_NETLIST)
 	$(EQ_RUN)
+
+eco-equivalence-layout: EQ_DIR = $(ECO_EQ_DIR)/layout
+eco-equivalence-layout: $(ECO_DB) $(ECO_SYNTH_NETLIST) flow/eq_netlist.tcl
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	cp $(ECO_SYNTH_NETLIST) $(EQ_GOLDEN_NETLIST)
+	FLOW_DB=$(ECO_DB) FLOW_VERILOG=$(EQ_NETLIST) SCAN_OUTPUT_MUX='*u_test_mux' \
+	  FLOW_PHYSICAL_CELLS="bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*" \
+	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
+	$(EQ_NETLIST_RUN)
