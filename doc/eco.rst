@@ -130,6 +130,6 @@ The table's goals allow at most 4 cells added, no cell moved and at most 8 nets 
 Sign-off
 --------
 
-``signoff run signoff/gravina_pda_eco.toml`` judges release 1.1. The configuration is that of release 1.0 with its own design description, files, frozen table and goals, and it includes the same locked limits. Its design description is that of the patched copy, so the lock, design, testbench, coverage and mutant checks run on the changed sources. The sign-off's equivalence checks compare the routed netlist of the change with the synthesis of the changed RTL and with the changed RTL itself, and the project's own equivalence step (``make eco-equivalence``) compares it with the changed RTL, with the clock tree taken out. Timing, DRC, LVS and the other layout checks read the final DEF and GDS of the change.
+``signoff run signoff/gravina_pda_eco.toml`` judges release 1.1. The configuration is that of release 1.0 with its own design description, files, frozen table and goals, and it includes the same locked limits. Its design description is that of the patched copy, so the lock, design, testbench, coverage and mutant checks run on the changed sources. The sign-off's equivalence checks compare the routed netlist of the change with the synthesis of the changed RTL and with the changed RTL itself, and the project's own equivalence step (``make eco-equivalence``) proves the synthesis of the changed RTL equal to that RTL, and the routed netlist, clock tree included, equal to that synthesis. One proof from the routed netlist straight to the RTL gives no answer within the checker's budget, for release 1.0's routed netlist as well. With ``scan_en`` held at 0 a register that only feeds a scan chain drives no port, so the equivalence step does not judge an observation register. The scan capture test checks it. Timing, DRC, LVS and the other layout checks read the final DEF and GDS of the change.
 
 The project's checks run on the layout of the change with ``LAYOUT=eco`` (``make checks LAYOUT=eco``), and the hand-off views of release 1.1 are written from the database of the change in the same way (``make views LAYOUT=eco``). The run record Release 1.1 holds the figures of the change, from its place and chain position to the results of sign-off.
