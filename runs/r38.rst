@@ -59,4 +59,4 @@ The second proof was run once on a copy of the routed netlist in which the selec
 Not judged
 ----------
 
-With ``scan_en`` held at 0, the observation register ``select_enable_observed`` drives no port, and both proofs list it as a register without a partner. The equivalence step says nothing about it. The scan capture test checks it on the routed netlist.
+With ``scan_en`` held at 0, the observation register ``select_enable_observed`` drives no port, so the passing proofs say nothing about it, and the failing run above lists it as a register without a partner. The scan capture test checks it on the routed netlist.
