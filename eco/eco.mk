@@ -122,6 +122,13 @@ $(ECO_GDS): $(ECO_GDS_DIR)/sealed.gds flow/fill.py
 
 eco-gds: $(ECO_GDS)
 
+.PHONY: eco-route-picture
+
+eco-route-picture: $(ECO_REPORTS)/route.png
+
+$(ECO_REPORTS)/route.png: $(ECO_FINAL_DEF) flow/picture.tcl
+	$(call route_picture,$<,$@)
+
 # equivalence of the change's routed netlist with the changed RTL, scan held
 # off, in two proofs: the changed RTL's synthesis against the RTL, then the
 # routed netlist against that synthesis. The checker finds no relation between

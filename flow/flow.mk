@@ -58,7 +58,7 @@ define stamp
 	else mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sha; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth synth-slots floorplan place cts groute route finish place-checks equivalence flow-pictures FORCE
+.PHONY: synth synth-slots floorplan place cts groute route finish place-checks equivalence flow-pictures route-picture FORCE
 
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rst
@@ -197,6 +197,17 @@ $(FLOW_REPORTS)/place.png: $(PLACED_DEF) flow/picture.tcl
 	FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$< FLOW_HIDDEN_LAYERS="$(ALL_LAYERS)" FLOW_HEATMAP= \
 	  FLOW_RESOLUTION=2.5 FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl < /dev/null > $(FLOW_WORK)/logs/place_picture.log 2>&1
+
+# picture of the routed chip, cells and macros without wiring, as the README
+# shows it
+route_picture = FLOW_LEFS="$(PICTURE_LEFS)" FLOW_DEF=$(1) FLOW_HIDDEN_LAYERS= FLOW_HEATMAP= \
+  FLOW_RESOLUTION=2.5 FLOW_IMAGE=$(2) QT_QPA_PLATFORM=offscreen \
+  openroad -exit flow/picture.tcl < /dev/null > $(2).log 2>&1
+
+route-picture: $(FLOW_REPORTS)/route.png
+
+$(FLOW_REPORTS)/route.png: $(FINAL_DEF) flow/picture.tcl
+	$(call route_picture,$<,$@)
 
 $(FLOW_REPORTS)/congestion.png: $(ROUTED_GUIDE_DB) flow/picture.tcl flow/layers.tcl
 	FLOW_DB=$< FLOW_DEF=$(FLOW_RESULTS)/5_1_grt.def FLOW_VERILOG=$(FLOW_RESULTS)/5_1_grt.v \
