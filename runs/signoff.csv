@@ -18,3 +18,22 @@ gravina_pda,setup_slack_ns,0.182876
 gravina_pda,synth_cells,54191
 gravina_pda,timed_endpoints,118591
 gravina_pda,wire_length_um,4.17634e+06
+gravina_pda_eco,bench_lane_load_pct,94
+gravina_pda_eco,bench_partial_lane_load_pct,93
+gravina_pda_eco,bench_partial_trigger_rate_khz,250
+gravina_pda_eco,bench_trigger_rate_khz,1000
+gravina_pda_eco,bench_window_from_ns,20630
+gravina_pda_eco,bench_window_to_ns,270630
+gravina_pda_eco,cell_area_um2,1.24789e+06
+gravina_pda_eco,core_area_um2,4.22845e+06
+gravina_pda_eco,die_area_um2,8.16633e+06
+gravina_pda_eco,excepted_endpoints,42348
+gravina_pda_eco,exceptions,30
+gravina_pda_eco,hold_slack_ns,0.059391
+gravina_pda_eco,max_delays_ns,73.695
+gravina_pda_eco,period_ns,8.695
+gravina_pda_eco,power_mw,36.2409
+gravina_pda_eco,setup_slack_ns,0.184396
+gravina_pda_eco,synth_cells,54288
+gravina_pda_eco,timed_endpoints,118604
+gravina_pda_eco,wire_length_um,4.17646e+06

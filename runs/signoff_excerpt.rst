@@ -1,10 +1,43 @@
 Sign-off of the routed layout
 =============================
 
-The whole sign-off ran on r36, the release rebuild of commit 7193a38 from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), in 35 minutes, and ended in ``SIGNOFF PASS``. The earlier whole runs (r12, r15, r16, r24, r31, r34) are recorded in runs/r9.rst to runs/r32.rst, and the release run in runs/release.rst.
+Release 1.1 is signed off by ``signoff run signoff/gravina_pda_eco.toml`` on r39, the rebuild of commit f9ab86a from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 42 minutes (2,540 s). Release 1.0 was signed off by ``signoff run signoff/gravina_pda.toml`` on r36, the rebuild of commit 7193a38, in 35 minutes. The earlier whole runs (r12, r15, r16, r24, r31, r34) are recorded in runs/r9.rst to runs/r32.rst, the change of release 1.1 in runs/r37.rst and runs/r38.rst, and both release runs in runs/release.rst.
 
-Whole run on r36
-----------------
+Whole run on r39 (release 1.1)
+------------------------------
+
+::
+
+    PASS  design, size, bench (16 of 16), coverage, structure, placement, antenna, equiv, grid, parasitics,
+          electrical (37 of 37), crossings (20 of 20), slack (78 of 78), corners, gatesim (22 of 22), clocks (35 of 35),
+          exceptions, constrained, sdc, frozen (20 of 20), mutants, macros, power, routing (5 of 5), ir, rtl,
+          drc (3 of 3), lvs (27 of 27), goals (9 of 9)
+    N/A   lock (no locked limits beside a fresh clone), rebuilt, levels, faults, record (written, not compared)
+    frozen   ports, pins, pin_order, outline, placement, clock_tree and every layer from Metal1 to TopMetal2: 0 changes
+             beyond frozen.except; listed: 0 frozen.except names that match no change
+    goals    cells_added 1 (at most 4), cells_moved 0 (at most 0), nets_rerouted 7 (at most 8)
+    coverage lines: 99.007 % (at least 90), 1794 of 1812 covered
+             branches: 95.444 % (at least 90), 859 of 900 covered
+    mutants  all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent, 1 set aside)
+             control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+    equiv    registers: 11039 of 11039 registers' next states proved equal to the synthesised netlist
+    rtl      registers: 11084 of 11094 registers' next states proved equal to the RTL
+             not a full proof: 10 of 35353 compare points rest on 20000 random cycles
+    slack    setup/func/slow_1p08V_125C 1.18 ns, queue bank read data
+             output_setup/func/slow_1p08V_125C 0.1844 ns, bunch_clk to out_data[8]
+             hold/func/fast_1p32V_m40C 0.059417 ns
+             output_hold/func/fast_1p32V_m40C 0.093937 ns, bunch_clk to out_data[4]
+    ir       drop/VDD: 0.29648 % (at most 1.6), 3.2 mV, activity from 915261 to 940541 ns of the self-test run
+             drop/VSS: 0.2438 % (at most 1.6), 2.63 mV
+    lvs      top/gravina_pda: compared 594937 instances, 73451 nets and 47 ports
+    drc      deck: ran 591 KLayout rules, density; 0 violations
+    figures: synth_cells=54288 cell_area_um2=1.2479e+06 wire_length_um=4.1765e+06 power_mw=36.241
+    SIGNOFF PASS gravina_pda_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The synthesis of the changed sources has 97 cells more than release 1.0's, because synthesis is not incremental. The layout takes only the new register from it. The kit's extra DRC rules are left out of this run as well and run alone (runs/release.rst, The extra DRC rules).
+
+Whole run on r36 (release 1.0)
+------------------------------
 
 ::
 
