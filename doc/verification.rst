@@ -267,6 +267,12 @@ Requirements that the sign-off command does not judge are checked by the project
    * - ``power``
      - ``power_idle``, ``power_partial``
      - idle standard-cell power at most 15% of full load with no memory enabled, partial-load core power at most 40% of full load, at the slow corner (Specification document, section Power)
+   * - ``check-scan-capture``
+     - ``scan_capture``
+     - release 1.1 only: one capture cycle puts the select gate's enable into ``select_enable_observed``, and chain 10 brings it out (Scan capture check, below)
+   * - ``eco-equivalence``
+     - ``equivalence``
+     - release 1.1 only: the changed RTL's synthesis against the changed RTL, and the routed netlist, clock tree included, against that synthesis (Engineering changes document, section Sign-off)
 
 ``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` use the keys above, which carry no colon. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict``.
 
