@@ -367,7 +367,7 @@ Registers that reset to 1 are built from scan cells that only clear, so they sto
 
 The two states differ in ``queue_count`` alone, so the enable changes through ``frame_begin``. ``make test-check-scan-capture`` runs the check with the enable net forced to 0 and then to 1 in the harness (``--force-enable``), the two stuck-at faults of design review case G4, and expects each to fail in the state where the enable should have the other value. It also runs the check on a small netlist without the register, which must fail.
 
-.. list-table:: Runs on the routed netlist of the functional change
+.. list-table:: Runs on the routed netlist of release 1.1 (the passing run is that of run r39, the failing runs are ``make test-check-scan-capture`` on the same layout, rebuilt in the working copy at commit f9ab86a)
    :header-rows: 1
 
    * - Run
