@@ -379,17 +379,17 @@ The two states differ in ``queue_count`` alone, so the enable changes through ``
      - 1, expected 1
      - 0, expected 0
      - pass
-     - 9 s
+     - 8 s
    * - enable forced to 0
      - 0, expected 1
      - 0, expected 0
      - fail
-     - 8 s
+     - 23 s with the netlist without the register
    * - enable forced to 1
      - 1, expected 1
      - 1, expected 0
      - fail
-     - 8 s
+     - (with the run above)
 
 In every run the 8,693 flip-flops of the core and ring chains came back as loaded. The register and the gate share the enable net, so a fault on the gate's input pin alone is still not seen by the chains.
 
