@@ -1,10 +1,171 @@
-r35 and r36: the release rebuild
-================================
+Release rebuilds
+================
+
+A release is rebuilt once from a fresh clone with an empty build folder (``build`` a link to an empty cache folder) by ``make signoff SIGNOFF_ARGS=--record``, and ``signoff run`` with ``--release`` then runs on that build. Each run below is on 8 threads (``FLOW_THREADS=8``).
+
+Release 1.1: run r39 (commit f9ab86a)
+-------------------------------------
+
+``make signoff`` of release 1.1 builds release 1.0's database, makes the change on it (``make eco``), writes the change's GDS and hand-off views, runs the sign-off command with the change's configuration and every project script on the change's layout (``LAYOUT=eco``), the scan capture check and the change's equivalence step included.
+
+A first rebuild, of commit e79cc65, was started at 14:27 UTC and stopped at 15:04 during its sign-off command, because the change's equivalence step had just been made two proofs (run r38) and that rebuild would have ended with the step open. Its build had reached the change's layout, whose report was equal to the line to that of the working copy.
+
+Run r39 ran from 15:15 to 16:14 UTC on 2026-12-24 (3,532 s): 342 s for synthesis, both layouts, GDS and views, 2,540 s for the sign-off command, and the rest for the project scripts, of which ``make power`` took 425 s and the equivalence step 17 s.
+
+::
+
+    signoff_all: build: exit status 0 after 342 s
+    SIGNOFF PASS gravina_pda_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    PASS build
+    PASS signoff
+    PASS floorplan
+    PASS utilization
+    PASS clock_insertion
+    PASS lag_window
+    PASS reset_x
+    PASS scan_shift
+    PASS root_gate
+    PASS power_idle
+    PASS power_partial
+    PASS scan_capture
+    PASS equivalence
+    VERDICT PASS: all 13 results pass; build, sign-off command and project checks
+
+Lines of the sign-off command's report (runs/signoff_excerpt.rst has more):
+
+::
+
+    PASS  frozen       20 of 20 items passed
+    PASS  goals        cells_added 1 (at most 4), cells_moved 0 (at most 0), nets_rerouted 7 (at most 8)
+    PASS  slack        setup/func/slow_1p08V_125C 1.18 ns; output_setup/func/slow_1p08V_125C 0.1844 ns, bunch_clk to out_data[8]
+                       hold/func/fast_1p32V_m40C 0.059417 ns; output_hold/func/fast_1p32V_m40C 0.093937 ns, bunch_clk to out_data[4]
+    PASS  equiv        11039 of 11039 registers' next states proved equal to the synthesised netlist
+    PASS  drc          deck ran 591 KLayout rules, density; 0 violations (873 bond pad markers inside black boxes not counted)
+    PASS  lvs          compared 594937 instances, 73451 nets and 47 ports
+
+Lines of the project scripts:
+
+::
+
+    PASS floorplan: 0 rules failed, .../gravina_pda/eco/flow/results/eco_place.def
+    PASS signal wiring: 73404 signal and clock nets, 589450 wires and 529321 vias of the routed DEF; left out: 43 pad-to-bond-pad nets; none above Metal5
+    PASS scan chains: 12 of 12 chains from lane0_data to lane2_data, 11025 of 11025 scan registers
+    utilization 53.35%: standard cells 1.2479 mm2, macros 0.9748 mm2, core 2056.32 x 2056.32 um less the 250 x 250 um keep-out
+    PASS clock insertion: core_clk latest 3.263 ns, bunch_clk 3.331 ns, ring_clk 2.741 ns
+    PASS lag window: least lag 2.496 ns on the falling edge, at least 2.42 ns at the fast corner
+    PASS lag window: largest lag 4.856 ns on the falling edge, at most 5.01 ns at the slow corner
+    PASS data before select: least margin 2.005 ns (out_data[10], falling edge) at the fast corner, 3.509 ns at the slow corner
+    PASS reset check: out_clk, out_data, ring_out and status known and out_data idle, late in reset and for 10000 ns after it, with 8 seeds
+    PASS scan shift: 12 chains, 11025 flip-flops, each shows the pattern after its length
+    PASS root gate check: the root gate is closed in all 4600 core cycles, the select gate open in 0 of 1600 bunch cycles
+    PASS power_idle: idle cells / full load cells: 14.0% (at most 15%), 0 memories enabled, 1.138 over 8.135 mW
+    PASS power_partial: partial core / full load core: 36.6% (at most 40%), 4.298 over 11.749 mW
+    PASS scan capture: u_core/u_out_link/select_enable_observed took the enable in 2 states
+    Verdict: EQUIVALENT (exit 0): ... mode replace ... scan_en=0 (changed RTL's synthesis against the changed RTL)
+    Verdict: EQUIVALENT (exit 0): ... mode replace ... scan_en=0 (routed netlist against that synthesis)
+
+The floorplan check's ``keep-out blockages`` rule reads the export of the change's database (``eco_place.def``), which keeps the routing blockages that the final DEF leaves out. The hand-off views were built from the change's final database and each read back (``views: 14 passed, 0 failed``).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table:: release 1.0 (r36) against release 1.1 (r39), both from a fresh clone
+   :header-rows: 1
+
+   * - Figure
+     - r36
+     - r39
+   * - register setup at slow, hold at fast
+     - +1.180, +0.059 ns
+     - +1.180, +0.059 ns
+   * - output setup at slow, hold at fast
+     - +0.183, +0.096 ns
+     - +0.184, +0.094 ns
+   * - falling lag, least at fast and largest at slow
+     - 2.498, 4.858 ns
+     - 2.496, 4.856 ns
+   * - rising lag, least at fast and largest at slow
+     - 3.122, 6.077 ns
+     - 3.119, 6.073 ns
+   * - data before select, least at fast and at slow
+     - 2.006, 3.511 ns
+     - 2.005, 3.509 ns
+   * - clock insertion, core, bunch, ring
+     - 3.263, 3.332, 2.741 ns
+     - 3.263, 3.331, 2.741 ns
+   * - idle, partial load
+     - 14.0%, 36.6%
+     - 14.0% (1.138 over 8.135 mW), 36.6% (4.298 over 11.749 mW)
+   * - IR drop, VDD and VSS
+     - 0.296%, 0.244%
+     - 0.296%, 0.244%
+   * - cells added, moved, removed; nets rerouted
+     -
+     - 1, 0, 0 (18 fill cells replaced by the register and one fill cell); 7
+   * - scan flip-flops, chain 10
+     - 11,024; 1,167
+     - 11,025; 1,168
+   * - LVS instances, nets
+     - 594,953; 73,450
+     - 594,937; 73,451
+
+The lags are those of the lag window check's lines for each ``out_data`` bit. The window asks for at least 2.80 ns at the fast corner and at most 6.38 ns at the slow corner on the rising edge, and 2.42 and 5.01 ns on the falling edge.
+
+The release bars of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/gravina_pda_eco.toml --release --out build/signoff/release11`` on the build of r39 ran from 16:14 to 16:54 UTC (40 minutes) and passed every bar, the frozen check and the record's comparison with runs/signoff.csv included:
+
+::
+
+    PASS  frozen       20 of 20 items passed, 447 s
+    PASS  drc          3 of 3 items passed, 1998 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          27 of 27 items passed, 2358 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS gravina_pda_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check is not applicable in a fresh clone (release 1.0's section below), and the rebuilt, levels and faults checks have nothing to judge in this configuration.
+
+The extra DRC rules on release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-drc-extra`` runs the kit's extra rules alone on release 1.1's GDS, as ``make drc-extra`` does on release 1.0's. It was started at 14:27 UTC on 2026-12-24 on the GDS of commit e79cc65 in the working copy, which ``strmcmp`` finds equal to r39's (its final DEF is equal to the byte). The sign-off command began the deck's parts at 14:37:45, each on one core, and ran the main rules and density beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rules
+     - Result
+   * - extra1
+     - with extra2, extra3 and extra5, 91
+     - ended at 14:55, after 1,041 s, 0 markers
+   * - extra2
+     -
+     - ended at 14:57, after 1,140 s, 0 markers
+   * - extra5
+     -
+     - ended at 15:08, after 649 s, 0 markers
+   * - extra3
+     -
+     - ended at 15:12, after 1,006 s, 0 markers
+   * - extra4
+     - 2 (LU.c, LU.c1)
+     - not ended at 16:54 UTC, after 2 hours 16 minutes
+   * - extra0
+     - 179 (NW.a onwards)
+     - not ended at 16:54 UTC, after 2 hours 16 minutes
+
+The main rules, density among them, ended in the same run with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The extra rules are open for release 1.1 until extra4 and extra0 end.
+
+Release 1.0: runs r35 and r36
+-----------------------------
 
 Release 1.0 is rebuilt once from a fresh clone with an empty build folder (``build`` a link to an empty cache folder) by ``make signoff SIGNOFF_ARGS=--record``: synthesis, the layout to the sealed and filled GDS, the hand-off views, the whole sign-off command and every project script on the sign-off's parasitics.
 
 Run r35 (commit e3e5934)
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first clean rebuild took 49 minutes (2,951 s). The sign-off command passed, but the project's verdict failed on two checks, because ``make gds`` never writes the placed DEF (``3_place.def``), which the floorplan and utilization checks read, and the working copies that these checks had run on still held one from an earlier ``make place``:
 
@@ -17,7 +178,7 @@ The first clean rebuild took 49 minutes (2,951 s). The sign-off command passed, 
 Commit 7193a38 adds ``place`` to the targets that ``make signoff`` builds. The layout of r35 is the same as that of run r34 in every figure that the sign-off command reports.
 
 Run r36 (commit 7193a38): release 1.0
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The second clean rebuild took 51 minutes (3,076 s, from 02:49 to 03:40 UTC): 210 s for synthesis, layout, GDS and views, 2,116 s for the sign-off command and the rest for the project scripts, of which ``make power`` took 599 s. Its layout, timing and power equal those of r35 to the last digit reported.
 
@@ -74,8 +235,8 @@ Lines of the project scripts:
 
 The hand-off views of r36 were built and each read back (14 checks pass, Hand-off views).
 
-The release bars
-----------------
+The release bars of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/gravina_pda.toml --release --out build/signoff/release`` on the build of r36 ran from 03:32 to 04:16 UTC (44 minutes) and passed every bar, the record's comparison with runs/signoff.csv included:
 
@@ -86,8 +247,8 @@ The release bars
             note: the kit's extra rules were not run: this is a release of over 10,000 cells
     SIGNOFF PASS gravina_pda: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The extra DRC rules
--------------------
+The extra DRC rules on release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command leaves the kit's extra rules out of this die and of a release. ``make drc-extra`` runs them alone, from a copy of the configuration with ``extra_rules = true``, with ``--only drc`` and its own output folder. It was started at 02:22 UTC on the GDS of run r35, which ``strmcmp`` finds equal to r36's. The deck is split into six parts, each on one core:
 
@@ -107,9 +268,11 @@ The sign-off command leaves the kit's extra rules out of this die and of a relea
      - 179 (NW.a onwards)
      - not ended at 05:55 UTC, after 3 hours 33 minutes
 
+A second run of ``make drc-extra`` on release 1.0's GDS, rebuilt by ``make`` in a fresh clone, started at 07:03 UTC on 2026-12-24, and its parts at about 07:08. extra1 ended at 07:27, extra2 at 07:29, extra5 at 07:39 and extra3 at 07:45, each with 0 markers. extra4 and extra0 had not ended at 09:20 UTC, and the run was lost unfinished when the machine that ran it was stopped later that day, with its logs. These times were read from the run while it went on.
+
 An unfinished check is not a pass: the extra rules are open for release 1.0. The main rules and the density rules, which every sign-off run checks, pass with no marker.
 
 Not run or not applicable
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lock check is not applicable in a fresh clone, because the locked limits are compared from beside the working copy; in the working copy ``signoff lock`` gives ``LOCK PASS`` on the same commit. The frozen, rebuilt, levels and faults checks have nothing to judge in this configuration, and the record check writes the figures to runs/signoff.csv on a ``--record`` run instead of comparing them.
