@@ -51,6 +51,8 @@ The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.
 
 Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, scan capture, the idle root and select gates, the proof of the output hold false path, and release 1.1's functional change with its frozen-layout sign-off and equivalence.
 
+The test command of CI, `bash .ci/run`, passed on commit e870d66 in a fresh clone with an empty `HOME` (11 steps in 590 s, the bench, coverage and mutants of both releases' sources among them).
+
 signoff/pending is empty. Still open, outside the sign-off's bars:
 
 - The kit's extra DRC rules. On release 1.1's GDS (`make eco-drc-extra`) 91 rules in four parts ended with no marker, and the latch-up rules LU.c and LU.c1 and the 179 rules of the n-well group from NW.a on had not ended at 16:54 UTC, 2 hours 16 minutes after they began. On release 1.0's GDS the latch-up rules ended clean in an earlier run, and the n-well group did not end in 3 hours 33 minutes (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
