@@ -152,12 +152,12 @@ The extra DRC rules on release 1.1
      - ended at 15:12, after 1,006 s, 0 markers
    * - extra4
      - 2 (LU.c, LU.c1)
-     - not ended at 16:54 UTC, after 2 hours 16 minutes
+     - ended at 18:03, after 12,299 s, 0 markers
    * - extra0
      - 179 (NW.a onwards)
-     - not ended at 16:54 UTC, after 2 hours 16 minutes
+     - not ended at 18:09 UTC, after 3 hours 31 minutes
 
-The main rules, density among them, ended in the same run with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The extra rules are open for release 1.1 until extra4 and extra0 end.
+The main rules, density among them, ended in the same run with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The extra rules are open for release 1.1 until extra0 ends.
 
 Release 1.0: runs r35 and r36
 -----------------------------

@@ -33,7 +33,7 @@ Every figure below is from run r39, the rebuild of release 1.1, judged by the si
 | utilization | 53% of the core less the keep-out | 53.35% with the routed cells (project check; release 1.0 was 51.9% at placement); core 2,056.32 um, die 2,857.68 um (the outline fixed at the freeze, held as goals) |
 | routing | signals on Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations, no signal or clock wire above Metal5 (73,404 nets with 589,450 wires and 529,321 vias of the routed DEF read; only the 43 pad-to-bond-pad nets are left out) |
 | frozen layout | release 1.0's ports, pins, outline, placement, clock tree and wiring kept | 0 changes beyond the listed register, fill and seven nets; 1 cell added (at most 4), 0 moved, 7 nets routed again (at most 8) |
-| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); extra rules on release 1.1's GDS: 91 rules clean, the latch-up pair and 179 n-well rules not ended after 2 hours 16 minutes (**open**); LVS passes (594,937 instances, 73,451 nets, 47 ports) |
+| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); extra rules on release 1.1's GDS: 93 rules clean, the latch-up rules among them, and the 179 n-well rules not ended after 3 hours 31 minutes (**open**); LVS passes (594,937 instances, 73,451 nets, 47 ports) |
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load |
 | idle power | standard cells at most 15% of full load, no memory enabled | 14.0%, 1.138 over 8.135 mW, no memory enabled (met) |
 | partial-load power | core at most 40% of full load | 36.6%, 4.298 over 11.749 mW (met) |
@@ -55,7 +55,7 @@ The test command of CI, `bash .ci/run`, passed on commit e870d66 in a fresh clon
 
 signoff/pending is empty. Still open, outside the sign-off's bars:
 
-- The kit's extra DRC rules. On release 1.1's GDS (`make eco-drc-extra`) 91 rules in four parts ended with no marker, and the latch-up rules LU.c and LU.c1 and the 179 rules of the n-well group from NW.a on had not ended at 16:54 UTC, 2 hours 16 minutes after they began. On release 1.0's GDS the latch-up rules ended clean in an earlier run, and the n-well group did not end in 3 hours 33 minutes (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
+- The kit's extra DRC rules. On release 1.1's GDS (`make eco-drc-extra`) five of the six parts, 93 rules with the latch-up rules LU.c and LU.c1 among them, ended with no marker, and the 179 rules of the n-well group from NW.a on had not ended at 18:09 UTC, 3 hours 31 minutes after they began. On release 1.0's GDS the latch-up rules ended clean in an earlier run, and the n-well group did not end in 3 hours 33 minutes (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
 - Mutants that survive because the testbench sees only the pins (doc/verification.rst): 3 of 30 in sign-off's sample. The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 - The rtl equivalence check settles 10 of its 35,353 compare points by random simulation, not by proof (the frame encoder's length registers).
