@@ -155,9 +155,17 @@ The extra DRC rules on release 1.1
      - ended at 18:03, after 12,299 s, 0 markers
    * - extra0
      - 179 (NW.a onwards)
-     - not ended at 18:09 UTC, after 3 hours 31 minutes
+     - ended at 19:28, after 17,439 s, 0 markers
 
-The main rules, density among them, ended in the same run with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The extra rules are open for release 1.1 until extra0 ends.
+The main rules, density among them, ended in the same run with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The run ended at 19:28 UTC:
+
+::
+
+    PASS  drc          3 of 3 items passed, 17904 s
+            note: not counted: 873 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL gravina_pda_eco (not signed off): 1 passed; not run: lock, design, bench, ...
+
+``SIGNOFF PARTIAL`` is the verdict of an ``--only`` run. Every extra rule of the kit ran on release 1.1's GDS and found no marker. On release 1.0's GDS the n-well part never ended (below), so the extra rules stay open for release 1.0.
 
 Release 1.0: runs r35 and r36
 -----------------------------

@@ -33,7 +33,7 @@ Every figure below is from run r39, the rebuild of release 1.1, judged by the si
 | utilization | 53% of the core less the keep-out | 53.35% with the routed cells (project check; release 1.0 was 51.9% at placement); core 2,056.32 um, die 2,857.68 um (the outline fixed at the freeze, held as goals) |
 | routing | signals on Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations, no signal or clock wire above Metal5 (73,404 nets with 589,450 wires and 529,321 vias of the routed DEF read; only the 43 pad-to-bond-pad nets are left out) |
 | frozen layout | release 1.0's ports, pins, outline, placement, clock tree and wiring kept | 0 changes beyond the listed register, fill and seven nets; 1 cell added (at most 4), 0 moved, 7 nets routed again (at most 8) |
-| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); extra rules on release 1.1's GDS: 93 rules clean, the latch-up rules among them, and the 179 n-well rules not ended after 3 hours 31 minutes (**open**); LVS passes (594,937 instances, 73,451 nets, 47 ports) |
+| DRC and LVS | kit decks, no waiver | DRC clean (0 markers, density included; 873 markers where a bond pad meets its I/O cell are the kit's and not counted); the kit's extra rules, run alone on release 1.1's GDS by `make eco-drc-extra`, all 272 clean after 4 hours 58 minutes (release 1.0: open, its n-well part did not end in either run); LVS passes (594,937 instances, 73,451 nets, 47 ports) |
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load |
 | idle power | standard cells at most 15% of full load, no memory enabled | 14.0%, 1.138 over 8.135 mW, no memory enabled (met) |
 | partial-load power | core at most 40% of full load | 36.6%, 4.298 over 11.749 mW (met) |
@@ -49,13 +49,13 @@ The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, scan capture, the idle root and select gates, the proof of the output hold false path, and release 1.1's functional change with its frozen-layout sign-off and equivalence.
+Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, scan capture, the idle root and select gates, the proof of the output hold false path, release 1.1's functional change with its frozen-layout sign-off and equivalence, and the kit's extra DRC rules on release 1.1's GDS.
 
 The test command of CI, `bash .ci/run`, passed on commit e870d66 in a fresh clone with an empty `HOME` (11 steps in 590 s, the bench, coverage and mutants of both releases' sources among them).
 
 signoff/pending is empty. Still open, outside the sign-off's bars:
 
-- The kit's extra DRC rules. On release 1.1's GDS (`make eco-drc-extra`) five of the six parts, 93 rules with the latch-up rules LU.c and LU.c1 among them, ended with no marker, and the 179 rules of the n-well group from NW.a on had not ended at 18:09 UTC, 3 hours 31 minutes after they began. On release 1.0's GDS the latch-up rules ended clean in an earlier run, and the n-well group did not end in 3 hours 33 minutes (runs/release.rst). They are not part of the sign-off command's bars for a die of this size, and they are not signed off.
+- The kit's extra DRC rules on release 1.0's GDS: the n-well group (179 rules from NW.a on) had not ended after 3 hours 33 minutes in one run, and a second run was lost unfinished (runs/release.rst). On release 1.1's GDS every extra rule ran and found no marker. The extra rules are not among the sign-off command's bars for a die of this size.
 - Mutants that survive because the testbench sees only the pins (doc/verification.rst): 3 of 30 in sign-off's sample. The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 - The rtl equivalence check settles 10 of its 35,353 compare points by random simulation, not by proof (the frame encoder's length registers).
@@ -79,7 +79,7 @@ signoff/pending is empty. Still open, outside the sign-off's bars:
     make views-tests  # each read-back check fails on a faulty view
     make pad-list PAD_LIST_RUN=rNN  # pad list of the final layout, checked against the specification
     make drc-extra    # the kit's extra DRC rules alone on release 1.0's GDS (hours)
-    make eco-drc-extra  # the same on release 1.1's GDS
+    make eco-drc-extra  # the same on release 1.1's GDS (about 5 hours)
     make eco-route-picture  # the picture above, from release 1.1's final DEF
     bash .ci/run      # the test command of CI
 
