@@ -42,3 +42,4 @@ r36,2026-12-24,7193a38,release rebuild,0.183,0.000,0.059,0,0,1.248,release 1.0: 
 r37,2026-12-24,17e5f77 to 1771a02,functional change (ECO) on r36,0.184,0.000,0.059,0,0,1.248,observation register of the select gate's enable on release 1.0's database: beside the gate it broke fanout (9 of 8) and clock slew (177 ps); beside the enable's driver every sign-off check passes (record aside); 1 cell added and 7 nets rerouted; the change's equivalence step gives no answer in three attempts
 r38,2026-12-24,f9ab86a,equivalence of the functional change,,,,,,,the routed netlist gave no answer against the changed RTL in a fourth attempt (754 s of 900) and so did release 1.0's routed netlist (690 s); two proofs through the changed RTL's synthesis pass in 13 s and 6 s; a stuck-low select gate enable fails the second
 r39,2026-12-24,f9ab86a,release rebuild,0.184,0.000,0.059,0,0,1.248,release 1.1: clean rebuild by make signoff --record in 59 min: SIGNOFF PASS (frozen included) and VERDICT PASS with scan capture and equivalence; 1 cell added and 7 nets rerouted on release 1.0's layout; idle 14.0% and partial 36.6% of full load
+r40,2026-12-24,e79cc65,extra DRC on release 1.1's GDS,,,,,0,,make eco-drc-extra: all six parts of the kit's extra rules (272 rules) ended with no marker in 17904 s; the n-well part alone took 17439 s; GDS equal to r39's by strmcmp
