@@ -10,14 +10,15 @@ GATESYN ?= gatesyn
 POPPY ?= poppy
 VERILATOR ?= verilator
 
-BENCH_BUILD = $(BUILD)/bench
-BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD_NS ?= 8.695
+BENCH_BUILD = $(BUILD)$(if $(LAYOUT),/$(LAYOUT))/bench
+BENCH_DESIGN ?= design.json
+BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(arg.split("=")[1] for arg in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_PERIOD_NS ?= $(shell python3 -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_THREADS ?= 4
 
-# design and bench sources as design.json lists them
-BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# design and bench sources as the design description lists them
+BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
+BENCH_TB = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
 
 # memory models of the kit, cell models written from Liberty; the clock gate
 # gets no model from Liberty, so the harness folder's is used
