@@ -11,6 +11,22 @@ if {$mode ni {func shift capture mbist}} {
 }
 set test [expr {$mode in {shift capture}}]
 
+# core clock period: 8.695 ns (115 MHz) for the base part, 7.407 ns (135 MHz)
+# for the speed grade, whose configurations set it. Its setup uncertainty and
+# the bounds of one core period below follow from it.
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  set core_period 8.695
+}
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "gravina_pda.sdc: core period '$core_period' is not a time in ns"
+}
+# 3% of the period, rounded up to the picosecond
+set core_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
+
 # pad clocks
 # The three pad clocks are asynchronous to each other. Their crossings are bounded
 # below, so no clock groups are declared. In shift the tester runs every pad clock
@@ -18,7 +34,7 @@ set test [expr {$mode in {shift capture}}]
 if {$mode eq "shift"} {
   set pad_clocks {core_clk 50.0 1.5 bunch_clk 50.0 1.5 ring_clk 50.0 1.5}
 } else {
-  set pad_clocks {core_clk 8.695 0.261 bunch_clk 25.0 0.75 ring_clk 100.0 3.0}
+  set pad_clocks [list core_clk $core_period $core_uncertainty bunch_clk 25.0 0.75 ring_clk 100.0 3.0]
 }
 foreach {clock period setup_uncertainty} $pad_clocks {
   create_clock -name $clock -period $period [get_ports $clock]
@@ -179,12 +195,12 @@ if {$mode eq "capture"} {
 if {$test} {
   set_max_delay 25.0 -ignore_clock_latency -from [get_ports rst_n]
 } else {
-  set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 }
 set_false_path -hold -from [get_ports rst_n]
 
 # chip_id is strapped on the board and never changes while the clocks run.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports chip_id*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports chip_id*]
 set_false_path -hold -from [get_ports chip_id*]
 
 # status is read asynchronously by the module controller. One bunch period bounds
@@ -222,15 +238,15 @@ set bunch_registers [domain_registers bunch_clk]
 set ring_registers [domain_registers ring_clk]
 
 # core and bunch
-set_max_delay 8.695 -ignore_clock_latency -from $bunch_registers -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $bunch_registers -to [get_clocks core_clk]
 set_false_path -hold -from $bunch_registers -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to [get_clocks bunch_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to [get_clocks bunch_clk]
 set_false_path -hold -from $core_registers -to [get_clocks bunch_clk]
 
 # core and ring
-set_max_delay 8.695 -ignore_clock_latency -from $ring_registers -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from $ring_registers -to [get_clocks core_clk]
 set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
 set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
 
 # bunch and ring
