@@ -153,7 +153,7 @@ test-check-lag-window:
 	@echo "PASS $@: an undelayed select fails at fast, a missing corner fails, a select shorter than clock-to-output fails"
 
 # the whole sign-off's verdict with a stand-in for make and for the sign-off command
-VERDICT_TEST = python3 scripts/signoff_all.py --pending tests/cases/verdict_pending --logs $(CHECK_BUILD)/tests/verdict \
+VERDICT_TEST = python3 scripts/signoff_all.py --pending tests/cases/verdict_pending --config case --logs $(CHECK_BUILD)/tests/verdict \
   --make "sh tests/cases/verdict_case.sh"
 VERDICT_TEST_ITEMS = good=pass bad=fail waiting=fail ratio_high,ratio_low=ratios lost_a,lost_b=silent stale=pass
 
@@ -161,7 +161,10 @@ test-signoff-verdict:
 	$(call expect_failure,$(CHECK_BUILD)/tests/verdict_fail.log,\
 	  $(VERDICT_TEST) $(VERDICT_TEST_ITEMS),\
 	  "PASS good" "FAIL bad: exit status 1" "FAIL waiting .pending: a failure known" "FAIL ratio_high .pending:" \
-	  "PASS ratio_low" "FAIL lost_a: no result" "FAIL stale: passes. but" "VERDICT FAIL: 4 of 8")
+	  "PASS ratio_low" "FAIL lost_a: no result" "FAIL stale: passes. but" "NOTE 2 rows" "VERDICT FAIL: 4 of 8")
+	$(call expect_failure,$(CHECK_BUILD)/tests/verdict_bare.log,\
+	  python3 scripts/signoff_all.py --pending tests/cases/verdict_bare_pending --config case --logs $(CHECK_BUILD)/tests/verdict good=pass,\
+	  "VERDICT FAIL: tests/cases/verdict_bare_pending:1: a row needs a configuration")
 	$(call expect_failure,$(CHECK_BUILD)/tests/verdict_build.log,\
 	  $(VERDICT_TEST) --build silent --signoff "sh tests/cases/verdict_case.sh signoff_open" good=pass,\
 	  "FAIL build: exit status 1" "FAIL signoff: not run" "FAIL good: not run" "VERDICT FAIL: 3 of 3")
@@ -177,4 +180,4 @@ test-signoff-verdict:
 	@$(VERDICT_TEST) --clean $(CHECK_BUILD)/tests/verdict_build good=pass > $(CHECK_BUILD)/tests/verdict_clean.log 2>&1
 	@[ -d $(CHECK_BUILD)/tests/verdict_build ] && [ -z "$$(ls -A $(CHECK_BUILD)/tests/verdict_build)" ] \
 	  || { echo "FAIL $@: --clean left $$(ls -A $(CHECK_BUILD)/tests/verdict_build)"; exit 1; }
-	@echo "PASS $@: failures not pending, missing results and stale rows fail, pending ones leave it open"
+	@echo "PASS $@: failures not pending, missing results and stale rows fail, pending ones leave it open, other configurations' rows are not read"

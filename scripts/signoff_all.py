@@ -3,12 +3,13 @@
 project check, each run to its end, and one verdict over all of them.
 
     scripts/signoff_all.py [--clean BUILD] [--build "TARGETS"] [--signoff "COMMAND"]
-                           --pending signoff/pending --logs FOLDER KEY=TARGET|KEY,KEY=TARGET ...
+                           --pending signoff/pending --config NAME --logs FOLDER KEY=TARGET|KEY,KEY=TARGET ...
 
 A target with one key passes or fails by its exit status. A target with
 several keys must print a 'PASS KEY: ...' or 'FAIL KEY: ...' line for each.
-The verdict fails on any failure that signoff/pending does not list under a
-key without a colon. The sign-off command's own rows carry colons, and its
+The verdict fails on any failure that signoff/pending does not list under
+NAME.KEY, where NAME is the sign-off configuration's name; rows of other
+configurations are not read. The sign-off command's own rows carry colons, and its
 verdict (SIGNOFF OPEN when every failure is pending) stands for them."""
 
 import argparse
@@ -29,21 +30,28 @@ class VerdictError(Exception):
     pass
 
 
-def read_pending(path):
-    """{key: reason} of the project's own rows."""
+def read_pending(path, config):
+    """{key: reason} of the project's own rows for one configuration, and the
+    number of rows of other configurations."""
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise VerdictError(f"{path}: cannot read ({error.strerror})")
     rows = {}
+    others = 0
     for number, line in enumerate(lines, 1):
         words = line.split(None, 1)
         if not words or words[0].startswith("#") or ":" in words[0]:
             continue
-        if len(words) < 2 or not KEY.match(words[0]):
-            raise VerdictError(f"{path}:{number}: a row needs a key and a reason: '{line.strip()}'")
-        rows[words[0]] = words[1].strip()
-    return rows
+        name, _, key = words[0].partition(".")
+        if len(words) < 2 or not KEY.match(name) or not KEY.match(key):
+            raise VerdictError(f"{path}:{number}: a row needs a configuration, a key and a reason "
+                               f"(NAME.KEY REASON): '{line.strip()}'")
+        if name == config:
+            rows[key] = words[1].strip()
+        else:
+            others += 1
+    return rows, others
 
 
 def parse_items(items):
@@ -106,6 +114,7 @@ def judge_signoff(status, lines):
 def main(argv):
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--config", required=True, help="the sign-off configuration's name, whose rows are read")
     parser.add_argument("--logs", required=True)
     parser.add_argument("--make", default="make --no-print-directory")
     parser.add_argument("--clean", metavar="BUILD", help="empty the build folder first")
@@ -115,7 +124,7 @@ def main(argv):
     options = parser.parse_args(argv)
 
     try:
-        pending = read_pending(options.pending)
+        pending, others = read_pending(options.pending, options.config)
         items = parse_items(options.checks)
         if options.clean:
             empty(options.clean)
@@ -187,6 +196,8 @@ def main(argv):
     for key in pending:
         if key not in results:
             print(f"NOTE {key}: {options.pending} lists it, but no step of this run has the key")
+    if others:
+        print(f"NOTE {others} rows of {options.pending} belong to other configurations and are not read")
 
     scope = "build, sign-off command and project checks" if options.build and options.signoff else \
         ", ".join(part for part, given in (("build", options.build), ("sign-off command", options.signoff),
