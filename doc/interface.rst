@@ -3,7 +3,7 @@ Interface
 
 gravina-pda takes the hit data of four pixel readout chips on four lanes, builds one event per trigger and sends it as one frame on a 12-bit double data rate link. This document specifies everything that can be seen at the chip's pins and in its ring registers. A testbench can be written from it alone.
 
-Bit vectors are written most significant bit first. A word is 32 bits. Times in core cycles refer to ``core_clk`` at 115 MHz, bunch cycles to ``bunch_clk`` at 40 MHz and ring cycles to ``ring_clk`` at 10 MHz.
+Bit vectors are written most significant bit first. A word is 32 bits. Times in core cycles refer to ``core_clk`` at 115 MHz (135 MHz in the speed grade, release 2.0), bunch cycles to ``bunch_clk`` at 40 MHz and ring cycles to ``ring_clk`` at 10 MHz.
 
 Pins
 ----
@@ -18,7 +18,7 @@ Pins
    * - ``core_clk``
      - in
      -
-     - core clock, 115 MHz
+     - core clock, 115 MHz, or 135 MHz in release 2.0
    * - ``bunch_clk``
      - in
      -
@@ -163,7 +163,7 @@ A trigger takes a slot when it reaches the aligner, about 150 ns after the trigg
 
 Every trigger stays in the chip for the front-end latency (from the trigger pin to the first nibble of the fragment header on the lane), the fragment's transfer (about 1 us at full load) and the frame's forming, which waits for the merger's bank swap (up to 1 us at full load). With triggers at a steady 1 MHz a slot is free again when the trigger ``SLOTS`` places later arrives, so a trigger may stay up to ``SLOTS`` microseconds (16 us). The front-end latency that the chip tolerates without loss is therefore 14 us at 16 slots and full load. Bursts use more slots for a while, and a trigger that finds no free slot is handled as described below.
 
-Each trigger's timeout starts when it reaches the aligner and lasts ``8 * TIMEOUT`` core cycles. The default of 230 gives 16.0 us.
+Each trigger's timeout starts when it reaches the aligner and lasts ``8 * TIMEOUT`` core cycles. The reset value of 230 gives 16.0 us at 115 MHz. Release 2.0 resets ``TIMEOUT`` to 270, which gives 16.0 us at 135 MHz, so it tolerates the same 14 us of front-end latency.
 
 Triggers
 --------
@@ -371,7 +371,7 @@ Register map
      - ``TIMEOUT``
      - read, write
      - 11:0, in units of 8 core cycles
-     - 230
+     - 230, 270 in release 2.0
    * - 0x04
      - ``STATUS_MASK``
      - read, write

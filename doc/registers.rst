@@ -42,7 +42,7 @@ In a chain of several chips the master drives ``ring_in`` of the first chip, eac
    * - ``42_0000_0004``
      - write ``TOT_THRESHOLD``: keep hits with a ToT of 4 or more
    * - ``43_0000_01CC``
-     - write ``TIMEOUT``: 460, which is 32.0 us
+     - write ``TIMEOUT``: 460, which is 32.0 us (27.26 us in release 2.0)
    * - ``47_0000_FFFF``
      - write ``COUNTER_CLEAR``: clear every counter
    * - ``9A_0000_0000``
@@ -81,7 +81,7 @@ Unused addresses (0x08 to 0x0F and 0x20 to 0x3F) read as 0, and writes to them a
    * - 0x03
      - ``TIMEOUT``
      - read, write
-     - ``0x000000E6``
+     - ``0x000000E6``, ``0x0000010E`` in release 2.0
      - ring, shadowed in the core domain
    * - 0x04
      - ``STATUS_MASK``
@@ -176,8 +176,8 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - 12
      - timeout
      - read, write
-     - 230
-     - a trigger's timeout in units of 8 core cycles (69.56 ns), so 230 gives 16.0 us
+     - 230, 270 in release 2.0
+     - a trigger's timeout in units of 8 core cycles (69.56 ns, 59.26 ns in release 2.0), so the reset value gives 16.0 us
    * - ``STATUS_MASK``
      - 13:0
      - 14

@@ -84,6 +84,29 @@ Slot count
 
 A trigger holds a slot from its arrival at the aligner until its frame is formed, so the slots bound the outstanding triggers. At a steady 1 MHz, ``SLOTS`` slots cover ``SLOTS`` microseconds, of which about 1.5 us go to the fragment's transfer and to streaming, which leaves 14.5 us of front-end latency at 16 slots. The order queue holds ``2 * SLOTS`` triggers so that a burst keeps one frame per trigger while the slots are taken. The slot tables scale with ``SLOTS``, which may be set from 12 to 16 after trial synthesis to come nearest the planned cell count.
 
+A trigger whose fragments are not complete when its timeout ends is streamed without them, so the reset value of ``TIMEOUT`` sets the timeout to the 16 us that the slots cover. The timeout lasts ``8 * TIMEOUT`` core cycles, and the reset value follows each part's core clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``core_clk``
+     - 8 core cycles
+     - ``TIMEOUT`` reset
+     - Timeout
+   * - releases 1.0 and 1.1
+     - 8.695 ns (115 MHz)
+     - 69.56 ns
+     - 230
+     - 16.0 us
+   * - release 2.0
+     - 7.407 ns (135 MHz)
+     - 59.26 ns
+     - 270
+     - 16.0 us
+
+Both parts therefore keep 14.5 us of front-end latency at 16 slots. At 7.407 ns the value 230 would end the timeout after 13.63 us, before the fragments of a trigger with 14 us of front-end latency are complete.
+
 Memories
 --------
 
@@ -140,7 +163,7 @@ Clocks
      - 100.0 ns
      - register ring
 
-The three pad clocks are asynchronous to each other.
+The three pad clocks are asynchronous to each other. Release 2.0 is a speed grade with ``core_clk`` at 7.407 ns (135 MHz) and the same function, pins and outline.
 
 Clock gating
 ------------

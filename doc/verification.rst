@@ -89,6 +89,8 @@ Bunch IDs are compared relative to the first frame after each ``rst_n``, within 
 
 The model checks itself with ``python3 -m pytest model``: the tree code of pixel 37 (``01 10 10 01 10 01``), the CRC-16 check value ``0x29B1`` of ``123456789``, a node code ``00``, the body limit, slot overflow at 64 words, records past the data words, and a round trip of random frames through symbols and back. ``python3 model/gen_cases.py`` writes the case files of every run into ``tests/cases``: ``NAME.stim.hex`` (bunch cycles), ``NAME.ops.hex`` (operations) and ``NAME.frames.hex`` (expected frames), each marked as generated in its first line.
 
+The speed grade of release 2.0 has case files of its own, written at its core period with its reset value of ``TIMEOUT`` by ``make grade-cases`` (``gen_cases.py --core-period 7.407 --timeout-reset 270 --suffix _135``). They hold the same runs under names ending in ``_135``, which the grade's design description names. The model's tests run 20 triggers at 1 MHz with 14 us of front-end latency in both parts, where no lane is missing, and at 7.407 ns with the reset value 230, where every lane is. In ``resets_135`` the draws cut the frames before and after that of trigger 59 but never that one, and the design cut it, so the generator allows a cut on every optional frame between the first and the last frame that a draw cuts in a marked window. ``make grade-slots-base-reset`` runs ``slots_135`` in the simulator on a copy of the grade's sources whose ``TIMEOUT`` resets to 230, and passes only when the testbench fails with the four lanes of a 14 us trigger missing.
+
 Runs
 ----
 

@@ -49,7 +49,6 @@ RST_N_ACCEPT_EDGES = (7, 8)
 BUNCH_ID_ZERO_EDGE = 3  # nominal edge of bunch ID 0, after the reset synchronizer
 LINK_CUT = (2 * st.BUNCH_PERIOD, 2 * st.BUNCH_PERIOD, 3 * st.BUNCH_PERIOD)
 LINK_START = (2 * st.BUNCH_PERIOD, 4 * st.BUNCH_PERIOD, 10 * st.BUNCH_PERIOD)
-CORE = st.CORE_PERIOD
 
 
 class Trigger:
@@ -85,6 +84,8 @@ class Model:
         self.run = run
         self.timing = timing
         self.options = options
+        self.core = run.core_period
+        self.reset_values = pda.register_reset(run.timeout_reset)
         self.sequence = itertools.count()
         self.events = []
         self.counters = {name: 0 for name in pda.COUNTERS}
@@ -129,10 +130,10 @@ class Model:
                 self.checks.append((operation.time + shift, operation))
 
         # register values and their effect in each domain
-        self.register = dict(pda.REGISTER_RESET)
+        self.register = dict(self.reset_values)
         self.core_changes = []  # (time, address, value)
         self.bunch_changes = []
-        registers = dict(pda.REGISTER_RESET)
+        registers = dict(self.reset_values)
         for fall, address, data, core_delay, bunch_delay in self.writes:
             if address not in pda.REGISTER_WRITE_MASK and address != pda.REG_COUNTER_CLEAR:
                 continue
@@ -149,7 +150,7 @@ class Model:
         # soft reset intervals
         self.core_resets = []
         self.bunch_resets = []
-        for bit, intervals, period in ((8, self.core_resets, CORE), (9, self.bunch_resets, st.BUNCH_PERIOD)):
+        for bit, intervals, period in ((8, self.core_resets, self.core), (9, self.bunch_resets, st.BUNCH_PERIOD)):
             start = None
             for fall, address, data, core_delay, bunch_delay in self.writes:
                 if address != pda.REG_CONTROL:
@@ -165,11 +166,11 @@ class Model:
         self.soft_core_resets = list(self.core_resets)
         self.soft_bunch_resets = list(self.bunch_resets)
         for fall, rise in self.resets_n:
-            self.core_resets.append((fall, rise + 3 * CORE))
+            self.core_resets.append((fall, rise + 3 * self.core))
             self.bunch_resets.append((fall, st.bunch_edge(self.bunch_release(rise)) - 1.0))
 
     def rst_n_core_release(self, time):
-        rises = [rise + 3 * CORE for fall, rise in self.resets_n if fall <= time]
+        rises = [rise + 3 * self.core for fall, rise in self.resets_n if fall <= time]
         return max(rises) if rises else 0.0
 
     def in_intervals(self, intervals, time):
@@ -180,7 +181,7 @@ class Model:
         return edge + self.options.get("accept_edge", 8) - 1
 
     def value_at(self, changes, address, time):
-        value = pda.REGISTER_RESET.get(address, 0)
+        value = self.reset_values.get(address, 0)
         falls = [fall for fall, rise in self.resets_n if fall <= time]
         last_reset = max(falls) if falls else None
         for change_time, change_address, change_value in changes:
@@ -309,7 +310,7 @@ class Model:
                     self.push(max(time, self.rst_n_core_release(time)), "trigger_lost", trigger)
                     continue
                 # the trigger FIFO keeps the order
-                arrival = max(time + timing.pick(*TRIGGER_TO_ALIGNER), last_arrival + CORE)
+                arrival = max(time + timing.pick(*TRIGGER_TO_ALIGNER), last_arrival + self.core)
                 last_arrival = arrival
                 lost = [low for low, high in self.core_resets + self.bunch_resets if time < low <= arrival]
                 if lost:
@@ -332,7 +333,7 @@ class Model:
         self.link_end = 0.0
         self.core_enable = 0xF
         self.threshold = 0
-        self.timeout = 230
+        self.timeout = self.run.timeout_reset
         self.status_mask = 0x3FFF
 
         for time, address, value in self.core_changes:
@@ -360,12 +361,12 @@ class Model:
         return self.in_intervals(self.core_resets, time)
 
     def timed_out(self, trigger, time):
-        limit = trigger.arrival + 8 * self.timeout * CORE + trigger.timeout_jitter
+        limit = trigger.arrival + 8 * self.timeout * self.core + trigger.timeout_jitter
         return time >= limit
 
     def schedule_deadline(self, trigger, time):
         trigger.deadline_version += 1
-        limit = trigger.arrival + 8 * self.timeout * CORE + trigger.timeout_jitter
+        limit = trigger.arrival + 8 * self.timeout * self.core + trigger.timeout_jitter
         self.push(max(limit, time), "deadline", trigger, trigger.deadline_version)
 
     def on_deadline(self, time, trigger, version):
@@ -384,7 +385,7 @@ class Model:
             self.on_trigger_lost(time, trigger)
             return
         trigger.arrival = time
-        trigger.timeout_jitter = self.timing.pick(-8 * CORE, 0.0, 8 * CORE)
+        trigger.timeout_jitter = self.timing.pick(-8 * self.core, 0.0, 8 * self.core)
         self.count("TRIGGERS", time)
         if self.slots_free > 0:
             self.slots_free -= 1
@@ -573,7 +574,7 @@ class Model:
             self.counters[name] = 0
         self.core_enable = 0xF
         self.threshold = 0
-        self.timeout = 230
+        self.timeout = self.run.timeout_reset
         self.status_mask = 0x3FFF
 
     def on_capture(self, time, operation):
@@ -635,14 +636,14 @@ class Model:
                             decoder.state = "dropping"
                             decoder.trigger = None
         maps = sum(len(stored.regions) for lane, stored in trigger.stored.items() if trigger.lanes[lane] == COMPLETE)
-        stream = timing.pick(2 * maps + 2, 2 * maps + 6, 3 * maps + 30) * CORE
-        formed = max(time + stream, self.drain_done + timing.pick(1, 2, 10) * CORE)
+        stream = timing.pick(2 * maps + 2, 2 * maps + 6, 3 * maps + 30) * self.core
+        formed = max(time + stream, self.drain_done + timing.pick(1, 2, 10) * self.core)
         trigger.snap = timing.pick(time, time, formed)
         trigger.leave = timing.pick(time, time, formed)
-        trigger.free = timing.pick(time, formed, formed + 5 * CORE)
+        trigger.free = timing.pick(time, formed, formed + 5 * self.core)
         if any(state == CLOSED for state in trigger.lanes.values()):
             # the slot waits until the closed lanes have stopped writing
-            trigger.free = max(trigger.free, time + timing.pick(2, 4, 20) * CORE)
+            trigger.free = max(trigger.free, time + timing.pick(2, 4, 20) * self.core)
         trigger.flags = flags
         trigger.regions = regions
         self.streaming = trigger
@@ -681,9 +682,9 @@ class Model:
         self.count("FRAMES", time)
         if frame.truncated:
             self.count("FRAME_TRUNCATED", time)
-        self.merger_free = time + self.timing.pick(1, 2, 5) * CORE
+        self.merger_free = time + self.timing.pick(1, 2, 5) * self.core
         words = len(frame.words)
-        encode = self.timing.pick(words + 2, words + 8, 2 * words + frame.region_count + 40) * CORE
+        encode = self.timing.pick(words + 2, words + 8, 2 * words + frame.region_count + 40) * self.core
         start = max(time, self.drain_done)
         for low, high in self.bunch_resets:
             if low <= start < high:
@@ -801,6 +802,14 @@ def expectations(run, count=12):
         if reasons and not tolerant:
             problems.append("trigger at cycle %d (id %d): %s" % (cycle, (first[0] >> 12) & 0xFF, ", ".join(reasons)))
         entries.append(entry)
+
+    # The link sends frames in trigger order, so a reset that cuts an earlier frame
+    # in some draws and a later one in others can cut any optional frame between them.
+    for first, last in run.tolerant:
+        cut = [index for index, entry in enumerate(entries) if first <= entry.cycle <= last and entry.cut_allowed]
+        if cut:
+            for entry in entries[cut[0]:cut[-1]]:
+                entry.cut_allowed = entry.cut_allowed or entry.optional
 
     reads = {}
     for operation in run.ops:

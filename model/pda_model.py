@@ -46,10 +46,12 @@ COUNTERS = [
 ]
 COUNTER_ADDRESS = {name: 0x10 + index for index, name in enumerate(COUNTERS)}
 
+TIMEOUT_RESET = 230
+
 REGISTER_RESET = {
     REG_CONTROL: 0x0000000F,
     REG_TOT_THRESHOLD: 0,
-    REG_TIMEOUT: 230,
+    REG_TIMEOUT: TIMEOUT_RESET,
     REG_STATUS_MASK: 0x3FFF,
     REG_BIST_CONTROL: 0,
     REG_BIST_STATUS: 0,
@@ -63,6 +65,12 @@ REGISTER_WRITE_MASK = {
     REG_STATUS_MASK: 0x3FFF,
     REG_BIST_CONTROL: 0x1,
 }
+
+
+def register_reset(timeout_reset=TIMEOUT_RESET):
+    values = dict(REGISTER_RESET)
+    values[REG_TIMEOUT] = timeout_reset
+    return values
 
 
 def chip_info(chip_id):

@@ -122,10 +122,21 @@ class Op:
         self.name = ""
 
 
+class Part:
+    """Core clock period in ns and TIMEOUT reset value of a speed grade."""
+
+    def __init__(self, core_period=CORE_PERIOD, timeout_reset=pda.TIMEOUT_RESET):
+        self.core_period = core_period
+        self.timeout_reset = timeout_reset
+
+
 class Run:
-    def __init__(self, name, chip_id=5, phases=(0, 3, 6, 1), seed=1):
+    def __init__(self, name, chip_id=5, phases=(0, 3, 6, 1), seed=1, part=None):
+        part = part or Part()
         self.name = name
         self.chip_id = chip_id
+        self.core_period = part.core_period
+        self.timeout_reset = part.timeout_reset
         self.random = random.Random(seed)
         self.lanes = [Lane(index, phases[index]) for index in range(4)]
         self.triggers = set()

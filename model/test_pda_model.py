@@ -2,7 +2,10 @@ import random
 
 import pytest
 
+import gen_cases
+import pda_chip
 import pda_model as pda
+import stimulus as st
 
 
 def bits_text(bits):
@@ -131,6 +134,40 @@ def test_pins_hold_between_frames():
     assert pins[8] >> 4 == pda.FRAME_MARK
     moves = [index for index in range(len(pins) - 1) if pins[index] != pins[index + 1]]
     assert moves[0] == 7 and moves[-1] <= 7 + 2 * len(symbols)
+
+
+def periodic_run(part, latency_us=14, count=20):
+    """Triggers at 1 MHz with their fragments latency_us later on every lane."""
+    run = st.Run("periodic", chip_id=4, phases=(0, 0, 0, 0), seed=17, part=part)
+    source = gen_cases.Source(run)
+    cycle = gen_cases.start(run, source) + 2 * gen_cases.US
+    for _ in range(count):
+        trigger_id = source.trigger(cycle)
+        for lane in range(4):
+            fragment = gen_cases.traffic_fragment(run.random, trigger_id, 4)
+            source.fragment(lane, cycle + latency_us * gen_cases.US, fragment)
+        cycle += gen_cases.US
+    run.wait(cycle + 18 * gen_cases.US)
+    run.end()
+    return run
+
+
+def test_timeout_reset_of_speed_grade():
+    assert pda.register_reset()[pda.REG_TIMEOUT] == 230
+    assert pda.register_reset(270)[pda.REG_TIMEOUT] == 270
+    assert 8 * 230 * st.CORE_PERIOD == pytest.approx(16000, abs=5)
+    assert 8 * 270 * 7.407 == pytest.approx(16000, abs=5)
+
+
+@pytest.mark.parametrize("period, timeout_reset, timed_out", [(8.695, 230, False), (7.407, 270, False),
+                                                              (7.407, 230, True)])
+def test_front_end_latency_of_14_us(period, timeout_reset, timed_out):
+    run = periodic_run(st.Part(period, timeout_reset))
+    model = pda_chip.Model(run, pda_chip.Timing("min"), {}).simulate()
+    frames = [outcome[1] for outcome in model.outcomes.values() if outcome[0] == "frame"]
+    assert len(frames) == 20
+    missing = [words[1] & 0xF for words in frames]
+    assert missing == ([0xF] * 20 if timed_out else [0] * 20)
 
 
 if __name__ == "__main__":

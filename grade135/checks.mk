@@ -1,0 +1,47 @@
+# speed grade 135: the bench cases and the base part's TIMEOUT reset at the grade's clock
+
+GRADE_TIMEOUT_RESET := 270
+GRADE_SUFFIX := _135
+
+.PHONY: grade-cases grade-slots-base-reset
+
+bench-cases: grade-cases
+
+grade-cases:
+	cd model && python3 -m pytest -q . && python3 gen_cases.py --core-period $(GRADE_PERIOD) \
+	  --timeout-reset $(GRADE_TIMEOUT_RESET) --suffix $(GRADE_SUFFIX)
+
+# The slots run on the grade's sources without the TIMEOUT patch must fail.
+# At 7.407 ns the reset value 230 gives 13.63 us, shorter than the run's 14 us
+# of front-end latency, so its triggers time out and their lanes are missing.
+# The testbench ends with $finish after too many errors, so its log is judged
+# and not the simulator's exit status.
+GRADE_BASE_RESET := $(GRADE_BUILD)/base_reset
+GRADE_BASE_RESET_PATCHES := $(filter-out %/timeout_reset.patch,$(GRADE_PATCHES))
+GRADE_BASE_RESET_TEST := slots$(GRADE_SUFFIX)
+GRADE_BASE_RESET_LOG := $(GRADE_BASE_RESET)/$(GRADE_BASE_RESET_TEST).log
+GRADE_BASE_RESET_FILES = $(addprefix $(GRADE_BASE_RESET)/,$(GRADE_BASE_FILES)) \
+  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+$(GRADE_BASE_RESET)/cell_models.v: $(BENCH_LIBS)
+	@mkdir -p $(@D)
+	$(call grade_cell_models,$@) > $(@D)/cell_models.log 2>&1 || { cat $(@D)/cell_models.log; exit 1; }
+
+grade-slots-base-reset: $(GRADE_BASE_RESET)/cell_models.v
+	rm -rf $(GRADE_BASE_RESET)/rtl $(GRADE_BASE_RESET_LOG)
+	cp -r rtl $(GRADE_BASE_RESET)/
+	for patch in $(GRADE_BASE_PATCHES) $(GRADE_BASE_RESET_PATCHES); do \
+	  patch -s -d $(GRADE_BASE_RESET) -p1 < $$patch || exit 1; done
+	@grep -q "TIMEOUT_DEFAULT = 12'd230;" $(GRADE_BASE_RESET)/rtl/pda_pkg.sv \
+	  || { echo "FAIL $@: the copy's TIMEOUT reset value is not 230"; exit 1; }
+	@test -s tests/cases/$(GRADE_BASE_RESET_TEST).ops.hex || { echo "FAIL $@: no case $(GRADE_BASE_RESET_TEST)"; exit 1; }
+	-$(call grade_bench_run,$(GRADE_BASE_RESET_FILES),$(GRADE_BASE_RESET)/rtl,$<,$(GRADE_BASE_RESET_TEST),$(GRADE_PERIOD)) \
+	  > $(GRADE_BASE_RESET_LOG) 2>&1
+	@grep -q "core_clk $(GRADE_PERIOD) ns" $(GRADE_BASE_RESET_LOG) \
+	  || { tail -n 20 $(GRADE_BASE_RESET_LOG); echo "FAIL $@: the run did not start at $(GRADE_PERIOD) ns"; exit 1; }
+	@if grep -q "BENCH PASS" $(GRADE_BASE_RESET_LOG) || ! grep -q "BENCH FAIL" $(GRADE_BASE_RESET_LOG); then \
+	  tail -n 20 $(GRADE_BASE_RESET_LOG); echo "FAIL $@: the run did not fail"; exit 1; fi
+	@grep -E "^ERROR|BENCH FAIL" $(GRADE_BASE_RESET_LOG)
+	@grep -q -E "flags 0x[0-9a-f]{3}f, 0x0000 expected" $(GRADE_BASE_RESET_LOG) \
+	  || { echo "FAIL $@: no frame with its four lanes missing"; exit 1; }
+	@echo "PASS $@: with TIMEOUT at 230 the slots run at $(GRADE_PERIOD) ns times out and fails, log in $(GRADE_BASE_RESET_LOG)"
