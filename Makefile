@@ -4,7 +4,8 @@ TOP := gravina_pda
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 NUM_CORES ?= 8
 
-.PHONY: all help model bench synth place flow gds views signoff signoff-1.0 signoff-checks signoff-checks-1.0 checks early \
+.PHONY: all help model bench synth place flow gds views signoff signoff-1.1 signoff-1.0 signoff-checks signoff-checks-1.1 \
+  signoff-checks-1.0 checks early \
   drc-extra eco-drc-extra clean
 
 all: gds views
@@ -16,12 +17,18 @@ help:
 include tools/tools.mk
 include tools/sim.mk
 include tools/bench.mk
+include tools/grade.mk
 include tools/power.mk
+include grade135/sources.mk
+include grade135/checks.mk
+include grade135/layout.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/layout.mk
+include flow/stamps.mk
 include formal/model.mk
 include scripts/checks.mk
+include grade135/grade.mk
 include scripts/documents.mk
 include flow/views.mk
 
@@ -34,35 +41,46 @@ early: place
 # The whole sign-off builds the layout (with the placed DEF that the floorplan
 # and utilization checks read) and its views, runs the sign-off command
 # and then every project check, each to its end, and fails on a failure that
-# signoff/pending does not list. A release passes SIGNOFF_ARGS=--record, and
-# SIGNOFF_CLEAN=1 empties the build folder first.
+# signoff/pending does not list for that configuration. A release passes
+# SIGNOFF_ARGS=--record, and SIGNOFF_CLEAN=1 empties the build folder first.
 SIGNOFF_ARGS ?=
-SIGNOFF_VERDICT = python3 scripts/signoff_all.py --pending signoff/pending --logs $(BUILD)/verdict \
-  --make "$(MAKE) --no-print-directory"
+signoff_verdict = python3 scripts/signoff_all.py --pending signoff/pending --config $(1) --logs $(BUILD)/verdict$(2) \
+  --make "$(MAKE) --no-print-directory$(if $(3), LAYOUT=$(3))"
+signoff_clean = $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD))
+
+# Release 2.0 is the speed grade at 135 MHz, laid out anew from release 1.1's
+# sources with its own configuration (LAYOUT=135).
+GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_135.toml
+GRADE_SIGNOFF_CHECKS = $(SIGNOFF_CHECKS) scan_capture=check-scan-capture equivalence=grade-equivalence \
+  spares=check-spares macro_lead=check-macro-lead
+
+signoff:
+	$(call signoff_verdict,$(TOP)_135,_135,135) $(signoff_clean) --build "place gds views" \
+	  --signoff "signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(GRADE_SIGNOFF_CHECKS)
 
 # Release 1.1 is release 1.0's layout with the functional change of eco/, so
 # its sign-off builds both, signs off the change's layout with its own
 # configuration and runs the project checks on it (LAYOUT=eco), the scan
-# capture check and the change's equivalence step included. Release 1.0's
-# own sign-off stays as signoff-1.0.
+# capture check and the change's equivalence step included.
 ECO_SIGNOFF_CHECKS = $(SIGNOFF_CHECKS) scan_capture=check-scan-capture equivalence=eco-equivalence
-ECO_SIGNOFF_VERDICT = python3 scripts/signoff_all.py --pending signoff/pending --logs $(BUILD)/verdict_eco \
-  --make "$(MAKE) --no-print-directory LAYOUT=eco"
 
-signoff:
-	$(ECO_SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "place gds eco views" \
+signoff-1.1:
+	$(call signoff_verdict,$(TOP)_eco,_eco,eco) $(signoff_clean) --build "place gds eco views" \
 	  --signoff "signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(ECO_SIGNOFF_CHECKS)
 
 signoff-1.0:
-	$(SIGNOFF_VERDICT) $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD)) --build "place gds views" \
+	$(call signoff_verdict,$(TOP)) $(signoff_clean) --build "place gds views" \
 	  --signoff "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(SIGNOFF_CHECKS)
 
 # the project checks of the whole sign-off alone, on the layout and parasitics at hand
 signoff-checks:
-	$(ECO_SIGNOFF_VERDICT) $(ECO_SIGNOFF_CHECKS)
+	$(call signoff_verdict,$(TOP)_135,_135,135) $(GRADE_SIGNOFF_CHECKS)
+
+signoff-checks-1.1:
+	$(call signoff_verdict,$(TOP)_eco,_eco,eco) $(ECO_SIGNOFF_CHECKS)
 
 signoff-checks-1.0:
-	$(SIGNOFF_VERDICT) $(SIGNOFF_CHECKS)
+	$(call signoff_verdict,$(TOP)) $(SIGNOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/$(TOP)

@@ -1,7 +1,11 @@
 # layout flow on the stock flow scripts
 
 FLOW_REPO := $(CURDIR)
-FLOW_BUILD := $(abspath $(BUILD))/$(TOP)
+# FLOW_NAME, FLOW_CONFIG and FLOW_HOOKS_<stage> name the speed grade's build
+# folder, its configuration (which includes flow/config.mk) and its own hooks
+FLOW_NAME ?= $(TOP)
+FLOW_CONFIG ?= flow/config.mk
+FLOW_BUILD := $(abspath $(BUILD))/$(FLOW_NAME)
 SYNTH_DIR := $(FLOW_BUILD)/synth
 FLOW_WORK := $(FLOW_BUILD)/flow
 FLOW_RESULTS := $(FLOW_WORK)/results
@@ -40,7 +44,7 @@ SRAM_LEFS := $(foreach cell,$(SRAM_CELLS),$(SRAM_DIR)/lef/$(cell).lef)
 
 # stock flow, with its folders moved under the build area
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk FLOW_REPO=$(FLOW_REPO) \
+  DESIGN_CONFIG=$(FLOW_REPO)/$(FLOW_CONFIG) FLOW_REPO=$(FLOW_REPO) \
   FLOW_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v FLOW_SDC=$(FLOW_RESULTS)/1_2_yosys.sdc \
   FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) FLOW_REPORTS=$(FLOW_REPORTS) \
   WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(FLOW_RESULTS) LOG_DIR=$(FLOW_WORK)/logs \
@@ -50,7 +54,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # a stamp holds the hash of a stage's inputs and is rewritten only when that
 # hash changes; config.mk is hashed by its stage sections
 FLOW_STAGES := design|synthesis|floorplan|placement|global route|clock tree|detailed route|finishing
-config_section = awk '/^\# ($(FLOW_STAGES))$$/{keep = ($$0 == "\# design" || $$0 == "\# $(1)")} keep' $(FLOW_REPO)/flow/config.mk
+config_section = awk '/^\# ($(FLOW_STAGES))$$/{keep = ($$0 == "\# design" || $$0 == "\# $(1)")} keep' $(addprefix $(FLOW_REPO)/,$(sort flow/config.mk $(FLOW_CONFIG)))
 define stamp
 	@mkdir -p $(FLOW_STAMPS)
 	@{ $(2); } | sha256sum > $(FLOW_STAMPS)/$(1).new
@@ -63,8 +67,8 @@ endef
 # synthesis
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/units.rst
 
-$(FLOW_STAMPS)/synth.sha: FORCE
-	$(call stamp,synth,cat $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk; echo $(SYNTH_PARAMETERS) $(RTL_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(SRAM_SLOW_LIBS))
+$(FLOW_STAMPS)/synth.sha: $(FLOW_SOURCES) FORCE
+	$(call stamp,synth,cat $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk $(FLOW_HOOKS_synth); echo $(SYNTH_PARAMETERS) $(RTL_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(SRAM_SLOW_LIBS))
 
 $(SYNTH_NETLIST): $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -94,7 +98,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/keep.tcl flow/pad.tcl flow/macros.tc
   flow/pdn.tcl flow/tracks.tcl flow/layers.tcl
 
 $(FLOW_STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,floorplan,cat $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) doc/specification.rst; \
+	$(call stamp,floorplan,cat $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) doc/specification.rst $(FLOW_HOOKS_floorplan); \
 	  $(call config_section,synthesis); $(call config_section,floorplan); echo $(FLOORPLAN_CORE))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
@@ -111,7 +115,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 place: $(PLACED_DEF) $(FLOW_REPORTS)/place_timing.rpt $(SYNTH_DIR)/units.rst
 
 $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
-	$(call stamp,place,cat $(FLOW_STAMPS)/floorplan.sha flow/guides.tcl flow/scan_stitch.tcl flow/unit_report.tcl; $(call config_section,placement))
+	$(call stamp,place,cat $(FLOW_STAMPS)/floorplan.sha flow/guides.tcl flow/scan_stitch.tcl flow/unit_report.tcl $(FLOW_HOOKS_place); $(call config_section,placement))
 
 $(PLACED_DB): $(FLOW_STAMPS)/place.sha $(FLOW_RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
@@ -142,7 +146,7 @@ $(FLOW_REPORTS)/place_timing.rpt: $(PLACED_DB) flow/report_timing.tcl flow/load_
 cts: $(CTS_DB) $(FLOW_REPORTS)/cts_timing.rpt
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
-	$(call stamp,cts,cat $(FLOW_STAMPS)/place.sha flow/cts_repair.tcl $(FLOW_SDC); $(call config_section,clock tree))
+	$(call stamp,cts,cat $(FLOW_STAMPS)/place.sha flow/cts_repair.tcl $(FLOW_SDC) $(FLOW_HOOKS_cts); $(call config_section,clock tree))
 
 $(CTS_DB): $(FLOW_STAMPS)/cts.sha $(PLACED_DB)
 	$(ORFS) do-cts
@@ -156,7 +160,7 @@ $(FLOW_REPORTS)/cts_timing.rpt: $(CTS_DB) flow/report_timing.tcl flow/load_layou
 groute: $(ROUTED_GUIDE_DB) $(FLOW_REPORTS)/groute_timing.rpt
 
 $(FLOW_STAMPS)/groute.sha: $(FLOW_STAMPS)/cts.sha FORCE
-	$(call stamp,groute,cat $(FLOW_STAMPS)/cts.sha flow/layers.tcl tools/select_routing.tcl; $(call config_section,global route))
+	$(call stamp,groute,cat $(FLOW_STAMPS)/cts.sha flow/layers.tcl tools/select_routing.tcl $(FLOW_HOOKS_groute); $(call config_section,global route))
 
 $(ROUTED_GUIDE_DB): $(FLOW_STAMPS)/groute.sha $(CTS_DB)
 	$(ORFS) do-5_1_grt
@@ -170,7 +174,7 @@ $(FLOW_REPORTS)/groute_timing.rpt: $(ROUTED_GUIDE_DB) flow/report_timing.tcl flo
 route: $(ROUTED_DB)
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/groute.sha FORCE
-	$(call stamp,route,cat $(FLOW_STAMPS)/groute.sha tools/routed_repair.tcl; $(call config_section,detailed route))
+	$(call stamp,route,cat $(FLOW_STAMPS)/groute.sha tools/routed_repair.tcl $(FLOW_HOOKS_route); $(call config_section,detailed route))
 
 $(ROUTED_DB): $(FLOW_STAMPS)/route.sha $(ROUTED_GUIDE_DB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -179,7 +183,7 @@ $(ROUTED_DB): $(FLOW_STAMPS)/route.sha $(ROUTED_GUIDE_DB)
 finish: $(FINAL_DEF) $(FLOW_RESULTS)/6_final.gds
 
 $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
-	$(call stamp,finish,cat $(FLOW_STAMPS)/route.sha; $(call config_section,finishing))
+	$(call stamp,finish,cat $(FLOW_STAMPS)/route.sha $(FLOW_HOOKS_finish); $(call config_section,finishing))
 
 $(FINAL_DEF): $(FLOW_STAMPS)/finish.sha $(ROUTED_DB)
 	$(ORFS) do-finish

@@ -109,12 +109,23 @@ def source_files(args, design, netlist):
     return files
 
 
+# A speed grade's design description names its own cases (idle_135 for idle).
+def case_name(design, run, error):
+    names = [arg.split()[0].split("=", 1)[1] for arg in design["bench"]["plusargs"] if arg.startswith("+test=")]
+    if run in names:
+        return run
+    graded = [name for name in names if re.fullmatch(re.escape(run) + r"_\d+", name)]
+    if len(graded) != 1:
+        raise error(f"the design description has no bench run for {run}")
+    return graded[0]
+
+
 def simulate(args, file_list, run, plusargs, log):
     command = os.environ.get("SIM_COMMAND")
     if not command:
         raise PowerError("SIM_COMMAND is not set")
     environment = dict(os.environ, SIM_FILES=str(file_list), SIM_TOPS=f"{BENCH_TOP} power_ring power_window",
-                       SIM_PLUSARGS=" ".join([f"+test={run}", f"+period_ns={args.period_ns}"] + plusargs))
+                       SIM_PLUSARGS=" ".join([f"+test={args.cases[run]}", f"+period_ns={args.period_ns}"] + plusargs))
     started = time.time()
     with open(log, "w") as output:
         try:
@@ -425,7 +436,7 @@ def main():
     parser.add_argument("--sram-models", required=True)
     parser.add_argument("--harness", default="scripts/harness")
     parser.add_argument("--runs", nargs="+", default=RUNS)
-    parser.add_argument("--period-ns", default="8.695")
+    parser.add_argument("--period-ns", help="core clock period; default: the design description's first clock")
     parser.add_argument("--scope", default=SCOPE, help="instance of the design in the dump")
     parser.add_argument("--bist-slices", type=int, default=5, help="equal parts of the self-test, each measured")
     parser.add_argument("--build", required=True)
@@ -434,6 +445,8 @@ def main():
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
     design = json.loads(need(args.design, "design file").read_text())
+    args.period_ns = args.period_ns or design["clocks"][0]["period_ns"]
+    args.cases = {run: case_name(design, run, PowerError) for run in args.runs if run in RUNS}
     power_tcl = need(Path(__file__).with_suffix(".tcl"), "power script")
     for name in args.liberty + [args.rc]:
         need(name, "input")

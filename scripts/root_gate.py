@@ -63,13 +63,24 @@ def source_files(args, design, root, build):
     return files
 
 
+# A speed grade's design description names its own cases (idle_135 for idle).
+def case_name(design, run, error):
+    names = [arg.split()[0].split("=", 1)[1] for arg in design["bench"]["plusargs"] if arg.startswith("+test=")]
+    if run in names:
+        return run
+    graded = [name for name in names if re.fullmatch(re.escape(run) + r"_\d+", name)]
+    if len(graded) != 1:
+        raise error(f"the design description has no bench run for {run}")
+    return graded[0]
+
+
 # the testbench reads its case files from the repository's root
 def simulate(args, root, file_list, plusargs, log):
     command = os.environ.get("SIM_COMMAND")
     if not command:
         raise CheckError("SIM_COMMAND is not set")
     environment = dict(os.environ, SIM_FILES=str(file_list), SIM_TOPS=f"{BENCH_TOP} {HARNESS_TOP}",
-                       SIM_PLUSARGS=" ".join([f"+test={args.run}", f"+period_ns={args.period_ns}"] + plusargs))
+                       SIM_PLUSARGS=" ".join([f"+test={args.case}", f"+period_ns={args.period_ns}"] + plusargs))
     with open(log, "w") as output:
         try:
             status = subprocess.run(["bash", "-c", command], stdout=output, stderr=subprocess.STDOUT,
@@ -102,11 +113,13 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--patch", help="patch applied to a copy of the RTL")
     parser.add_argument("--run", default="idle")
-    parser.add_argument("--period-ns", type=float, default=8.695)
+    parser.add_argument("--period-ns", type=float, help="core clock period; default: the design description's first clock")
     args = parser.parse_args()
 
     design_path = Path(args.design).resolve()
     design = json.loads(design_path.read_text())
+    args.period_ns = args.period_ns or design["clocks"][0]["period_ns"]
+    args.case = case_name(design, args.run, CheckError)
     root = design_path.parent
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
