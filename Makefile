@@ -29,6 +29,7 @@ include flow/stamps.mk
 include formal/model.mk
 include scripts/checks.mk
 include grade135/grade.mk
+include grade135/spares.mk
 include scripts/documents.mk
 include flow/views.mk
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,73 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The change takes the clock leaf of ``symbol_low[0]``, which clocks no output stage flip-flop, and routes only the register's nets. The lag window and output budgets are measured again on the changed layout.
      - release 1.1 sign-off (output setup and hold); lag window script on release 1.1's layout
+   * - F1
+     - The trigger timeout lasts 8 x ``TIMEOUT`` core cycles, so the reset value of 230 gives 13.63 us at 7.407 ns. The bench's slots run (fragments 14 us after their triggers) times out every trigger with four lanes missing.
+     - high
+     - The grade resets ``TIMEOUT`` to 270 (16.0 us) by its own patch. The reference model and case generator take the core period and reset value, and the grade's cases are written at 7.407 ns under names ending ``_135``; the base part's cases are unchanged.
+     - the grade's 11 bench runs at 7.407 ns; ``make grade-slots-base-reset`` (the slots run with 230 fails)
+   * - F2
+     - The queue banks' read into their read registers misses by about 0.07 ns and the frame buffer's by 0.01 to 0.06 ns at 7.407 ns with the base part's clocks, so they cannot close with ideal clocks.
+     - high
+     - Each memory's clock leads its read registers by design: its clock pins take one buffer in place of the gate's subtree and the gate takes an earlier net of the core tree (Specification, Speed grade). The input paths pay from their margin.
+     - sign-off setup at slow in every mode and hold at fast; ``make check-macro-lead``; clock insertion script
+   * - F3
+     - A grade configuration that reuses the base design description runs the bench, gate simulation, coverage, mutants and power activity at 8.695 ns and still passes.
+     - medium
+     - The grade has its own design description with ``core_clk`` at 7.407 ns, which its configuration names. The power, root gate and bench rules take the period and case names from the design description.
+     - bench logs with ``core_clk 7.407 ns`` in the grade's release record
+   * - F4
+     - Six bounds of one core period were typed as 8.695 ns, so at 7.407 ns a lane FIFO pointer could be sampled across two steps under the old bound.
+     - medium
+     - The constraints derive the clock, its uncertainty and every bound of one core period from one core period variable, which the grade's modes set (7.407 ns) and which is 8.695 ns by default.
+     - sign-off crossings and timing on the grade's constraints
+   * - F5
+     - One flow configuration for both parts: a change of a shared hook for the grade would rebuild release 1.0's tree and routing, and release 1.1's frozen table and record would fail.
+     - high
+     - The grade has its own flow configuration, hooks and build folder (``LAYOUT=135``). Shared scripts change only behind a grade variable, and the stage stamps of releases 1.0 and 1.1 are held in the repository.
+     - CI ``make check-release-stamps``; ``make signoff-1.1`` at the release commit
+   * - F6
+     - The verdicts read one list of open items by bare check names, so a grade row would fail release 1.1's verdict or hide one of its failures.
+     - medium
+     - Each project row names its configuration (``NAME.KEY``) and each verdict reads only its own.
+     - ``make test-signoff-verdict`` (rows of another configuration are not read)
+   * - F7
+     - A grade parameter given only to synthesis gives a netlist unlike the RTL that the bench and checks read, and a grade patch in ``eco/`` would enter release 1.1's sources.
+     - medium
+     - The grade's changes are patches in a folder of their own, applied to a copy of release 1.1's sources that its design description names. No parameter reaches synthesis alone.
+     - grade equivalence and rtl check; release stamps
+   * - F8
+     - Without records of the grade in the sign-off record table the release bars fail after a plain sign-off.
+     - low
+     - The clean-clone sign-off records, the record table is committed, and then the release bars run.
+     - release 2.0 record (planned)
+   * - H1
+     - The limits declare ``out_clk`` in capture, where the constraints create no forwarded clock because the pin is held low in test mode.
+     - low
+     - None: the constraints are right, and sign-off's clock check passes in capture on the grade's layout.
+     - sign-off clocks check, all modes
+   * - H2
+     - The merge banks read in about 5.5 ns at slow with on-chip variation, so a lead bought for them only takes margin from their input paths.
+     - medium
+     - The merge banks take the least lead that the grade asks (an aim of 0.20 ns late against late in the flow), and the specification gives their read time.
+     - sign-off setup into the merge banks in func and mbist; ``make check-macro-lead``
+   * - H3
+     - A spare-cell grid whose rows fall inside the queue banks' halos leaves a lane street without a group, 330 um from the nearest.
+     - medium
+     - The spare grid is placed and checked by distance: the spare check reports the largest distance from any standard cell to a group and fails over its bound.
+     - ``make check-spares`` on the final layout
+   * - H4
+     - The flow's lead step measures late against late and only reports a lead under its aim, while the specification states the lead early against late.
+     - low
+     - The step warns under its aim, and the project check measures the lead early against late on the routed layout with sign-off's extraction and fails under the specification's figure.
+     - ``make check-macro-lead``
+   * - H5
+     - The kit has no non-inverting OR-AND gate.
+     - low
+     - The spare groups take the AND-OR-invert gate ``sg13g2_a21oi_1`` and the OR-AND-invert gate ``sg13g2_o21ai_1``.
+     - ``make check-spares`` (every group whole)
+   * - H6
+     - The specification gave the memory self-test at 115 MHz only.
+     - low
+     - The speed grade section states that the self-test runs at 135 MHz in release 2.0.
+     - the grade's bist run at 7.407 ns

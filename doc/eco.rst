@@ -71,7 +71,121 @@ A change to an existing register that comes together with a new register passes 
 Metal-only changes
 ------------------
 
-A metal-only change keeps every cell in place and changes wiring alone, so the masks of the base layers are reused. Release 1.0 carries no spare cells. Such a change is therefore limited to connecting the pins of existing cells differently, with the tie cells as the only source of constants. It would be made on the same final database: incremental global routing is started, the pins are disconnected and connected again, the wiring of every touched net is removed, and those nets are routed incrementally. Antenna violations must then be cleared by routing, because a diode is a cell. The RTL change is still a patch in ``eco/``, which gives sign-off the changed sources and their synthesis. The frozen table keeps ``base_layers`` in addition to the kinds below. The project has no script for such a change.
+A metal-only change keeps every cell in place and changes wiring alone, so the masks of the base layers are reused. The RTL change is still a patch in ``eco/``, which gives sign-off the changed sources and their synthesis, and the frozen table keeps ``base_layers`` in addition to the kinds below. Release 1.0 carries no spare cells, so on its layout such a change is limited to connecting the pins of existing cells differently, with the tie cells as the only source of constants. The layout of the speed grade (release 2.0) carries groups of spare cells for such changes. The project has no script for a metal-only change yet, and the method below is the one to follow.
+
+Spare cells
+~~~~~~~~~~~
+
+The groups are placed by ``grade135/spares.tcl``, which the grade's flow runs after the global placement that follows scan stitching, ahead of repair and detailed placement. Every group holds the cells below. A group is named after its grid point, line and column counted from the south-west corner, and a cell after its group and kind (``spare_r3_c5_nand2``). The tie nets are named after the group as well (``spare_r3_c5_low0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+   * - ``nand2``, ``nor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+   * - ``inv0``, ``inv1``
+     - ``sg13g2_inv_1``
+   * - ``buf``
+     - ``sg13g2_buf_1``
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+   * - ``flop``
+     - ``sg13g2_sdfrbp_1``
+   * - ``tielo0`` to ``tielo2``
+     - ``sg13g2_tielo``
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+
+The 21 inputs of a group, the flip-flop's clock, reset and scan pins among them, are tied to its tie-low cells, at most 8 on each, which is the fanout limit of the cell library. The outputs are open, and the tie-high cell is kept for a change that needs a constant one. The flip-flop is thus held in reset with its clock low. It is no sink of the clock tree, and it stays off the scan chains, which are stitched before the groups are placed. A group fills two rows over 22.56 um and covers 167 um2.
+
+The grid is triangular. Every other line of points is shifted by half a step, and the lines lie 0.87 of the pitch apart, which covers the core with fewer groups than a square grid at the same distance. The core takes a whole number of steps, so on this floorplan the grid has 10 lines 205.6 um apart, with points 228.5 um apart along them. Each point gets a group as near to it as the free rows allow, within half a step. The groups keep a clearance (``SPARE_CLEARANCE``) from the monitor keep-out, from the fences of the output stage and of the free core root and from the cells placed by hand, and they stay out of the macros' halos. The keep-out and the fences are read from the database. A point inside a macro or the keep-out gets no group.
+
+The rows are then sampled every four rows (15.12 um) and as far apart along them, so that a site lies within 11 um of a sample. Where a sample lies farther than the reach (``SPARE_REACH``) from every group, as along the core's edges and beside the macros, a group is added as near to it as there is room. It is named after its nearest grid point with a letter (``spare_r0_c6b``). Every site of a row thus lies within 135 + 11 = 146 um of a group's outline, and the check holds the centre of every standard cell to 150 um. The step's log gives the count of groups and their share of the standard-cell area.
+
+The spares are placed as fixed, and they and their tie nets are set dont_touch, so that repair, the clock tree, routing and fill leave them as they are. The flip-flop is set dont_touch as well. A dont_touch flip-flop on a clock net stops the tree builder, but the spare's clock pin is on its tie net, which the tree builder never reaches.
+
+The settings stand in the placement section of the grade's configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Use
+   * - ``POST_GLOBAL_PLACE_TCL``
+     - ``grade135/spares.tcl``
+     - the step that places the groups
+   * - ``SPARE_PREFIX``
+     - ``spare``
+     - first part of every name
+   * - ``SPARE_CELLS``
+     - kind and master of each cell above but the tie cells
+     - cells of a group
+   * - ``SPARE_TIE_LOW``, ``SPARE_TIE_HIGH``
+     - the platform's tie cells with their output pins
+     - tie cells of a group
+   * - ``SPARE_TIE_FANOUT``
+     - 8
+     - inputs on a tie-low cell
+   * - ``SPARE_PITCH``
+     - 230 um
+     - pitch of the grid
+   * - ``SPARE_REACH``
+     - 135 um
+     - largest distance from a sample of the rows to a group
+   * - ``SPARE_ROWS``
+     - 2
+     - rows of a group
+   * - ``SPARE_CLEARANCE``
+     - 10 um
+     - clearance from the keep-out, the fences and the cells placed by hand
+
+Spare check
+~~~~~~~~~~~
+
+``make check-spares`` holds the grade's final DEF to the rules below with ``scripts/check_spares.py``, which reads the prefix, the cells and the tie fanout from the grade's configuration. ``make test-check-spares`` sees it pass on that DEF and fail on two copies of it, one without a spare NAND gate and one with an input of that gate taken off its tie net. ``make spare-cells-doc SPARES_RUN=rNN`` writes the document Spare cells from the same DEF, once every rule passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Passes when
+   * - spare groups
+     - every group holds every cell, each of its master, and no other cell carries the prefix
+   * - placed
+     - every spare is placed in the core, clear of the keep-out and the macros, and no group spreads over more than 50 um
+   * - tied inputs
+     - every input is on a net driven by a tie cell of its own group, at most 8 on a tie cell
+   * - open outputs
+     - no output of a spare drives a net, and a tie cell drives its own group alone
+   * - scan chains
+     - no spare flip-flop's scan pins or outputs join a chain
+   * - clock pins
+     - every spare flip-flop's clock pin is held by a tie cell
+   * - distance
+     - the centre of every standard cell lies within 150 um of a group's outline
+
+Taking a spare into use
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The change in the netlist is mapped to spare cells by hand, gate by gate, and each new gate takes the nearest free spare of its kind. The document Spare cells gives the groups' outlines. Distances are measured from the pins that the gate joins, so that its new wires stay short. The change is made by a script of its own on the grade's final database, in one session:
+
+#. Incremental global routing is started (``global_route -start_incremental``).
+#. dont_touch is cleared on the spare and on its tie net, because a pin of a dont_touch cell or net can be neither disconnected nor connected.
+#. Each input that the gate needs is disconnected from the tie net and connected to its net. The inputs that it does not need stay tied.
+#. The loads that the gate takes over are disconnected from their old net, and the spare's output is connected to them on a new net.
+#. dont_touch is set again on the spare and its tie net.
+#. The wiring of every touched net, the tie net included, is removed (``odb::dbWire_destroy``), incremental global routing is ended (``global_route -end_incremental``), and detailed routing runs with the seed and iteration limit of the layout.
+
+A spare flip-flop taken into use joins the clock leaf of its nearest register on the same clock and the reset net of a neighbouring register. Its scan pins stay tied, so it stays off the chains. The clock tree is not built again, so the flip-flop is a new sink that the frozen table's ``clock_tree`` kind must except, and sign-off judges the leaf's skew and hold.
+
+The router may still move wires of neighbouring nets and of the clock trunks, and neither dont_touch nor fixed wiring stops it. Where other wires must stay exactly as they are, the held nets are made special in a scratch session read from the DEF, the changed nets are routed there, and their wiring is copied into the changed DEF. Antenna violations must be cleared by routing, because a diode is a cell. If detailed routing stops on a pin without an access point on a net that was not touched, that net's wiring is removed as well and detailed routing runs again. The result is written as the fill step's database (``6_1_fill.odb``, with its SDC) of a new flow variant, from which the stock flow's final report and GDS steps run (``do-6_report`` and ``do-gds``).
+
+The spare check reads a layout as it was laid out. On a changed layout it fails on the spares taken into use, under tied inputs and open outputs, and the change's own report names them.
 
 Frozen table
 ------------

@@ -134,7 +134,7 @@ Memories
      - write core, read bunch
      - frame buffer
 
-The eleven macros take 0.975 mm2. At the slow corner the read access is 6.4 to 6.6 ns of the 8.695 ns period, so the read data goes straight into a register placed at the macro's pins, and the macro's clock must not arrive later than that register's. The macros' inputs need about 0.9 ns of hold at the slow corner, which the flow repairs with a hold margin. Each macro's clock gate opens only for an access or for the self-test, so an idle chip has no memory enabled.
+The eleven macros take 0.975 mm2. At the slow corner the read access is 6.4 to 6.6 ns of the 8.695 ns period on the queue banks and the frame buffer and about 5.5 ns on the merge banks, so the read data goes straight into a register placed at the macro's pins, and the macro's clock must not arrive later than that register's. The macros' inputs need about 0.9 ns of hold at the slow corner, which the flow repairs with a hold margin. Each macro's clock gate opens only for an access or for the self-test, so an idle chip has no memory enabled.
 
 Clocks
 ------
@@ -417,6 +417,15 @@ The enable of the output select gate drives only that gate, so a stuck-at fault 
 In chain 10 the register is flip-flop 232, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[0]`` and ``symbol_low[9]`` of ``out_link``, on the clock leaf of ``symbol_low[0]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 936 more shift cycles.
 
 The enable after the register's branch point (the gate, its output, the select delay's buffers and the output multiplexers' select inputs) is still not observed by scan, since in test mode the pins take the chains through the test multiplexers. A stuck-at-0 fault there loses the rising-edge half of every symbol, and it is covered by the functional pattern of the production test (Integration notes, Scan). The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
+
+Speed grade
+-----------
+
+Release 2.0 is the chip with ``core_clk`` at 7.407 ns (135 MHz): the same function, pins, outline, pad ring and macro places as release 1.1, laid out anew. Its setup uncertainty on ``core_clk`` is 0.223 ns, and the constraints derive the clock, its uncertainty and every bound of one core period from one core period variable, which the grade's configuration sets. ``TIMEOUT`` resets to 270 (Slot count). Every other clock, budget and target is the base part's, and the memory self-test runs at 135 MHz.
+
+At the slow corner with on-chip variation a queue bank's clock-to-output reaches 6.8 ns and the frame buffer's 7.0 ns, which leaves no room in 7.407 ns less 0.223 ns of uncertainty and the read register's setup time if the memory and its read registers are clocked at the same time. The merge banks read in about 5.5 ns and need no lead, so they take the least lead asked of them. Each memory's core clock therefore leads the clock of its read registers by design, at least 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer, early against late at the slow corner with on-chip variation. The lead is made by clocking the memory earlier, not by delaying the read registers, because the read registers' clock also times the logic behind them and core insertion stays under its limit. After the clock tree is built, the memory's clock pins (``A_CLK`` and ``A_BIST_CLK``) are driven by one buffer beside the memory's clock gate in place of the gate's own subtree, and the gate then takes its clock from an earlier net of the core tree, one buffer or two inverters at a time, while the lead grows and the net stays within the fanout limit of 8. The memory's input paths (address, data, enables and the self-test collar) pay for the lead from their margin, which timing repair after the tree sees, and their hold at the memory grows by it.
+
+The grade carries spare cells for metal-only changes, which the base part lacks. Groups on a staggered grid over the core (lines 205.6 um apart, points 228.5 um along them), outside the monitor keep-out, the macros' halos and the fences, with a group added wherever a row would be farther than 135 um from every group, put a group within 150 um of every standard cell. Each group holds a two-input NAND and NOR gate, two inverters, a buffer, a 2:1 multiplexer, an AND-OR-invert and an OR-AND-invert gate (the kit has no non-inverting OR-AND), a scan flip-flop and the tie cells that hold their inputs, at most eight inputs on a tie cell. Every input, the flip-flop's clock and reset included, is tied low and every output is open. The distance rule sets the count: 105 groups of 13 cells take 1.5% of the standard-cell area, where 75 groups (1%) would leave cells 175 um from a group. The cells are fixed and kept through repair and routing, and stand in no scan chain and no clock tree. The groups, their cells and places are listed in Spare cells, and the metal-only method in Engineering changes.
 
 Internal interfaces
 -------------------

@@ -7,16 +7,36 @@ export CORE_PERIOD = 7.407
 # synthesis
 
 # floorplan
+# release 1.1's observation register, which drives only its scan output
+export PRE_FLOORPLAN_TCL = $(FLOW_REPO)/grade135/keep.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_REPO)/grade135/scan_swap.tcl
+export KEEP_REGISTERS = u_core/u_out_link/select_enable_observed*
 
 # placement
+# spare cells for metal-only changes, after the global placement that
+# follows scan stitching; the stock flow drops its tie cell settings from the
+# environment at this stage, so the hook takes copies
+export POST_GLOBAL_PLACE_TCL = $(FLOW_REPO)/grade135/spares.tcl
+export SPARE_PREFIX = spare
+export SPARE_CELLS = nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv0 sg13g2_inv_1 inv1 sg13g2_inv_1 \
+  buf sg13g2_buf_1 mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1 o21ai sg13g2_o21ai_1 flop sg13g2_sdfrbp_1
+export SPARE_TIE_LOW = $(TIELO_CELL_AND_PORT)
+export SPARE_TIE_HIGH = $(TIEHI_CELL_AND_PORT)
+export SPARE_TIE_FANOUT = 8
+export SPARE_PITCH = 230
+export SPARE_REACH = 135
+export SPARE_ROWS = 2
+export SPARE_CLEARANCE = 10
 
 # clock tree
 # Each memory's clock leads its read registers by this much at the slow
 # corner, late against late, before the tree's on-chip variation takes its
-# part (about 0.1 ns); the frame buffer's read is the slowest.
+# part (about 0.1 ns); the frame buffer's read is the slowest. The merge banks
+# read in 5.5 ns and need no lead, so they take the least that the
+# specification asks, which their input paths pay for.
 export POST_CTS_TCL = $(FLOW_REPO)/grade135/cts_repair.tcl
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
-export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.25 RM_IHPSG13_1P_256x64_c2_bm_bist 0.25 \
+export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.25 RM_IHPSG13_1P_256x64_c2_bm_bist 0.20 \
   RM_IHPSG13_2P_512x32_c2_bm_bist 0.40
 export MACRO_LEAD_FANOUT_LIMIT = 8
 

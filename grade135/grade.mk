@@ -50,3 +50,7 @@ grade-equivalence-layout: $(FLOW_RESULTS)/6_1_fill.odb $(SYNTH_NETLIST) flow/eq_
 	  FLOW_PHYSICAL_CELLS="bondpad_70x70 sg13g2_Corner sg13g2_Filler* sg13g2_fill_*" \
 	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	$(EQ_NETLIST_RUN)
+
+ifeq ($(LAYOUT),135)
+CHECK_TESTS += test-check-macro-lead test-check-spares
+endif

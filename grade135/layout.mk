@@ -8,6 +8,8 @@ FLOW_CONFIG := grade135/config.mk
 FLOW_SOURCES = $(GRADE_DESIGN)
 RTL_FILES = $(GRADE_RTL_FILES)
 export CORE_PERIOD := $(GRADE_PERIOD)
+FLOW_HOOKS_floorplan = grade135/keep.tcl grade135/scan_swap.tcl
+FLOW_HOOKS_place = grade135/spares.tcl
 FLOW_HOOKS_cts = grade135/cts_repair.tcl grade135/macro_lead.tcl
 
 # checks, simulation and power on the grade's layout and sources
@@ -23,6 +25,7 @@ SCAN_CAPTURE_REPORT = $(GRADE_BUILD)/flow/reports/scan_chains.rpt
 SCAN_CAPTURE_DESIGN = $(GRADE_DESIGN)
 POWER_RESULTS = $(GRADE_BUILD)/flow/results
 POWER_SPEF = $(CHECK_SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+EQ_DIR = $(shell mkdir -p $(GRADE_BUILD) && cd $(GRADE_BUILD) && pwd -P)/eqcheck/place
 
 endif
 

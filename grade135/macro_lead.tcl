@@ -1,6 +1,6 @@
 # At 7.407 ns a memory's read data reaches its read registers too late with
-# the clocks that the tree builder gives (6.4 to 6.8 ns of clock-to-output at
-# the slow corner), so each memory's core clock is made to lead its read
+# the clocks that the tree builder gives (up to 6.8 ns of clock-to-output on
+# the queue banks and 7.0 ns on the frame buffer at the slow corner), so each memory's core clock is made to lead its read
 # registers' clock. The read registers keep their clock. The memory's clock
 # comes from its gate through one buffer in place of the gate's own subtree,
 # and the gate then takes an earlier net of the core tree until the lead
@@ -104,7 +104,7 @@ foreach macro $macros {
   foreach iterm $memory_pins {
     lappend leaves [$iterm getNet]
   }
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock$count]
+  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer$count]
   set buffer_net [odb::dbNet_create $block macro_clock$count]
   $buffer_net setSigType CLOCK
   set gate_box [$gate getBBox]
@@ -167,6 +167,9 @@ foreach macro $macros {
   }
   estimate_parasitics -placement
   set lead [macro_lead $clock_pin $read_pins]
+  if {$lead < $aim} {
+    utl::warn FLW 964 "[$macro getName]: lead [format %.3f $lead] ns under its aim of [format %.2f $aim] ns"
+  }
   utl::info FLW 962 "[$macro getName]: lead [format %.3f $before] ns, [format %.3f $buffered] ns with one buffer,\
     [format %.3f $lead] ns with the gate on [$best_net getName] (aim [format %.2f $aim] ns)"
 }
