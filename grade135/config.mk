@@ -31,12 +31,13 @@ export SPARE_CLEARANCE = 10
 # clock tree
 # Each memory's clock leads its read registers by this much at the slow
 # corner, late against late, before the tree's on-chip variation takes its
-# part (about 0.1 ns); the frame buffer's read is the slowest. The merge banks
-# read in 5.5 ns and need no lead, so they take the least that the
-# specification asks, which their input paths pay for.
+# part (about 0.1 ns, and 0.21 ns on merge bank 0 in run r43); the frame
+# buffer's read is the slowest. The merge banks read in 5.5 ns and need no
+# lead, so they take the least that the specification asks, which their input
+# paths pay for.
 export POST_CTS_TCL = $(FLOW_REPO)/grade135/cts_repair.tcl
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
-export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.25 RM_IHPSG13_1P_256x64_c2_bm_bist 0.20 \
+export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.25 RM_IHPSG13_1P_256x64_c2_bm_bist 0.35 \
   RM_IHPSG13_2P_512x32_c2_bm_bist 0.40
 export MACRO_LEAD_FANOUT_LIMIT = 8
 

@@ -92,11 +92,16 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   }
 
   # The sign-off extraction leaves out the ports' nets between the pads and
-  # their bond pads, which carry no path of the core.
+  # their bond pads, which carry no path of the core. Open outputs, such as
+  # those of spare cells, have no net to extract.
   set missing {}
   foreach driver [split $annotation \n] {
     set driver [string trim $driver]
     if {$driver eq "" || [string match Found* $driver] || [string first / $driver] < 0 || [string match */pad $driver]} {
+      continue
+    }
+    set pin [get_pins -quiet $driver]
+    if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
       continue
     }
     lappend missing $driver

@@ -71,13 +71,13 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
   set basis "an estimate from placement parasitics"
 }
-puts "macro lead: core_clk [format %.3f [lindex [[get_clocks core_clk] waveform] 1]] ns half period, $basis"
+puts "macro lead: core_clk [format %.3f [get_property [get_clocks core_clk] period]] ns, $basis"
 
 # each memory's core-clock port
 set failed 0
 set checked 0
 foreach cell [get_cells -hierarchical *] {
-  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set master [get_property $cell ref_name]
   if {![dict exists $aims $master]} {
     continue
   }

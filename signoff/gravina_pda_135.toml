@@ -30,13 +30,12 @@ extra_rules = false
 
 # The memory self-test draws more than full load, so the IR drop is taken at
 # its activity, in its heaviest fifth (the first, from the start of March C-
-# on all eleven memories): 34.9 mW of core power in run r31 against 21.4 mW
-# averaged over the whole run, which also holds the aborted start, the idle
-# gaps and the traffic before it.
+# on all eleven memories): 40.3 mW of core power at 135 MHz in run r43 against
+# 24.5 mW averaged over the whole self-test and 12.0 mW at full load.
 [power]
 workload = "test=bist_135"
 from_ns = 915261
-to_ns = 940541
+to_ns = 937301
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
