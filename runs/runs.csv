@@ -43,3 +43,7 @@ r37,2026-12-24,17e5f77 to 1771a02,functional change (ECO) on r36,0.184,0.000,0.0
 r38,2026-12-24,f9ab86a,equivalence of the functional change,,,,,,,the routed netlist gave no answer against the changed RTL in a fourth attempt (754 s of 900) and so did release 1.0's routed netlist (690 s); two proofs through the changed RTL's synthesis pass in 13 s and 6 s; a stuck-low select gate enable fails the second
 r39,2026-12-24,f9ab86a,release rebuild,0.184,0.000,0.059,0,0,1.248,release 1.1: clean rebuild by make signoff --record in 59 min: SIGNOFF PASS (frozen included) and VERDICT PASS with scan capture and equivalence; 1 cell added and 7 nets rerouted on release 1.0's layout; idle 14.0% and partial 36.6% of full load
 r40,2026-12-24,e79cc65,extra DRC on release 1.1's GDS,,,,,0,,make eco-drc-extra: all six parts of the kit's extra rules (272 rules) ended with no marker in 17904 s; the n-well part alone took 17439 s; GDS equal to r39's by strmcmp
+r41,2026-12-24,0b1e6e6 + work tree,sign-off of the speed grade,0.172,0.000,0.044,0,,,release 2.0's first layout at 7.407 ns: placement missed only the frame buffer's read (-0.044 ns); memory clock leads closed it; sign-off slack and electrical pass; whole sign-off failed on a buffer and net of one name (macro_clock0)
+r42,2026-12-24,0b1e6e6 + work tree,speed grade layout with spare cells,,,,0,,,105 spare groups (1.48% of cell area; farthest cell 132.6 um) pass their check; scan capture failed: the floorplan's dead-logic removal took out release 1.1's observation register
+r43,2026-12-24,fdd24b5 + work tree,whole sign-off of the speed grade,0.340,0.000,0.032,0,0,1.277,SIGNOFF FAIL on record alone (29 pass: DRC and LVS among them); every project script passes but the memory lead (merge bank 0 0.031 ns of 0.10 ns); idle 14.4% and partial 36.8% of full load
+r44,2026-12-24,fdd24b5 + work tree,sign-off timing of the speed grade (4 threads),0.285,0.000,0.048,0,,,merge banks' lead aim 0.35 ns: every memory lead passes (least 0.156 ns on merge bank 0)

@@ -35,7 +35,11 @@ foreach line $lines {
     if {[llength [get_ports -quiet $line]] > 0} {
       set net [get_nets -of_objects [get_ports $line]]
     } else {
-      set net [get_nets -of_objects [get_pins $line]]
+      set net [get_nets -quiet -of_objects [get_pins $line]]
+    }
+    # an open output, such as a spare cell's, has no net to extract
+    if {$net in {"" NULL}} {
+      continue
     }
     if {[dict exists $counts "partially unannotated"] || [plain [get_full_name $net]] ni $allowed} {
       lappend drivers $line
