@@ -49,7 +49,7 @@ Its lead was 0.239 ns late against late in the flow and lost 0.21 ns to on-chip 
 Run r44: the raised aim (4 threads, a build folder of its own)
 --------------------------------------------------------------
 
-With the merge banks' aim at 0.35 ns every memory's lead passed at sign-off's extraction: merge bank 0 0.156 ns, merge bank 1 0.359 ns, the frame buffer 0.362 ns, the queue banks 0.182 to 0.479 ns. Sign-off's slack group passed with setup +0.285 ns and hold +0.048 ns. A layout on 4 threads differs from one on 8, so the release rebuild's figures come from its own run.
+With the merge banks' aim at 0.35 ns every memory's lead passed at sign-off's extraction: merge bank 0 0.156 ns, merge bank 1 0.359 ns, the frame buffer 0.362 ns, the queue banks 0.182 to 0.479 ns. Sign-off's slack group passed with setup +0.285 ns and hold +0.048 ns. The same sources and settings on 8 threads in the working build gave a byte-identical routed netlist and DEF, and the same leads and slacks.
 
 .. list-table::
    :header-rows: 1
