@@ -271,12 +271,21 @@ Requirements that the sign-off command does not judge are checked by the project
      - idle standard-cell power at most 15% of full load with no memory enabled, partial-load core power at most 40% of full load, at the slow corner (Specification document, section Power)
    * - ``check-scan-capture``
      - ``scan_capture``
-     - release 1.1 only: one capture cycle puts the select gate's enable into ``select_enable_observed``, and chain 10 brings it out (Scan capture check, below)
+     - releases 1.1 and 2.0: one capture cycle puts the select gate's enable into ``select_enable_observed``, and chain 10 brings it out (Scan capture check, below)
    * - ``eco-equivalence``
      - ``equivalence``
      - release 1.1 only: the changed RTL's synthesis against the changed RTL, and the routed netlist, clock tree included, against that synthesis (Engineering changes document, section Sign-off)
+   * - ``grade-equivalence``
+     - ``equivalence``
+     - release 2.0 only: the same two proofs for the speed grade's sources and routed netlist, clock tree and spare cells included
+   * - ``check-spares``
+     - ``spares``
+     - release 2.0 only: every spare group whole, placed, its inputs on its tie cells, its outputs open, off the scan chains and clock trees, and every standard cell within 150 um of a group
+   * - ``check-macro-lead``
+     - ``macro_lead``
+     - release 2.0 only: each memory's clock leads its read registers at the slow corner with on-chip variation, early against late, by 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer (Specification document, section Speed grade)
 
-``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` use the keys above, which carry no colon. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict``.
+``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` name their sign-off configuration and a key above (``gravina_pda_135.power_partial``), carry no colon, and are read only by that configuration's verdict, so that a row of the speed grade neither fails nor hides an item of release 1.0 or 1.1. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict_135`` for release 2.0 (``make signoff``), ``build/verdict_eco`` for release 1.1 (``make signoff-1.1``) and ``build/verdict`` for release 1.0 (``make signoff-1.0``).
 
 The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r36 the rule reads 73,403 nets with 589,437 wires and 529,310 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
 
@@ -296,6 +305,8 @@ The constraints take the hold of the output stage's data registers against ``out
      - 3.511 ns (``out_data[10]``)
 
 Release 1.1's layout, which ``make eco`` makes from release 1.0's final database, is checked by the same targets with ``LAYOUT=eco`` (``make checks LAYOUT=eco``, ``make power LAYOUT=eco``, ``make views LAYOUT=eco``). The change has no placement of its own, so the floorplan and utilization checks read its final DEF as both the placed and the routed DEF. That DEF holds the clock tree and the buffers added after placement, and it has no routing blockages, because the flow's final report removes them before writing it. The ``keep-out blockages`` rule therefore fails on the change's layout, while the ``keep-out cells`` and ``keep-out shapes`` rules find the keep-out empty. The timing checks and power take the parasitics of the change's own sign-off run, the simulation checks and power its patched sources, and every result goes to a folder of its own. A missing input of the change fails the target instead of falling back to release 1.0's files, which ``make test-layout-eco`` shows on an empty build folder.
+
+The speed grade of release 2.0 is checked by the same targets with ``LAYOUT=135``, on its own layout, sources, parasitics and build folder, and with its core period, which the power, root gate and bench rules take from its design description. ``make check-release-stamps`` (in CI) holds the stage stamps of releases 1.0 and 1.1 to ``flow/release_stamps.txt``, so that a change made for the grade cannot rebuild their layouts unnoticed, and ``make test-check-release-stamps`` shows it failing on a changed stamp.
 
 Root gate check
 ---------------
