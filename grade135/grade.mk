@@ -54,3 +54,14 @@ grade-equivalence-layout: $(FLOW_RESULTS)/6_1_fill.odb $(SYNTH_NETLIST) flow/eq_
 ifeq ($(LAYOUT),135)
 CHECK_TESTS += test-check-macro-lead test-check-spares
 endif
+
+# the kit's extra DRC rules alone on the grade's GDS (about five hours on one
+# core), from a copy of its configuration with them switched on
+.PHONY: grade-drc-extra
+
+grade-drc-extra: gds
+	$(grade_only)
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(GRADE_SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(TOP)_135.toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(TOP)_135.toml
+	signoff run $(BUILD)/drc_extra/$(TOP)_135.toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff/drc_extra_135

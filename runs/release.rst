@@ -3,6 +3,69 @@ Release rebuilds
 
 A release is rebuilt once from a fresh clone with an empty build folder (``build`` a link to an empty cache folder) by ``make signoff SIGNOFF_ARGS=--record``, and ``signoff run`` with ``--release`` then runs on that build. Each run below is on 8 threads (``FLOW_THREADS=8``).
 
+Release 2.0: run r45 (commit faa1132)
+-------------------------------------
+
+``make signoff`` of release 2.0 builds the speed grade alone (``LAYOUT=135``): synthesis of its sources, its layout from the base part's floorplan to the sealed and filled GDS, its hand-off views, the sign-off command with ``signoff/gravina_pda_135.toml`` and every project script on its layout.
+
+Run r45 ran from 22:32 to 23:33 UTC on 2026-12-24 (3,612 s): 327 s for synthesis, layout, GDS and views, 2,591 s for the sign-off command and the rest for the project scripts, of which ``make power`` took 455 s and the equivalence step 13 s. The bench logs of the sign-off command read ``core_clk 7.407 ns``, and its bench check ``period_ns is 7.407; the runs applied 7.407 ns``.
+
+::
+
+    signoff_all: build: exit status 0 after 327 s
+    SIGNOFF PASS gravina_pda_135: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS build
+    PASS signoff
+    PASS floorplan
+    PASS utilization
+    PASS clock_insertion
+    PASS lag_window
+    PASS reset_x
+    PASS scan_shift
+    PASS root_gate
+    PASS power_idle
+    PASS power_partial
+    PASS scan_capture
+    PASS equivalence
+    PASS spares
+    PASS macro_lead
+    VERDICT PASS: all 15 results pass; build, sign-off command and project checks
+
+runs/signoff.csv was committed from this run (798c708), and ``signoff run signoff/gravina_pda_135.toml --release`` ran on the same build from 00:12 to 00:56 UTC on 2026-12-25 (44 minutes): ``SIGNOFF PASS gravina_pda_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, its record check ``21 of 21 items passed``. A first start of it, before the clone held that commit, was stopped after a minute. Lock is not applicable in a fresh clone, which has no locked limits beside it.
+
+Lines of the project scripts:
+
+::
+
+    PASS scan chains: 12 of 12 chains from lane0_data to lane2_data, 11025 of 11130 scan registers
+    utilization 52.38%: standard cells 1.2072 mm2, macros 0.9748 mm2, core 2056.32 x 2056.32 um less the 250 x 250 um keep-out
+    PASS core_clk: 8549 clock pins, mean 2.995 ns, latest 3.288 ns
+    PASS bunch_clk: 2333 clock pins, mean 2.947 ns, latest 3.266 ns
+    PASS ring_clk: 155 clock pins, mean 2.462 ns, latest 2.667 ns
+    PASS lag window: least lag 2.447 ns on the falling edge, at least 2.42 ns at the fast corner
+    PASS lag window: largest lag 4.750 ns on the falling edge, at most 5.01 ns at the slow corner
+    PASS data before select: least margin 1.931 ns (out_data[6], falling edge) at the fast corner, 3.358 ns at the slow corner
+    PASS root gate check: the root gate is closed in all 5400 core cycles of the idle window
+    PASS power_idle: idle cells / full load cells: 14.4% (at most 15%), 0 memories enabled, 1.206 over 8.388 mW
+    PASS power_partial: partial core / full load core: 36.8% (at most 40%), 4.413 over 12.002 mW
+    PASS scan capture: u_core/u_out_link/select_enable_observed took the enable in 2 states
+    Verdict: EQUIVALENT (exit 0) (grade synthesis against its RTL), Verdict: EQUIVALENT (exit 0) (routed netlist against that synthesis)
+    PASS distance: 74088 standard cells, the farthest 134.5 um from a group's outline; limit 150 um
+    PASS spares: 0 rules failed, 105 groups
+    PASS u_core/u_merge_bank0/u_sram: lead 0.156 ns, aim 0.10 ns (least of the merge banks)
+    PASS u_core/u_out_buffer/u_sram: lead 0.362 ns, aim 0.25 ns
+    PASS u_core/u_queue1_bank0/u_sram: lead 0.182 ns, aim 0.10 ns (least of the queue banks)
+    PASS macro lead: 11 memories at or over their aims
+
+The scan chains hold 11,025 of the layout's 11,130 scan flip-flops, and the other 105 are the spare groups' flip-flops, which stand in no chain. The hand-off views were built from the grade's final database and each read back (``views: 14 passed, 0 failed``).
+
+Release 1.1 kept: run r46
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-1.1`` at the release commit faa1132, in a fresh clone with an empty build folder, started at 00:53 UTC on 2026-12-25 (run r46), without ``--record``, so that its record check compares release 1.1's figures with runs/signoff.csv. Its build of release 1.0's and 1.1's layouts ended after 374 s. A first start at 00:25 was stopped after ten minutes, because the two sign-off commands side by side left 5 GB of the machine's 47 GB free.
+
+The kit's extra DRC rules have not been run on release 2.0's GDS.
+
 Release 1.1: run r39 (commit f9ab86a)
 -------------------------------------
 

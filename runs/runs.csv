@@ -47,3 +47,4 @@ r41,2026-12-24,0b1e6e6 + work tree,sign-off of the speed grade,0.172,0.000,0.044
 r42,2026-12-24,0b1e6e6 + work tree,speed grade layout with spare cells,,,,0,,,105 spare groups (1.48% of cell area; farthest cell 132.6 um) pass their check; scan capture failed: the floorplan's dead-logic removal took out release 1.1's observation register
 r43,2026-12-24,fdd24b5 + work tree,whole sign-off of the speed grade,0.340,0.000,0.032,0,0,1.277,SIGNOFF FAIL on record alone (29 pass: DRC and LVS among them); every project script passes but the memory lead (merge bank 0 0.031 ns of 0.10 ns); idle 14.4% and partial 36.8% of full load
 r44,2026-12-24,fdd24b5 + work tree,sign-off timing of the speed grade (4 and 8 threads alike),0.285,0.000,0.048,0,,,merge banks' lead aim 0.35 ns: every memory lead passes (least 0.156 ns on merge bank 0)
+r45,2026-12-24,faa1132,release rebuild,0.285,0.000,0.048,0,0,1.273,release 2.0: clean rebuild by make signoff --record in 60 min: SIGNOFF PASS and VERDICT PASS (15 results); --release SIGNOFF PASS (29); memory leads 0.156 ns or more; idle 14.4% and partial 36.8% of full load; IR 0.328%

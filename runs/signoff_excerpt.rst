@@ -1,7 +1,36 @@
 Sign-off of the routed layout
 =============================
 
-Release 1.1 is signed off by ``signoff run signoff/gravina_pda_eco.toml`` on r39, the rebuild of commit f9ab86a from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 42 minutes (2,540 s). Release 1.0 was signed off by ``signoff run signoff/gravina_pda.toml`` on r36, the rebuild of commit 7193a38, in 35 minutes. The earlier whole runs (r12, r15, r16, r24, r31, r34) are recorded in runs/r9.rst to runs/r32.rst, the change of release 1.1 in runs/r37.rst and runs/r38.rst, and both release runs in runs/release.rst.
+Release 2.0 is signed off by ``signoff run signoff/gravina_pda_135.toml`` on r45, the rebuild of commit faa1132 from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 43 minutes (2,591 s), and ``--release`` on the same build passed as well. Release 1.1 is signed off by ``signoff run signoff/gravina_pda_eco.toml`` on r39, the rebuild of commit f9ab86a from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 42 minutes (2,540 s). Release 1.0 was signed off by ``signoff run signoff/gravina_pda.toml`` on r36, the rebuild of commit 7193a38, in 35 minutes. The earlier whole runs (r12, r15, r16, r24, r31, r34, r43) are recorded in runs/r9.rst to runs/r43.rst, the change of release 1.1 in runs/r37.rst and runs/r38.rst, and the release runs in runs/release.rst.
+
+Whole run on r45 (release 2.0)
+------------------------------
+
+::
+
+    PASS  design, size, bench (16 of 16), coverage, structure, placement (3 of 3), equiv (6 of 6), antenna, crossings (20 of 20),
+          grid (11 of 11), parasitics, electrical (37 of 37), slack (78 of 78), corners (18 of 18), gatesim (22 of 22),
+          macros (15 of 15), exceptions, power, constrained (33 of 33), clocks (35 of 35), sdc (40 of 40), routing, mutants,
+          ir, rtl, drc (3 of 3), lvs (27 of 27), goals (6 of 6)
+    N/A   lock (no locked limits beside a fresh clone), frozen, rebuilt, levels, faults, record (19 figures written)
+    bench    clock/core_clk: period_ns is 7.407; the runs applied 7.407 ns
+    slack    setup/func/slow_1p08V_125C 0.28536 ns, u_core/g_lane[2].u_lane_decoder/state[3]$_DFFE_PN0P_/Q to u_core/u_core_root_gate/u_icg/GATE
+             output_setup/func/slow_1p08V_125C 0.3047 ns, bunch_clk to out_data[4]
+             setup/shift/slow_1p08V_125C 0.8087 ns, u_core/u_ring_ctrl/u_core_counters/read_value[1]$_DFF_PN0_/Q to u_core/u_ring_ctrl/shift[0]$_DFF_PN0_/D
+             hold/func/fast_1p32V_m40C 0.067228 ns, u_core/u_trigger_unit/trigger_id[5]$_DFFE_PN0P_/Q to u_core/u_trigger_unit/u_trigger_fifo/g_entry[0].word[5]$_DFF_P_/D
+             output_hold/func/fast_1p32V_m40C 0.047628 ns, bunch_clk to out_data[5]
+    clocks   slew 61.959 ps (at most 150); port_skew/func/slow_1p08V_125C/bunch_clk 0.41728 ns (at most 0.75)
+    ir       drop/VDD 0.3275 % (at most 1.6), 3.54 mV; drop/VSS 0.2475 % (at most 1.6), 2.67 mV
+    power    total 40.78 mW on the run test=bist_135, mode func, corner slow_1p08V_125C
+    equiv    11039 of 11039 registers' next states proved equal to the synthesised netlist
+    rtl      11084 of 11094 registers' next states proved equal to the RTL; 0 differences from the RTL in 64 random runs of 20000 cycles
+    mutants  all 90 % (at least 85), 27 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+    drc      deck ran 591 KLayout rules, density; 0 violations
+    lvs      top/gravina_pda compared 590344 instances, 76063 nets and 47 ports
+    figures: synth_cells=54187 placed_cells=75453 cell_area_um2=1.2735e+06 utilisation_pct=53.17 wire_length_um=4.2154e+06 power_mw=40.783
+    SIGNOFF PASS gravina_pda_135: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The kit's extra DRC rules are left out of this run (``[decks] extra_rules = false``) and have not yet run alone on release 2.0's GDS (``make LAYOUT=135 grade-drc-extra``).
 
 Whole run on r39 (release 1.1)
 ------------------------------
