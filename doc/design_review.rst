@@ -236,7 +236,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Without records of the grade in the sign-off record table the release bars fail after a plain sign-off.
      - low
      - The clean-clone sign-off records, the record table is committed, and then the release bars run.
-     - release 2.0 record (planned)
+     - release 2.0 record (run r45: --record, then --release with the record check passing)
    * - H1
      - The limits declare ``out_clk`` in capture, where the constraints create no forwarded clock because the pin is held low in test mode.
      - low

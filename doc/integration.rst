@@ -213,6 +213,8 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
 
 The chains hold 11,024 flip-flops in release 1.0 and 11,025 in release 1.1. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,168 cycles or 58.4 us at 20 MHz in release 1.1. A flush of chain 10 tells the releases apart (1,167 and 1,168 flip-flops). Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
 
+Release 2.0 is laid out anew, so its chains are stitched anew from the same pins: 989 flip-flops in chain 0, 939 to 946 in chains 1 to 8, 1,175 in chain 9, 1,157 in chain 10 and 155 in chain 11 (run r45), 11,025 in all with the observation register. The longest chain sets its shift length to 1,175 cycles (58.8 us at 20 MHz). Its 105 spare flip-flops stand in no chain. Its core clock is 135 MHz, and ``TIMEOUT`` resets to 270 (16.0 us), which software written for release 1.1 must not overwrite with 230 (Interface, Register map).
+
 Release 1.1 adds the observation register ``select_enable_observed`` as flip-flop 232 of chain 10, which captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 936 more shift cycles (Specification, Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``. Release 1.0 relies on that pattern for the enable as well.
 
 Power and IR drop

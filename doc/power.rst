@@ -314,6 +314,25 @@ The sign-off command's ir check takes the static drop on VDD and VSS with the co
      - 0.296% (3.20 mV)
      - 0.244% (2.63 mV)
 
+Release 2.0
+-----------
+
+The speed grade runs ``core_clk`` at 7.407 ns, and ``make power LAYOUT=135`` measures the same four runs of its own cases at that period on its routed netlist. The figures below are those of run r45 with the sign-off command's extracted parasitics at the slow corner.
+
+.. table:: Power of run r45 (release 2.0) at the slow corner, mW
+
+   ========  =====  ========  ======  ======  =======  ================
+   Run       Cells  Memories    Core    Pads    Total  Memories enabled
+   ========  =====  ========  ======  ======  =======  ================
+   workload  8.388     3.614  12.002  19.229   31.232  11
+   idle      1.206     0.015   1.221   5.148    6.370  0
+   partial   3.404     1.009   4.413   8.948   13.361  5
+   bist      7.248    17.196  24.444   5.155   29.599  11
+   bist_1    9.310    30.875  40.184   5.148   45.332  6
+   ========  =====  ========  ======  ======  =======  ================
+
+Idle standard-cell power is 14.4% of full load (1.206 over 8.388 mW) with no memory enabled, and partial-load core power 36.8% (4.413 over 12.002 mW), both met. The self-test is shorter at 135 MHz (915,261 to 1,025,461 ns), so its heaviest fifth is 915,261 to 937,301 ns, which the grade's configuration gives the ir check: 0.328% on VDD (3.54 mV) and 0.248% on VSS (2.67 mV) against 1.6%.
+
 Limits of the method
 --------------------
 

@@ -111,7 +111,7 @@ signoff/pending is empty. Still open, outside the sign-off's bars:
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 - The rtl equivalence check settles 10 of its 35,353 compare points by random simulation, not by proof (the frame encoder's length registers).
 - No scan test patterns exist. The chains are shown to shift, and the observation register to capture. A stuck-at-0 fault on the select path after the enable net (the gate's pin and output, the select delay's buffers, the multiplexers' select inputs) is still seen only by a functional pattern on the output link (design review, case E1).
-- All three releases report the same version in `CHIP_INFO`. Chain 10 has 1,167 flip-flops in release 1.0 and 1,168 in releases 1.1 and 2.0, and a chain flush tells 1.0 apart; release 2.0 differs from 1.1 only by its `TIMEOUT` reset value (270 against 230), which the ring reads back (design review, case E6).
+- All three releases report the same version in `CHIP_INFO`. A chain flush tells them apart: chain 10 has 1,167 flip-flops in release 1.0 and 1,168 in release 1.1, and release 2.0, stitched anew, has 1,175 in chain 9 and 1,157 in chain 10; the ring also reads back release 2.0's `TIMEOUT` reset value (270 against 230) (design review, case E6).
 - The lock check reads the locked limits from beside the working copy, so it is not applicable in a fresh clone of a release; it passes in the working copy (`signoff lock`).
 
 ## Use
