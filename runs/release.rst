@@ -62,7 +62,18 @@ The scan chains hold 11,025 of the layout's 11,130 scan flip-flops, and the othe
 Release 1.1 kept: run r46
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff-1.1`` at the release commit faa1132, in a fresh clone with an empty build folder, started at 00:53 UTC on 2026-12-25 (run r46), without ``--record``, so that its record check compares release 1.1's figures with runs/signoff.csv. Its build of release 1.0's and 1.1's layouts ended after 374 s. A first start at 00:25 was stopped after ten minutes, because the two sign-off commands side by side left 5 GB of the machine's 47 GB free.
+``make signoff-1.1`` at the release commit faa1132, in a fresh clone with an empty build folder, ran from 00:53 to 01:53 UTC on 2026-12-25 (run r46), without ``--record``, so that its record check compares release 1.1's figures with runs/signoff.csv. A first start at 00:25 was stopped after ten minutes, because the two sign-off commands side by side left 5 GB of the machine's 47 GB free. It rebuilt release 1.0's layout with the constraints' core period variable, made release 1.1's change on it and signed it off:
+
+::
+
+    signoff_all: build: exit status 0 after 374 s
+    PASS  frozen       20 of 20 items passed
+    PASS  record       21 of 21 items passed
+    figures: ... synth_cells=54288 ... cell_area_um2=1.2479e+06 wire_length_um=4.1765e+06 power_mw=36.241 period_ns=8.695 setup_slack_ns=0.1844 hold_slack_ns=0.059391
+    SIGNOFF PASS gravina_pda_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    VERDICT PASS: all 13 results pass; build, sign-off command and project checks
+
+Release 1.0's layout rebuilt at the release commit still matches release 1.1's frozen table, and release 1.1's figures equal its record of run r39.
 
 The kit's extra DRC rules have not been run on release 2.0's GDS.
 

@@ -48,3 +48,4 @@ r42,2026-12-24,0b1e6e6 + work tree,speed grade layout with spare cells,,,,0,,,10
 r43,2026-12-24,fdd24b5 + work tree,whole sign-off of the speed grade,0.340,0.000,0.032,0,0,1.277,SIGNOFF FAIL on record alone (29 pass: DRC and LVS among them); every project script passes but the memory lead (merge bank 0 0.031 ns of 0.10 ns); idle 14.4% and partial 36.8% of full load
 r44,2026-12-24,fdd24b5 + work tree,sign-off timing of the speed grade (4 and 8 threads alike),0.285,0.000,0.048,0,,,merge banks' lead aim 0.35 ns: every memory lead passes (least 0.156 ns on merge bank 0)
 r45,2026-12-24,faa1132,release rebuild,0.285,0.000,0.048,0,0,1.273,release 2.0: clean rebuild by make signoff --record in 60 min: SIGNOFF PASS and VERDICT PASS (15 results); --release SIGNOFF PASS (29); memory leads 0.156 ns or more; idle 14.4% and partial 36.8% of full load; IR 0.328%
+r46,2026-12-25,faa1132,release 1.1 kept,0.184,0.000,0.059,0,0,1.248,make signoff-1.1 at release 2.0's commit in a fresh clone: SIGNOFF PASS gravina_pda_eco (frozen 20 of 20, record 21 of 21) and VERDICT PASS (13 results); figures equal r39's

@@ -8,7 +8,7 @@ The routed chip of release 2.0 (run r45): queue banks on the west, merger banks 
 
 ## Release 2.0
 
-Release 2.0 is commit faa1132, the speed grade: release 1.1's function, pins, outline and floorplan with the core clock at 7.407 ns (135 MHz), laid out anew with spare cells for metal-only changes. It was rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r45, 22:32 to 23:33 UTC on 2026-12-24, 60 minutes): synthesis of the grade's sources, its layout to the sealed and filled GDS, its hand-off views, the whole sign-off command with signoff/gravina_pda_135.toml and every project script on the grade's layout. The sign-off command gave **SIGNOFF PASS gravina_pda_135** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 15 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power, scan capture, equivalence, spares, memory lead)**. runs/signoff.csv was committed from that run (798c708), and `signoff run signoff/gravina_pda_135.toml --release` on the same build gave **SIGNOFF PASS** as well (29 checks pass, record among them; 44 minutes; the kit's extra DRC rules are left out, as for release 1.1). `make signoff-1.1` at faa1132 in a fresh clone (run r46), which shows that release 1.1 still signs off with its record, had not ended when this was written; runs/release.rst gives its state. runs/release.rst records the three runs, runs/signoff_excerpt.rst the sign-off's report, and runs/r43.rst how the grade was closed.
+Release 2.0 is commit faa1132, the speed grade: release 1.1's function, pins, outline and floorplan with the core clock at 7.407 ns (135 MHz), laid out anew with spare cells for metal-only changes. It was rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r45, 22:32 to 23:33 UTC on 2026-12-24, 60 minutes): synthesis of the grade's sources, its layout to the sealed and filled GDS, its hand-off views, the whole sign-off command with signoff/gravina_pda_135.toml and every project script on the grade's layout. The sign-off command gave **SIGNOFF PASS gravina_pda_135** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 15 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power, scan capture, equivalence, spares, memory lead)**. runs/signoff.csv was committed from that run (798c708), and `signoff run signoff/gravina_pda_135.toml --release` on the same build gave **SIGNOFF PASS** as well (29 checks pass, record among them; 44 minutes; the kit's extra DRC rules are left out, as for release 1.1). `make signoff-1.1` at faa1132 in a fresh clone (run r46) gave **SIGNOFF PASS gravina_pda_eco** (30 checks, frozen 20 of 20 and record 21 of 21 among them) and **VERDICT PASS (all 13 results)**, so release 1.1 still signs off with its record. runs/release.rst records the three runs, runs/signoff_excerpt.rst the sign-off's report, and runs/r43.rst how the grade was closed.
 
 What differs from release 1.1, and why:
 
