@@ -97,14 +97,20 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/keep.tcl flow/pad.tcl flow/macros.tcl flow/scan_swap.tcl flow/keepout.tcl \
   flow/pdn.tcl flow/tracks.tcl flow/layers.tcl
 
+# The floorplan reads the specification's pad order table alone, so that the
+# rest of the document can change without rebuilding a layout.
+PAD_ORDER_TABLE = awk '/^\.\. list-table:: Pad order/ {table = 1; print; next} table && /^[^ \t]/ {exit} table' \
+  doc/specification.rst
+
 $(FLOW_STAMPS)/floorplan.sha: $(SYNTH_NETLIST) FORCE
-	$(call stamp,floorplan,cat $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) doc/specification.rst $(FLOW_HOOKS_floorplan); \
+	$(call stamp,floorplan,cat $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOORPLAN_SCRIPTS) $(FLOW_HOOKS_floorplan); $(PAD_ORDER_TABLE); \
 	  $(call config_section,synthesis); $(call config_section,floorplan); echo $(FLOORPLAN_CORE))
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_FLOORPLAN) $(FLOW_REPORTS)
+	$(PAD_ORDER_TABLE) > $(FLOW_FLOORPLAN)/pad_order.rst
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --liberty $(SLOW_LIBS) --lef $(SRAM_LEFS) \
-	  --spec doc/specification.rst --io-offset $(IO_OFFSET) --pad-height $(call platform_value,IO_LENGTH) \
+	  --spec $(FLOW_FLOORPLAN)/pad_order.rst --io-offset $(IO_OFFSET) --pad-height $(call platform_value,IO_LENGTH) \
 	  --core $(or $(FLOORPLAN_CORE),0) \
 	  --tcl $(FLOW_FLOORPLAN)/floorplan.tcl --mk $(FLOW_FLOORPLAN)/floorplan.mk | tee $(FLOW_REPORTS)/floorplan.txt
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
