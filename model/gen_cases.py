@@ -243,7 +243,7 @@ def ring(part):
     run.wait(begin)
 
     # reset values
-    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3))
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3, run.metal_rev))
     for address, value in sorted(pda.register_reset(run.timeout_reset).items()):
         run.ring_read(address, value)
     for name in ["FRAMES", "NO_SLOT", "OUT_ABORTED"]:
@@ -260,7 +260,7 @@ def ring(part):
     run.ring_read(pda.REG_CONTROL, 0x0000000A)
     run.ring_write(pda.REG_CONTROL, 0x0000000F)
     run.ring_write(pda.REG_CHIP_INFO, 0)
-    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3))
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(3, run.metal_rev))
     run.ring_write(pda.COUNTER_ADDRESS["FRAMES"], 0x1234)
     run.ring_read(pda.COUNTER_ADDRESS["FRAMES"], 0)
     run.ring_write(pda.COUNTER_ADDRESS["OUT_ABORTED"], 0xFFFF)
@@ -865,7 +865,7 @@ def resets(part):
     run.window(st.WINDOW_LINK_RESET)
     first = rst_n_aligned(run, reset_at, run.lanes[0].phase)
     source.reset()
-    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(6))
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(6, run.metal_rev))
     lost_id = source.trigger(first - 2)
     trigger_id = source.trigger(first)
     source.fragment(0, first, small(lost_id), at_slot=run.lanes[0].first_slot(first))
@@ -1094,6 +1094,27 @@ def counters(part, saturate=65600):
     return run
 
 
+def startup(part, mask=pda.CHIP_INFO_FIELDS):
+    run = Run("startup", chip_id=5, phases=(3, 6, 1, 4), seed=22, part=part)
+    source = Source(run)
+    begin = start(run, source)
+    run.wait(begin)
+
+    # start-up sequence, comparing only the fields that every metal revision keeps
+    # (METAL_REV is reported after the write, which returns the read's value)
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(5, run.metal_rev), mask)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+    run.chip_info()
+
+    # one trigger on every lane after the set-up
+    cycle = st.cycle_at(run.now) + 2 * US
+    event(run, source, cycle)
+    run.wait(cycle + 8 * US)
+    read_counters(run, ["FRAMES", "TRIGGERS"])
+    run.end()
+    return run
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -1106,6 +1127,11 @@ RUNS = {
     "resets": resets,
     "reset_sweep": reset_sweep,
     "counters": counters,
+}
+
+# runs that a release's bench takes in addition, generated only when named
+EXTRA_RUNS = {
+    "startup": startup,
 }
 
 
@@ -1133,22 +1159,34 @@ def write(run, directory, header=HEADER % ""):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    parser.add_argument("runs", nargs="*", default=list(RUNS), help="runs of %s" % ", ".join(list(RUNS) + list(EXTRA_RUNS)))
     parser.add_argument("--out", default=CASES)
     parser.add_argument("--core-period", type=float, default=st.CORE_PERIOD, help="core clock period in ns")
     parser.add_argument("--timeout-reset", type=int, default=pda.TIMEOUT_RESET, help="reset value of TIMEOUT")
+    parser.add_argument("--metal-rev", type=int, default=0, choices=range(8), help="CHIP_INFO.METAL_REV")
     parser.add_argument("--suffix", default="", help="appended to every run's name")
     arguments = parser.parse_args()
-    part = st.Part(arguments.core_period, arguments.timeout_reset)
+    for name in arguments.runs:
+        if name not in RUNS and name not in EXTRA_RUNS:
+            parser.error("no run %s" % name)
+    part = st.Part(arguments.core_period, arguments.timeout_reset, arguments.metal_rev)
     options = ""
-    if (arguments.core_period, arguments.timeout_reset, arguments.suffix) != (st.CORE_PERIOD, pda.TIMEOUT_RESET, ""):
-        options = " --core-period %g --timeout-reset %d --suffix %s" % (
-            arguments.core_period, arguments.timeout_reset, arguments.suffix)
+    if (arguments.core_period, arguments.timeout_reset, arguments.metal_rev, arguments.suffix) != (
+            st.CORE_PERIOD, pda.TIMEOUT_RESET, 0, ""):
+        options = " --core-period %g --timeout-reset %d" % (arguments.core_period, arguments.timeout_reset)
+        if arguments.metal_rev:
+            options += " --metal-rev %d" % arguments.metal_rev
+        options += " --suffix %s" % arguments.suffix
     failed = False
     for name in arguments.runs:
-        run = RUNS[name](part)
+        if name in EXTRA_RUNS:
+            run = EXTRA_RUNS[name](part)
+            header = HEADER % (options + " " + name)
+        else:
+            run = RUNS[name](part)
+            header = HEADER % options
         run.name += arguments.suffix
-        entries, problems = write(run, arguments.out, HEADER % options)
+        entries, problems = write(run, arguments.out, header)
         optional = sum(entry.optional for entry in entries)
         loose = sum(entry.body_any or bool(entry.dont_care) for entry in entries)
         summary = "%-15s %6d cycles %4d frames (%d optional, %d loose) %3d ops" % (

@@ -73,8 +73,12 @@ def register_reset(timeout_reset=TIMEOUT_RESET):
     return values
 
 
-def chip_info(chip_id):
-    return (VERSION << 24) | (SLOTS << 16) | (chip_id & 7)
+# fields that every revision of the register map keeps
+CHIP_INFO_FIELDS = 0xFF1F0007
+
+
+def chip_info(chip_id, metal_rev=0):
+    return (VERSION << 24) | ((metal_rev & 7) << 21) | (SLOTS << 16) | (chip_id & 7)
 
 
 # bit streams

@@ -35,6 +35,7 @@ OP_WAIT_FRAMES = 15
 OP_TIMEOUT = 16
 OP_STIM = 17
 OP_PRELUDE = 18
+OP_CHIP_INFO = 19
 
 OP_WORDS = 6
 
@@ -123,11 +124,12 @@ class Op:
 
 
 class Part:
-    """Core clock period in ns and TIMEOUT reset value of a speed grade."""
+    """Core clock period in ns, TIMEOUT reset value and metal revision of a release."""
 
-    def __init__(self, core_period=CORE_PERIOD, timeout_reset=pda.TIMEOUT_RESET):
+    def __init__(self, core_period=CORE_PERIOD, timeout_reset=pda.TIMEOUT_RESET, metal_rev=0):
         self.core_period = core_period
         self.timeout_reset = timeout_reset
+        self.metal_rev = metal_rev
 
 
 class Run:
@@ -137,6 +139,7 @@ class Run:
         self.chip_id = chip_id
         self.core_period = part.core_period
         self.timeout_reset = part.timeout_reset
+        self.metal_rev = part.metal_rev
         self.random = random.Random(seed)
         self.lanes = [Lane(index, phases[index]) for index in range(4)]
         self.triggers = set()
@@ -258,6 +261,9 @@ class Run:
 
     def check_status(self, value):
         return self.op(OP_CHECK_STATUS, value)
+
+    def chip_info(self):
+        return self.op(OP_CHIP_INFO)
 
     def mark(self, code):
         return self.op(OP_MARK, code)

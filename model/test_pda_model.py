@@ -159,6 +159,29 @@ def test_timeout_reset_of_speed_grade():
     assert 8 * 270 * 7.407 == pytest.approx(16000, abs=5)
 
 
+def test_chip_info_metal_rev():
+    assert pda.chip_info(5) == 0x01100005
+    assert pda.chip_info(5, 1) == 0x01300005
+    assert pda.chip_info(2, 7) == 0x01F00002
+    for metal_rev in range(8):
+        value = pda.chip_info(3, metal_rev)
+        assert (value >> 21) & 7 == metal_rev
+        assert value & pda.CHIP_INFO_FIELDS == pda.chip_info(3)
+
+
+def test_start_up_accepts_every_metal_rev():
+    # compared on the kept fields and reported after the access that returns the read
+    run = gen_cases.startup(st.Part(7.407, 270, 1))
+    codes = [operation.code for operation in run.ops]
+    read = codes.index(st.OP_RING_READ)
+    assert codes[read + 2] == st.OP_CHIP_INFO
+    assert codes[read + 1] in (st.OP_RING_WRITE, st.OP_RING_READ)
+    address, mask, low, high, source = run.ops[read].params
+    assert (address, mask, source) == (pda.REG_CHIP_INFO, pda.CHIP_INFO_FIELDS, st.READ_MODEL)
+    for metal_rev in range(8):
+        assert low <= pda.chip_info(5, metal_rev) & mask <= high
+
+
 @pytest.mark.parametrize("period, timeout_reset, timed_out", [(8.695, 230, False), (7.407, 270, False),
                                                               (7.407, 230, True)])
 def test_front_end_latency_of_14_us(period, timeout_reset, timed_out):
