@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan capture of the output select gate's enable on a gravina_pda netlist."""
+"""Scan capture of the output select gate's enable or of CHIP_INFO into the ring chain on a gravina_pda netlist."""
 
 import argparse
 import json
@@ -10,8 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-from scan_shift import CHAINS, CheckError, Tracer, chain_cycles, read_liberty, read_netlist, read_report, \
-    sram_models, variables
+from scan_shift import CHAINS, CheckError, Tracer, chain_cycles, evaluate, read_liberty, read_netlist, \
+    read_report, sram_models, variables
 
 OBSERVED = "u_core/u_out_link/select_enable_observed"
 SELECT_GATE = "u_core/u_out_link/u_select_gate/"
@@ -44,6 +44,32 @@ def select_enable(terms):
     frame_begin = (not terms["sending"] and terms["pending_valid"] and not terms["link_flush"]
                    and not terms["flush_pending"] and terms["queue_count"] >= 3)
     return int(bool(frame_begin or terms["sending"] or terms["select_idle"] != 2))
+
+
+# ring chain
+
+RING = "u_core/u_ring_ctrl/"
+SHIFT_GATE = f"{RING}u_shift_gate/"
+SHIFT_BITS = 32
+CHIP_INFO = 0
+
+# With ring_sel low the shift gate opens on capture alone, and the shift
+# register then loads read_value of read_address.
+RING_REGISTERS = {
+    "capture": [f"{RING}capture"],
+    "read_address": [f"{RING}read_address[{bit}]" for bit in range(6)],
+}
+RING_LEVELS = {"capture": 1, "read_address": CHIP_INFO}
+CAPTURE_INPUTS = {"scan_en": 0, "test_mode": 1, "rst_n": 1, "ring_sel": 0}
+
+
+def chip_info_bits(metal_rev):
+    return {
+        24: (1, "VERSION[0]"),
+        23: (metal_rev >> 2 & 1, "METAL_REV[2]"),
+        22: (metal_rev >> 1 & 1, "METAL_REV[1]"),
+        21: (metal_rev & 1, "METAL_REV[0]"),
+    }
 
 
 # register polarity
@@ -194,6 +220,44 @@ def fan_in(tracer, net):
     return registers, inputs
 
 
+# level of a net in a capture cycle from the harness's inputs and the stored
+# bits of some registers, None where unknown
+def capture_level(tracer, net, stored, memo, depth=0):
+    if net in memo:
+        return memo[net]
+    if depth > CONE_LIMIT:
+        raise CheckError(f"{net} is more than {CONE_LIMIT} gates from a register or an input")
+    level = None
+    if net is None:
+        pass
+    elif net.startswith("'"):
+        level = int(net[1]) if net[1] in "01" else None
+    elif net in tracer.netlist.aliases:
+        level = capture_level(tracer, tracer.netlist.aliases[net], stored, memo, depth + 1)
+    elif net in tracer.netlist.inputs:
+        level = CAPTURE_INPUTS.get(net)
+    elif net in tracer.drivers:
+        instance, pin = tracer.drivers[net]
+        cell = tracer.cells[instance.cell]
+        function = cell.functions.get(pin)
+        if function is None:
+            pass
+        elif cell.sequential:
+            bit = stored.get(instance.name)
+            if bit is not None:
+                level = evaluate(function, {"IQ": bit, "IQN": 1 - bit})
+        else:
+            level = evaluate(function, {name: capture_level(tracer, tracer.pin_net(instance, name), stored, memo,
+                                                            depth + 1)
+                                        for name in variables(function)})
+    memo[net] = level
+    return level
+
+
+def level_text(level):
+    return "x" if level is None else str(level)
+
+
 # simulation
 
 def hierarchical(name, netlist):
@@ -253,9 +317,9 @@ module scan_capture_tb;
       if (steps[step][12] === 1'b1) begin
         scan_en = 1'b0;
         #(RISE);
-        bunch_clk = 1'b1;
+        {clock} = 1'b1;
         #(FALL - RISE);
-        bunch_clk = 1'b0;
+        {clock} = 1'b0;
         #(PERIOD - FALL);
         scan_en = 1'b1;
         $display("capture: %0d capture", step);
@@ -281,13 +345,13 @@ endmodule
 """
 
 
-def simulate(args, files, steps, force):
+def simulate(args, files, steps, force, clock):
     build = Path(args.build).resolve()
     memory = build / "steps.mem"
     memory.write_text("".join(f"{int(capture)}{''.join(str(bit) for bit in reversed(bits))}\n"
                               for capture, bits in steps))
     harness = build / f"{HARNESS_TOP}.sv"
-    harness.write_text(HARNESS.format(steps=len(steps), memory=memory, force=force))
+    harness.write_text(HARNESS.format(steps=len(steps), memory=memory, force=force, clock=clock))
     file_list = build / "files.f"
     file_list.write_text("".join(f"{Path(f).resolve()}\n" for f in files + [harness]))
     command = os.environ.get("SIM_COMMAND")
@@ -317,47 +381,121 @@ def simulate(args, files, steps, force):
     return rows
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist")
-    parser.add_argument("--design", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--cell-models", required=True)
-    parser.add_argument("--harness", default="scripts/harness")
-    parser.add_argument("--sram-models", required=True)
-    parser.add_argument("--report", required=True, help="scan chain report of the layout flow")
-    parser.add_argument("--build", required=True)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--force-enable", type=int, choices=(0, 1),
-                        help="hold the enable net at this level in the harness, a stuck-at fault")
-    args = parser.parse_args()
+class Design:
+    def __init__(self, args):
+        self.args = args
+        self.description = json.loads(Path(args.design).read_text())
+        self.cells = read_liberty(args.liberty)
+        self.resets = reset_values(args.liberty)
+        self.netlist = read_netlist(args.netlist, self.description["top"])
+        self.tracer = Tracer(self.netlist, self.cells)
+        self.instances = {instance.name: instance for instance in self.netlist.instances}
+        self.registers = {register_name(instance): instance for instance in self.netlist.instances
+                          if instance.cell in self.cells and self.cells[instance.cell].sequential}
+        self.place = None
 
-    print(f"scan capture: netlist {args.netlist}")
-    design = json.loads(Path(args.design).read_text())
-    cells = read_liberty(args.liberty)
-    resets = reset_values(args.liberty)
-    netlist = read_netlist(args.netlist, design["top"])
-    tracer = Tracer(netlist, cells)
-    instances = {instance.name: instance for instance in netlist.instances}
-    registers = {register_name(instance): instance for instance in netlist.instances
-                 if instance.cell in cells and cells[instance.cell].sequential}
+    def register(self, name):
+        instance = self.registers.get(name)
+        if instance is None:
+            raise CheckError(f"no register {name} in {self.args.netlist}")
+        return instance
 
-    observed = registers.get(OBSERVED)
-    if observed is None:
-        raise CheckError(f"no register {OBSERVED} in {args.netlist}")
-    gates = [instance for instance in netlist.instances if instance.name.startswith(SELECT_GATE)
-             and instance.cell in cells and cells[instance.cell].gate_output]
-    if len(gates) != 1:
-        raise CheckError(f"{len(gates)} clock gates under {SELECT_GATE} in {args.netlist}, one expected")
-    gate = gates[0]
-    enable = tracer.pin_net(gate, GATE_PIN)
-    if enable is None:
-        raise CheckError(f"{gate.name} has no net on {GATE_PIN}")
+    def clock_gate(self, prefix):
+        gates = [instance for instance in self.netlist.instances if instance.name.startswith(prefix)
+                 and instance.cell in self.cells and self.cells[instance.cell].gate_output]
+        if len(gates) != 1:
+            raise CheckError(f"{len(gates)} clock gates under {prefix} in {self.args.netlist}, one expected")
+        gate = gates[0]
+        enable = self.tracer.pin_net(gate, GATE_PIN)
+        if enable is None:
+            raise CheckError(f"{gate.name} has no net on {GATE_PIN}")
+        return gate, enable
+
+    def trace_chains(self):
+        reported = read_report(self.args.report)
+        if not reported:
+            raise CheckError(f"no chain lengths in {self.args.report}")
+        traces = {}
+        for number in range(CHAINS):
+            trace, reason = self.tracer.trace(number)
+            if trace is None:
+                raise CheckError(f"chain {number}: out_data[{number}] {reason}")
+            if reported.get(number) != len(trace["flops"]):
+                raise CheckError(f"chain {number}: has {len(trace['flops'])} flip-flops, "
+                                 f"the scan report gives {reported.get(number)}")
+            traces[number] = trace
+        self.cycles = max(chain_cycles(trace["flops"]) for trace in traces.values())
+        self.chains = [Chain(number, trace, output_inversions(self.tracer, number, trace["flops"]), self.cycles)
+                       for number, trace in traces.items()]
+        self.place = {name: (chain, index) for chain in self.chains for index, name in enumerate(chain.names)}
+
+    def locate(self, instance):
+        if instance.name not in self.place:
+            raise CheckError(f"{instance.name} is on no scan chain")
+        chain, index = self.place[instance.name]
+        return chain, index, stored_inverted(instance, self.resets, self.tracer)
+
+    def shown(self, instance):
+        chain, index, inverted = self.locate(instance)
+        cycle = chain.shown_at.get(index)
+        if cycle is None:
+            raise CheckError(f"{instance.name} never reaches out_data[{chain.number}]")
+        return chain, index, inverted, cycle
+
+    # chain inputs of one load with the given stored bits, the others random
+    def load(self, bits, seed):
+        generator = random.Random(seed)
+        wanted = {chain.number: [generator.randint(0, 1) for _ in chain.names] for chain in self.chains}
+        for (chain, index), bit in bits.items():
+            wanted[chain.number][index] = bit
+        inputs = {}
+        stored = {}
+        for chain in self.chains:
+            inputs[chain.number], stored[chain.number] = chain.load(wanted[chain.number], self.cycles)
+        steps = [(False, [inputs[chain][cycle] for chain in range(CHAINS)]) for cycle in range(self.cycles)]
+        return steps + [(True, [0] * CHAINS)], stored
+
+    def run(self, steps, force, clock):
+        files = sram_models(self.description, self.args.sram_models)
+        files += [self.args.cell_models, Path(self.args.harness) / "sg13g2_slgcp_1.v", self.args.netlist]
+        Path(self.args.build).mkdir(parents=True, exist_ok=True)
+        return simulate(self.args, files, steps, force, clock)
+
+    # flip-flops on the other clocks must come back as loaded
+    def held(self, label, clock, unload, stored):
+        count = 0
+        changed = []
+        for chain in self.chains:
+            if clock in chain.clocks:
+                continue
+            for index, cycle in chain.shown_at.items():
+                count += 1
+                level = unload[cycle][chain.number]
+                if level != str(stored[chain.number][index] ^ chain.to_output[index]):
+                    changed.append(f"{chain.names[index]} {level}")
+        print(f"scan capture: {label}: {count - len(changed)} of {count} flip-flops on the held clocks "
+              f"unloaded as loaded")
+        for entry in changed[:5]:
+            print(f"scan capture: {label}: {entry} on a held clock, not as loaded")
+        return changed
+
+
+def read_level(level, chain, index, inverted):
+    if level in "01":
+        return str(int(level) ^ chain.to_output[index] ^ inverted)
+    return level
+
+
+def check_select(design):
+    args = design.args
+    tracer = design.tracer
+    observed = design.register(OBSERVED)
+    gate, enable = design.clock_gate(SELECT_GATE)
 
     # the enable's cone must read exactly the registers of its terms
     sources, inputs = fan_in(tracer, enable)
     wanted = {name for names in ENABLE_REGISTERS.values() for name in names}
-    found = {register_name(instances[name]) for name in sources}
+    found = {register_name(design.instances[name]) for name in sources}
     print(f"scan capture: enable net {enable} on {GATE_PIN} of {gate.name} ({gate.cell}), "
           f"computed from {len(sources)} registers")
     if inputs:
@@ -367,99 +505,46 @@ def main():
         missing = ", ".join(sorted(wanted - found)) or "none"
         raise CheckError(f"the enable's registers differ from its definition: extra {extra}, missing {missing}")
 
-    # chains
-    reported = read_report(args.report)
-    if not reported:
-        raise CheckError(f"no chain lengths in {args.report}")
-    traces = {}
-    for number in range(CHAINS):
-        trace, reason = tracer.trace(number)
-        if trace is None:
-            raise CheckError(f"chain {number}: out_data[{number}] {reason}")
-        if reported.get(number) != len(trace["flops"]):
-            raise CheckError(f"chain {number}: has {len(trace['flops'])} flip-flops, "
-                             f"the scan report gives {reported.get(number)}")
-        traces[number] = trace
-    cycles = max(chain_cycles(trace["flops"]) for trace in traces.values())
-    chains = [Chain(number, trace, output_inversions(tracer, number, trace["flops"]), cycles)
-              for number, trace in traces.items()]
-    place = {name: (chain, index) for chain in chains for index, name in enumerate(chain.names)}
-
-    def locate(instance):
-        if instance.name not in place:
-            raise CheckError(f"{instance.name} is on no scan chain")
-        chain, index = place[instance.name]
-        return chain, index, stored_inverted(instance, resets, tracer)
-
-    observed_chain, observed_index, observed_inverted = locate(observed)
-    shown = observed_chain.shown_at.get(observed_index)
-    if shown is None:
-        raise CheckError(f"{observed.name} never reaches out_data[{observed_chain.number}]")
+    design.trace_chains()
+    cycles = design.cycles
+    observed_chain, observed_index, observed_inverted, shown = design.shown(observed)
     print(f"scan capture: {observed.name} is flip-flop {observed_index + 1} of {len(observed_chain.names)} "
           f"on chain {observed_chain.number}, shown on out_data[{observed_chain.number}] after {shown} shift cycles")
-    terms = {term: [locate(registers[name]) for name in names] for term, names in ENABLE_REGISTERS.items()}
+    terms = {term: [design.locate(design.registers[name]) for name in names]
+             for term, names in ENABLE_REGISTERS.items()}
 
     # each state's load and capture, then a last unload
     steps = []
     loaded = []
     for number, (state, levels) in enumerate(STATES):
-        generator = random.Random(args.seed * 1000 + number)
-        wanted_bits = {chain.number: [generator.randint(0, 1) for _ in chain.names] for chain in chains}
-        for term, places in terms.items():
-            for bit, (chain, index, inverted) in enumerate(places):
-                wanted_bits[chain.number][index] = (levels[term] >> bit & 1) ^ inverted
-        inputs_by_chain = {}
-        stored = {}
-        for chain in chains:
-            inputs_by_chain[chain.number], stored[chain.number] = chain.load(wanted_bits[chain.number], cycles)
+        bits = {(chain, index): (levels[term] >> bit & 1) ^ inverted
+                for term, places in terms.items() for bit, (chain, index, inverted) in enumerate(places)}
+        load_steps, stored = design.load(bits, args.seed * 1000 + number)
         values = {term: sum((stored[chain.number][index] ^ inverted) << bit
                             for bit, (chain, index, inverted) in enumerate(places))
                   for term, places in terms.items()}
         if values != levels:
             raise CheckError(f"state {state}: the chains cannot hold {levels}, they load {values}")
         loaded.append((state, values, stored))
-        for cycle in range(cycles):
-            steps.append((False, [inputs_by_chain[chain][cycle] for chain in range(CHAINS)]))
-        steps.append((True, [0] * CHAINS))
+        steps += load_steps
     steps += [(False, [0] * CHAINS)] * cycles
     captures = [step for step, (capture, _) in enumerate(steps) if capture]
 
     force = ""
     if args.force_enable is not None:
-        force = f"\n  initial force dut.{hierarchical(enable, netlist)} = 1'b{args.force_enable};\n"
+        force = f"\n  initial force dut.{hierarchical(enable, design.netlist)} = 1'b{args.force_enable};\n"
         print(f"scan capture: enable net {enable} forced to {args.force_enable} in the harness")
 
-    design_files = sram_models(design, args.sram_models)
-    files = design_files + [args.cell_models, Path(args.harness) / "sg13g2_slgcp_1.v", args.netlist]
-    Path(args.build).mkdir(parents=True, exist_ok=True)
-    rows = simulate(args, files, steps, force)
+    rows = design.run(steps, force, "bunch_clk")
     print(f"scan capture: {len(steps)} cycles simulated, {len(STATES)} loads of {cycles} cycles, "
           f"each followed by one capture on bunch_clk")
 
     failures = 0
     for (state, values, stored), capture in zip(loaded, captures):
         unload = [rows[step] for step in range(capture + 1, capture + 1 + cycles)]
-
-        # chains on the held clocks must come back as loaded
-        held = 0
-        changed = []
-        for chain in chains:
-            if "bunch_clk" in chain.clocks:
-                continue
-            for index, cycle in chain.shown_at.items():
-                held += 1
-                level = unload[cycle][chain.number]
-                if level != str(stored[chain.number][index] ^ chain.to_output[index]):
-                    changed.append(f"{chain.names[index]} {level}")
-        print(f"scan capture: state {state}: {held - len(changed)} of {held} flip-flops on the held clocks "
-              f"unloaded as loaded")
-        for entry in changed[:5]:
-            print(f"scan capture: state {state}: {entry} on a held clock, not as loaded")
-
+        changed = design.held(f"state {state}", "bunch_clk", unload, stored)
         expected = select_enable(values)
-        level = unload[shown][observed_chain.number]
-        if level in "01":
-            level = str(int(level) ^ observed_chain.to_output[observed_index] ^ observed_inverted)
+        level = read_level(unload[shown][observed_chain.number], observed_chain, observed_index, observed_inverted)
         given = ", ".join(f"{term} {value}" for term, value in values.items())
         problems = []
         if level not in "01":
@@ -479,6 +564,133 @@ def main():
         return 1
     print(f"PASS scan capture: {OBSERVED} took the enable in {len(STATES)} states")
     return 0
+
+
+def check_ring(design):
+    args = design.args
+    tracer = design.tracer
+    expected = chip_info_bits(args.metal_rev)
+    print(f"scan capture: ring chain, METAL_REV {args.metal_rev} expected in CHIP_INFO[23:21]")
+    shift = [design.register(f"{RING}shift[{bit}]") for bit in range(SHIFT_BITS)]
+    terms = {term: [design.register(name) for name in names] for term, names in RING_REGISTERS.items()}
+    gate, enable = design.clock_gate(SHIFT_GATE)
+
+    # the shift gate must open on the capture register alone
+    levels = {}
+    for capture in (1, 0):
+        stored = {instance.name: ((dict(RING_LEVELS, capture=capture)[term] >> bit & 1)
+                                  ^ stored_inverted(instance, design.resets, tracer))
+                  for term, instances in terms.items() for bit, instance in enumerate(instances)}
+        levels[capture] = capture_level(tracer, enable, stored, {})
+    inputs = ", ".join(f"{name} {level}" for name, level in CAPTURE_INPUTS.items())
+    print(f"scan capture: enable net {enable} on {GATE_PIN} of {gate.name} ({gate.cell}) is "
+          f"{level_text(levels[1])} with capture 1 and {level_text(levels[0])} with capture 0 "
+          f"(read_address {CHIP_INFO}, {inputs})")
+    if levels != {1: 1, 0: 0}:
+        raise CheckError(f"the shift gate's enable does not follow capture: {level_text(levels[1])} with capture 1, "
+                         f"{level_text(levels[0])} with capture 0")
+
+    # capture and read_address as planned, the checked bits of shift the
+    # complement of their expected values, so that each must change
+    design.trace_chains()
+    cycles = design.cycles
+    places = {term: [design.locate(instance) for instance in instances] for term, instances in terms.items()}
+    bits = {(chain, index): (RING_LEVELS[term] >> bit & 1) ^ inverted
+            for term, found in places.items() for bit, (chain, index, inverted) in enumerate(found)}
+    shown = [design.shown(instance) for instance in shift]
+    for bit, (value, _) in expected.items():
+        chain, index, inverted, _ = shown[bit]
+        bits[(chain, index)] = (1 - value) ^ inverted
+    steps, stored = design.load(bits, args.seed * 1000 + len(STATES))
+    values = {term: sum((stored[chain.number][index] ^ inverted) << bit for bit, (chain, index, inverted)
+                        in enumerate(found)) for term, found in places.items()}
+    if values != RING_LEVELS:
+        raise CheckError(f"the chains cannot hold {RING_LEVELS}, they load {values}")
+    checked = sorted(expected, reverse=True)
+    loaded = "".join(str(stored[shown[bit][0].number][shown[bit][1]] ^ shown[bit][2]) for bit in checked)
+    wanted = "".join(str(expected[bit][0]) for bit in checked)
+    complement = "".join(str(1 - int(value)) for value in wanted)
+    if loaded != complement:
+        raise CheckError(f"the chains cannot load shift[24:21] with {complement}, they load {loaded}")
+    chain = shown[checked[0]][0]
+    print(f"scan capture: shift[{SHIFT_BITS - 1}:0] on chain {chain.number}, shift[24:21] loaded {loaded}, "
+          f"capture 1, read_address {CHIP_INFO} (CHIP_INFO)")
+    if args.unknown_address:
+        for chain, index, _ in places["read_address"]:
+            steps[chain.holds[index]][1][chain.number] = "x"
+        print("scan capture: read_address loaded unknown")
+    capture = len(steps) - 1
+    steps += [(False, [0] * CHAINS)] * cycles
+
+    force = ""
+    if args.force_enable is not None:
+        force = f"\n  initial force dut.{hierarchical(enable, design.netlist)} = 1'b{args.force_enable};\n"
+        print(f"scan capture: enable net {enable} forced to {args.force_enable} in the harness")
+
+    rows = design.run(steps, force, "ring_clk")
+    print(f"scan capture: {len(steps)} cycles simulated, one load of {cycles} cycles followed by one capture "
+          f"on ring_clk")
+
+    unload = [rows[step] for step in range(capture + 1, capture + 1 + cycles)]
+    changed = design.held("ring", "ring_clk", unload, stored)
+    read = [read_level(unload[cycle][chain.number], chain, index, inverted)
+            for chain, index, inverted, cycle in shown]
+    text = "".join(reversed(read))
+    if all(level in "01" for level in text):
+        text = f"0x{int(text, 2):08x}"
+    print(f"scan capture: shift[{SHIFT_BITS - 1}:0] captured {text}")
+
+    failures = 0
+    for bit in checked:
+        value, field = expected[bit]
+        level = read[bit]
+        name = f"{RING}shift[{bit}]"
+        if level not in "01":
+            failures += 1
+            print(f"FAIL bit {bit}: {name} is unknown ({level}), expected {value} ({field})")
+        elif int(level) != value:
+            failures += 1
+            print(f"FAIL bit {bit}: {name} {level}, expected {value} ({field})")
+        else:
+            print(f"PASS bit {bit}: {name} {level}, expected {value} ({field})")
+    if changed:
+        print(f"FAIL ring: {len(changed)} flip-flops on the held clocks changed in capture")
+
+    captured = "".join(read[bit] for bit in checked)
+    if failures or changed:
+        print(f"FAIL scan capture: ring chain, {failures} of {len(checked)} CHIP_INFO bits wrong for METAL_REV "
+              f"{args.metal_rev} (read {captured}, expected {wanted})"
+              + (f", {len(changed)} held flip-flops changed" if changed else ""))
+        return 1
+    print(f"PASS scan capture: the ring chain took CHIP_INFO[24:21] {captured}, METAL_REV {args.metal_rev}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("netlist")
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--cell-models", required=True)
+    parser.add_argument("--harness", default="scripts/harness")
+    parser.add_argument("--sram-models", required=True)
+    parser.add_argument("--report", required=True, help="scan chain report of the layout flow")
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--case", choices=("select", "ring"), default="select",
+                        help="the select gate's enable, or CHIP_INFO into the ring shift register")
+    parser.add_argument("--metal-rev", type=int, choices=range(8), help="METAL_REV expected in CHIP_INFO[23:21]")
+    parser.add_argument("--force-enable", type=int, choices=(0, 1),
+                        help="hold the enable net at this level in the harness, a stuck-at fault")
+    parser.add_argument("--unknown-address", action="store_true",
+                        help="load read_address of the ring controller with x in the ring case")
+    args = parser.parse_args()
+    if args.case == "ring" and args.metal_rev is None:
+        parser.error("the ring case needs --metal-rev")
+
+    print(f"scan capture: netlist {args.netlist}")
+    design = Design(args)
+    return check_ring(design) if args.case == "ring" else check_select(design)
 
 
 if __name__ == "__main__":
