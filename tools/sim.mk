@@ -29,7 +29,7 @@ $(XCHECK_BUILD)/cell_models.v $(SCAN_SHIFT_BUILD)/cell_models.v $(ROOT_GATE_BUIL
 	$(SIM_MODELS) -o $@ > $(@D)/cell_models.log 2>&1 || { cat $(@D)/cell_models.log; exit 1; }
 
 .PHONY: check-reset-x check-scan-shift check-root-gate test-check-reset-x test-check-scan-shift \
-  test-check-root-gate check-scan-capture test-check-scan-capture
+  test-check-root-gate check-scan-capture test-check-scan-capture test-check-scan-capture-ring
 
 # reset check on the RTL
 XCHECK_SEEDS ?= 1 2 3 4 5 6 7 8
@@ -53,18 +53,26 @@ check-scan-shift: $(SCAN_SHIFT_BUILD)/cell_models.v
 	$(SCAN_SHIFT) $(if $(SCAN_SHIFT_REPORT),--report $(SCAN_SHIFT_REPORT)) \
 	  --build $(SCAN_SHIFT_BUILD)/netlist $(SCAN_SHIFT_NETLIST)
 
-# scan capture of the select gate's enable on the functional change's routed
-# netlist, with the scan shift check's cell models
-SCAN_CAPTURE_BUILD = $(BUILD)/scan_capture
+# scan capture on the functional change's routed netlist, with the scan shift
+# check's cell models: the select gate's enable, and CHIP_INFO into the ring
+# chain with the metal revision that the layout sets
+SCAN_CAPTURE_BUILD = $(SIM_BUILD)/scan_capture
 SCAN_CAPTURE_NETLIST ?= $(ECO_RESULTS)/6_final.v
 SCAN_CAPTURE_REPORT ?= $(ECO_REPORTS)/scan_chains.rpt
 SCAN_CAPTURE_DESIGN ?= $(ECO_DESIGN)
+SCAN_CAPTURE_METAL_REV ?= 0
 SCAN_CAPTURE = SIM_COMMAND='$(SIM_FOUR_STATE)' python3 scripts/scan_capture.py --liberty $(SIM_LIBS) \
   --cell-models $(SCAN_SHIFT_BUILD)/cell_models.v --sram-models $(SIM_SRAM_MODELS)
+SCAN_CAPTURE_RING = $(SCAN_CAPTURE) --design $(SCAN_CAPTURE_DESIGN) --report $(SCAN_CAPTURE_REPORT) --case ring
 
+# both cases run before the target fails
 check-scan-capture: $(SCAN_SHIFT_BUILD)/cell_models.v
+	@status=0; \
 	$(SCAN_CAPTURE) --design $(SCAN_CAPTURE_DESIGN) --report $(SCAN_CAPTURE_REPORT) \
-	  --build $(SCAN_CAPTURE_BUILD)/netlist $(SCAN_CAPTURE_NETLIST)
+	  --build $(SCAN_CAPTURE_BUILD)/netlist $(SCAN_CAPTURE_NETLIST) || status=1; \
+	$(SCAN_CAPTURE_RING) --metal-rev $(SCAN_CAPTURE_METAL_REV) \
+	  --build $(SCAN_CAPTURE_BUILD)/ring $(SCAN_CAPTURE_NETLIST) || status=1; \
+	exit $$status
 
 # root gate and output select gate in the idle run on the RTL, with the chip
 # testbench and the harness as two tops; the case files are read from the
@@ -136,3 +144,27 @@ test-check-scan-capture: $(SCAN_SHIFT_BUILD)/cell_models.v
 	  "FAIL scan capture: no register u_core/u_out_link/select_enable_observed")
 	@echo "PASS $@: the enable held at 0 fails in the open state, held at 1 in the closed state," \
 	  "and a netlist without the observation register fails"
+
+# The ring case reads CHIP_INFO[24:21] after one capture. It must fail with bit
+# 0 of the metal revision flipped, with read_address loaded unknown, and with
+# the shift gate's enable held at 0.
+CHECK_TESTS += test-check-scan-capture-ring
+SCAN_CAPTURE_OTHER_REV = $(shell echo $$(( $(SCAN_CAPTURE_METAL_REV) ^ 1 )))
+
+test-check-scan-capture-ring: $(SCAN_SHIFT_BUILD)/cell_models.v
+	$(call sim_expect_failure,$(SCAN_CAPTURE_TESTS)/ring_metal_rev.log,\
+	  $(SCAN_CAPTURE_RING) --metal-rev $(SCAN_CAPTURE_OTHER_REV) --build $(SCAN_CAPTURE_TESTS)/ring_metal_rev \
+	  $(SCAN_CAPTURE_NETLIST),\
+	  "PASS bit 24" "PASS bit 23" "PASS bit 22" "FAIL bit 21: u_core/u_ring_ctrl/shift.21. [01]. expected [01]" \
+	  "FAIL scan capture: ring chain. 1 of 4 CHIP_INFO bits wrong for METAL_REV $(SCAN_CAPTURE_OTHER_REV)")
+	$(call sim_expect_failure,$(SCAN_CAPTURE_TESTS)/ring_unknown.log,\
+	  $(SCAN_CAPTURE_RING) --metal-rev $(SCAN_CAPTURE_METAL_REV) --unknown-address \
+	  --build $(SCAN_CAPTURE_TESTS)/ring_unknown $(SCAN_CAPTURE_NETLIST),\
+	  "FAIL bit 24: u_core/u_ring_ctrl/shift.24. is unknown" \
+	  "FAIL scan capture: ring chain. [1-4] of 4 CHIP_INFO bits wrong for METAL_REV $(SCAN_CAPTURE_METAL_REV)")
+	$(call sim_expect_failure,$(SCAN_CAPTURE_TESTS)/ring_closed.log,\
+	  $(SCAN_CAPTURE_RING) --metal-rev $(SCAN_CAPTURE_METAL_REV) --force-enable 0 \
+	  --build $(SCAN_CAPTURE_TESTS)/ring_closed $(SCAN_CAPTURE_NETLIST),\
+	  "FAIL scan capture: ring chain. 4 of 4 CHIP_INFO bits wrong for METAL_REV $(SCAN_CAPTURE_METAL_REV)")
+	@echo "PASS $@: METAL_REV $(SCAN_CAPTURE_OTHER_REV) fails on bit 21 of a part with $(SCAN_CAPTURE_METAL_REV)," \
+	  "an unknown read_address fails on bit 24, and a closed shift gate fails on all four bits"
