@@ -4,8 +4,8 @@ TOP := gravina_pda
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 NUM_CORES ?= 8
 
-.PHONY: all help model bench synth place flow gds views signoff signoff-1.1 signoff-1.0 signoff-checks signoff-checks-1.1 \
-  signoff-checks-1.0 checks early \
+.PHONY: all help model bench synth place flow gds views signoff signoff-2.0 signoff-1.1 signoff-1.0 signoff-checks \
+  signoff-checks-2.0 signoff-checks-1.1 signoff-checks-1.0 checks early \
   drc-extra eco-drc-extra clean
 
 all: gds views
@@ -22,14 +22,19 @@ include tools/power.mk
 include grade135/sources.mk
 include grade135/checks.mk
 include grade135/layout.mk
+include rev1/sources.mk
+include rev1/checks.mk
 include flow/flow.mk
 include eco/eco.mk
 include eco/layout.mk
+include rev1/layout.mk
+include rev1/gds.mk
 include flow/stamps.mk
 include formal/model.mk
 include scripts/checks.mk
 include grade135/grade.mk
 include grade135/spares.mk
+include rev1/spares.mk
 include scripts/documents.mk
 include flow/views.mk
 
@@ -49,13 +54,25 @@ signoff_verdict = python3 scripts/signoff_all.py --pending signoff/pending --con
   --make "$(MAKE) --no-print-directory$(if $(3), LAYOUT=$(3))"
 signoff_clean = $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD))
 
+# Release 2.1 is metal revision 1 of the speed grade, a metal-only change on
+# release 2.0's final database (LAYOUT=rev1). Its sign-off builds 2.0's layout
+# as the start, checks it against 2.0's release hashes, makes the change and
+# signs off 2.1's layout with its own configuration and checks.
+REV1_SIGNOFF_CHECKS = $(SIGNOFF_CHECKS) scan_capture=check-scan-capture equivalence=rev1-equivalence \
+  spares=check-spares macro_lead=check-macro-lead edit_timing=rev1-edit-timing gds_layers=rev1-gds-compare \
+  startup=rev1-startup
+
+signoff:
+	$(call signoff_verdict,$(REV1_NAME),_rev1,rev1) $(signoff_clean) --build "place gds rev1 views" \
+	  --signoff "signoff run $(REV1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(REV1_SIGNOFF_CHECKS)
+
 # Release 2.0 is the speed grade at 135 MHz, laid out anew from release 1.1's
 # sources with its own configuration (LAYOUT=135).
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_135.toml
 GRADE_SIGNOFF_CHECKS = $(SIGNOFF_CHECKS) scan_capture=check-scan-capture equivalence=grade-equivalence \
   spares=check-spares macro_lead=check-macro-lead
 
-signoff:
+signoff-2.0:
 	$(call signoff_verdict,$(TOP)_135,_135,135) $(signoff_clean) --build "place gds views" \
 	  --signoff "signoff run $(GRADE_SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" $(GRADE_SIGNOFF_CHECKS)
 
@@ -75,6 +92,9 @@ signoff-1.0:
 
 # the project checks of the whole sign-off alone, on the layout and parasitics at hand
 signoff-checks:
+	$(call signoff_verdict,$(REV1_NAME),_rev1,rev1) $(REV1_SIGNOFF_CHECKS)
+
+signoff-checks-2.0:
 	$(call signoff_verdict,$(TOP)_135,_135,135) $(GRADE_SIGNOFF_CHECKS)
 
 signoff-checks-1.1:

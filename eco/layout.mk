@@ -1,8 +1,8 @@
 # project checks, power and hand-off views on the layout of the functional
 # change, with LAYOUT=eco in place of release 1.0's layout
 
-ifneq ($(filter-out eco 135,$(LAYOUT)),)
-$(error LAYOUT=$(LAYOUT) names no layout: leave it unset for release 1.0, or give LAYOUT=eco or LAYOUT=135)
+ifneq ($(filter-out eco 135 rev1,$(LAYOUT)),)
+$(error LAYOUT=$(LAYOUT) names no layout: leave it unset for release 1.0, or give LAYOUT=eco, LAYOUT=135 or LAYOUT=rev1)
 endif
 
 CHECK_TESTS += test-layout-eco

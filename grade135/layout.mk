@@ -1,7 +1,8 @@
 # the speed grade's layout, project checks, power and views, with LAYOUT=135:
-# its own sources, flow configuration, hooks and build folder
+# its own sources, flow configuration, hooks and build folder. Release 2.1
+# (LAYOUT=rev1) takes the same flow settings, since its start is this layout.
 
-ifeq ($(LAYOUT),135)
+ifneq ($(filter 135 rev1,$(LAYOUT)),)
 
 FLOW_NAME := $(GRADE_NAME)
 FLOW_CONFIG := grade135/config.mk
