@@ -109,12 +109,12 @@ def source_files(args, design, netlist):
     return files
 
 
-# A speed grade's design description names its own cases (idle_135 for idle).
+# A speed grade or metal revision names its own cases (idle_135 or idle_rev1 for idle).
 def case_name(design, run, error):
     names = [arg.split()[0].split("=", 1)[1] for arg in design["bench"]["plusargs"] if arg.startswith("+test=")]
     if run in names:
         return run
-    graded = [name for name in names if re.fullmatch(re.escape(run) + r"_\d+", name)]
+    graded = [name for name in names if re.fullmatch(re.escape(run) + r"_[0-9a-z]+", name)]
     if len(graded) != 1:
         raise error(f"the design description has no bench run for {run}")
     return graded[0]
