@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,28 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The speed grade section states that the self-test runs at 135 MHz in release 2.0.
      - the grade's bist run at 7.407 ns
+   * - M1
+     - Under the grade's layout name every project check, the power runs, the spare check and the layout equivalence proof read release 2.0's build, so a sign-off of 2.1 that reuses them passes on 2.0's layout with no 2.1 layout at all.
+     - high
+     - Release 2.1 has its own layout name (``LAYOUT=rev1``) and build folder, and every project check, power run, view and proof reads 2.1's files.
+     - ``make test-layout-rev1``: with an empty 2.1 build folder every check, power and the views fail naming a 2.1 path, and the timing checks name 2.1's parasitics
+   * - M2
+     - The spare check fails any taken spare, and a shared list of exempt spares would pass 2.1 with the change not made or with a taken input left open.
+     - high
+     - Each configuration lists its taken spare pins and their nets (none for release 2.0). Every listed pin must be on its net, every other input on its group's tie net, no input open, and a taken output must drive exactly its listed loads.
+     - ``make check-spares`` on both releases, and its failure tests: 2.0's layout with 2.1's list, 2.1's layout with a taken input opened
+   * - M3
+     - A frozen table that compares the rebuilt 2.0 layout with 2.1 in the same run would compare a drifted rebuild with itself, the GDS step fills the whole die again, and the floorplan stamp hashed the whole specification, so documenting 2.1 rebuilt every earlier layout.
+     - high
+     - The 2.1 build first compares the rebuilt 2.0 DEF and GDS with the hashes of release 2.0's run. A project script compares 2.1's GDS with 2.0's layer by layer and allows differences only on Metal1 to Metal5 and Via1 to Via4. The floorplan stamp hashes the pad order table alone, and the held stamps of all three releases changed once for it.
+     - start hash check and its failure test; ``make LAYOUT=rev1 rev1-gds-compare`` and its failure test on a changed base-layer shape; release stamps
+   * - M4
+     - The ring inputs have no hold margin at the pins beyond the delay that the flow inserted. A new gate whose select is tapped before that delay fails hold at fast, and a branch already at the fanout limit of 8 fails the electrical check; a metal-only change cannot add a delay cell.
+     - medium
+     - The new multiplexer takes its inputs from nets that already feed the old logic of bits 21 and 24, below the fanout limit and after the last delay cell of the select's path, and drives the net that the old logic drove.
+     - ``make LAYOUT=rev1 rev1-edit-timing`` (hold and setup of the edit and its nets' limits on 2.0's database before routing); sign-off slack and electrical checks of 2.1
+   * - M5
+     - The register map's start-up step compared ``CHIP_INFO`` whole, so a controller written to it rejects every 2.1 part, and 2.0's scan patterns expect 0 from the ring chain's bit 21, which a good 2.1 part fails.
+     - medium
+     - The start-up step compares the version, ``SLOTS`` and ``chip_id`` fields and reports ``METAL_REV``. The integration notes name the field, and test patterns are chosen by it.
+     - ``make rev1-startup`` (the start-up sequence on 2.0's and 2.1's RTL); the ring chain capture of ``make LAYOUT=rev1 check-scan-capture`` showing bit 21

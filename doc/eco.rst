@@ -71,7 +71,7 @@ A change to an existing register that comes together with a new register passes 
 Metal-only changes
 ------------------
 
-A metal-only change keeps every cell in place and changes wiring alone, so the masks of the base layers are reused. The RTL change is still a patch in ``eco/``, which gives sign-off the changed sources and their synthesis, and the frozen table keeps ``base_layers`` in addition to the kinds below. Release 1.0 carries no spare cells, so on its layout such a change is limited to connecting the pins of existing cells differently, with the tie cells as the only source of constants. The layout of the speed grade (release 2.0) carries groups of spare cells for such changes. The project has no script for a metal-only change yet, and the method below is the one to follow.
+A metal-only change keeps every cell in place and changes wiring alone, so the masks of the base layers are reused. The RTL change is still a patch in ``eco/``, which gives sign-off the changed sources and their synthesis, and the frozen table keeps ``base_layers`` in addition to the kinds below. Release 1.0 carries no spare cells, so on its layout such a change is limited to connecting the pins of existing cells differently, with the tie cells as the only source of constants. The layout of the speed grade (release 2.0) carries groups of spare cells for such changes. Release 2.1 is the first metal-only change on it (section Release 2.1 below), made by ``rev1/metal_eco.tcl`` with the method below.
 
 Spare cells
 ~~~~~~~~~~~
@@ -147,7 +147,7 @@ The settings stand in the placement section of the grade's configuration.
 Spare check
 ~~~~~~~~~~~
 
-``make check-spares`` holds the grade's final DEF to the rules below with ``scripts/check_spares.py``, which reads the prefix, the cells and the tie fanout from the grade's configuration. ``make test-check-spares`` sees it pass on that DEF and fail on two copies of it, one without a spare NAND gate and one with an input of that gate taken off its tie net. ``make spare-cells-doc SPARES_RUN=rNN`` writes the document Spare cells from the same DEF, once every rule passes.
+``make check-spares`` holds a final DEF to the rules below with ``scripts/check_spares.py``, which reads the prefix, the cells and the tie fanout from the grade's configuration. Each release lists the spare pins that it takes into use with their nets, ``grade135/spares_taken.txt`` for release 2.0 (none) and ``rev1/spares_taken.txt`` for release 2.1, one pin a line, and an output with the loads that its net must drive. ``make test-check-spares`` sees the check pass on release 2.0's DEF with its empty list and fail on copies of it, one without a spare NAND gate, one with an input of that gate taken off its tie net, one with a list line that lacks its net and one without a list. ``make test-check-spares-rev1`` sees it pass on release 2.1's DEF with its list and fail on a copy with a taken input opened, on the list with a load added to the taken output, and on release 2.0's DEF with release 2.1's list. ``make spare-cells-doc SPARES_RUN=rNN`` writes the document Spare cells from the same DEF, once every rule passes.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +158,10 @@ Spare check
      - every group holds every cell, each of its master, and no other cell carries the prefix
    * - placed
      - every spare is placed in the core, clear of the keep-out and the macros, and no group spreads over more than 50 um
+   * - taken pins
+     - every listed pin is on its listed net, a taken input on a driven net that is no spare's tie net, and a taken output drives exactly its listed loads
    * - tied inputs
-     - every input is on a net driven by a tie cell of its own group, at most 8 on a tie cell
+     - every input that is not listed is on a net driven by a tie cell of its own group, at most 8 on a tie cell
    * - open outputs
      - no output of a spare drives a net, and a tie cell drives its own group alone
    * - scan chains
@@ -168,6 +170,8 @@ Spare check
      - every spare flip-flop's clock pin is held by a tie cell
    * - distance
      - the centre of every standard cell lies within 150 um of a group's outline
+   * - nearest spares
+     - a free spare of every kind exists, and the nearest of each to the centre of the ring shift register (``u_core/u_ring_ctrl/shift``) is reported for the next revision
 
 Taking a spare into use
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -185,7 +189,7 @@ A spare flip-flop taken into use joins the clock leaf of its nearest register on
 
 The router may still move wires of neighbouring nets and of the clock trunks, and neither dont_touch nor fixed wiring stops it. Where other wires must stay exactly as they are, the held nets are made special in a scratch session read from the DEF, the changed nets are routed there, and their wiring is copied into the changed DEF. Antenna violations must be cleared by routing, because a diode is a cell. If detailed routing stops on a pin without an access point on a net that was not touched, that net's wiring is removed as well and detailed routing runs again. The result is written as the fill step's database (``6_1_fill.odb``, with its SDC) of a new flow variant, from which the stock flow's final report and GDS steps run (``do-6_report`` and ``do-gds``).
 
-The spare check reads a layout as it was laid out. On a changed layout it fails on the spares taken into use, under tied inputs and open outputs, and the change's own report names them.
+The spare check judges the taken pins by the release's own list, so a list that names a pin the change did not take, or a taken input left open, fails the check.
 
 Frozen table
 ------------
@@ -247,3 +251,58 @@ Sign-off
 ``signoff run signoff/gravina_pda_eco.toml`` judges release 1.1. The configuration is that of release 1.0 with its own design description, files, frozen table and goals, and it includes the same locked limits. Its design description is that of the patched copy, so the lock, design, testbench, coverage and mutant checks run on the changed sources. The sign-off's equivalence checks compare the routed netlist of the change with the synthesis of the changed RTL and with the changed RTL itself, and the project's own equivalence step (``make eco-equivalence``) proves the synthesis of the changed RTL equal to that RTL, and the routed netlist, clock tree included, equal to that synthesis. One proof from the routed netlist straight to the RTL gives no answer within the checker's budget, for release 1.0's routed netlist as well. With ``scan_en`` held at 0 a register that only feeds a scan chain drives no port, so the equivalence step does not judge an observation register. The scan capture test checks it. Timing, DRC, LVS and the other layout checks read the final DEF and GDS of the change.
 
 The project's checks run on the layout of the change with ``LAYOUT=eco`` (``make checks LAYOUT=eco``), and the hand-off views of release 1.1 are written from the database of the change in the same way (``make views LAYOUT=eco``). The run record Release 1.1 holds the figures of the change, from its place and chain position to the results of sign-off.
+
+Release 2.1
+-----------
+
+Release 2.1 is metal revision 1 of the speed grade (Specification, Metal revision). Its one change of function is ``CHIP_INFO[23:21]``, which reads 1. The RTL change is ``rev1/patches/metal_rev.patch``, applied after the grade's patches to a copy of release 2.0's sources with its own design description at 7.407 ns (``make rev1-sources``, ``build/gravina_pda_135_rev1/sources``). Bit 24 of the ring's read value is 1 for ``CHIP_INFO`` alone, so the new bit 21 takes the same load term as bit 24. In the netlist of release 2.0 the next state of ``u_ring_ctrl/shift[21]`` is an AND gate of the ring select and ``shift[20]``, with nothing to load in capture, and that of ``shift[24]`` is a multiplexer between ``shift[23]`` and the load term.
+
+Start
+~~~~~
+
+The change starts from release 2.0's final database as released. ``scripts/layout_hash.py`` hashes the final DEF, which holds no date, and the final GDS with the dates of its library and structure records left out, and the layout step first compares both with ``rev1/start_hashes.txt``, the hashes of release 2.0's release run r45. It stops on a mismatch. ``make test-rev1-start-check`` sees the check fail on a DEF with one cell moved by a site, on a GDS cut short and on a missing DEF.
+
+The change
+~~~~~~~~~~
+
+``rev1/metal_eco.tcl`` makes the change on release 2.0's database (``make LAYOUT=rev1 rev1-layout``), and finds every object by query from the names in ``rev1/layout.mk``:
+
+#. The target register's D pin is followed back through buffers and delay cells to the old logic, and the net that the old logic drives is the head of any delay chain. The old logic's inputs are told apart by what drives them through buffers and delay cells: the ring select's pad or the shift register's previous bit. The model register's logic gives the load term as its one other input.
+#. The select is tapped on the old logic's branch, or on a buffer before it where that branch is at the fanout limit of 8. It is never tapped before a delay cell, so the hold delay that the flow put on the select's path stays in front of the new pin.
+#. The free spare multiplexer nearest the centre of the target and its sources takes the load term on ``A0``, the previous bit on ``A1`` and the select on ``S``, and drives the old logic's net. The old gate stays in place with its output open. dont_touch is cleared on the spare and its tie nets for the edit and set again after it.
+#. Hold at fast and at slow, setup at slow and the fanout, slew and load of every touched net are read on placement estimates before and after the edit. The step stops before routing on a negative slack or a limit exceeded. ``make LAYOUT=rev1 rev1-edit-timing`` runs this part alone on release 2.0's database.
+#. The wiring of the touched nets is removed and only they are routed again, by incremental global routing and detailed routing with the seed and iteration limit of release 2.0. Antenna violations stop the step, because a diode would be a new cell. The scan chains are traced again and a new chain report is written.
+
+The merged GDS, seal ring and fill follow as for release 2.0. Fill is laid out tile by tile from the shapes around each tile, so only the tiles near the new wiring get fill that differs from release 2.0's. ``scripts/compare_gds.py`` (``make LAYOUT=rev1 rev1-gds-compare``) compares the two GDS files layer by layer, fill, texts and seal ring included, and fails on any difference outside Metal1 to Metal5 and Via1 to Via4. ``make test-rev1-gds-compare`` sees it fail on a copy of release 2.0's GDS with one Activ fill shape moved by 0.1 um and pass on a copy with one Metal3 wire moved as far.
+
+.. list-table:: The change on release 2.0's database (run r47)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - target register
+     - ``u_core/u_ring_ctrl/shift[21]$_DFF_PN0_``, next state from ``_051427_`` (``sg13g2_and2_1``) on ``_008550_``, with no delay cell
+   * - load term
+     - ``_007226_``, from ``_051592_`` (``sg13g2_mux2_1``) of ``shift[24]``
+   * - select
+     - ``net23783``, two buffers before the old gate's branch ``net10431``, whose 8 loads and those of ``net10429`` between are at the fanout limit, and after the select's three delay cells
+   * - spare taken
+     - ``spare_r8_c6_mux2``, 132.4 um from the centre of the target and its sources
+   * - touched nets
+     - 6: ``_008550_``, ``net23783``, ``u_core/u_ring_ctrl/shift[20]``, ``_007226_``, and the tie nets ``spare_r8_c6_low0`` and ``spare_r8_c6_low1``; 777 um of new global route, no other net moved, no routing or antenna violation
+   * - hold at fast to ``shift[21]/D``, before and after the edit
+     - 0.221 ns and 0.335 ns on placement estimates
+   * - hold at slow
+     - 0.604 ns and 0.894 ns
+   * - setup at slow
+     - 46.521 ns and 46.800 ns
+   * - touched nets' limits after the edit
+     - at most 7 loads of 8, 0.605 ns of slew (limit 2.507 ns), 0.054 pF (limit 0.3 pF)
+
+Frozen table
+~~~~~~~~~~~~
+
+``signoff/gravina_pda_135_rev1.toml`` compares 2.1's final DEF with release 2.0's and keeps ports, pins, pin order, outline, base layers, placement and the clock tree, and the wiring of Metal1 to TopMetal2 except the six touched nets, each listed with its reason. Its goals are 0 cells added, removed, moved and resized and at most 12 nets routed again. The spare pins that release 2.1 takes, with their nets and the loads of the output, are listed in ``rev1/spares_taken.txt`` for the spare check.
+
+The project's checks, power and views run on 2.1's files with ``LAYOUT=rev1`` (Verification, section Project checks).
+

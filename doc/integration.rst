@@ -112,6 +112,34 @@ Configuration
 
 The module controller is the ring master. It drives ``ring_sel`` and ``ring_in`` from the rising edge of ``ring_clk`` and reads ``ring_out`` before each shifting edge. An access is 40 ring cycles per chip with ``ring_sel`` high, followed by at least 16 cycles with ``ring_sel`` low, and a read returns its value in the access after it. After ``rst_n`` every lane is enabled, the ToT threshold is 0 and the timeout is 16.0 us, so the chip runs without any write. The Register map gives the access words and sequences.
 
+At start-up the controller reads ``CHIP_INFO`` and checks the version for ``0x01``, ``SLOTS`` for 16 and ``chip_id`` against the board's straps, which is ``80_0110_000n`` under the mask ``FF_FF1F_0007`` in the returned word (Register map, Start-up). It reads ``METAL_REV`` in bits 23:21 and reports it, but leaves it out of the compare, so that release 2.0, release 2.1 and any later metal revision are accepted.
+
+``METAL_REV`` is 0 on a release with base layers of its own, and each later change made in the metal layers alone on those base layers adds one. Release 2.1 is the first such change of release 2.0 and reads 1. Releases 1.0, 1.1 and 2.0 all read 0, and the flush length of chains 9 and 10 (Scan) and the reset value of ``TIMEOUT`` (230 or 270) tell them apart.
+
+.. list-table:: ``CHIP_INFO`` by release
+   :header-rows: 1
+
+   * - Release
+     - Layout
+     - ``METAL_REV``
+     - ``CHIP_INFO``
+   * - 1.0
+     - base part, 115 MHz
+     - 0
+     - ``0x0110000n``
+   * - 1.1
+     - release 1.0's layout with one register added
+     - 0
+     - ``0x0110000n``
+   * - 2.0
+     - speed grade, 135 MHz, laid out anew
+     - 0
+     - ``0x0110000n``
+   * - 2.1
+     - release 2.0's base layers, metal layers changed
+     - 1
+     - ``0x0130000n``
+
 ``status`` is high while an error counter whose ``STATUS_MASK`` bit is set is non-zero, and the controller samples it asynchronously. It goes low when those counters are cleared through ``COUNTER_CLEAR`` or masked.
 
 Memory self-test
@@ -214,6 +242,8 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
 The chains hold 11,024 flip-flops in release 1.0 and 11,025 in release 1.1. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,168 cycles or 58.4 us at 20 MHz in release 1.1. A flush of chain 10 tells the releases apart (1,167 and 1,168 flip-flops). Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
 
 Release 2.0 is laid out anew, so its chains are stitched anew from the same pins: 989 flip-flops in chain 0, 939 to 946 in chains 1 to 8, 1,175 in chain 9, 1,157 in chain 10 and 155 in chain 11 (run r45), 11,025 in all with the observation register. The longest chain sets its shift length to 1,175 cycles (58.8 us at 20 MHz). Its 105 spare flip-flops stand in no chain. Its core clock is 135 MHz, and ``TIMEOUT`` resets to 270 (16.0 us), which software written for release 1.1 must not overwrite with 230 (Interface, Register map).
+
+Release 2.1 keeps release 2.0's chains and shift length, so a flush cannot tell the two apart. Test patterns are therefore chosen by ``METAL_REV``, which the tester reads through the ring with ``test_mode`` low before the scan test. A capture on ``ring_clk`` can load the ring's shift register with the value read at ``read_address``, which resets to ``CHIP_INFO``, and its bit 21 then takes 1 on release 2.1 where release 2.0 took 0. Release 2.0's patterns expect 0 in that bit and would fail a good release 2.1 part, and release 2.1's patterns would fail a good release 2.0 part in the same way.
 
 Release 1.1 adds the observation register ``select_enable_observed`` as flip-flop 232 of chain 10, which captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 936 more shift cycles (Specification, Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``. Release 1.0 relies on that pattern for the enable as well.
 

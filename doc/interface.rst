@@ -3,7 +3,7 @@ Interface
 
 gravina-pda takes the hit data of four pixel readout chips on four lanes, builds one event per trigger and sends it as one frame on a 12-bit double data rate link. This document specifies everything that can be seen at the chip's pins and in its ring registers. A testbench can be written from it alone.
 
-Bit vectors are written most significant bit first. A word is 32 bits. Times in core cycles refer to ``core_clk`` at 115 MHz (135 MHz in the speed grade, release 2.0), bunch cycles to ``bunch_clk`` at 40 MHz and ring cycles to ``ring_clk`` at 10 MHz.
+Bit vectors are written most significant bit first. A word is 32 bits. Times in core cycles refer to ``core_clk`` at 115 MHz (135 MHz in the speed grade, releases 2.0 and 2.1), bunch cycles to ``bunch_clk`` at 40 MHz and ring cycles to ``ring_clk`` at 10 MHz. Release 2.1 differs from release 2.0 only in ``CHIP_INFO`` (Register ring, Register map), so what is said here of release 2.0 holds for release 2.1 as well.
 
 Pins
 ----
@@ -77,6 +77,8 @@ In test mode (``test_mode`` high) the twelve scan chains take their inputs from 
 Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 5 and 1 to 8), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
 
 From release 1.1 on, flip-flop 232 of chain 10, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 936 more shift cycles. The register has no function outside test. Release 1.0 has no such register, and its chain 10 holds 1,167 flip-flops, so a part's release can be told by the flush length of chain 10.
+
+Release 2.1 keeps release 2.0's chains, and only ``METAL_REV`` tells the two apart. A capture on ``ring_clk`` that loads the ring's shift register from a read of ``CHIP_INFO`` (``read_address`` at 0, its reset value) takes bit 21 as 1 on release 2.1 and as 0 on every earlier release.
 
 Everything below describes operation with ``test_mode`` and ``scan_en`` low.
 
@@ -355,8 +357,8 @@ Register map
    * - 0x00
      - ``CHIP_INFO``
      - read
-     - 31:24 version (``0x01``), 20:16 ``SLOTS``, 2:0 ``chip_id``
-     -
+     - 31:24 version (``0x01``), 23:21 ``METAL_REV``, 20:16 ``SLOTS``, 2:0 ``chip_id``
+     - 0x0110000n for ``chip_id`` n, 0x0130000n in release 2.1
    * - 0x01
      - ``CONTROL``
      - read, write
@@ -397,6 +399,8 @@ Register map
      - read
      - 15:0, saturating at 0xFFFF
      - 0
+
+``CHIP_INFO`` identifies the part. ``METAL_REV`` reads 0 on releases 1.0, 1.1 and 2.0 and 1 on release 2.1, which is release 2.0 changed in its metal layers alone, and each later metal-only change on the same base layers adds one. The version stays ``0x01``, because ``METAL_REV`` takes bits that read 0 before. A master checks the version, ``SLOTS`` and ``chip_id`` and reports ``METAL_REV``. It must not compare the whole word, which would reject release 2.1 and every later metal revision (Register map document, Start-up).
 
 .. list-table:: Counters
    :header-rows: 1

@@ -34,7 +34,7 @@ In a chain of several chips the master drives ``ring_in`` of the first chip, eac
    * - Word (hex)
      - Access
    * - ``80_0000_0000``
-     - read ``CHIP_INFO``, which the next access returns as ``80_0110_000n`` for ``chip_id`` n
+     - read ``CHIP_INFO``, which the next access returns as ``80_0110_000n`` for ``chip_id`` n (``80_0130_000n`` on release 2.1)
    * - ``41_0000_000F``
      - write ``CONTROL``: every lane enabled, no soft reset (the reset value)
    * - ``41_0000_0300``
@@ -66,7 +66,7 @@ Unused addresses (0x08 to 0x0F and 0x20 to 0x3F) read as 0, and writes to them a
    * - 0x00
      - ``CHIP_INFO``
      - read
-     - ``0x0110000n`` for ``chip_id`` n
+     - ``0x0110000n`` for ``chip_id`` n, ``0x0130000n`` in release 2.1
      - constants and the ``chip_id`` pins
    * - 0x01
      - ``CONTROL``
@@ -129,6 +129,13 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - read
      - 0x01
      - version of the register map
+   * -
+     - 23:21
+     - 3
+     - ``METAL_REV``
+     - read
+     - 0, 1 in release 2.1
+     - metal revision, 0 on a release with base layers of its own and one more for each metal-only change on them
    * -
      - 20:16
      - 5
@@ -234,6 +241,8 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - read
      - 0
      - saturates at 0xFFFF
+
+``METAL_REV`` takes bits that were unused and read 0, so releases 1.0, 1.1 and 2.0 read it as 0 and the version of the register map stays 0x01. Release 2.1 is release 2.0 changed in its metal layers alone. It reads 1, and every value given here for release 2.0 holds for it as well.
 
 Because ``CONTROL`` holds the lane enables and both soft reset bits, every write to it sets all three fields. A write that changes the lanes must carry the reset bits that are wanted afterwards, and the reverse.
 
@@ -372,7 +381,7 @@ Start-up
 ~~~~~~~~
 
 1. Hold ``rst_n`` low for at least 1 us with all three clocks running, then release it.
-2. Read ``CHIP_INFO`` and check ``80_0110_000n`` against the ``chip_id`` straps. The read also checks the ring, since the access after it returns the read's own command and address.
+2. Read ``CHIP_INFO`` and check the version for 0x01, ``SLOTS`` for 16 and ``chip_id`` against the straps. In the returned word that is ``80_0110_000n`` under the mask ``FF_FF1F_0007``, which leaves out ``METAL_REV`` and the unused bits. Report ``METAL_REV`` with the result. A compare of the whole word would reject release 2.1 and every later metal revision. The read also checks the ring, since the access after it returns the read's own command and address.
 3. Write only the registers whose reset values do not suit. After ``rst_n`` every lane is enabled, the ToT threshold is 0, the timeout is 16.0 us and every error counter drives ``status``.
 4. Write ``COUNTER_CLEAR`` with ``0xFFFF`` if the counters should start from zero after the set-up.
 

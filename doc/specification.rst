@@ -427,6 +427,27 @@ At the slow corner with on-chip variation a queue bank's clock-to-output reaches
 
 The grade carries spare cells for metal-only changes, which the base part lacks. Groups on a staggered grid over the core (lines 205.6 um apart, points 228.5 um along them), outside the monitor keep-out, the macros' halos and the fences, with a group added wherever a row would be farther than 135 um from every group, put a group within 150 um of every standard cell. Each group holds a two-input NAND and NOR gate, two inverters, a buffer, a 2:1 multiplexer, an AND-OR-invert and an OR-AND-invert gate (the kit has no non-inverting OR-AND), a scan flip-flop and the tie cells that hold their inputs, at most eight inputs on a tie cell. Every input, the flip-flop's clock and reset included, is tied low and every output is open. The distance rule sets the count: 105 groups of 13 cells take 1.5% of the standard-cell area, where 75 groups (1%) would leave cells 175 um from a group. The cells are fixed and kept through repair and routing, and stand in no scan chain and no clock tree. The groups, their cells and places are listed in Spare cells, and the metal-only method in Engineering changes.
 
+Metal revision
+--------------
+
+Release 2.1 is release 2.0 changed in its metal layers alone, the first metal-only change on the final database of release 2.0. Every cell of release 2.0 keeps its master and place, fill included, so the masks of the base layers are reused. The change is made in wiring and in the grade's spare cells, by the method of Engineering changes (Metal-only changes).
+
+Its one change of function is in ``CHIP_INFO``, whose bits 23:21 become the read-only field ``METAL_REV``. It reads 1 on release 2.1 and 0 on every earlier release. ``METAL_REV`` is 0 on a release with base layers of its own, and each later metal-only change on those base layers adds one. The version of the register map stays ``0x01``, because the field takes bits that read 0 before. No other register, reset value, clock, scan chain or port changes. The field and the start-up check that reads it are given in the Register map.
+
+The change is made by ``rev1/metal_eco.tcl`` on release 2.0's final database (Engineering changes, section Release 2.1).
+
+.. list-table:: Layout of release 2.1
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - spare cells taken into use
+     - one multiplexer, ``spare_r8_c6_mux2``, for the next state of the ring shift register's bit 21, with the load term of bit 24 on its capture input
+   * - nets connected or routed again
+     - 6: the multiplexer's output and three inputs, and two tie nets of its group; the old gate of bit 21 stays in place with its output open
+   * - cells added, removed, moved or resized
+     - none, fill included
+
 Internal interfaces
 -------------------
 

@@ -91,6 +91,8 @@ The model checks itself with ``python3 -m pytest model``: the tree code of pixel
 
 The speed grade of release 2.0 has case files of its own, written at its core period with its reset value of ``TIMEOUT`` by ``make grade-cases`` (``gen_cases.py --core-period 7.407 --timeout-reset 270 --suffix _135``). They hold the same runs under names ending in ``_135``, which the grade's design description names. The model's tests run 20 triggers at 1 MHz with 14 us of front-end latency in both parts, where no lane is missing, and at 7.407 ns with the reset value 230, where every lane is. In ``resets_135`` the draws cut the frames before and after that of trigger 59 but never that one, and the design cut it, so the generator allows a cut on every optional frame between the first and the last frame that a draw cuts in a marked window. ``make grade-slots-base-reset`` runs ``slots_135`` in the simulator on a copy of the grade's sources whose ``TIMEOUT`` resets to 230, and passes only when the testbench fails with the four lanes of a 14 us trigger missing.
 
+Release 2.1 has case files of its own as well, written by ``make rev1-cases`` at the grade's period and ``TIMEOUT`` reset with ``METAL_REV`` set to 1 (``gen_cases.py --core-period 7.407 --timeout-reset 270 --metal-rev 1 --suffix _rev1``). They differ from the grade's only where a run reads ``CHIP_INFO`` (``ring_rev1`` and ``resets_rev1``, which expect ``0x01300003`` where the grade expects ``0x01100003``). Its design description adds a twelfth run, ``startup_rev1``: the start-up sequence of the Register map, in which ``CHIP_INFO`` is compared under the mask ``0xFF1F0007`` and the testbench reports version, ``SLOTS``, ``chip_id`` and ``METAL_REV`` (``CHIP_INFO: version 0x01, SLOTS 16, chip_id 5, METAL_REV 1``), followed by one trigger with fragments on every lane and the ``FRAMES`` and ``TRIGGERS`` counters. ``make rev1-startup`` runs that sequence in the simulator on release 2.0's RTL (``startup_135``, ``METAL_REV 0``) and on release 2.1's RTL (``startup_rev1``, ``METAL_REV 1``) with 2.1's testbench, and ``make test-rev1-startup`` sees it fail on release 2.1's case run on release 2.0's RTL, on a compare of the whole word, and on a report placed before the access that returns the read. The testbench of release 2.1 gains the report (patch ``rev1/patches/startup_bench.patch``) and loses no check.
+
 Runs
 ----
 
@@ -271,7 +273,7 @@ Requirements that the sign-off command does not judge are checked by the project
      - idle standard-cell power at most 15% of full load with no memory enabled, partial-load core power at most 40% of full load, at the slow corner (Specification document, section Power)
    * - ``check-scan-capture``
      - ``scan_capture``
-     - releases 1.1 and 2.0: one capture cycle puts the select gate's enable into ``select_enable_observed``, and chain 10 brings it out (Scan capture check, below)
+     - releases 1.1, 2.0 and 2.1: one capture cycle puts the select gate's enable into ``select_enable_observed``, and chain 10 brings it out; a second pattern captures ``CHIP_INFO`` into the ring shift register, and chain 11 brings out bits 24 to 21 with the layout's ``METAL_REV`` (Scan capture check, below)
    * - ``eco-equivalence``
      - ``equivalence``
      - release 1.1 only: the changed RTL's synthesis against the changed RTL, and the routed netlist, clock tree included, against that synthesis (Engineering changes document, section Sign-off)
@@ -280,12 +282,24 @@ Requirements that the sign-off command does not judge are checked by the project
      - release 2.0 only: the same two proofs for the speed grade's sources and routed netlist, clock tree and spare cells included
    * - ``check-spares``
      - ``spares``
-     - release 2.0 only: every spare group whole, placed, its inputs on its tie cells, its outputs open, off the scan chains and clock trees, and every standard cell within 150 um of a group
+     - releases 2.0 and 2.1: every spare group whole, placed, its inputs on its tie cells and its outputs open except the pins that the release lists as taken, which must be on their nets, off the scan chains and clock trees, and every standard cell within 150 um of a group
    * - ``check-macro-lead``
      - ``macro_lead``
-     - release 2.0 only: each memory's clock leads its read registers at the slow corner with on-chip variation, early against late, by 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer (Specification document, section Speed grade)
+     - releases 2.0 and 2.1: each memory's clock leads its read registers at the slow corner with on-chip variation, early against late, by 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer (Specification document, section Speed grade)
+   * - ``rev1-equivalence``
+     - ``equivalence``
+     - release 2.1 only: the same two proofs for release 2.1's sources and routed netlist
+   * - ``rev1-edit-timing``
+     - ``edit_timing``
+     - release 2.1 only: hold at fast and slow, setup at slow and the fanout, slew and load of every touched net, for the metal-only edit on release 2.0's database before routing (Engineering changes document, section Release 2.1)
+   * - ``rev1-gds-compare``
+     - ``gds_layers``
+     - release 2.1 only: release 2.0's DEF and GDS match the hashes of release 2.0's run, and 2.1's GDS differs from 2.0's on Metal1 to Metal5 and Via1 to Via4 alone
+   * - ``rev1-startup``
+     - ``startup``
+     - release 2.1 only: the register map's start-up sequence on the RTL of releases 2.0 and 2.1
 
-``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` name their sign-off configuration and a key above (``gravina_pda_135.power_partial``), carry no colon, and are read only by that configuration's verdict, so that a row of the speed grade neither fails nor hides an item of release 1.0 or 1.1. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict_135`` for release 2.0 (``make signoff``), ``build/verdict_eco`` for release 1.1 (``make signoff-1.1``) and ``build/verdict`` for release 1.0 (``make signoff-1.0``).
+``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` name their sign-off configuration and a key above (``gravina_pda_135.power_partial``), carry no colon, and are read only by that configuration's verdict, so that a row of the speed grade neither fails nor hides an item of release 1.0 or 1.1. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict_rev1`` for release 2.1 (``make signoff``), ``build/verdict_135`` for release 2.0 (``make signoff-2.0``), ``build/verdict_eco`` for release 1.1 (``make signoff-1.1``) and ``build/verdict`` for release 1.0 (``make signoff-1.0``).
 
 The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r36 the rule reads 73,403 nets with 589,437 wires and 529,310 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
 
@@ -306,7 +320,9 @@ The constraints take the hold of the output stage's data registers against ``out
 
 Release 1.1's layout, which ``make eco`` makes from release 1.0's final database, is checked by the same targets with ``LAYOUT=eco`` (``make checks LAYOUT=eco``, ``make power LAYOUT=eco``, ``make views LAYOUT=eco``). The change has no placement of its own, so the floorplan and utilization checks read its final DEF as both the placed and the routed DEF. That DEF holds the clock tree and the buffers added after placement, and it has no routing blockages, because the flow's final report removes them before writing it. The ``keep-out blockages`` rule therefore fails on the change's layout, while the ``keep-out cells`` and ``keep-out shapes`` rules find the keep-out empty. The timing checks and power take the parasitics of the change's own sign-off run, the simulation checks and power its patched sources, and every result goes to a folder of its own. A missing input of the change fails the target instead of falling back to release 1.0's files, which ``make test-layout-eco`` shows on an empty build folder.
 
-The speed grade of release 2.0 is checked by the same targets with ``LAYOUT=135``, on its own layout, sources, parasitics and build folder, and with its core period, which the power, root gate and bench rules take from its design description. ``make check-release-stamps`` (in CI) holds the stage stamps of releases 1.0 and 1.1 to ``flow/release_stamps.txt``, so that a change made for the grade cannot rebuild their layouts unnoticed, and ``make test-check-release-stamps`` shows it failing on a changed stamp.
+The speed grade of release 2.0 is checked by the same targets with ``LAYOUT=135``, on its own layout, sources, parasitics and build folder, and with its core period, which the power, root gate and bench rules take from its design description. ``make check-release-stamps`` (in CI) holds the stage stamps of releases 1.0, 1.1 and 2.0 to ``flow/release_stamps.txt``, so that a later change cannot rebuild their layouts unnoticed, and ``make test-check-release-stamps`` shows it failing on a changed stamp. The floorplan stamp hashes the specification's pad order table alone, which is all that the floorplan reads of it.
+
+Release 2.1's layout is checked by the same targets with ``LAYOUT=rev1``, on its own layout, sources, parasitics and build folder (``build/gravina_pda_135_rev1``). As for release 1.1, an export of its database stands for the placed DEF, so the ``keep-out blockages`` rule reads the blockages that the export keeps. A missing input of release 2.1 fails the target, which ``make test-layout-rev1`` shows on an empty build folder.
 
 Root gate check
 ---------------
