@@ -50,6 +50,18 @@ A comparison of the two final DEFs, net by net, finds exactly the six touched ne
 Sign-off and checks
 -------------------
 
+``signoff run signoff/gravina_pda_135_rev1.toml`` ran from 03:43 to 04:24 UTC (41 minutes) on this build. Every check but the record passed, as expected before a release run has recorded the configuration:
+
+::
+
+    PASS  frozen       21 of 21 items passed, 492 s
+    PASS  drc          3 of 3 items passed, 2041 s
+    PASS  lvs          27 of 27 items passed, 2463 s
+    PASS  goals        11 of 11 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for gravina_pda_135_rev1: run once with --record, and commit it
+    SIGNOFF FAIL gravina_pda_135_rev1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
 A first try of the frozen table with no exceptions named the six nets and passed base layers, placement and the clock tree (``base_layers 0 changes``, ``nets_rerouted 6 (at most 12)``). They were listed with their reasons.
 
 The project checks pass on 2.1's files: floorplan (utilization 53.97% on the export of the routed database, which holds the tree and repair cells), spares (4 taken pins, the other 2,202 inputs tied, 1,049 outputs open), scan capture (the ring chain took ``CHIP_INFO[24:21]`` as 1001), the start-up case on both RTLs, both equivalence proofs, reset, scan shift, root gate, clock insertion, lag window, memory lead and power. The root gate check first failed (``the design description has no bench run for idle``), because it found a grade's cases by a numeric suffix alone; the root gate and power scripts now take any lower-case suffix.
@@ -60,6 +72,15 @@ The project checks pass on 2.1's files: floorplan (utilization 53.97% on the exp
    * - Figure
      - 2.0
      - 2.1
+   * - register setup at slow, func, capture and mbist / shift
+     - +0.285 / +0.809 ns
+     - +0.285 / +0.806 ns (a ring path beside the new wiring)
+   * - register hold at fast; output hold
+     - +0.067 ns; +0.048 ns
+     - +0.067 ns; +0.048 ns
+   * - wire length; vias
+     - 4,215,402 um; 537,035
+     - 4,215,777 um; 537,040
    * - clock insertion, core / bunch / ring
      - 3.288 / 3.266 / 2.667 ns
      - 3.288 / 3.266 / 2.667 ns
