@@ -3,6 +3,9 @@
 
 REV1_BASE_DEF ?= $(abspath $(BUILD))/$(TOP)_135/flow/results/6_final.def
 REV1_BASE_GDS ?= $(abspath $(BUILD))/$(TOP)_135/gds/$(TOP).gds
+REV1_BASE_ODB ?= $(abspath $(BUILD))/$(TOP)_135/flow/results/6_final.odb
+REV1_BASE_SDC ?= $(abspath $(BUILD))/$(TOP)_135/flow/results/6_final.sdc
+rev1_start_hash = python3 scripts/layout_hash.py --check $(REV1_HASHES) --def $(1) --gds $(2) --odb $(3) --sdc $(REV1_BASE_SDC)
 REV1_GDS ?= $(abspath $(BUILD))/$(TOP)_135_rev1/gds/$(TOP).gds
 REV1_HASHES := rev1/start_hashes.txt
 REV1_LAYER_NAMES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -15,7 +18,7 @@ rev1_compare = $(REV1_KLAYOUT_PYTHON) scripts/compare_gds.py $(REV1_BASE_GDS) $(
 .PHONY: rev1-start-check rev1-gds-compare test-rev1-start-check test-rev1-gds-compare
 
 rev1-start-check:
-	python3 scripts/layout_hash.py --check $(REV1_HASHES) --def $(REV1_BASE_DEF) --gds $(REV1_BASE_GDS)
+	$(call rev1_start_hash,$(REV1_BASE_DEF),$(REV1_BASE_GDS),$(REV1_BASE_ODB))
 
 rev1-gds-compare: rev1-start-check
 	$(call rev1_compare,$(REV1_GDS))
@@ -29,24 +32,29 @@ define rev1_expect_failure
 endef
 
 # a copy of the final DEF with the first placed cell one site to the right,
-# a GDS cut short and a missing DEF
+# a GDS cut short, a database with one byte changed and a missing DEF
 test-rev1-start-check:
 	@mkdir -p $(REV1_TESTS)
 	perl -pe '$$moved ||= s/(\+ PLACED \( )(\d+)/$$1 . ($$2 + 480)/e' $(REV1_BASE_DEF) > $(REV1_TESTS)/moved.def
 	@diff $(REV1_BASE_DEF) $(REV1_TESTS)/moved.def | grep -c '^>' | grep -qx 1 \
 	  || { echo "FAIL $@: the copy of the DEF does not differ in one line"; exit 1; }
 	$(call rev1_expect_failure,$(REV1_TESTS)/moved.log,\
-	  python3 scripts/layout_hash.py --check $(REV1_HASHES) --def $(REV1_TESTS)/moved.def --gds $(REV1_BASE_GDS),\
-	  "FAIL def $(REV1_TESTS)/moved.def" "PASS gds" "FAIL layout hashes: 1 of 2")
+	  $(call rev1_start_hash,$(REV1_TESTS)/moved.def,$(REV1_BASE_GDS),$(REV1_BASE_ODB)),\
+	  "FAIL def $(REV1_TESTS)/moved.def" "PASS gds" "PASS odb" "FAIL layout hashes: 1 of 4")
 	head -c 1000000 $(REV1_BASE_GDS) > $(REV1_TESTS)/short.gds
 	$(call rev1_expect_failure,$(REV1_TESTS)/short.log,\
-	  python3 scripts/layout_hash.py --check $(REV1_HASHES) --def $(REV1_BASE_DEF) --gds $(REV1_TESTS)/short.gds,\
-	  "PASS def" "FAIL gds $(REV1_TESTS)/short.gds: ends inside a record" "FAIL layout hashes: 1 of 2")
+	  $(call rev1_start_hash,$(REV1_BASE_DEF),$(REV1_TESTS)/short.gds,$(REV1_BASE_ODB)),\
+	  "PASS def" "FAIL gds $(REV1_TESTS)/short.gds: ends inside a record" "FAIL layout hashes: 1 of 4")
+	cp $(REV1_BASE_ODB) $(REV1_TESTS)/changed.odb
+	printf '\377' | dd of=$(REV1_TESTS)/changed.odb bs=1 seek=1000000 conv=notrunc status=none
+	$(call rev1_expect_failure,$(REV1_TESTS)/changed_odb.log,\
+	  $(call rev1_start_hash,$(REV1_BASE_DEF),$(REV1_BASE_GDS),$(REV1_TESTS)/changed.odb),\
+	  "PASS def" "PASS gds" "FAIL odb $(REV1_TESTS)/changed.odb" "FAIL layout hashes: 1 of 4")
 	$(call rev1_expect_failure,$(REV1_TESTS)/missing.log,\
-	  python3 scripts/layout_hash.py --check $(REV1_HASHES) --def $(REV1_TESTS)/missing.def --gds $(REV1_BASE_GDS),\
-	  "FAIL def $(REV1_TESTS)/missing.def: .*No such file" "FAIL layout hashes: 1 of 2")
-	@rm -f $(REV1_TESTS)/moved.def $(REV1_TESTS)/short.gds
-	@echo "PASS $@: a placement moved by one site, a GDS cut short and a missing DEF fail"
+	  $(call rev1_start_hash,$(REV1_TESTS)/missing.def,$(REV1_BASE_GDS),$(REV1_BASE_ODB)),\
+	  "FAIL def $(REV1_TESTS)/missing.def: .*No such file" "FAIL layout hashes: 1 of 4")
+	@rm -f $(REV1_TESTS)/moved.def $(REV1_TESTS)/short.gds $(REV1_TESTS)/changed.odb
+	@echo "PASS $@: a placement moved by one site, a GDS cut short, a changed database and a missing DEF fail"
 
 # An Activ fill shape moved by 0.1 um must fail on Activ.filler, and a Metal3
 # wire moved as far must pass with its difference reported.

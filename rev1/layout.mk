@@ -32,7 +32,7 @@ REV1_REPEATERS := ^sg13g2_(buf|dlygate)
 REV1_BUFFERS := ^sg13g2_buf
 rev1_library_value = $(shell awk '/default_$(1)/ {gsub(/;/, ""); print $$3; exit}' $(firstword $(SLOW_LIBS)))
 
-.PHONY: rev1 rev1-synth rev1-layout rev1-edit-timing rev1-gds rev1-route-picture \
+.PHONY: rev1 rev1-synth rev1-layout rev1-edit-timing rev1-gds rev1-drc-extra rev1-route-picture \
   rev1-equivalence rev1-equivalence-synth rev1-equivalence-layout
 
 rev1_only = @[ "$(LAYOUT)" = rev1 ] || { echo "FAIL $@: give LAYOUT=rev1"; exit 1; }
@@ -65,8 +65,9 @@ REV1_ECO_ENV = $(LAYOUT_ENV) FLOW_REPO=$(FLOW_REPO) FLOW_DB=$(REV1_START_RESULTS
   ECO_MODEL_DATA='$(REV1_MODEL_DATA)' ECO_SELECT_PAD=$(REV1_SELECT_PAD) ECO_SPARE='$(REV1_SPARE)' \
   ECO_REPEATERS='$(REV1_REPEATERS)' ECO_BUFFERS='$(REV1_BUFFERS)'
 
-# The change starts only from release 2.0's DEF and GDS as released: both are
-# compared with the hashes of its release run first.
+# The change starts only from release 2.0's layout as released: its DEF, GDS,
+# and the database and constraints that the change reads are compared with the
+# hashes of its release run first.
 $(REV1_STAMPS)/layout.sha: $(FLOW_STAMPS)/finish.sha FORCE
 	@mkdir -p $(REV1_STAMPS)
 	@{ cat $(FLOW_STAMPS)/finish.sha $(REV1_SCRIPTS) rev1/layout.mk; $(call config_section,detailed route); \
@@ -74,7 +75,8 @@ $(REV1_STAMPS)/layout.sha: $(FLOW_STAMPS)/finish.sha FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "release 2.1 layout: inputs changed"; fi
 
 $(REV1_DB): $(REV1_STAMPS)/layout.sha $(FINAL_DEF) $(FINAL_GDS)
-	python3 scripts/layout_hash.py --check rev1/start_hashes.txt --def $(FINAL_DEF) --gds $(FINAL_GDS)
+	python3 scripts/layout_hash.py --check rev1/start_hashes.txt --def $(FINAL_DEF) --gds $(FINAL_GDS) \
+	  --odb $(REV1_START_RESULTS)/6_final.odb --sdc $(REV1_START_RESULTS)/6_final.sdc
 	@mkdir -p $(REV1_RESULTS) $(REV1_REPORTS) $(REV1_WORK)/logs
 	$(REV1_ECO_ENV) ECO_DB=$@.tmp.odb ECO_REPORT=$(REV1_REPORTS)/eco.rpt ECO_REPORTS=$(REV1_REPORTS) \
 	  ECO_START_SCAN_REPORT=$(FLOW_REPORTS)/scan_chains.rpt ECO_SCAN_REPORT=$(REV1_REPORTS)/scan_chains.rpt \
@@ -127,6 +129,14 @@ $(REV1_GDS): $(REV1_GDS_DIR)/sealed.gds flow/fill.py
 	  --threads $(FLOW_THREADS) > $(REV1_GDS_DIR)/fill.log 2>&1 || { tail -20 $(REV1_GDS_DIR)/fill.log; exit 1; }
 
 rev1-gds: $(REV1_GDS)
+
+# the kit's extra DRC rules alone on 2.1's GDS (about five hours on one core),
+# from a copy of its configuration with them switched on
+rev1-drc-extra: $(REV1_GDS)
+	@mkdir -p $(BUILD)/drc_extra
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(REV1_SIGNOFF_CONFIG) > $(BUILD)/drc_extra/$(REV1_NAME).toml
+	grep -q '^extra_rules = true$$' $(BUILD)/drc_extra/$(REV1_NAME).toml
+	signoff run $(BUILD)/drc_extra/$(REV1_NAME).toml -D build=$(BUILD) --only drc --out $(BUILD)/signoff/drc_extra_rev1
 
 rev1-route-picture: $(REV1_REPORTS)/route.png
 
@@ -226,7 +236,7 @@ $(REV1_VIEWS_STAMP): FORCE
 
 else
 
-rev1 rev1-layout rev1-edit-timing rev1-gds rev1-route-picture rev1-equivalence rev1-equivalence-layout:
+rev1 rev1-layout rev1-edit-timing rev1-gds rev1-drc-extra rev1-route-picture rev1-equivalence rev1-equivalence-layout:
 	$(rev1_only)
 
 endif

@@ -43,8 +43,9 @@ def gds_hash(path):
     return digest.hexdigest()
 
 
-# the DEF writer stamps no date or time, so a DEF is hashed whole
-def def_hash(path):
+# The DEF, database and constraints writers stamp no date or time (three
+# builds of one commit gave byte-identical files), so these are hashed whole.
+def whole_hash(path):
     digest = hashlib.sha256()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 24), b""):
@@ -52,7 +53,7 @@ def def_hash(path):
     return digest.hexdigest()
 
 
-HASHES = {"def": def_hash, "gds": gds_hash}
+HASHES = {"def": whole_hash, "gds": gds_hash, "odb": whole_hash, "sdc": whole_hash}
 
 
 def read_hash_file(path):
@@ -108,15 +109,18 @@ def check(hash_file, files):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="sha256 of a DEF or GDS without its date stamps")
+    parser = argparse.ArgumentParser(description="sha256 of a layout's files without their date stamps")
     parser.add_argument("--def", dest="def_file", metavar="FILE")
     parser.add_argument("--gds", metavar="FILE")
+    parser.add_argument("--odb", metavar="FILE")
+    parser.add_argument("--sdc", metavar="FILE")
     parser.add_argument("--check", metavar="HASHFILE", help="compare with the hashes of HASHFILE")
     parser.add_argument("--output", metavar="HASHFILE", help="write the hashes to HASHFILE")
     args = parser.parse_args()
-    files = {kind: path for kind, path in (("def", args.def_file), ("gds", args.gds)) if path}
+    files = {kind: path for kind, path in (("def", args.def_file), ("gds", args.gds), ("odb", args.odb), ("sdc", args.sdc))
+             if path}
     if not files:
-        parser.error("give --def or --gds")
+        parser.error("give --def, --gds, --odb or --sdc")
     if args.check:
         sys.exit(check(args.check, files))
 
