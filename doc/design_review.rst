@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,34 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The start-up step compares the version, ``SLOTS`` and ``chip_id`` fields and reports ``METAL_REV``. The integration notes name the field, and test patterns are chosen by it.
      - ``make rev1-startup`` (the start-up sequence on 2.0's and 2.1's RTL); the ring chain capture of ``make LAYOUT=rev1 check-scan-capture`` showing bit 21
+   * - N1
+     - The sign-off of release 2.1 in the working copy ends in SIGNOFF FAIL on its record alone (30 checks pass), because the record table has no row of its configuration.
+     - medium
+     - The clean-clone release run records, the table is committed, and then the release bars run.
+     - release 2.1 record (run r48: --record, then --release)
+   * - N2
+     - A scan capture of the ring shift register with ``read_address`` at ``CHIP_INFO`` takes bit 21 as 1 on release 2.1 and 0 on 2.0, so 2.0's scan patterns fail a good 2.1 part, and the old gate of bit 21, left open, has faults that no pattern observes.
+     - medium
+     - The specification's Metal revision section says that 2.0's patterns do not apply, that 2.1's are chosen by ``METAL_REV`` and generated from its routed netlist, and that the open gate needs none. No patterns exist yet (case E1).
+     - scan capture check, ring case (``CHIP_INFO[24:21]`` read as 1001 on 2.1)
+   * - N3
+     - The kit's extra DRC rules have not judged the window of release 2.1's new wiring and fill (about 160 by 100 um beside the ring controller), where Metal5 density moved from 40.233% to 40.386%.
+     - medium
+     - The extra rules run on 2.1's GDS at the start of a later session, one run at a time.
+     - planned: ``make LAYOUT=rev1 rev1-drc-extra``
+   * - N4
+     - The start hash check covered release 2.0's DEF and GDS, while the change reads 2.0's database and constraints, so a database with one cell moved would pass it.
+     - low
+     - The database and constraints of release 2.0 are hashed as well (both are written without a date, byte-identical in three builds), and a copy of the database with one byte changed fails.
+     - ``make LAYOUT=rev1 test-rev1-start-check``
+   * - N5
+     - The change's records gave three delay cells before the select's tap; the netlist has six, in two groups of three.
+     - low
+     - The records were corrected. The rule that the tap is never before a delay cell holds.
+     - ``make LAYOUT=rev1 rev1-edit-timing`` (the tap's walk stops at a delay cell)
+   * - N6
+     - The specification's scan chain table gave releases 1.0 and 1.1 alone, while releases 2.0 and 2.1 have chains 9 and 10 of 1,175 and 1,157 flip-flops and the observation register at flip-flop 196 of chain 10.
+     - low
+     - The table and the text give the figures of releases 2.0 and 2.1.
+     - scan shift check on release 2.1's routed netlist
+

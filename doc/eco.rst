@@ -285,7 +285,7 @@ The merged GDS, seal ring and fill follow as for release 2.0. Fill is laid out t
    * - load term
      - ``_007226_``, from ``_051592_`` (``sg13g2_mux2_1``) of ``shift[24]``
    * - select
-     - ``net23783``, two buffers before the old gate's branch ``net10431``, whose 8 loads and those of ``net10429`` between are at the fanout limit, and after the select's three delay cells
+     - ``net23783``, two buffers before the old gate's branch ``net10431``, whose 8 loads and those of ``net10429`` between are at the fanout limit, and after the select's six delay cells (two groups of three)
    * - spare taken
      - ``spare_r8_c6_mux2``, 132.4 um from the centre of the target and its sources
    * - touched nets

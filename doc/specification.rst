@@ -385,36 +385,44 @@ The enable of the output select gate drives only that gate, so a stuck-at fault 
      - Clock
      - Flip-flops, release 1.0
      - Flip-flops, release 1.1
+     - Flip-flops, releases 2.0 and 2.1
    * - 0
      - ``core_clk``
+     - 989
      - 989
      - 989
    * - 1 to 5, 7
      - ``core_clk``
      - 944 each
      - 944 each
+     - 944 each
    * - 6
      - ``core_clk``
+     - 946
      - 946
      - 946
    * - 8
      - ``core_clk``
      - 939
      - 939
+     - 939
    * - 9
      - ``bunch_clk``
      - 1,164
      - 1,164
+     - 1,175
    * - 10
      - ``bunch_clk``
      - 1,167
      - 1,168
+     - 1,157
    * - 11
      - ``ring_clk``
      - 155
      - 155
+     - 155
 
-In chain 10 the register is flip-flop 232, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[0]`` and ``symbol_low[9]`` of ``out_link``, on the clock leaf of ``symbol_low[0]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 936 more shift cycles.
+In chain 10 the register is flip-flop 232, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[0]`` and ``symbol_low[9]`` of ``out_link``, on the clock leaf of ``symbol_low[0]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 936 more shift cycles. Releases 2.0 and 2.1 are stitched anew: their register is flip-flop 196 of chain 10, 961 shift cycles from ``out_data[10]``, and the falling-edge flip-flops take positions 1 to 9 of chain 9 and 1 to 4 of chain 10.
 
 The enable after the register's branch point (the gate, its output, the select delay's buffers and the output multiplexers' select inputs) is still not observed by scan, since in test mode the pins take the chains through the test multiplexers. A stuck-at-0 fault there loses the rising-edge half of every symbol, and it is covered by the functional pattern of the production test (Integration notes, Scan). The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
 
@@ -432,7 +440,7 @@ Metal revision
 
 Release 2.1 is release 2.0 changed in its metal layers alone, the first metal-only change on the final database of release 2.0. Every cell of release 2.0 keeps its master and place, fill included, so the masks of the base layers are reused. The change is made in wiring and in the grade's spare cells, by the method of Engineering changes (Metal-only changes).
 
-Its one change of function is in ``CHIP_INFO``, whose bits 23:21 become the read-only field ``METAL_REV``. It reads 1 on release 2.1 and 0 on every earlier release. ``METAL_REV`` is 0 on a release with base layers of its own, and each later metal-only change on those base layers adds one. The version of the register map stays ``0x01``, because the field takes bits that read 0 before. No other register, reset value, clock, scan chain or port changes. The field and the start-up check that reads it are given in the Register map.
+Its one change of function is in ``CHIP_INFO``, whose bits 23:21 become the read-only field ``METAL_REV``. It reads 1 on release 2.1 and 0 on every earlier release. ``METAL_REV`` is 0 on a release with base layers of its own, and each later metal-only change on those base layers adds one. The version of the register map stays ``0x01``, because the field takes bits that read 0 before. No other register, reset value, clock, scan chain or port changes. The field and the start-up check that reads it are given in the Register map. The scan chains keep their order and lengths, but a capture into the ring shift register with ``read_address`` at ``CHIP_INFO`` takes bit 21 as 1, so release 2.0's scan patterns and their expected values do not apply to release 2.1. Patterns for 2.1 are chosen by ``METAL_REV`` and are to be generated from its routed netlist. The old gate of bit 21 stays in place with its output open, so its faults cannot be observed and need none of the patterns.
 
 The change is made by ``rev1/metal_eco.tcl`` on release 2.0's final database (Engineering changes, section Release 2.1).
 

@@ -6,7 +6,7 @@ Run r47 is the first build of release 2.1 in the working copy, at commit 511d0ee
 The change
 ----------
 
-The next state of ``u_ring_ctrl/shift[21]`` in release 2.0 is an AND gate of a ring select branch and ``shift[20]``, wired straight to the D pin. The first plan took the select from that gate's own branch, ``net10431``. That branch drives 8 loads, the library's fanout limit, and so does the branch before it (``net10429``), so a multiplexer there would have failed the electrical check (design review, case M4). The script walks up the select's buffers to the first branch under the limit, ``net23783`` with 5 loads, two buffers before the old gate and after the select's three hold delay cells. The hold slack of the new path rose, because the multiplexer is slower than the AND gate.
+The next state of ``u_ring_ctrl/shift[21]`` in release 2.0 is an AND gate of a ring select branch and ``shift[20]``, wired straight to the D pin. The first plan took the select from that gate's own branch, ``net10431``. That branch drives 8 loads, the library's fanout limit, and so does the branch before it (``net10429``), so a multiplexer there would have failed the electrical check (design review, case M4). The script walks up the select's buffers to the first branch under the limit, ``net23783`` with 5 loads, two buffers before the old gate and after the select's six hold delay cells (two groups of three). The hold slack of the new path rose, because the multiplexer is slower than the AND gate.
 
 ::
 
