@@ -3,7 +3,9 @@
 # release's layout unnoticed. check-release-stamps computes them without
 # running a stage (synthesis aside, whose netlist the floorplan stamp hashes).
 # Release 2.0's stamps are those of the grade's build (LAYOUT=135), prefixed
-# grade_.
+# grade_. Its synthesis stamp hashes the design description of the sources'
+# copy, which names them by absolute path, so it is not held; the floorplan
+# stamp hashes the synthesized netlist itself.
 RELEASE_STAMPS := flow/release_stamps.txt
 RELEASE_STAMP_NAMES := synth floorplan place cts groute route finish eco_sources eco_synth eco_layout
 RELEASE_STAMP_FILES = $(foreach name,$(RELEASE_STAMP_NAMES),$(FLOW_STAMPS)/$(name).sha)
@@ -11,7 +13,7 @@ RELEASE_STAMP_TEST := $(BUILD)/constraints/tests/release_stamps
 
 .PHONY: check-release-stamps write-release-stamps test-check-release-stamps
 
-GRADE_STAMP_NAMES := synth floorplan place cts groute route finish
+GRADE_STAMP_NAMES := floorplan place cts groute route finish
 
 $(BUILD)/release_stamps.txt: $(RELEASE_STAMP_FILES) FORCE
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=135 grade-release-stamps
