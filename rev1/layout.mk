@@ -55,7 +55,7 @@ rev1-synth: $(REV1_SYNTH_NETLIST)
 
 ifeq ($(LAYOUT),rev1)
 
-rev1: rev1-gds $(REV1_PLACED_DEF) $(REV1_DESIGN)
+rev1: rev1-gds $(REV1_PLACED_DEF) $(REV1_DESIGN) $(REV1_SYNTH_NETLIST)
 
 REV1_SCRIPTS := rev1/metal_eco.tcl flow/load_layout.tcl flow/layers.tcl
 REV1_ECO_ENV = $(LAYOUT_ENV) FLOW_REPO=$(FLOW_REPO) FLOW_DB=$(REV1_START_RESULTS)/6_final.odb \
