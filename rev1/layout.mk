@@ -166,6 +166,9 @@ rev1-equivalence-layout: $(REV1_DB) $(REV1_SYNTH_NETLIST) flow/eq_netlist.tcl
 	  $(PNR_RUN) flow/eq_netlist.tcl > $(EQ_DIR)/netlist.log 2>&1 || { tail -20 $(EQ_DIR)/netlist.log; exit 1; }
 	$(EQ_NETLIST_RUN)
 
+# the checks' failure tests of release 2.1
+CHECK_TESTS += test-check-macro-lead test-check-spares-rev1 test-rev1-start-check test-rev1-gds-compare test-rev1-startup
+
 # project checks, simulation, power, spares and views on 2.1's files
 CHECK_RESULTS := $(REV1_RESULTS)
 CHECK_PLACED_DEF := $(REV1_PLACED_DEF)
