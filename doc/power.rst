@@ -333,6 +333,8 @@ The speed grade runs ``core_clk`` at 7.407 ns, and ``make power LAYOUT=135`` mea
 
 Idle standard-cell power is 14.4% of full load (1.206 over 8.388 mW) with no memory enabled, and partial-load core power 36.8% (4.413 over 12.002 mW), both met. The self-test is shorter at 135 MHz (915,261 to 1,025,461 ns), so its heaviest fifth is 915,261 to 937,301 ns, which the grade's configuration gives the ir check: 0.328% on VDD (3.54 mV) and 0.248% on VSS (2.67 mV) against 1.6%.
 
+Release 2.1 (``make power LAYOUT=rev1``, on release 2.1's cases and routed netlist with its own sign-off parasitics) gives the same figures in run r49 to the microwatt: 14.4% idle (1.206 over 8.388 mW), 36.8% partial (4.413 over 12.002 mW), 40.184 mW of core in the self-test's heaviest fifth, and the same IR drop. Its change adds 375 um of wire to six nets of the ring domain, whose power does not reach the third decimal.
+
 Limits of the method
 --------------------
 

@@ -3,7 +3,7 @@ Hand-off views
 
 gravina-pda is handed to the module's integration as a set of views of its final layout. ``make views`` writes them into ``build/gravina_pda/views/`` from the routed and filled database of the flow's last stage (``6_1_fill.odb``, with ``6_final.def``) and from the sealed and filled GDS, and changes neither. It needs nothing in the build folder but what ``make gds`` leaves there, and builds that first where it is missing. Each view is then read back by a tool that uses it. Every check runs, each prints one PASS or FAIL line, and the target fails if one check fails. The lines are also collected in ``checks.rpt`` beside the views.
 
-The views of release 1.1 are written the same way from the database of its functional change (Engineering changes) by ``make views LAYOUT=eco``, into ``build/gravina_pda/eco/views/``. They differ from release 1.0's by the observation register and its seven nets. The views of release 2.0, the speed grade, are written from its own final database by ``make views LAYOUT=135`` into ``build/gravina_pda_135/views/``, with the mode constraints at its core period of 7.407 ns; they passed 14 of 14 read-back checks on run r45. Its open spare cell outputs have no net, so the extraction's read-back passes over them.
+The views of release 1.1 are written the same way from the database of its functional change (Engineering changes) by ``make views LAYOUT=eco``, into ``build/gravina_pda/eco/views/``. They differ from release 1.0's by the observation register and its seven nets. The views of release 2.0, the speed grade, are written from its own final database by ``make views LAYOUT=135`` into ``build/gravina_pda_135/views/``, with the mode constraints at its core period of 7.407 ns; they passed 14 of 14 read-back checks on run r45. Its open spare cell outputs have no net, so the extraction's read-back passes over them. The views of release 2.1 come from its own database and GDS by ``make views LAYOUT=rev1``, into ``build/gravina_pda_135_rev1/views/``, and passed 14 of 14 read-back checks in run r49. They differ from release 2.0's by the spare multiplexer's connections and the six nets of the change.
 
 Views
 -----

@@ -1,7 +1,36 @@
 Sign-off of the routed layout
 =============================
 
-Release 2.0 is signed off by ``signoff run signoff/gravina_pda_135.toml`` on r45, the rebuild of commit faa1132 from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 43 minutes (2,591 s), and ``--release`` on the same build passed as well. Release 1.1 is signed off by ``signoff run signoff/gravina_pda_eco.toml`` on r39, the rebuild of commit f9ab86a from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 42 minutes (2,540 s). Release 1.0 was signed off by ``signoff run signoff/gravina_pda.toml`` on r36, the rebuild of commit 7193a38, in 35 minutes. The earlier whole runs (r12, r15, r16, r24, r31, r34, r43) are recorded in runs/r9.rst to runs/r43.rst, the change of release 1.1 in runs/r37.rst and runs/r38.rst, and the release runs in runs/release.rst.
+Release 2.1 is signed off by ``signoff run signoff/gravina_pda_135_rev1.toml`` on r49, the rebuild of commit a34c587 from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 45 minutes (2,697 s). Release 2.0 is signed off by ``signoff run signoff/gravina_pda_135.toml`` on r45, the rebuild of commit faa1132 from a fresh clone (``make signoff SIGNOFF_ARGS=--record``, now ``make signoff-2.0``), which ended in ``SIGNOFF PASS`` after 43 minutes (2,591 s), and ``--release`` on the same build passed as well. Release 1.1 is signed off by ``signoff run signoff/gravina_pda_eco.toml`` on r39, the rebuild of commit f9ab86a from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 42 minutes (2,540 s). Release 1.0 was signed off by ``signoff run signoff/gravina_pda.toml`` on r36, the rebuild of commit 7193a38, in 35 minutes. The earlier whole runs (r12, r15, r16, r24, r31, r34, r43) are recorded in runs/r9.rst to runs/r43.rst, the change of release 1.1 in runs/r37.rst and runs/r38.rst, and the release runs in runs/release.rst.
+
+Whole run on r49 (release 2.1)
+------------------------------
+
+::
+
+    PASS  design, size, bench (17 of 17), coverage, structure, placement (3 of 3), antenna, grid (11 of 11), parasitics,
+          equiv (6 of 6), electrical (37 of 37), slack (78 of 78), crossings (20 of 20), corners (18 of 18),
+          gatesim (24 of 24), clocks (35 of 35), exceptions, constrained (33 of 33), sdc (40 of 40), macros (15 of 15),
+          frozen (21 of 21), mutants, power, routing, ir, rtl, drc (3 of 3), lvs (27 of 27), goals (11 of 11)
+    N/A   lock (no locked limits beside a fresh clone), rebuilt, levels, faults, record (written, not compared)
+    frozen   ports, pins, pin_order, outline, base_layers, placement, clock_tree and every layer from Metal1 to TopMetal2:
+             0 changes beyond frozen.except; listed: 0 frozen.except names that match no change
+    goals    cells_added 0 (at most 0), cells_removed 0 (at most 0), cells_moved 0 (at most 0), cells_resized 0 (at most 0),
+             nets_rerouted 6 (at most 12)
+    bench    clock/core_clk: period_ns is 7.407; the runs applied 7.407 ns
+    slack    setup/func/slow_1p08V_125C 0.28536 ns, u_core/g_lane[2].u_lane_decoder/state[3]$_DFFE_PN0P_/Q to u_core/u_core_root_gate/u_icg/GATE
+             setup/shift/slow_1p08V_125C 0.80609 ns, u_core/u_ring_ctrl/u_core_counters/read_value[1]$_DFF_PN0_/Q to u_core/u_ring_ctrl/shift[0]$_DFF_PN0_/D
+             hold/func/fast_1p32V_m40C 0.067228 ns, u_core/u_trigger_unit/trigger_id[5]$_DFFE_PN0P_/Q to u_core/u_trigger_unit/u_trigger_fifo/g_entry[0].word[5]$_DFF_P_/D
+             output_hold/func/fast_1p32V_m40C 0.047628 ns, bunch_clk to out_data[5]
+    ir       drop/VDD 0.3275 % (at most 1.6), 3.54 mV; drop/VSS 0.2475 % (at most 1.6), 2.67 mV
+    power    total 40.78 mW on the run test=bist_rev1, mode func, corner slow_1p08V_125C
+    mutants  all 90 % (at least 85), 27 of 30 caught; control 90 % (at least 70), 18 of 20 caught
+    drc      deck ran 591 KLayout rules, density; 0 violations
+    lvs      top/gravina_pda compared 590344 instances, 76063 nets and 47 ports
+    figures: synth_cells=54099 placed_cells=75453 utilisation_pct=53.17 wire_length_um=4.2158e+06 power_mw=40.783
+    SIGNOFF PASS gravina_pda_135_rev1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The kit's extra DRC rules are left out of this run (``[decks] extra_rules = false``) and have not run on release 2.1's GDS (``make LAYOUT=rev1 rev1-drc-extra``).
 
 Whole run on r45 (release 2.0)
 ------------------------------
@@ -30,7 +59,7 @@ Whole run on r45 (release 2.0)
     figures: synth_cells=54187 placed_cells=75453 cell_area_um2=1.2735e+06 utilisation_pct=53.17 wire_length_um=4.2154e+06 power_mw=40.783
     SIGNOFF PASS gravina_pda_135: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The kit's extra DRC rules are left out of this run (``[decks] extra_rules = false``) and have not yet run alone on release 2.0's GDS (``make LAYOUT=135 grade-drc-extra``).
+The kit's extra DRC rules are left out of this run (``[decks] extra_rules = false``). They ran alone on release 2.0's GDS in the next session (Release rebuilds, release 2.0's extra rules).
 
 Whole run on r39 (release 1.1)
 ------------------------------
