@@ -3,6 +3,61 @@ Release rebuilds
 
 A release is rebuilt once from a fresh clone with an empty build folder (``build`` a link to an empty cache folder) by ``make signoff SIGNOFF_ARGS=--record``, and ``signoff run`` with ``--release`` then runs on that build. Each run below is on 8 threads (``FLOW_THREADS=8``).
 
+Release 2.1: run r49 (commit a34c587)
+-------------------------------------
+
+``make signoff`` of release 2.1 builds release 2.0's layout (``LAYOUT=rev1`` takes the grade's flow settings), compares its final DEF, GDS, database and constraints with the hashes of run r45, makes the metal-only change on that database, writes 2.1's GDS and views, runs the sign-off command with ``signoff/gravina_pda_135_rev1.toml`` and every project script on 2.1's layout.
+
+Three earlier starts in a fresh clone are recorded as run r48. Two failed on inputs that the working copy had from earlier steps:
+
+- At f0a2389 the layout target wrote no sources of 2.1. The build passed, and the sign-off's design check and every check that reads 2.1's design description failed (``FAIL release 2.1 inputs: no .../gravina_pda_135_rev1/sources/design.json``, VERDICT FAIL with 10 of 18 results failing). The start hash check passed on the clone's own rebuild of release 2.0. Commit 22635e5 made the layout target write the sources.
+- At 22635e5 the start was stopped by hand during its sign-off, to take in the hashes of release 2.0's database and constraints (review case N4, 8d9577a).
+- At 3821ebe the layout target did not synthesize 2.1's sources, and the sign-off ended in ``SIGNOFF FAIL gravina_pda_135_rev1 (not signed off): 26 passed; failed: gatesim, size, equiv`` (``files.synth: there is no file build/gravina_pda_135_rev1/synth/gravina_pda.v``), with DRC and LVS passing. Commit a34c587 made the layout target synthesize them.
+
+Run r49 ran from 05:29 to 06:40 UTC on 2026-12-25: 395 s for release 2.0's layout, the change, its GDS and views, 2,697 s for the sign-off command, and the rest for the project scripts. Its final DEF and GDS are identical to those of run r47 in the working copy (the same DEF bytes, the same GDS without its dates).
+
+::
+
+    signoff_all: build: exit status 0 after 395 s
+    SIGNOFF PASS gravina_pda_135_rev1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    PASS build
+    PASS signoff
+    PASS floorplan
+    PASS utilization
+    PASS clock_insertion
+    PASS lag_window
+    PASS reset_x
+    PASS scan_shift
+    PASS root_gate
+    PASS power_idle
+    PASS power_partial
+    PASS scan_capture
+    PASS equivalence
+    PASS spares
+    PASS macro_lead
+    PASS edit_timing
+    PASS gds_layers
+    PASS startup
+    VERDICT PASS: all 18 results pass; build, sign-off command and project checks
+
+runs/signoff.csv was committed from this run (a270767), and ``signoff run signoff/gravina_pda_135_rev1.toml --release`` ran on the same build, pulled to that commit, from 06:35 to 07:16 UTC (41 minutes): ``SIGNOFF PASS gravina_pda_135_rev1: 30 passed; not applicable: lock, rebuilt, levels, faults``, its record check ``21 of 21 items passed``. CI ran beside it, so its coverage check took 426 s against 27 s in the recording run.
+
+Lines of the project scripts:
+
+::
+
+    PASS layout hashes: 4 of 4 match rev1/start_hashes.txt
+    PASS compare_gds: 58 layers compared, 12 differ, none outside Metal1 8, Via1 19, Metal2 10, Via2 29, Metal3 30, Via3 49, Metal4 50, Via4 66, Metal5 67 (20.4 s)
+    PASS taken pins: 4 pins of 1 spare in rev1/spares_taken.txt (3 inputs, 1 output), each on its listed net, the inputs driven and the outputs driving exactly their listed loads
+    PASS scan capture: the ring chain took CHIP_INFO[24:21] 1001, METAL_REV 1
+    PASS startup_135: BENCH PASS with METAL_REV 0
+    PASS startup_rev1: BENCH PASS with METAL_REV 1
+    PASS power_idle: idle cells / full load cells: 14.4% (at most 15%), 0 memories enabled, 1.206 over 8.388 mW
+    PASS power_partial: partial core / full load core: 36.8% (at most 40%), 4.413 over 12.002 mW
+
+The kit's extra DRC rules have not run on release 2.1's GDS. Its base layers are release 2.0's, on which they all ran clean (below), and its new wiring and fill lie in one window of about 160 by 100 um (design review, case N3).
+
+
 Release 2.0: run r45 (commit faa1132)
 -------------------------------------
 
@@ -75,7 +130,39 @@ Release 1.1 kept: run r46
 
 Release 1.0's layout rebuilt at the release commit still matches release 1.1's frozen table, and release 1.1's figures equal its record of run r39.
 
-The kit's extra DRC rules have not been run on release 2.0's GDS.
+The extra DRC rules on release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LAYOUT=135 grade-drc-extra`` was started at 02:42 UTC on 2026-12-25 in the working copy, on the GDS of release 2.0 rebuilt at 155e009, whose hash without dates equals that of run r45 (rev1/start_hashes.txt). The sign-off command began the deck's parts at 02:50:44, each on one core, and ran the main rules and density beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - extra1
+     - ended at 03:07, after 1,012 s, 0 markers
+   * - extra2
+     - ended at 03:08, after 1,064 s, 0 markers
+   * - extra5
+     - ended at 03:19, after 644 s, 0 markers
+   * - extra3
+     - ended at 03:24, after 997 s, 0 markers
+   * - extra4 (LU.c, LU.c1)
+     - ended at 05:42, after 10,312 s, 0 markers
+   * - extra0 (NW.a onwards)
+     - ended at 07:09, after 15,547 s, 0 markers
+
+The main rules, density among them, ended in the same run with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The run ended at 07:09 UTC, after 4 hours 27 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 16020 s
+            note: not counted: 873 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL gravina_pda_135 (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Every extra rule of the kit ran on release 2.0's GDS and found no marker.
+
 
 Release 1.1: run r39 (commit f9ab86a)
 -------------------------------------
