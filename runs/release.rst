@@ -58,6 +58,25 @@ Lines of the project scripts:
 The kit's extra DRC rules have not run on release 2.1's GDS. Its base layers are release 2.0's, on which they all ran clean (below), and its new wiring and fill lie in one window of about 160 by 100 um (design review, case N3).
 
 
+Release 2.0 kept: run r50
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-2.0`` at the release commit a34c587, in a fresh clone with an empty build folder and without ``--record``, ran from 07:37 to 08:32 UTC on 2026-12-25 (run r50, 55 minutes: 221 s for release 2.0's layout, GDS and views, 2,472 s for the sign-off command, 390 s for the power runs). The kit's extra DRC rules on release 2.1's GDS ran beside it in the working copy, on one core. Its final DEF, GDS, database and constraints have the hashes of run r45 (``PASS layout hashes: 4 of 4 match rev1/start_hashes.txt``), and its record check compares release 2.0's figures with runs/signoff.csv:
+
+::
+
+    signoff_all: build: exit status 0 after 221 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=54187 ... cell_area_um2=1.2735e+06 wire_length_um=4.2154e+06 power_mw=40.783 period_ns=7.407 setup_slack_ns=0.28536 hold_slack_ns=0.047628
+    SIGNOFF PASS gravina_pda_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS scan capture: the ring chain took CHIP_INFO[24:21] 1000, METAL_REV 0
+    PASS power_idle: idle cells / full load cells: 14.4% (at most 15%), 0 memories enabled, 1.206 over 8.388 mW
+    PASS power_partial: partial core / full load core: 36.8% (at most 40%), 4.413 over 12.002 mW
+    VERDICT PASS: all 15 results pass; build, sign-off command and project checks
+
+Release 2.0 still signs off at release 2.1's commit, with its record, and its figures equal those of run r45.
+
 Release 2.0: run r45 (commit faa1132)
 -------------------------------------
 

@@ -10,7 +10,7 @@ The routed chip of release 2.1 (run r49): queue banks on the west, merger banks 
 
 Release 2.1 is commit a34c587, metal revision 1 of the speed grade: release 2.0 changed in its metal layers alone, so that `CHIP_INFO[23:21]` (`METAL_REV`) reads 1 and a test program or controller can tell it from release 2.0 (design review case E6). The RTL change is the patch rev1/patches/metal_rev.patch on a copy of release 2.0's sources. `make signoff` builds release 2.0's layout, checks its final DEF, GDS, database and constraints against the hashes of release 2.0's run r45 (rev1/start_hashes.txt), and makes the change on that database with rev1/metal_eco.tcl: one spare multiplexer (`spare_r8_c6_mux2`) takes over the next state of the ring shift register's bit 21 with the load term of bit 24 for capture, the old AND gate is left with its output open, and the six touched nets alone are routed again. No cell is added, removed, moved or resized, fill cells included, and the GDS differs from release 2.0's on Metal2 to Metal5, Via1 to Via4 and their fill alone, within 160 x 100 um beside the ring controller ([doc/eco.rst](doc/eco.rst), section Release 2.1).
 
-It was rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r49, 05:29 to 06:34 UTC on 2026-12-25, 65 minutes): release 2.0's layout from synthesis to GDS, the start hash check, the change, 2.1's GDS and hand-off views, the whole sign-off command with signoff/gravina_pda_135_rev1.toml and every project script on 2.1's layout. The sign-off command gave **SIGNOFF PASS gravina_pda_135_rev1** (29 checks pass, frozen 21 of 21 and goals 11 of 11 among them; lock, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 18 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power, scan capture, equivalence, spares, memory lead, edit timing, GDS layers, start-up)**. runs/signoff.csv was committed from that run (a270767), and `signoff run signoff/gravina_pda_135_rev1.toml --release` on the same build gave **SIGNOFF PASS** as well (30 checks pass, record 21 of 21 among them; 41 minutes; the kit's extra DRC rules are left out, as for releases 1.1 and 2.0). Of three earlier starts in a fresh clone (run r48), two failed on inputs that the working copy had from earlier steps, and the layout target was fixed for each; one was stopped to take in review case N4. runs/release.rst records the runs, runs/signoff_excerpt.rst the sign-off's report, runs/r47.rst the first build of the change, and doc/eco.rst the method.
+It was rebuilt once from a fresh clone with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r49, 05:29 to 06:34 UTC on 2026-12-25, 65 minutes): release 2.0's layout from synthesis to GDS, the start hash check, the change, 2.1's GDS and hand-off views, the whole sign-off command with signoff/gravina_pda_135_rev1.toml and every project script on 2.1's layout. The sign-off command gave **SIGNOFF PASS gravina_pda_135_rev1** (29 checks pass, frozen 21 of 21 and goals 11 of 11 among them; lock, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT PASS (all 18 results pass: build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power, scan capture, equivalence, spares, memory lead, edit timing, GDS layers, start-up)**. runs/signoff.csv was committed from that run (a270767), and `signoff run signoff/gravina_pda_135_rev1.toml --release` on the same build gave **SIGNOFF PASS** as well (30 checks pass, record 21 of 21 among them; 41 minutes; the kit's extra DRC rules are left out, as for releases 1.1 and 2.0). `make signoff-2.0` at a34c587 in a fresh clone (run r50) gave **SIGNOFF PASS gravina_pda_135** (29 checks pass, record 21 of 21 among them) and **VERDICT PASS (all 15 results)**, with release 2.0's final DEF, GDS, database and constraints equal to those of run r45, so release 2.0 still signs off with its record. Of three earlier starts in a fresh clone (run r48), two failed on inputs that the working copy had from earlier steps, and the layout target was fixed for each; one was stopped to take in review case N4. runs/release.rst records the runs, runs/signoff_excerpt.rst the sign-off's report, runs/r47.rst the first build of the change, and doc/eco.rst the method.
 
 What differs from release 2.0, and why:
 
