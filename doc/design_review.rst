@@ -296,7 +296,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The sign-off of release 2.1 in the working copy ends in SIGNOFF FAIL on its record alone (30 checks pass), because the record table has no row of its configuration.
      - medium
      - The clean-clone release run records, the table is committed, and then the release bars run.
-     - release 2.1 record (run r48: --record, then --release)
+     - release 2.1 record (run r49: --record, then --release)
    * - N2
      - A scan capture of the ring shift register with ``read_address`` at ``CHIP_INFO`` takes bit 21 as 1 on release 2.1 and 0 on 2.0, so 2.0's scan patterns fail a good 2.1 part, and the old gate of bit 21, left open, has faults that no pattern observes.
      - medium

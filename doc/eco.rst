@@ -296,6 +296,8 @@ The merged GDS, seal ring and fill follow as for release 2.0. Fill is laid out t
      - 0.604 ns and 0.894 ns
    * - setup at slow
      - 46.521 ns and 46.800 ns
+   * - at sign-off on the final parasitics, release 2.0 (run r50) and 2.1 (run r49), every mode
+     - hold 0.220 ns and 0.286 ns at fast, 0.601 ns and 0.800 ns at slow, setup 46.946 ns and 47.265 ns at slow
    * - touched nets' limits after the edit
      - at most 7 loads of 8, 0.605 ns of slew (limit 2.507 ns), 0.054 pF (limit 0.3 pF)
 

@@ -44,13 +44,13 @@ The change of the constraints' text changed the stage stamps of releases 1.0 and
 
 ## Targets and results
 
-Every figure of release 2.1 below is from run r48, the rebuild of release 2.1, judged by the sign-off command and by the project's scripts on the sign-off's parasitics, beside release 2.0's (run r45). Release 1.1's figures are in its own section.
+Every figure of release 2.1 below is from run r49, the rebuild of release 2.1, judged by the sign-off command and by the project's scripts on the sign-off's parasitics, beside release 2.0's (run r45). Release 1.1's figures are in its own section.
 
-| Target | Specification | Release 2.1 (r48) | Release 2.0 (r45) |
+| Target | Specification | Release 2.1 (r49) | Release 2.0 (r45) |
 |---|---|---|---|
 | core clock | 135 MHz at the slow corner, 5% OCV, 3% setup uncertainty | every setup and hold item passes in all four modes at slow, typical and fast | the same |
 | register setup at slow, worst path and its class | at least 0 | +0.285 ns in func, capture and mbist (a lane decoder's state into the core root gate's enable), +0.806 ns in shift (a ring path beside the new wiring) | +0.285 ns, and +0.809 ns in shift |
-| the change's own paths into the ring shift register's bit 21 | hold at fast and setup at slow at least 0 | on 2.0's database with placement estimates before routing: hold +0.335 ns at fast and +0.894 ns at slow, setup +46.800 ns; every touched net within the library's fanout, slew and load limits | (AND gate: hold +0.221 ns at fast) |
+| the change's own paths into the ring shift register's bit 21 | hold at fast and setup at slow at least 0 | sign-off, on the final parasitics: hold +0.286 ns at fast and +0.800 ns at slow, setup +47.265 ns at slow (every mode); on 2.0's database with placement estimates before routing: hold +0.335 ns at fast, +0.894 ns at slow, setup +46.800 ns; every touched net within the library's fanout, slew and load limits | AND gate, sign-off of run r50: hold +0.220 ns at fast, +0.601 ns at slow, setup +46.946 ns |
 | memory clock lead over the read registers, early against late at slow | at least 0.10 ns (queue and merge banks), 0.25 ns (frame buffer) | queue banks 0.182 to 0.479 ns, merge banks 0.156 and 0.359 ns, frame buffer 0.362 ns | the same |
 | register hold at fast | at least 0 | +0.067 ns | +0.067 ns |
 | output budget | 5 ns setup and 2 ns hold per edge into 10 pF | setup +0.305 ns at slow, hold +0.048 ns at fast | the same |
