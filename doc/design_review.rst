@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. The last column names the test or run that covers each case. Where it says "planned", the test or run is written but has not yet passed on the design; the verification plan (Verification) lists the state of each run.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The idle run of the layout of run r14 drew 39.4% of the full-load standard-cell power against 15%. The core clock tree took 1.37 mW of it, because the root of ``core_clk`` drove 66 unit gates and 110 ungated flip-flops in every cycle.
      - high
      - A root gate, ``u_core_root_gate``, clocks every unit gate, memory gate and collar of the core domain. Its enable ``core_busy`` is the OR of the units' ``clock_request`` outputs, each the OR of a unit's own gate enables and of the conditions under which its registers behind the root gate change, so every gate behind it is clocked exactly as before. Only the synchronizers, the reset controller and the frame buffer's space flag stay on ``core_clk`` (94 flip-flops). The lane and trigger FIFOs also hold their write data at zero between writes.
-     - bench idle run and every other run; idle power by ``make power`` on the next layout (planned)
+     - bench idle run and every other run; idle power by ``make power`` (14.4% of full load in runs r45 and r49)
    * - L2
      - Sign-off of layout run r14: output setup -0.041 ns at the slow corner (``out_data[10]``, data launched by the falling ``bunch_clk`` edge) and output hold -0.013 ns at the fast corner (10 bits, rising edge). The clock's input pad falls 0.86 ns later than it rises at slow and the output pads rise 0.40 ns later than they fall at fast, so the two edges have different lag windows (2.80 to 6.38 ns and 2.42 to 5.01 ns), and one lag for both has to grow less than 1.79 times from fast to slow.
      - high
@@ -305,8 +305,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - N3
      - The kit's extra DRC rules have not judged the window of release 2.1's new wiring and fill (about 160 by 100 um beside the ring controller), where Metal5 density moved from 40.233% to 40.386%.
      - medium
-     - The extra rules run on 2.1's GDS at the start of a later session, one run at a time.
-     - planned: ``make LAYOUT=rev1 rev1-drc-extra``
+     - The extra rules run on 2.1's GDS alone, one run at a time.
+     - ``make LAYOUT=rev1 rev1-drc-extra``: all six parts ended with 0 markers after 4 hours 42 minutes
    * - N4
      - The start hash check covered release 2.0's DEF and GDS, while the change reads 2.0's database and constraints, so a database with one cell moved would pass it.
      - low

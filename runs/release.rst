@@ -55,7 +55,38 @@ Lines of the project scripts:
     PASS power_idle: idle cells / full load cells: 14.4% (at most 15%), 0 memories enabled, 1.206 over 8.388 mW
     PASS power_partial: partial core / full load core: 36.8% (at most 40%), 4.413 over 12.002 mW
 
-The kit's extra DRC rules have not run on release 2.1's GDS. Its base layers are release 2.0's, on which they all ran clean (below), and its new wiring and fill lie in one window of about 160 by 100 um (design review, case N3).
+The extra DRC rules on release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LAYOUT=rev1 rev1-drc-extra`` was started at 07:35 UTC on 2026-12-25 in the working copy, right after ``make LAYOUT=rev1 rev1`` had rebuilt 2.1's GDS at 48e1cc5 (90 s). That GDS and its final DEF have the hashes without dates of run r49's (``PASS layout hashes: 2 of 2``). The sign-off command began the deck's parts at 07:41:48, each on one core, and ran the main rules and density beside them. Run r50 ran on 8 threads beside it until 08:32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Result
+   * - extra1
+     - ended at 07:57, after 959 s, 0 markers
+   * - extra2
+     - ended at 07:58, after 1,026 s, 0 markers
+   * - extra5
+     - ended at 08:08, after 573 s, 0 markers
+   * - extra3
+     - ended at 08:12, after 877 s, 0 markers
+   * - extra4 (LU.c, LU.c1)
+     - ended at 10:37, after 10,514 s, 0 markers
+   * - extra0 (NW.a onwards)
+     - ended at 12:17, after 16,527 s, 0 markers
+
+The main rules, density among them, ended with no marker but the 873 where a bond pad meets its I/O cell, as in every sign-off run. The run ended at 12:17 UTC, after 4 hours 42 minutes:
+
+::
+
+    PASS  drc          3 of 3 items passed, 16913 s
+            note: not counted: 873 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+    SIGNOFF PARTIAL gravina_pda_135_rev1 (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Every extra rule of the kit ran on release 2.1's GDS and found no marker, the window of the new wiring and fill included (design review, case N3).
 
 
 Release 2.0 kept: run r50

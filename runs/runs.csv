@@ -53,3 +53,4 @@ r47,2026-12-25,511d0ee + 26103d1,release 2.1 change and sign-off in the working 
 r48,2026-12-25,f0a2389 / 22635e5 / 3821ebe,release 2.1 rebuild (three starts),,,,,,,fresh clone: the layout target wrote no 2.1 sources (VERDICT FAIL 10 of 18); a start stopped by hand for review case N4; no 2.1 synthesis (SIGNOFF FAIL on size / equiv / gatesim alone: 26 pass)
 r49,2026-12-25,a34c587,release rebuild,0.285,0.000,0.048,0,0,1.274,release 2.1: clean rebuild by make signoff --record in 65 min: SIGNOFF PASS (29; frozen 21 of 21; goals 0 cells added/removed/moved/resized and 6 nets rerouted) and VERDICT PASS (18 results); DEF and GDS identical to r47's; idle 14.4% and partial 36.8%; IR 0.328%
 r50,2026-12-25,a34c587,release 2.0 kept,0.285,0.000,0.048,0,0,1.273,make signoff-2.0 at release 2.1's commit in a fresh clone: SIGNOFF PASS gravina_pda_135 (29; record 21 of 21) and VERDICT PASS (15 results); DEF/GDS/ODB/SDC hashes equal r45's; idle 14.4% and partial 36.8%
+r51,2026-12-25,48e1cc5,extra DRC on release 2.1's GDS,,,,,0,,make LAYOUT=rev1 rev1-drc-extra on the GDS of r49 (same hash): all six parts of the kit's extra rules ended with no marker in 16913 s; the n-well part alone took 16527 s

@@ -30,7 +30,7 @@ Whole run on r49 (release 2.1)
     figures: synth_cells=54099 placed_cells=75453 utilisation_pct=53.17 wire_length_um=4.2158e+06 power_mw=40.783
     SIGNOFF PASS gravina_pda_135_rev1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The kit's extra DRC rules are left out of this run (``[decks] extra_rules = false``) and have not run on release 2.1's GDS (``make LAYOUT=rev1 rev1-drc-extra``).
+The kit's extra DRC rules are left out of this run (``[decks] extra_rules = false``) and ran on release 2.1's GDS alone (``make LAYOUT=rev1 rev1-drc-extra``, 4 hours 42 minutes, every part with 0 markers; runs/release.rst).
 
 Whole run on r45 (release 2.0)
 ------------------------------

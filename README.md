@@ -62,7 +62,7 @@ Every figure of release 2.1 below is from run r49, the rebuild of release 2.1, j
 | utilization | 53% of the core less the keep-out | 53.17% routed (sign-off; the project check reads 53.97% on the routed database's export, tree and repair cells included); core 2,056.32 um, die 2,857.68 um | 52.38% at placement, 53.17% routed |
 | spare cells | groups within about 150 um of every cell, about 1% of the cell area | 105 groups, one multiplexer taken (its 4 pins on their listed nets, the other 2,202 inputs tied), farthest cell 134.5 um from a group, 1.5% of the cell area | 105 groups, none taken |
 | routing | signals on Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations, none above Metal5 | the same |
-| DRC and LVS | kit decks, no waiver | DRC clean (591 rules and density); the kit's extra rules not run on 2.1's GDS; LVS passes (590,344 instances, 76,063 nets, 47 ports) | DRC clean; the kit's extra rules, run alone by `make LAYOUT=135 grade-drc-extra`, all clean after 4 hours 27 minutes; LVS passes |
+| DRC and LVS | kit decks, no waiver | DRC clean (591 rules and density); the kit's extra rules, run alone by `make LAYOUT=rev1 rev1-drc-extra`, all clean after 4 hours 42 minutes; LVS passes (590,344 instances, 76,063 nets, 47 ports) | DRC clean; the kit's extra rules, run alone by `make LAYOUT=135 grade-drc-extra`, all clean after 4 hours 27 minutes; LVS passes |
 | throughput | four lanes at full rate, triggers at 1 MHz | 1000 complete frames per ms at 94% lane load | the same |
 | idle power | standard cells at most 15% of full load, no memory enabled | 14.4%, 1.206 over 8.388 mW, no memory enabled | the same |
 | partial-load power | core at most 40% of full load | 36.8%, 4.413 over 12.002 mW | the same |
@@ -116,17 +116,16 @@ The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.
 
 ## Closed and open
 
-Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, scan capture, the idle root and select gates, the proof of the output hold false path, release 1.1's functional change with its frozen-layout sign-off and equivalence, the kit's extra DRC rules on the GDS of releases 1.1 and 2.0, release 2.0, the speed grade at 135 MHz, with its memory clock leads, spare cells and their check, its own sources, cases, flow configuration and sign-off configuration, and release 2.1, its metal revision 1, with its metal-only change on release 2.0's database, start hash check, GDS layer comparison, taken-spare check, ring chain capture, start-up sequence case and frozen-layout sign-off, and the stage stamps of releases 1.0, 1.1 and 2.0 held in CI.
+Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, scan capture, the idle root and select gates, the proof of the output hold false path, release 1.1's functional change with its frozen-layout sign-off and equivalence, the kit's extra DRC rules on the GDS of releases 1.1, 2.0 and 2.1, release 2.0, the speed grade at 135 MHz, with its memory clock leads, spare cells and their check, its own sources, cases, flow configuration and sign-off configuration, and release 2.1, its metal revision 1, with its metal-only change on release 2.0's database, start hash check, GDS layer comparison, taken-spare check, ring chain capture, start-up sequence case and frozen-layout sign-off, and the stage stamps of releases 1.0, 1.1 and 2.0 held in CI.
 
 The test command of CI, `bash .ci/run`, passed on commit a270767 in a fresh clone with an empty `HOME` (25 steps in 985 s, beside a sign-off run on the same machine: release 2.1's bench with coverage and mutants, its start-up case, synthesis proof and early sign-off on release 2.0's placement, the speed grade's bench, placement, placement checks, equivalence, early sign-off and floorplan check, release 1.0's and release 1.1's benches, release 1.0's placement, equivalence and early sign-off, and the stage stamps of releases 1.0, 1.1 and 2.0). It stays within the 20 minutes that CI aims at.
 
 signoff/pending is empty. Still open, outside the sign-off's bars:
 
-- The kit's extra DRC rules have not run on release 2.1's GDS (about 5 hours on one core; `make LAYOUT=rev1 rev1-drc-extra`, to be started at the start of a session, one run at a time; design review, case N3). On release 2.0's GDS, whose base layers 2.1 keeps, every extra rule ran and found no marker.
 - Release 2.0's spare cells take 1.5% of the standard-cell area, above the planned 1%, because the distance rule of 150 um sets the count (75 groups would leave cells 175 um from a group).
 - The merge banks take a memory clock lead that they do not need (they read in about 5.5 ns); the specification asks 0.10 ns of them, and their input paths pay for it (design review, case H2).
 
-- The kit's extra DRC rules on release 1.0's GDS: the n-well group (179 rules from NW.a on) had not ended after 3 hours 33 minutes in one run, and a second run was lost unfinished (runs/release.rst). On the GDS of releases 1.1 and 2.0 every extra rule ran and found no marker. The extra rules are not among the sign-off command's bars for a die of this size.
+- The kit's extra DRC rules on release 1.0's GDS: the n-well group (179 rules from NW.a on) had not ended after 3 hours 33 minutes in one run, and a second run was lost unfinished (runs/release.rst). On the GDS of releases 1.1, 2.0 and 2.1 every extra rule ran and found no marker. The extra rules are not among the sign-off command's bars for a die of this size.
 - Mutants that survive because the testbench sees only the pins (doc/verification.rst): 3 of 30 in sign-off's sample. The two that only keep the core root gate open are caught by `make check-root-gate`, outside the sign-off command.
 - The cell count is about 1.8 times the planned 30,000. The aligner's order queue and slot tables take about 14,000 cells, and `SLOTS` = 12 would save only 2,700.
 - The rtl equivalence check settles 10 of its 35,353 compare points by random simulation, not by proof (the frame encoder's length registers).
