@@ -118,7 +118,7 @@ The RTL is frozen at commit da8970a. The placed scan netlist of run r24 holds 1.
 
 Closed: the specification (doc/interface.rst, doc/specification.rst), the design review table (doc/design_review.rst), both protocol models (`make model`, doc/models.rst), the RTL at full size and its freeze, the chip testbench and its reference model with mutants and coverage in CI (doc/verification.rst), constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree with a core root gate, a fenced free root, gates behind unit gates on buffers of their own and a gate that stops the output select between frames, routing with setup repair on extracted parasitics and the output select delay on Metal4 and Metal5, antenna repair, seal ring, fill and GDS, output budgets, the lag window and clock insertion, the idle and partial-load power targets, the IR drop at the self-test's heaviest fifth, the hand-off views, the pad list, the register map, the integration notes, the project's checks of floorplan and signal wiring, utilization, reset state, scan chains, scan capture, the idle root and select gates, the proof of the output hold false path, release 1.1's functional change with its frozen-layout sign-off and equivalence, the kit's extra DRC rules on the GDS of releases 1.1, 2.0 and 2.1, release 2.0, the speed grade at 135 MHz, with its memory clock leads, spare cells and their check, its own sources, cases, flow configuration and sign-off configuration, and release 2.1, its metal revision 1, with its metal-only change on release 2.0's database, start hash check, GDS layer comparison, taken-spare check, ring chain capture, start-up sequence case and frozen-layout sign-off, and the stage stamps of releases 1.0, 1.1 and 2.0 held in CI.
 
-The test command of CI, `bash .ci/run`, passed on commit a270767 in a fresh clone with an empty `HOME` (25 steps in 985 s, beside a sign-off run on the same machine: release 2.1's bench with coverage and mutants, its start-up case, synthesis proof and early sign-off on release 2.0's placement, the speed grade's bench, placement, placement checks, equivalence, early sign-off and floorplan check, release 1.0's and release 1.1's benches, release 1.0's placement, equivalence and early sign-off, and the stage stamps of releases 1.0, 1.1 and 2.0). It stays within the 20 minutes that CI aims at.
+The test command of CI, `bash .ci/run`, passed on commit ba0ba2a in a fresh clone with an empty `HOME` (25 steps in 866 s: release 2.1's bench with coverage and mutants, its start-up case, synthesis proof and early sign-off on release 2.0's placement, the speed grade's bench, placement, placement checks, equivalence, early sign-off and floorplan check, release 1.0's and release 1.1's benches, release 1.0's placement, equivalence and early sign-off, and the stage stamps of releases 1.0, 1.1 and 2.0). It stays within the 20 minutes that CI aims at.
 
 signoff/pending is empty. Still open, outside the sign-off's bars:
 
