@@ -80,7 +80,8 @@
       "+test=reset_sweep",
       "+test=ring",
       "+test=bist",
-      "+test=counters"
+      "+test=counters",
+      "+test=startup"
     ]
   },
   "spec": "doc/interface.rst",

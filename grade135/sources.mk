@@ -9,8 +9,6 @@ GRADE_BUILD := $(abspath $(BUILD))/$(GRADE_NAME)
 GRADE_SOURCES := $(GRADE_BUILD)/sources
 GRADE_DESIGN := $(GRADE_SOURCES)/design.json
 GRADE_STAMPS := $(GRADE_BUILD)/stamps
-GRADE_PATCHES := $(sort $(wildcard grade135/patches/*.patch))
-GRADE_BASE_PATCHES := $(sort $(wildcard eco/*.patch))
 GRADE_BASE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))' 2>/dev/null)
 
@@ -18,13 +16,12 @@ GRADE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open
 
 $(GRADE_STAMPS)/sources.sha: FORCE
 	@mkdir -p $(GRADE_STAMPS)
-	@{ cat design.json $(GRADE_BASE_FILES) tb/*.sv $(GRADE_BASE_PATCHES) $(GRADE_PATCHES) grade135/sources.mk; } | sha256sum > $@.new
+	@{ cat design.json $(GRADE_BASE_FILES) tb/*.sv grade135/sources.mk; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade sources: inputs changed"; fi
 
 $(GRADE_DESIGN): $(GRADE_STAMPS)/sources.sha
 	rm -rf $(GRADE_SOURCES) && mkdir -p $(GRADE_SOURCES)
 	cp -r rtl tb $(GRADE_SOURCES)/
-	for patch in $(GRADE_BASE_PATCHES) $(GRADE_PATCHES); do patch -s -d $(GRADE_SOURCES) -p1 < $$patch || exit 1; done
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  fix = lambda p: sys.argv[1] + "/" + p if p.startswith(("rtl/", "tb/")) else p; \
 	  d["files"] = [fix(p) for p in d["files"]]; d["bench"]["files"] = [fix(p) for p in d["bench"]["files"]]; \

@@ -43,6 +43,7 @@ package pda_pkg;
   localparam logic [5:0] REG_COUNTER_CLEAR = 6'h07;
   localparam logic [5:0] REG_COUNTERS = 6'h10;
 
-  localparam logic [11:0] TIMEOUT_DEFAULT = 12'd230;
+  // 270 x 8 core cycles of 7.407 ns, the same 16.0 us as 230 at 8.695 ns
+  localparam logic [11:0] TIMEOUT_DEFAULT = 12'd270;
 
 endpackage

@@ -71,6 +71,9 @@ module ring_ctrl #(
   localparam logic [1:0] COMMAND_READ = 2'b10;
 
   localparam logic [7:0] VERSION = 8'h01;
+  // metal revision: 0 on the base layers' own release, then one more for each
+  // change made in wiring and spare cells alone
+  localparam logic [2:0] METAL_REV = 3'd0;
   localparam logic [4:0] HOLD_CYCLES = 5'd16;
 
   // shift register fields
@@ -253,6 +256,7 @@ module ring_ctrl #(
     case (read_address)
       pda_pkg::REG_CHIP_INFO: begin
         read_value[31:24] = VERSION;
+        read_value[23:21] = METAL_REV;
         read_value[20:16] = 5'(SLOTS);
         read_value[2:0] = chip_id;
       end

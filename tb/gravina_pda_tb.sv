@@ -35,6 +35,7 @@ module gravina_pda_tb;
   localparam int OP_TIMEOUT = 16;
   localparam int OP_STIM = 17;
   localparam int OP_PRELUDE = 18;
+  localparam int OP_CHIP_INFO = 19;
 
   localparam int READ_MODEL = 0;
   localparam int READ_BENCH_CUT = 1;
@@ -629,6 +630,7 @@ module gravina_pda_tb;
   bit ring_known = 1'b0;
   bit ring_read = 1'b0;
   logic [31:0] last_read = '0;
+  logic [7:0] last_command = '0;
 
   task automatic ring_shift(input logic [79:0] bits_in, input int cycles, output logic [79:0] bits_out);
     @(posedge ring_clk);
@@ -667,6 +669,7 @@ module gravina_pda_tb;
   task automatic check_ring_out(input logic [39:0] word);
     logic [31:0] value;
     last_read = word[31:0];
+    last_command = word[39:32];
     if (!ring_known)
       return;
     if ($isunknown(word)) begin
@@ -785,6 +788,13 @@ module gravina_pda_tb;
         OP_CHECK_STATUS:
           if (status !== parameter_word[0][0])
             fail($sformatf("status %b, %0d expected", status, parameter_word[0][0]));
+        // the fields of the CHIP_INFO value that the last access returned
+        OP_CHIP_INFO:
+          if (last_command !== 8'h80 || $isunknown(last_read))
+            fail($sformatf("no CHIP_INFO value to report, last access returned 0x%02x_%08x", last_command, last_read));
+          else
+            $display("CHIP_INFO: version 0x%02x, SLOTS %0d, chip_id %0d, METAL_REV %0d", last_read[31:24],
+                     last_read[20:16], last_read[2:0], last_read[23:21]);
         OP_MARK:
           if (parameter_word[0] == 1)
             $display("FIGURE window_from_ns %0d", $rtoi($realtime));
