@@ -124,18 +124,24 @@ module merge_bank (
   assign clock_request = en | bist_block | read_pending | ~rst_n;
 
 `ifndef SYNTHESIS
-  // the macro allows no access in the cycles next to a change of A_BIST_EN
+  // The macro allows no access in the cycles next to a change of A_BIST_EN.
+  // A reset drops the enable at once and cuts the access beside it, whose data
+  // nothing reads afterwards, so the rule is checked only out of reset.
   logic [1:0] bist_en_history;
   logic [1:0] enable_history;
+  logic [1:0] reset_history;
 
   always_ff @(posedge clk) begin
     bist_en_history <= {bist_en_history[0], bist_en};
     enable_history <= {enable_history[0], access | bist_men};
-    if (bist_en != bist_en_history[0]) begin
-      assert (!(access | bist_men) && !enable_history[0]);
-    end
-    if (bist_en_history[0] != bist_en_history[1]) begin
-      assert (!(access | bist_men) && !enable_history[0] && !enable_history[1]);
+    reset_history <= {reset_history[0], rst_n};
+    if (rst_n && reset_history == 2'b11) begin
+      if (bist_en != bist_en_history[0]) begin
+        assert (!(access | bist_men) && !enable_history[0]);
+      end
+      if (bist_en_history[0] != bist_en_history[1]) begin
+        assert (!(access | bist_men) && !enable_history[0] && !enable_history[1]);
+      end
     end
   end
 `endif

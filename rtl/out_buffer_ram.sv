@@ -209,31 +209,42 @@ module out_buffer_ram (
   end
 
 `ifndef SYNTHESIS
-  // each port allows no access in the cycles next to a change of its BIST enable
+  // Each port allows no access in the cycles next to a change of its BIST
+  // enable. A reset drops the enable at once and cuts the access beside it,
+  // whose data nothing reads afterwards, so the rule is checked only out of
+  // the port's reset.
   logic [1:0] write_bist_en_history;
   logic [1:0] write_enable_history;
+  logic [1:0] write_reset_history;
   logic [1:0] read_bist_en_history;
   logic [1:0] read_enable_history;
+  logic [1:0] read_reset_history;
 
   always_ff @(posedge wr_clk) begin
     write_bist_en_history <= {write_bist_en_history[0], write_bist_en};
     write_enable_history <= {write_enable_history[0], write_access | write_bist_men};
-    if (write_bist_en != write_bist_en_history[0]) begin
-      assert (!(write_access | write_bist_men) && !write_enable_history[0]);
-    end
-    if (write_bist_en_history[0] != write_bist_en_history[1]) begin
-      assert (!(write_access | write_bist_men) && !write_enable_history[0] && !write_enable_history[1]);
+    write_reset_history <= {write_reset_history[0], rst_n};
+    if (rst_n && write_reset_history == 2'b11) begin
+      if (write_bist_en != write_bist_en_history[0]) begin
+        assert (!(write_access | write_bist_men) && !write_enable_history[0]);
+      end
+      if (write_bist_en_history[0] != write_bist_en_history[1]) begin
+        assert (!(write_access | write_bist_men) && !write_enable_history[0] && !write_enable_history[1]);
+      end
     end
   end
 
   always_ff @(posedge rd_clk) begin
     read_bist_en_history <= {read_bist_en_history[0], read_bist_en};
     read_enable_history <= {read_enable_history[0], read_access | read_bist_men};
-    if (read_bist_en != read_bist_en_history[0]) begin
-      assert (!(read_access | read_bist_men) && !read_enable_history[0]);
-    end
-    if (read_bist_en_history[0] != read_bist_en_history[1]) begin
-      assert (!(read_access | read_bist_men) && !read_enable_history[0] && !read_enable_history[1]);
+    read_reset_history <= {read_reset_history[0], rd_rst_n};
+    if (rd_rst_n && read_reset_history == 2'b11) begin
+      if (read_bist_en != read_bist_en_history[0]) begin
+        assert (!(read_access | read_bist_men) && !read_enable_history[0]);
+      end
+      if (read_bist_en_history[0] != read_bist_en_history[1]) begin
+        assert (!(read_access | read_bist_men) && !read_enable_history[0] && !read_enable_history[1]);
+      end
     end
   end
 `endif
