@@ -48,8 +48,9 @@ module out_buffer (
   logic write_gclk;
   logic done_q;
   logic [8:0] done_words;
+  logic write_stepping;
 
-  assign write_gate_en = frame_start | frame_write | frame_done | wr_en | done_q;
+  assign write_gate_en = frame_start | frame_write | frame_done | wr_en | done_q | write_stepping;
   assign core_clock_request = write_gate_en;
 
   clock_gate u_write_gate (
@@ -72,6 +73,8 @@ module out_buffer (
 
   logic [9:0] write_ptr;
   logic [9:0] write_ptr_next;
+  logic [9:0] write_shown;
+  logic [9:0] write_shown_next;
   logic [9:0] write_gray;
   logic [9:0] write_end;
   logic discard;
@@ -92,7 +95,6 @@ module out_buffer (
   always_ff @(posedge write_gclk or negedge fifo_rst_core_n) begin
     if (!fifo_rst_core_n) begin
       write_ptr <= '0;
-      write_gray <= '0;
       discard <= 1'b1;
     end else begin
       if (frame_start) begin
@@ -100,8 +102,23 @@ module out_buffer (
       end
       if (done_q && !discard) begin
         write_ptr <= write_ptr_next;
-        write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
       end
+    end
+  end
+
+  // The bunch side sees a published frame one word per core cycle, so its
+  // Gray pointer changes in one bit at a time like a fifo pointer. The link
+  // starts a frame on the first step and reads slower than the steps follow.
+  assign write_stepping = write_shown != write_ptr;
+  assign write_shown_next = write_shown + 10'd1;
+
+  always_ff @(posedge write_gclk or negedge fifo_rst_core_n) begin
+    if (!fifo_rst_core_n) begin
+      write_shown <= '0;
+      write_gray <= '0;
+    end else if (write_stepping) begin
+      write_shown <= write_shown_next;
+      write_gray <= write_shown_next ^ (write_shown_next >> 1);
     end
   end
 
@@ -188,6 +205,9 @@ module out_buffer (
   end
 
   // read pointer and frame in progress
+  // The core side is given back each word once the link reads the next one,
+  // and the last at the frame's end, so its Gray pointer also changes in one
+  // bit at a time. A frame cut by a buffer reset gives back nothing.
   logic [9:0] read_ptr;
   logic [9:0] read_count;
   logic taken;
@@ -200,6 +220,9 @@ module out_buffer (
     end else begin
       if (link_start) begin
         taken <= 1'b1;
+      end
+      if (link_read && taken) begin
+        read_gray <= read_count ^ (read_count >> 1);
       end
       if (link_done && taken) begin
         read_ptr <= read_count;
