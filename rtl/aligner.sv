@@ -25,6 +25,7 @@ module aligner #(
   output logic [3:0] dec_hdr_ack,
   output logic dec_hdr_accept,
   output logic [3:0] dec_hdr_slot,
+  input  logic [3:0] dec_hdr_stop,
 
   // fragment closures towards the lane decoders
   output logic [3:0] dec_close_valid,
@@ -494,16 +495,9 @@ module aligner #(
       entry_valid <= '0;
       entry_timed_out <= '0;
       arrive_block <= 1'b0;
-      ev_trigger <= 1'b0;
-      ev_no_slot <= 1'b0;
-      ev_trigger_lost <= 1'b0;
     end else begin
       arrive_block <= arrive;
       count <= count_next;
-      ev_trigger <= push;
-      ev_no_slot <= push & ~free_valid;
-      ev_trigger_lost <= arrive & ~push;
-
 
       if (push) begin
         entry_valid[tail] <= 1'b1;
@@ -637,14 +631,8 @@ module aligner #(
       lookup_state <= LOOKUP_IDLE;
       lookup_turn <= '0;
       dec_hdr_ack <= '0;
-      ev_late <= '0;
-      ev_mismatched <= '0;
-      ev_unslotted <= '0;
     end else begin
       dec_hdr_ack <= '0;
-      ev_late <= '0;
-      ev_mismatched <= '0;
-      ev_unslotted <= '0;
 
       case (lookup_state)
         LOOKUP_IDLE: begin
@@ -665,21 +653,46 @@ module aligner #(
         LOOKUP_COMMIT: begin
           lookup_state <= LOOKUP_TAIL;
           dec_hdr_ack[lookup_lane] <= 1'b1;
-          if (!lookup_hit) begin
-            ev_late[lookup_lane] <= lookup_left;
-            ev_mismatched[lookup_lane] <= ~lookup_left;
-          end else if (!lookup_slotted) begin
-            ev_unslotted[lookup_lane] <= 1'b1;
-          end else if (lookup_timed_out) begin
-            ev_late[lookup_lane] <= 1'b1;
-          end else if (!lookup_accept) begin
-            ev_mismatched[lookup_lane] <= 1'b1;
-          end
         end
         default: begin
           lookup_state <= LOOKUP_IDLE;
         end
       endcase
+    end
+  end
+
+  // Counted events are cleared by the keep reset alone. One set at the edge
+  // that starts a core reset must still reach its counter a cycle later, and
+  // its own condition is low in reset, so it lasts one cycle.
+  always_ff @(posedge gclk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      ev_trigger <= 1'b0;
+      ev_no_slot <= 1'b0;
+      ev_trigger_lost <= 1'b0;
+      ev_late <= '0;
+      ev_mismatched <= '0;
+      ev_unslotted <= '0;
+    end else begin
+      ev_trigger <= push;
+      ev_no_slot <= push & ~free_valid;
+      ev_trigger_lost <= arrive & ~push;
+      ev_late <= '0;
+      ev_mismatched <= '0;
+      ev_unslotted <= '0;
+
+      // a header whose lookup met the lane's stop is counted by its decoder as aborted
+      if (commit && !dec_hdr_stop[lookup_lane]) begin
+        if (!lookup_hit) begin
+          ev_late[lookup_lane] <= lookup_left;
+          ev_mismatched[lookup_lane] <= ~lookup_left;
+        end else if (!lookup_slotted) begin
+          ev_unslotted[lookup_lane] <= 1'b1;
+        end else if (lookup_timed_out) begin
+          ev_late[lookup_lane] <= 1'b1;
+        end else if (!lookup_accept) begin
+          ev_mismatched[lookup_lane] <= 1'b1;
+        end
+      end
 
       // lanes still receiving when their trigger is streamed are closed and
       // late, unless their decoder has abandoned the fragment and counted it
@@ -805,20 +818,16 @@ module aligner #(
     if (!rst_n) begin
       stream_state <= STREAM_IDLE;
       close_pending <= '0;
-      ev_missing <= '0;
       sticky_late <= 1'b0;
       sticky_mismatched <= 1'b0;
       sticky_aborted <= 1'b0;
       sticky_lost <= 1'b0;
     end else begin
-      ev_missing <= '0;
-
       case (stream_state)
         STREAM_IDLE: begin
           if (decide) begin
             stream_state <= STREAM_RUN;
             close_pending <= head_receiving;
-            ev_missing <= head_mask & ~head_done;
           end
         end
         STREAM_RUN: begin
@@ -851,6 +860,14 @@ module aligner #(
       sticky_mismatched <= (sticky_mismatched & ~load_end) | set_mismatched;
       sticky_aborted <= (sticky_aborted & ~load_end) | (|dec_aborted);
       sticky_lost <= (sticky_lost & ~load_end) | id_skipped | (arrive & ~push) | trig_lost_fifo;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      ev_missing <= '0;
+    end else begin
+      ev_missing <= decide ? head_mask & ~head_done : 4'd0;
     end
   end
 

@@ -1,6 +1,7 @@
 module frame_encoder (
   input  logic clk,
   input  logic rst_n,
+  input  logic keep_rst_n,
   input  logic scan_en,
   input  logic [2:0] chip_id,
 
@@ -259,14 +260,10 @@ module frame_encoder (
       frame_offset <= '0;
       frame_done <= 1'b0;
       frame_words <= '0;
-      ev_frame <= 1'b0;
-      ev_frame_truncated <= 1'b0;
     end else begin
       frame_start <= head_take;
       frame_write <= 1'b0;
       frame_done <= 1'b0;
-      ev_frame <= 1'b0;
-      ev_frame_truncated <= 1'b0;
 
       if (!hold) case (state)
         STATE_IDLE: begin
@@ -319,8 +316,6 @@ module frame_encoder (
         default: begin
           frame_done <= 1'b1;
           frame_words <= total_words;
-          ev_frame <= 1'b1;
-          ev_frame_truncated <= truncated;
           state <= STATE_IDLE;
         end
       endcase
@@ -349,6 +344,18 @@ module frame_encoder (
         end
       end
     endcase
+  end
+
+  // Counted events are cleared by the keep reset alone, so a frame formed at
+  // the edge that starts a core reset is still counted.
+  always_ff @(posedge gclk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      ev_frame <= 1'b0;
+      ev_frame_truncated <= 1'b0;
+    end else begin
+      ev_frame <= state == STATE_DONE;
+      ev_frame_truncated <= (state == STATE_DONE) & truncated;
+    end
   end
 
   // gate enable

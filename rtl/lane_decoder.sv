@@ -7,6 +7,8 @@ module lane_decoder #(
   input  logic clk,
   input  logic root_clk,
   input  logic rst_n,
+  input  logic keep_rst_n,
+  input  logic running,
   input  logic fifo_rst_n,
   input  logic scan_en,
 
@@ -22,6 +24,7 @@ module lane_decoder #(
   // header lookup in the aligner
   output logic hdr_req,
   output logic [7:0] hdr_id,
+  output logic hdr_stop,
   input  logic hdr_ack,
   input  logic hdr_accept,
   input  logic [3:0] hdr_slot,
@@ -270,17 +273,54 @@ module lane_decoder #(
   assign wr_slot = slot;
   assign hdr_req = state == LOOKUP;
 
+  // A stop seen during the lookup makes the header count as aborted here,
+  // whatever the lookup finds, and the aligner then counts nothing for it.
+  assign hdr_stop = abandon_pending | stop;
+
+  // counted events
+  // They are cleared by the keep reset alone and taken only while the core
+  // runs, so an event at the edge that starts a core reset still reaches its
+  // counter and none is taken while the decoder drains the fifo in reset.
+  logic aborted_event;
+  logic truncated_event;
+
+  always_comb begin
+    aborted_event = 1'b0;
+    case (state)
+      IDLE: begin
+        aborted_event = ~fifo_empty & fifo_data[32] & (fifo_data[31:24] == pda_pkg::HEADER_MARK) & ~cfg_lane_enable;
+      end
+      LOOKUP: begin
+        aborted_event = hdr_ack & (hdr_accept ? (abandon_pending | stop) : abandon_pending);
+      end
+      FINISH, ABANDON: begin
+        aborted_event = 1'b0;
+      end
+      default: begin
+        aborted_event = abandon_now & abandon_counted & ~close_hit;
+      end
+    endcase
+  end
+
+  assign truncated_event = (state == FINISH) & ~abandon_now & wr_ready & truncated;
+
+  always_ff @(posedge gclk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      ev_aborted <= 1'b0;
+      ev_truncated <= 1'b0;
+    end else begin
+      ev_aborted <= running & aborted_event;
+      ev_truncated <= running & truncated_event;
+    end
+  end
+
   // control
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      ev_truncated <= 1'b0;
-      ev_aborted <= 1'b0;
       frag_aborted <= 1'b0;
       abandon_pending <= 1'b0;
     end else begin
-      ev_truncated <= 1'b0;
-      ev_aborted <= 1'b0;
       frag_aborted <= 1'b0;
 
       case (state)
@@ -290,8 +330,6 @@ module lane_decoder #(
             if (cfg_lane_enable) begin
               state <= LOOKUP;
               abandon_pending <= 1'b0;
-            end else begin
-              ev_aborted <= 1'b1;
             end
           end
         end
@@ -305,7 +343,6 @@ module lane_decoder #(
               state <= IDLE;
             end else if (abandon_pending || stop) begin
               state <= ABANDON;
-              ev_aborted <= 1'b1;
               frag_aborted <= 1'b1;
             end else if (records_left == 8'd0) begin
               state <= DRAIN;
@@ -320,7 +357,6 @@ module lane_decoder #(
             state <= ABANDON;
           end else if (wr_ready) begin
             state <= IDLE;
-            ev_truncated <= truncated;
           end
         end
 
@@ -335,7 +371,6 @@ module lane_decoder #(
           // trigger was streamed, so it is not counted again
           if (abandon_now) begin
             state <= ABANDON;
-            ev_aborted <= abandon_counted & ~close_hit;
             frag_aborted <= abandon_counted & ~close_hit;
           end else if (state == DRAIN) begin
             if (words_left == 8'd0) begin

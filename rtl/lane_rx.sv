@@ -2,6 +2,7 @@ module lane_rx (
   // bunch clock, reset and test
   input  logic clk,
   input  logic rst_n,
+  input  logic keep_rst_n,
   input  logic fifo_rst_n,
   input  logic scan_en,
 
@@ -128,9 +129,7 @@ module lane_rx (
       phase <= '0;
       idle_count <= '0;
       abort_pending <= 1'b0;
-      ev_lane_error <= 1'b0;
     end else begin
-      ev_lane_error <= 1'b0;
       phase <= phase + 3'd1;
 
       if (!fifo_rst_n || write_abort) begin
@@ -175,7 +174,6 @@ module lane_rx (
               end else if (!is_idle) begin
                 state <= SEARCH;
                 idle_count <= '0;
-                ev_lane_error <= 1'b1;
               end
             end
           end
@@ -196,6 +194,16 @@ module lane_rx (
           end
         endcase
       end
+    end
+  end
+
+  // A symbol error is cleared by the keep reset alone, so one seen at the
+  // edge that starts a bunch reset is still counted.
+  always_ff @(posedge gclk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      ev_lane_error <= 1'b0;
+    end else begin
+      ev_lane_error <= cfg_lane_enable & (state == BETWEEN) & word_ready & ~is_header & ~is_idle;
     end
   end
 

@@ -1,6 +1,7 @@
 module out_link (
   input  logic clk,
   input  logic rst_n,
+  input  logic keep_rst_n,
   input  logic test_mode,
   input  logic scan_en,
 
@@ -257,9 +258,7 @@ module out_link (
       words_left <= '0;
       gear_bits <= '0;
       gear_fill <= '0;
-      ev_out_aborted <= 1'b0;
     end else begin
-      ev_out_aborted <= 1'b0;
       if (frame_begin) begin
         sending <= 1'b1;
         header_left <= 2'd2;
@@ -281,9 +280,18 @@ module out_link (
         end
         if (link_flush && !aborting && words_left != 9'd0) begin
           aborting <= 1'b1;
-          ev_out_aborted <= 1'b1;
         end
       end
+    end
+  end
+
+  // A cut frame is counted from a register on the keep reset, so one cut at
+  // the edge that starts a bunch reset is still counted.
+  always_ff @(posedge gear_clk or negedge keep_rst_n) begin
+    if (!keep_rst_n) begin
+      ev_out_aborted <= 1'b0;
+    end else begin
+      ev_out_aborted <= ~frame_begin & sending & link_flush & ~aborting & (words_left != 9'd0);
     end
   end
 

@@ -235,6 +235,7 @@ module pda_core #(
   logic [3:0] dec_hdr_req;
   logic [31:0] dec_hdr_id;
   logic [3:0] dec_hdr_ack;
+  logic [3:0] dec_hdr_stop;
   logic dec_hdr_accept;
   logic [3:0] dec_hdr_slot;
   logic [3:0] dec_close_valid;
@@ -278,6 +279,7 @@ module pda_core #(
     lane_rx u_lane_rx (
       .clk(bunch_clk),
       .rst_n(bunch_rst_n),
+      .keep_rst_n(bunch_keep_rst_n),
       .fifo_rst_n(fifo_rst_bunch_n),
       .scan_en(scan_en),
       .lane_data(lane_data[i]),
@@ -311,6 +313,8 @@ module pda_core #(
       .clk(core_gclk),
       .root_clk(core_clk),
       .rst_n(core_rst_n),
+      .keep_rst_n(core_keep_rst_n),
+      .running(core_running),
       .fifo_rst_n(fifo_rst_core_n),
       .scan_en(scan_en),
       .fifo_empty(fifo_empty),
@@ -320,6 +324,7 @@ module pda_core #(
       .cfg_tot_threshold(cfg_tot_threshold),
       .hdr_req(dec_hdr_req[i]),
       .hdr_id(dec_hdr_id[8*i +: 8]),
+      .hdr_stop(dec_hdr_stop[i]),
       .hdr_ack(dec_hdr_ack[i]),
       .hdr_accept(dec_hdr_accept),
       .hdr_slot(dec_hdr_slot),
@@ -534,6 +539,7 @@ module pda_core #(
     .dec_hdr_ack(dec_hdr_ack),
     .dec_hdr_accept(dec_hdr_accept),
     .dec_hdr_slot(dec_hdr_slot),
+    .dec_hdr_stop(dec_hdr_stop),
     .dec_close_valid(dec_close_valid),
     .dec_close_slot(dec_close_slot),
     .dec_aborted(ev_aborted),
@@ -655,6 +661,7 @@ module pda_core #(
   frame_encoder u_frame_encoder (
     .clk(core_gclk),
     .rst_n(core_rst_n),
+    .keep_rst_n(core_keep_rst_n),
     .scan_en(scan_en),
     .chip_id(chip_id),
     .drain_valid(drain_valid),
@@ -745,6 +752,7 @@ module pda_core #(
   out_link u_out_link (
     .clk(bunch_clk),
     .rst_n(bunch_rst_n),
+    .keep_rst_n(bunch_keep_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .link_ready(link_ready),
