@@ -18,7 +18,7 @@ The core runs from VDD and VSS at 1.2 V, and the pads from IOVDD and IOVSS at 3.
      - After it ends
    * - ``rst_n`` low
      - 1 us, with all three clocks running
-     - Triggers and lane words are accepted from the eighth rising edge of ``bunch_clk`` after ``rst_n`` rises. Every register holds its reset value.
+     - Triggers are accepted from the seventh rising edge of ``bunch_clk`` after ``rst_n`` rises and lane words from the eighth. The trigger source must send no trigger at the first and second edge, which the chip ignores (Interface, Resets). Every register holds its reset value.
    * - ``CORE_RESET``, ``BUNCH_RESET``
      - one ring access with the bit set, then one with it clear. The reset lasts at least 16 ring cycles after the clearing access.
      - The reset ends 20 ring cycles after ``ring_sel`` falls on the clearing access, plus two to three cycles of the domain's clock. Registers and counters are kept.
@@ -48,7 +48,7 @@ Clocks
      - 100.0 ns
      - register ring and ``status``
 
-The three clocks are asynchronous to each other, and every crossing between them passes a synchronizer, so no phase or frequency relation is required. Timing is closed at the periods above with a 50% duty cycle and a 0.5 ns input transition on each clock. ``out_data`` changes on both edges of ``bunch_clk``, so a duty cycle away from 50% takes directly from the output link's setup margin. The core clock also sets the chip's throughput, since each trigger at full load takes about 80 of the 115 core cycles of a microsecond (Specification, Rates). ``out_clk`` is ``bunch_clk`` forwarded through a flip-flop, multiplexer and pad built like a data bit.
+The three clocks are asynchronous to each other, and every crossing between them passes a synchronizer, so no phase or frequency relation is required. ``ring_clk`` runs continuously, because ``status`` and the end of a soft reset are timed by its cycles. Timing is closed at the periods above with a 50% duty cycle and a 0.5 ns input transition on each clock. ``out_data`` changes on both edges of ``bunch_clk``, so a duty cycle away from 50% takes directly from the output link's setup margin. The core clock also sets the chip's throughput, since each trigger at full load takes about 80 of the 115 core cycles of a microsecond (Specification, Rates). ``out_clk`` is ``bunch_clk`` forwarded through a flip-flop, multiplexer and pad built like a data bit.
 
 Board timing
 ------------
@@ -105,7 +105,7 @@ Cut frames
 
 A core soft reset while a frame is on the link cuts it. Words 0 and 1 stay as sent, every later word, the CRC word included, is sent as ``0xFFFFFFFF``, and the link then idles. A valid CRC word has zeros in bits 31:16, so the receiver can tell a cut frame from a good one by its last word and must discard it. Cut frames are counted in ``OUT_ABORTED``. A frame whose first symbol was not yet sent at the reset is dropped without a trace on the link.
 
-A bunch soft reset while a frame is on the link also cuts it, and the link sends idle symbols from then on. The minimum bunch reset (about 304 bunch cycles) is shorter than the longest frame (342 symbols), so a receiver that kept counting the cut frame's length could take the start of the next frame into it. The module controller issues every soft reset through the ring, so the receiver must drop the frame in progress when its controller resets the bunch domain, and search for the next ``0xF5`` symbol from there.
+A bunch soft reset while a frame is on the link also cuts it, and the link sends idle symbols from then on. The minimum bunch reset (about 304 bunch cycles) is shorter than the longest frame (342 symbols), so a receiver that kept counting the cut frame's length could take the start of the next frame into it. The module controller issues every soft reset through the ring, so the receiver must drop the frame in progress when its controller resets the bunch domain, and search for the next ``0xF5`` symbol from there. A frame cut by a bunch reset is not counted in ``OUT_ABORTED``.
 
 Configuration
 -------------

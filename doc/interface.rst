@@ -161,7 +161,7 @@ A fragment is also marked truncated when its data words end before its stated nu
 Slots, trigger latency and the timeout
 --------------------------------------
 
-A trigger takes a slot when it reaches the aligner, about 150 ns after the trigger pin, and keeps it until its frame has been formed and every lane that was closed on it (see Events) has stopped writing. The slot count ``SLOTS`` is 16.
+A trigger takes a slot when it reaches the aligner, about 150 ns after the trigger pin, and keeps it until its frame has been formed and every lane that was closed on it (see Events) has stopped writing, which it does at the close: the rest of a closed fragment is not written. The slot count ``SLOTS`` is 16.
 
 Every trigger stays in the chip for the front-end latency (from the trigger pin to the first nibble of the fragment header on the lane), the fragment's transfer (about 1 us at full load) and the frame's forming, which waits for the merger's bank swap (up to 1 us at full load). With triggers at a steady 1 MHz a slot is free again when the trigger ``SLOTS`` places later arrives, so a trigger may stay up to ``SLOTS`` microseconds (16 us). The front-end latency that the chip tolerates without loss is therefore 14 us at 16 slots and full load. Bursts use more slots for a while, and a trigger that finds no free slot is handled as described below.
 
@@ -178,13 +178,13 @@ Each bunch cycle in which ``trigger`` is sampled high gives one trigger. Trigger
    * - Item
      - Rule
    * - trigger ID
-     - 8 bits, 0 for the first trigger after ``rst_n``, one more for each trigger, wrapping
+     - 8 bits, 0 for the first trigger sampled from the third rising edge of ``bunch_clk`` after ``rst_n`` rises, one more for each trigger, wrapping
    * - bunch ID
-     - 12 bits, counts bunch cycles from 0 after ``rst_n`` and wraps at 4096; the trigger takes the value of the cycle in which it is sampled
+     - 12 bits, counts bunch cycles from 0 at the third rising edge of ``bunch_clk`` after ``rst_n`` rises and wraps at 4096; the trigger takes the value of the cycle in which it is sampled
    * - lane mask
      - the value of ``LANE_ENABLE`` in force in the bunch domain when the trigger is sampled
 
-Only ``rst_n`` clears the trigger and bunch ID counters. A trigger sampled while the bunch or core domain is in reset still takes an ID and is counted in ``TRIGGER_LOST``.
+Only ``rst_n`` clears the trigger and bunch ID counters. Apart from ``rst_n`` low and the first two edges of ``bunch_clk`` after it rises (Resets), a trigger sampled while the bunch or core domain is in reset still takes an ID and is counted in ``TRIGGER_LOST``.
 
 The aligner keeps up to ``2 * SLOTS`` (32) triggers in order, with or without a slot. A trigger that finds this order queue full takes an ID, gives no frame, is counted in ``TRIGGER_LOST`` and sets the ``trigger_lost`` flag of the next frame. So does a trigger whose ID is still held by a trigger in the order queue, which can happen only after at least 225 lost triggers while the oldest one waits. Without this rule a header could match two outstanding triggers.
 
@@ -261,7 +261,7 @@ A frame is a sequence of words:
      - number of words in the frame, these two and the CRC word included (3 to 256)
    * -
      - 22:14
-     - number of regions (0 to 256)
+     - number of regions in the body (0 to 256)
    * -
      - 13:0
      - flags
@@ -341,7 +341,7 @@ An access is a run of cycles with ``ring_sel`` high, 40 for one chip. When ``rin
    * - 31:0
      - data
 
-A write loads the data into the register at the address; bits that are read only or unused are ignored. A read replaces the data field with the register's value, and the next access shifts it out, the command and address bits first. After an access ``ring_sel`` must stay low for at least 16 ring cycles, the time that a write needs to take effect in the core and bunch domains and that a read needs to capture its value. Accesses closer together give undefined read data and may take effect late.
+A write loads the data into the register at the address; bits that are read only or unused are ignored. A read replaces the data field with the register's value, and the next access shifts it out, the command and address bits first. After an access ``ring_sel`` must stay low for at least 16 ring cycles, the time that a write needs to take effect in the core and bunch domains and that a read needs to capture its value. Accesses closer together give undefined read data and may take effect late. After ``rst_n`` rises, an access may begin with its first bit sampled at the third rising edge of ``ring_clk`` or later.
 
 Register map
 ~~~~~~~~~~~~
@@ -434,7 +434,7 @@ Register map
      - truncated fragments
    * - 0x18
      - ``ABORTED``
-     - fragments abandoned by a lane disable or a reset
+     - fragments abandoned by a lane disable or a bunch reset
    * - 0x19
      - ``FRAME_TRUNCATED``
      - frames with regions left out
@@ -446,7 +446,7 @@ Register map
      - symbol errors of lane 0 to 3
    * - 0x1F
      - ``OUT_ABORTED``
-     - frames cut short on the output link
+     - frames cut short on the output link. A frame cut by a bunch reset is not counted.
 
 Reads return values captured after the end of the read access. Counters are cleared only by ``rst_n`` and ``COUNTER_CLEAR``, never by a soft reset. A counter and its clear in the same cycle give zero.
 
@@ -494,16 +494,16 @@ Resets
      - the bunch domain's data path: lane receivers, trigger capture, output link, and both sides of the lane FIFOs, the trigger FIFO and the frame buffer
      - as ``CORE_RESET``
 
-``rst_n`` is asserted asynchronously and released in each domain through a two-stage synchronizer. A soft reset holds its domain and both sides of every FIFO between the domains until both sides have entered reset, however short the bit was set. It ends 20 ring cycles after ``ring_sel`` falls on the access that clears it, plus two to three cycles of the domain's own clock for its synchronizer. After any reset ends, the configuration is loaded again from the ring registers.
+``rst_n`` is asserted asynchronously and released in each domain through a two-stage synchronizer. A soft reset holds its domain and both sides of every FIFO between the domains until both sides have entered reset, however short the bit was set. It ends 20 ring cycles after the fall of ``ring_sel`` at the end of the access that clears it, plus two to three cycles of the domain's own clock for its synchronizer. Triggers and lane words, which pass the bunch side of the FIFOs, are accepted from one to three bunch cycles after those 20 ring cycles after a core reset and from two to three after a bunch reset. A trigger sampled earlier takes an ID and is counted in ``TRIGGER_LOST``. After a core reset the chip loses triggers sampled up to 1.8 bunch cycles after the 20 ring cycles, longer than the two to three core cycles of the core domain's synchronizer. After any reset ends, the configuration is loaded again from the ring registers.
 
-While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. After ``rst_n`` rises, triggers and lane words are accepted from the eighth rising edge of ``bunch_clk`` on, counting the first edge after ``rst_n`` rises as the first. A trigger sampled earlier takes an ID and is counted in ``TRIGGER_LOST``. After ``rst_n`` or a bunch reset the lanes search for alignment again. After a core reset a lane that is locked stays locked. In every case a lane then accepts the next fragment header, and the output link starts with the next complete frame.
+While a domain is in reset, its pins drop their input: lane words and triggers are not accepted, and the output link sends idle symbols. Counting the first rising edge of ``bunch_clk`` after ``rst_n`` rises as the first, the trigger and bunch ID counters start at the third edge, which has bunch ID 0. A trigger sampled at the first or second edge is ignored: it takes no ID and is not counted, so the trigger source must send none there. A trigger sampled at the third to sixth edge takes an ID and is counted in ``TRIGGER_LOST``. Triggers are accepted from the seventh edge on, and lane words from the eighth. After ``rst_n`` or a bunch reset the lanes search for alignment again. After a core reset a lane that is locked stays locked. In every case a lane then accepts the next fragment header, and the output link starts with the next complete frame.
 
 The running domain sees the reset of the other one as follows:
 
 * A core reset while the output link sends a frame: the frame is cut as described under Output link and counted in ``OUT_ABORTED``.
 * A bunch reset while a decoder parses a fragment: the partial fragment is abandoned and counted in ``ABORTED``, its trigger stops waiting for that lane, which is flagged missing in its frame, and the next frame carries the ``aborted`` flag.
 * A bunch or core reset loses the triggers that were in the trigger FIFO, which are counted in ``TRIGGER_LOST``. After a bunch reset, triggers already in the order queue keep their frames.
-* A core reset discards the triggers in the order queue and the fragments in the slots. These triggers give no frame and are not counted as lost, so ``TRIGGERS`` exceeds ``FRAMES`` by their number. The first trigger after the reset takes the next ID without a ``trigger_lost`` flag.
+* A core reset discards the triggers in the order queue and the fragments in the slots. These triggers give no frame and are not counted as lost, so ``TRIGGERS`` exceeds ``FRAMES`` by their number. A fragment that a decoder is parsing is discarded with the slots and not counted in ``ABORTED``. The first trigger after the reset takes the next ID. The discarded triggers set no ``trigger_lost`` flag, but triggers lost while the domain was in reset do.
 
 Memory self-test
 ----------------

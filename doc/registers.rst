@@ -314,7 +314,7 @@ Counters are cleared only by ``rst_n`` and ``COUNTER_CLEAR``. A counter and its 
      - core
      - 8
      - 6
-     - fragments abandoned by a lane disable or a reset
+     - fragments abandoned by a lane disable or a bunch reset
    * - 0x19
      - ``FRAME_TRUNCATED``
      - core
@@ -338,7 +338,7 @@ Counters are cleared only by ``rst_n`` and ``COUNTER_CLEAR``. A counter and its 
      - bunch
      - 15
      - 13
-     - frames cut short on the output link
+     - frames cut short on the output link. A frame cut by a bunch reset is not counted.
 
 ``status`` is high while any counter from 0x12 to 0x1F whose mask bit is set is non-zero. It is registered on ``ring_clk`` behind a two-stage synchronizer, so it follows a counter by about three ring cycles. Clearing the counters or their mask bits takes it low again. ``FRAMES`` and ``TRIGGERS`` never drive it.
 
@@ -362,7 +362,7 @@ Every register may be written while the lanes and triggers run. The table gives 
    * - ``BUNCH_RESET`` set
      - The bunch data path and every FIFO between the domains are reset. Fragments being parsed are abandoned and counted in ``ABORTED``, the triggers in the trigger FIFO are counted in ``TRIGGER_LOST``, and the output link sends idle symbols.
    * - ``CORE_RESET`` or ``BUNCH_RESET`` cleared
-     - The reset ends 20 ring cycles after ``ring_sel`` falls on the clearing access, plus two to three cycles of the domain's clock. Lane words before then are dropped, and triggers sampled before then take an ID and are counted in ``TRIGGER_LOST``.
+     - The reset ends 20 ring cycles after the fall of ``ring_sel`` at the end of the clearing access, plus two to three cycles of the domain's clock. Triggers and lane words are accepted from one to three bunch cycles after those 20 ring cycles after a core reset and from two to three after a bunch reset (Interface, Resets). Lane words before then are dropped, and triggers sampled before then take an ID and are counted in ``TRIGGER_LOST``.
    * - ``TOT_THRESHOLD``
      - From the next fragment header parsed.
    * - ``TIMEOUT``
@@ -390,7 +390,7 @@ Soft reset of a domain
 
 1. Write ``CONTROL`` with the domain's reset bit set and the lane enables wanted (``41_0000_010F`` for the core domain, ``41_0000_020F`` for the bunch domain).
 2. Write ``CONTROL`` with the bit clear (``41_0000_000F``).
-3. Wait until the reset has ended, 20 ring cycles after ``ring_sel`` falls plus two to three cycles of the domain's clock, before sending triggers or fragments.
+3. Wait 20 ring cycles after ``ring_sel`` falls at the end of the clearing access, and then three bunch cycles, before sending triggers or fragments.
 
 Memory self-test
 ~~~~~~~~~~~~~~~~

@@ -82,7 +82,7 @@ The merger accepts one map every two core cycles (57.5 M maps/s), because each m
 Slot count
 ----------
 
-A trigger holds a slot from its arrival at the aligner until its frame is formed, so the slots bound the outstanding triggers. At a steady 1 MHz, ``SLOTS`` slots cover ``SLOTS`` microseconds, of which about 1.5 us go to the fragment's transfer and to streaming, which leaves 14.5 us of front-end latency at 16 slots. The order queue holds ``2 * SLOTS`` triggers so that a burst keeps one frame per trigger while the slots are taken. The slot tables scale with ``SLOTS``, which may be set from 12 to 16 after trial synthesis to come nearest the planned cell count.
+A trigger holds a slot from its arrival at the aligner until its frame is formed, so the slots bound the outstanding triggers. At a steady 1 MHz, ``SLOTS`` slots cover ``SLOTS`` microseconds, of which about 2 us go to the fragment's transfer and to streaming, which leaves 14 us of front-end latency at 16 slots. The order queue holds ``2 * SLOTS`` triggers so that a burst keeps one frame per trigger while the slots are taken. The slot tables scale with ``SLOTS``, which may be set from 12 to 16 after trial synthesis to come nearest the planned cell count.
 
 A trigger whose fragments are not complete when its timeout ends is streamed without them, so the reset value of ``TIMEOUT`` sets the timeout to the 16 us that the slots cover. The timeout lasts ``8 * TIMEOUT`` core cycles, and the reset value follows each part's core clock.
 
@@ -105,7 +105,7 @@ A trigger whose fragments are not complete when its timeout ends is streamed wit
      - 270
      - 16.0 us
 
-Both parts therefore keep 14.5 us of front-end latency at 16 slots. At 7.407 ns the value 230 would end the timeout after 13.63 us, before the fragments of a trigger with 14 us of front-end latency are complete.
+Both parts therefore keep 14 us of front-end latency at 16 slots. At 7.407 ns the value 230 would end the timeout after 13.63 us, before the fragments of a trigger with 14 us of front-end latency are complete.
 
 Memories
 --------

@@ -80,8 +80,8 @@ Bunch ID 0 is placed on the third rising edge of ``bunch_clk`` after ``rst_n`` r
      - Readings
    * - alignment after an enable or an error
      - lock after four or after five idle words
-   * - the eighth bunch cycle after ``rst_n`` rises, from which triggers and lane words are accepted
-     - the seventh or the eighth rising edge of ``bunch_clk`` after the rise, depending on whether the cycle in which ``rst_n`` rises counts
+   * - the first rising edge of ``bunch_clk`` after ``rst_n`` rises at which triggers and lane words are accepted (Interface, Resets: the seventh for triggers, the eighth for lane words)
+     - the seventh or the eighth edge for both, so that no stimulus falls on the boundary
 
 The latency limit of the Slots section is tested with the Interface document's own budget, so its frames and counters are taken from the draws with the shortest latencies.
 
