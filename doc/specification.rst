@@ -38,7 +38,7 @@ Data flow
      - frame header, tree encoding, bit packing and CRC into the frame buffer
    * - ``out_buffer``
      - core write, bunch read
-     - frame buffer control, Gray pointers, publishes complete frames only
+     - frame buffer control, Gray pointers stepped one word at a time, complete frames only
    * - ``out_link``
      - bunch
      - 32-to-24 bit gearbox, idle symbols, double data rate output stage and forwarded clock
@@ -259,8 +259,12 @@ Crossings
      - Gray pointers through synchronizers, data qualified by them
    * - core
      - bunch
-     - frame buffer pointers
-     - the same
+     - frame buffer write pointer
+     - Gray pointer through a synchronizer, stepped one word per core cycle
+   * - bunch
+     - core
+     - frame buffer read pointer
+     - Gray pointer through a synchronizer, stepped one word per read
    * - core
      - bunch
      - self-test of the frame buffer's read port
@@ -273,6 +277,8 @@ Crossings
      - ring
      - counters, status
      - captured on a synchronized request, then held
+
+The frame buffer's write side shows a complete frame to the bunch side one word per core cycle, and the read side gives a word back when the link reads the next word of the frame or ends it. Each pointer therefore changes in one bit at a step, as a FIFO pointer does, and a synchronizer never shows a value that the pointer did not hold. The link starts a frame at the first step it sees and takes the frame's length from word 1, and it reads at most one word per bunch cycle, far slower than the steps, so it never reaches a word that the bunch side has not been shown.
    * - pad
      - all
      - ``rst_n``
