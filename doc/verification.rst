@@ -32,9 +32,9 @@ Between the sample points the pin hold check of the testbench follows every chan
 
 The ring master shifts each access in with the command first and reads ``ring_out`` before every shifting edge, keeping ``ring_sel`` low for the minimum of 16 ring cycles between accesses. Because the shift register keeps what a write or a no-operation shifted in, every access checks the 40 bits that the previous one left: the same bits after a write, and the register's value after a read.
 
-A run is a list of operations that the testbench executes in order: wait for a bunch cycle, ring write, ring read with an expected range, a chained access of 80 cycles, polling of a register, an ``rst_n`` pulse with a picosecond offset, a check of ``status``, reset windows and the measurement window. A watchdog ends each run at 1.3 times its planned length. A run passes when every check passed and all mandatory frames arrived, and it then prints ``BENCH PASS``.
+A run is a list of operations that the testbench executes in order: wait for a bunch cycle, ring write, ring read with an expected range, a chained access of 80 cycles, polling of a register, an ``rst_n`` pulse with a picosecond offset, a check of ``status``, a check of the sum of counter reads, reset windows and the measurement window. Where the Interface document leaves open which of two counters takes an event, as for a trigger at the start of a soft reset (``TRIGGERS`` or ``TRIGGER_LOST``), each read is compared with the model's range and their sum with the exact value. The sum check ends with a no-operation access, which returns the last read. A watchdog ends each run at 1.3 times its planned length. A run passes when every check passed and all mandatory frames arrived, and it then prints ``BENCH PASS``. The design's assertions are off during the random start of the ``resets`` run, before its first ``rst_n``, because the design's state is unknown until then.
 
-The sign-off command builds and runs the testbench in Verilator. The make targets ``bench-cases``, ``bench-simulator`` and ``bench-verilator`` regenerate the case files and run the testbench outside it, in the simulator and in Verilator (see the tools folder).
+The sign-off command builds and runs the testbench in Verilator. The make targets ``bench-cases``, ``bench-simulator`` and ``bench-verilator`` regenerate the case files and run the testbench outside it, in the simulator and in Verilator (see the tools folder). These targets fail a run whose log does not end with ``BENCH PASS``, whose simulator exits with an error or in which an assertion of the design failed, and they fail when any run fails. Verilator stops at the first failed assertion, while the simulator reports every one and runs on to the end.
 
 Expected results
 ----------------
@@ -125,7 +125,7 @@ Runs
      - Slots, trigger latency and the timeout, Triggers, Events
      - R1, R2, S5
    * - ``lanes``
-     - Lane 2 disabled in mid-fragment under traffic and enabled again, a fragment whose trigger's mask lacks the lane; lane 1 disabled and enabled again inside one fragment; lane 3's front-end stopped in mid-fragment with its pins held, then disabled (its frame must come out within 4 us); two symbol errors and a header before the lane has locked again; disables of a lane that drops a mismatched fragment and of one that drops the rest of a closed fragment, counted nowhere, where a header that reaches the decoder after the disable has reached the core domain counts in ``ABORTED``; idle, then traffic on every lane.
+     - Lane 2 disabled in mid-fragment under traffic and enabled again, a fragment whose trigger's mask lacks the lane; lane 1 disabled and enabled again inside one fragment; lane 3's front-end stopped in mid-fragment with its pins held, then disabled (its frame must come out within 4 us); two symbol errors and a header before the lane has locked again; disables of a lane that drops a mismatched fragment and of one that drops the rest of a closed fragment, counted nowhere, where a header that reaches the decoder after the disable has reached the core domain counts in ``ABORTED``; idle, then traffic on every lane. Then 14 disables of a lane whose trigger's own header (in a fragment of 10 data words) ends from 2 bunch cycles before to 4 after the first bunch edge after the disabling access, with the trigger 130 bunch cycles earlier and ``TIMEOUT`` at 800: each lane is taken where its word phase puts the header. The header counts in ``ABORTED`` or, if the lane receiver dropped it, nowhere, and never in ``MISMATCHED``, and no frame carries the ``mismatched`` flag.
      - Alignment, Configuration changes, Events
      - R3, R7, S4
    * - ``resets``
@@ -133,7 +133,7 @@ Runs
      - Resets, Output link, Triggers
      - R4, S3
    * - ``reset_sweep``
-     - ``rst_n`` asserted at twelve offsets 17.3 ns apart across a lane word in flight; core and bunch soft resets at eight phases of a fragment's words. Traffic after each reset is checked exactly.
+     - ``rst_n`` asserted at twelve offsets 17.3 ns apart across a lane word in flight; core and bunch soft resets at eight phases of a fragment's words. Traffic after each reset is checked exactly. With no lane enabled, one trigger at each of 49 positions from 8 bunch cycles before to 40 after the ring edge that ends a ``CORE_RESET`` access, and with every lane enabled, the longest timeout and the order queue full, a trigger in every bunch cycle across two core and two bunch resets. ``TRIGGERS`` and ``TRIGGER_LOST`` must add up to the number of triggers.
      - Resets
      - R4, S3
    * - ``ring``
@@ -141,7 +141,7 @@ Runs
      - Register ring
      - R9
    * - ``bist``
-     - The self-test stopped at ten times over a full test, from idle and after traffic, started and polled through the ring (not done after 60 us, then ``PASS``, no ``FAIL`` bit, frame buffer included), a write of ``START`` that is already set, starts refused with either soft reset clear during traffic, and traffic after the core soft reset that ends the test.
+     - The self-test stopped at ten times over a full test, from idle and after traffic, started and polled through the ring (not done after 60 us, then ``PASS``, no ``FAIL`` bit, frame buffer included), a write of ``START`` that is already set, starts refused with either soft reset clear during traffic, and traffic after the core soft reset that ends the test. ``rst_n`` asserted 5, 20, 60 and 100 us after a start, in both groups of memories and in the frame buffer's read check, each time followed by the reset values of ``CONTROL``, ``BIST_CONTROL``, ``BIST_STATUS``, ``TIMEOUT`` and ``FRAMES`` and by traffic, then a full self-test. No assertion of the memory wrappers may fail.
      - Memory self-test
      - R5, S2
    * - ``counters``
@@ -170,7 +170,7 @@ A run that fails on the design stays in the list. The testbench's pending list g
      - ``workload``, ``partial``, ``idle``
      - measurement window, for the activity of the power runs
 
-The eleven runs take about 15 s together in Verilator on one core.
+The twelve runs of the speed grade take about 16 s together in Verilator on one core.
 
 Mutants and coverage
 --------------------

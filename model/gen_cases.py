@@ -428,8 +428,29 @@ def bist(part):
     cycle = traffic(run, source, st.cycle_at(run.now) + 3 * US, 8)
     run.wait(quiet(run) + 6 * US)
     read_counters(run, ["FRAMES", "MISSING", "ABORTED"])
+    reset_in_self_test(run, source)
     run.end()
     return run
+
+
+def reset_in_self_test(run, source, delays_us=(5, 20, 60, 100)):
+    """rst_n asserted during the memory self-test, in each group of memories and in the
+    frame buffer's read check, each time followed by the registers' reset values and
+    traffic, and at the end a full self-test."""
+    for index, delay in enumerate(delays_us):
+        run.ring_write(pda.REG_CONTROL, 0x300)
+        started = run.ring_write(pda.REG_BIST_CONTROL, 1)
+        run.rst_n(st.cycle_at(started.fall) + delay * US, 3100 + 6100 * index, RESET_PS)
+        source.reset()
+        for address in (pda.REG_CONTROL, pda.REG_BIST_CONTROL, pda.REG_BIST_STATUS, pda.REG_TIMEOUT):
+            run.ring_read(address, pda.register_reset(run.timeout_reset)[address])
+        run.ring_read(pda.COUNTER_ADDRESS["FRAMES"], 0)
+        traffic(run, source, st.cycle_at(run.now) + 2 * US, 2)
+        run.wait(quiet(run) + 4 * US)
+    bist_sequence(run)
+    traffic(run, source, st.cycle_at(run.now) + 3 * US, 2)
+    run.wait(quiet(run) + 6 * US)
+    read_counters(run, ["FRAMES", "TRIGGERS", "MISSING"])
 
 
 def single(address, pixel, tot=8):
@@ -454,6 +475,14 @@ def write_falling_at(run, cycle, address, data):
         raise ValueError("%s: ring write for cycle %d comes too late" % (run.name, cycle))
     run.wait(cycle - 41 * 4)
     return run.ring_write(address, data)
+
+
+def fall_after(run, cycle, cycles=40):
+    """Ring edge at which ring_sel is sampled low after an access that write_falling_at
+    would start for cycle."""
+    now = max(run.now, st.bunch_edge(cycle - 41 * 4))
+    first = max(st.next_ring_edge(now) + 1, run.ring_free)
+    return st.ring_edge(first + cycles)
 
 
 def set_timeout(run, value):
@@ -805,8 +834,49 @@ def lanes(part):
     traffic(run, source, cycle, 2, spacing=2 * US, data_words=4)
     run.wait(quiet(run) + 8 * US)
     read_counters(run, ["ABORTED", "LATE", "MISSING", "MISMATCHED", "LANE_ERRORS1", "LANE_ERRORS3", "FRAMES"])
+    stop_at_lookup(run, source)
     run.end()
     return run
+
+
+def stop_at_lookup(run, source, offsets=range(-2, 5), sweeps=2):
+    """A lane disabled while its trigger's own header is looked up: the header's last
+    nibble is swept across the first bunch edge after the ring edge that ends the
+    disabling access, on the lane whose words end at each offset. A header that the
+    lane receiver drops after the disable counts nowhere, so ABORTED is read as the
+    model's range, while MISMATCHED and the mismatched flag must stay clear."""
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+    cycle = set_timeout(run, 800)
+    records = [single(5 * index + 2, 9 * index + 4) for index in range(7)] + [single(40, 60)]
+    for _ in range(sweeps):
+        for offset in offsets:
+            target = max(cycle, quiet(run) + 140, st.cycle_at(run.now) + 170)
+            for shift in range(0, 400, 4):
+                edge = st.cycle_at(fall_after(run, target + shift)) + 1
+                header_start = edge + offset - 7
+                fitting = [lane.index for lane in run.lanes if (header_start - lane.phase) % 8 == 0]
+                if fitting:
+                    break
+            lane = fitting[0]
+            write_falling_at(run, target + shift, pda.REG_CONTROL, 0xF & ~(1 << lane))
+            assert st.cycle_at(run.ops[-1].fall) + 1 == edge
+            trigger_id = source.trigger(edge - 130)
+            run.tolerate(edge - 130, edge - 130)
+            for other in range(4):
+                if other != lane:
+                    source.fragment(other, edge - 122, small(trigger_id))
+
+            # The stated length keeps the fragment in reception until the disable has
+            # taken effect at the latest, 16 ring cycles after the access.
+            slot = (header_start - run.lanes[lane].phase) // 8
+            assert slot >= run.lanes[lane].free_slot
+            source.fragment(lane, 0, pda.Fragment(trigger_id, records, word_count=10), at_slot=slot)
+            run.wait(edge + 120)
+            run.ring_write(pda.REG_CONTROL, 0xF)
+            cycle = edge + 560
+    run.wait(quiet(run) + 4 * US)
+    read_counters(run, ["ABORTED", "MISMATCHED", "MISSING", "LATE", "FRAMES"])
+    run.ring_write(pda.REG_TIMEOUT, run.timeout_reset)
 
 
 IDLE = pda.IDLE_WORD
@@ -1022,8 +1092,62 @@ def reset_sweep(part):
         cycle += 4 * US
     run.wait(cycle + 2 * US)
     read_counters(run, ["FRAMES", "TRIGGERS"])
+    trigger_at_reset(run, source)
+    trigger_stream_at_resets(run, source)
     run.end()
     return run
+
+
+def trigger_sum(run):
+    """TRIGGERS and TRIGGER_LOST, each within the model's range, and their sum. Timing
+    decides which of the two counts a trigger at a reset, and the sum is the number
+    of triggers sampled with rst_n high."""
+    reads = [run.ring_read(pda.COUNTER_ADDRESS[name], mask=0xFFFF, source=st.READ_SUM)
+             for name in ("TRIGGERS", "TRIGGER_LOST")]
+    run.check_sum(reads)
+
+
+def trigger_at_reset(run, source, offsets=range(-8, 41)):
+    """One trigger swept across the start of a core reset, from 8 bunch cycles before the
+    ring edge that ends the access to 40 after. No lane is enabled, so a trigger that
+    enters the order queue is ready at once."""
+    run.ring_write(pda.REG_CONTROL, 0x000)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+    run.window(st.WINDOW_CORE_CUT)
+    for offset in offsets:
+        access = run.ring_write(pda.REG_CONTROL, 0x100)
+        cycle = st.cycle_at(access.fall) + 1 + offset
+        source.trigger(cycle)
+        run.tolerate(cycle, cycle)
+        run.ring_write(pda.REG_CONTROL, 0x000)
+    run.wait(st.cycle_at(run.now) + 2 * US)
+    run.window(0)
+    trigger_sum(run)
+
+
+def trigger_stream_at_resets(run, source, resets=(0x100, 0x200, 0x100, 0x200)):
+    """A trigger in every bunch cycle across soft resets, with every lane enabled and the
+    longest timeout, so that the order queue is full whenever a reset starts. A core
+    reset empties the queue and the triggers after it fill it again, and a last core
+    reset discards the triggers that then wait."""
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    run.ring_write(pda.REG_COUNTER_CLEAR, 0xFFFF)
+    first = set_timeout(run, 4095)
+    for index, reset in enumerate(resets):
+        run.ring_write(pda.REG_CONTROL, 0x00F | reset)
+        run.ring_write(pda.REG_CONTROL, 0x00F)
+
+        # a ring cycle is 13.5 core cycles, so each reset meets core_clk at another phase
+        run.wait_ns(index * st.RING_PERIOD)
+    last = st.cycle_at(run.now) + 10 * US
+    for cycle in range(first, last):
+        source.trigger(cycle)
+    run.wait(last + 2 * US)
+    trigger_sum(run)
+    run.ring_write(pda.REG_CONTROL, 0x10F)
+    run.ring_write(pda.REG_CONTROL, 0x00F)
+    run.ring_write(pda.REG_TIMEOUT, run.timeout_reset)
+    run.wait(after_clear(run))
 
 
 def counters(part, saturate=65600):

@@ -150,11 +150,16 @@ class Model:
         # soft reset intervals
         self.core_resets = []
         self.bunch_resets = []
+        # rst_n clears CONTROL, so it ends a soft reset that no write has cleared
         for bit, intervals, period in ((8, self.core_resets, self.core), (9, self.bunch_resets, st.BUNCH_PERIOD)):
             start = None
             for fall, address, data, core_delay, bunch_delay in self.writes:
                 if address != pda.REG_CONTROL:
                     continue
+                cleared = [low for low, high in self.resets_n if start is not None and start < low <= fall]
+                if cleared:
+                    intervals.append((start, min(cleared)))
+                    start = None
                 if (data >> bit) & 1 and start is None:
                     start = fall + min(core_delay, bunch_delay)
                 elif not (data >> bit) & 1 and start is not None:
@@ -162,7 +167,8 @@ class Model:
                     intervals.append((start, end))
                     start = None
             if start is not None:
-                intervals.append((start, float("inf")))
+                cleared = [low for low, high in self.resets_n if start < low]
+                intervals.append((start, min(cleared) if cleared else float("inf")))
         self.soft_core_resets = list(self.core_resets)
         self.soft_bunch_resets = list(self.bunch_resets)
         for fall, rise in self.resets_n:
@@ -827,6 +833,19 @@ def expectations(run, count=12):
         operation.params[3] = max(values)
         if min(values) != max(values):
             run.notes.append("%s at %.0f ns reads %d to %d" % (operation.name, operation.fall, min(values), max(values)))
+    for operation in run.ops:
+        if operation.code != st.OP_CHECK_SUM:
+            continue
+        sums = set()
+        for result in results:
+            values = [result.reads.get(id(read)) for read in operation.reads]
+            if None in values:
+                problems.append("%s at %.0f ns: a read has no value" % (operation.name, operation.fall))
+                break
+            sums.add(sum(values))
+        if sums:
+            operation.params[0] = min(sums)
+            operation.params[1] = max(sums)
     for operation in run.ops:
         if operation.code != st.OP_CHECK_STATUS:
             continue

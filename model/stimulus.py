@@ -36,12 +36,14 @@ OP_TIMEOUT = 16
 OP_STIM = 17
 OP_PRELUDE = 18
 OP_CHIP_INFO = 19
+OP_CHECK_SUM = 20
 
 OP_WORDS = 6
 
 READ_MODEL = 0
 READ_BENCH_CUT = 1
 READ_IGNORE = 2
+READ_SUM = 3
 
 WINDOW_CORE_CUT = 1
 WINDOW_LINK_RESET = 2
@@ -221,6 +223,14 @@ class Run:
             operation = self.ring_access(OP_RING_READ, address, mask, expect & mask, expect & mask, source)
             operation.expect = (expect & mask, expect & mask)
         operation.name = "read 0x%02x" % address
+        return operation
+
+    def check_sum(self, reads):
+        """A no-operation access that returns the last read, then a check of the sum of reads, each
+        made with source READ_SUM."""
+        operation = self.ring_access(OP_CHECK_SUM)
+        operation.reads = list(reads)
+        operation.name = "sum of " + ", ".join(read.name for read in reads)
         return operation
 
     def ring_chain(self, first_command, first_data, second_command, second_data, expect=0):

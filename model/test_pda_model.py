@@ -193,5 +193,37 @@ def test_front_end_latency_of_14_us(period, timeout_reset, timed_out):
     assert missing == ([0xF] * 20 if timed_out else [0] * 20)
 
 
+def test_rst_n_ends_a_soft_reset():
+    # the self-test's soft resets are still set when rst_n comes, and traffic after it gives a frame
+    run = st.Run("reset_in_test", chip_id=3, phases=(0, 2, 4, 6), seed=5)
+    source = gen_cases.Source(run)
+    gen_cases.start(run, source)
+    run.ring_write(pda.REG_CONTROL, 0x300)
+    run.ring_write(pda.REG_BIST_CONTROL, 1)
+    run.rst_n(st.cycle_at(run.now) + 5 * gen_cases.US, 3100, gen_cases.RESET_PS)
+    source.reset()
+    cycle = gen_cases.traffic(run, source, st.cycle_at(run.now) + 2 * gen_cases.US, 2)
+    run.wait(cycle + 4 * gen_cases.US)
+    run.end()
+    model = pda_chip.Model(run, pda_chip.Timing("max"), {}).simulate()
+    assert [outcome[0] for outcome in model.outcomes.values()] == ["frame", "frame"]
+
+
+def test_trigger_sum_is_exact_where_the_split_is_not():
+    run = st.Run("sum", chip_id=0, phases=(4, 1, 6, 3), seed=20, part=st.Part(7.407, 270))
+    source = gen_cases.Source(run)
+    gen_cases.start(run, source)
+    run.wait(st.cycle_at(run.now) + 80)
+    gen_cases.trigger_at_reset(run, source, offsets=range(-4, 12))
+    run.end()
+    pda_chip.expectations(run, count=4)
+    reads = [operation for operation in run.ops if operation.code == st.OP_RING_READ]
+    check = [operation for operation in run.ops if operation.code == st.OP_CHECK_SUM][0]
+    assert [read.params[4] for read in reads] == [st.READ_SUM, st.READ_SUM]
+    assert check.reads == reads
+    assert check.params[:2] == [16, 16]
+    assert reads[0].params[2] < reads[0].params[3]
+
+
 if __name__ == "__main__":
     raise SystemExit(pytest.main([__file__, "-q"]))

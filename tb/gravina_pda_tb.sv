@@ -36,10 +36,12 @@ module gravina_pda_tb;
   localparam int OP_STIM = 17;
   localparam int OP_PRELUDE = 18;
   localparam int OP_CHIP_INFO = 19;
+  localparam int OP_CHECK_SUM = 20;
 
   localparam int READ_MODEL = 0;
   localparam int READ_BENCH_CUT = 1;
   localparam int READ_IGNORE = 2;
+  localparam int READ_SUM = 3;
 
   localparam int WINDOW_CORE_CUT = 1;
   localparam int WINDOW_LINK_RESET = 2;
@@ -631,6 +633,7 @@ module gravina_pda_tb;
   bit ring_read = 1'b0;
   logic [31:0] last_read = '0;
   logic [7:0] last_command = '0;
+  int read_sum = 0;
 
   task automatic ring_shift(input logic [79:0] bits_in, input int cycles, output logic [79:0] bits_out);
     @(posedge ring_clk);
@@ -686,8 +689,10 @@ module gravina_pda_tb;
       return;
     end
     value = word[31:0] & ring_mask;
-    if (ring_source == READ_MODEL && (value < ring_low || value > ring_high))
+    if ((ring_source == READ_MODEL || ring_source == READ_SUM) && (value < ring_low || value > ring_high))
       fail($sformatf("register 0x%02x reads 0x%08x, 0x%08x to 0x%08x expected", ring_expect[37:32], word[31:0], ring_low, ring_high));
+    if (ring_source == READ_SUM)
+      read_sum += value;
     if (ring_source == READ_BENCH_CUT && (value != cut_frames || value < ring_low || value > ring_high))
       fail($sformatf("register 0x%02x reads %0d, %0d frames cut on the link", ring_expect[37:32], value, cut_frames));
   endtask
@@ -702,6 +707,7 @@ module gravina_pda_tb;
     skip_segment("rst_n");
     #(length_ps / 1000.0);
     rst_n = 1'b1;
+    $asserton(0, dut);
     reset_seen = 1'b1;
     ring_known = 1'b0;
     offset_known = 1'b0;
@@ -734,7 +740,10 @@ module gravina_pda_tb;
         OP_CHIP_ID: chip_id = parameter_word[0][2:0];
         OP_LANE_PHASE: lane_phase[parameter_word[0]] = parameter_word[1];
         OP_TIMEOUT: watchdog_us = parameter_word[0];
+        // The design runs from an unknown state until its first rst_n, so its
+        // assertions are off until then.
         OP_PRELUDE: begin
+          $assertoff(0, dut);
           prelude = 1'b1;
           rst_n = 1'b1;
           while ($realtime < parameter_word[0]) begin
@@ -767,6 +776,14 @@ module gravina_pda_tb;
           ring_high = parameter_word[4];
           ring_source = READ_MODEL;
           ring_known = 1'b1;
+        end
+        // a no-operation access returns the last read, then the reads since the
+        // previous check are summed
+        OP_CHECK_SUM: begin
+          ring_access(2'b00, 6'h0, 32'h0, '0, '0, '0, READ_IGNORE);
+          if (read_sum < parameter_word[0] || read_sum > parameter_word[1])
+            fail($sformatf("counters sum to %0d, %0d to %0d expected", read_sum, parameter_word[0], parameter_word[1]));
+          read_sum = 0;
         end
         OP_RING_POLL: begin
           done = 1'b0;
