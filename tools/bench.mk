@@ -41,15 +41,32 @@ $(BENCH_BUILD)/cell_models.v: $(BENCH_LIBS)
 bench-cases:
 	cd model && python3 -m pytest -q . && python3 gen_cases.py
 
+# A run passes when the testbench ends with BENCH PASS, the simulator exits with 0
+# and no assertion of the design failed. Verilator stops at the first failed
+# assertion, so its log may hold no result at all, while Poppy reports each one and
+# runs on to the testbench's BENCH PASS. The target fails when a run fails.
+# $(call bench_result,LOG) after a run whose exit status is in $status
+define bench_result
+result="$$(grep -E 'BENCH (PASS|FAIL)' $(1) | tail -n 1)"; \
+assertion="$$(grep -m 1 -E 'Assertion failed in gravina_pda_tb\.dut|\[ProcAssertFail\]' $(1))"; \
+[ -z "$$assertion" ] || case "$$result" in ""|"BENCH PASS") result="BENCH FAIL: an assertion of the design failed";; esac; \
+[ -n "$$result" ] || result="BENCH FAIL: no result, exit status $$status"; \
+[ "$$result" != "BENCH PASS" ] || [ $$status -eq 0 ] || result="BENCH FAIL: exit status $$status"; \
+printf '%-12s %s\n' $$test "$$result"; \
+[ -z "$$assertion" ] || printf '%-12s %s\n' "" "$$assertion"; \
+[ "$$result" = "BENCH PASS" ] || failed=$$((failed + 1))
+endef
+
 # Poppy compiles and runs in one call, so each run builds anew
 bench-simulator: $(BENCH_BUILD)/cell_models.v
 	@mkdir -p $(BENCH_BUILD)/poppy
-	@for test in $(BENCH_TESTS); do \
+	@failed=0; for test in $(BENCH_TESTS); do \
 	  $(POPPY) sim $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) --top gravina_pda_tb --seed 1 --timescale 1ns/1ps \
 	    +define+FUNCTIONAL -y rtl +libext+.sv --threads $(BENCH_THREADS) --cache $(BENCH_BUILD)/poppy/cache \
-	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; \
-	  printf '%-12s %s\n' $$test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/poppy/$$test.log | tail -n 1)"; \
-	done
+	    +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/poppy/$$test.log 2>&1; status=$$?; \
+	  $(call bench_result,$(BENCH_BUILD)/poppy/$$test.log); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "BENCH FAIL: $$failed of $(words $(BENCH_TESTS)) runs, logs in $(BENCH_BUILD)/poppy"; exit 1; }
 
 $(BENCH_BUILD)/verilator/gravina_pda_tb: $(BENCH_BUILD)/cell_models.v $(BENCH_RTL) $(BENCH_TB)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
@@ -58,10 +75,11 @@ $(BENCH_BUILD)/verilator/gravina_pda_tb: $(BENCH_BUILD)/cell_models.v $(BENCH_RT
 	  > $(BENCH_BUILD)/verilator.log 2>&1 || { tail -n 40 $(BENCH_BUILD)/verilator.log; exit 1; }
 
 bench-verilator: $(BENCH_BUILD)/verilator/gravina_pda_tb
-	@for test in $(BENCH_TESTS); do \
-	  $< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/verilator/$$test.log 2>&1; \
-	  printf '%-12s %s\n' $$test "$$(grep -E 'BENCH (PASS|FAIL)' $(BENCH_BUILD)/verilator/$$test.log | tail -n 1)"; \
-	done
+	@failed=0; for test in $(BENCH_TESTS); do \
+	  $< +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/verilator/$$test.log 2>&1; status=$$?; \
+	  $(call bench_result,$(BENCH_BUILD)/verilator/$$test.log); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "BENCH FAIL: $$failed of $(words $(BENCH_TESTS)) runs, logs in $(BENCH_BUILD)/verilator"; exit 1; }
 
 # the idle run on a copy of the RTL whose idle symbol has unequal halves; the
 # testbench ends with $finish after too many errors, so its log is judged and
