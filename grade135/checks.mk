@@ -11,13 +11,13 @@ grade-cases:
 	cd model && python3 -m pytest -q . && python3 gen_cases.py --core-period $(GRADE_PERIOD) \
 	  --timeout-reset $(GRADE_TIMEOUT_RESET) --suffix $(GRADE_SUFFIX)
 
-# The slots run on the grade's sources without the TIMEOUT patch must fail.
-# At 7.407 ns the reset value 230 gives 13.63 us, shorter than the run's 14 us
-# of front-end latency, so its triggers time out and their lanes are missing.
+# The slots run on a copy of the sources with TIMEOUT's reset value at the
+# base part's 230 must fail. At 7.407 ns that gives 13.63 us, shorter than the
+# run's 14 us of front-end latency, so its triggers time out and their lanes
+# are missing.
 # The testbench ends with $finish after too many errors, so its log is judged
 # and not the simulator's exit status.
 GRADE_BASE_RESET := $(GRADE_BUILD)/base_reset
-GRADE_BASE_RESET_PATCHES := $(filter-out %/timeout_reset.patch,$(GRADE_PATCHES))
 GRADE_BASE_RESET_TEST := slots$(GRADE_SUFFIX)
 GRADE_BASE_RESET_LOG := $(GRADE_BASE_RESET)/$(GRADE_BASE_RESET_TEST).log
 GRADE_BASE_RESET_FILES = $(addprefix $(GRADE_BASE_RESET)/,$(GRADE_BASE_FILES)) \
@@ -30,8 +30,7 @@ $(GRADE_BASE_RESET)/cell_models.v: $(BENCH_LIBS)
 grade-slots-base-reset: $(GRADE_BASE_RESET)/cell_models.v
 	rm -rf $(GRADE_BASE_RESET)/rtl $(GRADE_BASE_RESET_LOG)
 	cp -r rtl $(GRADE_BASE_RESET)/
-	for patch in $(GRADE_BASE_PATCHES) $(GRADE_BASE_RESET_PATCHES); do \
-	  patch -s -d $(GRADE_BASE_RESET) -p1 < $$patch || exit 1; done
+	sed -i "s/TIMEOUT_DEFAULT = 12'd270;/TIMEOUT_DEFAULT = 12'd230;/" $(GRADE_BASE_RESET)/rtl/pda_pkg.sv
 	@grep -q "TIMEOUT_DEFAULT = 12'd230;" $(GRADE_BASE_RESET)/rtl/pda_pkg.sv \
 	  || { echo "FAIL $@: the copy's TIMEOUT reset value is not 230"; exit 1; }
 	@test -s tests/cases/$(GRADE_BASE_RESET_TEST).ops.hex || { echo "FAIL $@: no case $(GRADE_BASE_RESET_TEST)"; exit 1; }
