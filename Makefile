@@ -51,7 +51,7 @@ signoff_clean = $(if $(filter 1,$(SIGNOFF_CLEAN)),--clean $(BUILD))
 # command and the project checks on its layout.
 GRADE_SIGNOFF_CONFIG := signoff/$(TOP)_135.toml
 GRADE_SIGNOFF_CHECKS = $(SIGNOFF_CHECKS) scan_capture=check-scan-capture equivalence=grade-equivalence \
-  spares=check-spares macro_lead=check-macro-lead
+  spares=check-spares macro_lead=check-macro-lead trigger_latency=check-trigger-latency
 
 signoff:
 	$(call signoff_verdict,$(TOP)_135,_135,135) $(signoff_clean) --build "place gds views" \

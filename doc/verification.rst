@@ -26,7 +26,7 @@ The three clocks run from the start with odd phase offsets, so that their edges 
 
 Lane nibbles and the trigger change 6.1 ns after a rising edge of ``bunch_clk`` and are sampled at the next one. One line of the stimulus file holds the four nibbles, the trigger and four bits that mark fragment data, for one bunch cycle. After the last line every lane carries idle words at its own word phase. The lanes have different word phases in every run.
 
-The output link is sampled a quarter of a bunch period after each edge of ``out_clk``, in the middle of each half symbol when the design has no delays. The receiver rebuilds frames from the symbols and checks their structure on its own: the ``0xF5`` mark, bit 20, ``chip_id``, the length field of 3 to 256 words, the CRC word, the region entries in increasing address order, tree codes without a ``00`` node, the body's fill bits and the zero fill of the last symbol. Between frames only the idle symbol is allowed. It then compares the frame with the next expected one. A frame whose last word is ``0xFFFFFFFF`` was cut on the link, and only the words before the first cut word are compared. With ``+verbose`` the testbench prints every frame that it receives.
+The output link is sampled a quarter of a bunch period after each edge of ``out_clk``, in the middle of each half symbol when the design has no delays. The receiver rebuilds frames from the symbols and checks their structure on its own: the ``0xF5`` mark, bit 20, ``chip_id``, the length field of 3 to 256 words, the CRC word, the region entries in increasing address order, tree codes without a ``00`` node, the body's fill bits and the zero fill of the last symbol. Between frames only the idle symbol is allowed. It then compares the frame with the next expected one. A frame whose last word is ``0xFFFFFFFF`` was cut on the link, and only the words before the first cut word are compared. With ``+verbose`` the testbench prints every frame that it receives and the value of every register read.
 
 Between the sample points the pin hold check of the testbench follows every change of ``out_data``. Each bit may change at most once in a half symbol, and only where the samples before and after it differ. Between frames the pins must not change at all, because both halves of the idle symbol are equal. The half symbol after a frame's last symbol and the first half of a frame are excepted from that rule, and inside the reset windows of a run only the first rule applies. Changes within one simulation time step count as one, because a simulation without delays can pass through other values within it. The testbench also fails when ``out_clk`` has no edge for a whole bunch period. ``make test-bench-pins`` runs the ``idle`` run on a copy of the RTL whose idle symbol has unequal halves (``0x3C3C3C``) and expects the testbench to fail with ``out_data changed between frames``.
 
@@ -150,6 +150,8 @@ Runs
      - R9, S5
 
 A run that fails on the design stays in the list. The testbench's pending list gives, for each one, the figures of the miss and the Interface section that it breaks.
+
+``make check-trigger-latency`` runs the requirement's case of 16 us of front-end latency, with 40 triggers at 1 MHz, every lane at full load and the longest ``TIMEOUT`` (``latency_16us_135``), outside the bench runs, and the chip misses it with 4 triggers in ``NO_SLOT`` and 16 lanes in ``MISSING``, while the same case at 14 us (``latency_14us_135``) passes.
 
 .. list-table:: Figures
    :header-rows: 1

@@ -740,6 +740,78 @@ def slots(part):
     return run
 
 
+def latency(part, microseconds, count=40):
+    run = Run("latency_%dus" % microseconds, chip_id=4, phases=(0, 0, 0, 0), seed=23, part=part)
+    source = Source(run)
+    generator = run.random
+    begin = start(run, source)
+    run.wait(begin)
+    run.ring_read(pda.REG_CHIP_INFO, pda.chip_info(run.chip_id, run.metal_rev))
+
+    # The longest timeout keeps every trigger until its fragments are complete, so
+    # that the slots alone limit the latency and not the reset value of TIMEOUT.
+    cycle = set_timeout(run, 4095)
+
+    # periodic triggers at 1 MHz with every lane at full load
+    latency = microseconds * US
+    cycle += -(cycle + latency) % 8
+    first = cycle
+    run.complete = {}
+    for _ in range(count):
+        trigger_id = source.trigger(cycle)
+        fragments = [traffic_fragment(generator, trigger_id, 4) for _ in range(4)]
+        for lane, fragment in enumerate(fragments):
+            first_nibble, _ = source.fragment(lane, cycle + latency, fragment)
+            assert first_nibble == cycle + latency
+        run.complete[cycle] = fragments
+        cycle += US
+
+    # draws with long internal latencies lose slots even at 14 us, and the frames
+    # of the window are replaced by complete ones in any case
+    run.tolerate(first, cycle)
+    run.wait(cycle + latency + 4 * US)
+
+    # The reads and frames expect the requirement's values rather than the model's,
+    # which predicts no_slot frames at 16 us, so that the run fails wherever the chip
+    # falls short of the requirement.
+    run.latency_reads = {}
+    for name, value in (("NO_SLOT", 0), ("MISSING", 0), ("LATE", 0), ("FRAMES", count)):
+        run.latency_reads[name] = run.ring_read(pda.COUNTER_ADDRESS[name], value, mask=0xFFFF)
+    run.ring_read(pda.REG_CONTROL, 0xF)
+    run.end()
+    return run
+
+
+def complete_frames(run, entries):
+    """Frames of run.complete rebuilt from every lane's fragment, without flags."""
+    found = set()
+    for entry in entries:
+        fragments = run.complete.get(entry.cycle)
+        if fragments is None:
+            continue
+        regions = {}
+        for lane, fragment in enumerate(fragments):
+            words = fragment.words()
+            for address, hitmap in pda.store_fragment(words[0], words[1:], 0).regions:
+                key = (lane << 6) | address
+                regions[key] = regions.get(key, 0) | hitmap
+        trigger_id = (entry.words[0] >> 12) & 0xFF
+        bunch_id = entry.words[0] & 0xFFF
+        entry.words = pda.build_frame(run.chip_id, trigger_id, bunch_id, 0, regions).words
+        entry.must = 0
+        entry.dont_care = 0
+        entry.optional = entry.body_any = entry.cut_allowed = False
+        found.add(entry.cycle)
+    if found != set(run.complete):
+        raise ValueError("%s: no model frame for %d triggers" % (run.name, len(set(run.complete) - found)))
+
+    # the model's own figures, for the record
+    for name, operation in run.latency_reads.items():
+        values = [result.reads.get(id(operation)) for result in run.results[:pda_chip.SHORTEST]]
+        run.notes.append("model reads %s %s, %d required" % (name, " or ".join(sorted({str(value) for value in values})),
+                                                              operation.expect[0]))
+
+
 def lanes(part):
     run = Run("lanes", chip_id=2, phases=(3, 6, 1, 4), seed=18, part=part)
     source = Source(run)
@@ -1256,6 +1328,8 @@ RUNS = {
 # runs that a release's bench takes in addition, generated only when named
 EXTRA_RUNS = {
     "startup": startup,
+    "latency_14us": lambda part: latency(part, 14),
+    "latency_16us": lambda part: latency(part, 16),
 }
 
 
@@ -1268,6 +1342,8 @@ def lane_load(run):
 
 def write(run, directory, header=HEADER % ""):
     entries, problems = pda_chip.expectations(run)
+    if getattr(run, "complete", None):
+        complete_frames(run, entries)
     base = os.path.join(directory, run.name)
     with open(base + ".stim.hex", "w") as handle:
         handle.write(header + "\n")

@@ -193,6 +193,27 @@ def test_front_end_latency_of_14_us(period, timeout_reset, timed_out):
     assert missing == ([0xF] * 20 if timed_out else [0] * 20)
 
 
+def test_latency_cases_expect_complete_frames():
+    part = st.Part(7.407, 270)
+
+    # at 14 us the rebuilt frames are the model's own
+    run = gen_cases.latency(part, 14)
+    entries, problems = pda_chip.expectations(run)
+    words = [entry.words for entry in entries]
+    gen_cases.complete_frames(run, entries)
+    assert not problems and len(entries) == 40
+    assert [entry.words for entry in entries] == words
+
+    # at 16 us the model loses slots, and the case still expects every frame complete
+    run = gen_cases.latency(part, 16)
+    entries, problems = pda_chip.expectations(run)
+    assert any(entry.words[1] & pda.FLAG_NO_SLOT for entry in entries)
+    gen_cases.complete_frames(run, entries)
+    assert not problems and len(entries) == 40
+    assert all(entry.words[1] & 0x3FFF == 0 and entry.must == 0 and not entry.optional for entry in entries)
+    assert [operation.expect for operation in run.latency_reads.values()] == [(0, 0), (0, 0), (0, 0), (40, 40)]
+
+
 def test_rst_n_ends_a_soft_reset():
     # the self-test's soft resets are still set when rst_n comes, and traffic after it gives a frame
     run = st.Run("reset_in_test", chip_id=3, phases=(0, 2, 4, 6), seed=5)

@@ -688,6 +688,8 @@ module gravina_pda_tb;
         fail($sformatf("ring_out data 0x%08x after a write, 0x%08x expected", word[31:0], ring_expect[31:0]));
       return;
     end
+    if (verbose)
+      $display("register 0x%02x read 0x%08x", ring_expect[37:32], word[31:0]);
     value = word[31:0] & ring_mask;
     if ((ring_source == READ_MODEL || ring_source == READ_SUM) && (value < ring_low || value > ring_high))
       fail($sformatf("register 0x%02x reads 0x%08x, 0x%08x to 0x%08x expected", ring_expect[37:32], word[31:0], ring_low, ring_high));
