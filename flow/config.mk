@@ -136,6 +136,8 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 export GATE_CLOCK_BUFFER = sg13g2_buf_16
 export GATE_CLOCK_FANOUT = 6
 export INSERTION_AIM = 2.6
+# a unit gate moves only onto a net below the Liberty fanout limit
+export CLOCK_FANOUT_LIMIT = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_REPO)/flow/cts_repair.tcl
 export CTS_CONSTRAINTS = $(FLOW_REPO)/constraints/gravina_pda.sdc

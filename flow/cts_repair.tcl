@@ -216,10 +216,21 @@ foreach inst [$block getInsts] {
   lappend units [list [latest_arrival $loads] $inst $loads]
 }
 
+# units whose registers extract later than placement estimates them take a
+# lower aim
+set insertion_extra [expr {[info exists ::env(INSERTION_AIM_EXTRA)] ? $::env(INSERTION_AIM_EXTRA) : {}}]
 set advanced 0
 set leaves {}
 foreach unit [lsort -real -decreasing -index 0 $units] {
   lassign $unit latest inst loads
+  # a move adds load to the nets above the units after it, so each unit is
+  # measured at its turn
+  set latest [latest_arrival $loads]
+  set aim $::env(INSERTION_AIM)
+  set name [string map {\\ ""} [$inst getName]]
+  if {[dict exists $insertion_extra $name]} {
+    set aim [expr {$aim - [dict get $insertion_extra $name]}]
+  }
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   set first $net
@@ -228,7 +239,8 @@ foreach unit [lsort -real -decreasing -index 0 $units] {
   set inverted 0
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
-  while {$best > $::env(INSERTION_AIM)} {
+  # a net that does not help may be followed by one that does, nearer the root
+  while {$best > $aim} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       break
@@ -241,20 +253,22 @@ foreach unit [lsort -real -decreasing -index 0 $units] {
       set inverted [expr {!$inverted}]
     }
     set net [[[$driver getInst] findITerm A] getNet]
-    if {$inverted} {
+    if {$inverted || [llength [$net getITerms]] - 1 >= $::env(CLOCK_FANOUT_LIMIT)} {
       continue
     }
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
     set arrival [latest_arrival $loads]
-    if {$arrival >= $best} {
-      $clock_pin disconnect
-      $clock_pin connect $best_net
-      break
+    if {$arrival < $best} {
+      set best $arrival
+      set best_net $net
     }
-    set best $arrival
-    set best_net $net
+  }
+  if {[$clock_pin getNet] ne $best_net} {
+    $clock_pin disconnect
+    $clock_pin connect $best_net
+    estimate_parasitics -placement
   }
   $inst setDoNotTouch $kept
   if {$best_net ne $first} {

@@ -34,12 +34,17 @@ export SPARE_CLEARANCE = 10
 # part (about 0.1 ns, and 0.21 ns on merge bank 0 in run r43); the frame
 # buffer's read is the slowest. The merge banks read in 5.5 ns and need no
 # lead, so they take the least that the specification asks, which their input
-# paths pay for.
+# paths pay for. A queue bank's lead fell from 0.345 ns at placement to 0.078 ns
+# at sign-off in run r52, so the queue banks take the merge banks' aim.
 export POST_CTS_TCL = $(FLOW_REPO)/grade135/cts_repair.tcl
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
-export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.25 RM_IHPSG13_1P_256x64_c2_bm_bist 0.35 \
+export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.35 RM_IHPSG13_1P_256x64_c2_bm_bist 0.35 \
   RM_IHPSG13_2P_512x32_c2_bm_bist 0.40
 export MACRO_LEAD_FANOUT_LIMIT = 8
+# The self-test sequencer's registers sit beside the eleven memories, 0.9 ns
+# down a subtree of long nets, whose extraction put them 0.22 ns later than
+# placement did (3.582 ns against the limit of 3.5 ns in run r55).
+export INSERTION_AIM_EXTRA = u_core/u_mbist/u_gate/u_icg 0.3
 
 # global route
 
