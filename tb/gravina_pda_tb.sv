@@ -857,6 +857,11 @@ module gravina_pda_tb;
   task automatic finish_run();
     int wait_cycles;
     real window_ns;
+
+    // a read still outstanding is returned by one more access
+    if (ring_known && ring_read)
+      ring_access(2'b00, 6'h0, 32'h0, '0, '0, '0, READ_IGNORE);
+
     wait_cycles = 0;
     while ((in_frame || frames[entry][21] == 1'b0) && wait_cycles < 4000) begin
       if (!in_frame && frames[entry][16] && !frames[entry][20] && wait_cycles > 2000)
