@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. The last column names the test or run that covers each case.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. Release 2.2, a new layout of the speed grade with mends to the counting of events at soft resets and at lane disables and with the frame buffer's pointers stepped one word at a time (Specification, Crossings), was reviewed by a reviewer with only the requirements and the specification, which gave the cases P1 to P14. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -322,4 +322,73 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - low
      - The table and the text give the figures of releases 2.0 and 2.1.
      - scan shift check on release 2.1's routed netlist
-
+   * - P1
+     - A 256-word frame cut early by a core reset still sends its tail of about 339 symbols, beyond the shortest core reset of about 300 bunch cycles. If the end of that tail gave words back, the fresh read pointer would step to 1 while the write pointer is 0, and the link would start a frame that does not exist.
+     - high
+     - A frame cut by a reset of the buffer gives back nothing: the read side steps only for a frame started after the buffer left reset. The Specification, Crossings, says so.
+     - bench resets and reset sweep runs (core resets in mid-frame, traffic checked exactly after each)
+   * - P2
+     - A bunch reset in the middle of a frame's writes leaves the encoder to write the rest of the frame from address 0 after the reset, and the write side would show a part of a frame.
+     - high
+     - The write side drops the frame that a reset of the buffer cut, up to the next frame's start, and shows nothing of it (``FRAMES`` counts it, Interface, counters). The Specification, Crossings, says so.
+     - bench resets run
+   * - P3
+     - The Interface drops a frame without trace if its first symbol has not been sent when the buffer is reset, but does not say at which bunch cycle that instant lies.
+     - medium
+     - None in this release. The outcome depends on the reset's arrival in the bunch domain within three bunch cycles, and the testbench accepts either.
+     - open
+   * - P4
+     - At the start of a reset the core side's write pointer jumps to zero in several bits before the bunch side enters reset, so its synchronizer can show a value the pointer never held.
+     - low
+     - The Specification limits the one-bit claim to operation outside a reset and states that the link's side enters reset within three bunch cycles and sends idle or the cut frame's tail. The lane and trigger FIFOs behave alike.
+     - bench resets run
+   * - P5
+     - No bound on the skew between the bits of the stepped write pointer was stated, while it now steps every core cycle.
+     - low
+     - The constraints bound every crossing to one period of the faster clock, one core period here. The Specification, Crossings, says so.
+     - sign-off crossings and timing checks
+   * - P6
+     - The new paragraph on the frame buffer's pointers sat inside the crossing table and broke it, and the clock table still said that a sent frame frees space.
+     - low
+     - The paragraph follows the table, and the clock table says that words read by the link free space.
+     - document build
+   * - P7
+     - A trigger popped from the trigger FIFO at the start of a soft reset could be counted both in ``TRIGGERS`` and by the bunch side's loss count, or in neither.
+     - high
+     - The core side alone counts the triggers left in the FIFO at a reset, from the synchronized Gray count of pushes, and the pop's own event is kept through the reset (keep reset of the event registers).
+     - bench reset sweep run: a trigger in every bunch cycle across two core and two bunch resets, ``TRIGGERS`` and ``TRIGGER_LOST`` exact and summing to 2124
+   * - P8
+     - A trigger sampled at the edge where a bunch reset starts, or popped in the last core cycle before a core reset, was counted nowhere.
+     - medium
+     - The first is counted by the trigger unit's register on the keep reset, the second by the aligner's event register, now on the keep reset.
+     - bench reset sweep run, case A (49 positions around a core reset's start)
+   * - P9
+     - An event pulse set at the edge that starts a soft reset is cleared by that reset before its counter registers it.
+     - medium
+     - Every counted event's register is cleared by the keep reset alone, and the decoders take events only while the core runs.
+     - bench reset sweep run; lanes run
+   * - P10
+     - The outcome of both soft resets in one write, or of a disable in the same write as a reset, is not stated for a frame on the link or a fragment in parsing.
+     - medium
+     - None in this release. The testbench accepts either outcome.
+     - open
+   * - P11
+     - The rule that every trigger sampled with ``rst_n`` high is counted did not except the first two bunch edges after ``rst_n`` rises.
+     - low
+     - The Interface, Resets, states that a trigger at those edges is ignored and not counted.
+     - bench startup and resets runs
+   * - P12
+     - After a core reset, triggers are said to be accepted from one to three bunch cycles after the 20 ring cycles, and lost up to 1.8 bunch cycles after them.
+     - low
+     - None: both hold, the second bounding the first for one phase of the clocks. The testbench sends no trigger in that window.
+     - bench resets run
+   * - P13
+     - The header table had no row for a lane disabled in the core domain, so a header for a timed-out or unslotted trigger read as ``LATE`` or ``UNSLOTTED`` against the rule of a lane disable.
+     - medium
+     - The table's first row gives ``ABORTED`` and the ``aborted`` flag for a header while the lane is disabled or when the disable reaches its lookup, and a header is mismatched only after the lane is enabled again.
+     - bench lanes run (14 disables during a lookup, nothing counted mismatched)
+   * - P14
+     - The abort marker that the lane receiver writes after a disable could count a fragment in ``ABORTED`` a second time.
+     - medium
+     - None needed: the decoder counts a fragment once, at its abandon, and a marker read while idle is dropped uncounted.
+     - bench lanes run (exact ``ABORTED`` ranges)

@@ -206,6 +206,8 @@ A fragment header is checked against the trigger IDs when it is parsed. Let ``N`
 
    * - Header's trigger ID
      - Outcome
+   * - any, while the lane is disabled in the core domain or when the disable reaches it during the header's lookup
+     - dropped, counted in ``ABORTED``, flag ``aborted`` in the next frame
    * - an outstanding trigger with a slot, whose mask holds the lane, that has not timed out and has no fragment from this lane yet
      - accepted into the slot
    * - an outstanding trigger without a slot
@@ -219,7 +221,7 @@ A fragment header is checked against the trigger IDs when it is parsed. Let ``N`
    * - anything else
      - dropped, counted in ``MISMATCHED``, flag ``mismatched`` in the next frame
 
-A header and its trigger's timeout in the same core cycle are resolved in favour of the timeout.
+A header and its trigger's timeout in the same core cycle are resolved in favour of the timeout, unless the lane's disable reaches the lookup, which decides first.
 
 A trigger that finds no free slot still enters the order queue. It is ready at once, so its frame is formed as soon as it is the oldest trigger. The frame carries the ``no_slot`` flag, the ``missing`` flags of the lanes in its mask and no regions. The trigger is counted in ``NO_SLOT`` and its lanes in ``MISSING``.
 
@@ -461,7 +463,7 @@ Configuration changes
    * - Field
      - Takes effect
    * - ``LANE_ENABLE`` bit cleared
-     - at once. A fragment in reception is abandoned and counted in ``ABORTED``, and the lane's parser is reset. Every fragment is counted once: a fragment closed at streaming before the disable reached the core domain stays counted in ``LATE``, a fragment that is already being dropped counts only as dropped, and a header that arrives while the lane is disabled in the core domain counts in ``ABORTED``. The lane's complete fragments of outstanding triggers stay in their frames. For every other outstanding trigger the lane is finished and flagged missing, and a later header from the lane for one of them is mismatched.
+     - at once. A fragment in reception is abandoned and counted in ``ABORTED``, and the lane's parser is reset. Every fragment is counted once: a fragment closed at streaming before the disable reached the core domain stays counted in ``LATE``, a fragment that is already being dropped counts only as dropped, and a header that arrives while the lane is disabled in the core domain counts in ``ABORTED``. The lane's complete fragments of outstanding triggers stay in their frames. For every other outstanding trigger the lane is finished and flagged missing, and a header from the lane for one of them after it is enabled again is mismatched.
    * - ``LANE_ENABLE`` bit set
      - the lane searches for alignment and accepts the next fragment header after lock. Triggers sampled after the change include the lane.
    * - ``TOT_THRESHOLD``

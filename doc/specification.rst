@@ -192,7 +192,7 @@ Synchronizers, FIFO pointer compares and the logic that opens the gates run on t
      - ``u_trigger_fifo.u_wr_gray_sync``, ``u_push_sync``
      - 18
    * - ``out_buffer``
-     - ``u_read_sync``, ``space_q``, which wakes the encoder when a sent frame frees space
+     - ``u_read_sync``, ``space_q``, which wakes the encoder when words read by the link free space
      - 21
    * - ``reset_ctrl``
      - ``u_core_sync``, ``u_core_request_sync``, ``u_bunch_toggle_sync``, ``core_fifo_reset``, ``core_toggle``, ``core_reset``
@@ -277,8 +277,6 @@ Crossings
      - ring
      - counters, status
      - captured on a synchronized request, then held
-
-The frame buffer's write side shows a complete frame to the bunch side one word per core cycle, and the read side gives a word back when the link reads the next word of the frame or ends it. Each pointer therefore changes in one bit at a step, as a FIFO pointer does, and a synchronizer never shows a value that the pointer did not hold. The link starts a frame at the first step it sees and takes the frame's length from word 1, and it reads at most one word per bunch cycle, far slower than the steps, so it never reaches a word that the bunch side has not been shown.
    * - pad
      - all
      - ``rst_n``
@@ -289,6 +287,8 @@ The frame buffer's write side shows a complete frame to the bunch side one word 
      - static
 
 No scan chain ends on a synchronizer's first stage.
+
+The frame buffer's write side shows a complete frame to the bunch side one word per core cycle, and the read side gives a word back when the link reads the next word of the frame or ends it. Outside a reset of the buffer each pointer therefore changes in one bit at a step, as a FIFO pointer does, and the constraints hold the skew between its bits to one core period, so a synchronizer never shows a value that the pointer did not hold. The link starts a frame at the first step it sees and takes the frame's length from word 1, and it reads at most one word per bunch cycle, far slower than the steps, so it never reaches a word that the bunch side has not been shown. A frame cut by a reset of the buffer gives back nothing, and the encoder's words of a frame that the reset cut are not shown. A reset sets both pointers to zero on each side as it arrives, so the bunch side can see a mixed value before its own side enters reset, which is the case for the lane and trigger FIFOs as well. The link then sends idle or the cut frame's tail, since its side enters reset within three bunch cycles.
 
 Budgets
 -------
