@@ -54,3 +54,8 @@ r48,2026-12-25,f0a2389 / 22635e5 / 3821ebe,release 2.1 rebuild (three starts),,,
 r49,2026-12-25,a34c587,release rebuild,0.285,0.000,0.048,0,0,1.274,release 2.1: clean rebuild by make signoff --record in 65 min: SIGNOFF PASS (29; frozen 21 of 21; goals 0 cells added/removed/moved/resized and 6 nets rerouted) and VERDICT PASS (18 results); DEF and GDS identical to r47's; idle 14.4% and partial 36.8%; IR 0.328%
 r50,2026-12-25,a34c587,release 2.0 kept,0.285,0.000,0.048,0,0,1.273,make signoff-2.0 at release 2.1's commit in a fresh clone: SIGNOFF PASS gravina_pda_135 (29; record 21 of 21) and VERDICT PASS (15 results); DEF/GDS/ODB/SDC hashes equal r45's; idle 14.4% and partial 36.8%
 r51,2026-12-25,48e1cc5,extra DRC on release 2.1's GDS,,,,,0,,make LAYOUT=rev1 rev1-drc-extra on the GDS of r49 (same hash): all six parts of the kit's extra rules ended with no marker in 16913 s; the n-well part alone took 16527 s
+r52,2026-12-25,3fb3dd9 + work tree,whole sign-off of release 2.2's first layout,0.336,0.000,0.068,0,0,,SIGNOFF FAIL on electrical (clock inverter fanout 10 of 8) and record; clock insertion 3.538 ns at the self-test sequencer and queue 0 bank 1's memory lead 0.078 ns failed; every other check passed
+r53,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.347,0.000,0.080,0,,,unit gates held under the fanout limit and queue banks' lead aim 0.35 ns: electrical and memory leads pass (0.221 ns or more); clock insertion 3.582 ns
+r54,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.008,0.000,0.035,0,,,insertion aim 2.1 ns for every unit gate: core_clk insertion 4.245 ns and mean 3.605 ns; dropped
+r55,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.347,0.000,0.080,0,,,r53's settings again (same figures); the sequencer's registers extract 0.22 ns later than placement estimates
+r56,2026-12-25,c123109,sign-off timing and electrical,0.263,0.000,0.069,0,,,each unit gate measured at its turn and every net up to the root tried; the sequencer's aim 0.3 ns lower: insertion 3.475 ns; every memory lead 0.191 ns or more; electrical 37 of 37
