@@ -3,6 +3,58 @@ Release rebuilds
 
 A release is rebuilt once from a fresh clone with an empty build folder (``build`` a link to an empty cache folder) by ``make signoff SIGNOFF_ARGS=--record``, and ``signoff run`` with ``--release`` then runs on that build. Each run below is on 8 threads (``FLOW_THREADS=8``).
 
+Release 2.2: run r57 (commit 6550683)
+-------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 6550683 with an empty build folder, from 21:09 to 21:54 UTC on 2026-12-25 (44 minutes): synthesis of rtl/ at 7.407 ns, the layout to the sealed and filled GDS and the views (216 s), the sign-off command with ``signoff/gravina_pda_135.toml`` (1,897 s) and every project script on the layout.
+
+::
+
+    SIGNOFF PASS gravina_pda_135: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS clock insertion: every clock under 3.5 ns
+    PASS core_clk: 8559 clock pins, mean 2.953 ns, latest 3.475 ns at u_core/u_mbist/bist_start[4]$_DFF_PN0_/CLK
+    PASS macro lead: 11 memories at or over their aims
+    PASS lag window: least lag 2.430 ns on the falling edge, at least 2.42 ns at the fast corner
+    PASS power_idle: idle cells / full load cells: 13.7% (at most 15%), 0 memories enabled, 1.171 over 8.534 mW
+    PASS power_partial: partial core / full load core: 37.3% (at most 40%), 4.532 over 12.148 mW
+    PASS scan capture: the ring chain took CHIP_INFO[24:21] 1000, METAL_REV 0
+    FAIL trigger latency: 16 us of front-end latency at 1 MHz and full load with 16 slots: NO_SLOT 4 of 40 triggers,
+         MISSING 16 of 160 lane fragments, LATE 8, 34 of 40 frames without flags, bench FAIL
+    VERDICT OPEN: every failure is pending (trigger_latency), 15 of 16 results pass
+
+runs/signoff.csv was committed from this run (3389db0). The record check is not applicable in a recording run. The kit's extra DRC rules were not run on this GDS.
+
+.. list-table:: Release 2.1 (run r49) against release 2.2 (run r57)
+   :header-rows: 1
+
+   * - Figure
+     - r49
+     - r57
+   * - cells after synthesis, placed and routed
+     - 54,099, 75,453
+     - 54,239, 74,962
+   * - register setup at slow, hold at fast
+     - +0.285 ns, +0.067 ns
+     - +0.263 ns, +0.069 ns
+   * - output setup at slow, hold at fast
+     - +0.305 ns, +0.048 ns
+     - +0.309 ns, +0.033 ns
+   * - core_clk insertion
+     - 3.288 ns
+     - 3.475 ns
+   * - least memory clock lead
+     - 0.156 ns (merge bank 0)
+     - 0.191 ns (queue 0 bank 0)
+   * - idle, partial-load power against full load
+     - 14.4%, 36.8%
+     - 13.7%, 37.3%
+   * - IR drop on VDD, VSS
+     - 0.328%, 0.248%
+     - 0.326%, 0.243%
+   * - LVS
+     - 590,344 instances, 76,063 nets
+     - 590,303 instances, 75,574 nets
+
 Release 2.1: run r49 (commit a34c587)
 -------------------------------------
 
