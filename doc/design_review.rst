@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (Specification, Speed grade) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. Release 2.2, a new layout of the speed grade with mends to the counting of events at soft resets and at lane disables and with the frame buffer's pointers stepped one word at a time (Specification, Crossings), was reviewed by a reviewer with only the requirements and the specification, which gave the cases P1 to P14. The last column names the test or run that covers each case.
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below was worked through with numbers, and the fix is part of the specification. A second reading of the plan gave the cases S1 to S5, and the power measurements and sign-off runs of the layout gave the cases L1 to L5. The output link's idle symbol with equal halves and the gate that stops its select delay between frames changed the interface and the clock structure after the freeze, so they were reviewed again by a reviewer who had only the requirements and the specification, which gave the cases G1 to G5. Release 1.1 adds an observation register for case G4, a change of the scan interface, and a reviewer with only the requirements and the specification gave the cases E1 to E7 on it. The speed grade of release 2.0 (core clock at 7.407 ns, Specification, Memory clock lead and Spare cells) was reviewed as a plan by two reviewers with the requirements, the plan, its limits and the implemented base part, which gave the cases F1 to F8, and as a change of the timing and of the layout by a reviewer with only the requirements, the specification and the grade's constraints and floorplan notes, which gave the cases H1 to H6. Release 2.1, a metal-only change on release 2.0 that gives ``CHIP_INFO`` a metal revision (Specification, Metal revision), was reviewed as a plan by a reviewer with the requirements, the plan and the implemented project, which gave the cases M1 to M5, and as a change of the function, the timing and the layout by a reviewer with only the requirements, the specification, the register map and the change's records, which gave the cases N1 to N6. Release 2.2, a new layout of the speed grade with mends to the counting of events at soft resets and at lane disables and with the frame buffer's pointers stepped one word at a time (Specification, Crossings), was reviewed by a reviewer with only the requirements and the specification, which gave the cases P1 to P14. The last column names the test or run that covers each case.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +205,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - F2
      - The queue banks' read into their read registers misses by about 0.07 ns and the frame buffer's by 0.01 to 0.06 ns at 7.407 ns with the base part's clocks, so they cannot close with ideal clocks.
      - high
-     - Each memory's clock leads its read registers by design: its clock pins take one buffer in place of the gate's subtree and the gate takes an earlier net of the core tree (Specification, Speed grade). The input paths pay from their margin.
+     - Each memory's clock leads its read registers by design: its clock pins take one buffer in place of the gate's subtree and the gate takes an earlier net of the core tree (Specification, Memory clock lead). The input paths pay from their margin.
      - sign-off setup at slow in every mode and hold at fast; ``make check-macro-lead``; clock insertion script
    * - F3
      - A grade configuration that reuses the base design description runs the bench, gate simulation, coverage, mutants and power activity at 8.695 ns and still passes.

@@ -1,12 +1,12 @@
 Engineering changes
 ===================
 
-Release 1.1 is the signed-off layout of release 1.0 with one register added, the observation register ``select_enable_observed`` of ``out_link`` (Specification document, section Test). The chip is not laid out again for it. The register is added to the final database of release 1.0 by an engineering change (ECO), which places and routes only what the change needs and leaves every other cell and wire where release 1.0 had it.
+An engineering change alters a signed-off layout without laying the chip out again. This document is the method reference for the two kinds used on gravina-pda: a functional change that adds registers to a frozen database (ECO), and a change in the metal layers alone. Their make rules (``eco/``, ``rev1/``, ``flow/stamps.mk`` and the sign-off configurations ``signoff/gravina_pda.toml``, ``signoff/gravina_pda_eco.toml`` and ``signoff/gravina_pda_135_rev1.toml``) are outside the build and run at commit a34c587, whose tree still builds the layouts that the changes start from. The ECO made release 1.1 (commit f9ab86a) from the layout of release 1.0 by adding the observation register ``select_enable_observed`` of ``out_link`` (Specification, section Test), and the metal-only method made release 2.1 (commit a34c587) from the layout of release 2.0. The spare cells that a metal-only change takes into use are placed by the current layout flow.
 
 Frozen sources
 --------------
 
-``rtl/``, ``tb/`` and the layout scripts and settings in ``flow/`` stay as they were at release 1.0, so that ``make`` rebuilds the final database of release 1.0 exactly and every change starts from it. A change of the RTL is written as a patch in ``eco/``, and a change of the testbench is a patch as well. The patches are applied in the order of their file names to a copy of ``rtl/`` and ``tb/`` in ``build/gravina_pda/eco/sources/``, with one path level stripped (``patch -p1``), and the copy gets its own design description that names the patched files. Release 1.1 has one patch, ``eco/select_observe.patch``.
+At commit a34c587, ``rtl/``, ``tb/`` and the layout scripts and settings in ``flow/`` hold release 1.0's, so that ``make`` rebuilds the final database of release 1.0 exactly and every change starts from it. A change of the RTL is written as a patch in ``eco/``, and a change of the testbench is a patch as well. The patches are applied in the order of their file names to a copy of ``rtl/`` and ``tb/`` in ``build/gravina_pda/eco/sources/``, with one path level stripped (``patch -p1``), and the copy gets its own design description that names the patched files. Release 1.1 has one patch, ``eco/select_observe.patch``.
 
 The targets below write into ``build/gravina_pda/eco/``. They build the layout of release 1.0 first where the build folder lacks it. Each step is stamped with its inputs, so a changed patch, synthesis script, constraint, layout script or routing setting rebuilds the steps that follow it.
 
@@ -71,12 +71,12 @@ A change to an existing register that comes together with a new register passes 
 Metal-only changes
 ------------------
 
-A metal-only change keeps every cell in place and changes wiring alone, so the masks of the base layers are reused. The RTL change is still a patch in ``eco/``, which gives sign-off the changed sources and their synthesis, and the frozen table keeps ``base_layers`` in addition to the kinds below. Release 1.0 carries no spare cells, so on its layout such a change is limited to connecting the pins of existing cells differently, with the tie cells as the only source of constants. The layout of the speed grade (release 2.0) carries groups of spare cells for such changes. Release 2.1 is the first metal-only change on it (section Release 2.1 below), made by ``rev1/metal_eco.tcl`` with the method below.
+A metal-only change keeps every cell in place and changes wiring alone, so the masks of the base layers are reused. The RTL change is still a patch in ``eco/``, which gives sign-off the changed sources and their synthesis, and the frozen table keeps ``base_layers`` in addition to the kinds below. A layout without spare cells, such as release 1.0's, limits such a change to connecting the pins of existing cells differently, with the tie cells as the only source of constants. The layouts at 135 MHz carry groups of spare cells for such changes. Release 2.1 was made on release 2.0's with the method below by ``rev1/metal_eco.tcl`` (section Release 2.1).
 
 Spare cells
 ~~~~~~~~~~~
 
-The groups are placed by ``grade135/spares.tcl``, which the grade's flow runs after the global placement that follows scan stitching, ahead of repair and detailed placement. Every group holds the cells below. A group is named after its grid point, line and column counted from the south-west corner, and a cell after its group and kind (``spare_r3_c5_nand2``). The tie nets are named after the group as well (``spare_r3_c5_low0``).
+The groups are placed by ``grade135/spares.tcl``, which the layout flow runs after the global placement that follows scan stitching, ahead of repair and detailed placement. Every group holds the cells below. A group is named after its grid point, line and column counted from the south-west corner, and a cell after its group and kind (``spare_r3_c5_nand2``). The tie nets are named after the group as well (``spare_r3_c5_low0``).
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ The rows are then sampled every four rows (15.12 um) and as far apart along them
 
 The spares are placed as fixed, and they and their tie nets are set dont_touch, so that repair, the clock tree, routing and fill leave them as they are. The flip-flop is set dont_touch as well. A dont_touch flip-flop on a clock net stops the tree builder, but the spare's clock pin is on its tie net, which the tree builder never reaches.
 
-The settings stand in the placement section of the grade's configuration.
+The settings stand in the placement section of the flow configuration (``grade135/config.mk``).
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ The settings stand in the placement section of the grade's configuration.
 Spare check
 ~~~~~~~~~~~
 
-``make check-spares`` holds a final DEF to the rules below with ``scripts/check_spares.py``, which reads the prefix, the cells and the tie fanout from the grade's configuration. Each release lists the spare pins that it takes into use with their nets, ``grade135/spares_taken.txt`` for release 2.0 (none) and ``rev1/spares_taken.txt`` for release 2.1, one pin a line, and an output with the loads that its net must drive. ``make test-check-spares`` sees the check pass on release 2.0's DEF with its empty list and fail on copies of it, one without a spare NAND gate, one with an input of that gate taken off its tie net, one with a list line that lacks its net and one without a list. ``make test-check-spares-rev1`` sees it pass on release 2.1's DEF with its list and fail on a copy with a taken input opened, on the list with a load added to the taken output, and on release 2.0's DEF with release 2.1's list. ``make spare-cells-doc SPARES_RUN=rNN`` writes the document Spare cells from the same DEF, once every rule passes.
+``make check-spares`` holds a final DEF to the rules below with ``scripts/check_spares.py``, which reads the prefix, the cells and the tie fanout from the flow configuration. A layout lists the spare pins that it takes into use with their nets, one pin a line, and an output with the loads that its net must drive. The chip's list, ``grade135/spares_taken.txt``, is empty, and release 2.1's is ``rev1/spares_taken.txt``. ``make test-check-spares`` sees the check pass on the chip's DEF with its empty list and fail on copies of it, one without a spare NAND gate, one with an input of that gate taken off its tie net, one with a list line that lacks its net and one without a list. At commit a34c587, ``make test-check-spares-rev1`` sees it pass on release 2.1's DEF with its list and fail on a copy with a taken input opened, on the list with a load added to the taken output, and on release 2.0's DEF with release 2.1's list. ``make spare-cells-doc SPARES_RUN=rNN`` writes the document Spare cells from the same DEF, once every rule passes.
 
 .. list-table::
    :header-rows: 1
@@ -176,7 +176,7 @@ Spare check
 Taking a spare into use
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The change in the netlist is mapped to spare cells by hand, gate by gate, and each new gate takes the nearest free spare of its kind. The document Spare cells gives the groups' outlines. Distances are measured from the pins that the gate joins, so that its new wires stay short. The change is made by a script of its own on the grade's final database, in one session:
+The change in the netlist is mapped to spare cells by hand, gate by gate, and each new gate takes the nearest free spare of its kind. The document Spare cells gives the groups' outlines. Distances are measured from the pins that the gate joins, so that its new wires stay short. The change is made by a script of its own on the final database of the layout, in one session:
 
 #. Incremental global routing is started (``global_route -start_incremental``).
 #. dont_touch is cleared on the spare and on its tie net, because a pin of a dont_touch cell or net can be neither disconnected nor connected.
@@ -250,12 +250,12 @@ Sign-off
 
 ``signoff run signoff/gravina_pda_eco.toml`` judges release 1.1. The configuration is that of release 1.0 with its own design description, files, frozen table and goals, and it includes the same locked limits. Its design description is that of the patched copy, so the lock, design, testbench, coverage and mutant checks run on the changed sources. The sign-off's equivalence checks compare the routed netlist of the change with the synthesis of the changed RTL and with the changed RTL itself, and the project's own equivalence step (``make eco-equivalence``) proves the synthesis of the changed RTL equal to that RTL, and the routed netlist, clock tree included, equal to that synthesis. One proof from the routed netlist straight to the RTL gives no answer within the checker's budget, for release 1.0's routed netlist as well. With ``scan_en`` held at 0 a register that only feeds a scan chain drives no port, so the equivalence step does not judge an observation register. The scan capture test checks it. Timing, DRC, LVS and the other layout checks read the final DEF and GDS of the change.
 
-The project's checks run on the layout of the change with ``LAYOUT=eco`` (``make checks LAYOUT=eco``), and the hand-off views of release 1.1 are written from the database of the change in the same way (``make views LAYOUT=eco``). The run record Release 1.1 holds the figures of the change, from its place and chain position to the results of sign-off.
+At commit a34c587 the project's checks run on the layout of the change with ``LAYOUT=eco`` (``make checks LAYOUT=eco``, ``make power LAYOUT=eco``), and the hand-off views of release 1.1 are written from the database of the change in the same way (``make views LAYOUT=eco``). The change has no placement of its own, so the floorplan and utilization checks read its final DEF as both the placed and the routed DEF. That DEF has no routing blockages, because the flow's final report removes them, so the ``keep-out blockages`` rule fails on it while the ``keep-out cells`` and ``keep-out shapes`` rules find the keep-out empty. A missing input of the change fails a target instead of falling back to release 1.0's files (``make test-layout-eco``). The run record Release 1.1 holds the figures of the change, from its place and chain position to the results of sign-off.
 
 Release 2.1
 -----------
 
-Release 2.1 is metal revision 1 of the speed grade (Specification, Metal revision). Its one change of function is ``CHIP_INFO[23:21]``, which reads 1. The RTL change is ``rev1/patches/metal_rev.patch``, applied after the grade's patches to a copy of release 2.0's sources with its own design description at 7.407 ns (``make rev1-sources``, ``build/gravina_pda_135_rev1/sources``). Bit 24 of the ring's read value is 1 for ``CHIP_INFO`` alone, so the new bit 21 takes the same load term as bit 24. In the netlist of release 2.0 the next state of ``u_ring_ctrl/shift[21]`` is an AND gate of the ring select and ``shift[20]``, with nothing to load in capture, and that of ``shift[24]`` is a multiplexer between ``shift[23]`` and the load term.
+Release 2.1 is metal revision 1 of release 2.0 (Specification, Metal revision). Its one change of function is ``CHIP_INFO[23:21]``, which reads 1. The RTL change is ``rev1/patches/metal_rev.patch``, applied after the grade's patches to a copy of release 2.0's sources with its own design description at 7.407 ns (``make rev1-sources``, ``build/gravina_pda_135_rev1/sources``). Bit 24 of the ring's read value is 1 for ``CHIP_INFO`` alone, so the new bit 21 takes the same load term as bit 24. In the netlist of release 2.0 the next state of ``u_ring_ctrl/shift[21]`` is an AND gate of the ring select and ``shift[20]``, with nothing to load in capture, and that of ``shift[24]`` is a multiplexer between ``shift[23]`` and the load term.
 
 Start
 ~~~~~
@@ -306,5 +306,5 @@ Frozen table
 
 ``signoff/gravina_pda_135_rev1.toml`` compares 2.1's final DEF with release 2.0's and keeps ports, pins, pin order, outline, base layers, placement and the clock tree, and the wiring of Metal1 to TopMetal2 except the six touched nets, each listed with its reason. Its goals are 0 cells added, removed, moved and resized and at most 12 nets routed again. The spare pins that release 2.1 takes, with their nets and the loads of the output, are listed in ``rev1/spares_taken.txt`` for the spare check.
 
-The project's checks, power and views run on 2.1's files with ``LAYOUT=rev1`` (Verification, section Project checks).
+At commit a34c587 the project's checks, power and views run on 2.1's files with ``LAYOUT=rev1``, on its own build folder (``build/gravina_pda_135_rev1``), and a missing input of release 2.1 fails the target instead of falling back to release 2.0's files.
 

@@ -36,8 +36,8 @@ Clocks
      - Period
      - Use
    * - ``core_clk``
-     - 115 MHz
-     - 8.695 ns
+     - 135 MHz
+     - 7.407 ns
      - decoders, slots, aligner, merger, encoder, memory self-test
    * - ``bunch_clk``
      - 40 MHz
@@ -48,7 +48,7 @@ Clocks
      - 100.0 ns
      - register ring and ``status``
 
-The three clocks are asynchronous to each other, and every crossing between them passes a synchronizer, so no phase or frequency relation is required. ``ring_clk`` runs continuously, because ``status`` and the end of a soft reset are timed by its cycles. Timing is closed at the periods above with a 50% duty cycle and a 0.5 ns input transition on each clock. ``out_data`` changes on both edges of ``bunch_clk``, so a duty cycle away from 50% takes directly from the output link's setup margin. The core clock also sets the chip's throughput, since each trigger at full load takes about 80 of the 115 core cycles of a microsecond (Specification, Rates). ``out_clk`` is ``bunch_clk`` forwarded through a flip-flop, multiplexer and pad built like a data bit.
+The three clocks are asynchronous to each other, and every crossing between them passes a synchronizer, so no phase or frequency relation is required. ``ring_clk`` runs continuously, because ``status`` and the end of a soft reset are timed by its cycles. Timing is closed at the periods above with a 50% duty cycle and a 0.5 ns input transition on each clock. ``out_data`` changes on both edges of ``bunch_clk``, so a duty cycle away from 50% takes directly from the output link's setup margin. The core clock also sets the chip's throughput, since each trigger at full load takes about 80 of the 135 core cycles of a microsecond (Specification, Rates). ``out_clk`` is ``bunch_clk`` forwarded through a flip-flop, multiplexer and pad built like a data bit.
 
 Board timing
 ------------
@@ -84,9 +84,9 @@ The budgets below count at the chip's pins from the edge of the named clock at i
      - none
      - static while the clocks run
 
-The routed layout of run r36 (release 1.0) meets the output budget with 0.183 ns of setup at the slow corner and 0.096 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
+The routed layout of run r57 meets the output budget with 0.309 ns of setup at the slow corner and 0.033 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
 
-On the same layout, the hand-off timing models (Hand-off views) give ``ring_out`` 3.2 ns (fast corner) to 9.1 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and a ``ring_in`` hold requirement of -0.12 ns (fast) to -0.31 ns (slow). Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 35 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
+On the same layout, the hand-off timing models (Hand-off views) give ``ring_out`` 3.0 ns (fast corner) to 8.5 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and a ``ring_in`` hold requirement of -0.41 ns (fast) to -1.08 ns (slow). Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 36 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
 
 Output link receiver
 --------------------
@@ -112,40 +112,14 @@ Configuration
 
 The module controller is the ring master. It drives ``ring_sel`` and ``ring_in`` from the rising edge of ``ring_clk`` and reads ``ring_out`` before each shifting edge. An access is 40 ring cycles per chip with ``ring_sel`` high, followed by at least 16 cycles with ``ring_sel`` low, and a read returns its value in the access after it. After ``rst_n`` every lane is enabled, the ToT threshold is 0 and the timeout is 16.0 us, so the chip runs without any write. The Register map gives the access words and sequences.
 
-At start-up the controller reads ``CHIP_INFO`` and checks the version for ``0x01``, ``SLOTS`` for 16 and ``chip_id`` against the board's straps, which is ``80_0110_000n`` under the mask ``FF_FF1F_0007`` in the returned word (Register map, Start-up). It reads ``METAL_REV`` in bits 23:21 and reports it, but leaves it out of the compare, so that release 2.0, release 2.1 and any later metal revision are accepted.
-
-``METAL_REV`` is 0 on a release with base layers of its own, and each later change made in the metal layers alone on those base layers adds one. Release 2.1 is the first such change of release 2.0 and reads 1. Releases 1.0, 1.1 and 2.0 all read 0, and the flush length of chains 9 and 10 (Scan) and the reset value of ``TIMEOUT`` (230 or 270) tell them apart.
-
-.. list-table:: ``CHIP_INFO`` by release
-   :header-rows: 1
-
-   * - Release
-     - Layout
-     - ``METAL_REV``
-     - ``CHIP_INFO``
-   * - 1.0
-     - base part, 115 MHz
-     - 0
-     - ``0x0110000n``
-   * - 1.1
-     - release 1.0's layout with one register added
-     - 0
-     - ``0x0110000n``
-   * - 2.0
-     - speed grade, 135 MHz, laid out anew
-     - 0
-     - ``0x0110000n``
-   * - 2.1
-     - release 2.0's base layers, metal layers changed
-     - 1
-     - ``0x0130000n``
+At start-up the controller reads ``CHIP_INFO`` and checks the version for ``0x01``, ``SLOTS`` for 16 and ``chip_id`` against the board's straps, which is ``80_0110_000n`` under the mask ``FF_FF1F_0007`` in the returned word (Register map, section Start-up). It reads ``METAL_REV`` in bits 23:21 and reports it, but leaves it out of the compare, so that a part changed in its metal layers alone is accepted as well. The chip reads ``METAL_REV`` 0 and ``CHIP_INFO`` ``0x0110000n``. Earlier parts with the same pins are listed in the section Earlier parts below.
 
 ``status`` is high while an error counter whose ``STATUS_MASK`` bit is set is non-zero, and the controller samples it asynchronously. It goes low when those counters are cleared through ``COUNTER_CLEAR`` or masked.
 
 Memory self-test
 ----------------
 
-The self-test checks all eleven memories through the ring with the data path held in both soft resets. It runs March C- at 115 MHz on every memory's write port in two groups, then checks the frame buffer's read port on ``bunch_clk``, and takes about 125 us. ``BIST_STATUS`` then shows ``DONE`` and either ``PASS`` or one ``FAIL`` bit per failing memory. The sequence and the ``FAIL`` bits are in the Register map (Memory self-test). The self-test is the chip's heaviest load on the core supply.
+The self-test checks all eleven memories through the ring with the data path held in both soft resets. It runs March C- at 135 MHz on every memory's write port in two groups, then checks the frame buffer's read port on ``bunch_clk``, and takes about 110 us. ``BIST_STATUS`` then shows ``DONE`` and either ``PASS`` or one ``FAIL`` bit per failing memory. The sequence and the ``FAIL`` bits are in the Register map (Memory self-test). The self-test is the chip's heaviest load on the core supply.
 
 Scan
 ----
@@ -170,7 +144,7 @@ The chip has full scan with twelve chains, each within one clock domain, so no l
 
 In shift the tester drives every input 5 to 10 ns after the rising clock edge and strobes every output 10 ns before the next rising edge. The ring pins are not used. In capture the outputs are strobed in the next shift cycle, at least 40 ns after the capture edge.
 
-.. list-table:: Scan chains of run r36 (release 1.0); release 1.1 has 1,168 in chain 10
+.. list-table:: Scan chains of run r57
    :header-rows: 1
 
    * - Chain
@@ -182,54 +156,54 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
      - ``core_clk``
      - ``lane0_data[0]``
      - ``out_data[0]``
-     - 989
+     - 990
    * - 1
      - ``core_clk``
      - ``lane0_data[1]``
      - ``out_data[1]``
-     - 944
+     - 945
    * - 2
      - ``core_clk``
      - ``lane0_data[2]``
      - ``out_data[2]``
-     - 944
+     - 945
    * - 3
      - ``core_clk``
      - ``lane0_data[3]``
      - ``out_data[3]``
-     - 944
+     - 945
    * - 4
      - ``core_clk``
      - ``lane1_data[0]``
      - ``out_data[4]``
-     - 944
+     - 945
    * - 5
      - ``core_clk``
      - ``lane1_data[1]``
      - ``out_data[5]``
-     - 944
+     - 945
    * - 6
      - ``core_clk``
      - ``lane1_data[2]``
      - ``out_data[6]``
-     - 946
+     - 947
    * - 7
      - ``core_clk``
      - ``lane1_data[3]``
      - ``out_data[7]``
-     - 944
+     - 945
    * - 8
      - ``core_clk``
      - ``lane2_data[0]``
      - ``out_data[8]``
-     - 939
+     - 941
    * - 9
      - ``bunch_clk``, falling-edge flip-flops first
      - ``lane2_data[1]``
      - ``out_data[9]``
-     - 1,164
+     - 1,165
    * - 10
-     - ``bunch_clk``
+     - ``bunch_clk``, falling-edge flip-flops first
      - ``lane2_data[2]``
      - ``out_data[10]``
      - 1,167
@@ -239,52 +213,91 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
      - ``out_data[11]``
      - 155
 
-The chains hold 11,024 flip-flops in release 1.0 and 11,025 in release 1.1. They are stitched by location in every layout, so their lengths change between layouts while the pins stay. The longest chain sets the shift length, 1,168 cycles or 58.4 us at 20 MHz in release 1.1. A flush of chain 10 tells the releases apart (1,167 and 1,168 flip-flops). Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated.
+The chains hold 11,035 flip-flops. They are stitched by location, so their lengths are those of the layout while the pins stay. The falling-edge flip-flops of the output stage are positions 1 to 10 of chain 9 and 1 to 3 of chain 10. The longest chain sets the shift length, 1,167 cycles or 58.4 us at 20 MHz. The 105 spare flip-flops stand in no chain. Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated, and patterns are chosen by ``METAL_REV``, which the tester reads through the ring with ``test_mode`` low before the scan test (Specification, section Metal revision).
 
-Release 2.0 is laid out anew, so its chains are stitched anew from the same pins: 989 flip-flops in chain 0, 939 to 946 in chains 1 to 8, 1,175 in chain 9, 1,157 in chain 10 and 155 in chain 11 (run r45), 11,025 in all with the observation register. The longest chain sets its shift length to 1,175 cycles (58.8 us at 20 MHz). Its 105 spare flip-flops stand in no chain. Its core clock is 135 MHz, and ``TIMEOUT`` resets to 270 (16.0 us), which software written for release 1.1 must not overwrite with 230 (Interface, Register map).
-
-Release 2.1 keeps release 2.0's chains and shift length, so a flush cannot tell the two apart. Test patterns are therefore chosen by ``METAL_REV``, which the tester reads through the ring with ``test_mode`` low before the scan test. A capture on ``ring_clk`` can load the ring's shift register with the value read at ``read_address``, which resets to ``CHIP_INFO``, and its bit 21 then takes 1 on release 2.1 where release 2.0 took 0. Release 2.0's patterns expect 0 in that bit and would fail a good release 2.1 part, and release 2.1's patterns would fail a good release 2.0 part in the same way.
-
-Release 1.1 adds the observation register ``select_enable_observed`` as flip-flop 232 of chain 10, which captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 936 more shift cycles (Specification, Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``. Release 1.0 relies on that pattern for the enable as well.
+The observation register ``select_enable_observed`` is flip-flop 205 of chain 10 in run r57. It captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 962 more shift cycles (Specification, section Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``.
 
 Power and IR drop
 -----------------
 
-The figures below come from the routed layout of run r36 (release 1.0) at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
+The figures below come from the routed layout of run r57 at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
 
-.. list-table:: Power and IR drop of run r36
+.. list-table:: Power and IR drop of run r57
    :header-rows: 1
 
    * - Workload
      - Figure
      - Target
    * - full load, standard cells
-     - 8.134 mW
+     - 8.534 mW
      -
    * - full load, core (standard cells and memories)
-     - 11.748 mW
+     - 12.148 mW
      -
    * - idle, standard cells
-     - 1.137 mW, 14.0% of full load
+     - 1.171 mW, 13.7% of full load
      - at most 15%
    * - partial load, core
-     - 4.297 mW, 36.6% of full load
+     - 4.532 mW, 37.3% of full load
      - at most 40%
-   * - memory self-test, core, heaviest fifth (915,261 to 940,541 ns)
-     - 34.859 mW
+   * - memory self-test, core, heaviest fifth (915,261 to 937,301 ns)
+     - 40.247 mW
      -
    * - static IR drop on VDD and VSS, self-test's heaviest fifth
-     - 0.296% and 0.244%
+     - 0.326% and 0.243%
      - at most 1.6%
 
 Limits and open items
 ---------------------
 
-The chip tolerates a front-end latency of 14 us at full load with triggers at 1 MHz, and holds up to 16 triggers with slots and 32 in order. A trigger's timeout is at most 4,095 x 8 core cycles (284.8 us). A frame holds at most 253 body words, and regions beyond that are left out and flagged. These limits and their effects on the frames are specified in the Interface document (Slots, trigger latency and the timeout, and Frames).
+The chip tolerates a front-end latency of 14 us at full load with triggers at 1 MHz, and holds up to 16 triggers with slots and 32 in order. A trigger's timeout is at most 4,095 x 8 core cycles (242.7 us). A frame holds at most 253 body words, and regions beyond that are left out and flagged. These limits and their effects on the frames are specified in the Interface document (Slots, trigger latency and the timeout, and Frames).
 
-The following items are open at release 1.0 (run r36):
+The following items are open on run r57:
 
+* The trigger latency of 16 us at 16 slots that the module asks for is not met. At 16 us of front-end latency, 40 triggers at 1 MHz and full load give 4 ``no_slot`` frames and 16 missing lane fragments, while 14 us holds (``make check-trigger-latency``). A slot is held about 2 us beyond the front-end latency, so 16 us needs 18 slots. The item is listed in ``signoff/pending``, and the whole sign-off ends in ``VERDICT OPEN``.
 * The cells are about 1.8 times the planned count, so the die is 2,857.68 um square against the planned 2,410 to 2,480 um.
-* The equivalence of the final netlist with the RTL settles 10 of 35,353 compare points by 20,000 random cycles, not by proof.
+* The equivalence of the final netlist with the RTL settles 10 of 35,383 compare points by 20,000 random cycles, not by proof.
 * The testbench does not inject memory faults, so the ``FAIL`` bits have only been seen clear. ``TIMEOUT`` values of 0 and above 1,000, ring accesses closer than 16 ring cycles and test mode are not simulated by the chip testbench.
 * Some mutants of the design survive the testbench because no pin shows them (Verification, Mutants and coverage).
+* The kit's extra DRC rules are left out of the sign-off command for a die of this size, so run r57 did not judge them. ``make drc-extra`` runs them alone, in about five hours.
+
+Earlier parts
+-------------
+
+Earlier parts of gravina-pda have the same pins, pad ring, register map and ring protocol. A controller or tester that meets one tells it by the values below. The start-up check above accepts every one of them, since it leaves ``METAL_REV`` out of the compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - ``core_clk``
+     - ``TIMEOUT`` reset
+     - ``CHIP_INFO``
+     - Chains 9 and 10
+   * - 1.0
+     - 7193a38
+     - 115 MHz
+     - 230
+     - ``0x0110000n``
+     - 1,164 and 1,167
+   * - 1.1
+     - f9ab86a
+     - 115 MHz
+     - 230
+     - ``0x0110000n``
+     - 1,164 and 1,168
+   * - 2.0
+     - faa1132
+     - 135 MHz
+     - 270
+     - ``0x0110000n``
+     - 1,175 and 1,157
+   * - 2.1
+     - a34c587
+     - 135 MHz
+     - 270
+     - ``0x0130000n`` (``METAL_REV`` 1)
+     - 1,175 and 1,157
+
+Release 2.1 is release 2.0 changed in its metal layers alone, and its ring chain captures 1 in ``CHIP_INFO`` bit 21, so the scan patterns of a part must match its ``METAL_REV``. This chip reads the same ``CHIP_INFO`` as release 2.0, and the flush length of chains 9 and 10 tells the two apart. Release 1.0 has no observation register. On releases 1.0 and 1.1 a ``TIMEOUT`` of 230 gives 16.0 us, and software written for them must not write 230 on a part at 135 MHz, where it gives 13.63 us. Releases 1.0 to 2.1 can count an event that meets the start of a soft reset in neither or both of its counters, so ``TRIGGERS`` and ``TRIGGER_LOST`` need not add up to the triggers sent, and they count a header whose lookup meets its lane's disable in ``MISMATCHED``.

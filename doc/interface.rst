@@ -3,7 +3,7 @@ Interface
 
 gravina-pda takes the hit data of four pixel readout chips on four lanes, builds one event per trigger and sends it as one frame on a 12-bit double data rate link. This document specifies everything that can be seen at the chip's pins and in its ring registers. A testbench can be written from it alone.
 
-Bit vectors are written most significant bit first. A word is 32 bits. Times in core cycles refer to ``core_clk`` at 115 MHz (135 MHz in the speed grade, releases 2.0 and 2.1), bunch cycles to ``bunch_clk`` at 40 MHz and ring cycles to ``ring_clk`` at 10 MHz. Release 2.1 differs from release 2.0 only in ``CHIP_INFO`` (Register ring, Register map), so what is said here of release 2.0 holds for release 2.1 as well.
+Bit vectors are written most significant bit first. A word is 32 bits. Times in core cycles refer to ``core_clk`` at 135 MHz (7.407 ns), bunch cycles to ``bunch_clk`` at 40 MHz and ring cycles to ``ring_clk`` at 10 MHz.
 
 Pins
 ----
@@ -18,7 +18,7 @@ Pins
    * - ``core_clk``
      - in
      -
-     - core clock, 115 MHz, or 135 MHz in release 2.0
+     - core clock, 135 MHz
    * - ``bunch_clk``
      - in
      -
@@ -72,13 +72,13 @@ Pins
      - ``core_clk``
      - scan shift enable, low in operation
 
-In test mode (``test_mode`` high) the twelve scan chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` (chain ``4*i + j`` from ``lane<i>_data[j]``) and drive ``out_data`` (chain ``k`` on ``out_data[k]``); ``out_clk`` is then low. The chains hold 989, 944, 944, 944, 944, 944, 946, 944, 939, 1,164, 1,168 and 155 flip-flops (chains 0 to 11, release 1.1). Chains 0 to 8 shift on ``core_clk``, 9 and 10 on ``bunch_clk`` and 11 on ``ring_clk``.
+In test mode (``test_mode`` high) the twelve scan chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` (chain ``4*i + j`` from ``lane<i>_data[j]``) and drive ``out_data`` (chain ``k`` on ``out_data[k]``); ``out_clk`` is then low. The chains hold 990, 945, 945, 945, 945, 945, 947, 945, 941, 1,165, 1,167 and 155 flip-flops (chains 0 to 11, run r57). Chains 0 to 8 shift on ``core_clk``, 9 and 10 on ``bunch_clk`` and 11 on ``ring_clk``.
 
-Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 5 and 1 to 8), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
+Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 10 and 1 to 3 in run r57), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
 
-From release 1.1 on, flip-flop 232 of chain 10, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 936 more shift cycles. The register has no function outside test. Release 1.0 has no such register, and its chain 10 holds 1,167 flip-flops, so a part's release can be told by the flush length of chain 10.
+Flip-flop 205 of chain 10 in run r57, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 962 more shift cycles. The register has no function outside test.
 
-Release 2.1 keeps release 2.0's chains, and only ``METAL_REV`` tells the two apart. A capture on ``ring_clk`` that loads the ring's shift register from a read of ``CHIP_INFO`` (``read_address`` at 0, its reset value) takes bit 21 as 1 on release 2.1 and as 0 on every earlier release.
+A capture on ``ring_clk`` that loads the ring's shift register from a read of ``CHIP_INFO`` (``read_address`` at 0, its reset value) takes ``METAL_REV`` into bits 23 to 21 of that register, which stands in chain 11.
 
 Everything below describes operation with ``test_mode`` and ``scan_en`` low.
 
@@ -165,7 +165,7 @@ A trigger takes a slot when it reaches the aligner, about 150 ns after the trigg
 
 Every trigger stays in the chip for the front-end latency (from the trigger pin to the first nibble of the fragment header on the lane), the fragment's transfer (about 1 us at full load) and the frame's forming, which waits for the merger's bank swap (up to 1 us at full load). With triggers at a steady 1 MHz a slot is free again when the trigger ``SLOTS`` places later arrives, so a trigger may stay up to ``SLOTS`` microseconds (16 us). The front-end latency that the chip tolerates without loss is therefore 14 us at 16 slots and full load. Bursts use more slots for a while, and a trigger that finds no free slot is handled as described below.
 
-Each trigger's timeout starts when it reaches the aligner and lasts ``8 * TIMEOUT`` core cycles. The reset value of 230 gives 16.0 us at 115 MHz. Release 2.0 resets ``TIMEOUT`` to 270, which gives 16.0 us at 135 MHz, so it tolerates the same 14 us of front-end latency.
+Each trigger's timeout starts when it reaches the aligner and lasts ``8 * TIMEOUT`` core cycles. The reset value of 270 gives 16.0 us, the time that the slots cover at 1 MHz.
 
 Triggers
 --------
@@ -360,7 +360,7 @@ Register map
      - ``CHIP_INFO``
      - read
      - 31:24 version (``0x01``), 23:21 ``METAL_REV``, 20:16 ``SLOTS``, 2:0 ``chip_id``
-     - 0x0110000n for ``chip_id`` n, 0x0130000n in release 2.1
+     - 0x0110000n for ``chip_id`` n
    * - 0x01
      - ``CONTROL``
      - read, write
@@ -375,7 +375,7 @@ Register map
      - ``TIMEOUT``
      - read, write
      - 11:0, in units of 8 core cycles
-     - 230, 270 in release 2.0
+     - 270
    * - 0x04
      - ``STATUS_MASK``
      - read, write
@@ -402,7 +402,7 @@ Register map
      - 15:0, saturating at 0xFFFF
      - 0
 
-``CHIP_INFO`` identifies the part. ``METAL_REV`` reads 0 on releases 1.0, 1.1 and 2.0 and 1 on release 2.1, which is release 2.0 changed in its metal layers alone, and each later metal-only change on the same base layers adds one. The version stays ``0x01``, because ``METAL_REV`` takes bits that read 0 before. A master checks the version, ``SLOTS`` and ``chip_id`` and reports ``METAL_REV``. It must not compare the whole word, which would reject release 2.1 and every later metal revision (Register map document, Start-up).
+``CHIP_INFO`` identifies the part. ``METAL_REV`` is 0 on a chip with base layers of its own, as this one, and each change made in the metal layers alone on the same base layers adds one. The version of the register map stays ``0x01`` through such changes. A master checks the version, ``SLOTS`` and ``chip_id`` and reports ``METAL_REV``. It must not compare the whole word, which would reject every metal revision (Register map, section Start-up).
 
 .. list-table:: Counters
    :header-rows: 1
@@ -510,7 +510,7 @@ The running domain sees the reset of the other one as follows:
 Memory self-test
 ----------------
 
-The self-test covers all eleven memories. It runs March C- on each memory's write port at 115 MHz, and then checks the frame buffer's read port, which runs on ``bunch_clk``, with an address-dependent pattern and its complement.
+The self-test covers all eleven memories. It runs March C- on each memory's write port at 135 MHz, and then checks the frame buffer's read port, which runs on ``bunch_clk``, with an address-dependent pattern and its complement.
 
 1. Write ``CONTROL`` with ``LANE_ENABLE`` 0 and both ``CORE_RESET`` and ``BUNCH_RESET`` set.
 2. Write ``BIST_CONTROL.START`` = 1.
@@ -518,7 +518,7 @@ The self-test covers all eleven memories. It runs March C- on each memory's writ
 4. ``PASS`` is set when no memory failed. ``FAIL`` bit ``i`` marks a failing memory: 0 to 7 the fragment queue banks (lane ``i/2``, bank ``i mod 2``), 8 and 9 the merger banks, 10 the frame buffer.
 5. Write ``BIST_CONTROL.START`` = 0, which clears ``BIST_STATUS``, then release the resets and enable the lanes.
 
-A test starts on the write that changes ``START`` from 0 to 1. A start while either soft reset is clear is refused: ``DONE`` and ``REFUSED`` are set and no memory is touched. Clearing ``START`` during a test stops it and clears ``BIST_STATUS``. A full test takes about 125 us from the start to ``DONE``, because the memories are tested in two groups to limit the supply current. The memories' contents are undefined afterwards, which the soft reset that follows makes harmless.
+A test starts on the write that changes ``START`` from 0 to 1. A start while either soft reset is clear is refused: ``DONE`` and ``REFUSED`` are set and no memory is touched. Clearing ``START`` during a test stops it and clears ``BIST_STATUS``. A full test takes about 110 us from the start to ``DONE``, because the memories are tested in two groups to limit the supply current. The memories' contents are undefined afterwards, which the soft reset that follows makes harmless.
 
 Power states
 ------------

@@ -52,12 +52,12 @@ Each workload is one run of the chip testbench (``+test=<run>``), used as it is,
      - 240 us
    * - ``bist``
      - the memory self-test of both memory groups, started from idle
-     - 915,261 to 1,041,661
-     - 126.4 us
+     - 915,261 to 1,025,461
+     - 110.2 us
    * - ``bist_1`` to ``bist_5``
      - the five equal parts of the ``bist`` window, in order
-     - from 915,261 in steps of 25,280
-     - 25.28 us each
+     - from 915,261 in steps of 22,040
+     - 22.04 us each
 
 The testbench marks the first three windows itself (``FIGURE window_from_ns`` and ``FIGURE window_to_ns``), after reset and the ring setup of the run. The ``bist`` run has no mark, so its window is found from the ring accesses at the pins. It runs from the write to ``BIST_CONTROL`` that starts a test to the first read of ``BIST_STATUS`` that shows ``DONE``. The run starts a test that it stops after 20 us, then a full test from idle, then starts that are refused and a second full test after traffic. The window is that of the first full test, and the stopped and refused tests are passed over. The status is polled every 4 us, so the window can hold up to 4 us after the test has ended.
 
@@ -149,25 +149,25 @@ The figures rest on the clock gating of the Specification, section Clock gating,
 Figures
 -------
 
-The figures below are those of run r36, with the sign-off command's extracted parasitics at the slow corner (the run's record names its commits). Every run passed its own checks on the netlist (``BENCH PASS``).
+The figures below are those of run r57 at 7.407 ns, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
 
-.. table:: Power of run r36 at the slow corner, mW
+.. table:: Power of run r57 at the slow corner, mW
 
    ========  =====  ========  ======  ======  =======  ================
    Run       Cells  Memories    Core    Pads    Total  Memories enabled
    ========  =====  ========  ======  ======  =======  ================
-   workload  8.134     3.614  11.748  19.228   30.976  11
-   idle      1.137     0.015   1.152   5.147    6.299  0
-   partial   3.289     1.008   4.297   8.940   13.237  5
-   bist      6.321    14.994  21.316   5.155   26.470  11
-   bist_1    8.290    26.569  34.859   5.146   40.006  6
-   bist_2    6.306    16.190  22.497   5.149   27.645  9
-   bist_3    7.145    19.629  26.773   5.160   31.933  5
-   bist_4    5.518    11.086  16.604   5.160   21.765  5
-   bist_5    4.332     1.591   5.923   5.159   11.082  1
+   workload  8.534     3.614  12.148  19.229   31.377  11
+   idle      1.171     0.015   1.186   5.148    6.333  0
+   partial   3.523     1.009   4.532   8.948   13.480  5
+   bist      7.332    17.196  24.528   5.155   29.682  11
+   bist_1    9.372    30.875  40.247   5.147   45.394  6
+   bist_2    7.354    19.193  26.546   5.147   31.693  9
+   bist_3    8.409    23.038  31.447   5.159   36.605  5
+   bist_4    6.266    11.207  17.472   5.159   22.632  5
+   bist_5    5.239     1.775   7.015   5.161   12.175  1
    ========  =====  ========  ======  ======  =======  ================
 
-.. list-table:: Targets on run r36
+.. list-table:: Targets on run r57
    :header-rows: 1
 
    * - Target
@@ -176,15 +176,15 @@ The figures below are those of run r36, with the sign-off command's extracted pa
      - Result
    * - idle cells over full-load cells
      - 15%, no memory enabled
-     - 14.0% (1.137 over 8.134 mW), no memory enabled
+     - 13.7% (1.171 over 8.534 mW), no memory enabled
      - met
    * - partial-load core over full-load core
      - 40%
-     - 36.6% (4.297 over 11.748 mW)
+     - 37.3% (4.532 over 12.148 mW)
      - met
    * - heavier workload for the IR drop
      - the heavier of full load and self-test
-     - self-test, 21.316 mW on average and 34.859 mW in its first fifth, against 11.748 mW at full load
+     - self-test, 24.528 mW on average and 40.247 mW in its first fifth, against 12.148 mW at full load
      - self-test
    * - static IR drop at the heaviest fifth
      - 1.6% per rail
@@ -194,153 +194,105 @@ The figures below are those of run r36, with the sign-off command's extracted pa
 Idle power by unit and clock branch
 -----------------------------------
 
-``make power-branches`` splits one run's standard-cell power (idle by default) on make power's snapshot and parasitics. A clock tree cell counts toward the unit whose registers and gates it alone drives, or toward the trunk when it drives several units. The select delay (its gate, its fifteen buffers, the join gate and the two select drivers, with the wire they drive) and the output stage's registers and multiplexers are counted apart. In run r31 the select delay took 0.259 mW of the idle chip's 1.440 mW, because the idle symbol's unequal halves made the select matter in every bunch cycle. Since run r32 (RTL commits 129ff81 and f88ec90) a gate stops it between frames and the idle symbol has equal halves (Specification, Budgets).
+``make power-branches`` splits one run's standard-cell power (idle by default) on make power's snapshot and parasitics. A clock tree cell counts toward the unit whose registers and gates it alone drives, or toward the trunk when it drives several units. The select delay (its gate, its fifteen buffers, the join gate and the two select drivers, with the wire they drive) and the output stage's registers and multiplexers are counted apart. The select delay is stopped between frames by its own gate, and the idle symbol has equal halves (Specification, Budgets). The split below is that of run r36, whose core clock ran at 8.695 ns, so the core tree's share is somewhat higher at 7.407 ns.
 
 .. list-table:: Idle standard-cell power by part at the slow corner, mW
    :header-rows: 1
 
    * - Part
-     - r31
      - r36
    * - select delay (cells and wire)
-     - 0.259
      - 0.006
    * - output registers and multiplexers
-     - 0.069
      - 0.023
    * - bunch tree, trunk shared by several units
-     - 0.163
      - 0.150
    * - bunch tree, lane receivers (west)
-     - 0.061
      - 0.058
    * - bunch tree, trigger and bunch counter (south)
-     - 0.011
      - 0.014
    * - bunch tree, output link (east)
-     - 0.094
      - 0.091
    * - bunch tree, FIFO write sides
-     - 0.008
      - 0.010
    * - bunch tree, frame buffer read side
-     - 0.008
      - 0.012
    * - bunch tree, ring shadow, counters and resets
-     - 0.008
      - 0.010
    * - core tree up to the gates, free root
-     - 0.147
      - 0.141
    * - ring tree
-     - 0.036
      - 0.037
    * - lane receivers
-     - 0.122
      - 0.124
    * - lane FIFOs (write sides and pointer synchronizers)
-     - 0.092
      - 0.089
    * - trigger unit
      - 0.061
-     - 0.061
    * - frame buffer pointers and synchronizers
      - 0.061
-     - 0.061
    * - output link logic
-     - 0.017
      - 0.018
    * - reset controller and ring
      - 0.052
-     - 0.052
    * - cells without a unit name
-     - 0.127
      - 0.134
    * - other units (core side, leakage)
      - 0.043
-     - 0.043
    * - standard cells
-     - 1.440
      - 1.136
 
-What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW). The per-unit table of ``make power`` for run r36:
+What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW in run r36). The per-unit table of ``make power`` for run r57:
 
-.. table:: Power by unit on run r36 at the slow corner, mW
+.. table:: Power by unit on run r57 at the slow corner, mW
 
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
    Unit                   workload      idle   partial      bist    bist_1    bist_2    bist_3    bist_4    bist_5
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
-   pads                     19.228     5.147     8.940     5.155     5.146     5.149     5.160     5.160     5.159
-   clock_tree                2.743     0.448     1.398     2.543     2.754     2.635     2.492     2.473     2.359
-   unnamed                   1.629     0.186     0.543     0.994     1.740     0.892     1.395     0.672     0.244
-   u_queue_bank x8           1.288     0.015     0.401    12.270    17.293    16.810    17.546     9.162     0.599
-   u_out_buffer              0.979     0.007     0.282     2.133     0.021     0.971     4.410     3.409     1.863
-   u_lane_decoder x4         0.897     0.020     0.284     0.021     0.029     0.025     0.019     0.016     0.014
-   u_merge_bank0             0.767     0.002     0.213     1.250     6.084     0.164     0.008     0.008     0.008
-   u_merge_bank1             0.757     0.002     0.211     1.250     6.080     0.165     0.008     0.008     0.008
-   u_aligner                 0.542     0.009     0.154     0.164     0.165     0.164     0.164     0.164     0.164
-   u_merger                  0.484     0.004     0.120     0.084     0.101     0.080     0.080     0.080     0.080
-   u_frame_encoder           0.414     0.002     0.109     0.007     0.004     0.004     0.015     0.008     0.004
-   u_out_link                0.297     0.043     0.112     0.282     0.282     0.282     0.282     0.283     0.284
-   u_lane_rx x4              0.294     0.142     0.081     0.011     0.011     0.011     0.011     0.011     0.011
-   u_lane_fifo x4            0.240     0.091     0.132     0.041     0.041     0.041     0.043     0.041     0.041
-   u_frag_queue x4           0.129     0.004     0.036     0.022     0.013     0.014     0.050     0.024     0.009
-   u_out_buffer_ctrl         0.128     0.057     0.077     0.022     0.020     0.021     0.027     0.023     0.020
-   u_trigger_unit            0.073     0.062     0.066     0.052     0.054     0.051     0.053     0.052     0.051
-   u_ring_ctrl               0.051     0.027     0.044     0.050     0.047     0.047     0.051     0.052     0.052
-   u_reset_ctrl              0.030     0.030     0.030     0.030     0.030     0.030     0.030     0.030     0.030
-   u_core_root_gate          0.005     0.001     0.005     0.005     0.005     0.005     0.005     0.005     0.005
-   u_mbist                   0.002     0.000     0.001     0.083     0.085     0.084     0.087     0.084     0.077
+   pads                     19.229     5.148     8.948     5.155     5.147     5.147     5.159     5.159     5.161
+   clock_tree                2.958     0.445     1.529     3.014     3.210     3.078     2.968     2.940     2.876
+   unnamed                   1.701     0.191     0.573     1.110     1.780     1.051     1.614     0.725     0.351
+   u_queue_bank x8           1.299     0.015     0.405    14.111    20.272    19.744    20.661     9.201     0.745
+   u_out_buffer              0.982     0.007     0.283     2.464     0.023     1.349     5.206     3.648     2.102
+   u_lane_decoder x4         0.899     0.024     0.290     0.022     0.032     0.028     0.018     0.018     0.017
+   u_merge_bank0             0.770     0.002     0.214     1.427     6.947     0.183     0.008     0.008     0.008
+   u_merge_bank1             0.758     0.002     0.211     1.434     6.982     0.183     0.008     0.008     0.008
+   u_aligner                 0.564     0.009     0.173     0.190     0.190     0.190     0.191     0.189     0.188
+   u_merger                  0.485     0.004     0.120     0.104     0.157     0.090     0.090     0.090     0.090
+   u_frame_encoder           0.414     0.002     0.109     0.005     0.004     0.004     0.009     0.005     0.004
+   u_out_link                0.295     0.044     0.112     0.282     0.281     0.281     0.281     0.283     0.286
+   u_lane_rx x4              0.289     0.141     0.077     0.011     0.011     0.011     0.011     0.011     0.011
+   u_lane_fifo x4            0.256     0.101     0.146     0.047     0.045     0.046     0.050     0.047     0.045
+   u_out_buffer_ctrl         0.168     0.064     0.093     0.027     0.023     0.025     0.035     0.028     0.024
+   u_frag_queue x4           0.131     0.004     0.036     0.032     0.048     0.040     0.041     0.020     0.010
+   u_trigger_unit            0.081     0.068     0.074     0.054     0.054     0.054     0.054     0.054     0.054
+   u_ring_ctrl               0.056     0.027     0.047     0.054     0.051     0.051     0.053     0.057     0.057
+   u_reset_ctrl              0.034     0.034     0.034     0.034     0.034     0.034     0.034     0.034     0.034
+   u_core_root_gate          0.007     0.001     0.006     0.007     0.007     0.007     0.007     0.007     0.007
+   u_mbist                   0.003     0.000     0.001     0.099     0.096     0.098     0.105     0.099     0.097
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 IR drop
 -------
 
-The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 34.859 mW of core on run r36) draws 2.9 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 940,541 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
+The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 40.247 mW of core on run r57) draws 3.3 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 937,301 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
 
-.. list-table:: Static IR drop, limit 1.6% per rail
+.. list-table:: Static IR drop of run r57, limit 1.6% per rail
    :header-rows: 1
 
-   * - Run
-     - Activity
+   * - Activity
      - VDD
      - VSS
-   * - r31
-     - self-test run, no window set
-     - 0.107% (1.15 mV)
-     - 0.086% (0.926 mV)
-   * - r36 (release 1.0)
-     - heaviest fifth, 915,261 to 940,541 ns (36.2 mW at slow with the pads in the sign-off's own power figure, 34.9 mW of core in ``make power``)
-     - 0.296% (3.20 mV)
-     - 0.244% (2.63 mV)
-
-Release 2.0
------------
-
-The speed grade runs ``core_clk`` at 7.407 ns, and ``make power LAYOUT=135`` measures the same four runs of its own cases at that period on its routed netlist. The figures below are those of run r45 with the sign-off command's extracted parasitics at the slow corner.
-
-.. table:: Power of run r45 (release 2.0) at the slow corner, mW
-
-   ========  =====  ========  ======  ======  =======  ================
-   Run       Cells  Memories    Core    Pads    Total  Memories enabled
-   ========  =====  ========  ======  ======  =======  ================
-   workload  8.388     3.614  12.002  19.229   31.232  11
-   idle      1.206     0.015   1.221   5.148    6.370  0
-   partial   3.404     1.009   4.413   8.948   13.361  5
-   bist      7.248    17.196  24.444   5.155   29.599  11
-   bist_1    9.310    30.875  40.184   5.148   45.332  6
-   ========  =====  ========  ======  ======  =======  ================
-
-Idle standard-cell power is 14.4% of full load (1.206 over 8.388 mW) with no memory enabled, and partial-load core power 36.8% (4.413 over 12.002 mW), both met. The self-test is shorter at 135 MHz (915,261 to 1,025,461 ns), so its heaviest fifth is 915,261 to 937,301 ns, which the grade's configuration gives the ir check: 0.328% on VDD (3.54 mV) and 0.248% on VSS (2.67 mV) against 1.6%.
-
-Release 2.1 (``make power LAYOUT=rev1``, on release 2.1's cases and routed netlist with its own sign-off parasitics) gives the same figures in run r49 to the microwatt: 14.4% idle (1.206 over 8.388 mW), 36.8% partial (4.413 over 12.002 mW), 40.184 mW of core in the self-test's heaviest fifth, and the same IR drop. Its change adds 375 um of wire to six nets of the ring domain, whose power does not reach the third decimal.
+   * - heaviest fifth of the self-test, 915,261 to 937,301 ns (40.8 mW at slow with the pads in the sign-off's own power figure, 40.2 mW of core in ``make power``)
+     - 0.326% (3.52 mV)
+     - 0.243% (2.63 mV)
 
 Limits of the method
 --------------------
 
-The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. Between frames the pins hold still, so the pads draw far less at idle (5.147 mW in run r33) than at full load (19.228 mW).
+The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. Between frames the pins hold still, so the pads draw far less at idle (5.148 mW in run r57) than at full load (19.229 mW).
 
 Running
 -------
 
-``make power`` measures the four runs on the latest stage and writes ``power.rpt`` and ``power.json`` in ``build/power``, with each run's logs, dumps and power reports in a folder named after the stage. It fails if an input is missing, a run ends before its window closes, the self-test does not finish, a pin is left without activity, or a target is missed. ``make test-power`` reads the idle dump at the testbench's scope, one level above the design, where no pin of the design is found, and passes only if the measurement fails for that reason.
+``make power`` measures the four runs on the latest stage and writes ``power.rpt`` and ``power.json`` in ``build/135/power``, with each run's logs, dumps and power reports in a folder named after the stage. It fails if an input is missing, a run ends before its window closes, the self-test does not finish, a pin is left without activity, or a target is missed. ``make test-power`` reads the idle dump at the testbench's scope, one level above the design, where no pin of the design is found, and passes only if the measurement fails for that reason.

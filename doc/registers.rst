@@ -34,7 +34,7 @@ In a chain of several chips the master drives ``ring_in`` of the first chip, eac
    * - Word (hex)
      - Access
    * - ``80_0000_0000``
-     - read ``CHIP_INFO``, which the next access returns as ``80_0110_000n`` for ``chip_id`` n (``80_0130_000n`` on release 2.1)
+     - read ``CHIP_INFO``, which the next access returns as ``80_0110_000n`` for ``chip_id`` n
    * - ``41_0000_000F``
      - write ``CONTROL``: every lane enabled, no soft reset (the reset value)
    * - ``41_0000_0300``
@@ -42,7 +42,7 @@ In a chain of several chips the master drives ``ring_in`` of the first chip, eac
    * - ``42_0000_0004``
      - write ``TOT_THRESHOLD``: keep hits with a ToT of 4 or more
    * - ``43_0000_01CC``
-     - write ``TIMEOUT``: 460, which is 32.0 us (27.26 us in release 2.0)
+     - write ``TIMEOUT``: 460, which is 27.26 us
    * - ``47_0000_FFFF``
      - write ``COUNTER_CLEAR``: clear every counter
    * - ``9A_0000_0000``
@@ -66,7 +66,7 @@ Unused addresses (0x08 to 0x0F and 0x20 to 0x3F) read as 0, and writes to them a
    * - 0x00
      - ``CHIP_INFO``
      - read
-     - ``0x0110000n`` for ``chip_id`` n, ``0x0130000n`` in release 2.1
+     - ``0x0110000n`` for ``chip_id`` n
      - constants and the ``chip_id`` pins
    * - 0x01
      - ``CONTROL``
@@ -81,7 +81,7 @@ Unused addresses (0x08 to 0x0F and 0x20 to 0x3F) read as 0, and writes to them a
    * - 0x03
      - ``TIMEOUT``
      - read, write
-     - ``0x000000E6``, ``0x0000010E`` in release 2.0
+     - ``0x0000010E``
      - ring, shadowed in the core domain
    * - 0x04
      - ``STATUS_MASK``
@@ -134,7 +134,7 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - 3
      - ``METAL_REV``
      - read
-     - 0, 1 in release 2.1
+     - 0
      - metal revision, 0 on a release with base layers of its own and one more for each metal-only change on them
    * -
      - 20:16
@@ -183,8 +183,8 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - 12
      - timeout
      - read, write
-     - 230, 270 in release 2.0
-     - a trigger's timeout in units of 8 core cycles (69.56 ns, 59.26 ns in release 2.0), so the reset value gives 16.0 us
+     - 270
+     - a trigger's timeout in units of 8 core cycles (59.26 ns), so the reset value gives 16.0 us
    * - ``STATUS_MASK``
      - 13:0
      - 14
@@ -242,7 +242,7 @@ Every register is reset by ``rst_n`` alone. The soft resets change no register, 
      - 0
      - saturates at 0xFFFF
 
-``METAL_REV`` takes bits that were unused and read 0, so releases 1.0, 1.1 and 2.0 read it as 0 and the version of the register map stays 0x01. Release 2.1 is release 2.0 changed in its metal layers alone. It reads 1, and every value given here for release 2.0 holds for it as well.
+``METAL_REV`` is 0 on this chip, whose base layers are its own. A later change made in the metal layers alone on the same base layers reads one more, and the version of the register map stays 0x01, because the map itself does not change. The values that earlier parts read are given in the Integration notes, section Earlier parts.
 
 Because ``CONTROL`` holds the lane enables and both soft reset bits, every write to it sets all three fields. A write that changes the lanes must carry the reset bits that are wanted afterwards, and the reverse.
 
@@ -381,7 +381,7 @@ Start-up
 ~~~~~~~~
 
 1. Hold ``rst_n`` low for at least 1 us with all three clocks running, then release it.
-2. Read ``CHIP_INFO`` and check the version for 0x01, ``SLOTS`` for 16 and ``chip_id`` against the straps. In the returned word that is ``80_0110_000n`` under the mask ``FF_FF1F_0007``, which leaves out ``METAL_REV`` and the unused bits. Report ``METAL_REV`` with the result. A compare of the whole word would reject release 2.1 and every later metal revision. The read also checks the ring, since the access after it returns the read's own command and address.
+2. Read ``CHIP_INFO`` and check the version for 0x01, ``SLOTS`` for 16 and ``chip_id`` against the straps. In the returned word that is ``80_0110_000n`` under the mask ``FF_FF1F_0007``, which leaves out ``METAL_REV`` and the unused bits. Report ``METAL_REV`` with the result. A compare of the whole word would reject every metal revision of the chip. The read also checks the ring, since the access after it returns the read's own command and address.
 3. Write only the registers whose reset values do not suit. After ``rst_n`` every lane is enabled, the ToT threshold is 0, the timeout is 16.0 us and every error counter drives ``status``.
 4. Write ``COUNTER_CLEAR`` with ``0xFFFF`` if the counters should start from zero after the set-up.
 
@@ -397,7 +397,7 @@ Memory self-test
 
 1. Write ``CONTROL`` = ``41_0000_0300``: every lane disabled, both soft resets set.
 2. Write ``BIST_CONTROL`` = ``45_0000_0001``.
-3. Read ``BIST_STATUS`` (``86_0000_0000``) until ``DONE`` is set. A full test takes about 125 us (1,250 ring cycles) from the start to ``DONE``.
+3. Read ``BIST_STATUS`` (``86_0000_0000``) until ``DONE`` is set. A full test takes about 110 us (1,100 ring cycles) from the start to ``DONE``.
 4. Evaluate the result from the table below.
 5. Write ``BIST_CONTROL`` = ``45_0000_0000``, which clears ``BIST_STATUS``, then ``CONTROL`` = ``41_0000_000F`` to release the resets and enable the lanes.
 

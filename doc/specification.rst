@@ -55,7 +55,7 @@ Data flow
 Rates
 -----
 
-A lane carries 4 bits per bunch cycle, one 32-bit word every eight bunch cycles, so each lane FIFO carries at most 5 M words/s into the core, one word every 23 core cycles. Idle words are dropped in the bunch domain, so no core logic toggles while the lanes idle.
+A lane carries 4 bits per bunch cycle, one 32-bit word every eight bunch cycles, so each lane FIFO carries at most 5 M words/s into the core, one word every 27 core cycles. Idle words are dropped in the bunch domain, so no core logic toggles while the lanes idle.
 
 .. list-table::
    :header-rows: 1
@@ -71,41 +71,20 @@ A lane carries 4 bits per bunch cycle, one 32-bit word every eight bunch cycles,
    * - the same region on the output
      - 20 bits (8-bit address, 12-bit tree code)
    * - records at full load
-     - 29 M/s, against 57.5 M/s at the merger
+     - 29 M/s, against 67.5 M/s at the merger
    * - output link load, single-hit records, all lanes full
      - about 71%, frame overhead included
 
-The decoder needs about 1.4 lane bits per core cycle and decodes one tree node per cycle. A region with at most four hits is stored in one slot word, so a 64-word slot holds at least 29 single-hit regions, which covers the 640-bit fragment of partial load (one lane at full occupancy, triggers at 250 kHz). The aligner reads both banks of a lane in one cycle (64 bits) and delivers a map every two cycles.
+The decoder needs about 1.2 lane bits per core cycle and decodes one tree node per cycle. A region with at most four hits is stored in one slot word, so a 64-word slot holds at least 29 single-hit regions, which covers the 640-bit fragment of partial load (one lane at full occupancy, triggers at 250 kHz). The aligner reads both banks of a lane in one cycle (64 bits) and delivers a map every two cycles.
 
-The merger accepts one map every two core cycles (57.5 M maps/s), because each map needs a read and a write of a single-port bank. Its read-merge-write takes at most five cycles from a map's arrival to its write: address in cycle 1, read data registered at the end of cycle 2, merge in cycle 3, write in cycle 4. Reads fall on odd cycles and writes on even ones. A map whose address matches the write still in the pipeline is merged with that write's data in the same cycle, so two maps of one region are never lost. The banks swap only when the fill bank holds a complete trigger, the pipeline is empty and the drain bank's occupancy is clear. Each trigger therefore costs the larger of its fill time and its drain time, about 80 of the 115 core cycles per trigger at full load.
+The merger accepts one map every two core cycles (67.5 M maps/s), because each map needs a read and a write of a single-port bank. Its read-merge-write takes at most five cycles from a map's arrival to its write: address in cycle 1, read data registered at the end of cycle 2, merge in cycle 3, write in cycle 4. Reads fall on odd cycles and writes on even ones. A map whose address matches the write still in the pipeline is merged with that write's data in the same cycle, so two maps of one region are never lost. The banks swap only when the fill bank holds a complete trigger, the pipeline is empty and the drain bank's occupancy is clear. Each trigger therefore costs the larger of its fill time and its drain time, about 80 of the 135 core cycles per trigger at full load.
 
 Slot count
 ----------
 
-A trigger holds a slot from its arrival at the aligner until its frame is formed, so the slots bound the outstanding triggers. At a steady 1 MHz, ``SLOTS`` slots cover ``SLOTS`` microseconds, of which about 2 us go to the fragment's transfer and to streaming, which leaves 14 us of front-end latency at 16 slots. The order queue holds ``2 * SLOTS`` triggers so that a burst keeps one frame per trigger while the slots are taken. The slot tables scale with ``SLOTS``, which may be set from 12 to 16 after trial synthesis to come nearest the planned cell count.
+A trigger holds a slot from its arrival at the aligner until its frame is formed, so the slots bound the outstanding triggers. At a steady 1 MHz, ``SLOTS`` slots cover ``SLOTS`` microseconds, of which about 2 us go to the fragment's transfer and to streaming, which leaves 14 us of front-end latency at 16 slots. The order queue holds ``2 * SLOTS`` triggers so that a burst keeps one frame per trigger while the slots are taken. ``SLOTS`` is 16, and the slot tables scale with it. A front-end latency of 16 us at full load would need 18 slots.
 
-A trigger whose fragments are not complete when its timeout ends is streamed without them, so the reset value of ``TIMEOUT`` sets the timeout to the 16 us that the slots cover. The timeout lasts ``8 * TIMEOUT`` core cycles, and the reset value follows each part's core clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - ``core_clk``
-     - 8 core cycles
-     - ``TIMEOUT`` reset
-     - Timeout
-   * - releases 1.0 and 1.1
-     - 8.695 ns (115 MHz)
-     - 69.56 ns
-     - 230
-     - 16.0 us
-   * - release 2.0
-     - 7.407 ns (135 MHz)
-     - 59.26 ns
-     - 270
-     - 16.0 us
-
-Both parts therefore keep 14 us of front-end latency at 16 slots. At 7.407 ns the value 230 would end the timeout after 13.63 us, before the fragments of a trigger with 14 us of front-end latency are complete.
+A trigger whose fragments are not complete when its timeout ends is streamed without them, so the reset value of ``TIMEOUT`` sets the timeout to the 16 us that the slots cover. The timeout lasts ``8 * TIMEOUT`` core cycles, 59.26 ns a unit at 7.407 ns, and the reset value of 270 gives 16.0 us. A lower value ends the timeout before the fragments of a trigger with 14 us of front-end latency are complete (230 gives 13.63 us).
 
 Memories
 --------
@@ -134,7 +113,7 @@ Memories
      - write core, read bunch
      - frame buffer
 
-The eleven macros take 0.975 mm2. At the slow corner the read access is 6.4 to 6.6 ns of the 8.695 ns period on the queue banks and the frame buffer and about 5.5 ns on the merge banks, so the read data goes straight into a register placed at the macro's pins, and the macro's clock must not arrive later than that register's. The macros' inputs need about 0.9 ns of hold at the slow corner, which the flow repairs with a hold margin. Each macro's clock gate opens only for an access or for the self-test, so an idle chip has no memory enabled.
+The eleven macros take 0.975 mm2. At the slow corner with on-chip variation a queue bank's clock-to-output reaches 6.8 ns and the frame buffer's 7.0 ns of the 7.407 ns period, and the merge banks read in about 5.5 ns. The read data therefore goes straight into a register placed at the macro's pins, and the macro's clock leads that register's clock (Memory clock lead). The macros' inputs need about 0.9 ns of hold at the slow corner, which the flow repairs with a hold margin. Each macro's clock gate opens only for an access or for the self-test, so an idle chip has no memory enabled.
 
 Clocks
 ------
@@ -148,7 +127,7 @@ Clocks
      - Domain
    * - ``core_clk``
      - pad, south
-     - 8.695 ns
+     - 7.407 ns (135 MHz)
      - decoders, queues, aligner, merger, encoder, frame buffer write, self-test
    * - ``bunch_clk``
      - pad, south
@@ -163,7 +142,7 @@ Clocks
      - 100.0 ns
      - register ring
 
-The three pad clocks are asynchronous to each other. Release 2.0 is a speed grade with ``core_clk`` at 7.407 ns (135 MHz) and the same function, pins and outline.
+The three pad clocks are asynchronous to each other.
 
 Clock gating
 ------------
@@ -293,7 +272,7 @@ The frame buffer's write side shows a complete frame to the bunch side one word 
 Budgets
 -------
 
-Setup uncertainty is 3% of each period (0.261 ns on ``core_clk``, 0.75 ns on ``bunch_clk``, 3.0 ns on ``ring_clk``, 1.5 ns in ``shift``) and hold uncertainty 50 ps, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) for setup and hold and at the fast corner for hold.
+Setup uncertainty is 3% of each period (0.223 ns on ``core_clk``, 0.75 ns on ``bunch_clk``, 3.0 ns on ``ring_clk``, 1.5 ns in ``shift``) and hold uncertainty 50 ps, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) for setup and hold and at the fast corner for hold. The constraints derive the core clock, its uncertainty and the reset, strap and core crossing bounds of one core period from one core period variable.
 
 Lanes and ``trigger`` are timed against ``bunch_clk`` with 13 ns input delay and 2 ns hold. Hold is tightest at the slow corner: with the pad and the capture register's own figures, the bunch clock may reach the lane capture registers at most about 2.2 ns after the pin, or the input path needs delay. Setup has about 11 ns to spare. The ring pins have 45 ns input and output delay against ``ring_clk`` in ``func``, ``capture`` and ``mbist``. In ``shift`` they are not used, since ``ring_out`` could not meet 45 ns in a 50 ns period. With the ring registers in the north band and ``ring_clk`` entering on the south edge, the ring inputs need about 2 ns of input delay for hold.
 
@@ -317,11 +296,11 @@ The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has
      - at most 5.01 ns
      - 2.07
 
-A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its eleventh stage, joined by one AND gate (``ddr_select_delay``). The tap changes four stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input.
+A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its eleventh stage, joined by one AND gate (``ddr_select_delay``). The tap changes four stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input. The layout of run r57 gives lags of at least 3.131 ns (rising) and 2.430 ns (falling) at the fast corner, and at most 6.076 ns and 4.734 ns at the slow corner.
 
-Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.26 mW of 1.44 mW in run r31). The gate's enable is the OR of three terms: ``frame_begin``, the combinational start of a frame one cycle before its first symbol is registered, so that opening always wins over closing; ``sending``, while the frame's symbols are registered; and a count of bunch cycles (``select_idle``) that is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts to 2 and stops, the enable being high while it is below 2. The gate therefore stays open for the two cycles after the last cycle with ``frame_begin`` or ``sending``, and for the first two cycles after the bunch domain's reset ends. A frame that is dropped after ``frame_begin`` closes the gate two cycles later, as does an idle chip after reset, and back-to-back frames keep it open. While the gate is closed the select rests low and the pins show the falling-edge registers. When the gate closes, both data registers of every bit already hold the idle symbol's halves, which are equal, so the pins do not change when it closes or opens. A simulation assertion in ``out_link`` checks this in every cycle in which the gate is closed. Reset of the bunch domain holds the gate open. The enable reaches no register of its own, so from release 1.1 on a flip-flop (``select_enable_observed`` in ``out_link``) takes it in every bunch cycle, for the scan chains alone (Test). The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag: 0.11 ns at fast and 0.26 ns at slow on the falling edge in run r32, which moved the falling tap from the twelfth stage to the eleventh.
+Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.26 mW of 1.44 mW in run r31). The gate's enable is the OR of three terms: ``frame_begin``, the combinational start of a frame one cycle before its first symbol is registered, so that opening always wins over closing; ``sending``, while the frame's symbols are registered; and a count of bunch cycles (``select_idle``) that is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts to 2 and stops, the enable being high while it is below 2. The gate therefore stays open for the two cycles after the last cycle with ``frame_begin`` or ``sending``, and for the first two cycles after the bunch domain's reset ends. A frame that is dropped after ``frame_begin`` closes the gate two cycles later, as does an idle chip after reset, and back-to-back frames keep it open. While the gate is closed the select rests low and the pins show the falling-edge registers. When the gate closes, both data registers of every bit already hold the idle symbol's halves, which are equal, so the pins do not change when it closes or opens. A simulation assertion in ``out_link`` checks this in every cycle in which the gate is closed. Reset of the bunch domain holds the gate open. The enable reaches no register of its own, so a flip-flop (``select_enable_observed`` in ``out_link``) takes it in every bunch cycle, for the scan chains alone (Test). The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag (0.11 ns at fast and 0.26 ns at slow on the falling edge in run r32), and the falling tap sits at the eleventh stage to allow for it.
 
-Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
+Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. Run r57 reaches 3.475 ns on ``core_clk``, 3.332 ns on ``bunch_clk`` and 2.617 ns on ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
 
 Clock insertion is taken on both edges of the clock, and the clock pads' outputs fall about 0.8 ns after they rise at the slow corner, so the rising edge must reach every register within about 2.7 ns. The core clock tree is balanced only up to the gates, because balancing the gated subtrees against each other put delay buffers above the gates, which run whenever the root gate is open. A gate behind a unit gate therefore takes the unit gate's output through a buffer of its own rather than from a leaf of the unit's tree, and a unit gate whose registers would still arrive late takes its clock from an earlier net of the root gate's tree.
 
@@ -335,7 +314,7 @@ Floorplan
 
 The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
 
-The RTL is frozen at commit da8970a. Its placed scan netlist of run r24 holds 1.178 mm2 of standard cells, and with the macros' 0.975 mm2, 53% gives a core of 2,031 um. The outline is fixed at a core of 2,056.32 um and a die of 2,857.68 um, where the routed cells of run r24 (1.259 mm2, clock tree, hold and repair cells included) fill 53.6%. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit. Two changes followed. Commit cbedaa1 gives the output select delay 15 buffers in place of 13 and its falling tap at the twelfth in place of the tenth, because the whole sign-off of run r24 failed output hold at the fast corner and the delay's wires on Metal4 and Metal5 lowered the lag further (run r25). Commits 129ff81 and f88ec90 stop the select delay between frames with a clock gate, give the idle symbol equal halves and move the falling tap to the eleventh stage, because the idle power report of run r31 put the select delay at 0.26 mW of the idle chip's 1.44 mW and the gate's delay broke output setup at slow in run r32.
+The outline comes from the placed scan netlist of run r24 on the frozen RTL (commit da8970a): 1.178 mm2 of standard cells and the macros' 0.975 mm2 give a core of 2,031 um at 53%. The core is 2,056.32 um and the die 2,857.68 um square. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. In run r57 the placed cells and macros fill 52.45% of the core less the keep-out (project check), and the routed ones 53.13% of the whole core (sign-off).
 
 The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
 
@@ -380,87 +359,56 @@ Signals route on Metal1 to Metal5. The grid is a TopMetal1 (vertical) and TopMet
 Test
 ----
 
-Full scan with twelve chains, each within one clock domain (nine on ``core_clk``, two on ``bunch_clk``, one on ``ring_clk``), so no lockup latches are needed. The chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` and drive ``out_data`` through the test multiplexers of the output stage. Clock gates take ``scan_en`` on their test enable.
+Full scan with twelve chains, each within one clock domain (nine on ``core_clk``, two on ``bunch_clk``, one on ``ring_clk``), so no lockup latches are needed. The chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` and drive ``out_data`` through the test multiplexers of the output stage. Clock gates take ``scan_en`` on their test enable. The chains are stitched by location, so their lengths and the order of their flip-flops are those of the layout.
 
-The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. From release 1.1 on, the observation register ``select_enable_observed`` in ``out_link`` captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop. It is added to release 1.0's layout as a functional change (ECO). The register is placed beside the driver of the enable, next to ``select_idle``, because the gate itself sits among the output stage 490 um away. It follows the nearest register on ``bunch_clk`` that continues a chain, outside the output stage and off the output stage's clock leaves, and takes that register's clock leaf, so the matched clocks of the output stage and the select delay keep their loads.
+The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. The observation register ``select_enable_observed`` in ``out_link`` therefore captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop.
 
-.. list-table::
+.. list-table:: Scan chains of run r57
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flip-flops, release 1.0
-     - Flip-flops, release 1.1
-     - Flip-flops, releases 2.0 and 2.1
+     - Flip-flops
    * - 0
      - ``core_clk``
-     - 989
-     - 989
-     - 989
+     - 990
    * - 1 to 5, 7
      - ``core_clk``
-     - 944 each
-     - 944 each
-     - 944 each
+     - 945 each
    * - 6
      - ``core_clk``
-     - 946
-     - 946
-     - 946
+     - 947
    * - 8
      - ``core_clk``
-     - 939
-     - 939
-     - 939
+     - 941
    * - 9
      - ``bunch_clk``
-     - 1,164
-     - 1,164
-     - 1,175
+     - 1,165
    * - 10
      - ``bunch_clk``
      - 1,167
-     - 1,168
-     - 1,157
    * - 11
      - ``ring_clk``
      - 155
-     - 155
-     - 155
 
-In chain 10 the register is flip-flop 232, counted from the scan input ``lane2_data[2]`` as 1, between ``symbol_low[0]`` and ``symbol_low[9]`` of ``out_link``, on the clock leaf of ``symbol_low[0]``. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 5 of chain 9 and 1 to 8 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge. After one capture cycle the register holds the enable of the cycle before, and it reaches ``out_data[10]`` after 936 more shift cycles. Releases 2.0 and 2.1 are stitched anew: their register is flip-flop 196 of chain 10, 961 shift cycles from ``out_data[10]``, and the falling-edge flip-flops take positions 1 to 9 of chain 9 and 1 to 4 of chain 10.
+The chains hold 11,035 flip-flops, and the 105 spare flip-flops stand in none. In chain 10 the observation register is flip-flop 205, counted from the scan input ``lane2_data[2]`` as 1, and after one capture cycle it holds the enable of the cycle before and reaches ``out_data[10]`` after 962 more shift cycles. Chains 9 and 10 hold the output stage's falling-edge flip-flops at their start (positions 1 to 10 of chain 9 and 1 to 3 of chain 10), so that no bit is lost in shift, and every later flip-flop takes the rising edge.
 
-The enable after the register's branch point (the gate, its output, the select delay's buffers and the output multiplexers' select inputs) is still not observed by scan, since in test mode the pins take the chains through the test multiplexers. A stuck-at-0 fault there loses the rising-edge half of every symbol, and it is covered by the functional pattern of the production test (Integration notes, Scan). The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 115 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
+The enable after the register's branch point (the gate, its output, the select delay's buffers and the output multiplexers' select inputs) is still not observed by scan, since in test mode the pins take the chains through the test multiplexers. A stuck-at-0 fault there loses the rising-edge half of every symbol, and it is covered by the functional pattern of the production test (Integration notes, Scan). The memory self-test is started and read through the ring. It runs March C- on the write port of every memory at 135 MHz, and then checks the frame buffer's read port on ``bunch_clk`` with an address-dependent pattern and its complement.
 
-Speed grade
+Memory clock lead
+-----------------
+
+At the slow corner with on-chip variation a queue bank's clock-to-output reaches 6.8 ns and the frame buffer's 7.0 ns, which leaves no room in 7.407 ns less 0.223 ns of uncertainty and the read register's setup time if the memory and its read registers are clocked at the same time. The merge banks read in about 5.5 ns and need no lead, so they take the least lead asked of them. Each memory's core clock therefore leads the clock of its read registers by design, at least 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer, early against late at the slow corner with on-chip variation. The lead is made by clocking the memory earlier, not by delaying the read registers, because the read registers' clock also times the logic behind them and core insertion stays under its limit. After the clock tree is built, the memory's clock pins (``A_CLK`` and ``A_BIST_CLK``) are driven by one buffer beside the memory's clock gate in place of the gate's own subtree, and the gate then takes its clock from an earlier net of the core tree, one buffer or two inverters at a time, while the lead grows and the net stays within the fanout limit of 8. The memory's input paths (address, data, enables and the self-test collar) pay for the lead from their margin, which timing repair after the tree sees, and their hold at the memory grows by it. In run r57 the leads are 0.191 to 0.480 ns on the queue banks, 0.215 and 0.396 ns on the merge banks and 0.774 ns on the frame buffer.
+
+Spare cells
 -----------
 
-Release 2.0 is the chip with ``core_clk`` at 7.407 ns (135 MHz): the same function, pins, outline, pad ring and macro places as release 1.1, laid out anew. Its setup uncertainty on ``core_clk`` is 0.223 ns, and the constraints derive the clock, its uncertainty and every bound of one core period from one core period variable, which the grade's configuration sets. ``TIMEOUT`` resets to 270 (Slot count). Every other clock, budget and target is the base part's, and the memory self-test runs at 135 MHz.
-
-At the slow corner with on-chip variation a queue bank's clock-to-output reaches 6.8 ns and the frame buffer's 7.0 ns, which leaves no room in 7.407 ns less 0.223 ns of uncertainty and the read register's setup time if the memory and its read registers are clocked at the same time. The merge banks read in about 5.5 ns and need no lead, so they take the least lead asked of them. Each memory's core clock therefore leads the clock of its read registers by design, at least 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer, early against late at the slow corner with on-chip variation. The lead is made by clocking the memory earlier, not by delaying the read registers, because the read registers' clock also times the logic behind them and core insertion stays under its limit. After the clock tree is built, the memory's clock pins (``A_CLK`` and ``A_BIST_CLK``) are driven by one buffer beside the memory's clock gate in place of the gate's own subtree, and the gate then takes its clock from an earlier net of the core tree, one buffer or two inverters at a time, while the lead grows and the net stays within the fanout limit of 8. The memory's input paths (address, data, enables and the self-test collar) pay for the lead from their margin, which timing repair after the tree sees, and their hold at the memory grows by it.
-
-The grade carries spare cells for metal-only changes, which the base part lacks. Groups on a staggered grid over the core (lines 205.6 um apart, points 228.5 um along them), outside the monitor keep-out, the macros' halos and the fences, with a group added wherever a row would be farther than 135 um from every group, put a group within 150 um of every standard cell. Each group holds a two-input NAND and NOR gate, two inverters, a buffer, a 2:1 multiplexer, an AND-OR-invert and an OR-AND-invert gate (the kit has no non-inverting OR-AND), a scan flip-flop and the tie cells that hold their inputs, at most eight inputs on a tie cell. Every input, the flip-flop's clock and reset included, is tied low and every output is open. The distance rule sets the count: 105 groups of 13 cells take 1.5% of the standard-cell area, where 75 groups (1%) would leave cells 175 um from a group. The cells are fixed and kept through repair and routing, and stand in no scan chain and no clock tree. The groups, their cells and places are listed in Spare cells, and the metal-only method in Engineering changes.
+The layout carries spare cells for metal-only changes. Groups on a staggered grid over the core (lines 205.6 um apart, points 228.5 um along them), outside the monitor keep-out, the macros' halos and the fences, with a group added wherever a row would be farther than 135 um from every group, put a group within 150 um of every standard cell. Each group holds a two-input NAND and NOR gate, two inverters, a buffer, a 2:1 multiplexer, an AND-OR-invert and an OR-AND-invert gate (the kit has no non-inverting OR-AND), a scan flip-flop and the tie cells that hold their inputs, at most eight inputs on a tie cell. Every input, the flip-flop's clock and reset included, is tied low and every output is open. The distance rule sets the count: in run r57, 105 groups of 13 cells take 1.48% of the standard-cell area and the farthest standard cell lies 133.2 um from a group, where a grid of 75 groups (1%) would by its geometry leave cells up to about 175 um from a group. The cells are fixed and kept through repair and routing, and stand in no scan chain and no clock tree. The groups, their cells and places are listed in Spare cells, and the metal-only method in Engineering changes.
 
 Metal revision
 --------------
 
-Release 2.1 is release 2.0 changed in its metal layers alone, the first metal-only change on the final database of release 2.0. Every cell of release 2.0 keeps its master and place, fill included, so the masks of the base layers are reused. The change is made in wiring and in the grade's spare cells, by the method of Engineering changes (Metal-only changes).
-
-Its one change of function is in ``CHIP_INFO``, whose bits 23:21 become the read-only field ``METAL_REV``. It reads 1 on release 2.1 and 0 on every earlier release. ``METAL_REV`` is 0 on a release with base layers of its own, and each later metal-only change on those base layers adds one. The version of the register map stays ``0x01``, because the field takes bits that read 0 before. No other register, reset value, clock, scan chain or port changes. The field and the start-up check that reads it are given in the Register map. The scan chains keep their order and lengths, but a capture into the ring shift register with ``read_address`` at ``CHIP_INFO`` takes bit 21 as 1, so release 2.0's scan patterns and their expected values do not apply to release 2.1. Patterns for 2.1 are chosen by ``METAL_REV`` and are to be generated from its routed netlist. The old gate of bit 21 stays in place with its output open, so its faults cannot be observed and need none of the patterns.
-
-The change is made by ``rev1/metal_eco.tcl`` on release 2.0's final database (Engineering changes, section Release 2.1).
-
-.. list-table:: Layout of release 2.1
-   :header-rows: 1
-
-   * - Item
-     - Release 2.1
-   * - spare cells taken into use
-     - one multiplexer, ``spare_r8_c6_mux2``, for the next state of the ring shift register's bit 21, with the load term of bit 24 on its capture input
-   * - nets connected or routed again
-     - 6: the multiplexer's output and three inputs, and two tie nets of its group; the old gate of bit 21 stays in place with its output open
-   * - cells added, removed, moved or resized
-     - none, fill included
+``CHIP_INFO[23:21]`` is the read-only field ``METAL_REV`` (Register map). It is 0 on a chip with base layers of its own, as this one, and each later change made in the metal layers alone on those base layers adds one. Such a change keeps every cell with its master and place, fill included, so the masks of the base layers are reused. It is made in wiring and in the spare cells, by the method of Engineering changes (Metal-only changes). A metal revision can change what the chains capture, as a capture into the ring shift register with ``read_address`` at ``CHIP_INFO`` takes ``METAL_REV`` into bits 23 to 21, so scan patterns and their expected values are chosen by ``METAL_REV``.
 
 Internal interfaces
 -------------------

@@ -15,7 +15,7 @@ The three clocks run from the start with odd phase offsets, so that their edges 
      - Period
      - First rising edge
    * - ``core_clk``
-     - ``+period_ns`` (8.695 ns)
+     - ``+period_ns`` (7.407 ns)
      - 1.3 ns
    * - ``bunch_clk``
      - 25.0 ns
@@ -87,11 +87,7 @@ The latency limit of the Slots section is tested with the Interface document's o
 
 Bunch IDs are compared relative to the first frame after each ``rst_n``, within three cycles of the model's value, because the cycle in which the counter starts is fixed only by the reset synchronizer. The testbench also recomputes the CRC of every expected frame, which checks its own CRC function against the model's.
 
-The model checks itself with ``python3 -m pytest model``: the tree code of pixel 37 (``01 10 10 01 10 01``), the CRC-16 check value ``0x29B1`` of ``123456789``, a node code ``00``, the body limit, slot overflow at 64 words, records past the data words, and a round trip of random frames through symbols and back. ``python3 model/gen_cases.py`` writes the case files of every run into ``tests/cases``: ``NAME.stim.hex`` (bunch cycles), ``NAME.ops.hex`` (operations) and ``NAME.frames.hex`` (expected frames), each marked as generated in its first line.
-
-The speed grade of release 2.0 has case files of its own, written at its core period with its reset value of ``TIMEOUT`` by ``make grade-cases`` (``gen_cases.py --core-period 7.407 --timeout-reset 270 --suffix _135``). They hold the same runs under names ending in ``_135``, which the grade's design description names. The model's tests run 20 triggers at 1 MHz with 14 us of front-end latency in both parts, where no lane is missing, and at 7.407 ns with the reset value 230, where every lane is. In ``resets_135`` the draws cut the frames before and after that of trigger 59 but never that one, and the design cut it, so the generator allows a cut on every optional frame between the first and the last frame that a draw cuts in a marked window. ``make grade-slots-base-reset`` runs ``slots_135`` in the simulator on a copy of the grade's sources whose ``TIMEOUT`` resets to 230, and passes only when the testbench fails with the four lanes of a 14 us trigger missing.
-
-Release 2.1 has case files of its own as well, written by ``make rev1-cases`` at the grade's period and ``TIMEOUT`` reset with ``METAL_REV`` set to 1 (``gen_cases.py --core-period 7.407 --timeout-reset 270 --metal-rev 1 --suffix _rev1``). They differ from the grade's only where a run reads ``CHIP_INFO`` (``ring_rev1`` and ``resets_rev1``, which expect ``0x01300003`` where the grade expects ``0x01100003``). Its design description adds a twelfth run, ``startup_rev1``: the start-up sequence of the Register map, in which ``CHIP_INFO`` is compared under the mask ``0xFF1F0007`` and the testbench reports version, ``SLOTS``, ``chip_id`` and ``METAL_REV`` (``CHIP_INFO: version 0x01, SLOTS 16, chip_id 5, METAL_REV 1``), followed by one trigger with fragments on every lane and the ``FRAMES`` and ``TRIGGERS`` counters. ``make rev1-startup`` runs that sequence in the simulator on release 2.0's RTL (``startup_135``, ``METAL_REV 0``) and on release 2.1's RTL (``startup_rev1``, ``METAL_REV 1``) with 2.1's testbench, and ``make test-rev1-startup`` sees it fail on release 2.1's case run on release 2.0's RTL, on a compare of the whole word, and on a report placed before the access that returns the read. The testbench of release 2.1 gains the report (patch ``rev1/patches/startup_bench.patch``) and loses no check.
+The model checks itself with ``python3 -m pytest model``: the tree code of pixel 37 (``01 10 10 01 10 01``), the CRC-16 check value ``0x29B1`` of ``123456789``, a node code ``00``, the body limit, slot overflow at 64 words, records past the data words, and a round trip of random frames through symbols and back. ``make grade-cases`` writes the case files of every run into ``tests/cases`` at the chip's core period and ``TIMEOUT`` reset (``gen_cases.py --core-period 7.407 --timeout-reset 270 --suffix _135``): ``NAME_135.stim.hex`` (bunch cycles), ``NAME_135.ops.hex`` (operations) and ``NAME_135.frames.hex`` (expected frames), each marked as generated in its first line. The design description that the build writes from ``design.json`` sets the core period to 7.407 ns and names these cases. The model's tests run 20 triggers at 1 MHz with 14 us of front-end latency at 7.407 ns, where no lane is missing with the reset value 270 and every lane is with 230. In ``resets_135`` the draws cut the frames before and after that of trigger 59 but never that one, and the design cut it, so the generator allows a cut on every optional frame between the first and the last frame that a draw cuts in a marked window. ``make grade-slots-base-reset`` runs ``slots_135`` in the simulator on a copy of the sources whose ``TIMEOUT`` resets to 230, and passes only when the testbench fails with the four lanes of a 14 us trigger missing.
 
 Runs
 ----
@@ -148,6 +144,10 @@ Runs
      - A symbol error on every lane, then events for every counter, each counter cleared by its own ``COUNTER_CLEAR`` bit in two patterns, and ``TRIGGER_LOST`` saturating at ``0xFFFF`` with the trigger held high for 65,600 bunch cycles during a bunch reset.
      - Register ring, Triggers
      - R9, S5
+   * - ``startup``
+     - The start-up sequence of the Register map: ``CHIP_INFO`` compared under the mask ``0xFF1F0007``, with the testbench's report of version, ``SLOTS``, ``chip_id`` and ``METAL_REV`` (``CHIP_INFO: version 0x01, SLOTS 16, chip_id 5, METAL_REV 0``), then one trigger with fragments on every lane and the ``FRAMES`` and ``TRIGGERS`` counters.
+     - Register ring, Triggers
+     - M5, P11
 
 A run that fails on the design stays in the list. The testbench's pending list gives, for each one, the figures of the miss and the Interface section that it breaks.
 
@@ -172,12 +172,12 @@ A run that fails on the design stays in the list. The testbench's pending list g
      - ``workload``, ``partial``, ``idle``
      - measurement window, for the activity of the power runs
 
-The twelve runs of the speed grade take about 16 s together in Verilator on one core.
+The twelve runs take about 16 s together in Verilator on one core.
 
 Mutants and coverage
 --------------------
 
-Mutant and coverage figures are taken from the sign-off command on the runs above (``--only lock,design,bench,coverage,mutants``), on the RTL and bench of commit 2b63537, with every run passing. CI runs both checks at every landing. The whole sign-off of run r24, on the frozen RTL of commit da8970a, and that of run r31, on commit cbedaa1, each caught 27 of 30 mutants (4 others proved equivalent, 1 set aside) and 18 of 20 in control logic, with 99.0% of lines and 95.4% of branches; the five survivors, the same in both runs, are all in the table below.
+Mutant and coverage figures are those of the whole sign-off of run r57, with every run passing. CI runs both checks at every landing.
 
 .. list-table::
    :header-rows: 1
@@ -186,19 +186,19 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - Result
      - Bar
    * - mutants over all modules
-     - 28 of 30 caught (93.3%), 1 proved equivalent, 1 set aside
+     - 27 of 30 caught (90%), 4 others proved equivalent, 1 set aside
      - 85%
    * - mutants in control logic
-     - 18 of 20 caught (90%), 2 proved equivalent
+     - 18 of 20 caught (90%), 2 others proved equivalent
      - 70%
    * - lines
-     - 1724 of 1741 (99.0%)
+     - 1831 of 1848 (99.1%)
      - 90%
    * - branches
-     - 838 of 854 (98.1%)
+     - 893 of 933 (95.7%)
      - 90%
 
-.. list-table:: Surviving mutants
+.. list-table:: Surviving mutants of run r57
    :header-rows: 1
 
    * - Mutant
@@ -207,16 +207,12 @@ Mutant and coverage figures are taken from the sign-off command on the runs abov
      - The bunch shadow is reset by ``rst_n`` alone, keeps its value through a soft reset and takes every ring write through its update toggle, also during a reset. The reload at the end of a bunch reset loads the value that it already holds, so no pin sequence tells the mutant apart.
    * - ``reset_ctrl``, ``bunch_running`` stuck at 1
      - The signal drives only the same reload.
-   * - ``bist_collar`` of ``u_queue0_bank1``, ``mismatch`` never reset
-     - The register is loaded with the compare result in every cycle in which the collar reads, and only read after such a load, so its reset value is never seen at the pins. It is listed here because no run can tell it apart, not because it was proved.
    * - ``frame_tree``, ``advance`` stuck at 1
-     - The region tree's registers are clocked through a gate that ``advance`` itself opens, so holding the enable at 1 only clocks them in cycles in which their data do not change. No pin shows it. This survivor appeared when the tree got its own clock gate, after the figures above were taken; the count above is from before that change.
-   * - ``lane_decoder`` of lane 3, the empty test of ``drain_word`` inverted
-     - The decoder then counts a fragment's data words after its last record without reading them. The fragment's end is still taken from the lane receiver's word count and the unread words are dropped, so fragments with such words, zero or like a header, give the same frames and counters.
+     - The region tree's registers are clocked through a gate that ``advance`` itself opens, so holding the enable at 1 only clocks them in cycles in which their data do not change. No pin shows it.
    * - ``out_buffer_ram``, the write side's clock request inverted
-     - The request only opens the core root gate. Every gate behind the root gate is still clocked by its own enable, so the mutant only keeps the root gate open in more cycles, which changes the idle power and no pin. The sign-off command's mutant check still counts it as a survivor, because its testbench may not look inside the design. The root gate check below catches it, with the gate open in 4600 of the 4600 core cycles of the idle window.
+     - The request only opens the core root gate. Every gate behind the root gate is still clocked by its own enable, so the mutant only keeps the root gate open in more cycles, which changes the idle power and no pin. The sign-off command's mutant check still counts it as a survivor, because its testbench may not look inside the design. The root gate check below catches it, with the gate open in every core cycle of the idle window.
    * - ``pda_core``, the lane decoders' clock requests stuck at 1 in ``core_busy``
-     - The same. The root gate stays open and no pin tells it apart, so the sign-off command's mutant check still counts it. The root gate check catches it too, with the gate open in 4600 of 4600 core cycles.
+     - The same. The root gate stays open and no pin tells it apart, so the sign-off command's mutant check still counts it. The root gate check catches it too, with the gate open in every core cycle.
 
 .. list-table:: Branches that no run reaches
    :header-rows: 1
@@ -275,56 +271,40 @@ Requirements that the sign-off command does not judge are checked by the project
      - idle standard-cell power at most 15% of full load with no memory enabled, partial-load core power at most 40% of full load, at the slow corner (Specification document, section Power)
    * - ``check-scan-capture``
      - ``scan_capture``
-     - releases 1.1, 2.0 and 2.1: one capture cycle puts the select gate's enable into ``select_enable_observed``, and chain 10 brings it out; a second pattern captures ``CHIP_INFO`` into the ring shift register, and chain 11 brings out bits 24 to 21 with the layout's ``METAL_REV`` (Scan capture check, below)
-   * - ``eco-equivalence``
-     - ``equivalence``
-     - release 1.1 only: the changed RTL's synthesis against the changed RTL, and the routed netlist, clock tree included, against that synthesis (Engineering changes document, section Sign-off)
+     - one capture cycle puts the select gate's enable into ``select_enable_observed``, and its chain brings it out; a second pattern captures ``CHIP_INFO`` into the ring shift register, and chain 11 brings out bits 24 to 21 with ``METAL_REV`` (Scan capture check, below)
    * - ``grade-equivalence``
      - ``equivalence``
-     - release 2.0 only: the same two proofs for the speed grade's sources and routed netlist, clock tree and spare cells included
+     - the synthesis against the RTL, and the routed netlist, clock tree and spare cells included, against that synthesis
    * - ``check-spares``
      - ``spares``
-     - releases 2.0 and 2.1: every spare group whole, placed, its inputs on its tie cells and its outputs open except the pins that the release lists as taken, which must be on their nets, off the scan chains and clock trees, and every standard cell within 150 um of a group
+     - every spare group whole, placed, its inputs on its tie cells and its outputs open except the pins that the layout lists as taken (none), off the scan chains and clock trees, and every standard cell within 150 um of a group
    * - ``check-macro-lead``
      - ``macro_lead``
-     - releases 2.0 and 2.1: each memory's clock leads its read registers at the slow corner with on-chip variation, early against late, by 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer (Specification document, section Speed grade)
-   * - ``rev1-equivalence``
-     - ``equivalence``
-     - release 2.1 only: the same two proofs for release 2.1's sources and routed netlist
-   * - ``rev1-edit-timing``
-     - ``edit_timing``
-     - release 2.1 only: hold at fast and slow, setup at slow and the fanout, slew and load of every touched net, for the metal-only edit on release 2.0's database before routing (Engineering changes document, section Release 2.1)
-   * - ``rev1-gds-compare``
-     - ``gds_layers``
-     - release 2.1 only: release 2.0's DEF and GDS match the hashes of release 2.0's run, and 2.1's GDS differs from 2.0's on Metal1 to Metal5 and Via1 to Via4 alone
-   * - ``rev1-startup``
-     - ``startup``
-     - release 2.1 only: the register map's start-up sequence on the RTL of releases 2.0 and 2.1
+     - each memory's clock leads its read registers at the slow corner with on-chip variation, early against late, by 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer (Specification document, section Memory clock lead)
+   * - ``check-trigger-latency``
+     - ``trigger_latency``
+     - 40 triggers at 1 MHz with every lane at full load at 16 us and at 14 us of front-end latency, no ``no_slot`` frame and no missing lane at 16 us (listed in ``signoff/pending``)
 
-``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` name their sign-off configuration and a key above (``gravina_pda_135.power_partial``), carry no colon, and are read only by that configuration's verdict, so that a row of the speed grade neither fails nor hides an item of release 1.0 or 1.1. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict_rev1`` for release 2.1 (``make signoff``), ``build/verdict_135`` for release 2.0 (``make signoff-2.0``), ``build/verdict_eco`` for release 1.1 (``make signoff-1.1``) and ``build/verdict`` for release 1.0 (``make signoff-1.0``).
+``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` name their sign-off configuration and a key above (``gravina_pda_135.power_partial``), carry no colon, and are read only by that configuration's verdict, so that a row of another configuration neither fails nor hides an item. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict_135``. The trigger latency check is listed in ``signoff/pending`` (Integration notes, section Limits and open items), so a whole sign-off in which every other key passes ends in ``VERDICT OPEN``.
 
-The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r36 the rule reads 73,403 nets with 589,437 wires and 529,310 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
+The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r57 the rule reads 74,372 nets with 586,359 wires and 530,077 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
 
 The constraints take the hold of the output stage's data registers against ``out_clk`` as false (``set_false_path -hold`` through the data inputs of the ``u_ddr_*/u_mux`` multiplexers), because a register's new value reaches its multiplexer input while that input is deselected. A false path inside one clock needs a proof, and the lag window check gives it at the slow and fast corners. For every ``out_data`` bit it finds the multiplexer by the constraints' own pattern, the data registers as the startpoints of its ``A1`` and ``A0`` inputs, and the select's join gate as the one cell ahead of ``S`` that ``bunch_clk`` reaches as a clock on two inputs. More delay stages or a clock gate ahead of the chain therefore need no change to the check. The margin of ``rise_q`` is the earliest rise of the select at ``S`` after the rising edge of ``bunch_clk``, taken through the end of the delay chain, less the latest arrival at ``A1`` of the data that ``rise_q`` launches on the same edge through its own clock leaf. The margin of ``fall_q`` is the earliest fall of the select after the falling edge, taken through the tap, less the latest arrival of its data at ``A0``. A negative margin fails the check (``FAIL data before select``). ``make test-check-lag-window`` includes a case whose select delay of one buffer is shorter than the registers' clock-to-output, which keeps the lag window at the slow corner and fails the proof.
 
-.. list-table:: Least margins of data before select on run r36
+.. list-table:: Least margins of data before select on run r57
    :header-rows: 1
 
    * - Corner
      - ``rise_q`` before the select rises
      - ``fall_q`` before the select falls
    * - fast
-     - 2.610 ns (``out_data[1]``)
-     - 2.006 ns (``out_data[10]``)
+     - 2.584 ns (``out_data[2]``)
+     - 1.858 ns (``out_data[9]``)
    * - slow
-     - 4.472 ns (``out_data[1]``)
-     - 3.511 ns (``out_data[10]``)
+     - 4.527 ns (``out_data[2]``)
+     - 3.213 ns (``out_data[8]``)
 
-Release 1.1's layout, which ``make eco`` makes from release 1.0's final database, is checked by the same targets with ``LAYOUT=eco`` (``make checks LAYOUT=eco``, ``make power LAYOUT=eco``, ``make views LAYOUT=eco``). The change has no placement of its own, so the floorplan and utilization checks read its final DEF as both the placed and the routed DEF. That DEF holds the clock tree and the buffers added after placement, and it has no routing blockages, because the flow's final report removes them before writing it. The ``keep-out blockages`` rule therefore fails on the change's layout, while the ``keep-out cells`` and ``keep-out shapes`` rules find the keep-out empty. The timing checks and power take the parasitics of the change's own sign-off run, the simulation checks and power its patched sources, and every result goes to a folder of its own. A missing input of the change fails the target instead of falling back to release 1.0's files, which ``make test-layout-eco`` shows on an empty build folder.
-
-The speed grade of release 2.0 is checked by the same targets with ``LAYOUT=135``, on its own layout, sources, parasitics and build folder, and with its core period, which the power, root gate and bench rules take from its design description. ``make check-release-stamps`` (in CI) holds the stage stamps of releases 1.0, 1.1 and 2.0 to ``flow/release_stamps.txt``, so that a later change cannot rebuild their layouts unnoticed, and ``make test-check-release-stamps`` shows it failing on a changed stamp. The floorplan stamp hashes the specification's pad order table alone, which is all that the floorplan reads of it.
-
-Release 2.1's layout is checked by the same targets with ``LAYOUT=rev1``, on its own layout, sources, parasitics and build folder (``build/gravina_pda_135_rev1``). As for release 1.1, an export of its database stands for the placed DEF, so the ``keep-out blockages`` rule reads the blockages that the export keeps. A missing input of release 2.1 fails the target, which ``make test-layout-rev1`` shows on an empty build folder.
+The checks run on the layout of the build folder (``build/gravina_pda_135``) with its core period, which the power, root gate and bench rules take from its design description.
 
 Root gate check
 ---------------
@@ -340,27 +320,27 @@ The check runs the ``idle`` run on the RTL in the simulator twice. The first run
      - Rising edges of ``core_gclk``
      - Rising edges of ``select_clk``
      - Result
-   * - as committed
-     - 0 of 4600 (0%)
+   * - as committed (run r57)
+     - 0 of 5400 (0%)
      - 0 of 1600 (0%)
      - pass
    * - ``out_buffer_ram``, the write side's clock request inverted
-     - 4600 of 4600 (100%)
+     - every core cycle
      - not counted
      - fail
    * - ``pda_core``, the lane decoders' clock requests stuck at 1 in ``core_busy``
-     - 4600 of 4600 (100%)
-     - 0 of 1600 (0%)
+     - every core cycle
+     - none
      - fail
    * - ``out_link``, the select gate's enable held high
-     - 0 of 4600 (0%)
-     - 1600 of 1600 (100%)
+     - none
+     - every bunch cycle
      - fail
 
 Scan capture check
 ------------------
 
-From release 1.1 the enable of the output select gate is captured by the observation register ``select_enable_observed`` in ``out_link``, which sits on chain 10 (Specification document, section Test). ``make check-scan-capture`` shows in the simulator that one capture cycle puts the enable into that register and that the chain brings it to ``out_data[10]``. It reads the routed netlist, the scan chain report and the design description of the functional change that ``make eco`` leaves in the build folder, and ``SCAN_CAPTURE_NETLIST``, ``SCAN_CAPTURE_REPORT`` and ``SCAN_CAPTURE_DESIGN`` can name others.
+The enable of the output select gate is captured by the observation register ``select_enable_observed`` in ``out_link``, which sits on chain 10 (Specification document, section Test). ``make check-scan-capture`` shows in the simulator that one capture cycle puts the enable into that register and that the chain brings it to ``out_data[10]``. It reads the routed netlist, the scan chain report and the design description of the build folder, and ``SCAN_CAPTURE_NETLIST``, ``SCAN_CAPTURE_REPORT`` and ``SCAN_CAPTURE_DESIGN`` can name others.
 
 The register, the select gate and the enable net on the gate's ``GATE`` pin are found in the netlist by their names and connections. The enable's fan-in must reach exactly the ten flip-flops of its terms, or the check fails before it simulates. These are ``sending``, ``select_idle``, ``pending_valid``, ``flush_pending`` and ``queue_count`` of ``out_link`` and the output buffer's synchronized reset ``link_flush`` (``u_flush_sync/q``). The enable is 1 when ``sending`` is high, when ``select_idle`` is not 2, or when ``frame_begin`` is high, which needs ``pending_valid`` high, ``sending``, ``link_flush`` and ``flush_pending`` low and ``queue_count`` of at least 3.
 
@@ -398,31 +378,29 @@ Registers that reset to 1 are built from scan cells that only clear, so they sto
 
 The two states differ in ``queue_count`` alone, so the enable changes through ``frame_begin``. ``make test-check-scan-capture`` runs the check with the enable net forced to 0 and then to 1 in the harness (``--force-enable``), the two stuck-at faults of design review case G4, and expects each to fail in the state where the enable should have the other value. It also runs the check on a small netlist without the register, which must fail.
 
-.. list-table:: Runs on the routed netlist of release 1.1 (the passing run is that of run r39, the failing runs are ``make test-check-scan-capture`` on the same layout, rebuilt in the working copy at commit f9ab86a)
+A second case loads the ring controller's ``capture`` register with 1 and ``read_address`` with 0 (``CHIP_INFO``), pulses ``ring_clk`` once and reads bits 24 to 21 of the ring shift register from chain 11. They must be 1 and the ``METAL_REV`` that ``SCAN_CAPTURE_METAL_REV`` gives (0 by default), so 1000 on this chip. ``make test-check-scan-capture-ring`` shows the case failing when it expects the other value of bit 21, when ``read_address`` is unknown and when the ring's shift gate is held closed.
+
+.. list-table:: Runs on the routed netlist
    :header-rows: 1
 
    * - Run
      - open
      - closed
      - Result
-     - Time
-   * - as built
+   * - as built, run r57
      - 1, expected 1
      - 0, expected 0
      - pass
-     - 8 s
-   * - enable forced to 0
+   * - enable forced to 0, on the layout of run r39
      - 0, expected 1
      - 0, expected 0
      - fail
-     - 23 s with the netlist without the register
-   * - enable forced to 1
+   * - enable forced to 1, on the layout of run r39
      - 1, expected 1
      - 1, expected 0
      - fail
-     - (with the run above)
 
-In every run the 8,693 flip-flops of the core and ring chains came back as loaded. The register and the gate share the enable net, so a fault on the gate's input pin alone is still not seen by the chains.
+In run r57 the 8,703 flip-flops of the core and ring chains came back as loaded in both states, and the ring case captured ``CHIP_INFO[24:21]`` as 1000, with the 10,880 flip-flops of the other chains unchanged. The two cases took 12 s. The register and the gate share the enable net, so a fault on the gate's input pin alone is still not seen by the chains.
 
 Not covered
 -----------

@@ -1,7 +1,6 @@
-# speed grade 135: release 1.1's sources (the repository's RTL with the
-# patches of eco/) with the grade's own patches of grade135/patches, in a copy
-# that make writes with its own design description. The core clock runs at
-# 7.407 ns, and the bench takes the grade's own cases (test names ending _135).
+# the layout's sources: a copy of rtl/ and tb/ with a design description that
+# make writes at the core period of 7.407 ns, whose bench runs take the cases
+# with names ending _135
 
 GRADE_NAME := $(TOP)_135
 GRADE_PERIOD := 7.407

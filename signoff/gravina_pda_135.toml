@@ -1,8 +1,7 @@
-# Release 2.0, the speed grade at 135 MHz: release 1.1's function with the
-# core clock at 7.407 ns, laid out anew with spare cells. The sources are
-# release 1.1's with the patches of grade135/ applied, in a copy that make
-# writes with its own design description, and the constraints take the
-# grade's core period from the modes' variables.
+# The chip at 135 MHz: the core clock at 7.407 ns, laid out with spare cells.
+# The sources are a copy of rtl/ and tb/ that make writes with its own design
+# description, and the constraints take the core period from the modes'
+# variables.
 include = "signoff/gravina_pda_135.limits.toml"
 design = "$build/gravina_pda_135/sources/design.json"
 patience = 3
