@@ -22,7 +22,7 @@ Release 2.2: run r57 (commit 6550683)
          MISSING 16 of 160 lane fragments, LATE 8, 34 of 40 frames without flags, bench FAIL
     VERDICT OPEN: every failure is pending (trigger_latency), 15 of 16 results pass
 
-runs/signoff.csv was committed from this run (3389db0). The record check is not applicable in a recording run. The kit's extra DRC rules were not run on this GDS.
+runs/signoff.csv was committed from this run (3389db0). The record check is not applicable in a recording run. ``signoff run signoff/gravina_pda_135.toml --release`` then ran on the same build: ``SIGNOFF PASS gravina_pda_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, its record check ``21 of 21 items passed``. The kit's extra DRC rules were not run on this GDS.
 
 .. list-table:: Release 2.1 (run r49) against release 2.2 (run r57)
    :header-rows: 1

@@ -20,7 +20,7 @@ Release 2.2 is the chip that this repository builds: a new layout of the speed g
 
 Release 2.2 has base layers of its own, so `CHIP_INFO` reads `METAL_REV` 0 (0x0110_000n), as release 2.0 does. Its scan chains are stitched anew (chain 9 holds 1,165 flip-flops, 1,175 in release 2.0), so a chain flush tells the two apart.
 
-It was rebuilt once from a fresh clone of commit 6550683 with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r57, 21:09 to 21:54 UTC on 2026-12-25, 44 minutes): synthesis, the layout to the sealed and filled GDS, the hand-off views, the whole sign-off command with signoff/gravina_pda_135.toml and every project check on the layout. The sign-off command gave **SIGNOFF PASS gravina_pda_135** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT OPEN**: 15 of 16 results pass (build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power, scan capture, equivalence, spares, memory lead), and the trigger latency check fails, as signoff/pending lists it. runs/signoff.csv was committed from that run. runs/release.rst records the run and runs/signoff_excerpt.rst the sign-off's report.
+It was rebuilt once from a fresh clone of commit 6550683 with an empty build folder by `make signoff SIGNOFF_ARGS=--record` (run r57, 21:09 to 21:54 UTC on 2026-12-25, 44 minutes): synthesis, the layout to the sealed and filled GDS, the hand-off views, the whole sign-off command with signoff/gravina_pda_135.toml and every project check on the layout. The sign-off command gave **SIGNOFF PASS gravina_pda_135** (28 checks pass; lock, frozen, rebuilt, levels, faults and record not applicable), and the project's verdict was **VERDICT OPEN**: 15 of 16 results pass (build, sign-off command, floorplan, utilization, clock insertion, lag window, reset X check, scan shift, root gate, idle power, partial-load power, scan capture, equivalence, spares, memory lead), and the trigger latency check fails, as signoff/pending lists it. runs/signoff.csv was committed from that run, and `signoff run signoff/gravina_pda_135.toml --release` on the same build gave **SIGNOFF PASS** as well (29 checks pass, record 21 of 21 among them; the kit's extra DRC rules are left out). runs/release.rst records the run and runs/signoff_excerpt.rst the sign-off's report.
 
 **Release 2.2 is signed off by the sign-off command, but it misses requirement 2's trigger latency: it holds 14 us of front-end latency at 16 slots, not 16 us.**
 
