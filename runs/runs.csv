@@ -59,4 +59,4 @@ r53,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.347,0.000,0.
 r54,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.008,0.000,0.035,0,,,insertion aim 2.1 ns for every unit gate: core_clk insertion 4.245 ns and mean 3.605 ns; dropped
 r55,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.347,0.000,0.080,0,,,r53's settings again (same figures); the sequencer's registers extract 0.22 ns later than placement estimates
 r56,2026-12-25,c123109,sign-off timing and electrical,0.263,0.000,0.069,0,,,each unit gate measured at its turn and every net up to the root tried; the sequencer's aim 0.3 ns lower: insertion 3.475 ns; every memory lead 0.191 ns or more; electrical 37 of 37
-r57,2026-12-25,6550683,release rebuild,0.263,0.000,0.069,0,0,1.272,release 2.2: clean rebuild by make signoff --record in 44 min: SIGNOFF PASS (28; --release 29 with record 21 of 21) and VERDICT OPEN (15 of 16; the trigger latency check pending: 14 us holds, 16 us does not); insertion 3.475 ns; memory leads 0.191 ns or more; idle 13.7% and partial 37.3% of full load; IR 0.326%
+r57,2026-12-25,6550683,release rebuild,0.263,0.000,0.069,0,0,1.272,release 2.2: clean rebuild by make signoff --record in 44 min: SIGNOFF PASS (28; --release 29 with record 21 of 21) and VERDICT OPEN (15 of 16; the trigger latency check pending: 14 us holds and 16 us does not); insertion 3.475 ns; memory leads 0.191 ns or more; idle 13.7% and partial 37.3% of full load; IR 0.326%
