@@ -37,7 +37,7 @@ r31,2026-12-23,3b87e18,whole sign-off,0.165,0.000,0.079,0,0,1.252,select delay o
 r32,2026-12-24,129ff81,sign-off timing,-0.100,,0.050,0,,1.253,select delay gated between frames and idle symbol with equal halves; the gate's delay adds 0.26 ns of falling lag at slow: output setup -0.100 ns; lag 2.657 and 5.138 ns
 r33,2026-12-24,f88ec90,sign-off timing,0.162,0.000,0.063,0,,1.248,falling tap at the eleventh stage: every timing item passes; lag 2.509 and 4.877 ns; idle 14.0% (met) and partial 36.6% (met) of full load; pads 5.1 mW at idle
 r34,2026-12-24,5e47dee,whole sign-off,0.183,0.000,0.059,0,0,1.248,supplies connected to the gate clock buffers; 28 checks pass; exceptions failed once only because the constraints file changed during the run (passed alone on the same layout); record failed on the figures changed since r31
-r35,2026-12-24,e3e5934,release rebuild,0.183,0.000,0.059,0,0,1.248,clean rebuild by make signoff: SIGNOFF PASS; VERDICT FAIL on floorplan and utilization, whose placed DEF make gds does not write
+r35,2026-12-24,e3e5934,release rebuild,0.183,0.000,0.059,0,0,1.248,"clean rebuild by make signoff: SIGNOFF PASS; VERDICT FAIL on floorplan and utilization, whose placed DEF make gds does not write"
 r36,2026-12-24,7193a38,release rebuild,0.183,0.000,0.059,0,0,1.248,release 1.0: clean rebuild by make signoff --record in 51 min: SIGNOFF PASS and VERDICT PASS; idle 14.0% and partial 36.6% of full load; IR 0.296% at the self-test's heaviest fifth
 r37,2026-12-24,17e5f77 to 1771a02,functional change (ECO) on r36,0.184,0.000,0.059,0,0,1.248,observation register of the select gate's enable on release 1.0's database: beside the gate it broke fanout (9 of 8) and clock slew (177 ps); beside the enable's driver every sign-off check passes (record aside); 1 cell added and 7 nets rerouted; the change's equivalence step gives no answer in three attempts
 r38,2026-12-24,f9ab86a,equivalence of the functional change,,,,,,,the routed netlist gave no answer against the changed RTL in a fourth attempt (754 s of 900) and so did release 1.0's routed netlist (690 s); two proofs through the changed RTL's synthesis pass in 13 s and 6 s; a stuck-low select gate enable fails the second
@@ -48,8 +48,8 @@ r42,2026-12-24,0b1e6e6 + work tree,speed grade layout with spare cells,,,,0,,,10
 r43,2026-12-24,fdd24b5 + work tree,whole sign-off of the speed grade,0.340,0.000,0.032,0,0,1.277,SIGNOFF FAIL on record alone (29 pass: DRC and LVS among them); every project script passes but the memory lead (merge bank 0 0.031 ns of 0.10 ns); idle 14.4% and partial 36.8% of full load
 r44,2026-12-24,fdd24b5 + work tree,sign-off timing of the speed grade (4 and 8 threads alike),0.285,0.000,0.048,0,,,merge banks' lead aim 0.35 ns: every memory lead passes (least 0.156 ns on merge bank 0)
 r45,2026-12-24,faa1132,release rebuild,0.285,0.000,0.048,0,0,1.273,release 2.0: clean rebuild by make signoff --record in 60 min: SIGNOFF PASS and VERDICT PASS (15 results); --release SIGNOFF PASS (29); memory leads 0.156 ns or more; idle 14.4% and partial 36.8% of full load; IR 0.328%
-r46,2026-12-25,faa1132,release 1.1 kept,0.184,0.000,0.059,0,0,1.248,make signoff-1.1 at release 2.0's commit in a fresh clone: SIGNOFF PASS gravina_pda_eco (frozen 20 of 20, record 21 of 21) and VERDICT PASS (13 results); figures equal r39's
-r47,2026-12-25,511d0ee + 26103d1,release 2.1 change and sign-off in the working copy,0.285,0.000,0.048,0,0,1.274,metal revision 1 on release 2.0's database: 1 spare mux2 taken, 6 nets routed again, 0 cells added/moved; sign-off 30 pass (record alone fails before the release run); every project check passes; shift setup 0.809 -> 0.806 ns
+r46,2026-12-25,faa1132,release 1.1 kept,0.184,0.000,0.059,0,0,1.248,"make signoff-1.1 at release 2.0's commit in a fresh clone: SIGNOFF PASS gravina_pda_eco (frozen 20 of 20, record 21 of 21) and VERDICT PASS (13 results); figures equal r39's"
+r47,2026-12-25,511d0ee + 26103d1,release 2.1 change and sign-off in the working copy,0.285,0.000,0.048,0,0,1.274,"metal revision 1 on release 2.0's database: 1 spare mux2 taken, 6 nets routed again, 0 cells added/moved; sign-off 30 pass (record alone fails before the release run); every project check passes; shift setup 0.809 -> 0.806 ns"
 r48,2026-12-25,f0a2389 / 22635e5 / 3821ebe,release 2.1 rebuild (three starts),,,,,,,fresh clone: the layout target wrote no 2.1 sources (VERDICT FAIL 10 of 18); a start stopped by hand for review case N4; no 2.1 synthesis (SIGNOFF FAIL on size / equiv / gatesim alone: 26 pass)
 r49,2026-12-25,a34c587,release rebuild,0.285,0.000,0.048,0,0,1.274,release 2.1: clean rebuild by make signoff --record in 65 min: SIGNOFF PASS (29; frozen 21 of 21; goals 0 cells added/removed/moved/resized and 6 nets rerouted) and VERDICT PASS (18 results); DEF and GDS identical to r47's; idle 14.4% and partial 36.8%; IR 0.328%
 r50,2026-12-25,a34c587,release 2.0 kept,0.285,0.000,0.048,0,0,1.273,make signoff-2.0 at release 2.1's commit in a fresh clone: SIGNOFF PASS gravina_pda_135 (29; record 21 of 21) and VERDICT PASS (15 results); DEF/GDS/ODB/SDC hashes equal r45's; idle 14.4% and partial 36.8%
