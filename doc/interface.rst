@@ -303,7 +303,7 @@ A frame is a sequence of words:
      - regions were left out of this frame to keep it within 256 words
    * - 12
      - ``aborted``
-     - a fragment was abandoned by a lane disable or a reset since the previous frame was formed
+     - a fragment was abandoned by a lane disable or a bunch reset since the previous frame was formed
    * - 13
      - ``trigger_lost``
      - a trigger was lost since the previous frame was formed
