@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid: rails on Metal1, a TopMetal1 and TopMetal2 mesh, and a ring
 # joined to the core supply pads
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+
+# TopMetal2 needs 5 um beside a line wider than 5 um over a run of more than
+# 50 um (TM2.bR), which the ring's two 10 um lines are
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring
