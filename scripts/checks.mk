@@ -34,9 +34,9 @@ CHECK_TIMING = CHECK_DEF=$(CHECK_TIMING_DEF) CHECK_LEFS="$(CHECK_LEF_FILES)"
 # with the simulation checks of the reset, the scan chains and the root gate,
 # and the test of the testbench's pin hold check
 PROJECT_CHECKS += check-floorplan check-utilization check-clock-insertion check-lag-window check-reset-x check-scan-shift \
-  check-root-gate
+  check-root-gate check-topmetal2-space
 CHECK_TESTS += test-check-scan-capture test-check-floorplan test-check-signal-wiring test-check-utilization test-check-clock-insertion test-check-lag-window \
-  test-check-reset-x test-check-scan-shift test-check-root-gate test-signoff-verdict test-bench-pins
+  test-check-topmetal2-space test-check-reset-x test-check-scan-shift test-check-root-gate test-signoff-verdict test-bench-pins
 
 # keys of the whole sign-off's verdict and of signoff/pending: each check's
 # name without check-, and power's two ratios
@@ -122,6 +122,25 @@ test-check-signal-wiring:
 	  "FAIL signal wiring" "above Metal5: 1 wires or vias in 1 nets" "wire on TopMetal1")
 	@rm -f $(CHECK_BUILD)/tests/wiring_bad.def
 	@echo "PASS $@: one wire of the routed layout moved to TopMetal1 fails"
+
+# TM2.bR on the sealed and filled GDS: the kit's deck misses a space between
+# two wide lines, so this check stands in for that rule
+CHECK_GDS ?= $(FINAL_GDS)
+CHECK_KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+check-topmetal2-space:
+	$(CHECK_KLAYOUT_PYTHON) scripts/topmetal2_space.py $(CHECK_GDS) --top $(TOP)
+
+test-check-topmetal2-space:
+	@mkdir -p $(CHECK_BUILD)/tests
+	$(CHECK_KLAYOUT_PYTHON) tests/cases/topmetal2_case.py $(CHECK_BUILD)/tests/topmetal2_bad.gds
+	$(call expect_failure,$(CHECK_BUILD)/tests/topmetal2_bad.log,\
+	  $(CHECK_KLAYOUT_PYTHON) scripts/topmetal2_space.py $(CHECK_BUILD)/tests/topmetal2_bad.gds --top $(TOP),\
+	  "FAIL TM2.bR at (50.00, 12.00)" "FAIL TM2.bR at (230.00, 12.25)" "FAIL topmetal2 space: 2 markers")
+	$(call expect_failure,$(CHECK_BUILD)/tests/topmetal2_missing.log,\
+	  $(CHECK_KLAYOUT_PYTHON) scripts/topmetal2_space.py $(CHECK_BUILD)/tests/missing.gds --top $(TOP),\
+	  "FAIL topmetal2 space:" "cannot read")
+	@echo "PASS $@: two pairs under TM2.bR fail and three pairs that keep it pass, a missing GDS fails"
 
 test-check-utilization:
 	$(call expect_failure,$(CHECK_BUILD)/tests/utilization_bad.log,\
