@@ -367,6 +367,12 @@ foreach clock_pin $port_clocks {
   }
 }
 
+# further edits of a layout's tree, after the unit gates have moved so that
+# none of those moves undoes them, and before timing repair
+if {[info exists ::env(CTS_TREE_EDITS_TCL)]} {
+  source $::env(CTS_TREE_EDITS_TCL)
+}
+
 # port budgets count from the built tree, so the constraints are read again
 # before timing repair
 set ::clock_tree_built 1

@@ -35,8 +35,12 @@ export SPARE_CLEARANCE = 10
 # buffer's read is the slowest. The merge banks read in 5.5 ns and need no
 # lead, so they take the least that the specification asks, which their input
 # paths pay for. A queue bank's lead fell from 0.345 ns at placement to 0.078 ns
-# at sign-off in run r52, so the queue banks take the merge banks' aim.
+# at sign-off in run r52, so the queue banks take the merge banks' aim. The
+# leads are set again after the unit gates move up the tree, since a read gate
+# that moved took queue bank 0's lead from 0.408 ns at placement to -0.067 ns
+# at sign-off in run r58.
 export POST_CTS_TCL = $(FLOW_REPO)/grade135/cts_repair.tcl
+export CTS_TREE_EDITS_TCL = $(FLOW_REPO)/grade135/macro_lead.tcl
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export MACRO_LEAD_AIMS = RM_IHPSG13_1P_512x32_c2_bm_bist 0.35 RM_IHPSG13_1P_256x64_c2_bm_bist 0.35 \
   RM_IHPSG13_2P_512x32_c2_bm_bist 0.40

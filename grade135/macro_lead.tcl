@@ -98,35 +98,42 @@ foreach macro $macros {
   set gate [$driver getInst]
   set gate_output [$driver getNet]
 
-  # one buffer beside the gate drives the memory's clock and self-test clock
-  set memory_pins [list $clock_iterm [$macro findITerm ${side}_BIST_CLK]]
-  set leaves {}
-  foreach iterm $memory_pins {
-    lappend leaves [$iterm getNet]
+  # one buffer beside the gate drives the memory's clock and self-test clock;
+  # a memory that has its buffer from an earlier pass keeps it
+  set clock_driver [driver_of [$clock_iterm getNet]]
+  if {$clock_driver ne "" && [string match macro_clock_buffer* [[$clock_driver getInst] getName]]} {
+    set lead $before
+    set buffered $before
+  } else {
+    set memory_pins [list $clock_iterm [$macro findITerm ${side}_BIST_CLK]]
+    set leaves {}
+    foreach iterm $memory_pins {
+      lappend leaves [$iterm getNet]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer$count]
+    set buffer_net [odb::dbNet_create $block macro_clock$count]
+    $buffer_net setSigType CLOCK
+    set gate_box [$gate getBBox]
+    $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gate_output
+    [$buffer findITerm X] connect $buffer_net
+    set macro_kept [$macro isDoNotTouch]
+    $macro setDoNotTouch 0
+    foreach iterm $memory_pins {
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    $macro setDoNotTouch $macro_kept
+    $buffer setDoNotTouch 1
+    foreach leaf [lsort -unique $leaves] {
+      incr removed [remove_unloaded $leaf]
+    }
+    incr count
+    estimate_parasitics -placement
+    set lead [macro_lead $clock_pin $read_pins]
+    set buffered $lead
   }
-  set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer$count]
-  set buffer_net [odb::dbNet_create $block macro_clock$count]
-  $buffer_net setSigType CLOCK
-  set gate_box [$gate getBBox]
-  $buffer setLocation [$gate_box xMax] [$gate_box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $gate_output
-  [$buffer findITerm X] connect $buffer_net
-  set macro_kept [$macro isDoNotTouch]
-  $macro setDoNotTouch 0
-  foreach iterm $memory_pins {
-    $iterm disconnect
-    $iterm connect $buffer_net
-  }
-  $macro setDoNotTouch $macro_kept
-  $buffer setDoNotTouch 1
-  foreach leaf [lsort -unique $leaves] {
-    incr removed [remove_unloaded $leaf]
-  }
-  incr count
-  estimate_parasitics -placement
-  set lead [macro_lead $clock_pin $read_pins]
-  set buffered $lead
 
   # the gate on earlier nets of the core tree, one buffer or two inverters at
   # a time, while the lead grows and the net has room under the fanout limit
