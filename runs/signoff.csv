@@ -24,19 +24,19 @@ gravina_pda_135,bench_partial_trigger_rate_khz,250
 gravina_pda_135,bench_trigger_rate_khz,1000
 gravina_pda_135,bench_window_from_ns,20630
 gravina_pda_135,bench_window_to_ns,270630
-gravina_pda_135,cell_area_um2,1.27191e+06
+gravina_pda_135,cell_area_um2,1.26508e+06
 gravina_pda_135,core_area_um2,4.22845e+06
 gravina_pda_135,die_area_um2,8.16633e+06
-gravina_pda_135,excepted_endpoints,42372
+gravina_pda_135,excepted_endpoints,42380
 gravina_pda_135,exceptions,30
-gravina_pda_135,hold_slack_ns,0.03338
+gravina_pda_135,hold_slack_ns,0.064404
 gravina_pda_135,max_delays_ns,72.407
 gravina_pda_135,period_ns,7.407
-gravina_pda_135,power_mw,40.8406
-gravina_pda_135,setup_slack_ns,0.263187
+gravina_pda_135,power_mw,40.5485
+gravina_pda_135,setup_slack_ns,0.20375
 gravina_pda_135,synth_cells,54239
-gravina_pda_135,timed_endpoints,118726
-gravina_pda_135,wire_length_um,4.277e+06
+gravina_pda_135,timed_endpoints,118730
+gravina_pda_135,wire_length_um,4.27567e+06
 gravina_pda_135_rev1,bench_lane_load_pct,94
 gravina_pda_135_rev1,bench_partial_lane_load_pct,93
 gravina_pda_135_rev1,bench_partial_trigger_rate_khz,250
