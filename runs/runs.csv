@@ -60,3 +60,11 @@ r54,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.008,0.000,0.
 r55,2026-12-25,3fb3dd9 + work tree,sign-off timing and electrical,0.347,0.000,0.080,0,,,r53's settings again (same figures); the sequencer's registers extract 0.22 ns later than placement estimates
 r56,2026-12-25,c123109,sign-off timing and electrical,0.263,0.000,0.069,0,,,each unit gate measured at its turn and every net up to the root tried; the sequencer's aim 0.3 ns lower: insertion 3.475 ns; every memory lead 0.191 ns or more; electrical 37 of 37
 r57,2026-12-25,6550683,release rebuild,0.263,0.000,0.069,0,0,1.272,release 2.2: clean rebuild by make signoff --record in 44 min: SIGNOFF PASS (28; --release 29 with record 21 of 21) and VERDICT OPEN (15 of 16; the trigger latency check pending: 14 us holds and 16 us does not); insertion 3.475 ns; memory leads 0.191 ns or more; idle 13.7% and partial 37.3% of full load; IR 0.326%
+r58,2026-12-26,c711b8a,release rebuild,-0.132,-0.296,0.039,0,0,1.268,core ring's lines 5 um apart (TM2.bR clean by the project check; 2 markers with 4 um): SIGNOFF FAIL on a lane decoder path that the routed repair never reached; queue bank 0's memory lead -0.067 ns and merge bank 1's 0.073 ns after their read gates moved; VERDICT FAIL
+r59,2026-12-26,c711b8a + work tree,detailed route,,,,0,,,routed repair with speed priced at 10% of area per 1% of period: round undone for too little gain; layout as r58
+r60,2026-12-26,c711b8a + work tree,detailed route,,,,0,,,and a round kept for any gain: undone again; layout as r58
+r61,2026-12-26,c711b8a + work tree,sign-off timing and electrical,-0.034,-0.034,0.039,0,,,and the repair goes on with the ends in reach: one cell resized; the miss moves to the core root gate's enable
+r62,2026-12-26,c711b8a + work tree,detailed route,,,,0,,,r61 with a routed margin of 0.6 ns and of 0.7 ns: rounds undone; dropped
+r63,2026-12-26,c711b8a + work tree,sign-off timing and electrical,0.309,0.000,0.033,0,,,r61 and the memory leads set after the unit gates move: leads 0.295 ns or more but core_clk insertion 3.538 ns; dropped
+r64,2026-12-26,c711b8a + work tree,sign-off timing and electrical,0.204,0.000,0.064,0,,,r61 and the memory leads set before the unit gates move and topped up after: insertion 3.380 ns; leads 0.248 ns or more; falling lag 2.490 ns at fast; electrical 37 of 37
+r65,2026-12-26,2c6d3cd,release rebuild,0.204,0.000,0.064,0,0,1.265,release 2.2 with the core ring 5 um apart: clean rebuild by make signoff --record in 51 min: SIGNOFF PASS (28) and VERDICT OPEN (16 of 17; the trigger latency check pending); TM2.bR clean by the project check; insertion 3.380 ns; memory leads 0.248 ns or more; falling lag 2.490 ns; idle 14.1% and partial 37.0% of full load; IR 0.339%

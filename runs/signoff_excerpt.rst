@@ -1,28 +1,29 @@
 Sign-off of the routed layout
 =============================
 
-Release 2.2 is signed off by ``signoff run signoff/gravina_pda_135.toml`` on r57, the rebuild of commit 6550683 from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 32 minutes (1,897 s). The sign-off runs of releases 1.0 to 2.1 (r36, r39, r45, r49) follow below; their configurations run at commit a34c587. The earlier whole runs (r12, r15, r16, r24, r31, r34, r43, r52) are recorded in runs/r9.rst to runs/r52.rst and the release runs in runs/release.rst.
+Release 2.2 is signed off by ``signoff run signoff/gravina_pda_135.toml`` on r65, the rebuild of commit 2c6d3cd from a fresh clone (``make signoff SIGNOFF_ARGS=--record``), which ended in ``SIGNOFF PASS`` after 36 minutes (2,156 s). It replaces r57, the rebuild of commit 6550683, whose core ring breaks TM2.bR. The sign-off runs of releases 1.0 to 2.1 (r36, r39, r45, r49) follow below; their configurations run at commit a34c587. The earlier whole runs (r12, r15, r16, r24, r31, r34, r43, r52, r58) are recorded in runs/r9.rst to runs/r58.rst and the release runs in runs/release.rst.
 
-Whole run on r57 (release 2.2)
+Whole run on r65 (release 2.2)
 ------------------------------
 
 ::
 
-    PASS  design, size, bench (17 of 17), coverage, structure, equiv (6 of 6), placement (3 of 3), antenna,
-          crossings (20 of 20), gatesim (24 of 24), parasitics, grid (11 of 11), electrical (37 of 37), slack (78 of 78),
-          corners (18 of 18), macros (15 of 15), exceptions, clocks (35 of 35), constrained (33 of 33), sdc (40 of 40),
-          power, routing, mutants, ir, rtl, drc (3 of 3), lvs (27 of 27), goals (6 of 6)
+    PASS  design, size, bench (17 of 17), coverage, structure, placement (3 of 3), antenna, equiv (6 of 6), grid (11 of 11),
+          crossings (20 of 20), parasitics, electrical (37 of 37), slack (78 of 78), corners (18 of 18), gatesim (24 of 24),
+          macros (15 of 15), clocks (35 of 35), exceptions, constrained (33 of 33), sdc (40 of 40), power, mutants,
+          routing, ir, rtl, drc (3 of 3), lvs (27 of 27), goals (6 of 6)
     N/A   lock (no locked limits beside a fresh clone), frozen, rebuilt, levels, faults, record (written, not compared)
-    slack    setup/func/slow_1p08V_125C 0.26319 ns, u_core/u_aligner/lookup_index[3]$_DFF_P_/Q to u_core/u_aligner/lookup_lane_state[0]$_DFF_P_/D
-             setup/shift/slow_1p08V_125C 0.69311 ns, u_core/u_ring_ctrl/u_core_counters/read_value[1]$_DFF_PN0_/Q to u_core/u_ring_ctrl/shift[0]$_DFF_PN0_/D
-             hold/func/fast_1p32V_m40C 0.068864 ns, u_core/u_out_buffer/u_read_check/macro_ren$_DFF_PN0_/Q to u_core/u_out_buffer/u_sram/B_BIST_REN
-             output_hold/func/fast_1p32V_m40C 0.03338 ns, bunch_clk to out_data[4]
-    ir       drop/VDD 0.32574 % (at most 1.6), 3.52 mV; drop/VSS 0.24343 % (at most 1.6), 2.63 mV
-    power    total 40.84 mW on the run test=bist_135, mode func, corner slow_1p08V_125C
+    slack    setup/func/slow_1p08V_125C 0.25193 ns, u_core/u_merger/flight_valid[2]$_DFF_PN0_/Q to u_core/u_merger/next_bits[1]$_DFFE_PN0P_/D
+             output_setup/func/slow_1p08V_125C 0.20375 ns, bunch_clk to out_data[10]
+             setup/shift/slow_1p08V_125C 0.64882 ns, u_core/u_ring_ctrl/u_core_counters/read_value[1]$_DFF_PN0_/Q to u_core/u_ring_ctrl/shift[0]$_DFF_PN0_/D
+             hold/func/fast_1p32V_m40C 0.064404 ns, u_core/u_queue0_bank1/u_collar/macro_din[7]$_DFFE_PN0P_/Q to u_core/u_queue0_bank1/u_sram/A_BIST_DIN[7]
+             output_hold/func/fast_1p32V_m40C 0.089999 ns, bunch_clk to out_data[4]
+    ir       drop/VDD 0.33898 % (at most 1.6), 3.66 mV; drop/VSS 0.25926 % (at most 1.6), 2.8 mV
+    power    total 40.55 mW on the run test=bist_135, mode func, corner slow_1p08V_125C
     mutants  all 90 % (at least 85), 27 of 30 caught; control 90 % (at least 70), 18 of 20 caught
     drc      deck ran 591 KLayout rules, density; 0 violations
-    lvs      compared 590303 instances, 75574 nets and 47 ports
-    figures: synth_cells=54239 placed_cells=74962 utilisation_pct=53.13 wire_length_um=4.2770e+06 power_mw=40.84
+    lvs      compared 591457 instances, 74953 nets and 47 ports
+    figures: synth_cells=54239 placed_cells=74341 utilisation_pct=52.97 wire_length_um=4.2757e+06 power_mw=40.55
 
 Whole run on r49 (release 2.1)
 ------------------------------
