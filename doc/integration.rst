@@ -84,9 +84,9 @@ The budgets below count at the chip's pins from the edge of the named clock at i
      - none
      - static while the clocks run
 
-The routed layout of run r57 meets the output budget with 0.309 ns of setup at the slow corner and 0.033 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
+The routed layout of run r65 meets the output budget with 0.204 ns of setup at the slow corner and 0.090 ns of hold at the fast corner. These margins are all that is left for skew between the ``out_clk`` and ``out_data`` traces and for a receiver that needs more than 5 ns setup and 2 ns hold, so the traces must be matched in length.
 
-On the same layout, the hand-off timing models (Hand-off views) give ``ring_out`` 3.0 ns (fast corner) to 8.5 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and a ``ring_in`` hold requirement of -0.41 ns (fast) to -1.08 ns (slow). Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 36 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
+On the same layout, the hand-off timing models (Hand-off views) give ``ring_out`` 3.0 ns (fast corner) to 8.6 ns (slow corner) after the rising edge of ``ring_clk`` at its pin, and a ``ring_in`` hold requirement of -0.40 ns (fast) to -1.07 ns (slow). Chips chained from ``ring_out`` to ``ring_in`` therefore meet the next chip's 45 ns input delay with over 36 ns left for the trace, and tolerate up to about 3 ns of ``ring_clk`` skew between neighbours.
 
 Output link receiver
 --------------------
@@ -144,7 +144,7 @@ The chip has full scan with twelve chains, each within one clock domain, so no l
 
 In shift the tester drives every input 5 to 10 ns after the rising clock edge and strobes every output 10 ns before the next rising edge. The ring pins are not used. In capture the outputs are strobed in the next shift cycle, at least 40 ns after the capture edge.
 
-.. list-table:: Scan chains of run r57
+.. list-table:: Scan chains of run r65
    :header-rows: 1
 
    * - Chain
@@ -215,36 +215,36 @@ In shift the tester drives every input 5 to 10 ns after the rising clock edge an
 
 The chains hold 11,035 flip-flops. They are stitched by location, so their lengths are those of the layout while the pins stay. The falling-edge flip-flops of the output stage are positions 1 to 10 of chain 9 and 1 to 3 of chain 10. The longest chain sets the shift length, 1,167 cycles or 58.4 us at 20 MHz. The 105 spare flip-flops stand in no chain. Shifting is checked by simulation of the routed netlist (``make check-scan-shift``). No test patterns have been generated, and patterns are chosen by ``METAL_REV``, which the tester reads through the ring with ``test_mode`` low before the scan test (Specification, section Metal revision).
 
-The observation register ``select_enable_observed`` is flip-flop 205 of chain 10 in run r57. It captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 962 more shift cycles (Specification, section Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``.
+The observation register ``select_enable_observed`` is flip-flop 205 of chain 10 in run r65. It captures the output select gate's enable in a capture cycle on ``bunch_clk`` and reaches ``out_data[10]`` after 962 more shift cycles (Specification, section Test). ``make check-scan-capture`` loads all chains with the enable set open and closed, pulses one capture and reads the register back. The branch of the enable into the gate, the select delay and the output multiplexers' select inputs are still not observed by scan, so the production test keeps a functional pattern on the output link: with ``test_mode`` low, the lanes disabled through the ring and one trigger, the chip sends a frame of three words, and the first symbol's rising-edge half must begin with ``0xF5`` on ``out_data[11:4]``.
 
 Power and IR drop
 -----------------
 
-The figures below come from the routed layout of run r57 at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
+The figures below come from the routed layout of run r65 at the slow corner (1.08 V, 125 C), with the parasitics of the sign-off and the activity of the chip testbench (``make power`` and the sign-off's IR drop). They cover the core supply. The pads run from IOVDD and are reported in the Power document.
 
-.. list-table:: Power and IR drop of run r57
+.. list-table:: Power and IR drop of run r65
    :header-rows: 1
 
    * - Workload
      - Figure
      - Target
    * - full load, standard cells
-     - 8.534 mW
+     - 8.435 mW
      -
    * - full load, core (standard cells and memories)
-     - 12.148 mW
+     - 12.050 mW
      -
    * - idle, standard cells
-     - 1.171 mW, 13.7% of full load
+     - 1.193 mW, 14.1% of full load
      - at most 15%
    * - partial load, core
-     - 4.532 mW, 37.3% of full load
+     - 4.462 mW, 37.0% of full load
      - at most 40%
    * - memory self-test, core, heaviest fifth (915,261 to 937,301 ns)
-     - 40.247 mW
+     - 39.952 mW
      -
    * - static IR drop on VDD and VSS, self-test's heaviest fifth
-     - 0.326% and 0.243%
+     - 0.339% and 0.259%
      - at most 1.6%
 
 Limits and open items
@@ -252,14 +252,15 @@ Limits and open items
 
 The chip tolerates a front-end latency of 14 us at full load with triggers at 1 MHz, and holds up to 16 triggers with slots and 32 in order. A trigger's timeout is at most 4,095 x 8 core cycles (242.7 us). A frame holds at most 253 body words, and regions beyond that are left out and flagged. These limits and their effects on the frames are specified in the Interface document (Slots, trigger latency and the timeout, and Frames).
 
-The following items are open on run r57:
+The following items are open on run r65:
 
 * The trigger latency of 16 us at 16 slots that the module asks for is not met. At 16 us of front-end latency, 40 triggers at 1 MHz and full load give 4 ``no_slot`` frames and 16 missing lane fragments, while 14 us holds (``make check-trigger-latency``). A slot is held about 2 us beyond the front-end latency, so 16 us needs 18 slots. The item is listed in ``signoff/pending``, and the whole sign-off ends in ``VERDICT OPEN``.
 * The cells are about 1.8 times the planned count, so the die is 2,857.68 um square against the planned 2,410 to 2,480 um.
 * The equivalence of the final netlist with the RTL settles 10 of 35,383 compare points by 20,000 random cycles, not by proof.
 * The testbench does not inject memory faults, so the ``FAIL`` bits have only been seen clear. ``TIMEOUT`` values of 0 and above 1,000, ring accesses closer than 16 ring cycles and test mode are not simulated by the chip testbench.
 * Some mutants of the design survive the testbench because no pin shows them (Verification, Mutants and coverage).
-* The kit's extra DRC rules are left out of the sign-off command for a die of this size, so run r57 did not judge them. ``make drc-extra`` runs them alone, in about five hours.
+* The kit's extra DRC rules are left out of the sign-off command for a die of this size, so run r65 did not judge them. ``make drc-extra`` runs them alone, in about five hours.
+* The kit's DRC deck, as the sign-off command runs it, does not report the TopMetal2 rule TM2.bR between two lines wider than 5 um, so the project's TopMetal2 space check judges that rule (Verification, Project checks). Run r65 keeps it. The GDS of earlier parts has the core ring's lines 4 um apart, which breaks it along the ring's south and north sides.
 
 Earlier parts
 -------------

@@ -72,11 +72,11 @@ Pins
      - ``core_clk``
      - scan shift enable, low in operation
 
-In test mode (``test_mode`` high) the twelve scan chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` (chain ``4*i + j`` from ``lane<i>_data[j]``) and drive ``out_data`` (chain ``k`` on ``out_data[k]``); ``out_clk`` is then low. The chains hold 990, 945, 945, 945, 945, 945, 947, 945, 941, 1,165, 1,167 and 155 flip-flops (chains 0 to 11, run r57). Chains 0 to 8 shift on ``core_clk``, 9 and 10 on ``bunch_clk`` and 11 on ``ring_clk``.
+In test mode (``test_mode`` high) the twelve scan chains take their inputs from ``lane0_data``, ``lane1_data`` and ``lane2_data`` (chain ``4*i + j`` from ``lane<i>_data[j]``) and drive ``out_data`` (chain ``k`` on ``out_data[k]``); ``out_clk`` is then low. The chains hold 990, 945, 945, 945, 945, 945, 947, 945, 941, 1,165, 1,167 and 155 flip-flops (chains 0 to 11, run r65). Chains 0 to 8 shift on ``core_clk``, 9 and 10 on ``bunch_clk`` and 11 on ``ring_clk``.
 
-Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 10 and 1 to 3 in run r57), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
+Chains 9 and 10 begin with the output stage's falling-edge flip-flops (positions 1 to 10 and 1 to 3 in run r65), and every other flip-flop of every chain takes the rising edge. Throughout shift and capture ``test_mode`` and ``rst_n`` are held high. A capture is one rising edge of one chain clock with ``scan_en`` low and the other clocks held, with ``scan_en`` settled at least one period of that clock before and after the edge.
 
-Flip-flop 205 of chain 10 in run r57, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 962 more shift cycles. The register has no function outside test.
+Flip-flop 205 of chain 10 in run r65, counted from ``lane2_data[2]`` as 1, is the observation register ``select_enable_observed`` of ``out_link``. In a capture on ``bunch_clk`` it takes the enable of the output select gate. The enable is high when a frame begins (``frame_begin``), while a frame's symbols are sent (``sending``), and while the count ``select_idle`` is below 2. That count is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts up to 2 and stops. The captured value leaves on ``out_data[10]`` after 962 more shift cycles. The register has no function outside test.
 
 A capture on ``ring_clk`` that loads the ring's shift register from a read of ``CHIP_INFO`` (``read_address`` at 0, its reset value) takes ``METAL_REV`` into bits 23 to 21 of that register, which stands in chain 11.
 

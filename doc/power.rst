@@ -149,25 +149,25 @@ The figures rest on the clock gating of the Specification, section Clock gating,
 Figures
 -------
 
-The figures below are those of run r57 at 7.407 ns, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
+The figures below are those of run r65 at 7.407 ns, with the sign-off command's extracted parasitics at the slow corner. Every run passed its own checks on the netlist (``BENCH PASS``).
 
-.. table:: Power of run r57 at the slow corner, mW
+.. table:: Power of run r65 at the slow corner, mW
 
    ========  =====  ========  ======  ======  =======  ================
    Run       Cells  Memories    Core    Pads    Total  Memories enabled
    ========  =====  ========  ======  ======  =======  ================
-   workload  8.534     3.614  12.148  19.229   31.377  11
-   idle      1.171     0.015   1.186   5.148    6.333  0
-   partial   3.523     1.009   4.532   8.948   13.480  5
-   bist      7.332    17.196  24.528   5.155   29.682  11
-   bist_1    9.372    30.875  40.247   5.147   45.394  6
-   bist_2    7.354    19.193  26.546   5.147   31.693  9
-   bist_3    8.409    23.038  31.447   5.159   36.605  5
-   bist_4    6.266    11.207  17.472   5.159   22.632  5
-   bist_5    5.239     1.775   7.015   5.161   12.175  1
+   workload  8.435     3.614  12.050  19.228   31.278  11
+   idle      1.193     0.015   1.208   5.147    6.355  0
+   partial   3.453     1.009   4.462   8.947   13.409  5
+   bist      7.189    17.196  24.385   5.154   29.539  11
+   bist_1    9.078    30.875  39.952   5.147   45.099  6
+   bist_2    7.220    19.193  26.413   5.147   31.559  9
+   bist_3    8.318    23.038  31.356   5.158   36.514  5
+   bist_4    6.170    11.207  17.376   5.159   22.535  5
+   bist_5    5.139     1.775   6.914   5.160   12.074  1
    ========  =====  ========  ======  ======  =======  ================
 
-.. list-table:: Targets on run r57
+.. list-table:: Targets on run r65
    :header-rows: 1
 
    * - Target
@@ -176,15 +176,15 @@ The figures below are those of run r57 at 7.407 ns, with the sign-off command's 
      - Result
    * - idle cells over full-load cells
      - 15%, no memory enabled
-     - 13.7% (1.171 over 8.534 mW), no memory enabled
+     - 14.1% (1.193 over 8.435 mW), no memory enabled
      - met
    * - partial-load core over full-load core
      - 40%
-     - 37.3% (4.532 over 12.148 mW)
+     - 37.0% (4.462 over 12.050 mW)
      - met
    * - heavier workload for the IR drop
      - the heavier of full load and self-test
-     - self-test, 24.528 mW on average and 40.247 mW in its first fifth, against 12.148 mW at full load
+     - self-test, 24.385 mW on average and 39.952 mW in its first fifth, against 12.050 mW at full load
      - self-test
    * - static IR drop at the heaviest fifth
      - 1.6% per rail
@@ -242,55 +242,55 @@ Idle power by unit and clock branch
    * - standard cells
      - 1.136
 
-What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW in run r36). The per-unit table of ``make power`` for run r57:
+What remains at idle runs in every cycle by design: the bunch tree to the lane receivers, the trigger unit and the output link's registers, the lane receivers' capture and idle compare, the FIFO pointers' synchronizers in both domains, the core tree up to the closed root gate and the free core root, and the leakage of every cell (about 0.09 mW in run r36). The per-unit table of ``make power`` for run r65:
 
-.. table:: Power by unit on run r57 at the slow corner, mW
+.. table:: Power by unit on run r65 at the slow corner, mW
 
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
    Unit                   workload      idle   partial      bist    bist_1    bist_2    bist_3    bist_4    bist_5
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
-   pads                     19.229     5.148     8.948     5.155     5.147     5.147     5.159     5.159     5.161
-   clock_tree                2.958     0.445     1.529     3.014     3.210     3.078     2.968     2.940     2.876
-   unnamed                   1.701     0.191     0.573     1.110     1.780     1.051     1.614     0.725     0.351
-   u_queue_bank x8           1.299     0.015     0.405    14.111    20.272    19.744    20.661     9.201     0.745
-   u_out_buffer              0.982     0.007     0.283     2.464     0.023     1.349     5.206     3.648     2.102
-   u_lane_decoder x4         0.899     0.024     0.290     0.022     0.032     0.028     0.018     0.018     0.017
-   u_merge_bank0             0.770     0.002     0.214     1.427     6.947     0.183     0.008     0.008     0.008
-   u_merge_bank1             0.758     0.002     0.211     1.434     6.982     0.183     0.008     0.008     0.008
-   u_aligner                 0.564     0.009     0.173     0.190     0.190     0.190     0.191     0.189     0.188
-   u_merger                  0.485     0.004     0.120     0.104     0.157     0.090     0.090     0.090     0.090
+   pads                     19.228     5.147     8.947     5.154     5.147     5.147     5.158     5.159     5.160
+   clock_tree                2.863     0.462     1.467     2.914     3.110     2.983     2.865     2.837     2.773
+   unnamed                   1.693     0.195     0.565     1.064     1.559     1.006     1.637     0.736     0.352
+   u_queue_bank x8           1.299     0.015     0.405    14.113    20.279    19.749    20.659     9.201     0.745
+   u_out_buffer              0.982     0.007     0.283     2.460     0.023     1.347     5.197     3.642     2.100
+   u_lane_decoder x4         0.900     0.024     0.290     0.023     0.032     0.028     0.019     0.018     0.017
+   u_merge_bank0             0.770     0.002     0.214     1.429     6.955     0.184     0.009     0.009     0.009
+   u_merge_bank1             0.758     0.002     0.211     1.436     6.991     0.184     0.009     0.009     0.009
+   u_aligner                 0.566     0.009     0.173     0.190     0.190     0.190     0.192     0.190     0.188
+   u_merger                  0.486     0.004     0.120     0.104     0.157     0.091     0.091     0.091     0.091
    u_frame_encoder           0.414     0.002     0.109     0.005     0.004     0.004     0.009     0.005     0.004
-   u_out_link                0.295     0.044     0.112     0.282     0.281     0.281     0.281     0.283     0.286
+   u_out_link                0.295     0.044     0.112     0.283     0.281     0.281     0.282     0.284     0.287
    u_lane_rx x4              0.289     0.141     0.077     0.011     0.011     0.011     0.011     0.011     0.011
-   u_lane_fifo x4            0.256     0.101     0.146     0.047     0.045     0.046     0.050     0.047     0.045
+   u_lane_fifo x4            0.256     0.101     0.147     0.047     0.045     0.046     0.050     0.047     0.045
    u_out_buffer_ctrl         0.168     0.064     0.093     0.027     0.023     0.025     0.035     0.028     0.024
-   u_frag_queue x4           0.131     0.004     0.036     0.032     0.048     0.040     0.041     0.020     0.010
-   u_trigger_unit            0.081     0.068     0.074     0.054     0.054     0.054     0.054     0.054     0.054
-   u_ring_ctrl               0.056     0.027     0.047     0.054     0.051     0.051     0.053     0.057     0.057
+   u_frag_queue x4           0.131     0.004     0.036     0.032     0.049     0.040     0.041     0.020     0.010
+   u_trigger_unit            0.081     0.068     0.075     0.055     0.055     0.055     0.055     0.055     0.055
+   u_ring_ctrl               0.056     0.028     0.047     0.054     0.051     0.051     0.053     0.056     0.057
    u_reset_ctrl              0.034     0.034     0.034     0.034     0.034     0.034     0.034     0.034     0.034
-   u_core_root_gate          0.007     0.001     0.006     0.007     0.007     0.007     0.007     0.007     0.007
-   u_mbist                   0.003     0.000     0.001     0.099     0.096     0.098     0.105     0.099     0.097
+   u_core_root_gate          0.005     0.001     0.004     0.005     0.005     0.005     0.005     0.005     0.005
+   u_mbist                   0.003     0.000     0.001     0.100     0.097     0.098     0.105     0.100     0.097
    =====================  ========  ========  ========  ========  ========  ========  ========  ========  ========
 
 IR drop
 -------
 
-The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 40.247 mW of core on run r57) draws 3.3 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 937,301 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
+The sign-off command's ir check takes the static drop on VDD and VSS with the core fed from the twelve core supply pads. Its limit of 1.6% at the workload's own power is the Specification's 2% at 1.25 times that power. The self-test is the heavier workload, and its heaviest fifth (``bist_1``, 39.952 mW of core on run r65) draws 3.3 times full load and 1.6 times the self-test's average. The check is therefore run over that fifth, 915,261 to 937,301 ns of the self-test run, which ``power.from_ns`` and ``power.to_ns`` set in the sign-off configuration.
 
-.. list-table:: Static IR drop of run r57, limit 1.6% per rail
+.. list-table:: Static IR drop of run r65, limit 1.6% per rail
    :header-rows: 1
 
    * - Activity
      - VDD
      - VSS
-   * - heaviest fifth of the self-test, 915,261 to 937,301 ns (40.8 mW at slow with the pads in the sign-off's own power figure, 40.2 mW of core in ``make power``)
-     - 0.326% (3.52 mV)
-     - 0.243% (2.63 mV)
+   * - heaviest fifth of the self-test, 915,261 to 937,301 ns (40.5 mW at slow with the pads in the sign-off's own power figure, 40.0 mW of core in ``make power``)
+     - 0.339% (3.66 mV)
+     - 0.259% (2.80 mV)
 
 Limits of the method
 --------------------
 
-The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. Between frames the pins hold still, so the pads draw far less at idle (5.148 mW in run r57) than at full load (19.229 mW).
+The simulation has no delays, so glitches are not counted. The memories' pins other than the clocks keep the analysis's independent weighting, which is small beside the access energy. Before the detailed route the parasitics are an estimate, and a database from the placement stage has no clock tree yet, so its clock power is too low. The pads' power depends on the board load in the constraints. Between frames the pins hold still, so the pads draw far less at idle (5.147 mW in run r65) than at full load (19.228 mW).
 
 Running
 -------

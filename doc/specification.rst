@@ -296,11 +296,11 @@ The lag inside the chip, from ``out_clk``'s pad input to a data pad's input, has
      - at most 5.01 ns
      - 2.07
 
-A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its eleventh stage, joined by one AND gate (``ddr_select_delay``). The tap changes four stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input. The layout of run r57 gives lags of at least 3.131 ns (rising) and 2.430 ns (falling) at the fast corner, and at most 6.076 ns and 4.734 ns at the slow corner.
+A hold bound is (1.05 (C + Q\ :sub:`clock`) + 2.05) / 0.95 - C - Q\ :sub:`fall`, and a setup bound is (6.75 + 0.95 (C' + Q'\ :sub:`clock`)) / 1.05 - C - Q\ :sub:`rise`, where C is the clock path of the edge, C' that of the next edge, and Q the output pad's delay into 10 pF for the clock's or the data's transition. One lag for both edges would have to grow less than 1.79 times (5.01 over 2.80) from fast to slow, which a buffer chain does not do with margin. The select therefore rises with the end of the chain (15 buffers) and falls with its eleventh stage, joined by one AND gate (``ddr_select_delay``). The tap changes four stages ahead of the chain's end, so a rise of the tap and a fall of the end never reach the select. The constraints declare those two paths false, and the lag window script checks the order of the two inputs at both corners before it measures each edge through its own input. The layout of run r65 gives lags of at least 3.142 ns (rising) and 2.490 ns (falling) at the fast corner, and at most 6.093 ns and 4.830 ns at the slow corner.
 
 Between frames the select is stopped by a clock gate ahead of the chain's first stage (``u_select_gate`` in ``out_link``), because its fifteen strong buffers and the multiplexers they drive were the largest consumer of the idle chip (0.26 mW of 1.44 mW in run r31). The gate's enable is the OR of three terms: ``frame_begin``, the combinational start of a frame one cycle before its first symbol is registered, so that opening always wins over closing; ``sending``, while the frame's symbols are registered; and a count of bunch cycles (``select_idle``) that is 0 in reset and in the cycle after one with ``frame_begin`` or ``sending`` high, then counts to 2 and stops, the enable being high while it is below 2. The gate therefore stays open for the two cycles after the last cycle with ``frame_begin`` or ``sending``, and for the first two cycles after the bunch domain's reset ends. A frame that is dropped after ``frame_begin`` closes the gate two cycles later, as does an idle chip after reset, and back-to-back frames keep it open. While the gate is closed the select rests low and the pins show the falling-edge registers. When the gate closes, both data registers of every bit already hold the idle symbol's halves, which are equal, so the pins do not change when it closes or opens. A simulation assertion in ``out_link`` checks this in every cycle in which the gate is closed. Reset of the bunch domain holds the gate open. The enable reaches no register of its own, so a flip-flop (``select_enable_observed`` in ``out_link``) takes it in every bunch cycle, for the scan chains alone (Test). The gate takes the clock from the same point as ``out_clk``'s multiplexer, so its delay is part of the lag (0.11 ns at fast and 0.26 ns at slow on the falling edge in run r32), and the falling tap sits at the eleventh stage to allow for it.
 
-Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. Run r57 reaches 3.475 ns on ``core_clk``, 3.332 ns on ``bunch_clk`` and 2.617 ns on ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
+Clock insertion from the pad to every register and macro clock pin is under 3.5 ns at the slow corner for ``core_clk``, ``bunch_clk`` and ``ring_clk``. Run r65 reaches 3.380 ns on ``core_clk``, 3.343 ns on ``bunch_clk`` and 2.697 ns on ``ring_clk``. ``out_clk`` is held to the lag window instead, since its output pad into 10 pF alone takes over 3.5 ns.
 
 Clock insertion is taken on both edges of the clock, and the clock pads' outputs fall about 0.8 ns after they rise at the slow corner, so the rising edge must reach every register within about 2.7 ns. The core clock tree is balanced only up to the gates, because balancing the gated subtrees against each other put delay buffers above the gates, which run whenever the root gate is open. A gate behind a unit gate therefore takes the unit gate's output through a buffer of its own rather than from a leaf of the unit's tree, and a unit gate whose registers would still arrive late takes its clock from an earlier net of the root gate's tree.
 
@@ -314,7 +314,7 @@ Floorplan
 
 The core is square. Utilization is standard-cell and macro area over the core area less the monitor keep-out. With 0.975 mm2 of macros and 0.62 to 0.72 mm2 of cells after scan, 53% gives a core of 1,750 to 1,820 um, and with 80 um between core and pads, 180 um pads and a 70 um seal ring offset, a die of 2,410 to 2,480 um. The busiest edge (west, 20 pads of 80 um) then uses 1,600 um of about 1,910 um. The outline is fixed at RTL freeze from the placed scan netlist, self-test collars and hold cells included.
 
-The outline comes from the placed scan netlist of run r24 on the frozen RTL (commit da8970a): 1.178 mm2 of standard cells and the macros' 0.975 mm2 give a core of 2,031 um at 53%. The core is 2,056.32 um and the die 2,857.68 um square. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. In run r57 the placed cells and macros fill 52.45% of the core less the keep-out (project check), and the routed ones 53.13% of the whole core (sign-off).
+The outline comes from the placed scan netlist of run r24 on the frozen RTL (commit da8970a): 1.178 mm2 of standard cells and the macros' 0.975 mm2 give a core of 2,031 um at 53%. The core is 2,056.32 um and the die 2,857.68 um square. The cells are about 1.8 times the planned count, so the core and die are larger than the figures above. In run r65 the placed cells and macros fill 52.44% of the core less the keep-out (project check), and the routed ones 52.97% of the whole core (sign-off).
 
 The data flows west to east. Coordinates are in um from the core's south-west corner, for a 1,750 um core.
 
@@ -354,7 +354,7 @@ The data flows west to east. Coordinates are in um from the core's south-west co
 
 The macros block Metal1 to Metal4 and Metal5 runs horizontally, so signals cross a macro only east to west on Metal5, and every north-south path goes round a macro through the center column or a street's end. No macro is rotated by 90 degrees. The center column carries about 265 wires through y 300 to 450, about half its tracks.
 
-Signals route on Metal1 to Metal5. The grid is a TopMetal1 (vertical) and TopMetal2 (horizontal) mesh with a core ring joined to the twelve core supply pads. Standard-cell rails reach TopMetal1 by via stacks. Each memory's Metal4 supply pins are joined by short Metal5 stripes in two bands, one at the pin edge and one over the array supply, and the rest of the macro's Metal5 stays free for signals. The die carries a seal ring and fill.
+Signals route on Metal1 to Metal5. The grid is a TopMetal1 (vertical) and TopMetal2 (horizontal) mesh of 4 um stripes with a core ring joined to the twelve core supply pads. The ring's VDD and VSS lines are 10 um wide and 5 um apart, because TopMetal2 needs 5 um of space beside a line wider than 5 um over a run of more than 50 um (the kit's rule TM2.bR). Standard-cell rails reach TopMetal1 by via stacks. Each memory's Metal4 supply pins are joined by short Metal5 stripes in two bands, one at the pin edge and one over the array supply, and the rest of the macro's Metal5 stays free for signals. The die carries a seal ring and fill.
 
 Test
 ----
@@ -363,7 +363,7 @@ Full scan with twelve chains, each within one clock domain (nine on ``core_clk``
 
 The enable of the output select gate drives only that gate, so a stuck-at fault on it would change no scan flip-flop's capture. A stuck-low enable stops the select, and every frame loses its rising-edge halves. The observation register ``select_enable_observed`` in ``out_link`` therefore captures the enable on each rising edge of ``bunch_clk``, with the bunch domain's asynchronous reset to 0, and has no load but the next scan flip-flop.
 
-.. list-table:: Scan chains of run r57
+.. list-table:: Scan chains of run r65
    :header-rows: 1
 
    * - Chain
@@ -398,12 +398,12 @@ The enable after the register's branch point (the gate, its output, the select d
 Memory clock lead
 -----------------
 
-At the slow corner with on-chip variation a queue bank's clock-to-output reaches 6.8 ns and the frame buffer's 7.0 ns, which leaves no room in 7.407 ns less 0.223 ns of uncertainty and the read register's setup time if the memory and its read registers are clocked at the same time. The merge banks read in about 5.5 ns and need no lead, so they take the least lead asked of them. Each memory's core clock therefore leads the clock of its read registers by design, at least 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer, early against late at the slow corner with on-chip variation. The lead is made by clocking the memory earlier, not by delaying the read registers, because the read registers' clock also times the logic behind them and core insertion stays under its limit. After the clock tree is built, the memory's clock pins (``A_CLK`` and ``A_BIST_CLK``) are driven by one buffer beside the memory's clock gate in place of the gate's own subtree, and the gate then takes its clock from an earlier net of the core tree, one buffer or two inverters at a time, while the lead grows and the net stays within the fanout limit of 8. The memory's input paths (address, data, enables and the self-test collar) pay for the lead from their margin, which timing repair after the tree sees, and their hold at the memory grows by it. In run r57 the leads are 0.191 to 0.480 ns on the queue banks, 0.215 and 0.396 ns on the merge banks and 0.774 ns on the frame buffer.
+At the slow corner with on-chip variation a queue bank's clock-to-output reaches 6.8 ns and the frame buffer's 7.0 ns, which leaves no room in 7.407 ns less 0.223 ns of uncertainty and the read register's setup time if the memory and its read registers are clocked at the same time. The merge banks read in about 5.5 ns and need no lead, so they take the least lead asked of them. Each memory's core clock therefore leads the clock of its read registers by design, at least 0.10 ns on the queue and merge banks and 0.25 ns on the frame buffer, early against late at the slow corner with on-chip variation. The lead is made by clocking the memory earlier, not by delaying the read registers, because the read registers' clock also times the logic behind them and core insertion stays under its limit. After the clock tree is built, the memory's clock pins (``A_CLK`` and ``A_BIST_CLK``) are driven by one buffer beside the memory's clock gate in place of the gate's own subtree, and the gate then takes its clock from an earlier net of the core tree, one buffer or two inverters at a time, while the lead grows and the net stays within the fanout limit of 8. The unit gates then move up the tree for clock insertion, which can take a read gate, and with it the read registers, earlier, so a second pass after those moves takes each memory whose lead fell under its aim further up the tree in the same way. Nets that the step skips, for the fanout limit or for an inverted clock, can make it large (merge bank 1 went from 0.276 to 1.130 ns at placement in run r65). The memory's input paths (address, data, enables and the self-test collar) pay for the lead from their margin, which timing repair after the tree sees, and their hold at the memory grows by it. In run r65 the leads are 0.248 to 0.468 ns on the queue banks, 0.440 and 0.960 ns on the merge banks and 0.498 ns on the frame buffer.
 
 Spare cells
 -----------
 
-The layout carries spare cells for metal-only changes. Groups on a staggered grid over the core (lines 205.6 um apart, points 228.5 um along them), outside the monitor keep-out, the macros' halos and the fences, with a group added wherever a row would be farther than 135 um from every group, put a group within 150 um of every standard cell. Each group holds a two-input NAND and NOR gate, two inverters, a buffer, a 2:1 multiplexer, an AND-OR-invert and an OR-AND-invert gate (the kit has no non-inverting OR-AND), a scan flip-flop and the tie cells that hold their inputs, at most eight inputs on a tie cell. Every input, the flip-flop's clock and reset included, is tied low and every output is open. The distance rule sets the count: in run r57, 105 groups of 13 cells take 1.48% of the standard-cell area and the farthest standard cell lies 133.2 um from a group, where a grid of 75 groups (1%) would by its geometry leave cells up to about 175 um from a group. The cells are fixed and kept through repair and routing, and stand in no scan chain and no clock tree. The groups, their cells and places are listed in Spare cells, and the metal-only method in Engineering changes.
+The layout carries spare cells for metal-only changes. Groups on a staggered grid over the core (lines 205.6 um apart, points 228.5 um along them), outside the monitor keep-out, the macros' halos and the fences, with a group added wherever a row would be farther than 135 um from every group, put a group within 150 um of every standard cell. Each group holds a two-input NAND and NOR gate, two inverters, a buffer, a 2:1 multiplexer, an AND-OR-invert and an OR-AND-invert gate (the kit has no non-inverting OR-AND), a scan flip-flop and the tie cells that hold their inputs, at most eight inputs on a tie cell. Every input, the flip-flop's clock and reset included, is tied low and every output is open. The distance rule sets the count: in run r65, 105 groups of 13 cells take 1.48% of the standard-cell area and the farthest standard cell lies 133.5 um from a group, where a grid of 75 groups (1%) would by its geometry leave cells up to about 175 um from a group. The cells are fixed and kept through repair and routing, and stand in no scan chain and no clock tree. The groups, their cells and places are listed in Spare cells, and the metal-only method in Engineering changes.
 
 Metal revision
 --------------

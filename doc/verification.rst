@@ -177,7 +177,7 @@ The twelve runs take about 16 s together in Verilator on one core.
 Mutants and coverage
 --------------------
 
-Mutant and coverage figures are those of the whole sign-off of run r57, with every run passing. CI runs both checks at every landing.
+Mutant and coverage figures are those of the whole sign-off of run r65, with every run passing. CI runs both checks at every landing.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ Mutant and coverage figures are those of the whole sign-off of run r57, with eve
      - 893 of 933 (95.7%)
      - 90%
 
-.. list-table:: Surviving mutants of run r57
+.. list-table:: Surviving mutants of run r65
    :header-rows: 1
 
    * - Mutant
@@ -266,6 +266,9 @@ Requirements that the sign-off command does not judge are checked by the project
    * - ``check-root-gate``
      - ``root_gate``
      - core root gate closed in the idle window (below)
+   * - ``check-topmetal2-space``
+     - ``topmetal2_space``
+     - the kit's rule TM2.bR on the sealed and filled GDS: 5 um of TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (below)
    * - ``power``
      - ``power_idle``, ``power_partial``
      - idle standard-cell power at most 15% of full load with no memory enabled, partial-load core power at most 40% of full load, at the slow corner (Specification document, section Power)
@@ -287,22 +290,24 @@ Requirements that the sign-off command does not judge are checked by the project
 
 ``make signoff`` is the whole sign-off. It builds the layout from synthesis to GDS and the hand-off views, runs the sign-off command (``signoff run`` with ``SIGNOFF_ARGS``, which a release sets to ``--record``), and then every check of the table on the final layout with the sign-off command's parasitics. ``SIGNOFF_CLEAN=1`` empties the build folder first. A failed build stops the run, while any other failure lets the remaining checks run. The verdict prints one line for each key, as ``PASS``, ``FAIL`` with the check's last result, or ``FAIL (pending: reason)`` where ``signoff/pending`` lists the key, and ends in one line. It is ``VERDICT PASS`` when every key passes, ``VERDICT OPEN`` when every failure is pending, and ``VERDICT FAIL`` otherwise, the only one with a non-zero exit status. The project's rows in ``signoff/pending`` name their sign-off configuration and a key above (``gravina_pda_135.power_partial``), carry no colon, and are read only by that configuration's verdict, so that a row of another configuration neither fails nor hides an item. The sign-off command's own rows carry colons and are left to its own verdict, so ``SIGNOFF OPEN`` makes the key ``signoff`` pending. A key that passes while a row still lists it fails, so that the row is removed. ``make signoff-checks`` runs the checks part alone, on the layout and parasitics at hand, and ``make test-signoff-verdict`` tests the verdict with stand-ins for the checks. The logs are kept in ``build/verdict_135``. The trigger latency check is listed in ``signoff/pending`` (Integration notes, section Limits and open items), so a whole sign-off in which every other key passes ends in ``VERDICT OPEN``.
 
-The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r57 the rule reads 74,372 nets with 586,359 wires and 530,077 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
+The Specification document, section Floorplan, routes signals on Metal1 to Metal5, while the chip's ports are its bond pads on TopMetal2. The floorplan check's ``signal wiring`` rule therefore reads every wire, patch and via of every signal and clock net in the routed DEF (``6_final.def``), the regular nets and the special ones, and the placed DEF before routing. It prints which DEF it read and how many nets, wires and vias. Only the nets between a pad cell's ``pad`` pin and its bond pad are left out, found by their connections and not by their layer, and their number is printed as well. Any wire or via of another signal or clock net above Metal5 fails the rule, and so does a wiring statement that the reader does not understand. ``make test-check-signal-wiring`` moves one core wire of a copy of the routed DEF to TopMetal1 and expects the rule to fail. On run r65 the rule reads 73,751 nets with 583,760 wires and 526,866 vias, and leaves out the 43 pad nets, which carry no wiring of their own in the DEF.
 
 The constraints take the hold of the output stage's data registers against ``out_clk`` as false (``set_false_path -hold`` through the data inputs of the ``u_ddr_*/u_mux`` multiplexers), because a register's new value reaches its multiplexer input while that input is deselected. A false path inside one clock needs a proof, and the lag window check gives it at the slow and fast corners. For every ``out_data`` bit it finds the multiplexer by the constraints' own pattern, the data registers as the startpoints of its ``A1`` and ``A0`` inputs, and the select's join gate as the one cell ahead of ``S`` that ``bunch_clk`` reaches as a clock on two inputs. More delay stages or a clock gate ahead of the chain therefore need no change to the check. The margin of ``rise_q`` is the earliest rise of the select at ``S`` after the rising edge of ``bunch_clk``, taken through the end of the delay chain, less the latest arrival at ``A1`` of the data that ``rise_q`` launches on the same edge through its own clock leaf. The margin of ``fall_q`` is the earliest fall of the select after the falling edge, taken through the tap, less the latest arrival of its data at ``A0``. A negative margin fails the check (``FAIL data before select``). ``make test-check-lag-window`` includes a case whose select delay of one buffer is shorter than the registers' clock-to-output, which keeps the lag window at the slow corner and fails the proof.
 
-.. list-table:: Least margins of data before select on run r57
+.. list-table:: Least margins of data before select on run r65
    :header-rows: 1
 
    * - Corner
      - ``rise_q`` before the select rises
      - ``fall_q`` before the select falls
    * - fast
-     - 2.584 ns (``out_data[2]``)
-     - 1.858 ns (``out_data[9]``)
+     - 2.586 ns (``out_data[2]``)
+     - 1.911 ns (``out_data[8]``)
    * - slow
-     - 4.527 ns (``out_data[2]``)
-     - 3.213 ns (``out_data[8]``)
+     - 4.479 ns (``out_data[2]``)
+     - 3.211 ns (``out_data[8]``)
+
+The kit's DRC deck, which the sign-off command runs, checks TM2.bR as a separation of TopMetal2 from its own part wider than 5 um, with shielding. With the installed KLayout (0.30), a line of the second layer whose copy stands in the first layer is taken as shielded, so the deck never reports the space between two wide lines. Run alone on the test case of ``make test-check-topmetal2-space``, the deck's TopMetal2 table reports the 10 um line 4.5 um from a 4 um line and misses the two 10 um lines 4 um apart. ``check-topmetal2-space`` therefore runs the same separation without shielding, on TopMetal2 drawing less the inductor layer, and prints each marker's place. On the layout of commit 8dee641, whose core ring had its lines 4 um apart as in run r57, it finds two markers, at (1428.48, 382.68) and (1428.48, 2475.00), the gaps of the ring's south and north sides. The test case holds five line pairs and the check must report exactly the two that break the rule.
 
 The checks run on the layout of the build folder (``build/gravina_pda_135``) with its core period, which the power, root gate and bench rules take from its design description.
 
@@ -320,7 +325,7 @@ The check runs the ``idle`` run on the RTL in the simulator twice. The first run
      - Rising edges of ``core_gclk``
      - Rising edges of ``select_clk``
      - Result
-   * - as committed (run r57)
+   * - as committed (run r65)
      - 0 of 5400 (0%)
      - 0 of 1600 (0%)
      - pass
@@ -387,7 +392,7 @@ A second case loads the ring controller's ``capture`` register with 1 and ``read
      - open
      - closed
      - Result
-   * - as built, run r57
+   * - as built, run r65
      - 1, expected 1
      - 0, expected 0
      - pass
@@ -400,7 +405,7 @@ A second case loads the ring controller's ``capture`` register with 1 and ``read
      - 1, expected 0
      - fail
 
-In run r57 the 8,703 flip-flops of the core and ring chains came back as loaded in both states, and the ring case captured ``CHIP_INFO[24:21]`` as 1000, with the 10,880 flip-flops of the other chains unchanged. The two cases took 12 s. The register and the gate share the enable net, so a fault on the gate's input pin alone is still not seen by the chains.
+In run r65 the 8,703 flip-flops of the core and ring chains came back as loaded in both states, and the ring case captured ``CHIP_INFO[24:21]`` as 1000, with the 10,880 flip-flops of the other chains unchanged. The two cases took 14 s. The register and the gate share the enable net, so a fault on the gate's input pin alone is still not seen by the chains.
 
 Not covered
 -----------

@@ -3,7 +3,7 @@ Hand-off views
 
 gravina-pda is handed to the module's integration as a set of views of its final layout. ``make views`` writes them into ``build/gravina_pda_135/views/`` from the routed and filled database of the flow's last stage (``6_1_fill.odb``, with ``6_final.def``) and from the sealed and filled GDS, and changes neither. It needs nothing in the build folder but what ``make gds`` leaves there, and builds that first where it is missing. Each view is then read back by a tool that uses it. Every check runs, each prints one PASS or FAIL line, and the target fails if one check fails. The lines are also collected in ``checks.rpt`` beside the views.
 
-The constraints of the four modes are written at the core period of 7.407 ns. The spare cells' open outputs have no net, so the extraction's read-back passes over them. The views of run r57 passed all 14 read-back checks.
+The constraints of the four modes are written at the core period of 7.407 ns. The spare cells' open outputs have no net, so the extraction's read-back passes over them. The views of run r65 passed all 14 read-back checks.
 
 Views
 -----
@@ -39,7 +39,7 @@ Views
 
 In the abstract the supply pins keep only their bond pads. The database gives the supplies' pins on the core rings and stripes as well, which would offer the module's layout connections inside the chip, so they are dropped in the writing session and go into the obstruction with the rest. The supplies are ``USE POWER`` or ``USE GROUND`` with ``DIRECTION INOUT``, as in the netlist with supplies.
 
-``write_abstract_lef -bloat_occupied_layers`` blocks TopMetal2 over the whole pad ring, bond pads included, and a router that reads the abstract may then find every pin blocked. The writing session therefore replaces that obstruction with rectangles that cover the die less the 65 bond pads (148 rectangles on run r57). Each pin is open on TopMetal2 and abuts the obstruction around it.
+``write_abstract_lef -bloat_occupied_layers`` blocks TopMetal2 over the whole pad ring, bond pads included, and a router that reads the abstract may then find every pin blocked. The writing session therefore replaces that obstruction with rectangles that cover the die less the 65 bond pads (148 rectangles on run r65). Each pin is open on TopMetal2 and abuts the obstruction around it.
 
 The constraints of each mode are ``constraints/gravina_pda.sdc`` read with the mode's ``MODE`` and the propagated clocks of the routed layout, and written back by ``write_sdc`` on the routed database, as the flow writes its own.
 
@@ -71,7 +71,7 @@ The cell and pad Liberty is the platform's, as in the flow. The capacitance fact
 Parasitics
 ----------
 
-The parasitics are extracted from the final DEF by OpenROAD's extractor with the kit's rules (``IHP_rcx_patterns.rules``), a resistance limit of 50 ohm for merged segments and a coupling threshold of 0.1 fF. The rules hold one nominal model. The slow and fast files carry the same values under a ``C_UNIT`` of 1.12 and 0.88 pF, which every reader applies to the capacitances. For run r57 the three files equal sign-off's own extraction apart from the date in the header.
+The parasitics are extracted from the final DEF by OpenROAD's extractor with the kit's rules (``IHP_rcx_patterns.rules``), a resistance limit of 50 ohm for merged segments and a coupling threshold of 0.1 fF. The rules hold one nominal model. The slow and fast files carry the same values under a ``C_UNIT`` of 1.12 and 0.88 pF, which every reader applies to the capacitances. For run r65 the three files equal sign-off's own extraction apart from the date in the header.
 
 The layout tool's own extraction is not used for the hand-off. It counts less via resistance than the kit's extractor that sign-off runs, which matters most on the output select delay, whose wires change layer often. With its parasitics ``out_data`` arrived 0.45 ns earlier at the slow corner of run r31, and the lag window check read 2.258 ns at the fast corner against its limit of 2.42 ns, where sign-off's parasitics give 2.543 ns.
 
@@ -106,7 +106,7 @@ Read-back
      - its size is the die's, each port of the database is a pin exactly once with its direction and use (supplies ``INOUT``), each pin's shapes are exactly its bond pads on one layer, every routing layer up to that one carries obstruction, every obstruction lies inside the die, no pin overlaps an obstruction on its own layer, and on the pins' layer the pins and the obstruction together cover the die
    * - netlists
      - layout tool
-     - the netlist links against the technology, cell, pad, bond pad and memory LEF and the slow Liberty, its ports are the chip's 43 signal ports (and the four supplies in the netlist with supplies), it has as many instances as the layout (75,038 without fill, fillers, corners and bond pads, 590,303 in all, on run r57), and every cell but those has a Liberty view
+     - the netlist links against the technology, cell, pad, bond pad and memory LEF and the slow Liberty, its ports are the chip's 43 signal ports (and the four supplies in the netlist with supplies), it has as many instances as the layout (74,417 without fill, fillers, corners and bond pads, 591,457 in all, on run r65), and every cell but those has a Liberty view
    * - parasitics
      - layout tool
      - read onto the netlist with supplies, every driver is annotated but those of the 47 special nets, every net but those has a ``D_NET`` and every ``D_NET`` is a net of the netlist, and ``C_UNIT`` is the corner's factor
@@ -117,9 +117,9 @@ Read-back
      - layout tool
      - read onto the netlist without supplies and written again, every constraint comes back unchanged
 
-The arcs on the chip are timed in the session that writes the model, with the same parasitics. Output arcs run from the launching clock edge at its port to the output port, for both edges and every bit, and the latest and earliest are kept. ``out_clk``'s arcs are its latency as the output checks take it, the early latency at setup and the late one at hold. An input's setup is its data path plus the register's setup less the capturing clock's latency, its hold the latency plus the register's hold less the data path, each against the rising edge and the largest over the ports. Uncertainty is left out of both. The 0.02 ns allow for the interpolation in the model's tables at the constraints' slews and loads. The differences on run r57 were 14 ps at most, on the latest ``out_data`` arc at the slow corner.
+The arcs on the chip are timed in the session that writes the model, with the same parasitics. Output arcs run from the launching clock edge at its port to the output port, for both edges and every bit, and the latest and earliest are kept. ``out_clk``'s arcs are its latency as the output checks take it, the early latency at setup and the late one at hold. An input's setup is its data path plus the register's setup less the capturing clock's latency, its hold the latency plus the register's hold less the data path, each against the rising edge and the largest over the ports. Uncertainty is left out of both. The 0.02 ns allow for the interpolation in the model's tables at the constraints' slews and loads. The differences on run r65 were 14 ps at most, on the latest ``out_data`` arc at the slow corner.
 
-Arcs of run r57, in ns:
+Arcs of run r65, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -132,75 +132,75 @@ Arcs of run r57, in ns:
      - fast chip
      - fast model
    * - ``bunch_clk`` to ``out_data``, latest
-     - 11.903
-     - 11.917
-     - 7.956
-     - 7.962
-     - 5.794
-     - 5.794
+     - 11.928
+     - 11.942
+     - 7.975
+     - 7.981
+     - 5.808
+     - 5.809
    * - ``bunch_clk`` to ``out_data``, earliest
-     - 9.916
-     - 9.908
-     - 6.479
-     - 6.473
-     - 4.654
-     - 4.654
+     - 10.012
+     - 10.004
+     - 6.553
+     - 6.547
+     - 4.712
+     - 4.711
    * - ``bunch_clk`` to ``out_clk``, latest
-     - 6.178
-     - 6.179
-     - 3.756
-     - 3.760
-     - 2.614
+     - 6.184
+     - 6.185
+     - 3.759
+     - 3.763
      - 2.616
+     - 2.618
    * - ``bunch_clk`` to ``out_clk``, earliest
-     - 5.025
-     - 5.024
-     - 3.104
-     - 3.103
-     - 2.181
-     - 2.181
+     - 5.028
+     - 5.027
+     - 3.106
+     - 3.105
+     - 2.182
+     - 2.182
    * - lane data setup to ``bunch_clk``
-     - 1.723
-     - 1.722
-     - 1.264
-     - 1.261
-     - 1.003
-     - 1.004
+     - 1.681
+     - 1.680
+     - 1.237
+     - 1.233
+     - 0.968
+     - 0.969
    * - lane data hold to ``bunch_clk``
-     - 1.089
-     - 1.089
-     - 0.713
-     - 0.713
-     - 0.514
-     - 0.514
+     - 1.133
+     - 1.133
+     - 0.733
+     - 0.733
+     - 0.510
+     - 0.510
    * - ``ring_in`` setup to ``ring_clk``
+     - 3.025
      - 3.024
-     - 3.023
      - 2.129
      - 2.126
+     - 1.602
      - 1.604
-     - 1.606
    * - ``ring_in`` hold to ``ring_clk``
-     - -1.079
-     - -1.079
-     - -0.627
-     - -0.627
-     - -0.405
-     - -0.405
+     - -1.074
+     - -1.074
+     - -0.624
+     - -0.624
+     - -0.403
+     - -0.403
    * - ``ring_clk`` to ``ring_out``, latest
-     - 8.521
-     - 8.527
-     - 5.277
-     - 5.278
-     - 3.604
-     - 3.606
+     - 8.546
+     - 8.552
+     - 5.295
+     - 5.296
+     - 3.620
+     - 3.622
    * - ``ring_clk`` to ``ring_out``, earliest
-     - 7.461
-     - 7.460
-     - 4.463
-     - 4.463
-     - 3.019
-     - 3.018
+     - 7.505
+     - 7.504
+     - 4.494
+     - 4.493
+     - 3.041
+     - 3.041
 
 On run r34 ``make views`` took 93 s with four threads and at most 0.6 GB: 29 s for the parasitics, 6 s for each timing model, 1 s for each mode's constraints, 2 s for the abstract and netlists, and 36 s for the fourteen checks.
 
