@@ -3,8 +3,69 @@ Release rebuilds
 
 A release is rebuilt once from a fresh clone with an empty build folder (``build`` a link to an empty cache folder) by ``make signoff SIGNOFF_ARGS=--record``, and ``signoff run`` with ``--release`` then runs on that build. Each run below is on 8 threads (``FLOW_THREADS=8``).
 
-Release 2.2: run r57 (commit 6550683)
+Release 2.2: run r65 (commit 2c6d3cd)
 -------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 2c6d3cd with an empty build folder, from 13:31 to 14:22 UTC on 2026-12-26 (51 minutes): synthesis of rtl/ at 7.407 ns, the layout to the sealed and filled GDS and the views (224 s), the sign-off command with ``signoff/gravina_pda_135.toml`` (2,156 s) and every project script on the layout. The layout differs from run r57's by the core ring's 5 um space, the memory leads' second pass and the routed repair's settings (runs/r58.rst). The working copy's layout of run r64 had the same final DEF (sha256 664fbe06fa9c).
+
+::
+
+    SIGNOFF PASS gravina_pda_135: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS core_clk: 8559 clock pins, mean 3.002 ns, latest 3.380 ns at u_core/g_lane[0].u_frag_queue/buffer_word[2][0]$_DFFE_PP_/CLK
+    PASS lag window: least lag 2.490 ns on the falling edge, at least 2.42 ns at the fast corner
+    PASS macro lead: 11 memories at or over their aims
+    PASS topmetal2 space: no space under 5.0 um over more than 50.0 um beside 188 TopMetal2 lines wider than 5.0 um
+    PASS power_idle: idle cells / full load cells: 14.1% (at most 15%), 0 memories enabled, 1.193 over 8.435 mW
+    PASS power_partial: partial core / full load core: 37.0% (at most 40%), 4.462 over 12.050 mW
+    PASS scan capture: the ring chain took CHIP_INFO[24:21] 1000, METAL_REV 0
+    FAIL trigger latency: 16 us of front-end latency at 1 MHz and full load with 16 slots: NO_SLOT 4 of 40 triggers,
+         MISSING 16 of 160 lane fragments, LATE 8, 34 of 40 frames without flags, bench FAIL
+    VERDICT OPEN: every failure is pending (trigger_latency), 16 of 17 results pass
+
+runs/signoff.csv was committed from this run (f58671f). The record check is not applicable in a recording run. ``signoff run signoff/gravina_pda_135.toml --release --out build/signoff/release_135`` then ran on the same build, from 14:22 to 15:02 UTC: ``SIGNOFF PASS gravina_pda_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults``, its record check ``21 of 21 items passed``. The kit's extra DRC rules were not run on this GDS.
+
+.. list-table:: Run r57 against run r65 (release 2.2)
+   :header-rows: 1
+
+   * - Figure
+     - r57
+     - r65
+   * - core ring, TM2.bR
+     - lines 4 um apart, 2 markers (project check on the same ring)
+     - lines 5 um apart, clean
+   * - cells after synthesis, placed and routed
+     - 54,239, 74,962
+     - 54,239, 74,341
+   * - register setup at slow, hold at fast
+     - +0.263 ns, +0.069 ns
+     - +0.252 ns, +0.064 ns
+   * - output setup at slow, hold at fast
+     - +0.309 ns, +0.033 ns
+     - +0.204 ns, +0.090 ns
+   * - core_clk insertion
+     - 3.475 ns
+     - 3.380 ns
+   * - falling lag at fast
+     - 2.430 ns
+     - 2.490 ns
+   * - least memory clock lead
+     - 0.191 ns (queue 0 bank 0)
+     - 0.248 ns (queue 0 bank 0)
+   * - idle, partial-load power against full load
+     - 13.7%, 37.3%
+     - 14.1%, 37.0%
+   * - IR drop on VDD, VSS
+     - 0.326%, 0.243%
+     - 0.339%, 0.259%
+   * - LVS
+     - 590,303 instances, 75,574 nets
+     - 591,457 instances, 74,953 nets
+
+Release 2.2, first rebuild: run r57 (commit 6550683)
+---------------------------------------------------
+
+Run r65 replaces this rebuild, whose core ring breaks TM2.bR.
+
 
 ``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of commit 6550683 with an empty build folder, from 21:09 to 21:54 UTC on 2026-12-25 (44 minutes): synthesis of rtl/ at 7.407 ns, the layout to the sealed and filled GDS and the views (216 s), the sign-off command with ``signoff/gravina_pda_135.toml`` (1,897 s) and every project script on the layout.
 
