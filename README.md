@@ -67,7 +67,7 @@ The RTL was frozen at commit da8970a and the outline with it: a core of 2,056.32
 
 Closed: the specification, the design review with the cases of release 2.2 (P1 to P14), both protocol models, the RTL and its mends, the chip testbench and its reference model with mutants and coverage in CI, constraints for the four modes, synthesis, floorplan, pad ring, power grid, scan, placement, clock tree, routing, antenna repair, seal ring, fill and GDS, output budgets, the lag window, clock insertion, the memory clock leads, spare cells, the idle and partial-load power targets, the IR drop, the hand-off views, the pad list, the register map, the integration notes and the project's checks.
 
-The test command of CI, `bash .ci/run`, passed on commit 2c6d3cd (12 steps in 424 s) in a fresh clone with an empty `HOME` (the steps: the bench with coverage and mutants, the TIMEOUT reset case, placement and its checks, equivalence, early sign-off, the floorplan check, and the own tests of the pad list and TopMetal2 space checks).
+The test command of CI, `bash .ci/run`, passed on commit 2c6d3cd (12 steps in 424 s) and again on commit a26681a (390 s) in a fresh clone with an empty `HOME` (the steps: the bench with coverage and mutants, the TIMEOUT reset case, placement and its checks, equivalence, early sign-off, the floorplan check, and the own tests of the pad list and TopMetal2 space checks).
 
 signoff/pending lists one item. Still open:
 
